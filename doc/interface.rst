@@ -1,0 +1,494 @@
+=====================
+Osorno-RCE interfaces
+=====================
+
+This document gives everything seen at the ports and registers of
+``osorno_rce`` and ``rce_lane``. ``T`` is ``TAPS`` from ``rce_pkg`` (4). Port
+timing budgets are the specification's and stand in the constraints; they
+count from the mean clock arrival at the port registers.
+
+Top ports
+=========
+
+``N`` is the lane, 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - function
+   * - ``lclkN``
+     - in
+     - 1
+     -
+     - west
+     - lane N clock, 1.0625 GHz, from the lane's CDR
+   * - ``lrstN_n``
+     - in
+     - 1
+     - async
+     - west
+     - lane N reset, low active
+   * - ``inN_sample``
+     - in
+     - 200
+     - ``lclkN``
+     - west
+     - 25 equalized samples, symbol ``p`` in ``[8p+7:8p]``
+   * - ``inN_valid``
+     - in
+     - 1
+     - ``lclkN``
+     - west
+     - sample word valid
+   * - ``outN_sample``
+     - out
+     - 200
+     - ``lclkN``
+     - east
+     - corrected samples, 6 cycles after the input word
+   * - ``outN_valid``
+     - out
+     - 1
+     - ``lclkN``
+     - east
+     - ``inN_valid`` of the same word
+   * - ``tentN_dec``
+     - in
+     - 50
+     - ``lclkN``
+     - east
+     - MLSE tentative decisions for output word ``m``, in cycle ``m + 6 + Mt``
+   * - ``tentN_valid``
+     - in
+     - 1
+     - ``lclkN``
+     - east
+     - tentative word valid
+   * - ``finalN_dec``
+     - in
+     - 50
+     - ``lclkN``
+     - east
+     - MLSE final decisions for output word ``m``, in cycle ``m + 6 + Mf``
+   * - ``finalN_valid``
+     - in
+     - 1
+     - ``lclkN``
+     - east
+     - final word valid
+   * - ``aclk``
+     - in
+     - 1
+     -
+     - north
+     - 500 MHz engine clock
+   * - ``arst_n``
+     - in
+     - 1
+     - async
+     - north
+     - engine reset
+   * - ``rclk``
+     - in
+     - 1
+     -
+     - north
+     - 100 MHz ring clock
+   * - ``rrst_n``
+     - in
+     - 1
+     - async
+     - north
+     - ring reset
+   * - ``ring_in_data``
+     - in
+     - 8
+     - ``rclk``
+     - north
+     - ring byte
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``rclk``
+     - north
+     - ring byte valid
+   * - ``ring_out_data``
+     - out
+     - 8
+     - ``rclk``
+     - north
+     - ring byte, 5 cycles after ``ring_in_data``
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``rclk``
+     - north
+     - ring byte valid
+   * - ``scan_en``
+     - in
+     - 1
+     - shift
+     - north
+     - scan shift enable, 0 in functional use
+   * - ``scan_in``
+     - in
+     - 27
+     - shift
+     - north
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 27
+     - shift
+     - north
+     - chain outputs, 0 until the chains are stitched
+
+Scan chains: chain ``N`` (0 to 3) is the top's ``lclkN`` region, chains 4 and 5
+are ``aclk``, chain 6 is ``rclk``, and chain ``7 + 5 N + k`` is chain ``k`` of
+lane ``N`` (0 to 3 on ``lclk``, 4 on ``rclk``).
+
+Lane ports
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - function
+   * - ``lclk``
+     - in
+     - 1
+     -
+     - west
+     - lane clock
+   * - ``lrst_n``
+     - in
+     - 1
+     - async
+     - west
+     - lane reset
+   * - ``in_sample``, ``in_valid``
+     - in
+     - 200, 1
+     - ``lclk``
+     - west
+     - as the top's ``inN_*``
+   * - ``out_sample``, ``out_valid``
+     - out
+     - 200, 1
+     - ``lclk``
+     - east
+     - as the top's ``outN_*``
+   * - ``tent_dec``, ``tent_valid``
+     - in
+     - 50, 1
+     - ``lclk``
+     - east
+     - as the top's ``tentN_*``
+   * - ``mem_rdata``
+     - in
+     - ``51 T``
+     - ``lclk``
+     - east
+     - SRAM read data of tap ``j`` in ``[51j+50:51j]``; bit 50 of each is the
+       row's valid
+   * - ``mem_offset``
+     - out
+     - ``7 T``
+     - ``lclk``
+     - east
+     - read offset of tap ``j`` in ``[7j+6:7j]``, rows behind the write pointer
+   * - ``cap_data``
+     - out
+     - ``13 + 4 T``
+     - ``lclk``
+     - east
+     - held capture ``{ok, tag, parked, x, e}``
+   * - ``cap_toggle``
+     - out
+     - 1
+     - ``lclk``
+     - east
+     - changes when a new capture is held
+   * - ``coef_data``
+     - in
+     - ``10 T``
+     - ``lclk``
+     - east
+     - coefficient of tap ``j`` in ``[10j+9:10j]``
+   * - ``coef_tag``
+     - in
+     - 2
+     - ``lclk``
+     - east
+     - tag of the set on ``coef_data``
+   * - ``coef_load``
+     - in
+     - 1
+     - ``lclk``
+     - east
+     - one-cycle pulse: load ``coef_data`` and ``coef_tag``
+   * - ``fill_clear``
+     - in
+     - 1
+     - ``lclk``
+     - east
+     - restarts the fill counter while high
+   * - ``rclk``, ``rrst_n``
+     - in
+     - 1, 1
+     -
+     - north
+     - ring clock and reset
+   * - ``ring_in_data``, ``ring_in_valid``
+     - in
+     - 8, 1
+     - ``rclk``
+     - north
+     - ring bytes from the node before
+   * - ``ring_out_data``, ``ring_out_valid``
+     - out
+     - 8, 1
+     - ``rclk``
+     - north
+     - ring bytes to the node after, one cycle later
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 5, 5
+     - shift
+     - north
+     - four ``lclk`` chains and one ``rclk`` chain
+
+Lane port timing
+----------------
+
+All lane ports but the resets and ``scan_*`` are registered inside the lane at
+both ends, except ``coef_data`` and ``coef_tag``, which are held stable around
+``coef_load`` and loaded behind it. The read offset driven in cycle ``c`` sets
+the address that the top registers at the end of cycle ``c``, for the SRAM
+read at the end of cycle ``c + 1``; that read's data is in the lane's port
+register in cycle ``c + 3``.
+
+Register ring
+=============
+
+Frame
+-----
+
+A frame is four bytes on ``ring_in_data`` in consecutive ``rclk`` cycles with
+``ring_in_valid`` high. A node counts the valid bytes of a frame, and any
+cycle with ``ring_in_valid`` low restarts the count, so frames may follow each
+other directly or with gaps. Each node passes every byte on one cycle later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - bits
+     - content
+   * - 0
+     - 7
+     - 1 write, 0 read
+   * - 0
+     - 6:4
+     - hop count: the node that receives 0 is addressed; every node passes
+       the count on less one (modulo 8)
+   * - 0
+     - 3
+     - broadcast: a write to every lane node, whatever the hop count
+   * - 0
+     - 2:0
+     - 0
+   * - 1
+     - 7:0
+     - register address
+   * - 2
+     - 7:0
+     - data bits 15 to 8
+   * - 3
+     - 7:0
+     - data bits 7 to 0
+
+``ring_top`` is node 0 and lane N is node ``N + 1``. On a read the addressed
+node replaces bytes 2 and 3 with the register's value as they pass. On a
+write the register takes the data with byte 3. An address that holds no
+register reads 0 and ignores writes. A frame leaves ``ring_out`` five cycles
+after it entered.
+
+Lane registers
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+     - reset
+   * - 0x00
+     - ``LANE_ID``
+     - R
+     - ``0x4C00 + TAPS``
+     -
+   * - 0x01
+     - ``LANE_CTRL``
+     - RW
+     - [1:0] ``Mt``, [5:2] ``Mf``
+     - Mt 2, Mf 2
+   * - 0x02
+     - ``LEVEL``
+     - RW
+     - [6:0] reference level ``h``
+     - 32
+   * - 0x04 + j
+     - ``TAP_j``
+     - RW
+     - [15] enable, [11:0] delay in symbols
+     - 0
+   * - 0x0C
+     - ``PROBE_CTRL``
+     - RW
+     - [15] borrow, [14] start (write 1 to start, reads 0), [10:8] tap,
+       [3:0] ``L``
+     - 0
+   * - 0x0D
+     - ``PROBE_DELAY``
+     - RW
+     - [11:0] probe delay in symbols
+     - 0
+   * - 0x0E
+     - ``PROBE_STATUS``
+     - R
+     - [0] done, [1] running
+     - 0
+   * - 0x0F
+     - ``PROBE_HI``
+     - R
+     - result bits 31 to 16
+     - 0
+   * - 0x10
+     - ``PROBE_LO``
+     - R
+     - result bits 15 to 0
+     - 0
+   * - 0x11
+     - ``CAP_COUNT``
+     - R
+     - captures taken since the lane's reset, modulo 2^16
+     - 0
+   * - 0x12
+     - ``FILL``
+     - R
+     - [7:0] fill counter
+     - 0
+   * - 0x13
+     - ``COEF_TAG``
+     - R
+     - [1:0] tag of the set in use
+     - 0
+   * - 0x14 + j
+     - ``COEF_j``
+     - R
+     - coefficient of tap ``j`` in use, sign-extended
+     - 0
+
+A ``TAP_j`` with ``j >= TAPS`` and a ``PROBE_CTRL`` tap field of ``TAPS`` or more
+hold no setting; the probe then borrows nothing and measures nothing. Values
+of ``L`` below 4 act as 4.
+
+The writable registers live on ``rclk`` and are copied into the lane clock by
+the configuration handshake; the readable status is the last copy back
+through the same handshake. A status read can therefore lag the lane by a
+few ``rclk`` cycles, and shows the last values seen before a clock stopped.
+
+Top registers (``ring_top``)
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+     - reset
+   * - 0x00
+     - ``TOP_ID``
+     - R
+     - ``0x5200 + TAPS``
+     -
+   * - 0x01
+     - ``RLS_CTRL``
+     - RW
+     - [3:0] ``k``, [6:4] ``p``, [11:8] lane enable
+     - k 8, p 2, lanes 0xF
+   * - 0x02
+     - ``RLS_CLEAR``
+     - W
+     - [3:0] re-initialize lane N (each write with a bit set clears once)
+     -
+   * - 0x03
+     - ``LANE_STATUS``
+     - R
+     - [3:0] alive, [7:4] in reset
+     - 0
+   * - 0x04 + N
+     - ``UPDATES_N``
+     - R
+     - updates of lane N, modulo 2^16
+     - 0
+   * - 0x08 + N
+     - ``DROPS_N``
+     - R
+     - captures of lane N dropped, modulo 2^16
+     - 0
+
+A lane whose enable bit is 0 has its captures dropped. ``k`` values outside
+4 to 14 act as the nearest limit.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - SRAM read and write of one row in one cycle
+     - The read returns the row as it was before the write. The lane never
+       drives offset 0, so it happens only while an offset is being changed,
+       and that tap is settling then.
+   * - ring write to a register that traffic is using
+     - The new value reaches the lane clock through the handshake and takes
+       effect between two output words. A changed tap settles for three
+       words with a zero contribution. The word at which it takes effect is
+       not fixed relative to the frame.
+   * - tap delay or enable changed in traffic
+     - As above; the other taps and the sample path are not disturbed.
+   * - probe borrows a tap
+     - The tap is parked (zero term, zero regressor, parked in the capture)
+       from the word the borrow takes effect, and settles for three words
+       when it is returned.
+   * - lane clock stops in a crossing
+     - A held capture stays stable, so the engine copies either all of it or
+       none. The engine drops captures while the lane is not alive. A set
+       sent while the clock is stopped is loaded when it runs again, and is
+       then the latest set. The configuration waits on ``rclk``.
+   * - new capture before the last one was served
+     - Cannot happen at 64 lane cycles per capture; the engine interlock and
+       initiation interval keep every lane's wait under 30 ``aclk`` cycles.
+   * - capture and coefficient load in one lane cycle
+     - The capture keeps the tag of the set that formed its word.
+   * - two ring writes to one stopped lane
+     - Both are held on ``rclk``; the lane gets the latest set when its clock
+       runs again.

@@ -1,0 +1,471 @@
+=========================
+Osorno-RCE specification
+=========================
+
+Osorno-RCE cancels the reflection term on the four 53.125 Gb/s PAM4 receive
+lanes of the 200G optical DSP. It sits between the feed-forward equalizers
+(west) and the MLSE detectors (east). Each lane takes 25 equalized 8-bit
+samples per lane clock, subtracts the sum of ``TAPS`` sparse taps and sends
+the corrected word east exactly six cycles later. A tap is a 10-bit
+coefficient times the PAM4 decision from 200 to 3,200 symbols earlier. Short
+delays read a flop history of the MLSE's tentative decisions, long delays
+read the MLSE's final decisions back from one SRAM per tap. A shared RLS
+engine on its own clock updates each lane's coefficients from a capture of
+error and regressors taken once every 64 lane cycles.
+
+The block is built in ASAP7 as two levels. The lane partition ``rce_lane``
+is hardened once and placed four times (``u_lane0`` to ``u_lane3``). The top
+``osorno_rce`` holds the 16 SRAMs, the SRAM pointers, the RLS engine, the
+clock-stop detectors and the first node of the register ring.
+
+Everything seen at the ports and registers is specified in the interface
+document. This document gives the function, the number formats, the clocks
+and resets, and the floorplan and clocking that the layout follows.
+
+Sizes
+=====
+
+``TAPS`` is set in the package ``rce_pkg`` (planned 4, legal 3 to 6). The
+lane is instantiated with no parameter override. Each tap adds one SRAM per
+lane and leaves the throughput unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - instances
+     - planned cells
+   * - ``osorno_rce``
+     - 1
+     - 16,000 of its own, about 100,000 placed in all
+   * - ``rce_lane``
+     - 4
+     - 21,000 each
+
+The cell counts of the first synthesis and the outline derived from them are
+recorded in the section on the floorplan.
+
+Number formats
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - notes
+   * - sample, corrected sample
+     - 8-bit two's complement, integer steps
+     - symbol ``p`` of a word in bits ``[8p+7:8p]``; symbol 0 is the earliest
+   * - decision
+     - 2 bits, value ``2b - 3``: 00 is -3, 01 is -1, 10 is +1, 11 is +3
+     - symbol ``p`` in bits ``[2p+1:2p]``
+   * - coefficient ``c``
+     - 10-bit signed, 4 fraction bits (steps of 1/16 sample step)
+     - range -32 to +31.9375
+   * - product ``c d``
+     - 12-bit signed, 4 fraction bits
+     - exact
+   * - tap sum
+     - 15-bit signed, 4 fraction bits
+     - exact for up to 6 taps
+   * - term
+     - ``(sum + 8) >>> 4``, 11-bit signed integer
+     - rounds half up
+   * - reference level ``h``
+     - 7-bit unsigned register
+     - reference of decision ``d`` is ``d h``
+   * - error ``e``
+     - 10-bit signed integer, ``corrected - d h``
+     - exact, never saturates
+   * - regressor ``x``
+     - 3-bit signed: -3, -1, 0, +1, +3
+     - 0 where the decision is unusable or the tap parked
+   * - probe result
+     - 32-bit signed, saturating
+     - sum of ``e x`` over the window
+   * - RLS ``P``
+     - 32-bit signed, 30 fraction bits, saturating
+     - upper triangle stored
+   * - RLS ``w``
+     - 26-bit signed, 18 fraction bits, saturating
+     - coefficient is ``w`` rounded to 4 fraction bits
+
+The corrected sample is ``sat8(sample - term)``, where ``sat8`` clamps to -128
+and 127.
+
+Lane data path
+==============
+
+Cycle numbering
+---------------
+
+A word that is at the west port in lane cycle ``n`` is input word ``n``. It
+is captured at the end of cycle ``n`` and its corrected form, output word
+``n``, leaves the east output register in cycle ``n + 6``. The sample path is
+the port register, four delay registers and the output register.
+
+The tentative decisions for output word ``m`` reach the east port in cycle
+``m + 6 + Mt``, and the final decisions in cycle ``m + 6 + Mf``. ``Mt`` (0 to
+3) and ``Mf`` (0 to 15) are the MLSE's latencies, held in the lane's control
+register. Integration must give ``Mf <= Mt + 12`` so that the two tap ranges
+meet.
+
+Tentative taps
+--------------
+
+The tentative path is five registers from port to port: the port register
+(history word 0), the window, the product, the sum and the output register.
+A tentative word at the port in cycle ``t`` first affects the output in
+cycle ``t + 5``.
+
+The history holds 16 words of 50 decision bits and a valid bit. In the cycle
+in which the window of output word ``n`` is formed (cycle ``n + 2``), history
+word ``k`` holds the tentative word for output word ``n - 5 - Mt - k``.
+
+Tap delay and source
+--------------------
+
+A tap delay ``D`` (200 to 3,200 symbols; values outside are clamped) is split
+as ``D = 25 q + r`` with ``0 <= r < 25``. Symbol ``p`` of output word ``n``
+uses the decision of symbol ``25 n + p - D``. That is symbol ``p - r`` of word
+``n - q`` where ``p >= r``, and symbol ``p - r + 25`` of word ``n - q - 1``
+otherwise. The window therefore needs words ``n - q`` and ``n - q - 1``.
+
+* If ``q <= 19 + Mt`` the tap reads the history (words ``q - 5 - Mt`` and
+  ``q - 4 - Mt``).
+* Otherwise, if ``q >= 8 + Mf``, it reads its SRAM.
+* Otherwise the setting is illegal and the tap contributes nothing.
+
+With ``Mt = 3`` the history covers delays up to 574 symbols. The SRAM covers
+``25 (8 + Mf)`` up to 3,200 symbols.
+
+SRAM taps
+---------
+
+Each lane has ``TAPS`` SRAMs of 128 rows at the top. Every lane cycle the top
+writes the final word that reached the east port in the cycle before (50
+decision bits, bit 50 the final valid, bits 51 to 63 zero) at its write
+pointer, which advances by one row every cycle. The final word of output
+word ``m`` is written at the end of cycle ``m + 7 + Mf``.
+
+Each tap reads one row per cycle at ``write pointer - offset`` and the lane
+keeps the previous row, which gives the two words of the window. The lane
+drives ``offset = q - 7 - Mf`` (1 to 127) for an SRAM tap. The read of the
+row for output word ``n`` happens at the end of cycle ``n``, the data is in
+the lane's port register in cycle ``n + 2`` and joins the window there. A
+read and a write meet on one row only for ``offset = 0``, which the lane
+never drives.
+
+Usable decisions and the fill counter
+-------------------------------------
+
+The fill counter ``F`` counts consecutive valid input words, saturating at
+255. It restarts at 0 on a lane reset, on any input word with ``in_valid``
+low, and while the top's ``fill_clear`` is high (a lane clock that was seen
+stopped, see the section on the stop detector).
+
+``F(n)`` is the count including input word ``n``. The decision for output
+word ``m`` is usable in output word ``n`` only if its stored valid bit is set
+and ``n - m < F(n)``. An unusable decision contributes 0 to the term and
+gives the regressor 0. So after a reset, a gap in ``in_valid`` or a clock
+restart, no decision from before it reaches a term or a capture.
+
+Term, parking and settling
+--------------------------
+
+A tap contributes ``c d`` for each symbol, and 0 where it is parked, where
+the decision is unusable, or while it settles. A tap is parked while it is
+disabled or borrowed by the probe. When a tap's enable, delay, source or
+borrow changes, its contribution and regressors are 0 for the next three
+output words; this hides the window's previous word, which was read under
+the old setting.
+
+The coefficients come from the engine through ``coef_data`` with a 2-bit tag.
+A new set is loaded between two output words and is used from the next word
+on, all taps at once. The tag of the set in use travels with the word to the
+capture.
+
+Error
+-----
+
+The error of symbol ``p`` of output word ``n`` is ``e = corrected - d h``,
+where ``d`` is the tentative decision for that symbol, which reaches the
+port ``Mt + 6`` cycles after the output word. It is valid when input word
+``n`` was valid and the tentative word's valid bit is set.
+
+Capture
+-------
+
+Capture ``i`` (from 0, counted from the release of the lane's reset) is
+taken from output word ``n_i = 64 i + 63`` at symbol ``p_i = i mod 25``. Word
+0 is the input word at the west port in the first lane cycle after the
+lane's reset synchronizer releases. The capture holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - content
+   * - ``ok``
+     - 1
+     - error valid and ``F(n_i) >= 128``
+   * - ``tag``
+     - 2
+     - tag of the coefficient set that formed output word ``n_i``
+   * - ``parked``
+     - ``TAPS``
+     - parked mask of word ``n_i``
+   * - ``x``
+     - 3 per tap
+     - regressor of each tap for symbol ``p_i``
+   * - ``e``
+     - 10
+     - error of symbol ``p_i``
+
+The capture is held unchanged for 64 lane cycles and announced by a toggle.
+It is packed into ``cap_data`` as ``{ok, tag, parked, x[TAPS-1], ..., x[0],
+e}``.
+
+Correlation probe
+-----------------
+
+The probe borrows one tap's window, named in the probe register, and runs
+it at the probe delay. The borrowed tap's term is zero. A measurement sums,
+over ``2^L`` consecutive output words (``L`` from 4 to 15), the products
+``e x`` of all 25 symbols, where ``x`` is the regressor at the probe delay
+and ``e`` the error (0 where either is unusable). The sum saturates at 32
+bits. It starts after the borrowed tap has settled; the first word of the
+window is not fixed relative to the ring frame that started it, because the
+start crosses from ``rclk``. When the window ends the result is held and the
+done flag set, until the next start.
+
+Firmware places a tap by parking it, sweeping the probe delay, and then
+loading the delay of the peak.
+
+RLS engine
+==========
+
+One update per capture
+----------------------
+
+The engine serves one update at a time for any lane, oldest capture first,
+with an initiation interval of at most 6 ``aclk`` cycles at ``TAPS = 4``. An
+update of a lane does not start while that lane's previous update is still
+writing ``P`` and ``w`` back. A capture is dropped, and counted as dropped,
+when its ``ok`` bit is 0, when the lane is not alive, or when the lane is in
+reset. Captures arrive every 30.1 ``aclk`` cycles per lane, so no capture is
+overwritten before it is served.
+
+With ``T = TAPS`` the multiplies per update are 2 for the reciprocal, ``T`` for
+the gain, ``T`` for ``w`` and ``T (T + 1) / 2`` for ``P``: 20 at 4 taps. The
+engine has ``ceil(multiplies / 6)`` pipelined 18 by 18 signed multipliers.
+
+Update arithmetic
+-----------------
+
+All values are integers; ``>>>`` is an arithmetic shift, rounding toward
+minus infinity. ``P`` carries 30 fraction bits, ``w`` 18.
+
+1. Regressors: ``x_i`` from the capture, forced to 0 for a parked tap.
+2. Adjusted error (18-bit signed, 4 fraction bits, saturating):
+   ``e' = 16 e - sum_i (c_i - c_used_i) x_i``, where ``c`` is the set sent
+   last and ``c_used`` the set sent with the capture's tag. The error was
+   measured with ``c_used``, and this brings it to the coefficients the
+   update changes.
+3. ``u_i = sum_j P_ij x_j`` (exact, 37 bits).
+4. ``s = lambda + sum_i x_i u_i``, with ``lambda = 2^30 - 2^(30 - k)``. If
+   ``s < 2^29`` it is set to ``2^29``.
+5. Normalize: ``E`` is the index of the leading one of ``s``;
+   ``m = s >> (E - 16)`` lies in ``[2^16, 2^17)``.
+6. Reciprocal: ``r0 = RECIP[m[15:10]]`` with
+   ``RECIP[i] = floor(2^23 / (129 + 2 i))``; ``t = m r0``;
+   ``d = (2^33 - t) >> 16``; ``r1 = (r0 d) >> 16``.
+7. Gain mantissas: ``su = max(0, L - 16)``, where ``L`` is the index of the
+   leading one of ``OR_i |u_i|`` (0 if all are 0); ``um_i = u_i >>> su``;
+   ``gm_i = (r1 um_i) >>> 17``.
+8. Coefficients: ``w_i += shift(gm_i e', su - E + 15)``, saturated to 26
+   bits, where ``shift(v, a)`` is ``v << a`` for ``a >= 0`` and ``v >>> -a``
+   otherwise.
+9. ``P``: for ``i <= j``, ``Q = P_ij - shift(gm_i um_j, 2 su - E + 1)``, then
+   ``P_ij = sat32(Q + (Q >>> k))``. The add of ``Q >>> k`` is the division by
+   lambda to first order.
+10. Parked taps: ``w_i = 0``, ``P_ii = P0`` and ``P_ij = P_ji = 0`` for
+    ``j != i``. A tap released after parking therefore starts from 0.
+11. Send: ``c_i = sat10((w_i + 2^13) >>> 14)`` with the next tag.
+
+``k`` (the forgetting shift, 4 to 14, ``lambda = 1 - 2^-k``) and the initial
+diagonal ``P0 = 2^(30 - p)`` (``p`` 0 to 7) are ``ring_top`` registers.
+
+Re-initialization
+-----------------
+
+A lane is re-initialized at an ``aclk`` reset, at the end of the lane's own
+reset, and when firmware sets its clear bit: ``P = P0 I``, ``w = 0``, all
+four stored sets 0, tag 0. Then the engine sends an all-zero set with tag 1,
+so lane and engine agree on the coefficients in use whatever the crossing
+held at the reset.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - level
+     - period
+     - setup / hold uncertainty
+     - clocks
+   * - ``lclk0`` to ``lclk3``
+     - top
+     - 0.941 ns
+     - 30 / 10 ps
+     - lane N partition (as ``lclk``), its SRAMs, its top logic
+   * - ``lclk``
+     - ``rce_lane``
+     - 0.941 ns
+     - 30 / 10 ps
+     - every lane register but the ring node and its half of the
+       configuration transfer
+   * - ``aclk``
+     - top
+     - 2.0 ns
+     - 60 / 10 ps
+     - RLS engine, ``aclk`` halves of the crossings, stop detectors
+   * - ``rclk``
+     - both
+     - 10.0 ns
+     - 300 / 10 ps
+     - register ring nodes and held configuration
+
+All clocks are mutually asynchronous, and no generated clock is defined. The
+divided lane clock of the stop detector is data, launched by an ``lclkN``
+register and sampled by a synchronizer.
+
+Resets
+------
+
+Each domain has its own reset port: ``lrst0_n`` to ``lrst3_n``, ``arst_n`` and
+``rrst_n`` at the top, ``lrst_n`` and ``rrst_n`` at the lane. A reset asserts
+asynchronously and is released through a two-stage reset synchronizer in its
+own domain, in each level. All other registers use a synchronous reset or
+none, because ASAP7 has no scan flop with an asynchronous reset.
+
+A reset of another domain reaches running logic only through a two-stage
+synchronizer in the receiving clock, for assertion as well as release. So a
+lane reset never disturbs the ``aclk`` logic that serves the other lanes in
+mid-cycle.
+
+What a reset of one domain alone does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``lrstN_n``
+     - Lane N's pipelines, valids, fill counter, capture counter, pointers,
+       coefficients (0, tag 0) and lane-side crossing halves clear. Its
+       configuration on ``rclk`` is kept and copied in again after the reset.
+       The engine re-initializes the lane when the reset ends and drops its
+       captures while it lasts. The other lanes run on.
+   * - ``arst_n``
+     - The engine and the ``aclk`` halves clear. Every lane is
+       re-initialized and gets an all-zero set when the reset ends. Lanes go
+       on with their last set until then.
+   * - ``rrst_n``
+     - Every ring node and the held configuration return to their defaults,
+       which are then copied into each running lane (taps disabled, probe
+       off). Engine settings return to their defaults.
+
+No port accepts a transfer while the logic behind it is in reset. Each half
+of a crossing is reset by both its domains' resets. After either reset the
+receiving half takes the sender's current toggle as its reference and
+accepts nothing until the sender toggles again.
+
+Modes
+-----
+
+``func`` is the functional mode. In ``shift`` every clock port runs at 10 ns,
+``scan_en`` is 1 by case analysis and every regional gate is forced on
+through its test enable. Setup is signed off at SS (0.63 V, 100 C) and hold
+at SS and FF, with 5% OCV. Power and IR drop use TT.
+
+Clock crossings
+===============
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - from, to
+     - scheme
+   * - capture
+     - ``lclkN`` to ``aclk``
+     - held 64 cycles, toggle through a two-stage synchronizer; the ``aclk``
+       half copies the capture in the cycle the toggle is seen
+   * - coefficients
+     - ``aclk`` to ``lclkN``
+     - set and tag held by the engine at least 8 ``lclk`` cycles, toggle through
+       a two-stage synchronizer, loaded on ``coef_load``
+   * - configuration
+     - ``rclk`` to ``lclk``
+     - held set, request level and acknowledge level, each through a
+       two-stage synchronizer; the ``lclk`` side copies the whole set when
+       it sees the request rise
+   * - status
+     - ``lclk`` to ``rclk``
+     - the same handshake; the ``lclk`` side copies its status at the request,
+       the ``rclk`` side copies it when the acknowledge rises
+   * - stop detector
+     - ``lclkN`` to ``aclk``
+     - divided lane clock through a two-stage synchronizer
+   * - fill clear
+     - ``aclk`` to ``lclkN``
+     - the stop state asserts a reset synchronizer on ``lclkN`` asynchronously;
+       the restarted clock releases it
+   * - engine settings, counters
+     - ``rclk`` and ``aclk``
+     - the same handshake as the configuration
+
+The configuration handshake runs continuously. A ring write to a lane whose
+clock is stopped is kept on ``rclk`` and reaches the lane when its clock runs
+again, so writes made before a lane locks are never lost.
+
+Each crossing has a ``set_max_delay -ignore_clock_latency`` bound of at most
+one lane period (0.941 ns) with ``set_false_path -hold``.
+
+Stop detector
+=============
+
+The stop detector follows the divided-clock sampling of the reference paper
+on clock-generator fault detection ("Low-Overhead Fault Detection and
+Recovery for Clock Generators", section II.A). Each lane clock drives a
+divide-by-16 in ``lclkN`` (high and low for 7.5 ns each), which ``aclk``
+samples through a synchronizer. We divide by 16 rather than 2 because
+``aclk`` is slower than ``lclk``; a divide-by-2 wave at 531 MHz would alias.
+The lane is alive while an edge of the divided wave has been seen within the
+last 8 ``aclk`` cycles.
+
+While a lane is not alive its ``fill_clear`` is held, so its fill counter
+restarts when the clock runs again, and the engine drops its captures until
+the fill has covered the 128 SRAM rows again.
+
+Register ring
+=============
+
+The ring is a byte-wide daisy chain on ``rclk``: ``ring_in`` enters
+``ring_top``, passes ``u_lane0`` to ``u_lane3`` and leaves as ``ring_out``.
+Each node adds exactly one ``rclk`` cycle. The frame and registers are in the
+interface document.
+
+Floorplan and clock plan
+========================
+
+The block is a rectangle with the lanes stacked north to south, the
+``rls_engine`` and ring node in a strip along the north edge, and an east
+column that holds each lane's four SRAMs in mirrored pairs beside its
+memory and crossing logic. The sizes below are recomputed from the first
+synthesis; see the floorplan section of the integration notes.
