@@ -1,0 +1,43 @@
+# Top pins: each lane's ports in its own band, west and east; ring, clocks and scan north
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc port_names {patterns} {
+  set names {}
+  foreach port [get_ports -quiet $patterns] {
+    lappend names [get_name $port]
+  }
+  return $names
+}
+
+set sided {}
+foreach inst [$block getInsts] {
+  if {![regexp {u_lane(\d+)$} [$inst getName] -> index]
+      || [[$inst getMaster] getName] ne "rce_lane"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set low [expr {int(ceil(double([$box yMin]) / $dbu))}]
+  set high [expr {int(floor(double([$box yMax]) / $dbu))}]
+  set west [port_names [list in${index}_* lclk${index} lrst${index}_n]]
+  set east [port_names [list out${index}_* tent${index}_* final${index}_*]]
+  set_io_pin_constraint -pin_names $west -region left:$low-$high
+  set_io_pin_constraint -pin_names $east -region right:$low-$high
+  lappend sided {*}$west {*}$east
+}
+set north [port_names {ring_* aclk rclk arst_n rrst_n scan_*}]
+set_io_pin_constraint -pin_names $north -region top:*
+lappend sided {*}$north
+
+set missing {}
+foreach port [get_ports *] {
+  if {[lsearch -exact $sided [get_name $port]] < 0} {
+    lappend missing [get_name $port]
+  }
+}
+if {[llength $missing] > 0} {
+  utl::error FLW 941 "ports without a side: $missing"
+}
+
+place_pins -hor_layers $::env(PIN_LAYERS_H) -ver_layers $::env(PIN_LAYERS_V) -corner_avoidance 2.0

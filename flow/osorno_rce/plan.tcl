@@ -1,0 +1,21 @@
+# Top floorplan sizes in um
+
+set site_width   0.054
+set row_height   0.270
+set margin_x     1.080
+set margin_y     1.080
+
+# The north strip holds the engine and the ring node; each lane band is the
+# lane and a channel to its south that carries lclkN east to the column.
+set north_strip  20.0
+set lane_channel 6.0
+
+# West ports reach the lane over a few port buffers; the lane's east pins face
+# the SRAM column across a gap for the read buses.
+set west_gap     4.0
+set column_gap   4.0
+set sram_channel 6.0
+set east_gap     4.5
+
+# rows kept clear around every macro
+set macro_halo   1.0

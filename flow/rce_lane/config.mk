@@ -1,0 +1,47 @@
+# Lane partition rce_lane, hardened once and placed four times at the top
+
+export DESIGN_NAME     = rce_lane
+export DESIGN_NICKNAME = rce_lane
+export PLATFORM        = asap7
+export FLOW_VARIANT    = base
+
+export SYNTH_NETLIST_FILES = $(LEVEL_BUILD)/synth.v
+export VERILOG_FILES       = $(SYNTH_NETLIST_FILES)
+export SDC_FILE            = $(LEVEL_SDC)
+
+# libraries: LVT first gives flops, taps, ties and clock buffers
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# floorplan
+include $(LEVEL_BUILD)/die.mk
+export FOOTPRINT_TCL      = $(FLOW_DIR)/rce_lane/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/rce_lane/post_floorplan.tcl
+export PIN_LAYERS_H       = M4 M6
+export PIN_LAYERS_V       = M5
+export IO_PLACER_H        = $(PIN_LAYERS_H)
+export IO_PLACER_V        = $(PIN_LAYERS_V)
+export SCAN_ENABLE_PORT   = scan_en
+export CLOCK_GATE_PATTERN = *u_cg_*
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M6
+
+# power grid
+export PDN_TCL      = $(FLOW_DIR)/rce_lane/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/common/hooks/post_pdn.tcl
+
+# placement
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT        = 100
+export HOLD_SLACK_MARGIN      = 20
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/common/hooks/post_global_place.tcl
+export POST_RESIZE_TCL        = $(FLOW_DIR)/common/hooks/post_resize.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/common/hooks/post_detail_place.tcl
+
+# abstract for the top
+export ABSTRACT_SOURCE = 3_place

@@ -1,0 +1,5 @@
+# After the outline: scan flops, the clock gate bank, and the stage's DEF
+
+source $::env(FLOW_DIR)/common/scan_swap.tcl
+source $::env(FLOW_DIR)/common/clock_gate_bank.tcl
+write_def $::env(RESULTS_DIR)/2_1_floorplan.def

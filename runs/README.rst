@@ -1,0 +1,91 @@
+===========
+Run records
+===========
+
+Each run that decided something has a record here. Slack is at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV from the constraints, ideal clocks and
+placement parasitics. Placement runs stop at the stock flow's ``3_place``
+(global placement, repair and detailed placement), so no run has routing
+overflow or DRC figures yet; the overflow column gives the global placer's
+final density overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - ``lane-synth-1``
+     - ``rce_lane``
+     - synthesis
+     - -14.7 (estimate)
+     - -76.1 (estimate)
+     - not timed
+     - none
+     - none
+     - 4,352 cells
+   * - ``lane-place-1``
+     - ``rce_lane``
+     - ``3_place``
+     - +32.8
+     - 0.0
+     - +17.4
+     - 0.0996
+     - not routed
+     - 5,087 cells in a 9,447 core
+   * - ``top-synth-1``
+     - ``osorno_rce``
+     - synthesis
+     - -2 (estimate, ``aclk``)
+     - not reported
+     - not timed
+     - none
+     - none
+     - 7,597 with macros
+   * - ``top-place-1``
+     - ``osorno_rce``
+     - ``3_place``
+     - -35.2
+     - -35.2
+     - +17.4
+     - 0.0990
+     - not routed
+     - 4,618 cells in a 62,792 core
+   * - ``lane-place-2``
+     - ``rce_lane``
+     - ``3_place``
+     - +19.8
+     - 0.0
+     - +17.4
+     - 0.0986
+     - not routed
+     - 4,957 cells in a 9,215 core
+   * - ``top-place-2``
+     - ``osorno_rce``
+     - ``3_place``
+     - +35.0
+     - 0.0
+     - +16.2
+     - not read
+     - not routed
+     - 4,640 cells in a 61,565 core
+   * - ``lane-ci-1``
+     - ``rce_lane``
+     - global placement, checks, equivalence
+     - not reported
+     - not reported
+     - not reported
+     - 0.0996
+     - not routed
+     - as ``lane-place-1``
+
+Records: ``lane-synth-1.rst``, ``lane-place-1.rst``, ``top-place-1.rst`` (with
+``top-synth-1``), ``place-2.rst`` (both levels on the next lane RTL) and
+``lane-ci-1.rst``. Commands are given in each; all runs
+used 8 threads.
