@@ -1,0 +1,147 @@
+// Capture and coefficient crossings between one lane clock and aclk.
+//
+// The lane holds each capture for 64 cycles and flips cap_toggle, and the aclk
+// half copies the capture when it sees the synchronized toggle change. For the
+// other direction the engine holds a set and pulses coef_send, the aclk half
+// flips a toggle, and the lane half pulses coef_load when it sees the change.
+// A send that comes before the lane half has taken the last toggle flips it
+// again once the lane half has, so the lane always ends on the latest set.
+// Each half is held in reset by both resets and keeps following the sender's
+// toggle meanwhile, so it takes nothing that was sent before its reset ended.
+
+module lane_bridge
+  import rce_pkg::*;
+(
+  // lane side
+  input  logic                   lclk,
+  input  logic                   lane_rst_n,
+  input  logic                   lrst_n,
+  input  logic [CAP_W-1:0]       cap_data,
+  input  logic                   cap_toggle,
+  output logic [COEF_W*TAPS-1:0] coef_data,
+  output logic [TAG_W-1:0]       coef_tag,
+  output logic                   coef_load,
+
+  // engine side
+  input  logic                   aclk,
+  input  logic                   capture_clk,
+  input  logic                   aclk_rst_n,
+  input  logic                   arst_n,
+  output logic                   capture_enable,
+  output logic                   cap_valid,
+  output logic [CAP_W-1:0]       cap_copy,
+  input  logic [COEF_W*TAPS-1:0] coef_set,
+  input  logic [TAG_W-1:0]       coef_set_tag,
+  input  logic                   coef_send,
+  output logic                   lane_in_reset,
+  output logic                   lane_clear
+);
+
+  logic lane_running;
+  logic lane_running_last;
+  logic aclk_ready;
+  logic capture_seen;
+  logic capture_late;
+  logic capture_reference;
+  logic coef_toggle;
+  logic coef_taken;
+  logic coef_pending;
+  logic coef_resend;
+
+  logic aclk_running;
+  logic lane_ready;
+  logic coef_seen;
+  logic coef_late;
+  logic coef_reference;
+
+  // lane reset seen in aclk
+  rce_sync #(.W(1)) u_lane_reset_sync (
+    .clk(aclk),
+    .d  (lrst_n),
+    .q  (lane_running)
+  );
+
+  assign aclk_ready = aclk_rst_n & lane_running;
+  assign lane_in_reset = ~lane_running;
+
+  always_ff @(posedge aclk) begin
+    lane_running_last <= lane_running;
+    lane_clear <= aclk_rst_n & lane_running & ~lane_running_last;
+  end
+
+  // capture toggle into aclk
+  rce_sync #(.W(1)) u_capture_sync (
+    .clk(aclk),
+    .d  (cap_toggle),
+    .q  (capture_seen)
+  );
+
+  // The change is taken one stage after the synchronizer, so that a toggle
+  // flipped by a lane reset always arrives after the reset itself, even when
+  // the two synchronizers resolve on different edges.
+  always_ff @(posedge aclk) begin
+    capture_late <= capture_seen;
+    capture_reference <= capture_late;
+    capture_enable <= aclk_ready & (capture_late ^ capture_reference);
+    cap_valid <= aclk_ready & capture_enable;
+  end
+
+  // capture copy
+  always_ff @(posedge capture_clk) begin
+    cap_copy <= cap_data;
+  end
+
+  // coefficient toggle
+  // A lane reset blocks sends but leaves the toggle as it is, so the lane
+  // half never sees a change that the reset alone made. A send while the last
+  // toggle is still on its way is held back and flipped after it, because two
+  // quick flips, or two while the lane clock stops, would cancel out.
+  rce_sync #(.W(1)) u_taken_sync (
+    .clk(aclk),
+    .d  (coef_reference),
+    .q  (coef_taken)
+  );
+
+  assign coef_pending = coef_toggle ^ coef_taken;
+
+  always_ff @(posedge aclk) begin
+    if (!aclk_rst_n) begin
+      coef_toggle <= 1'b0;
+      coef_resend <= 1'b0;
+    end else if (!lane_running) begin
+      coef_resend <= 1'b0;
+    end else if (coef_pending) begin
+      coef_resend <= coef_resend | coef_send;
+    end else if (coef_send || coef_resend) begin
+      coef_toggle <= ~coef_toggle;
+      coef_resend <= 1'b0;
+    end
+  end
+
+  // aclk reset seen in the lane clock
+  rce_sync #(.W(1)) u_aclk_reset_sync (
+    .clk(lclk),
+    .d  (arst_n),
+    .q  (aclk_running)
+  );
+
+  assign lane_ready = lane_rst_n & aclk_running;
+
+  // coefficient toggle into the lane clock
+  rce_sync #(.W(1)) u_coef_sync (
+    .clk(lclk),
+    .d  (coef_toggle),
+    .q  (coef_seen)
+  );
+
+  always_ff @(posedge lclk) begin
+    coef_late <= coef_seen;
+    coef_reference <= coef_late;
+    coef_load <= lane_ready & (coef_late ^ coef_reference);
+  end
+
+  // set and tag straight from the engine registers
+  assign coef_data = coef_set;
+  assign coef_tag = coef_set_tag;
+
+endmodule

@@ -1,0 +1,54 @@
+// P, w and the last four sent sets of one lane, each group on its own gated clock
+
+module rls_lane_state
+  import rce_pkg::*;
+  import rls_pkg::*;
+(
+  input  logic [GROUPS-1:0]                  group_clk,
+  input  logic [TAPS-1:0][P_W-1:0]           result,
+  input  logic [TAPS-1:0][COEF_W-1:0]        coef,
+  input  logic                               clear,
+  output logic [P_ENTRIES-1:0][P_W-1:0]      p,
+  output logic [TAPS-1:0][W_W-1:0]           w,
+  output logic [3:0][TAPS*COEF_W-1:0]        sets,
+  output logic [TAG_W-1:0]                   tag,
+  output logic [3:0]                         known
+);
+
+  // P entries, each written by the multiplier of its slot
+  for (genvar e = 0; e < P_ENTRIES; e++) begin : g_entry
+    localparam int GROUP = slot_group(entry_slot(e));
+    localparam int MULT = entry_mult(e);
+
+    logic [P_W-1:0] entry;
+
+    always_ff @(posedge group_clk[GROUP]) begin
+      entry <= result[MULT];
+    end
+
+    assign p[e] = entry;
+  end
+
+  // w and the sent sets, sets[0] sent last
+  always_ff @(posedge group_clk[W_GROUP]) begin
+    for (int i = 0; i < TAPS; i++) begin
+      w[i] <= result[i][W_W-1:0];
+    end
+    sets[0] <= coef;
+    sets[1] <= sets[0];
+    sets[2] <= sets[1];
+    sets[3] <= sets[2];
+  end
+
+  // A clear leaves only the zero set of tag 1, so older tags read as zero.
+  always_ff @(posedge group_clk[W_GROUP]) begin
+    if (clear) begin
+      tag <= TAG_W'(1);
+      known <= 4'b0001;
+    end else begin
+      tag <= tag + TAG_W'(1);
+      known <= {known[2:0], 1'b1};
+    end
+  end
+
+endmodule
