@@ -319,8 +319,11 @@ other directly or with gaps. Each node passes every byte on one cycle later.
      - data bits 7 to 0
 
 ``ring_top`` is node 0 and lane N is node ``N + 1``. On a read the addressed
-node replaces bytes 2 and 3 with the register's value as they pass. On a
-write the register takes the data with byte 3. An address that holds no
+node replaces bytes 2 and 3 with the register's value as they pass; the
+value is taken whole when byte 2 passes. On a write the register takes the
+data one ``rclk`` cycle after byte 3. The broadcast bit applies to writes to
+lane nodes only; reads go by hop count, and ``ring_top`` ignores it. Bytes
+with ``ring_in_valid`` low pass through unchanged. An address that holds no
 register reads 0 and ignores writes. A frame leaves ``ring_out`` five cycles
 after it entered.
 

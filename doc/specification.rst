@@ -34,16 +34,39 @@ lane and leaves the throughput unchanged.
 
    * - level
      - instances
-     - planned cells
+     - first plan
+     - first synthesis
+     - corrected plan
    * - ``osorno_rce``
      - 1
-     - 16,000 of its own, about 100,000 placed in all
+     - 16,000 of its own
+     - 21,013 of its own
+     - 21,000 of its own, about 150,000 placed in all
    * - ``rce_lane``
      - 4
      - 21,000 each
+     - 27,656 each, 7,405 registers
+     - 28,000 each
 
-The cell counts of the first synthesis and the outline derived from them are
-recorded in the section on the floorplan.
+The first synthesis of both levels came out over the first plan, and
+``TAPS`` stays at 4: the 16 SRAMs of the requirements are one per tap per
+lane, and at 3 taps the lane would still be over its plan. So the planned
+sizes are corrected instead, for these reasons.
+
+* The error of each symbol needs the tentative decision ``Mt + 6`` cycles
+  after its output word, so the corrected words wait in a 4-word line (800
+  registers) that the first plan left out, and all 25 error subtractors are
+  built for the probe.
+* The probe keeps its regressors in an 8-stage line to meet its error.
+* Each tap has setup logic (the division of the delay by 25, the source
+  choice, the SRAM offset and the settle count), about 430 cells a tap.
+* ASAP7's scan flops have only an inverted output, which costs an inverter
+  on many register outputs.
+* In the RLS engine, ``u = P x`` is built as adders for every entry (about
+  2,500 cells), and the lane's state is read through 4-to-1 multiplexers of
+  624 bits (about 2,000 cells).
+
+The counts and outlines of each run are in the run records.
 
 Number formats
 ==============
@@ -162,8 +185,9 @@ Usable decisions and the fill counter
 
 The fill counter ``F`` counts consecutive valid input words, saturating at
 255. It restarts at 0 on a lane reset, on any input word with ``in_valid``
-low, and while the top's ``fill_clear`` is high (a lane clock that was seen
-stopped, see the section on the stop detector).
+low, and on any input word at the west port while the top's ``fill_clear``
+is high (a lane clock that was seen stopped, see the section on the stop
+detector).
 
 ``F(n)`` is the count including input word ``n``. The decision for output
 word ``m`` is usable in output word ``n`` only if its stored valid bit is set
@@ -176,10 +200,11 @@ Term, parking and settling
 
 A tap contributes ``c d`` for each symbol, and 0 where it is parked, where
 the decision is unusable, or while it settles. A tap is parked while it is
-disabled or borrowed by the probe. When a tap's enable, delay, source or
-borrow changes, its contribution and regressors are 0 for the next three
-output words; this hides the window's previous word, which was read under
-the old setting.
+disabled or borrowed by the probe. When a tap's enable, clamped delay,
+source or borrow changes, or ``Mt`` or ``Mf`` changes, its contribution and
+regressors are 0 for the next three output words; this hides the window's
+previous word, which was read under the old setting. A tap that does not
+read its SRAM drives offset 1, so offset 0 is never driven.
 
 The coefficients come from the engine through ``coef_data`` with a 2-bit tag.
 A new set is loaded between two output words and is used from the next word
@@ -224,7 +249,9 @@ lane's reset synchronizer releases. The capture holds:
      - 10
      - error of symbol ``p_i``
 
-The capture is held unchanged for 64 lane cycles and announced by a toggle.
+The capture is held unchanged for 64 lane cycles and announced by a toggle:
+``cap_data`` and ``cap_toggle`` change together at the end of lane cycle
+``n_i + 11``. Both reset to 0.
 It is packed into ``cap_data`` as ``{ok, tag, parked, x[TAPS-1], ..., x[0],
 e}``.
 
@@ -236,10 +263,14 @@ it at the probe delay. The borrowed tap's term is zero. A measurement sums,
 over ``2^L`` consecutive output words (``L`` from 4 to 15), the products
 ``e x`` of all 25 symbols, where ``x`` is the regressor at the probe delay
 and ``e`` the error (0 where either is unusable). The sum saturates at 32
-bits. It starts after the borrowed tap has settled; the first word of the
-window is not fixed relative to the ring frame that started it, because the
-start crosses from ``rclk``. When the window ends the result is held and the
-done flag set, until the next start.
+bits. A write of ``PROBE_CTRL`` with the start bit set starts a measurement. The
+window begins at the first output word after the start has reached the
+probe whose borrowed window is settled and legal, and covers ``2^L``
+consecutive words. The first word of the window is therefore not fixed
+relative to the ring frame, because the start crosses from ``rclk``. During
+the measurement ``PROBE_HI`` and ``PROBE_LO`` show the running sum; when the
+window ends the result is held and the done flag set until the next start.
+With no tap borrowed the probe stays running and measures nothing.
 
 Firmware places a tap by parking it, sweeping the probe delay, and then
 loading the delay of the peak.
@@ -250,17 +281,26 @@ RLS engine
 One update per capture
 ----------------------
 
-The engine serves one update at a time for any lane, oldest capture first,
-with an initiation interval of at most 6 ``aclk`` cycles at ``TAPS = 4``. An
-update of a lane does not start while that lane's previous update is still
-writing ``P`` and ``w`` back. A capture is dropped, and counted as dropped,
-when its ``ok`` bit is 0, when the lane is not alive, or when the lane is in
-reset. Captures arrive every 30.1 ``aclk`` cycles per lane, so no capture is
-overwritten before it is served.
+The engine serves one update at a time for any lane, with an initiation
+interval of 6 ``aclk`` cycles: an update starts only on phase 0 of a
+free-running six-cycle count. Service is oldest capture first, and captures
+that arrive in one cycle go to the lower lane first. A lane whose previous
+update is still writing ``P`` and ``w`` back is passed over for the next
+oldest, so no update reads state that is about to change.
+
+A capture is dropped, and counted as dropped, when its ``ok`` bit is 0, or
+when at its arrival the lane is not alive, is in reset, is disabled in
+``RLS_CTRL``, or is being re-initialized. Captures arrive every 30.1 ``aclk``
+cycles per lane and four intervals take 24, so a capture is always served
+before the next one of its lane. Should a second capture arrive first all
+the same, it replaces the first, which counts as dropped. ``UPDATES_N``
+counts at the last write-back of an update.
 
 With ``T = TAPS`` the multiplies per update are 2 for the reciprocal, ``T`` for
 the gain, ``T`` for ``w`` and ``T (T + 1) / 2`` for ``P``: 20 at 4 taps. The
-engine has ``ceil(multiplies / 6)`` pipelined 18 by 18 signed multipliers.
+engine has ``ceil(multiplies / 6)`` pipelined 18 by 18 signed multipliers, and
+an elaboration check stops the build if four intervals do not fit in 30
+cycles for the configured ``TAPS``.
 
 Update arithmetic
 -----------------
@@ -268,8 +308,10 @@ Update arithmetic
 All values are integers; ``>>>`` is an arithmetic shift, rounding toward
 minus infinity. ``P`` carries 30 fraction bits, ``w`` 18.
 
-1. Regressors: ``x_i`` from the capture, forced to 0 for a parked tap.
-2. Adjusted error (18-bit signed, 4 fraction bits, saturating):
+1. Regressors: ``x_i`` from the capture, forced to 0 for a parked tap. The
+   unused codes 2, -2 and -4 count as 0.
+2. Adjusted error (18-bit signed, 4 fraction bits; it cannot exceed 2^17 in
+   magnitude for up to 6 taps, so it is not saturated):
    ``e' = 16 e - sum_i (c_i - c_used_i) x_i``, where ``c`` is the set sent
    last and ``c_used`` the set sent with the capture's tag. The error was
    measured with ``c_used``, and this brings it to the coefficients the
@@ -296,16 +338,25 @@ minus infinity. ``P`` carries 30 fraction bits, ``w`` 18.
 11. Send: ``c_i = sat10((w_i + 2^13) >>> 14)`` with the next tag.
 
 ``k`` (the forgetting shift, 4 to 14, ``lambda = 1 - 2^-k``) and the initial
-diagonal ``P0 = 2^(30 - p)`` (``p`` 0 to 7) are ``ring_top`` registers.
+diagonal ``P0 = 2^(30 - p)`` (``p`` 0 to 7) are ``ring_top`` registers, taken
+when the update starts. A set not sent since the last re-initialization
+counts as all zero in step 2.
 
 Re-initialization
 -----------------
 
 A lane is re-initialized at an ``aclk`` reset, at the end of the lane's own
-reset, and when firmware sets its clear bit: ``P = P0 I``, ``w = 0``, all
-four stored sets 0, tag 0. Then the engine sends an all-zero set with tag 1,
-so lane and engine agree on the coefficients in use whatever the crossing
-held at the reset.
+reset, and when firmware writes its bit in ``RLS_CLEAR``: ``P = P0 I``,
+``w = 0``, all four stored sets 0, tag 0. Then the engine sends an all-zero set
+with tag 1, so lane and engine agree on the coefficients in use whatever the
+crossing held at the reset.
+
+A re-initialization takes an update slot of its own, ahead of any capture,
+and all idle lanes waiting for one share a slot, so after an ``aclk`` reset
+the four lanes get their zero sets together. An update that has already
+started when its lane is cleared completes, sends and counts, and the
+re-initialization follows it. Captures of the lane that arrive from the
+clear until the re-initialization's slot ends are dropped and counted.
 
 Clocks, resets and modes
 ========================
@@ -380,6 +431,15 @@ What a reset of one domain alone does:
        which are then copied into each running lane (taps disabled, probe
        off). Engine settings return to their defaults.
 
+Each reset must be held low for at least 8 ns (four ``aclk`` cycles), so
+that every synchronizer that carries it to another domain sees it.
+
+While a lane is in reset its memory logic at the top is stopped as well:
+the SRAMs are neither written nor read, and the write pointer restarts when
+the reset ends. The fill counter masks the rows written before. A lane in
+reset counts as alive for the stop detector, so its ``fill_clear`` is not
+raised by a long reset.
+
 No port accepts a transfer while the logic behind it is in reset. Each half
 of a crossing is reset by both its domains' resets. After either reset the
 receiving half takes the sender's current toggle as its reference and
@@ -408,8 +468,11 @@ Clock crossings
        half copies the capture in the cycle the toggle is seen
    * - coefficients
      - ``aclk`` to ``lclkN``
-     - set and tag held by the engine at least 8 ``lclk`` cycles, toggle through
-       a two-stage synchronizer, loaded on ``coef_load``
+     - set and tag held by the engine, toggle through a two-stage
+       synchronizer, loaded on ``coef_load``; the lane side's copy of the
+       toggle returns to ``aclk``, and a set sent before the last toggle has
+       returned waits for it, so a toggle never changes twice while the
+       lane clock is stopped
    * - configuration
      - ``rclk`` to ``lclk``
      - held set, request level and acknowledge level, each through a
@@ -441,8 +504,9 @@ Stop detector
 =============
 
 The stop detector follows the divided-clock sampling of the reference paper
-on clock-generator fault detection ("Low-Overhead Fault Detection and
-Recovery for Clock Generators", section II.A). Each lane clock drives a
+on clock-generator fault detection ("A Low Overhead Fault Detection and
+Recovery Method for the Faults in Clock Generators", section II.A, the
+building block circuit). Each lane clock drives a
 divide-by-16 in ``lclkN`` (high and low for 7.5 ns each), which ``aclk``
 samples through a synchronizer. We divide by 16 rather than 2 because
 ``aclk`` is slower than ``lclk``; a divide-by-2 wave at 531 MHz would alias.
