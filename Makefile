@@ -1,9 +1,13 @@
-# Osorno-RCE implementation: synthesis and placement of rce_lane and osorno_rce
+# Osorno-RCE implementation: rce_lane and osorno_rce from synthesis to GDS
 #
 #   make synth LEVEL=rce_lane       netlist in build/rce_lane/synth.v
 #   make place LEVEL=rce_lane       placed layout in build/rce_lane/placed.def
-#   make abstract                   LEF and slow-corner view of the placed lane
-#   make place LEVEL=osorno_rce     the top, with the lane as a macro
+#   make final LEVEL=rce_lane       tree, routing, fill and GDS (build/rce_lane/final.*)
+#   make abstract                   the routed lane's LEF and Liberty at three corners
+#   make final LEVEL=osorno_rce     the top, with the lane as a macro
+#   make measure                    clock, gating, threshold, area and flat timing checks
+#   make signoff                    all of it, then both sign-off runs
+#   make handoff                    views of both levels in build/handoff
 #   make ci-flow                    lane to global placement, checks, equivalence
 
 SHELL := /bin/bash
@@ -34,6 +38,8 @@ slow_libs = $(foreach vt,$(VTS),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.l
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+# cell libraries of one corner: slow, typical or fast
+corner_libs = $(subst _SS_,_$(if $(filter fast,$(1)),FF,$(if $(filter typical,$(1)),TT,SS))_,$(slow_libs))
 TECH_LEF  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
@@ -44,6 +50,8 @@ SRAM_LIB  ?= $(firstword $(wildcard $(ROOT)/macros/$(SRAM)/$(SRAM).lib) $(LIB_DI
 LANE_BUILD := $(ROOT)/build/rce_lane
 LANE_LEF   := $(LANE_BUILD)/abstract/rce_lane.lef
 LANE_LIB   := $(LANE_BUILD)/abstract/rce_lane_slow.lib
+LANE_LIB_FAST := $(LANE_BUILD)/abstract/rce_lane_fast.lib
+LANE_GDS   := $(LANE_BUILD)/final.gds
 
 # The platform's list adds SDF* (needed here after the scan swap); DFFHQx4 and
 # DFFLQx4 have no scan twin, and clock gates stay as the RTL instantiates them.
@@ -77,7 +85,7 @@ ORFS_RESULTS  = $(ORFS_WORK)/results/asap7/$(LEVEL)/base
 ORFS_LOGS     = $(ORFS_WORK)/logs/asap7/$(LEVEL)/base
 ORFS_VARS = -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/$(LEVEL)/config.mk \
   WORK_HOME=$(ORFS_WORK) FLOW_DIR=$(FLOW_DIR) LEVEL_BUILD=$(BUILD) LEVEL_SDC=$(SDC) \
-  LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB) SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) \
+  LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB) LANE_LIB_FAST=$(LANE_LIB_FAST) LANE_GDS=$(LANE_GDS) SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" $(PNR_FLOW_VARS)
 ORFS_SKIP_SYNTH = -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
@@ -102,7 +110,7 @@ synth: $(BUILD)/synth.v
 
 # floorplan outline from the netlist (the top's comes from its macros)
 SIZE_SCRIPT = flow/$(if $(filter rce_lane,$(LEVEL)),common,osorno_rce)/size_die.tcl
-$(BUILD)/die.mk: $(BUILD)/synth.v $(SIZE_SCRIPT) $(EXTRA_LEFS)
+$(BUILD)/die.mk: $(BUILD)/synth.v $(SIZE_SCRIPT) $(EXTRA_LEFS) $(if $(filter osorno_rce,$(LEVEL)),flow/osorno_rce/plan.tcl)
 	export TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $(EXTRA_LEFS)" NETLIST=$< DESIGN_NAME=$(LEVEL) FLOW_DIR=$(FLOW_DIR) \
 	  START_UTILIZATION=0.52 WIDTH_OVER_HEIGHT=2.0 DIE_MK=$@.tmp; \
 	$(PNR_EXE) -exit $(SIZE_SCRIPT) \
@@ -110,9 +118,12 @@ $(BUILD)/die.mk: $(BUILD)/synth.v $(SIZE_SCRIPT) $(EXTRA_LEFS)
 	mv $@.tmp $@
 	cat $@
 
-# placement through the stock flow
-PLACE_INPUTS = $(BUILD)/synth.v $(BUILD)/die.mk $(SDC) $(sort $(wildcard flow/common/*.tcl flow/common/hooks/*.tcl)) \
-  $(wildcard flow/$(LEVEL)/*) tools/tools.mk $(if $(filter osorno_rce,$(LEVEL)),$(LANE_LEF) $(LANE_LIB))
+# placement through the stock flow; the tree and routing scripts have a stamp of their own
+ROUTE_FILES = flow/$(LEVEL)/route.mk $(addprefix flow/common/hooks/,pre_cts.tcl post_cts.tcl pre_global_route.tcl post_global_route.tcl \
+  post_detail_route.tcl) flow/common/clock_balance.tcl
+PLACE_INPUTS = $(BUILD)/synth.v $(BUILD)/die.mk $(SDC) $(filter-out $(ROUTE_FILES) flow/common/write_views.tcl,$(sort $(wildcard \
+  flow/common/*.tcl flow/common/hooks/*.tcl)) $(wildcard flow/$(LEVEL)/*)) tools/tools.mk \
+  $(if $(filter osorno_rce,$(LEVEL)),$(LANE_LEF) $(LANE_LIB) $(LANE_LIB_FAST))
 
 # one stamp for each flow folder, so that CI and full runs keep their own
 PLACE_STAMP = $(ORFS_WORK).inputs
@@ -152,20 +163,180 @@ $(BUILD)/placed.png: $(BUILD)/placed.def flow/common/save_image.py
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(EXTRA_LEFS)" -rd png=$(BUILD)/placed.png > $(BUILD)/image.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/image.log; exit 1; }
 
-# lane views for the top, at the slow corner alone
-abstract: $(LANE_LEF) $(LANE_LIB)
-$(LANE_LEF) $(LANE_LIB) &: $(LANE_BUILD)/placed.def
-	$(MAKE) LEVEL=rce_lane abstract-views
+# clock tree, routing and the finished layout, from the placed database
+# A changed tree or routing script reruns these stages alone.
+ROUTE_STAMP = $(ORFS_WORK).route.inputs
+$(ROUTE_STAMP): FORCE
+	@STAMP_SETTINGS="$(subst ",,$(ORFS_VARS))" scripts/stamp_inputs.sh $@ $(ROUTE_FILES)
 
-.PHONY: abstract-views
-abstract-views:
-	cp $(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place_abstract.odb
-	grep -v 'set_driving_cell' $(SDC) > $(ORFS_RESULTS)/3_place_abstract.sdc
-	SDC_WITHOUT_DRIVERS=1 $(MAKE) $(ORFS_VARS) $(ORFS_SKIP_SYNTH) CORNERS=slow ABSTRACT_SOURCE=3_place_abstract \
-	  do-generate_abstract > $(BUILD)/abstract.log 2>&1 || { tail -n 30 $(BUILD)/abstract.log; exit 1; }
-	mkdir -p $(BUILD)/abstract
-	cp $(ORFS_RESULTS)/rce_lane.lef $(BUILD)/abstract/rce_lane.lef
-	cp $(ORFS_RESULTS)/rce_lane_slow.lib $(BUILD)/abstract/rce_lane_slow.lib
+ORFS_STAGE = $(MAKE) $(ORFS_VARS) $(ORFS_SKIP_SYNTH)
+
+$(BUILD)/cts.def: $(BUILD)/placed.def $(ROUTE_STAMP)
+	rm -f $(ORFS_RESULTS)/[456]_* $(ORFS_LOGS)/[456]_*
+	$(ORFS_STAGE) cts > $(BUILD)/cts.log 2>&1 || { tail -n 40 $(BUILD)/cts.log; exit 1; }
+	cp $(ORFS_RESULTS)/4_cts.def $@
+
+# Detailed routing starts only from a global route without overflow.
+$(BUILD)/grt.def: $(BUILD)/cts.def
+	$(ORFS_STAGE) grt > $(BUILD)/grt.log 2>&1 || { tail -n 40 $(BUILD)/grt.log; exit 1; }
+	python3 scripts/check_global_route.py $(ORFS_LOGS)/5_1_grt.log
+	cp $(ORFS_RESULTS)/5_1_grt.def $@
+
+$(BUILD)/route.def: $(BUILD)/grt.def
+	$(ORFS_STAGE) route > $(BUILD)/route.log 2>&1 || { tail -n 40 $(BUILD)/route.log; exit 1; }
+	cp $(ORFS_RESULTS)/5_2_route.def $@
+
+FINAL_FILES = $(addprefix $(BUILD)/final.,def gds v sdc spef odb)
+$(FINAL_FILES) &: $(BUILD)/route.def $(if $(filter osorno_rce,$(LEVEL)),$(LANE_GDS))
+	$(ORFS_STAGE) finish > $(BUILD)/finish.log 2>&1 || { tail -n 40 $(BUILD)/finish.log; exit 1; }
+	for kind in def gds v sdc spef odb; do cp $(ORFS_RESULTS)/6_final.$$kind $(BUILD)/final.$$kind; done
+
+.PHONY: cts grt route final
+cts: $(BUILD)/cts.def
+grt: $(BUILD)/grt.def $(BUILD)/congestion.png
+
+# congestion map of the global route, from its guides
+ROUTING_TOP = $(if $(filter osorno_rce,$(LEVEL)),M7,M6)
+$(BUILD)/congestion.png: $(BUILD)/grt.def scripts/congestion_map.py
+	cd scripts && python3 congestion_map.py --guide $(ORFS_RESULTS)/route.guide --def $< --tech $(TECH_LEF) \
+	  $(addprefix --lef ,$(EXTRA_LEFS)) --top-layer $(ROUTING_TOP) --png $@ | tee $(BUILD)/congestion.txt
+route: $(BUILD)/route.def
+final: $(FINAL_FILES) $(BUILD)/final.png $(BUILD)/congestion.png $(BUILD)/reports/place_summary.txt
+
+$(BUILD)/final.png: $(BUILD)/final.def flow/common/save_image.py
+	klayout -zz -r $(FLOW_DIR)/common/save_image.py -rd def_file=$(BUILD)/final.def \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(EXTRA_LEFS)" -rd png=$@ > $(BUILD)/final_image.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/final_image.log; exit 1; }
+
+# views of a finished level: its abstract, and Liberty at each corner in a
+# session of its own, from its constraints without the driving cells
+VIEW_CORNERS := slow typical fast
+VIEW_DIR      = $(BUILD)/abstract
+VIEW_FILES    = $(VIEW_DIR)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(LEVEL)_$(corner).lib)
+view_libs     = $(call corner_libs,$(1)) $(if $(filter osorno_rce,$(LEVEL)),$(SRAM_LIB) $(LANE_BUILD)/abstract/rce_lane_$(1).lib)
+
+define write_view
+	export VIEW_NAME=$(LEVEL) VIEW_CORNER=$(1) VIEW_LIBS="$(call view_libs,$(1))" VIEW_DIR=$(VIEW_DIR) \
+	  VIEW_ODB=$(BUILD)/final.odb VIEW_SPEF=$(BUILD)/final.spef VIEW_SDC=$(VIEW_DIR)/$(LEVEL)_views.sdc \
+	  VIEW_LEF=$(if $(filter slow,$(1)),1,0); \
+	$(PNR_EXE) -exit $(FLOW_DIR)/common/write_views.tcl > $(BUILD)/views_$(1).log 2>&1 \
+	  || { tail -n 20 $(BUILD)/views_$(1).log; exit 1; }
+
+endef
+
+.PHONY: views
+views: $(VIEW_FILES)
+$(VIEW_FILES) &: $(BUILD)/final.odb $(BUILD)/final.spef $(SDC) flow/common/write_views.tcl
+	mkdir -p $(VIEW_DIR)
+	grep -v 'set_driving_cell' $(SDC) > $(VIEW_DIR)/$(LEVEL)_views.sdc
+	$(foreach corner,$(VIEW_CORNERS),$(call write_view,$(corner)))
+
+# the lane's views, which the top is built with
+LANE_VIEWS = $(LANE_LEF) $(foreach corner,$(VIEW_CORNERS),$(LANE_BUILD)/abstract/rce_lane_$(corner).lib)
+abstract: $(LANE_VIEWS)
+ifneq ($(LEVEL),rce_lane)
+$(LANE_VIEWS) &: $(LANE_BUILD)/final.odb $(LANE_BUILD)/final.spef flow/common/write_views.tcl
+	$(MAKE) LEVEL=rce_lane views
+endif
+
+# measurements of the finished layouts, against the clock plan's figures
+LIMIT_PARTITION_INSERTION := 350
+LIMIT_BLOCK_INSERTION     := 595
+LIMIT_PARTITION_SKEW      := 80
+LIMIT_LANE_SKEW           := 100
+LIMIT_GATE_SPREAD         := 25
+LIMIT_GATED_SHARE         := 85
+LIMIT_SLVT_SHARE          := 35
+LIMIT_UTILIZATION         := 70
+LIMIT_CHANNEL             := 12
+
+LANE_MEASURE := $(LANE_BUILD)/measure
+TOP_BUILD    := $(ROOT)/build/osorno_rce
+TOP_MEASURE  := $(TOP_BUILD)/measure
+FLAT_DIR     := $(TOP_BUILD)/flat
+LANES        := 0 1 2 3
+HIERARCHY_SPEFS = $(TOP_BUILD)/final.spef $(foreach lane,$(LANES),u_lane$(lane)=$(LANE_BUILD)/final.spef)
+HIERARCHY_NETLISTS = $(LANE_BUILD)/final.v $(TOP_BUILD)/final.v
+STD_LEFS = $(TECH_LEF) $(CELL_LEFS)
+
+.PHONY: measure measure-lane measure-top flat-timing check-scripts-bad
+measure: measure-lane measure-top flat-timing
+
+$(LANE_MEASURE)/sinks.tsv: $(LANE_BUILD)/final.odb scripts/measure_clocks.tcl
+	export MEASURE_LIBS="$(slow_libs)" MEASURE_ODB=$(LANE_BUILD)/final.odb MEASURE_SPEFS=$(LANE_BUILD)/final.spef \
+	  MEASURE_SDC=$(ROOT)/constraints/rce_lane.sdc MEASURE_OUT=$(LANE_MEASURE); \
+	$(PNR_EXE) -exit scripts/measure_clocks.tcl > $(LANE_BUILD)/measure.log 2>&1 || { tail -n 20 $(LANE_BUILD)/measure.log; exit 1; }
+
+measure-lane: $(LANE_MEASURE)/sinks.tsv
+	cd scripts && python3 check_clock_tree.py $(LANE_MEASURE)/sinks.tsv --max-insertion $(LIMIT_PARTITION_INSERTION) \
+	  --max-skew $(LIMIT_PARTITION_SKEW) | tee $(LANE_MEASURE)/clock_tree.txt
+	cd scripts && python3 check_gate_arrivals.py $(LANE_MEASURE)/gates.tsv --max-spread $(LIMIT_GATE_SPREAD) \
+	  | tee $(LANE_MEASURE)/gate_arrivals.txt
+	cd scripts && python3 check_gate_enables.py $(LANE_MEASURE)/gates.tsv | tee $(LANE_MEASURE)/gate_enables.txt
+	cd scripts && python3 check_gated_share.py $(LANE_MEASURE)/sinks.tsv --min-percent $(LIMIT_GATED_SHARE) \
+	  | tee $(LANE_MEASURE)/gated_share.txt
+	cd scripts && python3 check_vt_share.py $(LANE_BUILD)/final.v --max-percent $(LIMIT_SLVT_SHARE) \
+	  | tee $(LANE_MEASURE)/vt_share.txt
+	cd scripts && python3 check_utilization.py --def $(LANE_BUILD)/final.def $(addprefix --lef ,$(STD_LEFS)) \
+	  --max-percent $(LIMIT_UTILIZATION) | tee $(LANE_MEASURE)/utilization.txt
+
+# The top is measured flat, with the lanes as their routed netlists.
+$(TOP_MEASURE)/sinks.tsv: $(HIERARCHY_NETLISTS) $(TOP_BUILD)/final.spef $(LANE_BUILD)/final.spef scripts/measure_clocks.tcl
+	export MEASURE_LIBS="$(slow_libs) $(SRAM_LIB)" MEASURE_NETLISTS="$(HIERARCHY_NETLISTS)" MEASURE_TOP=osorno_rce \
+	  MEASURE_SPEFS="$(HIERARCHY_SPEFS)" MEASURE_SDC=$(ROOT)/constraints/osorno_rce.sdc MEASURE_OUT=$(TOP_MEASURE) \
+	  MEASURE_MACRO_PINS="*u_macro/rclk *u_macro/wclk"; \
+	$(PNR_EXE) -exit scripts/measure_clocks.tcl > $(TOP_BUILD)/measure.log 2>&1 || { tail -n 20 $(TOP_BUILD)/measure.log; exit 1; }
+
+measure-top: $(TOP_MEASURE)/sinks.tsv
+	cd scripts && python3 check_clock_tree.py $(TOP_MEASURE)/sinks.tsv --group lane \
+	  --max-insertion $(LIMIT_BLOCK_INSERTION) --max-skew $(LIMIT_LANE_SKEW) | tee $(TOP_MEASURE)/clock_tree_lanes.txt
+	cd scripts && python3 check_clock_tree.py $(TOP_MEASURE)/sinks.tsv --clocks 'aclk|rclk' \
+	  --max-insertion $(LIMIT_BLOCK_INSERTION) --max-skew $(LIMIT_LANE_SKEW) | tee $(TOP_MEASURE)/clock_tree_top.txt
+	cd scripts && python3 check_gate_arrivals.py $(TOP_MEASURE)/gates.tsv --max-spread $(LIMIT_GATE_SPREAD) \
+	  | tee $(TOP_MEASURE)/gate_arrivals.txt
+	cd scripts && python3 check_gate_enables.py $(TOP_MEASURE)/gates.tsv | tee $(TOP_MEASURE)/gate_enables.txt
+	cd scripts && python3 check_gated_share.py $(TOP_MEASURE)/sinks.tsv --min-percent $(LIMIT_GATED_SHARE) \
+	  | tee $(TOP_MEASURE)/gated_share.txt
+	cd scripts && python3 check_vt_share.py $(TOP_BUILD)/final.v --max-percent $(LIMIT_SLVT_SHARE) \
+	  | tee $(TOP_MEASURE)/vt_share.txt
+	cd scripts && python3 check_channels.py --def $(TOP_BUILD)/final.def --lef $(LANE_LEF) --lef $(SRAM_LEF) \
+	  --partition rce_lane --max-width $(LIMIT_CHANNEL) | tee $(TOP_MEASURE)/channels.txt
+
+# flat timing in each mode and corner, one session each
+FLAT_MODES   := func shift
+FLAT_CORNERS := slow typical fast
+define flat_run
+$(FLAT_DIR)/$(1)_$(2).txt: $(HIERARCHY_NETLISTS) $(TOP_BUILD)/final.spef $(LANE_BUILD)/final.spef scripts/flat_timing.tcl
+	mkdir -p $(FLAT_DIR)
+	export FLAT_LIBS="$(call corner_libs,$(2)) $(SRAM_LIB)" FLAT_NETLISTS="$(HIERARCHY_NETLISTS)" FLAT_TOP=osorno_rce \
+	  FLAT_SPEFS="$(HIERARCHY_SPEFS)" FLAT_SDC=$(ROOT)/constraints/osorno_rce.sdc FLAT_MODE=$(1) FLAT_CORNER=$(2) \
+	  FLAT_DIR=$(FLAT_DIR); \
+	$(PNR_EXE) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1 || { tail -n 20 $(FLAT_DIR)/$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_run,$(mode),$(corner)))))
+FLAT_SUMMARIES = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).txt))
+
+flat-timing: $(FLAT_SUMMARIES)
+	python3 scripts/check_flat_timing.py $(FLAT_SUMMARIES) | tee $(FLAT_DIR)/summary.txt
+
+# every measurement script must reject its known bad case
+CASES := tests/cases
+check-scripts-bad:
+	cd scripts && ! python3 check_clock_tree.py ../$(CASES)/bad_sinks.tsv --max-insertion $(LIMIT_PARTITION_INSERTION) \
+	  --max-skew $(LIMIT_PARTITION_SKEW)
+	cd scripts && ! python3 check_clock_tree.py ../$(CASES)/bad_sinks.tsv --group lane \
+	  --max-insertion $(LIMIT_BLOCK_INSERTION) --max-skew $(LIMIT_LANE_SKEW)
+	cd scripts && ! python3 check_gate_arrivals.py ../$(CASES)/bad_gates.tsv --max-spread $(LIMIT_GATE_SPREAD)
+	cd scripts && ! python3 check_gate_enables.py ../$(CASES)/bad_gates.tsv
+	cd scripts && ! python3 check_gated_share.py ../$(CASES)/bad_sinks.tsv --min-percent $(LIMIT_GATED_SHARE)
+	cd scripts && ! python3 check_vt_share.py ../$(CASES)/bad_vt.v --max-percent $(LIMIT_SLVT_SHARE)
+	cd scripts && ! python3 check_utilization.py --def ../$(CASES)/bad_top.def --lef ../$(CASES)/bad_macros.lef \
+	  --max-percent $(LIMIT_UTILIZATION)
+	cd scripts && ! python3 check_channels.py --def ../$(CASES)/bad_top.def --lef ../$(CASES)/bad_macros.lef \
+	  --partition rce_lane --max-width $(LIMIT_CHANNEL)
+	! python3 scripts/check_flat_timing.py $(CASES)/bad_flat_timing.txt
+	! python3 scripts/check_global_route.py $(CASES)/bad_global_route.log
+	@echo "every measurement script rejected its bad case, as it must"
 
 # CI: the lane to global placement, held to its constraints and to the RTL
 CI_BUILD := $(ROOT)/build/rce_lane
@@ -214,7 +385,33 @@ check-floorplan-bad:
 	  --config tests/cases/bad_lane_config.mk $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS))
 	@echo "check_floorplan rejected the bad case, as it must"
 
+# sign-off: both levels from the sources to GDS, each level's sign-off run, then our own measurements
+SIGNOFF_OUT := $(ROOT)/build/signoff_runs
+.PHONY: signoff handoff
+signoff:
+	$(MAKE) LEVEL=rce_lane final
+	$(MAKE) abstract
+	$(MAKE) LEVEL=osorno_rce final views
+	signoff run signoff/rce_lane.toml --out $(SIGNOFF_OUT)/rce_lane
+	signoff run signoff/osorno_rce.toml --out $(SIGNOFF_OUT)/osorno_rce
+	$(MAKE) measure check-scripts-bad
+
+# hand-off views of both levels
+HANDOFF := $(ROOT)/build/handoff
+handoff:
+	$(MAKE) LEVEL=rce_lane final views
+	$(MAKE) LEVEL=osorno_rce final views
+	for level in rce_lane osorno_rce; do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  for kind in gds v spef sdc def; do cp build/$$level/final.$$kind $(HANDOFF)/$$level/$$level.$$kind; done; \
+	  cp build/$$level/abstract/$$level.lef build/$$level/abstract/$$level\_*.lib $(HANDOFF)/$$level/; \
+	done
+	ls -l $(HANDOFF)/*
+
 clean-level:
-	rm -rf $(BUILD)/orfs $(BUILD)/ci $(BUILD)/synth $(BUILD)/*.inputs $(BUILD)/synth.v $(BUILD)/die.mk $(BUILD)/placed.def
+	rm -rf $(BUILD)/orfs $(BUILD)/ci $(BUILD)/synth $(BUILD)/*.inputs $(BUILD)/synth.v $(BUILD)/die.mk $(BUILD)/placed.def \
+	  $(BUILD)/cts.def $(BUILD)/grt.def $(BUILD)/route.def $(BUILD)/final.* $(BUILD)/abstract $(BUILD)/measure
 
 FORCE:
+
+include ci.mk

@@ -3,11 +3,14 @@ Run records
 ===========
 
 Each run that decided something has a record here. Slack is at the slow
-corner (SS, 0.63 V, 100 C) with 5% OCV from the constraints, ideal clocks and
-placement parasitics. Placement runs stop at the stock flow's ``3_place``
-(global placement, repair and detailed placement), so no run has routing
-overflow or DRC figures yet; the overflow column gives the global placer's
-final density overflow.
+corner (SS, 0.63 V, 100 C) with 5% OCV from the constraints. Placement runs
+stop at the stock flow's ``3_place`` (global placement, repair and detailed
+placement) and are timed with ideal clocks and placement parasitics; their
+overflow column gives the global placer's final density overflow. Routed runs
+are timed with propagated clocks and extracted parasitics by the flow's final
+report; their overflow column gives the global router's overflowing gcell
+edges, and the DRC column the detailed router's violations. Hold is the fast
+corner's for routed runs.
 
 .. list-table::
    :header-rows: 1
@@ -84,8 +87,27 @@ final density overflow.
      - 0.0996
      - not routed
      - as ``lane-place-1``
+   * - ``lane-route-1``
+     - ``rce_lane``
+     - GDS
+     - +41.4
+     - 0.0
+     - not read
+     - 0
+     - 0
+     - not read
+   * - ``lane-route-2``
+     - ``rce_lane``
+     - GDS and views
+     - +42.4
+     - 0.0
+     - +8.6
+     - 0
+     - 0
+     - 5,060 cells in an 8,873 core
 
 Records: ``lane-synth-1.rst``, ``lane-place-1.rst``, ``top-place-1.rst`` (with
-``top-synth-1``), ``place-2.rst`` (both levels on the next lane RTL) and
-``lane-ci-1.rst``. Commands are given in each; all runs
+``top-synth-1``), ``place-2.rst`` (both levels on the next lane RTL),
+``lane-ci-1.rst``, ``lane-route-1.rst``, ``lane-route-2.rst`` (with the lane's
+views) and ``top-route-1.rst``. Commands are given in each; all runs
 used 8 threads.

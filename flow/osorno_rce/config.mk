@@ -9,14 +9,14 @@ export SYNTH_NETLIST_FILES = $(LEVEL_BUILD)/synth.v
 export VERILOG_FILES       = $(SYNTH_NETLIST_FILES)
 export SDC_FILE            = $(LEVEL_SDC)
 
-# macros: the lane's placed abstract and slow view, and the register file
+# macros: the routed lane's abstract and corner views, and the register file
 export ADDITIONAL_LEFS = $(LANE_LEF) $(SRAM_LEF)
 export ASAP7_USE_VT    = LVT RVT SLVT
 export CORNER          = WC
 export CORNERS         = slow fast
-# The lane has a slow view only, and the register file a typical one.
+# The register file has a typical view only, derated in the constraints.
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(LANE_LIB) $(SRAM_LIB)
-export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(LANE_LIB) $(SRAM_LIB)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(LANE_LIB_FAST) $(SRAM_LIB)
 
 # floorplan
 include $(LEVEL_BUILD)/die.mk
@@ -27,6 +27,7 @@ export PIN_LAYERS_V       = M5 M7
 export IO_PLACER_H        = $(PIN_LAYERS_H)
 export IO_PLACER_V        = $(PIN_LAYERS_V)
 export SCAN_ENABLE_PORT   = scan_en
+export SCAN_CHAINS        = lclk0:0 lclk1:1 lclk2:2 lclk3:3 aclk:4,5 rclk:6
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
 export MACRO_PLACE_HALO   = 1 1
@@ -42,7 +43,11 @@ export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
-export HOLD_SLACK_MARGIN      = 20
+# Every scan link needs a hold buffer, so the margin is kept to what flat
+# timing was seen to lose against a block alone.
+export HOLD_SLACK_MARGIN      = 10
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/common/hooks/post_global_place.tcl
 export POST_RESIZE_TCL        = $(FLOW_DIR)/common/hooks/post_resize.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/common/hooks/post_detail_place.tcl
+
+include $(FLOW_DIR)/osorno_rce/route.mk

@@ -77,7 +77,12 @@ foreach index [lsort -integer [dict keys $lanes]] {
   set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
   set column_x [expr {$x + $lane_width + $column_gap}]
   set sram_y [snap [expr {$y + $lane_height - $sram_height}] $row_height]
-  set offsets [list 0 $sram_width [expr {2 * $sram_width + $sram_channel}] [expr {3 * $sram_width + $sram_channel}]]
+  # The SRAM width is no whole number of sites, so the twin of a pair stands
+  # a few sites off instead of 10 nm off, which broke the spacing of their
+  # obstructions on M1 to M3.
+  set pitch [expr {ceil(($sram_width + $pair_gap) / $site_width) * $site_width}]
+  set offsets [list 0 $pitch [expr {$pitch + $sram_width + $sram_channel}] \
+    [expr {2 * $pitch + $sram_width + $sram_channel}]]
   foreach tap {0 1 2 3} orientation {R0 MY R0 MY} offset $offsets {
     set sram_x [snap [expr {$column_x + $offset}] $site_width]
     place_macro -macro_name [[dict get $taps $tap] getName] -location [list $sram_x $sram_y] \

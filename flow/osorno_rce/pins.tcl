@@ -20,10 +20,25 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set low [expr {int(ceil(double([$box yMin]) / $dbu))}]
   set high [expr {int(floor(double([$box yMax]) / $dbu))}]
+
+  # East pins stay below the band's SRAM row, so that their wires run in the
+  # strip beside it and leave M6 over the SRAMs to the read buses.
+  set sram_bottom [$box yMax]
+  foreach sram [$block getInsts] {
+    if {[string match fakeregfile* [[$sram getMaster] getName]]} {
+      set sram_box [$sram getBBox]
+      set middle [expr {([$sram_box yMin] + [$sram_box yMax]) / 2}]
+      if {$middle > [$box yMin] && $middle < [$box yMax]} {
+        set sram_bottom [expr {min($sram_bottom, [$sram_box yMin])}]
+      }
+    }
+  }
+  set east_high [expr {int(floor(double($sram_bottom) / $dbu)) - 2}]
+
   set west [port_names [list in${index}_* lclk${index} lrst${index}_n]]
   set east [port_names [list out${index}_* tent${index}_* final${index}_*]]
   set_io_pin_constraint -pin_names $west -region left:$low-$high
-  set_io_pin_constraint -pin_names $east -region right:$low-$high
+  set_io_pin_constraint -pin_names $east -region right:$low-$east_high
   lappend sided {*}$west {*}$east
 }
 set north [port_names {ring_* aclk rclk arst_n rrst_n scan_*}]

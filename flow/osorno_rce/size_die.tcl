@@ -22,7 +22,7 @@ set lane_width [um [$lane getWidth]]
 set lane_height [um [$lane getHeight]]
 set sram_width [um [$sram getWidth]]
 
-set core_width [expr {$west_gap + $lane_width + $column_gap + 4 * $sram_width + $sram_channel + $east_gap}]
+set core_width [expr {$west_gap + $lane_width + $column_gap + 4 * $sram_width + 2 * $pair_gap + $sram_channel + $east_gap}]
 set core_height [expr {$north_strip + 4 * ($lane_height + $lane_channel)}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]

@@ -25,6 +25,7 @@ export PIN_LAYERS_V       = M5
 export IO_PLACER_H        = $(PIN_LAYERS_H)
 export IO_PLACER_V        = $(PIN_LAYERS_V)
 export SCAN_ENABLE_PORT   = scan_en
+export SCAN_CHAINS        = lclk:0,1,2,3 rclk:4
 export CLOCK_GATE_PATTERN = *u_cg_*
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M6
@@ -38,10 +39,14 @@ export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
-export HOLD_SLACK_MARGIN      = 20
+# Every scan link needs a hold buffer, so the margin is kept to what flat
+# timing was seen to lose against a block alone.
+export HOLD_SLACK_MARGIN      = 10
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/common/hooks/post_global_place.tcl
 export POST_RESIZE_TCL        = $(FLOW_DIR)/common/hooks/post_resize.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/common/hooks/post_detail_place.tcl
 
 # abstract for the top
 export ABSTRACT_SOURCE = 3_place
+
+include $(FLOW_DIR)/rce_lane/route.mk

@@ -1,0 +1,176 @@
+# Regions behind one bank balanced by delay after their gates
+#
+# The tree is built with -no_insertion_delay, so the trunk reaches every gate,
+# leaf root and partition clock pin of a clock at about the same time. Each
+# region (a gate's tree, the leaf root's tree, or a partition with the
+# insertion of its timing view) then gets buffers at its root until its mean
+# arrival is within CLOCK_BALANCE_STEP of the latest region's.
+
+source $::env(FLOW_DIR)/common/clock_procs.tcl
+
+# registers and macro clock pins below a net, through the tree's buffers
+proc region_sinks {root} {
+  set sinks {}
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master getType] eq "BLOCK" || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+        lappend sinks $iterm
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} [$master getName]]} {
+        set out [$inst findITerm Y]
+        if {[$out getNet] ne "NULL"} {
+          lappend queue [$out getNet]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+# insertion of a partition's clock pin: the middle of its view's
+# max_clock_tree_path table, with the late derate
+proc view_insertion {lib_file pin_name} {
+  set text [read [open $lib_file]]
+  set start [string first "pin(\"$pin_name\")" $text]
+  if {$start < 0} {
+    set start [string first "pin($pin_name)" $text]
+  }
+  set text [string range $text $start end]
+  if {![regexp {max_clock_tree_path;?[^v]*values\("([^"]+)"\)} $text -> values]} {
+    utl::error FLW 971 "no max_clock_tree_path for $pin_name in $lib_file"
+  }
+  set values [split $values ,]
+  return [expr {1.05 * [lindex $values [expr {[llength $values] / 2}]]}]
+}
+
+proc sink_arrival {iterm} {
+  set inst [$iterm getInst]
+  set key "[[$inst getMaster] getName]/[[$iterm getMTerm] getName]"
+  set arrival [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+  if {[dict exists $::clock_view_insertion $key]} {
+    set arrival [expr {$arrival + [dict get $::clock_view_insertion $key]}]
+  }
+  return $arrival
+}
+
+# a buffer between a region's root and all it drives
+proc delay_region {kind root step} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
+  set name clock_delay_$step
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $master $name]
+  if {$kind eq "net"} {
+    foreach iterm [$root getITerms] {
+      if {![$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    [$buffer findITerm A] connect $root
+    set anchor [[$root getFirstOutput] getInst]
+  } else {
+    set input [$root getNet]
+    $root disconnect
+    $root connect $net
+    [$buffer findITerm A] connect $input
+    set anchor [$root getInst]
+    if {[[$anchor getMaster] getType] eq "BLOCK"} {
+      lassign [$root getAvgXY] found x y
+    }
+  }
+  [$buffer findITerm Y] connect $net
+  foreach supply {VDD VSS} {
+    [$buffer findITerm $supply] connect [$block findNet $supply]
+  }
+  if {![info exists x]} {
+    lassign [center $anchor] x y
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+set block [ord::get_db_block]
+set ::clock_view_insertion [dict create]
+if {[info exists ::env(CLOCK_VIEWS)]} {
+  foreach entry $::env(CLOCK_VIEWS) {
+    lassign [split $entry =] master lib_file
+    foreach pin $::env(CLOCK_VIEW_PINS) {
+      dict set ::clock_view_insertion $master/$pin [view_insertion $lib_file $pin]
+      utl::info FLW 972 [format "%s/%s: %.1f ps of insertion from its view" $master $pin \
+        [dict get $::clock_view_insertion $master/$pin]]
+    }
+  }
+}
+
+# regions of each clock: the gates, the leaf root and partition clock pins on its trunk
+set regions [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match ICG* [$master getName]] || [string match clock_leaf_root_* [$inst getName]]} {
+    set pin [expr {[string match ICG* [$master getName]] ? "CLK" : "A"}]
+    set clock [clock_source [[$inst findITerm $pin] getNet]]
+    set out [expr {[string match ICG* [$master getName]] ? "GCLK" : "Y"}]
+    dict lappend regions $clock [list net [[$inst findITerm $out] getNet] [$inst getName]]
+  } else {
+    foreach iterm [$inst getITerms] {
+      set key "[$master getName]/[[$iterm getMTerm] getName]"
+      if {[$iterm getNet] ne "NULL" && [dict exists $::clock_view_insertion $key]} {
+        dict lappend regions [clock_source [$iterm getNet]] [list pin $iterm [$inst getName]]
+      }
+    }
+  }
+}
+
+set step 0
+set targets [dict create]
+set tolerance $::env(CLOCK_BALANCE_STEP)
+for {set round 0} {$round < 20} {incr round} {
+  estimate_parasitics -placement
+  set inserted 0
+  dict for {clock clock_regions} $regions {
+    set means {}
+    foreach region $clock_regions {
+      lassign $region kind root name
+      set sinks [expr {$kind eq "net" ? [region_sinks $root] : [list $root]}]
+      set total 0.0
+      foreach sink $sinks {
+        set total [expr {$total + [sink_arrival $sink]}]
+      }
+      lappend means [expr {[llength $sinks] ? $total / [llength $sinks] : 0.0}]
+    }
+    # The target stays that of the first round, so that an overshoot is not chased.
+    if {![dict exists $targets $clock]} {
+      dict set targets $clock [tcl::mathfunc::max {*}$means]
+    }
+    set target [dict get $targets $clock]
+    set updated {}
+    foreach region $clock_regions mean $means {
+      lassign $region kind root name
+      if {$target - $mean > $tolerance} {
+        set root [delay_region $kind $root [incr step]]
+        set region [list net $root $name]
+        incr inserted
+      }
+      lappend updated $region
+    }
+    dict set regions $clock $updated
+    if {$round == 0 || $inserted == 0} {
+      utl::info FLW 973 [format "%s: %d regions, mean arrivals %.1f to %.1f ps before round %d" \
+        $clock [llength $means] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $round]
+    }
+  }
+  if {$inserted == 0} {
+    break
+  }
+}
+utl::info FLW 974 "$step delay buffers at region roots"

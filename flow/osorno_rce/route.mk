@@ -1,0 +1,27 @@
+# Top settings from the clock tree on
+
+# clock tree
+export CLOCK_PORTS            = lclk0 lclk1 lclk2 lclk3 aclk rclk
+export CLOCK_SDC              = $(LEVEL_SDC)
+export CLOCK_LEAF_BUFFER      = BUFx12f_ASAP7_75t_L
+export CTS_ARGS               = -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
+                                -root_buf BUFx12f_ASAP7_75t_L -max_skew 40 -apply_ndr none -no_insertion_delay
+export CLOCK_DELAY_BUFFER     = BUFx12f_ASAP7_75t_L
+export CLOCK_BALANCE_STEP     = 10
+export CLOCK_VIEWS            = rce_lane=$(LANE_LIB)
+export CLOCK_VIEW_PINS        = lclk rclk
+export CTS_DETACHED_MACROS    = fakeregfile*
+export CTS_DETACHED_PINS      = rclk wclk
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/common/hooks/pre_cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/common/hooks/post_cts.tcl
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/common/hooks/pre_global_route.tcl
+export GRT_M6_RESERVE         = 0.10
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/common/hooks/post_global_route.tcl
+export POST_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/common/hooks/post_detail_route.tcl
+
+# GDS: the lane's own, and the register file, which has no layout
+export ADDITIONAL_GDS         = $(LANE_GDS)
+export GDS_ALLOW_EMPTY        = fakeregfile.*

@@ -1,0 +1,37 @@
+"""Spread of the regional gates' clock-pin arrivals, per level and clock."""
+
+import argparse
+import sys
+from collections import defaultdict
+
+from clock_tables import number, read_table
+
+parser = argparse.ArgumentParser()
+parser.add_argument("gates")
+parser.add_argument("--max-spread", type=float, required=True, help="ps")
+arguments = parser.parse_args()
+
+domains = defaultdict(list)
+failures = 0
+for row in read_table(arguments.gates):
+    arrival = number(row["clock_late"])
+    if arrival is None:
+        print(f"FAIL {row['gate']} has no clock arrival")
+        failures += 1
+        continue
+    level = "top" if row["partition"] == "top" else "lane"
+    domains[(row["partition"], row["clock"])].append((arrival, row["gate"]))
+
+print(f"{'level':10} {'clock':8} {'gates':>5} {'first':>8} {'last':>8} {'spread':>7}")
+for (partition, clock), arrivals in sorted(domains.items()):
+    arrivals.sort()
+    spread = arrivals[-1][0] - arrivals[0][0]
+    verdict = "ok"
+    if spread > arguments.max_spread:
+        verdict = "FAIL"
+        failures += 1
+    print(f"{partition:10} {clock:8} {len(arrivals):5d} {arrivals[0][0]:8.1f} {arrivals[-1][0]:8.1f} "
+          f"{spread:7.1f}  {verdict}  (first {arrivals[0][1]}, last {arrivals[-1][1]})")
+print(f"limit: {arguments.max_spread} ps")
+if failures:
+    sys.exit(f"check_gate_arrivals: {failures} domains over the limit")
