@@ -415,3 +415,4 @@ clean-level:
 FORCE:
 
 include ci.mk
+include tests/tests.mk

@@ -1,0 +1,138 @@
+# Scan flush and reset checks of both levels, included by the Makefile
+#
+# No target here has a layout result as a prerequisite, so none of them can
+# start a layout run: a missing netlist fails the check instead.
+
+include $(ROOT)/tools/sim.mk
+
+.PHONY: scan-flush scan-flush-lane scan-flush-top scan-flush-bad \
+        reset-check reset-check-rtl reset-check-netlist reset-check-bad test-netlists
+
+TESTS_BUILD = $(ROOT)/build/tests
+SCAN_DIR    = $(ROOT)/tests/scan
+RESET_DIR   = $(ROOT)/tests/reset
+SRAM_MODEL  = $(ROOT)/macros/$(SRAM).sv
+
+# the routed netlists; a top that is not routed yet is checked from its stitched placement
+LANE_NETLIST ?= $(ROOT)/build/rce_lane/final.v
+TOP_ROUTED   := $(ROOT)/build/osorno_rce/final.v
+TOP_PLACED   := $(ROOT)/build/osorno_rce/placed.def
+TOP_NETLIST  ?= $(if $(wildcard $(TOP_ROUTED)),$(TOP_ROUTED),$(TESTS_BUILD)/osorno_rce_placed.v)
+LANE_STITCH_REPORT = $(ROOT)/build/rce_lane/orfs/results/asap7/rce_lane/base/scan_chains.txt
+
+# chain plan: clock port and chain numbers, as in the interface document
+LANE_SCAN_PLAN := lclk:0,1,2,3 rclk:4
+TOP_SCAN_PLAN  := lclk0:0,7,8,9,10 lclk1:1,12,13,14,15 lclk2:2,17,18,19,20 lclk3:3,22,23,24,25 \
+                  aclk:4,5 rclk:6,11,16,21,26
+
+CELL_MODELS = $(TESTS_BUILD)/cells.v
+
+# netlists present, the top's from its placement if need be, and models of their cells
+test-netlists:
+	@test -f $(LANE_NETLIST) || { echo "FAIL: no lane netlist $(LANE_NETLIST)"; exit 1; }
+	mkdir -p $(TESTS_BUILD)
+ifeq ($(TOP_NETLIST),$(TESTS_BUILD)/osorno_rce_placed.v)
+	@test -f $(TOP_PLACED) || { echo "FAIL: no top netlist, neither $(TOP_ROUTED) nor $(TOP_PLACED)"; exit 1; }
+	@echo "NOTE: osorno_rce is not routed yet, so its checks run on the stitched placement $(TOP_PLACED)"
+	export NETLIST_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(LANE_LEF)" NETLIST_DEF=$(TOP_PLACED) \
+	  NETLIST_OUT=$(TOP_NETLIST); \
+	$(PNR_EXE) -exit $(SCAN_DIR)/def_netlist.tcl > $(TESTS_BUILD)/osorno_rce_placed.log 2>&1 \
+	  || { tail -n 20 $(TESTS_BUILD)/osorno_rce_placed.log; exit 1; }
+endif
+	python3 $(SCAN_DIR)/cell_models.py $(addprefix --lib ,$(slow_libs)) \
+	  $(addprefix --netlist ,$(LANE_NETLIST) $(TOP_NETLIST) $(SCAN_DIR)/cases/bad_chains.v) -o $(CELL_MODELS)
+
+# $(call scan_trace,OUT,TOP,NETLISTS,PLAN,EXTRA): chain table and testbench include
+scan_trace = mkdir -p $(1) && python3 $(SCAN_DIR)/scan_chains.py $(addprefix --netlist ,$(3)) \
+  --cells $(CELL_MODELS) --cells $(SRAM_MODEL) --top $(2) --chains "$(4)" \
+  --report $(1)/chains.tsv --include $(1)/chains.svh $(5)
+
+# $(call scan_sim,OUT,TESTBENCH,NETLISTS,INCLUDE_DIR): flush of every chain
+scan_sim = printf '%s\n' +incdir+$(4) +incdir+$(SCAN_DIR) $(CELL_MODELS) $(SCAN_DIR)/clock_gate.v $(SRAM_MODEL) \
+  $(3) $(SCAN_DIR)/$(2).sv > $(1)/flush.f; \
+  $(call run_sim,$(1)/flush.f,$(2),$(1)/flush.log); status=$$?; \
+  grep -E '^(PASS|FAIL|ERROR)' $(1)/flush.log | tee $(1)/flush.txt; \
+  test $$status -eq 0 && grep -q '^PASS flush' $(1)/flush.log
+
+SCAN_OUT = $(TESTS_BUILD)/scan
+
+scan-flush: scan-flush-lane scan-flush-top
+
+scan-flush-lane: test-netlists
+	$(call scan_trace,$(SCAN_OUT)/rce_lane,rce_lane,$(LANE_NETLIST),$(LANE_SCAN_PLAN),\
+	  $(if $(wildcard $(LANE_STITCH_REPORT)),--stitch-report $(LANE_STITCH_REPORT)))
+	$(call scan_sim,$(SCAN_OUT)/rce_lane,lane_flush_tb,$(LANE_NETLIST),$(SCAN_OUT)/rce_lane)
+
+scan-flush-top: test-netlists
+	@echo "top netlist: $(TOP_NETLIST)"
+	$(call scan_trace,$(SCAN_OUT)/osorno_rce,osorno_rce,$(TOP_NETLIST) $(LANE_NETLIST),$(TOP_SCAN_PLAN))
+	$(call scan_sim,$(SCAN_OUT)/osorno_rce,top_flush_tb,$(LANE_NETLIST) $(TOP_NETLIST),$(SCAN_OUT)/osorno_rce)
+
+# Chain 2 of the lane, cut at its 100th flop, must fail the trace and, against
+# the intact netlist's chain lengths, the flush. A small netlist with a chain
+# across two clocks, a chain ending on a synchronizer's first stage and a clock
+# gate without scan_en must fail the trace on each count.
+SCAN_BAD = $(TESTS_BUILD)/scan-bad
+scan-flush-bad: test-netlists
+	! { $(call scan_trace,$(SCAN_BAD)/rules,bad_chains,$(SCAN_DIR)/cases/bad_chains.v,clk_a:0 clk_b:1); }
+	grep -q 'chain 0 mixes clocks' $(SCAN_BAD)/rules/chains.tsv
+	grep -q "chain 1 ends on a synchronizer's first stage" $(SCAN_BAD)/rules/chains.tsv
+	grep -q 'has no scan_en on its test enable' $(SCAN_BAD)/rules/chains.tsv
+	python3 $(SCAN_DIR)/rewire_flop.py --netlist $(LANE_NETLIST) --cells $(CELL_MODELS) --top rce_lane \
+	  --chain 2 --position 100 -o $(SCAN_BAD)/rce_lane_cut.v
+	$(call scan_trace,$(SCAN_BAD)/intact,rce_lane,$(LANE_NETLIST),$(LANE_SCAN_PLAN))
+	! { $(call scan_trace,$(SCAN_BAD)/cut,rce_lane,$(SCAN_BAD)/rce_lane_cut.v,$(LANE_SCAN_PLAN)); }
+	grep -q 'chain 2: no chain links after' $(SCAN_BAD)/cut/chains.tsv
+	! { $(call scan_sim,$(SCAN_BAD)/cut,lane_flush_tb,$(SCAN_BAD)/rce_lane_cut.v,$(SCAN_BAD)/intact); }
+	grep -q 'FAIL chain 2: netlist length' $(SCAN_BAD)/cut/flush.log
+	test $$(grep -c '^PASS chain' $(SCAN_BAD)/cut/flush.log) -eq 4
+	@echo "the trace rejected each fault, and the flush the cut chain, as they must"
+
+# $(call reset_sim,OUT,NAME,TESTBENCH,FILES): one reset run
+reset_sim = mkdir -p $(1) && printf '%s\n' $(4) $(SCAN_DIR)/clock_gate.v $(RESET_DIR)/$(3).sv > $(1)/$(2).f; \
+  $(call run_sim,$(1)/$(2).f,$(3),$(1)/$(2).log); status=$$?; \
+  grep -E '^(PASS|FAIL|ERROR)' $(1)/$(2).log | tee $(1)/$(2).txt; \
+  test $$status -eq 0 && grep -q '^PASS' $(1)/$(2).log
+
+# sources in compile order, from an RTL folder
+lane_rtl_files = $(1)/common/rce_pkg.sv $(filter-out %/rce_pkg.sv,$(sort $(wildcard $(1)/common/*.sv))) \
+  $(sort $(wildcard $(1)/lane/*.sv))
+top_rtl_files = $(call lane_rtl_files,$(1)) $(1)/top/rls_pkg.sv $(filter-out %/rls_pkg.sv,$(sort $(wildcard $(1)/top/*.sv)))
+
+RESET_OUT = $(TESTS_BUILD)/reset
+RTL_CELL_MODELS = $(RESET_OUT)/rtl_cells.v
+rtl_cell_models = mkdir -p $(RESET_OUT) && python3 $(SCAN_DIR)/cell_models.py $(addprefix --lib ,$(slow_libs)) \
+  $(addprefix --netlist ,$(wildcard $(ROOT)/rtl/*/*.sv)) -o $(RTL_CELL_MODELS)
+
+reset-check: reset-check-rtl reset-check-netlist
+
+reset-check-rtl:
+	$(rtl_cell_models)
+	$(call reset_sim,$(RESET_OUT),lane_rtl,lane_reset_tb,$(call lane_rtl_files,$(ROOT)/rtl) $(RTL_CELL_MODELS))
+	$(call reset_sim,$(RESET_OUT),top_rtl,top_reset_tb,$(call top_rtl_files,$(ROOT)/rtl) $(SRAM_MODEL) $(RTL_CELL_MODELS))
+
+reset-check-netlist: test-netlists
+	@echo "top netlist: $(TOP_NETLIST)"
+	$(call reset_sim,$(RESET_OUT),lane_netlist,lane_reset_tb,$(ROOT)/rtl/common/rce_pkg.sv $(CELL_MODELS) $(LANE_NETLIST))
+	$(call reset_sim,$(RESET_OUT),top_netlist,top_reset_tb,$(ROOT)/rtl/common/rce_pkg.sv $(CELL_MODELS) $(SRAM_MODEL) \
+	  $(LANE_NETLIST) $(TOP_NETLIST))
+
+# The lane without the reset of cap_toggle must fail: the RTL in a patched copy,
+# and the netlist with the toggle flop's D on its own output.
+RESET_BAD = $(TESTS_BUILD)/reset-bad
+BAD_RTL = $(patsubst $(ROOT)/rtl/%,$(RESET_BAD)/rtl/%,$(call lane_rtl_files,$(ROOT)/rtl))
+CAP_TOGGLE_FLOP = u_capture.cap_toggle$$_SDFF_PP0_
+reset-check-bad: test-netlists
+	$(rtl_cell_models)
+	rm -rf $(RESET_BAD) && mkdir -p $(RESET_BAD)
+	cp -r $(ROOT)/rtl $(RESET_BAD)/rtl
+	patch -p1 -d $(RESET_BAD) < $(RESET_DIR)/cases/cap_toggle_reset.patch
+	! { $(call reset_sim,$(RESET_BAD),lane_rtl,lane_reset_tb,$(BAD_RTL) $(RTL_CELL_MODELS)); }
+	grep -q 'cap_toggle is X' $(RESET_BAD)/lane_rtl.log
+	grep -q '^ERROR.*FAIL rce_lane reset' $(RESET_BAD)/lane_rtl.log
+	python3 $(SCAN_DIR)/rewire_flop.py --netlist $(LANE_NETLIST) --cells $(CELL_MODELS) --top rce_lane \
+	  --instance '$(CAP_TOGGLE_FLOP)' --pin D -o $(RESET_BAD)/rce_lane_no_reset.v
+	! { $(call reset_sim,$(RESET_BAD),lane_netlist,lane_reset_tb,$(ROOT)/rtl/common/rce_pkg.sv $(CELL_MODELS) \
+	  $(RESET_BAD)/rce_lane_no_reset.v); }
+	grep -q 'cap_toggle is X' $(RESET_BAD)/lane_netlist.log
+	@echo "the reset check rejected the lane RTL and netlist without the cap_toggle reset, as it must"
