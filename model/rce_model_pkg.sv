@@ -1,0 +1,1256 @@
+// Bit-exact reference model of the lane and the RLS engine, used as the testbench scoreboard
+
+package rce_model_pkg;
+
+  import rce_pkg::*;
+
+  localparam int SETTLE_WORDS = 3;
+  localparam int FILL_MAX = 255;
+  localparam int FILL_OK = 128;
+
+  // Lane word windows for events whose lane cycle is not fixed by the specification,
+  // counted from the capture toggle. A set crosses into aclk, waits under 30 aclk
+  // cycles for the engine, takes an update of about a dozen, is held 8 lane cycles and
+  // crosses back, so it is loaded 25 to 140 words after the toggle.
+  localparam int SET_EARLIEST = 25;
+  localparam int SET_LATEST = 140;
+  localparam int RESET_SET_LATEST = 180;
+  localparam int CONFIG_EARLY = -6;
+  localparam int CONFIG_LATEST = 180;
+
+  // the lane copies its configuration at request rises, one handshake round apart
+  localparam int CONFIG_GAP = 30;
+  localparam int FILL_CLEAR_WORDS = 64;
+  localparam int ARST_MARGIN = 16;
+
+  // A capture announced up to 30 aclk cycles after the engine reset may find its lane's
+  // re-initialization still pending, and is then dropped; either outcome is accepted.
+  localparam int ARST_ACCEPT = 64;
+  localparam int MAX_CANDIDATES = 3000;
+
+  // Lane states that show the same sets but differ inside the engine (a capture whose tag
+  // could not be told) are kept up to this many; the rest are dropped and counted.
+  localparam int ENGINE_VARIANTS = 16;
+
+  // the engine holds each set at least 8 lane cycles, so two loads are that far apart
+  localparam int LOAD_GAP = 8;
+
+  // set to keep a short history of each candidate's choices for mismatch reports
+  bit trace = 0;
+
+  typedef enum int {
+    SOURCE_HISTORY,
+    SOURCE_SRAM,
+    SOURCE_NONE
+  } tap_source_e;
+
+  // lane configuration as copied into lclk
+  typedef struct packed {
+    logic [1:0] mt;
+    logic [3:0] mf;
+    logic [6:0] level;
+    logic [TAPS-1:0] enable;
+    logic [TAPS-1:0][11:0] delay;
+    logic borrow;
+    logic [2:0] probe_tap;
+    logic [3:0] probe_len;
+    logic [11:0] probe_delay;
+  } lane_config_t;
+
+  typedef struct packed {
+    logic [TAPS-1:0][COEF_W-1:0] coef;
+    logic [1:0] tag;
+  } coef_set_t;
+
+  // same field order as cap_data
+  typedef struct packed {
+    logic ok;
+    logic [1:0] tag;
+    logic [TAPS-1:0] parked;
+    logic [TAPS-1:0][REG_W-1:0] x;
+    logic [ERR_W-1:0] e;
+  } capture_t;
+
+  typedef struct {
+    coef_set_t set;
+    int earliest;
+    int latest;
+    bit optional;
+    bit skippable;
+  } pending_set_t;
+
+  typedef struct {
+    lane_config_t setup;
+    int earliest;
+    int latest;
+  } pending_config_t;
+
+  typedef struct {
+    int forget;
+    int p0_shift;
+    bit enabled;
+  } engine_settings_t;
+
+  // arithmetic helpers
+
+  function automatic longint saturate(longint value, int bits);
+    longint high;
+    longint low;
+    high = (longint'(1) <<< (bits - 1)) - 1;
+    low = -(longint'(1) <<< (bits - 1));
+    if (value > high) return high;
+    if (value < low) return low;
+    return value;
+  endfunction
+
+  function automatic int leading_one(longint value);
+    for (int i = 62; i >= 0; i--) begin
+      if (value[i]) return i;
+    end
+    return 0;
+  endfunction
+
+  function automatic longint shift(longint value, int amount);
+    if (amount >= 0) return value <<< amount;
+    return value >>> (-amount);
+  endfunction
+
+  function automatic longint recip_table(int index);
+    return (longint'(1) <<< 23) / (129 + 2 * index);
+  endfunction
+
+  function automatic int decision_value(logic [1:0] bits);
+    return 2 * int'(bits) - 3;
+  endfunction
+
+  function automatic lane_config_t default_config();
+    lane_config_t setup;
+    setup = '0;
+    setup.mt = 2'd2;
+    setup.mf = 4'd2;
+    setup.level = 7'd32;
+    return setup;
+  endfunction
+
+  // the probe delay and length change nothing that the lane model can see
+  function automatic bit same_effect(lane_config_t a, lane_config_t b);
+    a.probe_delay = '0;
+    b.probe_delay = '0;
+    a.probe_len = '0;
+    b.probe_len = '0;
+    if (!a.borrow) a.probe_tap = '0;
+    if (!b.borrow) b.probe_tap = '0;
+    return a == b;
+  endfunction
+
+  function automatic int clamp_delay(int delay);
+    if (delay < DELAY_MIN) return DELAY_MIN;
+    if (delay > DELAY_MAX) return DELAY_MAX;
+    return delay;
+  endfunction
+
+  function automatic tap_source_e tap_source(int delay, int mt, int mf);
+    int q;
+    q = clamp_delay(delay) / SYMS;
+    if (q <= 19 + mt) return SOURCE_HISTORY;
+    if (q >= 8 + mf) return SOURCE_SRAM;
+    return SOURCE_NONE;
+  endfunction
+
+  function automatic bit tap_borrowed(lane_config_t setup, int tap);
+    return setup.borrow && int'(setup.probe_tap) == tap;
+  endfunction
+
+  function automatic bit tap_parked(lane_config_t setup, int tap);
+    return !setup.enable[tap] || tap_borrowed(setup, tap);
+  endfunction
+
+  function automatic int probe_words(lane_config_t setup);
+    int len;
+    len = int'(setup.probe_len);
+    if (len < 4) len = 4;
+    return 1 << len;
+  endfunction
+
+  function automatic int coef_value(coef_set_t set, int tap);
+    return int'($signed(set.coef[tap]));
+  endfunction
+
+  function automatic string coef_text(coef_set_t set);
+    string text;
+    text = "";
+    for (int j = 0; j < TAPS; j++) text = $sformatf("%s%s%0d", text, (j == 0) ? "" : " ", coef_value(set, j));
+    return $sformatf("{%s} tag %0d", text, set.tag);
+  endfunction
+
+  function automatic coef_set_t zero_set(int tag);
+    coef_set_t set;
+    set = '0;
+    set.tag = 2'(tag);
+    return set;
+  endfunction
+
+  // Recorded traffic of one lane, indexed by lane cycle: input word n at the west port
+  // in cycle n, output word n seen in cycle n + 6, decisions by the cycle they arrive.
+  class rce_lane_stream;
+    int size;
+    logic [WORD_W-1:0] sample [];
+    bit in_valid [];
+    logic [DEC_W-1:0] tent [];
+    bit tent_valid [];
+    logic [DEC_W-1:0] final_dec [];
+    bit final_valid [];
+    logic [WORD_W-1:0] out_sample [];
+    bit out_valid [];
+    bit out_seen [];
+
+    // per word, as formed by the first surviving candidate
+    int fill [];
+    lane_config_t setup [];
+    coef_set_t coef [];
+
+    function new(int size);
+      this.size = size;
+      sample = new[size];
+      in_valid = new[size];
+      tent = new[size];
+      tent_valid = new[size];
+      final_dec = new[size];
+      final_valid = new[size];
+      out_sample = new[size];
+      out_valid = new[size];
+      out_seen = new[size];
+      fill = new[size];
+      setup = new[size];
+      coef = new[size];
+      foreach (in_valid[i]) begin
+        in_valid[i] = 0;
+        tent_valid[i] = 0;
+        final_valid[i] = 0;
+        out_seen[i] = 0;
+        fill[i] = 0;
+      end
+    endfunction
+
+    function int input_sample(int word, int symbol);
+      return int'($signed(sample[word][8 * symbol +: 8]));
+    endfunction
+
+    function int output_sample(int word, int symbol);
+      return int'($signed(out_sample[word][8 * symbol +: 8]));
+    endfunction
+
+    // decision of symbol p of word m as read by a tap in output word n
+    function bit decision(tap_source_e source, int mt, int mf, int n, int m, int symbol,
+                          int fill_n, output int value);
+      int cycle;
+      value = 0;
+      if (m < 0) return 0;
+      if (n - m >= fill_n) return 0;
+      if (source == SOURCE_HISTORY) begin
+        cycle = m + 6 + mt;
+        if (cycle >= size || !tent_valid[cycle]) return 0;
+        value = decision_value(tent[cycle][2 * symbol +: 2]);
+        return 1;
+      end
+      if (source == SOURCE_SRAM) begin
+        cycle = m + 6 + mf;
+        if (cycle >= size || !final_valid[cycle]) return 0;
+        value = decision_value(final_dec[cycle][2 * symbol +: 2]);
+        return 1;
+      end
+      return 0;
+    endfunction
+
+    // regressor of symbol p of word n at a delay, 0 where unusable
+    function int regressor(int delay, int mt, int mf, int n, int symbol, int fill_n);
+      int d;
+      int q;
+      int r;
+      int m;
+      int position;
+      int value;
+      tap_source_e source;
+      d = clamp_delay(delay);
+      q = d / SYMS;
+      r = d % SYMS;
+      source = tap_source(d, mt, mf);
+      if (symbol >= r) begin
+        m = n - q;
+        position = symbol - r;
+      end else begin
+        m = n - q - 1;
+        position = symbol - r + SYMS;
+      end
+      if (!decision(source, mt, mf, n, m, position, fill_n, value)) return 0;
+      return value;
+    endfunction
+
+    // error of symbol p of output word n against the corrected value given
+    function bit error_of(int n, int symbol, int corrected, int mt, int level, output int e);
+      int cycle;
+      cycle = n + 6 + mt;
+      e = 0;
+      if (!in_valid[n]) return 0;
+      if (cycle >= size || !tent_valid[cycle]) return 0;
+      e = corrected - decision_value(tent[cycle][2 * symbol +: 2]) * level;
+      return 1;
+    endfunction
+  endclass
+
+  // RLS state of one lane in the engine
+  class rce_engine;
+    longint p [TAPS][TAPS];
+    longint w [TAPS];
+    int sent [TAPS];
+    int stored [4][TAPS];
+    int tag;
+    int updates;
+    int drops;
+
+    function new();
+      for (int i = 0; i < TAPS; i++) begin
+        w[i] = 0;
+        sent[i] = 0;
+        for (int j = 0; j < TAPS; j++) p[i][j] = 0;
+      end
+      tag = 0;
+      updates = 0;
+      drops = 0;
+    endfunction
+
+    function rce_engine copy();
+      rce_engine other;
+      other = new();
+      other.p = p;
+      other.w = w;
+      other.sent = sent;
+      other.stored = stored;
+      other.tag = tag;
+      other.updates = updates;
+      other.drops = drops;
+      return other;
+    endfunction
+
+    // same sets sent and same counts, whatever the state of w and P
+    function bit same_outside(rce_engine other);
+      if (tag != other.tag) return 0;
+      if (updates != other.updates || drops != other.drops) return 0;
+      for (int i = 0; i < TAPS; i++) begin
+        if (sent[i] != other.sent[i]) return 0;
+        for (int t = 0; t < 4; t++) begin
+          if (stored[t][i] != other.stored[t][i]) return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    function bit same(rce_engine other);
+      if (tag != other.tag) return 0;
+      if (updates != other.updates || drops != other.drops) return 0;
+      for (int i = 0; i < TAPS; i++) begin
+        if (w[i] != other.w[i] || sent[i] != other.sent[i]) return 0;
+        for (int j = 0; j < TAPS; j++) begin
+          if (p[i][j] != other.p[i][j]) return 0;
+        end
+        for (int t = 0; t < 4; t++) begin
+          if (stored[t][i] != other.stored[t][i]) return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    // P = P0 I, w = 0, sets cleared, then the all-zero set with tag 1
+    function coef_set_t reinit(engine_settings_t settings);
+      longint p0;
+      p0 = longint'(1) <<< (30 - settings.p0_shift);
+      for (int i = 0; i < TAPS; i++) begin
+        w[i] = 0;
+        sent[i] = 0;
+        for (int j = 0; j < TAPS; j++) p[i][j] = (i == j) ? p0 : 0;
+        for (int t = 0; t < 4; t++) stored[t][i] = 0;
+      end
+      tag = 1;
+      return zero_set(1);
+    endfunction
+
+    function coef_set_t update(capture_t capture, engine_settings_t settings);
+      longint x [TAPS];
+      longint u [TAPS];
+      longint um [TAPS];
+      longint gm [TAPS];
+      longint e_adj;
+      longint s;
+      longint lambda;
+      longint m;
+      longint r0;
+      longint t;
+      longint d;
+      longint r1;
+      longint q;
+      longint u_or;
+      longint p0;
+      int k;
+      int exponent;
+      int lead;
+      int su;
+      coef_set_t set;
+
+      k = settings.forget;
+      if (k < 4) k = 4;
+      if (k > 14) k = 14;
+      p0 = longint'(1) <<< (30 - settings.p0_shift);
+
+      // regressors
+      for (int i = 0; i < TAPS; i++) begin
+        x[i] = capture.parked[i] ? 0 : longint'($signed(capture.x[i]));
+      end
+
+      // adjusted error
+      e_adj = 16 * longint'($signed(capture.e));
+      for (int i = 0; i < TAPS; i++) begin
+        e_adj -= longint'(sent[i] - stored[capture.tag][i]) * x[i];
+      end
+      e_adj = saturate(e_adj, EADJ_W);
+
+      // u = P x and s
+      lambda = (longint'(1) <<< 30) - (longint'(1) <<< (30 - k));
+      s = lambda;
+      u_or = 0;
+      for (int i = 0; i < TAPS; i++) begin
+        u[i] = 0;
+        for (int j = 0; j < TAPS; j++) u[i] += p[i][j] * x[j];
+        s += x[i] * u[i];
+        u_or |= (u[i] < 0) ? -u[i] : u[i];
+      end
+      if (s < (longint'(1) <<< 29)) s = longint'(1) <<< 29;
+
+      // reciprocal
+      exponent = leading_one(s);
+      m = s >>> (exponent - 16);
+      r0 = recip_table(int'(m[15:10]));
+      t = m * r0;
+      d = ((longint'(1) <<< 33) - t) >>> 16;
+      r1 = (r0 * d) >>> 16;
+
+      // gain mantissas
+      lead = (u_or == 0) ? 0 : leading_one(u_or);
+      su = lead - 16;
+      if (su < 0) su = 0;
+      for (int i = 0; i < TAPS; i++) begin
+        um[i] = u[i] >>> su;
+        gm[i] = (r1 * um[i]) >>> 17;
+      end
+
+      // coefficients
+      for (int i = 0; i < TAPS; i++) begin
+        w[i] = saturate(w[i] + shift(gm[i] * e_adj, su - exponent + 15), W_W);
+      end
+
+      // P, upper triangle mirrored
+      for (int i = 0; i < TAPS; i++) begin
+        for (int j = i; j < TAPS; j++) begin
+          q = p[i][j] - shift(gm[i] * um[j], 2 * su - exponent + 1);
+          p[i][j] = saturate(q + (q >>> k), P_W);
+          p[j][i] = p[i][j];
+        end
+      end
+
+      // parked taps
+      for (int i = 0; i < TAPS; i++) begin
+        if (capture.parked[i]) begin
+          w[i] = 0;
+          for (int j = 0; j < TAPS; j++) begin
+            p[i][j] = (i == j) ? p0 : 0;
+            p[j][i] = (i == j) ? p0 : 0;
+          end
+        end
+      end
+
+      // send
+      tag = (tag + 1) % 4;
+      set = '0;
+      set.tag = 2'(tag);
+      for (int i = 0; i < TAPS; i++) begin
+        sent[i] = int'(saturate((w[i] + (longint'(1) <<< 13)) >>> 14, COEF_W));
+        stored[tag][i] = sent[i];
+        set.coef[i] = COEF_W'(sent[i]);
+      end
+      updates++;
+      return set;
+    endfunction
+  endclass
+
+  // One possible state of a lane: what the lane uses now and what it has still to load
+  class rce_lane_state;
+    lane_config_t setup;
+    int settle [TAPS];
+    pending_config_t config_queue [$];
+    coef_set_t coef;
+    pending_set_t set_queue [$];
+    int fill;
+    bit clearing;
+    int clear_last;
+    bit in_reset;
+    int reset_last;
+    int word0;
+    int arst_seen;
+    int arst_marked;
+    int last_load;
+    int last_config;
+    int config_delay_max;
+    int set_delay_min;
+    int set_delay_max;
+    rce_engine engine;
+    string history;
+
+    function new();
+      setup = default_config();
+      for (int i = 0; i < TAPS; i++) settle[i] = 0;
+      coef = '0;
+      fill = 0;
+      clearing = 0;
+      clear_last = 0;
+      in_reset = 1;
+      reset_last = 0;
+      word0 = 0;
+      arst_seen = 0;
+      arst_marked = 0;
+      last_load = -1000;
+      last_config = -1000;
+      config_delay_max = 0;
+      set_delay_min = 1000;
+      set_delay_max = 0;
+      engine = new();
+      history = "";
+    endfunction
+
+    function rce_lane_state copy();
+      rce_lane_state other;
+      other = new();
+      other.setup = setup;
+      other.settle = settle;
+      other.config_queue = config_queue;
+      other.coef = coef;
+      other.set_queue = set_queue;
+      other.fill = fill;
+      other.clearing = clearing;
+      other.clear_last = clear_last;
+      other.in_reset = in_reset;
+      other.reset_last = reset_last;
+      other.word0 = word0;
+      other.arst_seen = arst_seen;
+      other.arst_marked = arst_marked;
+      other.last_load = last_load;
+      other.last_config = last_config;
+      other.config_delay_max = config_delay_max;
+      other.set_delay_min = set_delay_min;
+      other.set_delay_max = set_delay_max;
+      other.engine = engine.copy();
+      other.history = (history.len() > 240) ? history.substr(history.len() - 200, history.len() - 1) : history;
+      return other;
+    endfunction
+
+    function bit same(rce_lane_state other);
+      if (!same_outside(other)) return 0;
+      return engine.same(other.engine);
+    endfunction
+
+    // equal in all that the lane shows, though w and P may differ
+    function bit same_outside(rce_lane_state other);
+      if (setup != other.setup || coef != other.coef) return 0;
+      if (fill != other.fill || clearing != other.clearing || clear_last != other.clear_last) return 0;
+      if (in_reset != other.in_reset || reset_last != other.reset_last) return 0;
+      if (word0 != other.word0 || arst_seen != other.arst_seen || arst_marked != other.arst_marked) return 0;
+      for (int i = 0; i < TAPS; i++) begin
+        if (settle[i] != other.settle[i]) return 0;
+      end
+      if (config_queue.size() != other.config_queue.size()) return 0;
+      foreach (config_queue[i]) begin
+        if (config_queue[i].setup != other.config_queue[i].setup) return 0;
+        if (config_queue[i].earliest != other.config_queue[i].earliest) return 0;
+        if (config_queue[i].latest != other.config_queue[i].latest) return 0;
+      end
+      if (set_queue.size() != other.set_queue.size()) return 0;
+      foreach (set_queue[i]) begin
+        if (set_queue[i].set != other.set_queue[i].set) return 0;
+        if (set_queue[i].earliest != other.set_queue[i].earliest) return 0;
+        if (set_queue[i].latest != other.set_queue[i].latest) return 0;
+        if (set_queue[i].optional != other.set_queue[i].optional) return 0;
+        if (set_queue[i].skippable != other.set_queue[i].skippable) return 0;
+      end
+      return engine.same_outside(other.engine);
+    endfunction
+
+    // settle a tap whose enable, delay, source or borrow changes
+    function void load_config(lane_config_t next);
+      for (int j = 0; j < TAPS; j++) begin
+        bit changed;
+        changed = setup.enable[j] != next.enable[j];
+        changed |= clamp_delay(int'(setup.delay[j])) != clamp_delay(int'(next.delay[j]));
+        changed |= tap_source(int'(setup.delay[j]), int'(setup.mt), int'(setup.mf))
+                   != tap_source(int'(next.delay[j]), int'(next.mt), int'(next.mf));
+        changed |= tap_borrowed(setup, j) != tap_borrowed(next, j);
+        if (changed) settle[j] = SETTLE_WORDS;
+      end
+      setup = next;
+    endfunction
+
+    function void push_set(coef_set_t set, int earliest, int latest);
+      pending_set_t entry;
+      entry.set = set;
+      entry.earliest = earliest;
+      entry.latest = latest;
+      entry.optional = 0;
+      entry.skippable = 0;
+      set_queue.push_back(entry);
+    endfunction
+  endclass
+
+  // Result of one output word under one candidate
+  typedef struct {
+    logic [WORD_W-1:0] sample;
+    bit valid;
+    bit check_sample;
+    bit capture_taken;
+    capture_t capture;
+  } word_result_t;
+
+  // Scoreboard of one lane: follows every state the lane may be in and keeps those
+  // whose output words match what the design sent
+  class rce_lane_model;
+    int lane;
+    rce_lane_stream stream;
+    rce_lane_state candidates [$];
+    engine_settings_t settings;
+
+    // events in lane cycles
+    int arst_assert [$];
+    int arst_release [$];
+
+    int coef_seen [coef_set_t];
+    int variants_dropped;
+    int errors;
+    int fill_before;
+    int settle_before [TAPS];
+    int last_word;
+    int words_checked;
+    int valid_words;
+    int max_candidates;
+    string report;
+
+    function new(int lane, int size, engine_settings_t settings);
+      rce_lane_state first;
+      this.lane = lane;
+      this.settings = settings;
+      stream = new(size);
+      first = new();
+      first.word0 = 32'h3fff_ffff;
+      first.reset_last = 32'h3fff_ffff;
+      candidates.push_back(first);
+      errors = 0;
+      words_checked = 0;
+      valid_words = 0;
+      max_candidates = 1;
+      report = "";
+    endfunction
+
+    // lane reset: asserted after the word of cycle k_assert, released after the word of
+    // cycle k_release; word 0 follows the lane's synchronizer, two to four cycles later
+    int reset_word [$];
+    int reset_release [$];
+    lane_config_t reset_config [$];
+    int pending_stop [$];
+
+    function void lane_reset_assert(int k_assert);
+      reset_word.push_back(k_assert - 5);
+      reset_release.push_back(-1);
+      reset_config.push_back(default_config());
+    endfunction
+
+    function void lane_reset_release(int k_release, lane_config_t held);
+      int last;
+      // a reset still waiting for its word takes the release along
+      last = reset_release.size() - 1;
+      if (last >= 0) begin
+        reset_release[last] = k_release;
+        reset_config[last] = held;
+      end
+      foreach (candidates[i]) begin
+        if (candidates[i].in_reset) release_state(candidates[i], k_release, held);
+      end
+    endfunction
+
+    function void release_state(rce_lane_state c, int k_release, lane_config_t held);
+      pending_config_t entry;
+      c.word0 = k_release + 2;
+      c.reset_last = k_release + 4;
+      c.setup = default_config();
+      c.last_config = -1000;
+      for (int j = 0; j < TAPS; j++) c.settle[j] = 0;
+      c.config_queue.delete();
+      entry.setup = held;
+      entry.earliest = c.word0;
+      entry.latest = c.word0 + CONFIG_LATEST;
+      c.config_queue.push_back(entry);
+
+      // A set the engine had in flight at the reset may still reach the lane after the
+      // release, ahead of the all-zero set that follows the re-initialization.
+      foreach (c.set_queue[i]) begin
+        c.set_queue[i].optional = 1;
+        c.set_queue[i].skippable = 1;
+        if (c.set_queue[i].earliest < c.word0) c.set_queue[i].earliest = c.word0;
+        c.set_queue[i].latest = c.word0 + RESET_SET_LATEST;
+      end
+      c.push_set(c.engine.reinit(settings), c.word0, c.word0 + RESET_SET_LATEST);
+    endfunction
+
+    function void push_config(lane_config_t setup, int cycle);
+      if (trace) $display("lane %0d: configuration pushed in cycle %0d", lane, cycle);
+      foreach (candidates[i]) begin
+        pending_config_t entry;
+        entry.setup = setup;
+        entry.earliest = cycle - CONFIG_EARLY;
+        entry.latest = cycle + CONFIG_LATEST;
+        candidates[i].config_queue.push_back(entry);
+      end
+    endfunction
+
+    // the clock stopped after the word of cycle k
+    function void clock_stop(int k);
+      pending_stop.push_back(k);
+    endfunction
+
+    function void arst(int k_assert, int k_release);
+      arst_assert.push_back(k_assert);
+      arst_release.push_back(k_release);
+    endfunction
+
+    // every way the lane may enter word n
+    function void expand(rce_lane_state c, int n, ref rce_lane_state out [$]);
+      rce_lane_state stage [$];
+      rce_lane_state next [$];
+
+      // a lane in reset loads nothing, and otherwise nothing may be due at this word
+      if (c.in_reset && n < c.word0) begin
+        out.push_back(c);
+        return;
+      end
+      if (!c.in_reset && !c.clearing
+          && (c.config_queue.size() == 0 || c.config_queue[0].earliest > n)
+          && (c.set_queue.size() == 0 || c.set_queue[0].earliest > n || n - c.last_load < LOAD_GAP)) begin
+        out.push_back(c);
+        return;
+      end
+
+      stage.push_back(c);
+
+      // reset release
+      next.delete();
+      foreach (stage[i]) begin
+        rce_lane_state s;
+        s = stage[i];
+        if (s.in_reset && n >= s.word0 && n <= s.reset_last) begin
+          rce_lane_state released;
+          released = s.copy();
+          released.in_reset = 0;
+          released.word0 = n;
+          released.fill = 0;
+          if (trace) released.history = $sformatf("%s word0=%0d", s.history, n);
+          next.push_back(released);
+          if (n < s.reset_last) next.push_back(s);
+        end else begin
+          next.push_back(s);
+        end
+      end
+      stage = next;
+
+      // fill clear after a clock stop
+      next.delete();
+      foreach (stage[i]) begin
+        rce_lane_state s;
+        s = stage[i];
+        if (s.clearing) begin
+          rce_lane_state ended;
+          ended = s.copy();
+          ended.clearing = 0;
+          if (trace) ended.history = $sformatf("%s fill_from=%0d", s.history, n);
+          next.push_back(ended);
+          if (n < s.clear_last) next.push_back(s);
+        end else begin
+          next.push_back(s);
+        end
+      end
+      stage = next;
+
+      // configuration snapshots, of which the lane may skip all but the latest; one that
+      // changes nothing is taken at once rather than followed both ways
+      next.delete();
+      foreach (stage[i]) begin
+        rce_lane_state s;
+        int must;
+        int eligible;
+        s = stage[i];
+        while (s.config_queue.size() > 0 && s.config_queue[0].earliest <= n
+               && same_effect(s.config_queue[0].setup, s.setup)) begin
+          s.setup = s.config_queue[0].setup;
+          void'(s.config_queue.pop_front());
+        end
+        must = -1;
+        eligible = -1;
+        foreach (s.config_queue[j]) begin
+          if (s.config_queue[j].latest < n) must = j;
+          if (s.config_queue[j].earliest <= n) eligible = j;
+        end
+        if (must < 0 && n - s.last_config < CONFIG_GAP) eligible = -1;
+        for (int j = (must < 0 ? 0 : must); j <= eligible; j++) begin
+          rce_lane_state loaded;
+          loaded = s.copy();
+          loaded.last_config = n;
+          loaded.load_config(s.config_queue[j].setup);
+          if (!s.in_reset && n - s.config_queue[j].earliest - CONFIG_EARLY > loaded.config_delay_max) begin
+            loaded.config_delay_max = n - s.config_queue[j].earliest - CONFIG_EARLY;
+          end
+          for (int drop = 0; drop <= j; drop++) void'(loaded.config_queue.pop_front());
+          if (trace) loaded.history = $sformatf("%s cfg@%0d", s.history, n);
+          next.push_back(loaded);
+        end
+        if (must < 0) next.push_back(s);
+      end
+      stage = next;
+
+      // coefficient sets, loaded in order between two words
+      next.delete();
+      foreach (stage[i]) begin
+        rce_lane_state s;
+        s = stage[i];
+        while (s.set_queue.size() > 0 && s.set_queue[0].latest < n && s.set_queue[0].optional) begin
+          void'(s.set_queue.pop_front());
+        end
+
+        // A set with the values already in use differs only in its tag, and the engine
+        // looks the tag up to the same values, so it is loaded at once.
+        if (s.set_queue.size() > 0 && s.set_queue[0].earliest <= n && n - s.last_load >= LOAD_GAP
+            && s.set_queue[0].set.coef == s.coef.coef && !s.set_queue[0].optional) begin
+          s.coef = s.set_queue[0].set;
+          s.last_load = n;
+          void'(s.set_queue.pop_front());
+          next.push_back(s);
+          continue;
+        end
+        if (s.set_queue.size() == 0 || s.set_queue[0].earliest > n || n - s.last_load < LOAD_GAP) begin
+          next.push_back(s);
+        end else begin
+          int last;
+          last = 0;
+          while (last + 1 < s.set_queue.size() && s.set_queue[last].skippable
+                 && s.set_queue[last + 1].earliest <= n) begin
+            last++;
+          end
+          for (int j = 0; j <= last; j++) begin
+            rce_lane_state loaded;
+            if (j > 0 && !s.set_queue[j - 1].skippable) break;
+            loaded = s.copy();
+            loaded.coef = s.set_queue[j].set;
+            loaded.last_load = n;
+            if (!s.set_queue[j].optional) begin
+              int delay;
+              delay = n - (s.set_queue[j].earliest - SET_EARLIEST);
+              if (delay > loaded.set_delay_max) loaded.set_delay_max = delay;
+              if (delay < loaded.set_delay_min) loaded.set_delay_min = delay;
+            end
+            for (int drop = 0; drop <= j; drop++) void'(loaded.set_queue.pop_front());
+            if (trace) loaded.history = $sformatf("%s set%0d@%0d", s.history, int'(s.set_queue[j].set.tag), n);
+            next.push_back(loaded);
+          end
+          if (s.set_queue[0].latest >= n || s.set_queue[0].optional) next.push_back(s);
+        end
+      end
+      foreach (next[i]) out.push_back(next[i]);
+    endfunction
+
+    // output word n and its capture under one state; advances the state's fill and settle
+    function word_result_t form_word(rce_lane_state c, int n);
+      word_result_t result;
+      int fill_n;
+      int x [SYMS][TAPS];
+      bit active [TAPS];
+      int tap_q [TAPS];
+      int tap_r [TAPS];
+      int tap_coef [TAPS];
+      int arrival [TAPS];
+      tap_source_e source [TAPS];
+      int capture_index;
+      int capture_symbol;
+
+      result.sample = '0;
+      result.valid = 0;
+      result.check_sample = 0;
+      result.capture_taken = 0;
+      result.capture = '0;
+
+      if (c.in_reset || n < c.word0) begin
+        c.fill = 0;
+        for (int j = 0; j < TAPS; j++) c.settle[j] = 0;
+        return result;
+      end
+
+      // fill counter including word n
+      if (c.clearing || !stream.in_valid[n]) fill_n = 0;
+      else fill_n = (c.fill >= FILL_MAX) ? FILL_MAX : c.fill + 1;
+      c.fill = fill_n;
+
+      result.valid = stream.in_valid[n];
+      result.check_sample = 1;
+
+      // tap geometry for this word
+      for (int j = 0; j < TAPS; j++) begin
+        int delay;
+        active[j] = !tap_parked(c.setup, j) && c.settle[j] == 0;
+        delay = clamp_delay(int'(c.setup.delay[j]));
+        tap_q[j] = delay / SYMS;
+        tap_r[j] = delay % SYMS;
+        source[j] = tap_source(delay, int'(c.setup.mt), int'(c.setup.mf));
+        if (source[j] == SOURCE_NONE) active[j] = 0;
+        tap_coef[j] = coef_value(c.coef, j);
+        arrival[j] = (source[j] == SOURCE_HISTORY) ? 6 + int'(c.setup.mt) : 6 + int'(c.setup.mf);
+      end
+
+      for (int p = 0; p < SYMS; p++) begin
+        int sum;
+        int term;
+        int corrected;
+        sum = 0;
+        for (int j = 0; j < TAPS; j++) begin
+          int m;
+          int position;
+          int cycle;
+          x[p][j] = 0;
+          if (!active[j]) continue;
+          if (p >= tap_r[j]) begin
+            m = n - tap_q[j];
+            position = p - tap_r[j];
+          end else begin
+            m = n - tap_q[j] - 1;
+            position = p - tap_r[j] + SYMS;
+          end
+          if (m < 0 || n - m >= fill_n) continue;
+          cycle = m + arrival[j];
+          if (source[j] == SOURCE_HISTORY) begin
+            if (!stream.tent_valid[cycle]) continue;
+            x[p][j] = 2 * int'(stream.tent[cycle][2 * position +: 2]) - 3;
+          end else begin
+            if (!stream.final_valid[cycle]) continue;
+            x[p][j] = 2 * int'(stream.final_dec[cycle][2 * position +: 2]) - 3;
+          end
+          sum += tap_coef[j] * x[p][j];
+        end
+        term = (sum + 8) >>> 4;
+        corrected = int'($signed(stream.sample[n][8 * p +: 8])) - term;
+        if (corrected > 127) corrected = 127;
+        if (corrected < -128) corrected = -128;
+        result.sample[8 * p +: 8] = 8'(corrected);
+      end
+
+      // capture
+      if ((n - c.word0) % CAP_PERIOD == CAP_PERIOD - 1) begin
+        int e;
+        bit e_valid;
+        capture_index = (n - c.word0) / CAP_PERIOD;
+        capture_symbol = capture_index % SYMS;
+        e_valid = stream.error_of(n, capture_symbol,
+                                  int'($signed(result.sample[8 * capture_symbol +: 8])),
+                                  int'(c.setup.mt), int'(c.setup.level), e);
+        result.capture_taken = 1;
+        result.capture.ok = e_valid && fill_n >= FILL_OK;
+        result.capture.tag = c.coef.tag;
+        for (int j = 0; j < TAPS; j++) begin
+          result.capture.parked[j] = tap_parked(c.setup, j);
+          result.capture.x[j] = REG_W'(x[capture_symbol][j]);
+        end
+        result.capture.e = ERR_W'(e);
+      end
+
+      for (int j = 0; j < TAPS; j++) begin
+        if (c.settle[j] > 0) c.settle[j]--;
+      end
+      return result;
+    endfunction
+
+    // engine side of a capture; near an engine reset it may or may not be taken
+    function void serve_capture(rce_lane_state c, capture_t capture, int toggle,
+                                ref rce_lane_state out [$]);
+      bit may_take;
+      bit may_skip;
+      may_take = 1;
+      may_skip = 0;
+      foreach (arst_assert[a]) begin
+        if (toggle >= arst_assert[a] - ARST_MARGIN && toggle <= arst_assert[a] + ARST_MARGIN) begin
+          may_skip = 1;
+        end else if (toggle > arst_assert[a] + ARST_MARGIN && toggle < arst_release[a] - ARST_MARGIN) begin
+          may_take = 0;
+          may_skip = 1;
+        end else if (toggle >= arst_release[a] - ARST_MARGIN
+                     && toggle <= arst_release[a] + ARST_ACCEPT) begin
+          may_skip = 1;
+        end
+      end
+      if (may_skip) out.push_back(c.copy());
+      if (!may_take) return;
+      apply_arst(c, toggle);
+      if (!capture.ok || !settings.enabled) begin
+        c.engine.drops++;
+      end else begin
+        coef_set_t set;
+        set = c.engine.update(capture, settings);
+        c.push_set(set, toggle + SET_EARLIEST, toggle + SET_LATEST);
+      end
+      out.push_back(c);
+    endfunction
+
+    // Sets still in flight when the engine reset asserts may be lost. At the release the
+    // engine re-initializes the lane and sends the all-zero set.
+    function void apply_arst(rce_lane_state c, int cycle);
+      while (c.arst_marked < arst_assert.size() && arst_assert[c.arst_marked] - ARST_MARGIN <= cycle) begin
+        int a;
+        a = c.arst_marked;
+        foreach (c.set_queue[j]) begin
+          c.set_queue[j].optional = 1;
+          c.set_queue[j].skippable = 1;
+          if (c.set_queue[j].latest > arst_assert[a] + ARST_MARGIN) begin
+            c.set_queue[j].latest = arst_assert[a] + ARST_MARGIN;
+          end
+        end
+        c.arst_marked++;
+      end
+      while (c.arst_seen < arst_assert.size() && arst_release[c.arst_seen] - ARST_MARGIN <= cycle) begin
+        int a;
+        a = c.arst_seen;
+        c.push_set(c.engine.reinit(settings), arst_release[a] - ARST_MARGIN, arst_release[a] + RESET_SET_LATEST);
+        c.engine.updates = 0;
+        c.engine.drops = 0;
+        c.arst_seen++;
+      end
+    endfunction
+
+    // check output word n (seen in cycle n + 6) against every candidate
+    function void step(int n);
+      rce_lane_state expanded [$];
+      rce_lane_state survivors [$];
+      rce_lane_state served [$];
+      word_result_t first_result;
+      bit have_first;
+      int toggle;
+
+      // resets and stops that begin at this word
+      while (reset_word.size() > 0 && reset_word[0] <= n) begin
+        int k_release;
+        lane_config_t held;
+        void'(reset_word.pop_front());
+        k_release = reset_release.pop_front();
+        held = reset_config.pop_front();
+        foreach (candidates[i]) begin
+          rce_lane_state c;
+          c = candidates[i];
+          c.in_reset = 1;
+          c.fill = 0;
+          c.clearing = 0;
+          c.coef = '0;
+          c.setup = default_config();
+          c.word0 = 32'h3fff_ffff;
+          c.reset_last = 32'h3fff_ffff;
+          if (k_release >= 0) release_state(c, k_release, held);
+        end
+      end
+      while (pending_stop.size() > 0 && pending_stop[0] <= n) begin
+        int k;
+        k = pending_stop.pop_front();
+        foreach (candidates[i]) begin
+          candidates[i].clearing = 1;
+          candidates[i].clear_last = k + FILL_CLEAR_WORDS;
+          foreach (candidates[i].set_queue[j]) candidates[i].set_queue[j].skippable = 1;
+        end
+      end
+
+      foreach (candidates[i]) begin
+        apply_arst(candidates[i], n);
+        expand(candidates[i], n, expanded);
+      end
+
+      have_first = 0;
+      fill_before = expanded[0].fill;
+      settle_before = expanded[0].settle;
+      foreach (expanded[i]) begin
+        word_result_t result;
+        bit match;
+        result = form_word(expanded[i], n);
+        if (!have_first) begin
+          first_result = result;
+          have_first = 1;
+        end
+        match = stream.out_seen[n] && (stream.out_valid[n] == result.valid);
+        if (match && result.check_sample) match = stream.out_sample[n] == result.sample;
+        if (!match) continue;
+        if (result.capture_taken) begin
+          toggle = n + 6 + int'(expanded[i].setup.mt) + 2;
+          serve_capture(expanded[i], result.capture, toggle, served);
+          foreach (served[s]) survivors.push_back(served[s]);
+          served.delete();
+        end else begin
+          survivors.push_back(expanded[i]);
+        end
+      end
+
+      words_checked++;
+      if (stream.out_valid[n]) valid_words++;
+
+      if (survivors.size() == 0) begin
+        errors++;
+        if (errors <= 8) begin
+          report = describe_mismatch(n, first_result, expanded[0]);
+          $display("MISMATCH lane %0d word %0d: %s", lane, n, report);
+          if (trace) begin
+            foreach (expanded[i]) begin
+              $display("  candidate %0d: coef %s queue %0d last_load %0d setup enable %b fill %0d", i,
+                       coef_text(expanded[i].coef), expanded[i].set_queue.size(), expanded[i].last_load,
+                       expanded[i].setup.enable, expanded[i].fill);
+            end
+          end
+        end
+        // go on from the first candidate so one fault does not hide later ones
+        survivors.push_back(expanded[0]);
+      end
+
+      // merge states that can no longer be told apart
+      candidates.delete();
+      foreach (survivors[i]) begin
+        bit duplicate;
+        duplicate = 0;
+        foreach (candidates[j]) begin
+          if (candidates[j].same(survivors[i])) begin
+            // the earlier load leaves the next load more room
+            if (survivors[i].last_load < candidates[j].last_load) candidates[j].last_load = survivors[i].last_load;
+            if (survivors[i].last_config < candidates[j].last_config) candidates[j].last_config = survivors[i].last_config;
+            duplicate = 1;
+            break;
+          end
+        end
+        if (!duplicate) begin
+          int variants;
+          variants = 0;
+          foreach (candidates[j]) begin
+            if (candidates[j].same_outside(survivors[i])) variants++;
+          end
+          if (variants < ENGINE_VARIANTS) candidates.push_back(survivors[i]);
+          else variants_dropped++;
+        end
+      end
+      if (candidates.size() > max_candidates) max_candidates = candidates.size();
+      if (trace && candidates.size() > 50 && n % 20 == 0) begin
+        $display("lane %0d word %0d: %0d candidate states", lane, n, candidates.size());
+      end
+      if (candidates.size() > MAX_CANDIDATES) begin
+        errors++;
+        $display("MISMATCH lane %0d word %0d: %0d candidate states, too ambiguous to check",
+                 lane, n, candidates.size());
+        while (candidates.size() > MAX_CANDIDATES) void'(candidates.pop_back());
+      end
+
+      stream.fill[n] = candidates[0].fill;
+      stream.setup[n] = candidates[0].setup;
+      stream.coef[n] = candidates[0].coef;
+      foreach (candidates[i]) coef_seen[candidates[i].coef] = n;
+      last_word = n;
+    endfunction
+
+    function string describe_mismatch(int n, word_result_t expected, rce_lane_state c);
+      string text;
+      if (!stream.out_seen[n]) return "no output seen";
+      if (stream.out_valid[n] != expected.valid) begin
+        return $sformatf("out_valid expected %0d got %0d (%0d candidates; %s)",
+                         expected.valid, stream.out_valid[n], candidates.size(), c.history);
+      end
+      text = "";
+      for (int p = 0; p < SYMS; p++) begin
+        if (stream.out_sample[n][8 * p +: 8] != expected.sample[8 * p +: 8]) begin
+          text = $sformatf("%s sym%0d exp %0d got %0d;", text, p,
+                           $signed(expected.sample[8 * p +: 8]), $signed(stream.out_sample[n][8 * p +: 8]));
+        end
+      end
+      text = $sformatf("%s coef %s fill %0d word0 %0d (%0d candidates; %s)", text, coef_text(c.coef),
+                       c.fill, c.word0, candidates.size(), c.history);
+      foreach (c.set_queue[i]) begin
+        text = $sformatf("%s pending %s [%0d, %0d]%s", text, coef_text(c.set_queue[i].set),
+                         c.set_queue[i].earliest, c.set_queue[i].latest, c.set_queue[i].optional ? " optional" : "");
+      end
+      text = $sformatf("%s updates %0d drops %0d", text, c.engine.updates, c.engine.drops);
+      if (trace) begin
+        foreach (c.set_queue[i]) begin
+          rce_lane_state probe;
+          word_result_t trial;
+          probe = c.copy();
+          probe.fill = fill_before;
+          probe.settle = settle_before;
+          probe.coef = c.set_queue[i].set;
+          trial = form_word(probe, n);
+          if (trial.sample == stream.out_sample[n]) text = $sformatf("%s; pending set %0d would match", text, i);
+        end
+      end
+      return text;
+    endfunction
+
+    // A status read shows the lane as it was some words ago: any set in use from the
+    // given word on, or one the lane may have loaded since the last checked word.
+    function bit status_set_possible(coef_set_t value, int first_word);
+      if (coef_seen.exists(value) && coef_seen[value] >= first_word) return 1;
+      foreach (candidates[i]) begin
+        if (candidates[i].coef == value) return 1;
+        foreach (candidates[i].set_queue[j]) begin
+          if (candidates[i].set_queue[j].set == value) return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    function bit count_possible(int updates, int drops);
+      foreach (candidates[i]) begin
+        if (candidates[i].engine.updates == updates && candidates[i].engine.drops == drops) return 1;
+      end
+      return 0;
+    endfunction
+
+    // probe results possible for a window starting at any word from first to last
+    function bit probe_possible(int delay, int length, int first, int last, longint value,
+                                output longint nearest);
+      longint best_distance;
+      nearest = 0;
+      best_distance = -1;
+      for (int start = first; start <= last; start++) begin
+        longint sum;
+        longint distance;
+        if (start < 0 || start + length >= stream.size) continue;
+        sum = 0;
+        for (int n = start; n < start + length; n++) begin
+          lane_config_t setup;
+          setup = stream.setup[n];
+          for (int p = 0; p < SYMS; p++) begin
+            int e;
+            int x;
+            if (!stream.error_of(n, p, stream.output_sample(n, p), int'(setup.mt), int'(setup.level), e)) continue;
+            x = stream.regressor(delay, int'(setup.mt), int'(setup.mf), n, p, stream.fill[n]);
+            sum += longint'(e) * x;
+          end
+        end
+        sum = saturate(sum, 32);
+        distance = (sum > value) ? sum - value : value - sum;
+        if (best_distance < 0 || distance < best_distance) begin
+          best_distance = distance;
+          nearest = sum;
+        end
+        if (sum == value) return 1;
+      end
+      return 0;
+    endfunction
+  endclass
+
+endpackage
