@@ -356,7 +356,13 @@ and all idle lanes waiting for one share a slot, so after an ``aclk`` reset
 the four lanes get their zero sets together. An update that has already
 started when its lane is cleared completes, sends and counts, and the
 re-initialization follows it. Captures of the lane that arrive from the
-clear until the re-initialization's slot ends are dropped and counted.
+clear until the re-initialization's slot ends are dropped and counted; after
+an ``aclk`` reset this window lasts up to about 30 ``aclk`` cycles.
+
+A set that was in flight when a lane's reset began can still be loaded
+after the reset ends, ahead of the all-zero set. No capture uses it, because
+the fill counter holds ``ok`` at 0 for the first 128 words, and the all-zero
+set follows within a few hundred lane cycles.
 
 Clocks, resets and modes
 ========================
@@ -493,9 +499,12 @@ Clock crossings
      - ``rclk`` and ``aclk``
      - the same handshake as the configuration
 
-The configuration handshake runs continuously. A ring write to a lane whose
-clock is stopped is kept on ``rclk`` and reaches the lane when its clock runs
-again, so writes made before a lane locks are never lost.
+The configuration handshake runs continuously. With the lane clock running,
+a ring write reaches the lane clock within 20 ``rclk`` cycles (200 ns) after
+byte 3 of its frame. A ring write to a lane whose clock is stopped is kept
+on ``rclk`` and reaches the lane when its clock runs again, so writes made
+before a lane locks are never lost. Status read through the ring lags the
+lane by up to the same time.
 
 Each crossing has a ``set_max_delay -ignore_clock_latency`` bound of at most
 one lane period (0.941 ns) with ``set_false_path -hold``.
