@@ -29,8 +29,8 @@ define write_equivalence_job
 	python3 $(TOOLS_DIR)/equivalence_job.py $(1) > $(2)
 endef
 
-# place and route: the stock flow on laypnr
-PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE)
+# place and route: the stock flow on laypnr, with its repair after detailed routing
+PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE) ROUTED_REPAIR_TCL=$(TOOLS_DIR)/routed_repair.tcl
 
 tool-versions:
 	@$(SYNTH_EXE) --version 2>&1 | head -n 1
