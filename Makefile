@@ -120,7 +120,7 @@ $(BUILD)/die.mk: $(BUILD)/synth.v $(SIZE_SCRIPT) $(EXTRA_LEFS) $(if $(filter oso
 
 # placement through the stock flow; the tree and routing scripts have a stamp of their own
 ROUTE_FILES = flow/$(LEVEL)/route.mk $(addprefix flow/common/hooks/,pre_cts.tcl post_cts.tcl pre_global_route.tcl post_global_route.tcl \
-  post_detail_route.tcl) flow/common/clock_balance.tcl
+  post_detail_route.tcl) flow/common/clock_balance.tcl tools/routed_repair.tcl
 PLACE_INPUTS = $(BUILD)/synth.v $(BUILD)/die.mk $(SDC) $(filter-out $(ROUTE_FILES) flow/common/write_views.tcl,$(sort $(wildcard \
   flow/common/*.tcl flow/common/hooks/*.tcl)) $(wildcard flow/$(LEVEL)/*)) tools/tools.mk \
   $(if $(filter osorno_rce,$(LEVEL)),$(LANE_LEF) $(LANE_LIB) $(LANE_LIB_FAST))

@@ -32,9 +32,9 @@ report_check_types -max_slew -max_capacitance -violators > $out/${name}_electric
 set summary [open $out/$name.txt w]
 puts $summary "mode $::env(FLAT_MODE)"
 puts $summary "corner $::env(FLAT_CORNER)"
-puts $summary [format "setup_wns_ps %.1f" [sta::worst_slack_cmd max]]
-puts $summary [format "setup_tns_ps %.1f" [sta::total_negative_slack_cmd max]]
-puts $summary [format "hold_wns_ps %.1f" [sta::worst_slack_cmd min]]
-puts $summary [format "hold_tns_ps %.1f" [sta::total_negative_slack_cmd min]]
+puts $summary [format "setup_wns_ps %.1f" [expr {1e12 * [sta::worst_slack_cmd max]}]]
+puts $summary [format "setup_tns_ps %.1f" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
+puts $summary [format "hold_wns_ps %.1f" [expr {1e12 * [sta::worst_slack_cmd min]}]]
+puts $summary [format "hold_tns_ps %.1f" [expr {1e12 * [sta::total_negative_slack_cmd min]}]]
 close $summary
 puts [exec cat $out/$name.txt]

@@ -60,6 +60,11 @@ set lane_master [[dict get $lanes 0] getMaster]
 set lane_width [expr {double([$lane_master getWidth]) / $dbu}]
 set lane_height [expr {double([$lane_master getHeight]) / $dbu}]
 
+# M5 tracks, in nm
+set m5_grid [lsort -integer [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]]
+set m5_offset [expr {[lindex $m5_grid 0] * 1000 / $dbu}]
+set m5_pitch [expr {([lindex $m5_grid 1] - [lindex $m5_grid 0]) * 1000 / $dbu}]
+
 foreach index [lsort -integer [dict keys $lanes]] {
   set lane [dict get $lanes $index]
   set top [expr {$core_top - $north_strip - $index * ($lane_height + $lane_channel)}]
@@ -77,16 +82,32 @@ foreach index [lsort -integer [dict keys $lanes]] {
   set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
   set column_x [expr {$x + $lane_width + $column_gap}]
   set sram_y [snap [expr {$y + $lane_height - $sram_height}] $row_height]
-  # The SRAM width is no whole number of sites, so the twin of a pair stands
-  # a few sites off instead of 10 nm off, which broke the spacing of their
+  # The SRAM width is no whole number of sites, so each macro stands a few
+  # sites after the one before; pairs 10 nm apart broke the spacing of their
   # obstructions on M1 to M3.
-  set pitch [expr {ceil(($sram_width + $pair_gap) / $site_width) * $site_width}]
-  set offsets [list 0 $pitch [expr {$pitch + $sram_width + $sram_channel}] \
-    [expr {2 * $pitch + $sram_width + $sram_channel}]]
-  foreach tap {0 1 2 3} orientation {R0 MY R0 MY} offset $offsets {
-    set sram_x [snap [expr {$column_x + $offset}] $site_width]
+  set end [expr {$column_x - $pair_gap}]
+  foreach tap {0 1 2 3} orientation {R0 MY R0 MY} gap [list $pair_gap $pair_gap $sram_channel $pair_gap] {
+    set sram_x [expr {ceil(($end + $gap) / $site_width - 1e-6) * $site_width}]
+
+    # The pins sit on the edge that faces out (west for R0, east for MY).
+    # Detailed routing left hundreds of spacing faults at the access vias
+    # where the nearest M5 track outside a west edge was 24 or 36 nm off, and
+    # none at 12 or 18 nm (or at 4 to 28 nm outside an east edge), so the
+    # macro moves by sites until its edge is in that range.
+    set reach [dict create R0 {12 18} MY {4 28}]
+    for {set step 0} {$step < 8} {incr step} {
+      set edge [expr {round(1000 * ($orientation eq "R0" ? $sram_x : $sram_x + $sram_width))}]
+      set outside [expr {$orientation eq "R0" ? ($edge - $m5_offset) % $m5_pitch
+                         : ($m5_offset - $edge) % $m5_pitch}]
+      lassign [dict get $reach $orientation] nearest farthest
+      if {$outside >= $nearest && $outside <= $farthest} {
+        break
+      }
+      set sram_x [expr {$sram_x + $site_width}]
+    }
     place_macro -macro_name [[dict get $taps $tap] getName] -location [list $sram_x $sram_y] \
       -orientation $orientation
+    set end [expr {$sram_x + $sram_width}]
   }
 }
 

@@ -18,7 +18,8 @@ export POST_CTS_TCL           = $(FLOW_DIR)/common/hooks/post_cts.tcl
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/common/hooks/pre_global_route.tcl
-export GRT_M6_RESERVE         = 0.10
+export GRT_GAP_LAYERS         = M5-M6
+export GRT_GAP_RESERVE        = 0.10
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/common/hooks/post_global_route.tcl
 export POST_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/common/hooks/post_detail_route.tcl
 

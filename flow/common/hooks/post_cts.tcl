@@ -1,6 +1,6 @@
-# After the tree: SRAM clock pins onto the nearest leaf of their register tree,
-# the regions balanced, the constraints again with the tree built, timing
-# repair, and the stage's DEF
+# After the tree: the SRAM clock pins back on their register tree, the regions
+# balanced, the constraints again with the tree built, timing repair, and the
+# stage's DEF
 
 source $::env(FLOW_DIR)/common/clock_procs.tcl
 set block [ord::get_db_block]
@@ -40,34 +40,55 @@ proc tree_leaves {root} {
   return $leaves
 }
 
+# Each SRAM gets a buffer of its own beside its clock pins (25 fF each),
+# driven from the net that feeds the nearest leaf buffer of its gate's tree,
+# so that it stands as one more leaf. Hung on a leaf net directly, four SRAMs
+# slowed that leaf by 70 ps.
+set macro_pins [dict create]
 foreach entry $::detached_clock_pins {
   lassign $entry inst_name pin net_name
+  dict lappend macro_pins [list $inst_name $net_name] $pin
+}
+set leaf_master [[ord::get_db] findMaster $::env(CLOCK_LEAF_BUFFER)]
+dict for {key pins} $macro_pins {
+  lassign $key inst_name net_name
   set inst [$block findInst $inst_name]
   set leaves [tree_leaves [$block findNet $net_name]]
-  if {[llength $leaves] == 0} {
-    set leaves [list [$block findNet $net_name]]
-  }
-  set iterm [$inst findITerm $pin]
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set best {}
+  lassign [[$inst findITerm [lindex $pins 0]] getAvgXY] found pin_x pin_y
+  set feed [$block findNet $net_name]
   set best_distance {}
   foreach leaf $leaves {
     set driver [$leaf getFirstOutput]
-    if {$driver eq "NULL"} {
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
       continue
     }
     lassign [center [$driver getInst]] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set feed [[[$driver getInst] findITerm A] getNet]
       set best_distance $distance
     }
   }
-  $iterm connect $best
+  set net [odb::dbNet_create $block clock_macro_[$inst getId]]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $leaf_master clock_macro_buffer_[$inst getId]]
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach supply {VDD VSS} {
+    [$buffer findITerm $supply] connect [$block findNet $supply]
+  }
+  set step [expr {2 * [$block getDbUnitsPerMicron]}]
+  set side [expr {[$inst getOrient] eq "MY" ? $step : -$step}]
+  $buffer setLocation [expr {int($pin_x) + $side}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  foreach pin $pins {
+    [$inst findITerm $pin] connect $net
+  }
 }
-if {[llength $::detached_clock_pins] > 0} {
-  utl::info FLW 963 "[llength $::detached_clock_pins] macro clock pins back on their leaf nets"
+if {[dict size $macro_pins] > 0} {
+  utl::info FLW 963 "[dict size $macro_pins] macros back on the tree, each behind a buffer of its own"
 }
+detailed_placement
 
 source $::env(FLOW_DIR)/common/clock_balance.tcl
 detailed_placement

@@ -1,3 +1,6 @@
-# DEF of the stage
+# Repair on the extracted routes where the tools offer it, then the DEF of the stage
 
+if {[info exists ::env(ROUTED_REPAIR_TCL)] && $::env(ROUTED_REPAIR_TCL) ne ""} {
+  source $::env(ROUTED_REPAIR_TCL)
+}
 write_def $::env(RESULTS_DIR)/5_2_route.def

@@ -6,9 +6,9 @@
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.20
 
-# At the top, M6 is the only horizontal layer for the read buses over the
-# outer SRAM of each row, and a reserve of 20% left the last edges at its
-# west side one track short, each with free tracks.
-if {[info exists ::env(GRT_M6_RESERVE)]} {
-  set_global_routing_layer_adjustment M6 $::env(GRT_M6_RESERVE)
+# At the top, M6 carries the read buses over the SRAM rows and M5 the wires
+# along the gaps beside them. At 20% one to four edges there stayed a track
+# short in every trial, each with free tracks, so these two get less reserve.
+if {[info exists ::env(GRT_GAP_LAYERS)]} {
+  set_global_routing_layer_adjustment $::env(GRT_GAP_LAYERS) $::env(GRT_GAP_RESERVE)
 }
