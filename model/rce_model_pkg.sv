@@ -203,6 +203,7 @@ package rce_model_pkg;
     logic [WORD_W-1:0] out_sample [];
     bit out_valid [];
     bit out_seen [];
+    bit judged [];
 
     // per word, as formed by the first surviving candidate
     int fill [];
@@ -220,6 +221,7 @@ package rce_model_pkg;
       out_sample = new[size];
       out_valid = new[size];
       out_seen = new[size];
+      judged = new[size];
       fill = new[size];
       setup = new[size];
       coef = new[size];
@@ -228,6 +230,7 @@ package rce_model_pkg;
         tent_valid[i] = 0;
         final_valid[i] = 0;
         out_seen[i] = 0;
+        judged[i] = 0;
         fill[i] = 0;
       end
     endfunction
@@ -1090,6 +1093,7 @@ package rce_model_pkg;
         end
         match = stream.out_seen[n] && (stream.out_valid[n] == result.valid);
         if (match && result.check_sample) match = stream.out_sample[n] == result.sample;
+        if (!stream.judged[n]) match = 1;
         if (!match) continue;
         if (result.capture_taken) begin
           toggle = n + 6 + int'(expanded[i].setup.mt) + 2;

@@ -15,6 +15,10 @@ module osorno_rce_tb;
   localparam real RCLK_PERIOD = 10.0;
   localparam real WATCHDOG_NS = 30000.0;
 
+  // lane cycles from a reset release until its synchronizer has passed it on
+  localparam int SYNC_CYCLES = 3;
+  localparam int NEVER = 32'h3fff_ffff;
+
   // lane words by which a status read may lag the lane before its clock stops
   localparam int STATUS_LAG = 120;
 
@@ -146,6 +150,7 @@ module osorno_rce_tb;
   // lane state seen by the bench
   bit lane_run [LANES];
   bit lane_started [LANES];
+  int judge_from [LANES];
   int cycle [LANES];
   int stop_at [LANES];
   rce_lane_model models [LANES];
@@ -192,6 +197,10 @@ module osorno_rce_tb;
   int rcycle;
 
   bit clocks_on;
+
+  // Outputs are judged only after every reset has been asserted and released through
+  // its synchronizers, because a netlist starts from any state.
+  bit ring_judged;
 
   // clocks
 
@@ -325,11 +334,12 @@ module osorno_rce_tb;
     // east output of word k - 6
     n = k - 6;
     if (n >= 0) begin
+      stream.judged[n] = k >= judge_from[l];
       stream.out_sample[n] = out_sample[l];
-      stream.out_valid[n] = (out_valid[l] === 1'b1);
+      stream.out_valid[n] = stream.judged[n] && out_valid[l] === 1'b1;
       stream.out_seen[n] = 1;
-      if (out_valid[l] !== 1'b0 && out_valid[l] !== 1'b1) begin
-                fail($sformatf("lane %0d: out_valid unknown in cycle %0d", l, k));
+      if (stream.judged[n] && out_valid[l] !== 1'b0 && out_valid[l] !== 1'b1) begin
+        fail($sformatf("lane %0d: out_valid unknown in cycle %0d", l, k));
       end
     end
 
@@ -378,7 +388,9 @@ module osorno_rce_tb;
     rcycle++;
 
     // frames leaving the last node
-    if (ring_out_valid === 1'b1) begin
+    if (!ring_judged) begin
+      ring_collect.delete();
+    end else if (ring_out_valid === 1'b1) begin
       if (ring_collect.size() == 0) ring_collect_start = rcycle;
       ring_collect.push_back(ring_out_data);
       if (ring_collect.size() == 4) begin
@@ -386,7 +398,7 @@ module osorno_rce_tb;
         ring_collect.delete();
       end
     end else if (ring_collect.size() != 0) begin
-            fail($sformatf("ring: frame of %0d bytes left the ring", ring_collect.size()));
+      fail($sformatf("ring: frame of %0d bytes left the ring", ring_collect.size()));
       ring_collect.delete();
     end
 
@@ -413,21 +425,21 @@ module osorno_rce_tb;
     ring_frame_t frame;
     logic [7:0] head;
     if (ring_expect.size() == 0) begin
-            fail($sformatf("ring: unexpected frame %p", ring_collect));
+      fail($sformatf("ring: unexpected frame %p", ring_collect));
       return;
     end
     frame = ring_expect.pop_front();
     head = {frame.write, 3'((frame.hop - 5) & 7), frame.broadcast, 3'b000};
     if (ring_collect_start != frame.sent + 5) begin
-            fail($sformatf("ring: frame %0d left %0d cycles after it entered, expected 5", frame.id,
-             ring_collect_start - frame.sent));
+      fail($sformatf("ring: frame %0d left %0d cycles after it entered, expected 5", frame.id,
+           ring_collect_start - frame.sent));
     end
     if (ring_collect[0] !== head || ring_collect[1] !== 8'(frame.address)) begin
-            fail($sformatf("ring: frame %0d header %h %h, expected %h %h", frame.id, ring_collect[0],
-             ring_collect[1], head, 8'(frame.address)));
+      fail($sformatf("ring: frame %0d header %h %h, expected %h %h", frame.id, ring_collect[0],
+           ring_collect[1], head, 8'(frame.address)));
     end
     if (frame.write && {ring_collect[2], ring_collect[3]} !== 16'(frame.data)) begin
-            fail($sformatf("ring: write frame %0d data changed to %h%h", frame.id, ring_collect[2], ring_collect[3]));
+      fail($sformatf("ring: write frame %0d data changed to %h%h", frame.id, ring_collect[2], ring_collect[3]));
     end
     ring_result[frame.id] = int'({ring_collect[2], ring_collect[3]});
     ring_done[frame.id] = 1;
@@ -535,8 +547,8 @@ module osorno_rce_tb;
     int value;
     ring_read(node, address, value);
     if (value != (expected & 16'hFFFF)) begin
-            fail($sformatf("%s: node %0d register %h read %h, expected %h", what, node, address, value,
-             expected & 16'hFFFF));
+      fail($sformatf("%s: node %0d register %h read %h, expected %h", what, node, address, value,
+           expected & 16'hFFFF));
     end
   endtask
 
@@ -546,7 +558,7 @@ module osorno_rce_tb;
     ring_read(l + 1, address, value);
     if (value != lane_register_value(l, address)) begin
       fail($sformatf("%s: lane %0d register %h read %h, expected %h", what, l, address, value,
-                     lane_register_value(l, address)));
+           lane_register_value(l, address)));
     end
   endtask
 
@@ -588,7 +600,13 @@ module osorno_rce_tb;
     #(lane_period[l] / 4);
     lrst_n[l] = 1'b1;
     models[l].lane_reset_release(cycle[l] - 1, held[l]);
+    lane_released(l);
   endtask
+
+  // the first release of a lane, after the engine and ring resets, starts the judging
+  function automatic void lane_released(int l);
+    if (judge_from[l] == NEVER) judge_from[l] = cycle[l] + SYNC_CYCLES;
+  endfunction
 
   task automatic reset_lane(int l, int length);
     int k;
@@ -660,6 +678,7 @@ module osorno_rce_tb;
       final_valid[l] = 1'b0;
       lane_run[l] = 1;
       cycle[l] = 0;
+      judge_from[l] = NEVER;
       held[l] = default_config();
       models[l] = new(l, STREAM_SIZE, engine);
       lane_started[l] = 1;
@@ -671,12 +690,14 @@ module osorno_rce_tb;
     scan_en = 1'b0;
     scan_in = '0;
     rls_ctrl_value = 16'h0F28;
+    ring_judged = 0;
     clocks_on = 1;
     #(25.0);
     @(negedge rclk);
     rrst_n = 1'b1;
     arst_n = 1'b1;
     repeat (3) @(negedge rclk);
+    ring_judged = 1;
   endtask
 
   task automatic program_engine();
@@ -786,11 +807,11 @@ module osorno_rce_tb;
       ring_read(l + 1, PROBE_LO, low);
       value = longint'($signed(32'({high[15:0], low[15:0]})));
       if (status[0] !== 1'b1) begin
-                fail($sformatf("lane %0d probe at %0d: not done (status %h)", l, delay, status));
+        fail($sformatf("lane %0d probe at %0d: not done (status %h)", l, delay, status));
       end else if (!models[l].probe_possible(delay, length, k - CONFIG_EARLY,
                                              k + CONFIG_LATEST + SETTLE_WORDS + 2, value, nearest)) begin
-                fail($sformatf("lane %0d probe at %0d: result %0d, the model allows none such (nearest %0d)", l,
-               delay, value, nearest));
+        fail($sformatf("lane %0d probe at %0d: result %0d, the model allows none such (nearest %0d)", l,
+                       delay, value, nearest));
       end else begin
         $display("lane %0d probe delay %0d result %0d", l, delay, value);
       end
@@ -826,7 +847,7 @@ module osorno_rce_tb;
       status.tag = 2'(value);
       if (!models[l].status_set_possible(status, stopped - STATUS_LAG)) begin
         fail($sformatf("lane %0d: COEF_j and COEF_TAG read %s, the lane used none such in its last %0d words (last %s)",
-                       l, coef_text(status), STATUS_LAG, coef_text(c.coef)));
+             l, coef_text(status), STATUS_LAG, coef_text(c.coef)));
       end
       expect_read(l + 1, FILL, c.fill, "fill before the stop");
       captures = (stopped - c.word0 + 1) / CAP_PERIOD;
@@ -838,11 +859,11 @@ module osorno_rce_tb;
         ring_read(0, UPDATES_BASE + l, updates);
         ring_read(0, DROPS_BASE + l, drops);
         if (!models[l].count_possible(updates, drops)) begin
-                    fail($sformatf("lane %0d updates %0d drops %0d, model %0d and %0d", l, updates, drops,
-                 c.engine.updates, c.engine.drops));
+          fail($sformatf("lane %0d updates %0d drops %0d, model %0d and %0d", l, updates, drops,
+               c.engine.updates, c.engine.drops));
         end
         if (updates + drops != captures) begin
-                    fail($sformatf("lane %0d: updates %0d + drops %0d differ from %0d captures", l, updates, drops, captures));
+          fail($sformatf("lane %0d: updates %0d + drops %0d differ from %0d captures", l, updates, drops, captures));
         end
         $display("lane %0d: %0d captures, %0d updates, %0d drops", l, captures, updates, drops);
       end
@@ -1070,7 +1091,7 @@ module osorno_rce_tb;
     wait_time(500.0);
     ring_read(0, TOP_ID, value);
     if (value != 16'h5200 + TAPS) begin
-            fail($sformatf("TOP_ID read %h", value));
+      fail($sformatf("TOP_ID read %h", value));
     end
   endtask
 
@@ -1111,7 +1132,7 @@ module osorno_rce_tb;
     wait_cycle(1, cycle[1] + 900);
     ring_read(2, FILL, value);
     if (value != 255) begin
-            fail($sformatf("lane 1 fill %0d after the restart, expected 255", value));
+      fail($sformatf("lane 1 fill %0d after the restart, expected 255", value));
     end
     finish_lanes(1);
   endtask
@@ -1138,7 +1159,10 @@ module osorno_rce_tb;
     @(negedge lclk[0]);
     #(0.2);
     for (int l = 0; l < LANES; l++) lrst_n[l] = 1'b1;
-    for (int l = 0; l < LANES; l++) models[l].lane_reset_release(cycle[l] - 1, held[l]);
+    for (int l = 0; l < LANES; l++) begin
+      models[l].lane_reset_release(cycle[l] - 1, held[l]);
+      lane_released(l);
+    end
     wait_words(0, 2500);
     finish_lanes(1);
   endtask
@@ -1240,7 +1264,7 @@ module osorno_rce_tb;
     expect_read(4, 8'hFF, 0, "unused lane address");
     ring_read(7, LANE_ID, value);
     if (value != 0) begin
-            fail($sformatf("read addressed to no node returned %h", value));
+      fail($sformatf("read addressed to no node returned %h", value));
     end
 
     // every writable register by broadcast, then by lane
@@ -1289,7 +1313,7 @@ module osorno_rce_tb;
       if (captures < (cycle[l] - 300 - models[l].candidates[0].word0) / CAP_PERIOD
           || captures > (cycle[l] - models[l].candidates[0].word0) / CAP_PERIOD
           || value > captures + 1 || value + 4 < captures) begin
-                fail($sformatf("lane %0d: CAP_COUNT %0d and DROPS %0d do not follow the lane", l, captures, value));
+            fail($sformatf("lane %0d: CAP_COUNT %0d and DROPS %0d do not follow the lane", l, captures, value));
       end
     end
 
@@ -1327,7 +1351,11 @@ module osorno_rce_tb;
     rcycle = 0;
     ring_next_id = 0;
     clocks_on = 0;
-    for (int l = 0; l < LANES; l++) lane_started[l] = 0;
+    ring_judged = 0;
+    for (int l = 0; l < LANES; l++) begin
+      lane_started[l] = 0;
+      judge_from[l] = NEVER;
+    end
 
     // four lane clocks a few hundred ppm apart around the nominal period
     lane_period[0] = period_ns;
@@ -1347,7 +1375,7 @@ module osorno_rce_tb;
       "probe": run_probe();
       "ring": run_ring();
       default: begin
-                fail($sformatf("unknown test %s", test_name));
+        fail($sformatf("unknown test %s", test_name));
       end
     endcase
 
@@ -1361,7 +1389,7 @@ module osorno_rce_tb;
                l, coef_text(models[l].candidates[0].coef), models[l].candidates[0].config_delay_max,
                models[l].candidates[0].set_delay_min, models[l].candidates[0].set_delay_max);
       if (models[l].words_checked < 200) begin
-                fail($sformatf("lane %0d: only %0d words checked", l, models[l].words_checked));
+        fail($sformatf("lane %0d: only %0d words checked", l, models[l].words_checked));
       end
     end
     if (errors == 0) begin
