@@ -109,5 +109,6 @@ corner's for routed runs.
 Records: ``lane-synth-1.rst``, ``lane-place-1.rst``, ``top-place-1.rst`` (with
 ``top-synth-1``), ``place-2.rst`` (both levels on the next lane RTL),
 ``lane-ci-1.rst``, ``lane-route-1.rst``, ``lane-route-2.rst`` (with the lane's
-views) and ``top-route-1.rst``. Commands are given in each; all runs
+views) ``top-route-1.rst``, ``engine-taps6.rst`` (the engine at 4 and 6 taps) and
+``lane-signoff-1.rst`` (the first whole sign-off of the lane). Commands are given in each; all runs
 used 8 threads.
