@@ -52,6 +52,7 @@ LANE_LEF   := $(LANE_BUILD)/abstract/rce_lane.lef
 LANE_LIB   := $(LANE_BUILD)/abstract/rce_lane_slow.lib
 LANE_LIB_FAST := $(LANE_BUILD)/abstract/rce_lane_fast.lib
 LANE_GDS   := $(LANE_BUILD)/final.gds
+LANE_GATES := $(LANE_BUILD)/measure/gates.tsv
 
 # The platform's list adds SDF* (needed here after the scan swap); DFFHQx4 and
 # DFFLQx4 have no scan twin, and clock gates stay as the RTL instantiates them.
@@ -85,7 +86,7 @@ ORFS_RESULTS  = $(ORFS_WORK)/results/asap7/$(LEVEL)/base
 ORFS_LOGS     = $(ORFS_WORK)/logs/asap7/$(LEVEL)/base
 ORFS_VARS = -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/$(LEVEL)/config.mk \
   WORK_HOME=$(ORFS_WORK) FLOW_DIR=$(FLOW_DIR) LEVEL_BUILD=$(BUILD) LEVEL_SDC=$(SDC) \
-  LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB) LANE_LIB_FAST=$(LANE_LIB_FAST) LANE_GDS=$(LANE_GDS) SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) \
+  LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB) LANE_LIB_FAST=$(LANE_LIB_FAST) LANE_GDS=$(LANE_GDS) LANE_GATES=$(LANE_GATES) SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" $(PNR_FLOW_VARS)
 ORFS_SKIP_SYNTH = -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
@@ -120,7 +121,8 @@ $(BUILD)/die.mk: $(BUILD)/synth.v $(SIZE_SCRIPT) $(EXTRA_LEFS) $(if $(filter oso
 
 # placement through the stock flow; the tree and routing scripts have a stamp of their own
 ROUTE_FILES = flow/$(LEVEL)/route.mk $(addprefix flow/common/hooks/,pre_cts.tcl post_cts.tcl pre_global_route.tcl post_global_route.tcl \
-  post_detail_route.tcl) flow/common/clock_balance.tcl tools/routed_repair.tcl
+  post_detail_route.tcl) flow/common/clock_balance.tcl flow/common/reroute_violations.tcl tools/routed_repair.tcl \
+  $(if $(filter osorno_rce,$(LEVEL)),$(LANE_GATES))
 PLACE_INPUTS = $(BUILD)/synth.v $(BUILD)/die.mk $(SDC) $(filter-out $(ROUTE_FILES) flow/common/write_views.tcl,$(sort $(wildcard \
   flow/common/*.tcl flow/common/hooks/*.tcl)) $(wildcard flow/$(LEVEL)/*)) tools/tools.mk \
   $(if $(filter osorno_rce,$(LEVEL)),$(LANE_LEF) $(LANE_LIB) $(LANE_LIB_FAST))
@@ -171,7 +173,7 @@ $(ROUTE_STAMP): FORCE
 
 ORFS_STAGE = $(MAKE) $(ORFS_VARS) $(ORFS_SKIP_SYNTH)
 
-$(BUILD)/cts.def: $(BUILD)/placed.def $(ROUTE_STAMP)
+$(BUILD)/cts.def: $(BUILD)/placed.def $(ROUTE_STAMP) | $(if $(filter osorno_rce,$(LEVEL)),$(LANE_GATES))
 	rm -f $(ORFS_RESULTS)/[456]_* $(ORFS_LOGS)/[456]_*
 	$(ORFS_STAGE) cts > $(BUILD)/cts.log 2>&1 || { tail -n 40 $(BUILD)/cts.log; exit 1; }
 	cp $(ORFS_RESULTS)/4_cts.def $@
@@ -262,7 +264,7 @@ STD_LEFS = $(TECH_LEF) $(CELL_LEFS)
 .PHONY: measure measure-lane measure-top flat-timing check-scripts-bad
 measure: measure-lane measure-top flat-timing
 
-$(LANE_MEASURE)/sinks.tsv: $(LANE_BUILD)/final.odb scripts/measure_clocks.tcl
+$(LANE_MEASURE)/sinks.tsv $(LANE_GATES) &: $(LANE_BUILD)/final.odb scripts/measure_clocks.tcl
 	export MEASURE_LIBS="$(slow_libs)" MEASURE_ODB=$(LANE_BUILD)/final.odb MEASURE_SPEFS=$(LANE_BUILD)/final.spef \
 	  MEASURE_SDC=$(ROOT)/constraints/rce_lane.sdc MEASURE_OUT=$(LANE_MEASURE); \
 	$(PNR_EXE) -exit scripts/measure_clocks.tcl > $(LANE_BUILD)/measure.log 2>&1 || { tail -n 20 $(LANE_BUILD)/measure.log; exit 1; }
@@ -327,6 +329,7 @@ check-scripts-bad:
 	cd scripts && ! python3 check_clock_tree.py ../$(CASES)/bad_sinks.tsv --group lane \
 	  --max-insertion $(LIMIT_BLOCK_INSERTION) --max-skew $(LIMIT_LANE_SKEW)
 	cd scripts && ! python3 check_gate_arrivals.py ../$(CASES)/bad_gates.tsv --max-spread $(LIMIT_GATE_SPREAD)
+	cd scripts && ! python3 check_gate_arrivals.py ../$(CASES)/bad_gates_levels.tsv --max-spread $(LIMIT_GATE_SPREAD)
 	cd scripts && ! python3 check_gate_enables.py ../$(CASES)/bad_gates.tsv
 	cd scripts && ! python3 check_gated_share.py ../$(CASES)/bad_sinks.tsv --min-percent $(LIMIT_GATED_SHARE)
 	cd scripts && ! python3 check_vt_share.py ../$(CASES)/bad_vt.v --max-percent $(LIMIT_SLVT_SHARE)

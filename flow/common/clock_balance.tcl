@@ -1,10 +1,15 @@
-# Regions behind one bank balanced by delay after their gates
+# Regions behind one bank balanced by delay at their roots
 #
 # The tree is built with -no_insertion_delay, so the trunk reaches every gate,
 # leaf root and partition clock pin of a clock at about the same time. Each
 # region (a gate's tree, the leaf root's tree, or a partition with the
 # insertion of its timing view) then gets buffers at its root until its mean
 # arrival is within CLOCK_BALANCE_STEP of the latest region's.
+#
+# A partition's own gates sit some way down its tree, so at a level with
+# partitions the delay of a gate's region goes ahead of the gate until the gate
+# is as late as the partitions' gates (CLOCK_PARTITION_GATES, the partition's
+# measured gate arrivals), and after it for the rest.
 
 source $::env(FLOW_DIR)/common/clock_procs.tcl
 
@@ -99,8 +104,36 @@ proc delay_region {kind root step} {
   return $net
 }
 
+# mean gate arrival inside a partition for each of its clock pins, from its
+# measured table (clock, partition, gate, clock_late, ...)
+proc partition_gate_arrivals {table} {
+  set file [open $table]
+  gets $file header
+  set columns [split $header \t]
+  set clock_column [lsearch $columns clock]
+  set late_column [lsearch $columns clock_late]
+  set totals [dict create]
+  while {[gets $file line] >= 0} {
+    set fields [split $line \t]
+    dict lappend totals [lindex $fields $clock_column] [lindex $fields $late_column]
+  }
+  close $file
+  set means [dict create]
+  dict for {clock arrivals} $totals {
+    dict set means $clock [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+  return $means
+}
+
 set block [ord::get_db_block]
 set ::clock_view_insertion [dict create]
+set partition_gates [dict create]
+if {[info exists ::env(CLOCK_PARTITION_GATES)]} {
+  set partition_gates [partition_gate_arrivals $::env(CLOCK_PARTITION_GATES)]
+  dict for {pin arrival} $partition_gates {
+    utl::info FLW 975 [format "partition gates on %s: %.1f ps after its pin" $pin $arrival]
+  }
+}
 if {[info exists ::env(CLOCK_VIEWS)]} {
   foreach entry $::env(CLOCK_VIEWS) {
     lassign [split $entry =] master lib_file
@@ -153,12 +186,39 @@ for {set round 0} {$round < 20} {incr round} {
       dict set targets $clock [tcl::mathfunc::max {*}$means]
     }
     set target [dict get $targets $clock]
+
+    # where the partitions' gates on this clock stand
+    set gate_arrivals {}
+    foreach region $clock_regions {
+      lassign $region kind root name
+      set pin_name [expr {$kind eq "pin" ? [[$root getMTerm] getName] : ""}]
+      if {[dict exists $partition_gates $pin_name]} {
+        lappend gate_arrivals [expr {[get_property [get_pins $name/$pin_name] arrival_max_rise] \
+          + [dict get $partition_gates $pin_name]}]
+      }
+    }
+
     set updated {}
     foreach region $clock_regions mean $means {
       lassign $region kind root name
       if {$target - $mean > $tolerance} {
-        set root [delay_region $kind $root [incr step]]
-        set region [list net $root $name]
+        set gate [$block findInst $name]
+        set ahead 0
+        if {[llength $gate_arrivals] > 0 && $gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]]} {
+          set gate_target [expr {[tcl::mathop::+ {*}$gate_arrivals] / [llength $gate_arrivals]}]
+          set gate_arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+          set ahead [expr {$gate_target - $gate_arrival > 2 * $tolerance}]
+        }
+        # A delay buffer adds about twice the step, so a gate that is closer
+        # than that to its target keeps its place, to avoid overshooting it.
+        if {$ahead} {
+          utl::info FLW 976 [format "%s: gate at %.1f ps, partitions' gates at %.1f ps, delay ahead of it" \
+            $name $gate_arrival $gate_target]
+          delay_region pin [$gate findITerm CLK] [incr step]
+        } else {
+          set root [delay_region $kind $root [incr step]]
+          set region [list net $root $name]
+        }
         incr inserted
       }
       lappend updated $region

@@ -10,6 +10,7 @@ export CLOCK_DELAY_BUFFER     = BUFx12f_ASAP7_75t_L
 export CLOCK_BALANCE_STEP     = 10
 export CLOCK_VIEWS            = rce_lane=$(LANE_LIB)
 export CLOCK_VIEW_PINS        = lclk rclk
+export CLOCK_PARTITION_GATES  = $(LANE_GATES)
 export CTS_DETACHED_MACROS    = fakeregfile*
 export CTS_DETACHED_PINS      = rclk wclk
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -3,4 +3,6 @@
 if {[info exists ::env(ROUTED_REPAIR_TCL)] && $::env(ROUTED_REPAIR_TCL) ne ""} {
   source $::env(ROUTED_REPAIR_TCL)
 }
+
+source $::env(FLOW_DIR)/common/reroute_violations.tcl
 write_def $::env(RESULTS_DIR)/5_2_route.def
