@@ -40,7 +40,7 @@ proc region_sinks {root} {
 }
 
 # insertion of a partition's clock pin: the middle of its view's
-# max_clock_tree_path table, with the late derate
+# max_clock_tree_path table, which already carries the late derate
 proc view_insertion {lib_file pin_name} {
   set text [read [open $lib_file]]
   set start [string first "pin(\"$pin_name\")" $text]
@@ -52,7 +52,7 @@ proc view_insertion {lib_file pin_name} {
     utl::error FLW 971 "no max_clock_tree_path for $pin_name in $lib_file"
   }
   set values [split $values ,]
-  return [expr {1.05 * [lindex $values [expr {[llength $values] / 2}]]}]
+  return [lindex $values [expr {[llength $values] / 2}]]
 }
 
 proc sink_arrival {iterm} {

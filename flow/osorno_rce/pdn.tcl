@@ -1,4 +1,4 @@
-# Top grid: rails on M1 and M2, straps on M5 to M7; M7 crosses the lanes' M6 pins
+# Top grid: rails on M1 and M2, straps on M5 to M7, pins on M7; M7 crosses the lanes' M6 pins
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
@@ -6,7 +6,7 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-define_pdn_grid -name top -voltage_domains CORE
+define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
