@@ -91,7 +91,7 @@ overflowing edge.
      - 0
    * - 12
      - repair after detailed routing
-     - RESULT_GRT
+     - 0
 
 Trial 2 showed the crowding in the 4 um gap between the lane's read-data
 pins and the outer SRAM's pins. In trial 4 the top's east ports moved to the
@@ -127,7 +127,29 @@ session on that database took hold from -49.1 to +5.2 ps and setup from
 Results
 =======
 
-RESULTS
+The record landed without its figures. The same flow, rerun unchanged on
+commit 900b7e7 at the start of the next session, gave these from the flow's
+final report and the project's measurements:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup, slow corner, extracted
+     - +20.0 ps, TNS 0
+   * - overflowing edges, detailed-route violations
+     - 0, 0
+   * - skew per lane across the hierarchy (SS)
+     - 23.7 to 39.9 ps
+   * - insertion from the clock port, latest sink
+     - 329.1 ps
+   * - regional gate arrivals per domain, both levels
+     - 40.6 to 49.2 ps on ``lclk0`` to ``lclk3`` (limit 25)
+
+The gate arrivals had been judged per level until then; judged per domain,
+the top's SRAM-region gates stood 40 to 49 ps ahead of the lanes' gates.
+``top-route-2`` takes that up.
 
 Pictures: the congestion map of the global route, ``top-route-1-congestion.png``
 (each tile's fullest layer, white to red up to 100% of the free tracks,
