@@ -105,10 +105,51 @@ corner's for routed runs.
      - 0
      - 0
      - 5,060 cells in an 8,873 core
+   * - ``top-route-1``
+     - ``osorno_rce``
+     - GDS and views
+     - +20.0
+     - 0.0
+     - not read
+     - 0
+     - 0
+     - 5,695 cells in a 64,276 core
+   * - ``lane-signoff-2``
+     - ``rce_lane``
+     - SIGNOFF PASS
+     - +47.5
+     - 0.0
+     - +8.4
+     - 0
+     - 0
+     - 5,060 cells in an 8,873 core
+   * - ``top-route-2``
+     - ``osorno_rce``
+     - GDS, views, flat timing
+     - +26.7 (+35.2 flat)
+     - 0.0
+     - +4.0 (flat)
+     - 0
+     - 0
+     - 5,695 cells in a 64,276 core
+   * - ``top-signoff-1``
+     - ``osorno_rce``
+     - whole sign-off run, FAIL (grid, ir, record), mutants open
+     - +56.0
+     - 0.0
+     - +2.5
+     - 0
+     - 0
+     - 5,695 cells in a 64,276 core
 
 Records: ``lane-synth-1.rst``, ``lane-place-1.rst``, ``top-place-1.rst`` (with
 ``top-synth-1``), ``place-2.rst`` (both levels on the next lane RTL),
 ``lane-ci-1.rst``, ``lane-route-1.rst``, ``lane-route-2.rst`` (with the lane's
-views) ``top-route-1.rst``, ``engine-taps6.rst`` (the engine at 4 and 6 taps) and
-``lane-signoff-1.rst`` (the first whole sign-off of the lane). Commands are given in each; all runs
-used 8 threads.
+views), ``top-route-1.rst``, ``engine-taps6.rst`` (the engine at 4 and 6 taps),
+``lane-signoff-1.rst`` (the first whole sign-off of the lane),
+``lane-signoff-2.rst`` (the lane signed off), ``top-route-2.rst`` (gates
+balanced across the levels, with the top's congestion map and layout
+pictures) and ``top-signoff-1.rst`` (the first whole run of the top).
+Commands are given in each; layout runs used 8 threads, sign-off runs 6 (lane)
+or 8 (top). ``signoff.csv`` holds the figures of the recorded sign-off runs,
+as the sign-off command wrote them.

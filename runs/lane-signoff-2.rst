@@ -51,5 +51,5 @@ command's sampling), and LVS traced metal to the cells' pins without device
 extraction, since the kit has no LVS deck. The mutant draw left 8 survivors
 (reset synchronizer stage, the delay clamp below 200, the acknowledge flag,
 the probe's reset value, the SRAM window flag, the setup window, the ring's
-dirty flag, the error region's enable); they are listed in
-``signoff/pending`` until the testbench catches them.
+dirty flag, the error region's enable). The draw passes its bar with them,
+and each still needs a better test.
