@@ -389,15 +389,21 @@ check-floorplan-bad:
 	@echo "check_floorplan rejected the bad case, as it must"
 
 # sign-off: both levels from the sources to GDS, each level's sign-off run, then our own measurements
-SIGNOFF_OUT := $(ROOT)/build/signoff_runs
+# Whole runs write build/signoff/NAME, where the top's run looks for the lane's
+# verdict. The scan and reset checks and the measurements run even after a
+# failed sign-off run, and the target fails if anything failed.
+SIGNOFF_CORES := 8
 .PHONY: signoff handoff
 signoff:
 	$(MAKE) LEVEL=rce_lane final
 	$(MAKE) abstract
+	$(MAKE) measure-lane
 	$(MAKE) LEVEL=osorno_rce final views
-	signoff run signoff/rce_lane.toml --out $(SIGNOFF_OUT)/rce_lane
-	signoff run signoff/osorno_rce.toml --out $(SIGNOFF_OUT)/osorno_rce
-	$(MAKE) measure check-scripts-bad
+	status=0; \
+	signoff run signoff/rce_lane.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/osorno_rce.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) -k measure check-scripts-bad scan-flush reset-check scan-flush-bad reset-check-bad || status=1; \
+	exit $$status
 
 # hand-off views of both levels
 HANDOFF := $(ROOT)/build/handoff

@@ -33,8 +33,8 @@ signoff_step() {
 }
 
 step lock signoff lock
-signoff_step lane-function signoff/rce_lane.toml --only lock,design,bench -j 4 --out "$CI_OUT/so_lane"
-signoff_step top-function signoff/osorno_rce.toml --only lock,design,bench,mutants -j 8 --out "$CI_OUT/so_top"
+signoff_step lane-function signoff/rce_lane.toml --only lock,design,bench,coverage -j 4 --out "$CI_OUT/so_lane"
+signoff_step top-function signoff/osorno_rce.toml --only lock,design,bench,coverage,mutants -j 8 --out "$CI_OUT/so_top"
 
 step lane-flow make ci-flow
 step top-synthesis make synth LEVEL=osorno_rce
