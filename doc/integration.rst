@@ -51,5 +51,6 @@ Floorplan
 =========
 
 The outline of each level is derived from the first synthesis at 52%
-starting utilization and recorded in the specification when the RTL is
-frozen. Until then the placed trial outlines are in the run records.
+starting utilization and stands in the specification's outline table, which
+was fixed at RTL freeze. The top's die is 202.716 um wide and 322.650 um
+tall.

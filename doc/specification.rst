@@ -542,3 +542,43 @@ The block is a rectangle with the lanes stacked north to south, the
 column that holds each lane's four SRAMs in mirrored pairs beside its
 memory and crossing logic. The sizes below are recomputed from the first
 synthesis; see the floorplan section of the integration notes.
+
+Outline
+-------
+
+The lane's core is sized from its synthesized cell area with scan flops
+(4,612 um2) at the 52% starting utilization, two to one wide, and its die
+adds a 1.08 um ring. The top's outline follows from the four lane outlines
+stacked with 6 um channels, the east column of SRAM pairs and the north
+strip for the engine and ring. The engine and ring logic fit in the north
+strip and the column, so the top's own logic does not size it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - die area (um2)
+     - core (um)
+     - core area (um2)
+   * - ``rce_lane``
+     - 134.676 x 69.120
+     - 9,308.8
+     - 132.516 x 66.960
+     - 8,873.3
+   * - ``osorno_rce``
+     - 202.716 x 322.650
+     - 65,406.3
+     - 200.556 x 320.490
+     - 64,276.2
+
+RTL freeze
+==========
+
+The RTL (``rtl/`` and the register file model in ``macros/``) is frozen at
+commit e21c559. The first full pass of both levels to GDS and sign-off
+(run records ``lane-signoff-2``, ``top-route-2`` and ``top-signoff-1``)
+called for no RTL change: every check on the RTL passed (testbench,
+coverage, equivalence, crossings), and the open mutant survivors need better
+tests, not design changes. From here on an RTL change needs a reason from a
+report, a review or a failing test, and its commit gives that reason.
