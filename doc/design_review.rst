@@ -80,8 +80,10 @@ Findings
        regions. Enables are launched late and captured early, which leaves
        about 500 ps of setup slack for a direct register-to-gate path.
      - The project's skew, insertion, gate-arrival and enable scripts on the
-       clock-tree database of both levels and the sign-off gating checks.
-       These need the clock tree, which the next layout round builds.
+       routed databases of both levels (``make measure``), and the sign-off
+       clock and gating checks (``lane-signoff-2``, ``top-signoff-1``). In
+       ``top-route-2`` the lane's ungated flops fall within its 23.7 ps of
+       skew, and the worst enable has 183 ps of hold.
    * - R7
      - With one SRAM facing the partition, three read buses and the
        east-port signals shared the 525 M6 tracks over one macro height,
@@ -91,7 +93,8 @@ Findings
        two. East-port signals run beside the SRAM row on M4 and M6. M6 over
        the SRAMs is kept for the read buses.
      - Global route of the top with no overflow, with its congestion map and
-       layout picture in runs/. This needs the routing round.
+       layout picture in ``top-route-2``, whose final global route has no
+       overflowing edge.
    * - S1
      - A lane reset that falls just before an ``aclk`` edge reaches running
        ``aclk`` logic through a synchronizer that times only its release.
