@@ -201,9 +201,11 @@ Term, parking and settling
 A tap contributes ``c d`` for each symbol, and 0 where it is parked, where
 the decision is unusable, or while it settles. A tap is parked while it is
 disabled or borrowed by the probe. When a tap's enable, clamped delay,
-source or borrow changes, or ``Mt`` or ``Mf`` changes, its contribution and
-regressors are 0 for the next three output words; this hides the window's
-previous word, which was read under the old setting. A tap that does not
+source or borrow changes, its contribution and regressors are 0 for the next
+three output words; this hides the window's previous word, which was read
+under the old setting. A change of ``Mt`` settles the taps that read the
+history, and a change of ``Mf`` the taps that read their SRAM, because each
+moves the word that such a tap reads; the other taps go on. A tap that does not
 read its SRAM drives offset 1, so offset 0 is never driven.
 
 The coefficients come from the engine through ``coef_data`` with a 2-bit tag.

@@ -585,14 +585,21 @@ package rce_model_pkg;
       return engine.same_outside(other.engine);
     endfunction
 
-    // settle a tap whose enable, delay, source or borrow changes
+    // Settle a tap whose enable, delay, source or borrow changes. An Mt change also
+    // settles a history tap, and an Mf change an SRAM tap, because it moves the word
+    // that the tap reads. The other latency leaves such a tap alone.
     function void load_config(lane_config_t next);
       for (int j = 0; j < TAPS; j++) begin
         bit changed;
+        tap_source_e source_before;
+        tap_source_e source_after;
+        source_before = tap_source(int'(setup.delay[j]), int'(setup.mt), int'(setup.mf));
+        source_after = tap_source(int'(next.delay[j]), int'(next.mt), int'(next.mf));
         changed = setup.enable[j] != next.enable[j];
         changed |= clamp_delay(int'(setup.delay[j])) != clamp_delay(int'(next.delay[j]));
-        changed |= tap_source(int'(setup.delay[j]), int'(setup.mt), int'(setup.mf))
-                   != tap_source(int'(next.delay[j]), int'(next.mt), int'(next.mf));
+        changed |= source_before != source_after;
+        changed |= source_after == SOURCE_HISTORY && setup.mt != next.mt;
+        changed |= source_after == SOURCE_SRAM && setup.mf != next.mf;
         changed |= tap_borrowed(setup, j) != tap_borrowed(next, j);
         if (changed) settle[j] = SETTLE_WORDS;
       end

@@ -1339,6 +1339,82 @@ module osorno_rce_tb;
     expect_read(0, LANE_STATUS, 16'h000F, "lane 2 running again");
   endtask
 
+  // Settings changed in adapted traffic, with short gaps in in_valid so that the fill
+  // masks decisions from before each gap while the taps are set up again.
+  task automatic run_retune();
+    lane_config_t plan [LANES];
+    int rho [4] = '{64, -48, 40, -32};
+    int probe_delay [LANES] = '{337, 787, 290, 1213};
+    plan_common();
+    plan[0] = lane_plan(2, 2, 24, 613, 1333, 2112, 2913);
+    plan[1] = lane_plan(2, 2, 24, 213, 777, 460, 3111);
+    plan[2] = lane_plan(2, 2, 24, 1913, 262, 301, 2501);
+    plan[3] = lane_plan(2, 2, 24, 3200, 575, 201, 420);
+    for (int l = 0; l < LANES; l++) begin
+      for (int j = 0; j < 4; j++) add_reflection(l, int'(plan[l].delay[j]), rho[j]);
+    end
+    set_neighbors(plan);
+    start_design();
+    program_engine();
+    program_lanes(plan);
+    ring_idle();
+    wait_time(100.0);
+    fork
+      release_lane(0);
+      release_lane(1);
+      release_lane(2);
+      release_lane(3);
+    join
+    wait_words(0, 1300);
+
+    // offset-only change of four SRAM taps, a new delay, clamps at both ends
+    // The neighbor's final latency follows Mf, so the SRAM taps go on reading the words
+    // of their delays.
+    lane_mf[0] = 6;
+    ring_write(1, LANE_CTRL, (6 << 2) | 2);
+    ring_write(2, TAP_BASE, 16'h8000 | 238);
+    ring_write(3, TAP_BASE + 3, 16'h8000 | 4000);
+    ring_write(4, TAP_BASE + 3, 16'h8000 | 100);
+    ring_idle();
+    wait_cycle(0, cycle[0] + 300);
+
+    // The gaps start only now, because between two gaps the fill seldom reaches the
+    // long SRAM taps, and their settling would not be seen.
+    for (int l = 0; l < LANES; l++) gap_rate[l] = 12;
+
+    // SRAM to history, a disabled tap, and a delay that clamps to the one in use
+    ring_write(1, TAP_BASE + 2, 16'h8000 | 333);
+    ring_write(1, TAP_BASE + 3, 16'h8000 | 150);
+    ring_write(2, TAP_BASE + 3, 3111);
+    ring_write(2, TAP_BASE + 2, 16'h8000 | 50);
+    ring_write(3, TAP_BASE, 16'h8000 | 120);
+    ring_write(4, TAP_BASE, 16'h8000 | 3213);
+    ring_idle();
+    wait_cycle(0, cycle[0] + 300);
+
+    // Every write sets the taps up again, even one that changes nothing the taps use.
+    for (int round = 0; round < 3; round++) begin
+      for (int l = 0; l < LANES; l++) ring_write(l + 1, PROBE_DELAY, probe_delay[l] + round);
+      ring_idle();
+      wait_cycle(0, cycle[0] + 40);
+    end
+
+    // each lane borrows its own tap for a probe across the gaps
+    for (int l = 0; l < LANES; l++) ring_write(l + 1, PROBE_CTRL, 16'hC000 | (l << 8) | 7);
+    ring_idle();
+    wait_time(520.0);
+    check_probes();
+
+    // taps returned, traffic without gaps
+    for (int l = 0; l < LANES; l++) begin
+      ring_write(l + 1, PROBE_CTRL, 16'h0000);
+      gap_rate[l] = 0;
+    end
+    ring_idle();
+    wait_cycle(0, cycle[0] + 200);
+    finish_lanes(1);
+  endtask
+
   // final verdict
 
   initial begin
@@ -1374,6 +1450,7 @@ module osorno_rce_tb;
       "aligned": run_aligned();
       "probe": run_probe();
       "ring": run_ring();
+      "retune": run_retune();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
