@@ -1,4 +1,18 @@
 name,figure,value
+osorno_rce,bench_symbols_per_cycle,25
+osorno_rce,cell_area_um2,5753.98
+osorno_rce,core_area_um2,64276.2
+osorno_rce,die_area_um2,65406.3
+osorno_rce,excepted_endpoints,1964
+osorno_rce,exceptions,12
+osorno_rce,hold_slack_ns,0.006177
+osorno_rce,max_delays_ns,0.941
+osorno_rce,period_ns,0.941
+osorno_rce,power_mw,86.0968
+osorno_rce,setup_slack_ns,0.059498
+osorno_rce,synth_cells,21013
+osorno_rce,timed_endpoints,26552
+osorno_rce,wire_length_um,349509
 rce_lane,bench_symbols_per_cycle,25
 rce_lane,cell_area_um2,5060.4
 rce_lane,core_area_um2,8873.27
