@@ -358,8 +358,12 @@ and all idle lanes waiting for one share a slot, so after an ``aclk`` reset
 the four lanes get their zero sets together. An update that has already
 started when its lane is cleared completes, sends and counts, and the
 re-initialization follows it. Captures of the lane that arrive from the
-clear until the re-initialization's slot ends are dropped and counted; after
-an ``aclk`` reset this window lasts up to about 30 ``aclk`` cycles.
+clear until the re-initialization's slot ends are dropped and counted, and
+so is a capture still waiting for its slot when the clear lands; after an
+``aclk`` reset this window lasts up to about 30 ``aclk`` cycles. An
+``RLS_CLEAR`` write reaches the engine within 200 ns after byte 3 of its
+frame, through the settings handshake, and re-initializes each lane it
+names once.
 
 A set that was in flight when a lane's reset began can still be loaded
 after the reset ends, ahead of the all-zero set. No capture uses it, because
@@ -425,9 +429,11 @@ What a reset of one domain alone does:
    * - reset
      - effect
    * - ``lrstN_n``
-     - Lane N's pipelines, valids, fill counter, capture counter, pointers,
-       coefficients (0, tag 0) and lane-side crossing halves clear. Its
-       configuration on ``rclk`` is kept and copied in again after the reset.
+     - Lane N's valids, fill counter, capture counter, pointers,
+       coefficients (0, tag 0) and lane-side crossing halves clear. Its sample
+       path stops, so ``outN_sample`` holds the last word from before the
+       reset until the words after the release reach it. Its configuration on
+       ``rclk`` is kept and copied in again after the reset.
        The engine re-initializes the lane when the reset ends and drops its
        captures while it lasts. The other lanes run on.
    * - ``arst_n``

@@ -35,6 +35,16 @@ package rce_model_pkg;
   // the engine holds each set at least 8 lane cycles, so two loads are that far apart
   localparam int LOAD_GAP = 8;
 
+  // An RLS_CLEAR lands in aclk at some point of a window that the bench gives in lane
+  // cycles. Its re-initialization takes a slot ahead of every capture and is over before
+  // the lane's next capture arrives, so one clear drops at most one capture of a lane.
+  // A capture still waiting for its slot when the clear lands is lost as well, which
+  // opens the window this many words early.
+  localparam int CLEAR_EARLY = 24;
+
+  // words after the window in which a capture may still fall to the re-initialization
+  localparam int CLEAR_SPAN = 74;
+
   // set to keep a short history of each candidate's choices for mismatch reports
   bit trace = 0;
 
@@ -499,6 +509,7 @@ package rce_model_pkg;
     int word0;
     int arst_seen;
     int arst_marked;
+    int clears_done;
     int last_load;
     int last_config;
     int config_delay_max;
@@ -519,6 +530,7 @@ package rce_model_pkg;
       word0 = 0;
       arst_seen = 0;
       arst_marked = 0;
+      clears_done = 0;
       last_load = -1000;
       last_config = -1000;
       config_delay_max = 0;
@@ -544,6 +556,7 @@ package rce_model_pkg;
       other.word0 = word0;
       other.arst_seen = arst_seen;
       other.arst_marked = arst_marked;
+      other.clears_done = clears_done;
       other.last_load = last_load;
       other.last_config = last_config;
       other.config_delay_max = config_delay_max;
@@ -565,6 +578,7 @@ package rce_model_pkg;
       if (fill != other.fill || clearing != other.clearing || clear_last != other.clear_last) return 0;
       if (in_reset != other.in_reset || reset_last != other.reset_last) return 0;
       if (word0 != other.word0 || arst_seen != other.arst_seen || arst_marked != other.arst_marked) return 0;
+      if (clears_done != other.clears_done) return 0;
       for (int i = 0; i < TAPS; i++) begin
         if (settle[i] != other.settle[i]) return 0;
       end
@@ -637,6 +651,8 @@ package rce_model_pkg;
     // events in lane cycles
     int arst_assert [$];
     int arst_release [$];
+    int clear_first [$];
+    int clear_last [$];
 
     int coef_seen [coef_set_t];
     int variants_dropped;
@@ -734,6 +750,26 @@ package rce_model_pkg;
     function void arst(int k_assert, int k_release);
       arst_assert.push_back(k_assert);
       arst_release.push_back(k_release);
+    endfunction
+
+    // RLS_CLEAR of this lane, landing in aclk between the two lane cycles given
+    function void rls_clear(int first, int last);
+      clear_first.push_back(first);
+      clear_last.push_back(last);
+    endfunction
+
+    // The clear re-initializes the engine's state of the lane. Sets sent before it may
+    // be passed over for the all-zero set that follows.
+    function void apply_clear(rce_lane_state c);
+      int a;
+      a = c.clears_done;
+      foreach (c.set_queue[j]) begin
+        c.set_queue[j].optional = 1;
+        c.set_queue[j].skippable = 1;
+      end
+      c.push_set(c.engine.reinit(settings), clear_first[a], clear_last[a] + RESET_SET_LATEST);
+      if (trace) c.history = $sformatf("%s clear%0d", c.history, a);
+      c.clears_done++;
     endfunction
 
     // every way the lane may enter word n
@@ -987,9 +1023,35 @@ package rce_model_pkg;
       return result;
     endfunction
 
-    // engine side of a capture; near an engine reset it may or may not be taken
+    // A capture near a pending clear is taken before the clear lands, dropped by it, or
+    // taken after its re-initialization.
     function void serve_capture(rce_lane_state c, capture_t capture, int toggle,
                                 ref rce_lane_state out [$]);
+      int a;
+      rce_lane_state cleared;
+      a = c.clears_done;
+      if (a >= clear_first.size() || toggle < clear_first[a] - CLEAR_EARLY) begin
+        serve_engine(c, capture, toggle, out);
+        return;
+      end
+      if (toggle <= clear_last[a] + CLEAR_SPAN) begin
+        cleared = c.copy();
+        apply_clear(cleared);
+        cleared.engine.drops++;
+        if (trace) cleared.history = $sformatf("%s dropped@%0d", cleared.history, toggle);
+        out.push_back(cleared);
+      end
+      if (toggle >= clear_first[a]) begin
+        cleared = c.copy();
+        apply_clear(cleared);
+        serve_engine(cleared, capture, toggle, out);
+      end
+      if (toggle <= clear_last[a]) serve_engine(c, capture, toggle, out);
+    endfunction
+
+    // engine side of a capture; near an engine reset it may or may not be taken
+    function void serve_engine(rce_lane_state c, capture_t capture, int toggle,
+                               ref rce_lane_state out [$]);
       bit may_take;
       bit may_skip;
       may_take = 1;
@@ -1084,6 +1146,10 @@ package rce_model_pkg;
 
       foreach (candidates[i]) begin
         apply_arst(candidates[i], n);
+        while (candidates[i].clears_done < clear_first.size()
+               && n > clear_last[candidates[i].clears_done] + CLEAR_SPAN) begin
+          apply_clear(candidates[i]);
+        end
         expand(candidates[i], n, expanded);
       end
 

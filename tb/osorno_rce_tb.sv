@@ -22,6 +22,9 @@ module osorno_rce_tb;
   // lane words by which a status read may lag the lane before its clock stops
   localparam int STATUS_LAG = 120;
 
+  // an engine setting reaches aclk within this time after byte 3 of its frame
+  localparam real SETTING_NS = 200.0;
+
   // lane registers
   localparam int LANE_ID = 8'h00;
   localparam int LANE_CTRL = 8'h01;
@@ -153,6 +156,8 @@ module osorno_rce_tb;
   int judge_from [LANES];
   int cycle [LANES];
   int stop_at [LANES];
+  logic [WORD_W-1:0] last_out [LANES];
+  bit out_moved [LANES];
   rce_lane_model models [LANES];
   engine_settings_t engine;
 
@@ -331,6 +336,16 @@ module osorno_rce_tb;
     stream = models[l].stream;
     if (k >= STREAM_SIZE - 1) return;
 
+    // A lane reset stops the sample path, so the east word must hold while lrst_n is
+    // low. Only resets after the first release count, as a netlist starts from any state.
+    if (lrst_n[l] === 1'b0 && judge_from[l] != NEVER && out_sample[l] !== last_out[l]
+        && !out_moved[l]) begin
+      fail($sformatf("lane %0d: out_sample changed in cycle %0d while the lane was in reset", l, k));
+      out_moved[l] = 1;
+    end
+    if (lrst_n[l] === 1'b1) out_moved[l] = 0;
+    last_out[l] = out_sample[l];
+
     // east output of word k - 6
     n = k - 6;
     if (n >= 0) begin
@@ -452,6 +467,11 @@ module osorno_rce_tb;
       for (int l = 0; l < LANES; l++) lane_register_write(l, frame.address, frame.data);
     end else if (frame.hop == 0) begin
       if (frame.address == RLS_CTRL) rls_ctrl_value = frame.data & 16'h0F7F;
+      if (frame.address == RLS_CLEAR) begin
+        for (int l = 0; l < LANES; l++) begin
+          if (frame.data[l]) models[l].rls_clear(cycle[l], cycle[l] + int'(SETTING_NS / lane_period[l]));
+        end
+      end
     end else if (frame.hop <= LANES) begin
       lane_register_write(frame.hop - 1, frame.address, frame.data);
     end
@@ -1415,6 +1435,41 @@ module osorno_rce_tb;
     finish_lanes(1);
   endtask
 
+  // RLS_CLEAR in adapted traffic, every lane at once, single lanes and pairs. The lanes
+  // start 16 words apart, so no capture waits behind another lane's in the engine.
+  task automatic run_clears();
+    lane_config_t plan [LANES];
+    int clears [6] = '{4'hF, 4'h1, 4'h6, 4'hF, 4'h8, 4'hF};
+    plan_common();
+    plan[0] = lane_plan(2, 2, 24, 237, 510, 1333, 2900);
+    plan[1] = lane_plan(2, 2, 24, 213, 333, 777, 3200);
+    plan[2] = lane_plan(2, 2, 24, 250, 460, 1900, 2501);
+    plan[3] = lane_plan(2, 2, 24, 201, 575, 1000, 3100);
+    for (int l = 0; l < LANES; l++) begin
+      for (int j = 0; j < 4; j++) add_reflection(l, int'(plan[l].delay[j]), (j % 2 == 0) ? 64 : -40);
+    end
+    set_neighbors(plan);
+    start_design();
+    program_engine();
+    program_lanes(plan);
+    ring_idle();
+    wait_time(100.0);
+    fork
+      release_lane(0);
+      begin wait_time(15.0); release_lane(1); end
+      begin wait_time(30.0); release_lane(2); end
+      begin wait_time(45.0); release_lane(3); end
+    join
+    wait_words(0, 900);
+
+    foreach (clears[i]) begin
+      ring_write(0, RLS_CLEAR, clears[i]);
+      ring_idle();
+      wait_time(450.0);
+    end
+    finish_lanes(1);
+  endtask
+
   // final verdict
 
   initial begin
@@ -1451,6 +1506,7 @@ module osorno_rce_tb;
       "probe": run_probe();
       "ring": run_ring();
       "retune": run_retune();
+      "clears": run_clears();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
