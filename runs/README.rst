@@ -131,7 +131,7 @@ corner's for routed runs.
      - +4.0 (flat)
      - 0
      - 0
-     - 5,695 cells in a 64,276 core
+     - 5,754 cells in a 64,276 core
    * - ``top-signoff-1``
      - ``osorno_rce``
      - whole sign-off run, FAIL (grid, ir, record), mutants open
@@ -141,6 +141,60 @@ corner's for routed runs.
      - 0
      - 0
      - 5,695 cells in a 64,276 core
+   * - ``top-signoff-2``
+     - ``osorno_rce``
+     - whole sign-off run, FAIL (levels), mutants open
+     - +59.5
+     - 0.0
+     - +6.2
+     - 0
+     - 0
+     - 5,754 cells in a 64,276 core
+   * - ``lane-signoff-3``
+     - ``rce_lane``
+     - SIGNOFF PASS
+     - +47.5
+     - 0.0
+     - +8.4
+     - 0
+     - 0
+     - 5,060 cells in an 8,873 core
+   * - ``top-signoff-3``
+     - ``osorno_rce``
+     - whole sign-off run, FAIL (record)
+     - +59.5
+     - 0.0
+     - +6.2
+     - 0
+     - 0
+     - 5,754 cells in a 64,276 core
+   * - ``signoff-4`` (lane)
+     - ``rce_lane``
+     - SIGNOFF PASS
+     - +47.5
+     - 0.0
+     - +8.4
+     - 0
+     - 0
+     - 5,060 cells in an 8,873 core
+   * - ``signoff-4`` (top)
+     - ``osorno_rce``
+     - SIGNOFF PASS
+     - +59.5
+     - 0.0
+     - +6.2
+     - 0
+     - 0
+     - 5,754 cells in a 64,276 core
+   * - ``release-1``
+     - both
+     - ``make signoff`` from a clean checkout, both SIGNOFF PASS
+     - +47.5 lane, +59.5 top
+     - 0.0
+     - +8.4 lane, +6.2 top
+     - 0
+     - 0
+     - as ``signoff-4`` (same GDS)
 
 Records: ``lane-synth-1.rst``, ``lane-place-1.rst``, ``top-place-1.rst`` (with
 ``top-synth-1``), ``place-2.rst`` (both levels on the next lane RTL),
@@ -149,7 +203,10 @@ views), ``top-route-1.rst``, ``engine-taps6.rst`` (the engine at 4 and 6 taps),
 ``lane-signoff-1.rst`` (the first whole sign-off of the lane),
 ``lane-signoff-2.rst`` (the lane signed off), ``top-route-2.rst`` (gates
 balanced across the levels, with the top's congestion map and layout
-pictures) and ``top-signoff-1.rst`` (the first whole run of the top).
+pictures), ``top-signoff-1.rst`` (the first whole run of the top),
+``top-signoff-2.rst``, ``lane-signoff-3.rst``, ``top-signoff-3.rst`` and
+``signoff-4.rst`` (both levels signed off) and ``release-1.rst`` (``make
+signoff`` from a clean checkout).
 Commands are given in each; layout runs used 8 threads, sign-off runs 6 (lane)
 or 8 (top). ``signoff.csv`` holds the figures of the recorded sign-off runs,
 as the sign-off command wrote them.

@@ -21,6 +21,7 @@ Against ``lane-signoff-2`` only the mutant figures moved: 90.0% of the draw
 and 90.0% of the control mutants are caught (86.7% and 80.0% before). Five
 survivors are left: the lane reset's synchronizer into the ring half, the
 acknowledge flag, a reset bit of the probe's line flags, the ring's dirty
-flag and the error region's enable. Each changes only when a copy or setup
-lands, or power, within what the specification allows, so no output of the
-testbench differs.
+flag and the error region's enable. They change only when a copy lands
+(within the documented status lag), repeat a setup with equal values, cost
+power, or set a probe flag that the probe ignores until its start marker
+arrives, so no output of the testbench differs.
