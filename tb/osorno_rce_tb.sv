@@ -797,6 +797,21 @@ module osorno_rce_tb;
     return c;
   endfunction
 
+  // the usual taps of the four lanes, on both sources
+  function automatic void spread_plans(output lane_config_t plan [LANES]);
+    plan[0] = lane_plan(2, 2, 24, 237, 510, 1333, 2900);
+    plan[1] = lane_plan(2, 2, 24, 213, 333, 777, 3200);
+    plan[2] = lane_plan(2, 2, 24, 250, 460, 1900, 2501);
+    plan[3] = lane_plan(2, 2, 24, 201, 575, 1000, 3100);
+  endfunction
+
+  // reflections on every tap, alternating in sign
+  function automatic void alternating_reflections(lane_config_t plan [LANES], int even_rho16);
+    for (int l = 0; l < LANES; l++) begin
+      for (int j = 0; j < 4; j++) add_reflection(l, int'(plan[l].delay[j]), (j % 2 == 0) ? even_rho16 : -40);
+    end
+  endfunction
+
   function automatic void set_neighbors(lane_config_t plan [LANES]);
     for (int l = 0; l < LANES; l++) begin
       lane_mt[l] = int'(plan[l].mt);
@@ -934,10 +949,7 @@ module osorno_rce_tb;
     lane_config_t plan [LANES];
     real lowest;
     plan_common();
-    plan[0] = lane_plan(2, 2, 24, 237, 510, 1333, 2900);
-    plan[1] = lane_plan(2, 2, 24, 213, 333, 777, 3200);
-    plan[2] = lane_plan(2, 2, 24, 250, 460, 1900, 2501);
-    plan[3] = lane_plan(2, 2, 24, 201, 575, 1000, 3100);
+    spread_plans(plan);
     add_reflection(0, 237, 80);
     add_reflection(0, 510, -56);
     add_reflection(0, 1333, 36);
@@ -1119,13 +1131,8 @@ module osorno_rce_tb;
     lane_config_t plan [LANES];
     int value;
     plan_common();
-    plan[0] = lane_plan(2, 2, 24, 237, 510, 1333, 2900);
-    plan[1] = lane_plan(2, 2, 24, 213, 333, 777, 3200);
-    plan[2] = lane_plan(2, 2, 24, 250, 460, 1900, 2501);
-    plan[3] = lane_plan(2, 2, 24, 201, 575, 1000, 3100);
-    for (int l = 0; l < LANES; l++) begin
-      for (int j = 0; j < 4; j++) add_reflection(l, int'(plan[l].delay[j]), (j % 2 == 0) ? 56 : -40);
-    end
+    spread_plans(plan);
+    alternating_reflections(plan, 56);
     set_neighbors(plan);
     start_design();
     program_engine();
@@ -1441,13 +1448,8 @@ module osorno_rce_tb;
     lane_config_t plan [LANES];
     int clears [6] = '{4'hF, 4'h1, 4'h6, 4'hF, 4'h8, 4'hF};
     plan_common();
-    plan[0] = lane_plan(2, 2, 24, 237, 510, 1333, 2900);
-    plan[1] = lane_plan(2, 2, 24, 213, 333, 777, 3200);
-    plan[2] = lane_plan(2, 2, 24, 250, 460, 1900, 2501);
-    plan[3] = lane_plan(2, 2, 24, 201, 575, 1000, 3100);
-    for (int l = 0; l < LANES; l++) begin
-      for (int j = 0; j < 4; j++) add_reflection(l, int'(plan[l].delay[j]), (j % 2 == 0) ? 64 : -40);
-    end
+    spread_plans(plan);
+    alternating_reflections(plan, 64);
     set_neighbors(plan);
     start_design();
     program_engine();
