@@ -18,11 +18,12 @@ set_propagated_clock [all_clocks]
 # The top's constraints see no path between rclk and a lane clock. Inside each
 # lane the configuration and status handshakes cross between them, and the
 # lane's constraints bound those crossings by one lane period with no hold
-# check, so the flat run takes the same bounds for every lane clock.
+# check, so the flat run takes the same bounds, the top constraints'
+# crossing_bound, for every lane clock.
 foreach lane_clock [get_clocks lclk*] {
-  set_max_delay 941 -ignore_clock_latency -from [get_clocks rclk] -to $lane_clock
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks rclk] -to $lane_clock
   set_false_path -hold -from [get_clocks rclk] -to $lane_clock
-  set_max_delay 941 -ignore_clock_latency -from $lane_clock -to [get_clocks rclk]
+  set_max_delay $crossing_bound -ignore_clock_latency -from $lane_clock -to [get_clocks rclk]
   set_false_path -hold -from $lane_clock -to [get_clocks rclk]
 }
 

@@ -197,6 +197,9 @@ for {set round 0} {$round < 20} {incr round} {
           + [dict get $partition_gates $pin_name]}]
       }
     }
+    if {[llength $gate_arrivals] > 0} {
+      set gate_target [expr {[tcl::mathop::+ {*}$gate_arrivals] / [llength $gate_arrivals]}]
+    }
 
     set updated {}
     foreach region $clock_regions mean $means {
@@ -205,7 +208,6 @@ for {set round 0} {$round < 20} {incr round} {
         set gate [$block findInst $name]
         set ahead 0
         if {[llength $gate_arrivals] > 0 && $gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]]} {
-          set gate_target [expr {[tcl::mathop::+ {*}$gate_arrivals] / [llength $gate_arrivals]}]
           set gate_arrival [get_property [get_pins $name/CLK] arrival_max_rise]
           set ahead [expr {$gate_target - $gate_arrival > 2 * $tolerance}]
         }
