@@ -94,6 +94,11 @@ ir_drop_pct = 2.0              # 2% of the 3% static drop; each lane takes the o
 [power]
 macro_mw.fakeregfile_128x64 = 1.2
 
+# outline fixed at RTL freeze: die 202.716 x 322.650 um, four lanes stacked with the SRAM column east
+[[goal]]
+figure = "die_area_um2"
+max = 65407
+
 # 25 symbols per lane cycle, sustained, on every lane
 [[goal]]
 figure = "bench_symbols_per_cycle"

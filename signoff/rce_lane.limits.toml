@@ -38,3 +38,8 @@ top_supply_layer = "M6"
 
 [limits]
 ir_drop_pct = 1.0              # 1% of the 3% static drop; the top takes the other 2%
+
+# outline fixed at RTL freeze: die 134.676 x 69.120 um, from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 9309
