@@ -7,6 +7,7 @@
 #   make final LEVEL=osorno_rce     the top, with the lane as a macro
 #   make measure                    clock, gating, threshold, area and flat timing checks
 #   make signoff                    all of it, then both sign-off runs
+#   make signoff SIGNOFF_FLAGS=--release   the same with the release bars
 #   make handoff                    views of both levels in build/handoff
 #   make ci-flow                    lane to global placement, checks, equivalence
 
@@ -395,6 +396,7 @@ check-floorplan-bad:
 # verdict. The scan and reset checks and the measurements run even after a
 # failed sign-off run, and the target fails if anything failed.
 SIGNOFF_CORES := 8
+SIGNOFF_FLAGS ?=
 .PHONY: signoff handoff
 signoff:
 	$(MAKE) LEVEL=rce_lane final
@@ -402,8 +404,8 @@ signoff:
 	$(MAKE) measure-lane
 	$(MAKE) LEVEL=osorno_rce final views
 	status=0; \
-	signoff run signoff/rce_lane.toml -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/osorno_rce.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/rce_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/osorno_rce.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k measure check-scripts-bad scan-flush reset-check scan-flush-bad reset-check-bad || status=1; \
 	exit $$status
 
