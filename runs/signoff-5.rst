@@ -1,6 +1,6 @@
-=========================================
+==============================================
 signoff-5: both levels under the outline goals
-=========================================
+==============================================
 
 The locked limits now bound ``die_area_um2`` by the frozen outline: 9,309 um2
 for ``rce_lane`` and 65,407 um2 for ``osorno_rce``. We copied them into
