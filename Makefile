@@ -324,6 +324,49 @@ FLAT_SUMMARIES = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$
 flat-timing: $(FLAT_SUMMARIES)
 	python3 scripts/check_flat_timing.py $(FLAT_SUMMARIES) | tee $(FLAT_DIR)/summary.txt
 
+# trunk plan: each domain's trunk, gates and arrivals at SS and FF, as the
+# tables of doc/trunk_plan.rst
+# The databases are named by their real paths, which no layout rule names, so
+# that this target never starts a layout run. A missing database fails it.
+.PHONY: trunk-plan
+TRUNK_DIR     := $(ROOT)/build/trunk_plan
+TRUNK_DOC     := $(ROOT)/doc/trunk_plan
+TRUNK_RUN     ?= trunk-plan-1
+TRUNK_THREADS := 4
+TRUNK_LANE_DB := $(realpath $(LANE_BUILD))
+TRUNK_TOP_DB  := $(realpath $(TOP_BUILD))
+TRUNK_CLOCKS  := $(foreach lane,$(LANES),lclk$(lane)) aclk rclk
+trunk_tables   = $(addprefix $(TRUNK_DIR)/$(1)/,nodes.tsv nets.tsv partitions.tsv banks.tsv)
+
+define trunk_layout
+$(call trunk_tables,$(1)) &: $(2)/final.odb scripts/trunk_layout.tcl
+	mkdir -p $(TRUNK_DIR)/$(1)
+	export TRUNK_ODB=$(2)/final.odb TRUNK_CLOCKS="$(3)" TRUNK_OUT=$(TRUNK_DIR)/$(1); \
+	$(PNR_EXE) -threads $(TRUNK_THREADS) -exit scripts/trunk_layout.tcl > $(TRUNK_DIR)/$(1)/layout.log 2>&1 \
+	  || { tail -n 20 $(TRUNK_DIR)/$(1)/layout.log; exit 1; }
+endef
+$(eval $(call trunk_layout,rce_lane,$(TRUNK_LANE_DB),lclk rclk))
+$(eval $(call trunk_layout,osorno_rce,$(TRUNK_TOP_DB),$(TRUNK_CLOCKS)))
+
+define trunk_timing
+$(TRUNK_DIR)/arrivals_$(1).tsv: $(TRUNK_LANE_DB)/final.v $(TRUNK_TOP_DB)/final.v $(TRUNK_LANE_DB)/final.spef \
+  $(TRUNK_TOP_DB)/final.spef constraints/osorno_rce.sdc scripts/trunk_timing.tcl
+	mkdir -p $(TRUNK_DIR)
+	export TRUNK_LIBS="$(call corner_libs,$(1)) $(SRAM_LIB)" TRUNK_NETLISTS="$(TRUNK_LANE_DB)/final.v $(TRUNK_TOP_DB)/final.v" \
+	  TRUNK_TOP=osorno_rce TRUNK_SPEFS="$(TRUNK_TOP_DB)/final.spef $(foreach lane,$(LANES),u_lane$(lane)=$(TRUNK_LANE_DB)/final.spef)" \
+	  TRUNK_SDC=$(ROOT)/constraints/osorno_rce.sdc TRUNK_CLOCKS="$(TRUNK_CLOCKS)" TRUNK_OUT=$$@; \
+	$(PNR_EXE) -threads $(TRUNK_THREADS) -exit scripts/trunk_timing.tcl > $(TRUNK_DIR)/timing_$(1).log 2>&1 \
+	  || { tail -n 20 $(TRUNK_DIR)/timing_$(1).log; exit 1; }
+endef
+$(foreach corner,slow fast,$(eval $(call trunk_timing,$(corner))))
+
+trunk-plan: $(call trunk_tables,rce_lane) $(call trunk_tables,osorno_rce) $(TRUNK_DIR)/arrivals_slow.tsv \
+  $(TRUNK_DIR)/arrivals_fast.tsv scripts/trunk_plan.py
+	cd scripts && python3 trunk_plan.py --top $(TRUNK_DIR)/osorno_rce --lane $(TRUNK_DIR)/rce_lane \
+	  --slow $(TRUNK_DIR)/arrivals_slow.tsv --fast $(TRUNK_DIR)/arrivals_fast.tsv \
+	  --max-spread $(LIMIT_GATE_SPREAD) --max-insertion $(LIMIT_BLOCK_INSERTION) \
+	  --run $(TRUNK_RUN) --command "make trunk-plan" --out $(TRUNK_DOC) | tee $(TRUNK_DIR)/summary.txt
+
 # every measurement script must reject its known bad case
 CASES := tests/cases
 check-scripts-bad:
@@ -342,6 +385,9 @@ check-scripts-bad:
 	  --partition rce_lane --max-width $(LIMIT_CHANNEL)
 	! python3 scripts/check_flat_timing.py $(CASES)/bad_flat_timing.txt
 	! python3 scripts/check_global_route.py $(CASES)/bad_global_route.log
+	cd scripts && ! python3 trunk_plan.py --top ../$(CASES)/bad_trunk/top --lane ../$(CASES)/bad_trunk/lane \
+	  --slow ../$(CASES)/bad_trunk/slow.tsv --fast ../$(CASES)/bad_trunk/fast.tsv --max-spread $(LIMIT_GATE_SPREAD) \
+	  --max-insertion $(LIMIT_BLOCK_INSERTION) --run bad-case --command "make check-scripts-bad" --out $(TRUNK_DIR)/bad_case
 	@echo "every measurement script rejected its bad case, as it must"
 
 # CI: the lane to global placement, held to its constraints and to the RTL

@@ -205,8 +205,9 @@ views), ``top-route-1.rst``, ``engine-taps6.rst`` (the engine at 4 and 6 taps),
 balanced across the levels, with the top's congestion map and layout
 pictures), ``top-signoff-1.rst`` (the first whole run of the top),
 ``top-signoff-2.rst``, ``lane-signoff-3.rst``, ``top-signoff-3.rst`` and
-``signoff-4.rst`` (both levels signed off) and ``release-1.rst`` (``make
-signoff`` from a clean checkout).
+``signoff-4.rst`` (both levels signed off), ``release-1.rst`` (``make
+signoff`` from a clean checkout) and ``trunk-plan-1.rst`` (the tables of the
+trunk plan).
 Commands are given in each; layout runs used 8 threads, sign-off runs 6 (lane)
 or 8 (top). ``signoff.csv`` holds the figures of the recorded sign-off runs,
 as the sign-off command wrote them.
