@@ -11,6 +11,8 @@ parser.add_argument("--reset", action="append", default=[])
 parser.add_argument("--reset-cycles", type=int, default=8)
 parser.add_argument("--threads", type=int, default=8)
 parser.add_argument("--wall", type=int, default=1800)
+parser.add_argument("--memory", type=int)
+parser.add_argument("--report")
 args = parser.parse_args()
 
 libs = ", ".join(f"'{lib}'" for lib in args.libs.split())
@@ -37,3 +39,7 @@ if constants:
 print("hints: ['in/stages']")
 print(f"threads: {args.threads}")
 print(f"budget_wall_s: {args.wall}")
+if args.memory:
+    print(f"budget_rss_gb: {args.memory}")
+if args.report:
+    print(f"report_json: '{args.report}'")

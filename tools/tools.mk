@@ -25,6 +25,11 @@ define run_equivalence
 	cd $(1) && $(EQCHECK_EXE) --config $(2) > $(3) 2>&1; status=$$?; tail -n 5 $(3); exit $$status
 endef
 
+# a job on a bad netlist passes only if the checker finds a difference (exit 1)
+define run_equivalence_expect_difference
+	cd $(1) && $(EQCHECK_EXE) --config $(2) > $(3) 2>&1; status=$$?; tail -n 5 $(3); test $$status -eq 1
+endef
+
 define write_equivalence_job
 	python3 $(TOOLS_DIR)/equivalence_job.py $(1) > $(2)
 endef
