@@ -10,6 +10,7 @@
 #   make signoff SIGNOFF_FLAGS=--release   the same with the release bars
 #   make handoff                    views of both levels in build/handoff
 #   make ci-flow                    lane to global placement, checks, equivalence
+#   make equivalence-top            the top's routed netlist against its RTL
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -422,6 +423,45 @@ ci-equivalence: ci-checks
 	  --constant scan_en=0 --reset lrst_n=0 --reset rrst_n=0 --threads $(NUM_CORES),$(EQUIVALENCE_DIR)/job.yaml)
 	$(call run_equivalence,$(EQUIVALENCE_DIR),job.yaml,$(EQUIVALENCE_DIR)/equivalence.log)
 
+# The top's routed netlist against its RTL, with the lanes as boxes and the
+# SRAMs compared at their pins. The scan chains are held off and their outputs
+# dropped, as in the lane's job. A run that reaches its wall time fails.
+TOP_EQUIVALENCE_DIR = $(or $(realpath $(ROOT)/build),$(ROOT)/build)/osorno_rce/equivalence
+TOP_EQUIVALENCE_NETLIST ?= $(TOP_BUILD)/final.v
+TOP_CLOCKS := lclk0 lclk1 lclk2 lclk3 aclk rclk
+TOP_RESETS := lrst0_n lrst1_n lrst2_n lrst3_n arst_n rrst_n
+TOP_EQUIVALENCE_THREADS := 4
+TOP_EQUIVALENCE_WALL_S := 3600
+TOP_EQUIVALENCE_MEMORY_GB := 12
+
+define top_equivalence_job
+	@test -f $(2) || { echo "missing netlist $(2)"; exit 1; }
+	@test -d $(TOP_BUILD)/synth/stages || { echo "missing $(TOP_BUILD)/synth/stages (make synth LEVEL=osorno_rce)"; exit 1; }
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(call run_equivalence_reference,osorno_rce,$(slow_libs) $(SRAM_LIB),rce_lane,scan_out,$(1)/in/ref.v,$(addprefix $(ROOT)/,$(COMMON_RTL) $(LANE_RTL) $(TOP_RTL)))
+	python3 scripts/drop_ports.py $(2) osorno_rce scan_out > $(1)/in/net.v
+	cp -r $(TOP_BUILD)/synth/stages $(1)/in/stages
+	$(call write_equivalence_job,--libs "$(slow_libs) $(SRAM_LIB)" --top osorno_rce --clocks "$(TOP_CLOCKS)" \
+	  --constant scan_en=0 $(foreach reset,$(TOP_RESETS),--reset $(reset)=0) --threads $(TOP_EQUIVALENCE_THREADS) \
+	  --wall $(TOP_EQUIVALENCE_WALL_S) --memory $(TOP_EQUIVALENCE_MEMORY_GB) --report report.json,$(1)/job.yaml)
+endef
+
+.PHONY: equivalence-top equivalence-top-bad
+equivalence-top:
+	$(call top_equivalence_job,$(TOP_EQUIVALENCE_DIR),$(TOP_EQUIVALENCE_NETLIST))
+	$(call run_equivalence,$(TOP_EQUIVALENCE_DIR),job.yaml,$(TOP_EQUIVALENCE_DIR)/equivalence.log)
+
+# The same job must find the difference when one register of the engine takes
+# its D input inverted. This register's next state is among those that the
+# sign-off comparison with the RTL leaves to random cycles.
+TOP_BAD_REGISTER := u_engine.error_adjusted_q[4]
+equivalence-top-bad:
+	mkdir -p $(TOP_BUILD)/bad
+	python3 scripts/invert_register_input.py $(TOP_EQUIVALENCE_NETLIST) '$(TOP_BAD_REGISTER)' > $(TOP_BUILD)/bad/final.v
+	$(call top_equivalence_job,$(TOP_EQUIVALENCE_DIR)_bad,$(TOP_BUILD)/bad/final.v)
+	$(call run_equivalence_expect_difference,$(TOP_EQUIVALENCE_DIR)_bad,job.yaml,$(TOP_EQUIVALENCE_DIR)_bad/equivalence.log)
+	@echo "the top's equivalence job found the inverted register input, as it must"
+
 # floorplan and scan targets
 check-floorplan-flow:
 	python3 scripts/check_floorplan.py --level rce_lane --def $(ORFS_RESULTS)/3_3_place_gp.def \
@@ -452,7 +492,8 @@ signoff:
 	status=0; \
 	signoff run signoff/rce_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/osorno_rce.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k measure check-scripts-bad scan-flush reset-check scan-flush-bad reset-check-bad || status=1; \
+	$(MAKE) -k measure check-scripts-bad scan-flush reset-check scan-flush-bad reset-check-bad \
+	  equivalence-top equivalence-top-bad || status=1; \
 	exit $$status
 
 # hand-off views of both levels

@@ -195,6 +195,15 @@ corner's for routed runs.
      - 0
      - 0
      - as ``signoff-4`` (same GDS)
+   * - ``top-proof-1``
+     - ``osorno_rce``
+     - equivalence of the routed netlist with the RTL, equivalent
+     - not timed
+     - not timed
+     - not timed
+     - as ``signoff-4``
+     - as ``signoff-4``
+     - as ``signoff-4``
 
 Records: ``lane-synth-1.rst``, ``lane-place-1.rst``, ``top-place-1.rst`` (with
 ``top-synth-1``), ``place-2.rst`` (both levels on the next lane RTL),
@@ -206,8 +215,10 @@ balanced across the levels, with the top's congestion map and layout
 pictures), ``top-signoff-1.rst`` (the first whole run of the top),
 ``top-signoff-2.rst``, ``lane-signoff-3.rst``, ``top-signoff-3.rst`` and
 ``signoff-4.rst`` (both levels signed off), ``release-1.rst`` (``make
-signoff`` from a clean checkout) and ``trunk-plan-1.rst`` (the tables of the
-trunk plan).
+signoff`` from a clean checkout), ``trunk-plan-1.rst`` (the tables of the
+trunk plan) and ``top-proof-1.rst`` (the top's routed netlist proved against
+its RTL, and why sign-off's own comparison leaves 383 points to random
+cycles).
 Commands are given in each; layout runs used 8 threads, sign-off runs 6 (lane)
 or 8 (top). ``signoff.csv`` holds the figures of the recorded sign-off runs,
 as the sign-off command wrote them.
