@@ -324,6 +324,12 @@ FLAT_SUMMARIES = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$
 
 flat-timing: $(FLAT_SUMMARIES)
 	python3 scripts/check_flat_timing.py $(FLAT_SUMMARIES) | tee $(FLAT_DIR)/summary.txt
+	python3 scripts/flat_tables.py $(FLAT_DIR) > $(FLAT_DIR)/tables.rst
+
+# pin table of the top's abstract, for the integration notes
+.PHONY: pins
+pins:
+	python3 scripts/lef_pins.py $(TOP_BUILD)/abstract/osorno_rce.lef > $(TOP_BUILD)/abstract/pins.rst
 
 # trunk plan: each domain's trunk, gates and arrivals at SS and FF, as the
 # tables of doc/trunk_plan.rst

@@ -2,9 +2,18 @@
 Integration notes
 =================
 
-Osorno-RCE is one hard block, ``osorno_rce``, with four copies of the lane
-partition ``rce_lane`` inside. These notes are for the chip team that places
-it between the feed-forward equalizers and the MLSE detectors.
+Osorno-RCE is one hard block, ``osorno_rce``, 202.716 um wide and
+322.650 um tall. It holds four copies of the lane partition ``rce_lane``,
+stacked from lane 0 in the north to lane 3 in the south. The east column
+holds the 16 SRAMs, and a strip along the north edge holds the RLS engine
+and the register ring. The block sits between the feed-forward equalizers
+on its west edge and the MLSE detectors on its east edge, one lane per
+receive lane. These notes are for the chip team that places it.
+
+Every figure names the run that made it. The records are in ``runs/``. The
+layouts are those of ``signoff-4``, where both levels pass sign-off. The
+flat figures of ``flat-hold-1`` come from the same GDS, rebuilt on main at
+commit d1e81ab.
 
 What the neighbors must provide
 ===============================
@@ -15,13 +24,19 @@ What the neighbors must provide
    * - item
      - requirement
    * - lane clocks
-     - ``lclk0`` to ``lclk3`` at 1.0625 GHz from each lane's CDR, entering the
-       west edge in the lane's band. They may stop at any time.
-   * - port timing
-     - Port budgets count from the mean clock arrival at the block's port
-       registers. The chip's clock distribution must balance the equalizer's
-       launch and the MLSE's capture registers to that arrival; the block's
-       timing views give it per lane.
+     - ``lclk0`` to ``lclk3`` at 1.0625 GHz (0.941 ns) from each lane's CDR,
+       entering the west edge in the lane's band. They are asynchronous to
+       each other and may stop at any time.
+   * - engine and ring clocks
+     - ``aclk`` at 500 MHz and ``rclk`` at 100 MHz on the north edge,
+       asynchronous to every other clock.
+   * - clock balance
+     - The equalizer's launch registers and the MLSE's capture registers of
+       lane N are balanced to the mean arrival of ``lclkN`` at the block's
+       port registers (next section).
+   * - hold at the ports
+     - Inputs change no earlier, and output captures need no more hold, than
+       the hold slack under port budgets allows.
    * - MLSE latencies
      - The tentative latency ``Mt`` (0 to 3 cycles) and final latency ``Mf``
        (0 to 15 cycles), counted as the specification's cycle numbering
@@ -30,14 +45,308 @@ What the neighbors must provide
      - ``inN_valid`` low for at least one cycle whenever the equalizer's
        output is not a continuous stream, so the fill counter restarts.
    * - resets
-     - One asynchronous low-active reset per domain. Each may be asserted
-       alone at any time.
+     - One asynchronous low-active reset per clock domain, held low for at
+       least 8 ns. Each may be asserted alone at any time.
    * - ring
      - Frames as the interface document gives, at 100 MHz, with 4.0 ns
        budgets each way.
 
-Bring-up
-========
+Clock arrival at the port registers
+===================================
+
+The port budgets do not count from the clock pins of the block. They count
+from the mean clock arrival at the lane's port registers, which lie behind
+the top's and the lane's clock trees. The chip's clock distribution must
+therefore deliver ``lclkN`` to the neighbors' launch and capture registers
+later than to the block's ``lclkN`` pin, by the figures below.
+
+The mean is taken flat over the 759 port registers of each lane. These are
+the registers that the west, tentative and final inputs reach directly and
+the registers that drive the east outputs. Figures are in ps from the
+block's ``lclkN`` pin, late and early, with the 5% derates of the
+constraints (``flat-hold-1``, func mode).
+
+.. list-table:: Mean arrival at the port registers (ps, late / early)
+   :header-rows: 1
+
+   * - lane
+     - SS (0.63 V, 100 C)
+     - TT (0.70 V, 25 C)
+     - FF (0.77 V, 0 C)
+   * - 0
+     - 310.4 / 263.0
+     - 231.2 / 197.4
+     - 186.9 / 160.6
+   * - 1
+     - 311.0 / 263.3
+     - 233.1 / 199.0
+     - 189.8 / 163.0
+   * - 2
+     - 301.6 / 255.8
+     - 223.7 / 191.1
+     - 180.3 / 155.0
+   * - 3
+     - 301.1 / 255.2
+     - 223.3 / 190.7
+     - 180.1 / 154.8
+
+The port registers of one lane spread over about 18 ps (late) around that
+mean, and the final-decision registers at the top sit 0.2 to 7.2 ps before
+it. In the flat
+session the constraints count the budgets from one register near the mean
+(the reference), at most 6.8 ps before it and 2.0 ps after it. A neighbor
+balanced to the mean rather than to the reference launches up to 6.8 ps
+later. That adds to the input hold figures below and takes as much from the
+input setup budgets. ``flat-hold-1`` gives the references and the
+arrivals of each port class.
+
+As an example, lane 2's equalizer output registers are balanced at SS when
+their clock edge comes 301.6 ps (late) after the edge reaches the block's
+``lclk2`` pin. They then have 425 ps for their clock-to-output and the wire
+to the pin.
+
+Port budgets and hold
+=====================
+
+The constraints give each clocked port a budget against its clock's mean
+arrival, and a minimum delay of 0. For an input, the flat hold slack is how
+far the neighbor's data may change before the reference's early arrival,
+its clock-to-output and wire included. For an output, it is how much the
+neighbor's capture register may need for its hold time and its clock's
+lateness against the reference, less the wire.
+
+.. list-table:: Budgets (func) and flat hold slack (``flat-hold-1``)
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - budget outside the block
+     - minimum delay
+     - hold slack SS / TT / FF
+   * - ``inN_sample``, ``inN_valid``
+     - west
+     - 425 ps input
+     - 0
+     - 61.1 / 33.0 / 19.3 ps
+   * - ``tentN_dec``, ``tentN_valid``
+     - east
+     - 375 ps input
+     - 0
+     - 71.6 / 47.8 / 32.9 ps
+   * - ``finalN_dec``, ``finalN_valid``
+     - east
+     - 375 ps input
+     - 0
+     - 26.9 / 10.7 / 4.0 ps
+   * - ``outN_sample``, ``outN_valid``
+     - east
+     - 470 ps output
+     - 0
+     - 168.7 / 116.7 / 85.2 ps
+   * - ``ring_in_*``
+     - north
+     - 4.0 ns input
+     - 0
+     - 66.9 / 40.0 / 20.4 ps
+   * - ``ring_out_*``
+     - north
+     - 4.0 ns output
+     - 0
+     - 442.8 / 301.1 / 219.8 ps
+   * - ``scan_in``
+     - north
+     - 40% of the chain clock's period
+     - 0
+     - 58.2 / 36.1 / 18.5 ps
+   * - ``scan_out``
+     - north
+     - 40% of the chain clock's period
+     - 0
+     - 119.8 / 68.7 / 52.1 ps
+
+The final decisions need the most care. They go straight into the top's
+own SRAM write registers, and at FF the MLSE's final-decision launch may
+lead the reference by no more than 4.0 ps. In shift every clocked port
+gets 4.0 ns each way.
+
+The other hold classes lie inside the block and ask nothing of the
+neighbors: the SRAM inputs (+9.7 ps at FF, on the register file's typical
+view), the scan links inside the lanes (+8.6 ps) and the lanes' read offsets
+into the top's address registers (+54.2 ps). Resets and clock crossings
+carry a delay bound of one lane period (941 ps) and no hold check, since
+each passes a two-stage synchronizer or is held behind one.
+
+Pins
+====
+
+Every signal pin lies on the block's edge, on M4 to M7. The table counts
+them from the top's abstract LEF, as ``make pins`` writes it from the
+layout of ``signoff-4``. Positions are y on the west and east edges and x
+on the north edge, in um from the lower left corner. Wherever a lane is
+given, lanes 0 to 3 follow in that order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - pins per lane
+     - layers
+     - position per lane (lanes 0, 1, 2, 3)
+   * - ``inN_sample``, ``inN_valid``
+     - west
+     - 201
+     - M4 and M6 (177 and 24 in lanes 0 and 3, 107 and 94 in lanes 1 and 2)
+     - 236.7 to 289.0, 161.6 to 213.9, 86.3 to 138.6, 11.2 to 63.6
+   * - ``lclkN``
+     - west
+     - 1
+     - M6 (M4 in lane 3)
+     - 252.7, 191.2, 117.5, 28.0
+   * - ``lrstN_n``
+     - west
+     - 1
+     - M6
+     - 261.5, 194.7, 119.3, 43.8
+   * - ``outN_sample``, ``outN_valid``
+     - east
+     - 201
+     - M4 and M6 (151 and 50 in lanes 0 and 3, 115 and 86 in lanes 1 and 2)
+     - 234.6 to 259.7, 159.6 to 184.6, 84.4 to 109.3, 9.2 to 34.3
+   * - ``tentN_dec``, ``tentN_valid``
+     - east
+     - 51
+     - M4 and M6 (30 and 21 in lanes 0 and 3, 31 and 20 in lanes 1 and 2)
+     - 253.1 to 257.5, 178.0 to 182.4, 102.7 to 107.1, 27.7 to 32.1
+   * - ``finalN_dec``, ``finalN_valid``
+     - east
+     - 51
+     - M4 29 and M6 22
+     - 263.2 to 265.9, 188.3 to 191.0, 112.2 to 115.0, 37.3 to 40.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - count
+     - layers
+     - position (x)
+   * - ``scan_in``
+     - north
+     - 27
+     - M5 16, M7 11
+     - 0.8 to 139.0
+   * - ``scan_out``
+     - north
+     - 27
+     - M5 17, M7 10
+     - 51.9 to 101.3
+   * - ``ring_out_valid``, ``ring_out_data``
+     - north
+     - 9
+     - M5
+     - 63.3 to 67.8
+   * - ``rrst_n``
+     - north
+     - 1
+     - M7
+     - 92.0
+   * - ``rclk``
+     - north
+     - 1
+     - M5
+     - 132.0
+   * - ``aclk``
+     - north
+     - 1
+     - M7
+     - 136.6
+   * - ``ring_in_valid``, ``ring_in_data``
+     - north
+     - 9
+     - M5 5, M7 4
+     - 142.4 to 144.2
+   * - ``arst_n``
+     - north
+     - 1
+     - M5
+     - 143.5
+   * - ``scan_en``
+     - north
+     - 1
+     - M5
+     - 165.4
+
+The LEF blocks M1 to M7 over the whole block, so wires can cross it on M8
+and above. The grid pins are vertical M7 stripes over the full height
+(y = 1.071 to 321.579 um), 19 for each net, 0.544 um wide with a pitch of
+10.8 um per net. VSS stripes start at x = 2.808 um and VDD stripes at
+x = 3.480 um, 0.128 um apart. The chip's grid can connect to them from M8.
+
+Scan
+====
+
+The block has 27 chains, each on one clock. Every flop is on a chain except
+the reset synchronizers (20 at the top and 4 in each lane), because the kit
+has no scan flop with an asynchronous reset. The lengths come from the
+flush of ``flat-hold-1`` on the netlists of the signed-off layouts. A chain
+that inverts returns the complement of what was shifted in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - length (flops)
+     - ``scan_out``
+   * - 0 to 3, the top's region of lane 0 to 3
+     - ``lclk0`` to ``lclk3``
+     - 99 each
+     - inverted
+   * - 4
+     - ``aclk``
+     - 2,005
+     - inverted
+   * - 5
+     - ``aclk``
+     - 2,006
+     - as shifted in
+   * - 6
+     - ``rclk``
+     - 215
+     - inverted
+   * - ``7 + 5 N``, ``8 + 5 N``, ``9 + 5 N`` (lane N's chains 0 to 2)
+     - ``lclkN``
+     - 1,709 each
+     - inverted
+   * - ``10 + 5 N`` (lane N's chain 3)
+     - ``lclkN``
+     - 1,710
+     - as shifted in
+   * - ``11 + 5 N`` (lane N's chain 4)
+     - ``rclk``
+     - 344
+     - as shifted in
+
+In shift, ``scan_en`` is 1 and every clock runs at 100 MHz (10 ns). The
+enable also forces every regional clock gate on through its test enable,
+so every flop on a chain sees every shift edge. The longest chain takes
+2,006 cycles, 20.1 us, to load. ``scan_en`` is timed as a constant in both
+modes, so it should change only while the clocks are stopped. Shift timing
+met in ``signoff-4`` (setup +151.6 ps at SS, hold +6.2 ps at FF) and flat
+in ``flat-hold-1`` (+269.7 ps and +4.0 ps). In functional use ``scan_en``
+is tied low.
+
+Resets and bring-up
+===================
+
+Each domain has its own asynchronous low-active reset: ``lrst0_n`` to
+``lrst3_n`` on the west edge, ``arst_n`` and ``rrst_n`` on the north edge.
+Each is released through a two-stage reset synchronizer in its own clock and
+reaches the other clocks through two-stage synchronizers. A lane reset
+leaves the other lanes and the engine running. The reset of ``rclk`` returns
+the configuration to its defaults.
 
 After reset every tap is disabled and every coefficient is 0, so each lane
 passes its samples through six cycles late. Firmware then writes ``Mt``,
@@ -47,10 +356,108 @@ delay of the peak with the enable bit), and the engine converges the
 coefficients. Writes to a lane whose clock has not started yet are held and
 applied when it starts.
 
+Power and IR drop
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - power at the workload (TT), with the four lanes
+     - 86.1 mW (estimate)
+     - ``signoff-4``
+   * - of which the top's own cells and register files
+     - 39.3 mW, 32.8 mW of it in the 16 register files (estimate)
+     - ``signoff-4``, the top's power table
+   * - one lane in its own run
+     - 6.89 mW
+     - ``signoff-4``
+   * - static IR drop at the top (limit 2%)
+     - 0.44%, 3.1 mV of 0.70 V (estimate)
+     - ``signoff-4``
+   * - static IR drop in the lane (limit 1%)
+     - 0.20%, 1.4 mV
+     - ``signoff-4``
+
+The register file in the east column is a model with a typical view only
+and no layout. Its power and currents stand in the top's power and IR
+figures, so both are estimates, and so is every SRAM path at SS and FF,
+where the constraints derate the typical view by 10% each way.
+
+A real SRAM's views would change the following:
+
+* Its slow and fast Liberty replace the 10% derate. The SRAM-input hold
+  (+9.7 ps at FF flat, +6.2 ps in ``signoff-4``) and the lane's read-data
+  budget, which counts on a clock-to-output of 218 ps typical, must be timed
+  again, and the hold repair on the SRAM inputs may change.
+* Its power tables replace the 32.8 mW, and the IR run takes its own
+  currents and power pins. The model's pins are M4 rails, which the top's
+  grid joins through M5 straps at a 2.16 um pitch.
+* Its LEF may move the east column, which reopens the top's layout and its
+  sign-off.
+* Its GDS fills the column, which today holds no SRAM layout, so DRC and
+  LVS cover it only then.
+
+Views
+=====
+
+Each level is handed off with the views below. The block is used through
+the top's views. The lane's views are made in the same way and the top was
+built and timed with them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - corners or modes
+     - how it is made
+   * - GDS
+     - one
+     - The flow's final GDS. The top's includes the lane's. The register
+       files have no layout.
+   * - LEF
+     - one
+     - An abstract of the routed layout, with the occupied layers blocked
+       over the whole block.
+   * - Liberty
+     - slow, typical, fast (SS, TT, FF as above)
+     - A timing model of the routed layout and its parasitics, one session
+       per corner with only that corner's libraries loaded. Its constraints
+       are the level's own without the ``set_driving_cell`` lines, because
+       a driving cell on a clock port would add its delay to every arc. The
+       clock source latency is 0, so the model carries the tree's
+       insertion. The top's views read the lane's view of the same corner
+       and the register file's typical view with its derate.
+   * - netlist
+     - one
+     - The routed netlist. The top's instantiates ``rce_lane`` four times,
+       and the lane's netlist comes with it.
+   * - SPEF
+     - see the note below
+     - Extracted from the routed layout. ASAP7 has one set of RC rules.
+   * - SDC
+     - func, shift
+     - From the level's constraints, one file per mode.
+   * - DEF
+     - one
+     - The routed layout.
+
+**Placeholder for the lead:** the file names of the SPEF and SDC views,
+whether the SPEF differs between corners, and how the SDC views resolve the
+port references (the constraints take them from the sign-off helper) follow
+from the extended ``make handoff``.
+
+The timing model leaves out path exceptions that use ``-through`` or
+``-to``, so it can be tighter than the block. The block's views time the
+lanes through their own views. Flat timing of the whole hierarchy
+(``make flat-timing``) is the reference for paths that cross into a lane.
+
 Floorplan
 =========
 
 The outline of each level is derived from the first synthesis at 52%
 starting utilization and stands in the specification's outline table, which
-was fixed at RTL freeze. The top's die is 202.716 um wide and 322.650 um
-tall.
+was fixed at RTL freeze. Each lane's pins lie in its own band of the west
+and east edges, so the equalizer and MLSE of a lane face it directly.

@@ -204,6 +204,15 @@ corner's for routed runs.
      - as ``signoff-4``
      - as ``signoff-4``
      - as ``signoff-4``
+   * - ``flat-hold-1``
+     - both, flat
+     - flat timing with hold by class and port clock arrivals
+     - +35.2 (flat)
+     - 0.0
+     - +4.0 (flat)
+     - not rerun
+     - not rerun
+     - as ``signoff-4`` (same GDS)
 
 Records: ``lane-synth-1.rst``, ``lane-place-1.rst``, ``top-place-1.rst`` (with
 ``top-synth-1``), ``place-2.rst`` (both levels on the next lane RTL),
@@ -216,9 +225,10 @@ pictures), ``top-signoff-1.rst`` (the first whole run of the top),
 ``top-signoff-2.rst``, ``lane-signoff-3.rst``, ``top-signoff-3.rst`` and
 ``signoff-4.rst`` (both levels signed off), ``release-1.rst`` (``make
 signoff`` from a clean checkout), ``trunk-plan-1.rst`` (the tables of the
-trunk plan) and ``top-proof-1.rst`` (the top's routed netlist proved against
+trunk plan), ``top-proof-1.rst`` (the top's routed netlist proved against
 its RTL, and why sign-off's own comparison leaves 383 points to random
-cycles).
+cycles) and ``flat-hold-1.rst`` (flat hold by class and the clock arrival at
+the lanes' port registers).
 Commands are given in each; layout runs used 8 threads, sign-off runs 6 (lane)
 or 8 (top). ``signoff.csv`` holds the figures of the recorded sign-off runs,
 as the sign-off command wrote them.
