@@ -545,21 +545,24 @@ interface document.
 Floorplan and clock plan
 ========================
 
-The block is a rectangle with the lanes stacked north to south, the
-``rls_engine`` and ring node in a strip along the north edge, and an east
-column that holds each lane's four SRAMs in mirrored pairs beside its
-memory and crossing logic. The sizes below are recomputed from the first
-synthesis; see the floorplan section of the integration notes.
+The block is a rectangle 202.716 um wide and 322.650 um tall (1.59 to 1),
+with the four lanes stacked north to south and ``u_lane0`` at the top. A 20
+um strip along the north edge holds the ring node and the gate banks of
+``aclk`` and ``rclk``. East of the lanes runs a column in which each lane's
+four SRAMs stand in a row, two mirrored pairs level with the upper half of
+the lane, with the lane's memory and crossing logic in the gaps around them.
+The RLS engine fills the column below the SRAM rows. Samples enter each lane
+straight from the west edge, and the corrected samples and decisions pass
+the east column below the SRAM row of their band. Every lane sits in the
+same orientation, so one hardened layout serves all four.
+
+Unless another run is named, the figures below were measured on the layouts
+of ``lane-route-2`` and ``top-route-2``, which ``signoff-4`` signed off
+unchanged. The register file has a typical view only, so every figure that
+includes an SRAM path or the SRAM power is an estimate.
 
 Outline
 -------
-
-The lane's core is sized from its synthesized cell area with scan flops
-(4,612 um2) at the 52% starting utilization, two to one wide, and its die
-adds a 1.08 um ring. The top's outline follows from the four lane outlines
-stacked with 6 um channels, the east column of SRAM pairs and the north
-strip for the engine and ring. The engine and ring logic fit in the north
-strip and the column, so the top's own logic does not size it.
 
 .. list-table::
    :header-rows: 1
@@ -579,6 +582,620 @@ strip and the column, so the top's own logic does not size it.
      - 65,406.3
      - 200.556 x 320.490
      - 64,276.2
+
+The lane's core is sized by ``flow/common/size_die.tcl`` from the frozen
+netlist (25,628 cells), with each of its 7,181 flops counted as its scan
+twin because the scan flops are swapped in after the floorplan. That gives
+4,612.4 um2 of cells, and at the 52% starting utilization a core of
+4,612.4 / 0.52 = 8,870.0 um2. At two to one the height is
+sqrt(8,870.0 / 2) = 66.60 um, which is rounded up to an even number of
+0.27 um rows (248 rows, 66.960 um). The width is then 8,870.0 / 66.960 =
+132.47 um, rounded up to whole 0.054 um sites (2,454 sites, 132.516 um).
+The die adds 1.08 um on every side (20 sites, 4 rows). The core starts at
+4,612.4 / 8,873.3 = 52.0%, and after the tree, repair and hold buffers the
+cells fill 57.0% of it (limit 70%).
+
+We chose two to one because of the top. The requirements ask for a block
+about 1.5 times as tall as wide with the lanes stacked, and the lane's shape
+sets that ratio almost alone, since the north strip, the channels and the
+east column add fixed amounts. With the parts in the next table, the same
+lane area gives these top outlines, before rounding to rows and sites:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane width over height
+     - lane die (um)
+     - top die (um)
+     - top height over width
+   * - 1.5 to 1
+     - 117.5 x 79.1
+     - 185.5 x 362.4
+     - 1.95
+   * - 2 to 1
+     - 135.4 x 68.8
+     - 203.4 x 321.2
+     - 1.58
+   * - 2.5 to 1
+     - 151.1 x 61.7
+     - 219.1 x 293.1
+     - 1.34
+   * - 3 to 1
+     - 165.3 x 56.5
+     - 233.3 x 272.3
+     - 1.17
+
+Two to one is the round ratio nearest to 1.5. It also leaves each lane a
+69 um east edge for its 558 east pins (one pin per 124 nm over two layers of
+48 and 64 nm pitch), and the sample path crosses the 132 um of the lane in
+its six cycles with room to spare.
+
+The top's outline is the sum of its parts, which ``plan.tcl`` sets and
+``flow/osorno_rce/size_die.tcl`` adds up from the lane and SRAM LEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - size (um)
+     - reason
+   * - west gap
+     - 4.0
+     - The west pins face the lane's own pins straight across, so only the
+       port buffers stand here.
+   * - lane
+     - 134.676
+     - The lane die.
+   * - column gap
+     - 10.0
+     - The lane's read-data pins and the first SRAM's pins face each other
+       here. Every SRAM input needs hold buffers beside its pin, and at 4
+       and 8 um these buffers crowded the pin edges until the global route
+       overflowed (``top-route-1``, trials 1 to 6).
+   * - SRAM pairs
+     - 2 x (2 x 8.36 + 0.2)
+     - Two pairs of 8.36 um macros. Twins of a pair stand 0.2 um apart or
+       more, because at 10 nm their obstructions broke the spacing rules on
+       M1 to M3.
+   * - SRAM channel
+     - 10.0
+     - The inner pins of both pairs face this channel, with their hold
+       buffers and the bus wiring. It was 6 um until trial 6 of
+       ``top-route-1``.
+   * - east gap
+     - 8.0
+     - The pins of the easternmost SRAM face it, and the east port buffers
+       stand here.
+   * - width of the core
+     - 200.516, so 200.556
+     - Rounded up to whole sites (3,714).
+   * - north strip
+     - 20.0
+     - Sized for the RLS engine and the ring node, with the ``aclk`` and
+       ``rclk`` gate banks. See below for where the engine went.
+   * - lane bands
+     - 4 x (69.12 + 6.0)
+     - Each lane with a channel to its south.
+   * - channels
+     - 6.0
+     - The trunk of ``lclkN`` enters the lane band from the west and runs
+       east through the channel south of the lane to the band's gate bank.
+       The lanes' north pins (ring, scan, ``rclk``) face the channel above
+       them. With the 1 um macro halos 4 um of rows remain, and the limit
+       is 12 um.
+   * - height of the core
+     - 320.48, so 320.490
+     - Rounded up to whole rows (1,187).
+
+The die adds 1.08 um on every side, as for the lane. The measured channels
+are 5.95, 6.14 and 5.95 um, because each lane stands on the row grid. The
+top's own logic does not size the block. The core less the macros leaves
+64,276.2 - 41,729.6 = 22,546.6 um2, and the top's 5,754.0 um2 of placed
+cells fill 25.5% of it (``signoff-4``).
+
+The placer did not keep the engine in the north strip. In the signed-off
+layout 3,513 of the engine's 3,684 named cells stand in the east column,
+between the SRAM rows of bands 0 to 2 and close to the lanes' coefficient
+and capture pins, and only 134 in the strip, which holds the ring node
+(214 of its 373 named cells) and the two banks. The column had room, and
+timing and routing met with the engine there, so we left it. A change that
+needs the column's space for the memory logic must fence the engine back
+into the strip.
+
+Macro placement
+---------------
+
+``flow/osorno_rce/macros.tcl`` finds the lanes by the digit of their name
+and each SRAM by the lane pin (``mem_rdata``) that its read data drives, so
+the tap order follows the netlist. Lane N is placed at the west gap, N
+bands below the north strip, in orientation R0. Its four SRAMs stand with
+their top edge level with the lane's top edge, so they take the upper 33.6
+um of the 69.12 um band and leave the lower part to the east ports.
+
+From west to east the SRAMs of a band are tap 0 (R0), tap 1 (MY), tap 2 (R0)
+and tap 3 (MY). The register file has all its pins on one edge, the west
+edge in R0. Mirroring the second of each pair turns its pins east, so tap 0
+faces the lane's read-data pins across the column gap, taps 1 and 2 face
+each other across the channel, and tap 3 faces the east gap. Every pin edge
+thus faces its hold buffers and its bus, and no pin edge backs onto
+another macro.
+
+The SRAM is 8.36 um wide, which is no whole number of 0.054 um sites, so
+each macro is placed on the first site after the one before it. Then the
+M5 track rule applies. The M5 tracks lie at 12 nm plus a multiple of 48 nm,
+and a site step moves an edge by 6 nm against them, so eight steps reach
+every offset. The script moves the macro east by sites until the nearest M5
+track outside its pin edge is 12 to 18 nm away for a west edge, or 4 to 28
+nm for an east edge. These are the offsets of the placements that routed
+cleanly. Where that track was 24 or 36 nm outside a west edge, the router
+left hundreds of spacing faults at the pin access vias (``top-route-1``,
+trials 8 and 10). In band 0 this placed the SRAMs at x = 150.120, 158.760,
+177.336 and 185.976 um, so the measured column gap is 10.36 um, the pair
+gaps 0.28 um, the channel 10.22 um and the east gap 7.30 um. Every macro is
+then locked, with a 1 um halo kept free of rows.
+
+Pins
+----
+
+Pins sit on the edge that faces their neighbor. The lane's pins are placed
+by ``flow/rce_lane/pins.tcl`` and the top's by ``flow/osorno_rce/pins.tcl``,
+which keeps each lane's ports in that lane's band. Pins on the west and
+east edges use the horizontal layers M4 and M6, and pins on the north edge
+the vertical ones (M5 in the lane, M5 and M7 at the top). The counts below
+were taken from the LEF views of the signed-off layouts
+(``build/*/abstract/*.lef``) with ``scripts/pin_edges.py``.
+
+.. list-table:: ``rce_lane``
+   :header-rows: 1
+
+   * - edge
+     - interface
+     - pins
+     - M4
+     - M5
+     - M6
+   * - west
+     - ``in_sample``, ``in_valid``
+     - 201
+     - 107
+     -
+     - 94
+   * - west
+     - ``lclk``, ``lrst_n``
+     - 2
+     - 1
+     -
+     - 1
+   * - east, upper 58%
+     - ``mem_rdata``
+     - 204
+     - 121
+     -
+     - 83
+   * - east, upper 58%
+     - ``mem_offset``
+     - 28
+     - 17
+     -
+     - 11
+   * - east, lower 42%
+     - ``out_sample``, ``out_valid``
+     - 201
+     - 115
+     -
+     - 86
+   * - east, lower 42%
+     - ``tent_dec``, ``tent_valid``
+     - 51
+     - 31
+     -
+     - 20
+   * - east, lower 42%
+     - ``cap_data``, ``cap_toggle``
+     - 30
+     - 18
+     -
+     - 12
+   * - east, lower 42%
+     - ``coef_data``, ``coef_tag``, ``coef_load``, ``fill_clear``
+     - 44
+     - 22
+     -
+     - 22
+   * - north
+     - ``ring_in``, ``ring_out``
+     - 18
+     -
+     - 18
+     -
+   * - north
+     - ``rclk``, ``rrst_n``
+     - 2
+     -
+     - 2
+     -
+   * - north
+     - ``scan_in``, ``scan_out``, ``scan_en``
+     - 11
+     -
+     - 11
+     -
+
+The lane has 792 signal pins: 203 west, 558 east and 31 north. The memory
+pins take the upper part of the east edge (30.3 to 64.2 um), beside the
+SRAM row of the band, and the data pins the lower part (2.2 to 28.9 um).
+The south edge has no pins.
+
+.. list-table:: ``osorno_rce``
+   :header-rows: 1
+
+   * - edge
+     - interface
+     - pins
+     - M4
+     - M5
+     - M6
+     - M7
+   * - west
+     - ``inN_sample``, ``inN_valid``, 201 a lane
+     - 804
+     - 568
+     -
+     - 236
+     -
+   * - west
+     - ``lclkN``, ``lrstN_n``
+     - 8
+     - 1
+     -
+     - 7
+     -
+   * - east
+     - ``outN_sample``, ``outN_valid``, 201 a lane
+     - 804
+     - 532
+     -
+     - 272
+     -
+   * - east
+     - ``tentN_dec``, ``tentN_valid``, 51 a lane
+     - 204
+     - 122
+     -
+     - 82
+     -
+   * - east
+     - ``finalN_dec``, ``finalN_valid``, 51 a lane
+     - 204
+     - 116
+     -
+     - 88
+     -
+   * - north
+     - ``ring_in``, ``ring_out``
+     - 18
+     -
+     - 14
+     -
+     - 4
+   * - north
+     - ``aclk``, ``rclk``, ``arst_n``, ``rrst_n``
+     - 4
+     -
+     - 2
+     -
+     - 2
+   * - north
+     - ``scan_in``, ``scan_out`` (27 chains), ``scan_en``
+     - 55
+     -
+     - 34
+     -
+     - 21
+
+The top has 2,101 signal pins. The east edge carries 4 x (201 + 51 + 51) =
+1,212 of them, against the "about 1,200" of the requirements. Each lane's
+303 east pins lie in its band below the SRAM row (234.6 to 265.9 um in band
+0), so their wires pass the column beside the SRAMs and leave M6 over the
+SRAMs to the read buses. Before ``top-route-1`` trial 4 half of them crossed
+the SRAMs on M6, the only horizontal layer there, and the route overflowed.
+Each lane's 203 west pins lie straight across from the lane's own west
+pins.
+
+Power grid
+----------
+
+Both levels use the same rails and lower straps, so the lane's grid
+continues the top's. The top adds M7, which crosses the lanes and connects
+to their M6 straps, the lane's power pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch (um)
+     - levels
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+     - 0.54 (VDD and VSS each)
+     - both
+   * - M5
+     - vertical straps, VDD and VSS 0.072 um apart
+     - 0.12
+     - 5.4
+     - both
+   * - M6
+     - horizontal straps, 0.096 um apart, the lane's power pins
+     - 0.288
+     - 5.4
+     - both
+   * - M7
+     - vertical straps, 0.128 um apart, the top's power pins
+     - 0.544
+     - 10.8
+     - top
+   * - M5 over the SRAMs
+     - straps on the SRAMs' M4 rails
+     - 0.12
+     - 2.16
+     - top
+
+The lane has 13 VDD and 14 VSS straps on M6 across its full width. At the
+top each lane is a macro grid of its own, and every M7 strap that crosses a
+lane strap gets a via there, about 12 per lane strap. The SRAMs get M5
+straps at 2.16 um over their M4 rails, which connect to the top's M6 straps.
+The lanes' and the SRAMs' grids keep a 1 um halo. The M6 to M7 vias use a
+cut pitch of 0.078 um, because the default via array broke the via spacing
+rule.
+
+The static IR limit is 3% of 0.7 V on each rail, and the drops of the two
+levels add. We give the lane 1% and the top 2%, because the top's grid
+carries the current of the whole block (86.1 mW at TT in ``signoff-4``,
+with 1.2 mW for each SRAM) and the lane's only its own (6.89 mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - limit
+     - VDD (``signoff-4``)
+     - VSS (``signoff-4``)
+   * - ``rce_lane``
+     - 1% (7 mV)
+     - 0.17% (1.21 mV)
+     - 0.20% (1.38 mV)
+   * - ``osorno_rce``
+     - 2% (14 mV)
+     - 0.44% (3.08 mV)
+     - 0.39% (2.74 mV)
+
+A lane cell thus sees at most 0.44 + 0.20 = 0.64% of drop, against 3%.
+
+Clock plan
+----------
+
+Every clock has one trunk from its port to one fenced bank of gates in
+each level, and at the top also to the lanes' clock pins. The tree is built
+without the macros' insertion delay, so that the trunk reaches every gate
+of a bank at about the same time, and each gate's own tree then fans out
+to its registers. The locations and arrivals of each gate, per domain, are
+in the trunk plan.
+
+The lane's 17 ``lclk`` gates and 3 ``rclk`` gates stand with their enable
+registers in one bank at the core centre (58 cells, 8.26 x 3.24 um). At the
+top the bank of ``lclkN`` (the one gate of that lane's memory logic, with
+its enable register) stands in the east column of band N below the SRAM
+row, and the banks of ``aclk`` (28 gates) and ``rclk`` (2 gates) stand in
+the north strip. A bank is fenced at half density and is at least 4 um
+wide, so that there is room beside the taps.
+
+The registers that no gate drives hang on a leaf tree of their own. Before
+the tree is built, each clock's ungated registers move to a net driven by a
+``BUFx12f`` leaf root at the centre of that clock's bank, and the tree
+builder then treats the leaf root as one more region behind the bank. These
+are the enable registers, synchronizers and ring stages, 94 on ``lclk`` and
+74 on ``rclk`` in the lane, and 295 on ``aclk``, 66 on ``rclk`` and 17 on
+each ``lclkN`` at the top (build logs of ``release-1``).
+
+After the tree each region (a gate's tree, the leaf root's tree, or a lane
+clock pin with the insertion of the lane's slow view) gets ``BUFx12f``
+buffers at its root until its mean arrival is within 10 ps of the latest
+region's. At the top a gate region's delay goes ahead of its gate while the
+gate is more than 20 ps earlier than the lanes' own gates, whose arrivals
+the lane's measurement gives. That lines the top's gates up with the
+lanes' gates, which sit about 80 ps down the lane's tree. The lane took 57
+delay buffers (``lane-route-2``) and the top 121 (``release-1``).
+
+The SRAMs' ``rclk`` and ``wclk`` pins are taken off the net before the tree
+is built, since the tree builder would give the macros a tree of their own.
+After it each SRAM gets a ``BUFx12f`` of its own 2 um outside its pin edge,
+driven from the net that feeds the nearest leaf buffer of its memory gate's
+tree, so that it stands as one more leaf. Hung on a leaf net directly, four
+SRAMs slowed that leaf by 70 ps.
+
+The budgets come from the requirements. A lane's clock may take 350 ps of
+insertion inside the partition and 595 ps from the block's port to any sink
+of that lane, SRAMs included, which leaves 595 - 350 = 245 ps for the top's
+trunk to the lane's clock pin. The measured trunk takes 91 to 102 ps to the
+lane pins (``boundary-1``, SS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (SS, late, 5% derate)
+     - limit
+     - measured
+   * - ``lclk`` insertion, lane alone (6,839 sinks)
+     - 350 ps
+     - 245.2 ps
+   * - ``lclk`` skew, lane alone
+     - 80 ps
+     - 23.7 ps
+   * - ``rclk`` insertion and skew, lane alone (346 sinks)
+     - 350 ps, 80 ps
+     - 152.9 ps, 11.5 ps
+   * - ``lclkN`` insertion, port to latest lane sink, SRAMs included
+     - 595 ps
+     - 315.5 to 322.3 ps
+   * - ``lclkN`` skew across the hierarchy, per lane (6,954 sinks)
+     - 100 ps
+     - 23.7 to 44.7 ps
+   * - ``aclk`` insertion and skew (4,013 sinks)
+     - 595 ps, 100 ps
+     - 304.4 ps, 28.7 ps
+   * - ``rclk`` insertion and skew, top and each lane
+     - 595 ps, 100 ps
+     - 288.7 to 296.5 ps, 11.5 ps at most
+   * - gate clock-pin spread, lane alone (``lclk``, ``rclk``)
+     - 25 ps
+     - 1.8 ps, 0.1 ps
+   * - gate clock-pin spread per domain, both levels
+     - 25 ps
+     - 20.8 ps (``rclk``), 13.7 ps at most elsewhere
+   * - worst gate-enable setup and hold, both levels
+     - 0
+     - +488.2 ps, +183.0 ps
+   * - registers behind a gate
+     - 85%
+     - 97.7% in the lane, 90.8% at the top
+
+The latest sink of lanes 2 and 3 is an SRAM clock pin, so their skew is the
+largest. The gate enables have ample margin because each gate sits early on
+the trunk and its enable register hangs on the leaf tree, so the enable is
+launched late and captured early.
+
+Lane boundary budgets
+---------------------
+
+The lane's port budgets split each of the block's budgets between the two
+levels. A lane input delay is the block's input delay plus the top's share
+of the path, and a lane output delay is the block's output delay plus the
+top's share. Each counts from the mean clock arrival at the port registers,
+with the lane clock's 941 ps period and 30 ps setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - lane budget
+     - derivation
+     - lane keeps
+   * - west samples (``in_sample``, ``in_valid``)
+     - input 450 ps
+     - The block's 425 ps plus 25 ps for the top's port buffer and about
+       5 um of wire over the west gap.
+     - 941 - 30 - 450 = 461 ps
+   * - east samples (``out_sample``, ``out_valid``)
+     - output 530 ps
+     - The block's 470 ps plus 60 ps for a port buffer and the wire across
+       the east column, 63 um from the lane's edge to the die's.
+     - 941 - 30 - 530 = 381 ps
+   * - tentative decisions (``tent_dec``, ``tent_valid``)
+     - input 435 ps
+     - The block's 375 ps plus the same 60 ps across the column.
+     - 941 - 30 - 435 = 476 ps
+   * - SRAM read data (``mem_rdata``)
+     - input 300 ps
+     - The SRAM's clock pin is a leaf of the lane clock's tree, level with
+       the lane's registers. The register file's clock-to-output is 218 ps
+       in its typical view, or 218 x 1.10 = 240 ps with its late derate.
+       That leaves 60 ps for up to 45 um of bus over the SRAM row with one
+       repeater.
+     - 941 - 30 - 300 = 611 ps
+   * - read offsets and captures (``mem_offset``, ``cap_data``,
+       ``cap_toggle``)
+     - output 450 ps
+     - The top gets about half the cycle, 941 - 30 - 450 = 461 ps, to
+       subtract each offset from the write pointer ahead of the address
+       register. The captures cross into ``aclk`` under the bound of one
+       lane period, which counts the lane's clock tree too.
+     - 461 ps
+   * - coefficients (``coef_data``, ``coef_tag``, ``coef_load``,
+       ``fill_clear``)
+     - input 450 ps
+     - The engine holds each set for at least 8 lane cycles, but we time
+       them in one cycle, which keeps the coefficient registers beside the
+       east edge.
+     - 461 ps
+   * - scan chains (``scan_in``, ``scan_out``)
+     - 60% of the chain's clock period, every mode
+     - The top's chains get 40%, and the other 20% pays for the route from
+       the north edge down to the lane, up to 246 um for lane 3. In shift
+       the other clocked ports get 45% of the 10 ns period against the
+       top's 40%.
+     - 40%
+   * - ring (``ring_in``, ``ring_out``)
+     - 4.0 ns
+     - The block's budget, since ``rclk`` has 10 ns.
+     - 5.7 ns
+
+Measured slack of each class in the lane's sign-off (``signoff-4``,
+functional mode, setup at SS and hold at FF), and the top's share of the
+worst path of each lane, from the lane pin to the top's port or from the
+SRAM's clock pin (``boundary-1``, SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - lane setup slack
+     - lane hold slack
+     - top's share, planned
+     - top's share, measured
+   * - west samples
+     - +246.3 ps
+     - +15.1 ps
+     - 25 ps
+     - 50 to 79 ps
+   * - east samples
+     - +98.8 ps
+     - +70.1 ps
+     - 60 ps
+     - 120 to 127 ps
+   * - tentative decisions
+     - +159.8 ps
+     - +14.0 ps
+     - 60 ps
+     - 72 to 121 ps
+   * - SRAM read data
+     - +389.3 ps
+     - +9.7 ps
+     - 300 ps
+     - 357 to 398 ps, of which 239.8 ps in the SRAM
+   * - read offsets
+     - +205.4 ps
+     - +71.4 ps
+     - 461 ps
+     - 468 ps (lane 0)
+   * - captures
+     - +232.4 ps
+     - +64.5 ps
+     - one lane period
+     - not measured
+   * - coefficients
+     - +248.2 ps
+     - +9.2 ps
+     - 450 ps
+     - not measured
+   * - scan in, scan out
+     - +163.8 ps, +116.3 ps
+     - +11.3 ps, +48.0 ps
+     - 40%
+     - not measured
+
+The top spends more than its planned share on every class that was measured.
+On the east samples six buffers stand between the lane pin and the port, and
+on the read bus from tap 2 four, which the top's repair placed for wire
+length and slew, where the plan counted on a port buffer or one repeater.
+The lane's own slack covers the overrun in each case, and the paths meet in
+full, at the top against the block's budgets (``signoff-4``, worst +63.7 ps
+on ``outN_sample``) and in flat timing across both levels (``top-route-2``,
++35.2 ps setup at SS and +4.0 ps hold at FF). A change that eats into the
+lane's slack on the east samples or the tentative decisions must therefore
+be checked at the top or flat, not against the lane budget alone.
 
 RTL freeze
 ==========
