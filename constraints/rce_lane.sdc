@@ -68,7 +68,9 @@ set_input_delay {*}$lane_clock -min 0 $west_inputs
 
 # east corrected samples and tentative decisions
 # We add 60 ps to the block's 470 ps and 375 ps for the port buffer and the
-# 48 um across the east column.
+# wire across the east column. The column came out 63 um wide rather than the
+# first plan's 48 um, and the top's part of these paths is longer than 60 ps
+# (run boundary-1); the lane's own slack covers the difference.
 set east_outputs [get_ports {out_sample* out_valid}]
 set_output_delay {*}$lane_clock -max [expr {$shift ? $shift_budget : 530}] $east_outputs
 set_output_delay {*}$lane_clock -min 0 $east_outputs
