@@ -293,10 +293,10 @@ oldest, so no update reads state that is about to change.
 A capture is dropped, and counted as dropped, when its ``ok`` bit is 0, or
 when at its arrival the lane is not alive, is in reset, is disabled in
 ``RLS_CTRL``, or is being re-initialized. Captures arrive every 30.1 ``aclk``
-cycles per lane and four intervals take 24, so a capture is always served
-before the next one of its lane. Should a second capture arrive first all
-the same, it replaces the first, which counts as dropped. ``UPDATES_N``
-counts at the last write-back of an update.
+cycles per lane and four intervals take 24, so a capture is served before the
+next one of its lane unless re-initializations take slots ahead of it (see
+below). Should a second capture arrive first, it replaces the first, which
+counts as dropped. ``UPDATES_N`` counts at the last write-back of an update.
 
 With ``T = TAPS`` the multiplies per update are 2 for the reciprocal, ``T`` for
 the gain, ``T`` for ``w`` and ``T (T + 1) / 2`` for ``P``: 20 at 4 taps. The
@@ -341,34 +341,82 @@ minus infinity. ``P`` carries 30 fraction bits, ``w`` 18.
 
 ``k`` (the forgetting shift, 4 to 14, ``lambda = 1 - 2^-k``) and the initial
 diagonal ``P0 = 2^(30 - p)`` (``p`` 0 to 7) are ``ring_top`` registers, taken
-when the update starts. A set not sent since the last re-initialization
-counts as all zero in step 2.
+when the update starts. Step 2 always finds the capture's set, because a capture
+whose tag names no set sent since the lane's last re-initialization is dropped
+(see below).
 
 Re-initialization
 -----------------
 
 A lane is re-initialized at an ``aclk`` reset, at the end of the lane's own
 reset, and when firmware writes its bit in ``RLS_CLEAR``: ``P = P0 I``,
-``w = 0``, all four stored sets 0, tag 0. Then the engine sends an all-zero set
-with tag 1, so lane and engine agree on the coefficients in use whatever the
-crossing held at the reset.
+``w = 0``, and no stored set counts as sent. Then the engine sends an all-zero
+set, so lane and engine agree on the coefficients in use whatever the crossing
+held at the reset.
 
-A re-initialization takes an update slot of its own, ahead of any capture,
-and all idle lanes waiting for one share a slot, so after an ``aclk`` reset
-the four lanes get their zero sets together. An update that has already
-started when its lane is cleared completes, sends and counts, and the
-re-initialization follows it. Captures of the lane that arrive from the
-clear until the re-initialization's slot ends are dropped and counted, and
-so is a capture still waiting for its slot when the clear lands; after an
-``aclk`` reset this window lasts up to about 30 ``aclk`` cycles. An
-``RLS_CLEAR`` write reaches the engine within 200 ns after byte 3 of its
-frame, through the settings handshake, and re-initializes each lane it
-names once.
+The zero set carries the tag that follows the last one sent to the lane. The
+lane goes on with its old set until the zero set arrives, and its captures
+meanwhile carry the tag of the last set sent or of the one before, never the new
+tag. After the lane's own reset the count starts again and the zero set has
+tag 1, because the lane then uses its reset set (all zero, tag 0) and has no
+older set in use. A lane still in reset when the ``aclk`` reset ends, as at
+power-up, also starts at tag 1. Otherwise an ``aclk`` reset leaves the count as
+it was.
 
-A set that was in flight when a lane's reset began can still be loaded
-after the reset ends, ahead of the all-zero set. No capture uses it, because
-the fill counter holds ``ok`` at 0 for the first 128 words, and the all-zero
-set follows within a few hundred lane cycles.
+A re-initialization takes an update slot of its own, ahead of any capture, and
+all idle lanes waiting for one share a slot, so after an ``aclk`` reset the four
+lanes get their zero sets together. An update that has already started when its
+lane is cleared completes, sends and counts. The lane is passed over until that
+update has left its first two slots, so its re-initialization can come up to 18
+cycles after the clear, in a slot of its own. An ``RLS_CLEAR`` write reaches the
+engine within 200 ns after byte 3 of its frame, through the settings handshake,
+and re-initializes each lane it names once.
+
+A re-initialization drops these captures of its lane and counts each as
+dropped:
+
+* a capture still waiting for its slot when the clear lands,
+* every capture that arrives from the clear until the re-initialization's slot
+  ends (after an ``aclk`` reset this window lasts up to about 30 cycles),
+* every later capture whose tag names no set sent since the re-initialization.
+
+The zero set goes out 17 cycles after its slot starts and is in use at the lane
+about 3 cycles later. A capture takes its tag about 8 lane cycles before its
+toggle and reaches the engine 5 to 6 cycles after the toggle. Captures that were
+measured with the old set therefore still arrive until about 30 cycles after the
+slot started, up to 12 cycles after it has ended. The third rule drops them by
+their tag, so no update ever uses a capture whose error was measured with a set
+from before the re-initialization.
+
+From the clear until the last capture measured with the old set arrives, at
+most 48 cycles pass for a lane whose update is in flight and 36 for a lane whose
+capture waits, and a lane's captures are 30.1 cycles apart. One clear therefore
+costs each lane it names at most two captures. It can also cost a lane it does
+not name one capture. Each re-initialization slot delays the waiting captures
+by 6 cycles, and with two or three such slots ahead, the last lane in the queue
+can wait longer than its capture interval, so that its next capture replaces the
+waiting one.
+
+As an example, take the captures of all four lanes arriving in one cycle, and
+let ``P`` be the phase 5 that follows. They are served in lane order in ``P``,
+``P + 6``, ``P + 12`` and ``P + 18``.
+
+* An ``RLS_CLEAR`` of all lanes that lands before ``P`` drops the four waiting
+  captures, and the lanes share the re-initialization slot ``P``. The next
+  captures arrive about 30 cycles after the first, after that slot has ended but
+  before the zero sets were in use, and are dropped by their tags.
+* If the clear lands while lane 2 waits behind the updates of lanes 0 and 1
+  (between ``P + 6`` and ``P + 12``), lanes 2 and 3 drop their waiting captures
+  and share slot ``P + 12``, and their next captures arrive while it runs. Lanes
+  0 and 1 complete their updates, are re-initialized in ``P + 18`` and
+  ``P + 24``, and drop their next captures, which arrive during those slots.
+* Had the clear named lanes 0 and 1 alone, lane 3 would wait behind both
+  re-initializations until ``P + 30`` and lose its capture to the next one.
+
+A set that was in flight when a lane's reset began can still be loaded after
+the reset ends, ahead of the all-zero set. No capture uses it, because the fill
+counter holds ``ok`` at 0 for the first 128 words, and the all-zero set follows
+within a few hundred lane cycles.
 
 Clocks, resets and modes
 ========================

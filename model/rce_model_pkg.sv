@@ -36,11 +36,10 @@ package rce_model_pkg;
   localparam int LOAD_GAP = 8;
 
   // An RLS_CLEAR lands in aclk at some point of a window that the bench gives in lane
-  // cycles. Its re-initialization takes a slot ahead of every capture and is over before
-  // the lane's next capture arrives, so one clear drops at most one capture of a lane.
-  // A capture still waiting for its slot when the clear lands is lost as well, which
-  // opens the window this many words early.
-  localparam int CLEAR_EARLY = 24;
+  // cycles. A capture still waiting for its slot when the clear lands is lost, and one
+  // can wait up to a capture interval behind re-initializations and the other lanes,
+  // which opens the window this many words early.
+  localparam int CLEAR_EARLY = 80;
 
   // words after the window in which a capture may still fall to the re-initialization
   localparam int CLEAR_SPAN = 74;
@@ -87,6 +86,7 @@ package rce_model_pkg;
     int latest;
     bit optional;
     bit skippable;
+    bit restart;
   } pending_set_t;
 
   typedef struct {
@@ -317,6 +317,7 @@ package rce_model_pkg;
     longint w [TAPS];
     int sent [TAPS];
     int stored [4][TAPS];
+    bit known [4];
     int tag;
     int updates;
     int drops;
@@ -327,6 +328,7 @@ package rce_model_pkg;
         sent[i] = 0;
         for (int j = 0; j < TAPS; j++) p[i][j] = 0;
       end
+      for (int t = 0; t < 4; t++) known[t] = 0;
       tag = 0;
       updates = 0;
       drops = 0;
@@ -339,6 +341,7 @@ package rce_model_pkg;
       other.w = w;
       other.sent = sent;
       other.stored = stored;
+      other.known = known;
       other.tag = tag;
       other.updates = updates;
       other.drops = drops;
@@ -347,7 +350,7 @@ package rce_model_pkg;
 
     // same sets sent and same counts, whatever the state of w and P
     function bit same_outside(rce_engine other);
-      if (tag != other.tag) return 0;
+      if (tag != other.tag || known != other.known) return 0;
       if (updates != other.updates || drops != other.drops) return 0;
       for (int i = 0; i < TAPS; i++) begin
         if (sent[i] != other.sent[i]) return 0;
@@ -359,7 +362,7 @@ package rce_model_pkg;
     endfunction
 
     function bit same(rce_engine other);
-      if (tag != other.tag) return 0;
+      if (tag != other.tag || known != other.known) return 0;
       if (updates != other.updates || drops != other.drops) return 0;
       for (int i = 0; i < TAPS; i++) begin
         if (w[i] != other.w[i] || sent[i] != other.sent[i]) return 0;
@@ -373,8 +376,9 @@ package rce_model_pkg;
       return 1;
     endfunction
 
-    // P = P0 I, w = 0, sets cleared, then the all-zero set with tag 1
-    function coef_set_t reinit(engine_settings_t settings);
+    // P = P0 I, w = 0, sets cleared, then the all-zero set with the next tag, or with
+    // tag 1 after the lane's own reset
+    function coef_set_t reinit(engine_settings_t settings, bit restart);
       longint p0;
       p0 = longint'(1) <<< (30 - settings.p0_shift);
       for (int i = 0; i < TAPS; i++) begin
@@ -383,8 +387,15 @@ package rce_model_pkg;
         for (int j = 0; j < TAPS; j++) p[i][j] = (i == j) ? p0 : 0;
         for (int t = 0; t < 4; t++) stored[t][i] = 0;
       end
-      tag = 1;
-      return zero_set(1);
+      tag = restart ? 1 : (tag + 1) % 4;
+      for (int t = 0; t < 4; t++) known[t] = (t == tag);
+      return zero_set(tag);
+    endfunction
+
+    // A capture whose tag names no set sent since the re-initialization was measured
+    // with a set from before it.
+    function bit takes(capture_t capture);
+      return known[capture.tag];
     endfunction
 
     function coef_set_t update(capture_t capture, engine_settings_t settings);
@@ -489,6 +500,7 @@ package rce_model_pkg;
         stored[tag][i] = sent[i];
         set.coef[i] = COEF_W'(sent[i]);
       end
+      known[tag] = 1;
       updates++;
       return set;
     endfunction
@@ -510,6 +522,7 @@ package rce_model_pkg;
     int arst_seen;
     int arst_marked;
     int clears_done;
+    int others_done;
     int last_load;
     int last_config;
     int config_delay_max;
@@ -531,6 +544,7 @@ package rce_model_pkg;
       arst_seen = 0;
       arst_marked = 0;
       clears_done = 0;
+      others_done = 0;
       last_load = -1000;
       last_config = -1000;
       config_delay_max = 0;
@@ -557,6 +571,7 @@ package rce_model_pkg;
       other.arst_seen = arst_seen;
       other.arst_marked = arst_marked;
       other.clears_done = clears_done;
+      other.others_done = others_done;
       other.last_load = last_load;
       other.last_config = last_config;
       other.config_delay_max = config_delay_max;
@@ -578,7 +593,7 @@ package rce_model_pkg;
       if (fill != other.fill || clearing != other.clearing || clear_last != other.clear_last) return 0;
       if (in_reset != other.in_reset || reset_last != other.reset_last) return 0;
       if (word0 != other.word0 || arst_seen != other.arst_seen || arst_marked != other.arst_marked) return 0;
-      if (clears_done != other.clears_done) return 0;
+      if (clears_done != other.clears_done || others_done != other.others_done) return 0;
       for (int i = 0; i < TAPS; i++) begin
         if (settle[i] != other.settle[i]) return 0;
       end
@@ -595,6 +610,7 @@ package rce_model_pkg;
         if (set_queue[i].latest != other.set_queue[i].latest) return 0;
         if (set_queue[i].optional != other.set_queue[i].optional) return 0;
         if (set_queue[i].skippable != other.set_queue[i].skippable) return 0;
+        if (set_queue[i].restart != other.set_queue[i].restart) return 0;
       end
       return engine.same_outside(other.engine);
     endfunction
@@ -627,7 +643,15 @@ package rce_model_pkg;
       entry.latest = latest;
       entry.optional = 0;
       entry.skippable = 0;
+      entry.restart = 0;
       set_queue.push_back(entry);
+    endfunction
+
+    // The zero set of a re-initialization, whose tag alone tells later captures from
+    // those measured with the sets before it
+    function void push_restart(coef_set_t set, int earliest, int latest);
+      push_set(set, earliest, latest);
+      set_queue[set_queue.size() - 1].restart = 1;
     endfunction
   endclass
 
@@ -653,6 +677,8 @@ package rce_model_pkg;
     int arst_release [$];
     int clear_first [$];
     int clear_last [$];
+    int other_first [$];
+    int other_last [$];
 
     int coef_seen [coef_set_t];
     int variants_dropped;
@@ -728,7 +754,7 @@ package rce_model_pkg;
         if (c.set_queue[i].earliest < c.word0) c.set_queue[i].earliest = c.word0;
         c.set_queue[i].latest = c.word0 + RESET_SET_LATEST;
       end
-      c.push_set(c.engine.reinit(settings), c.word0, c.word0 + RESET_SET_LATEST);
+      c.push_restart(c.engine.reinit(settings, 1), c.word0, c.word0 + RESET_SET_LATEST);
     endfunction
 
     function void push_config(lane_config_t setup, int cycle);
@@ -758,6 +784,12 @@ package rce_model_pkg;
       clear_last.push_back(last);
     endfunction
 
+    // RLS_CLEAR of other lanes only
+    function void rls_clear_other(int first, int last);
+      other_first.push_back(first);
+      other_last.push_back(last);
+    endfunction
+
     // The clear re-initializes the engine's state of the lane. Sets sent before it may
     // be passed over for the all-zero set that follows.
     function void apply_clear(rce_lane_state c);
@@ -767,7 +799,7 @@ package rce_model_pkg;
         c.set_queue[j].optional = 1;
         c.set_queue[j].skippable = 1;
       end
-      c.push_set(c.engine.reinit(settings), clear_first[a], clear_last[a] + RESET_SET_LATEST);
+      c.push_restart(c.engine.reinit(settings, 0), clear_first[a], clear_last[a] + RESET_SET_LATEST);
       if (trace) c.history = $sformatf("%s clear%0d", c.history, a);
       c.clears_done++;
     endfunction
@@ -875,9 +907,11 @@ package rce_model_pkg;
         end
 
         // A set with the values already in use differs only in its tag, and the engine
-        // looks the tag up to the same values, so it is loaded at once.
+        // looks the tag up to the same values, so it is loaded at once. The zero set of a
+        // re-initialization is not, because its tag decides which captures are taken.
         if (s.set_queue.size() > 0 && s.set_queue[0].earliest <= n && n - s.last_load >= LOAD_GAP
-            && s.set_queue[0].set.coef == s.coef.coef && !s.set_queue[0].optional) begin
+            && s.set_queue[0].set.coef == s.coef.coef && !s.set_queue[0].optional
+            && !s.set_queue[0].restart) begin
           s.coef = s.set_queue[0].set;
           s.last_load = n;
           void'(s.set_queue.pop_front());
@@ -1024,11 +1058,23 @@ package rce_model_pkg;
     endfunction
 
     // A capture near a pending clear is taken before the clear lands, dropped by it, or
-    // taken after its re-initialization.
+    // taken after its re-initialization. One near a clear of other lanes may wait behind
+    // their re-initializations until the lane's next capture replaces it.
     function void serve_capture(rce_lane_state c, capture_t capture, int toggle,
                                 ref rce_lane_state out [$]);
       int a;
+      int b;
       rce_lane_state cleared;
+      b = c.others_done;
+      if (b < other_first.size() && toggle >= other_first[b] - CLEAR_EARLY
+          && toggle <= other_last[b] + CLEAR_SPAN) begin
+        rce_lane_state replaced;
+        replaced = c.copy();
+        replaced.others_done++;
+        replaced.engine.drops++;
+        if (trace) replaced.history = $sformatf("%s replaced@%0d", replaced.history, toggle);
+        out.push_back(replaced);
+      end
       a = c.clears_done;
       if (a >= clear_first.size() || toggle < clear_first[a] - CLEAR_EARLY) begin
         serve_engine(c, capture, toggle, out);
@@ -1070,7 +1116,7 @@ package rce_model_pkg;
       if (may_skip) out.push_back(c.copy());
       if (!may_take) return;
       apply_arst(c, toggle);
-      if (!capture.ok || !settings.enabled) begin
+      if (!capture.ok || !settings.enabled || !c.engine.takes(capture)) begin
         c.engine.drops++;
       end else begin
         coef_set_t set;
@@ -1098,7 +1144,8 @@ package rce_model_pkg;
       while (c.arst_seen < arst_assert.size() && arst_release[c.arst_seen] - ARST_MARGIN <= cycle) begin
         int a;
         a = c.arst_seen;
-        c.push_set(c.engine.reinit(settings), arst_release[a] - ARST_MARGIN, arst_release[a] + RESET_SET_LATEST);
+        c.push_restart(c.engine.reinit(settings, c.in_reset), arst_release[a] - ARST_MARGIN,
+                       arst_release[a] + RESET_SET_LATEST);
         c.engine.updates = 0;
         c.engine.drops = 0;
         c.arst_seen++;
@@ -1149,6 +1196,10 @@ package rce_model_pkg;
         while (candidates[i].clears_done < clear_first.size()
                && n > clear_last[candidates[i].clears_done] + CLEAR_SPAN) begin
           apply_clear(candidates[i]);
+        end
+        while (candidates[i].others_done < other_first.size()
+               && n > other_last[candidates[i].others_done] + CLEAR_SPAN) begin
+          candidates[i].others_done++;
         end
         expand(candidates[i], n, expanded);
       end

@@ -470,6 +470,7 @@ module osorno_rce_tb;
       if (frame.address == RLS_CLEAR) begin
         for (int l = 0; l < LANES; l++) begin
           if (frame.data[l]) models[l].rls_clear(cycle[l], cycle[l] + int'(SETTING_NS / lane_period[l]));
+          else if (frame.data[3:0] != 0) models[l].rls_clear_other(cycle[l], cycle[l] + int'(SETTING_NS / lane_period[l]));
         end
       end
     end else if (frame.hop <= LANES) begin
@@ -1472,6 +1473,94 @@ module osorno_rce_tb;
     finish_lanes(1);
   endtask
 
+  // drop counters of every lane, read in one burst
+  task automatic read_drops(output int drops [LANES]);
+    int id [LANES];
+    for (int l = 0; l < LANES; l++) id[l] = ring_post(0, 0, 0, DROPS_BASE + l, 0, 0);
+    for (int l = 0; l < LANES; l++) begin
+      wait (ring_done[id[l]]);
+      drops[l] = ring_result[id[l]];
+    end
+  endtask
+
+  // An RLS_CLEAR posted some rclk cycles after lane 0 announces a capture. A clear costs
+  // each lane it names at most two captures and any other lane at most one.
+  task automatic clear_at(int mask, int offset, ref int drops [LANES]);
+    int word0;
+    int previous [LANES];
+    previous = drops;
+    word0 = models[0].candidates[0].word0;
+    wait_cycle(0, cycle[0] + 1);
+    while ((cycle[0] - word0) % CAP_PERIOD != (CAP_PERIOD - 1 + 11) % CAP_PERIOD) @(negedge lclk[0]);
+    void'(ring_post(1, 0, 0, RLS_CLEAR, mask, rcycle + offset));
+    ring_idle();
+    wait_time(600.0);
+    read_drops(drops);
+    $display("clear %h at rclk offset %0d: drops %0d %0d %0d %0d", mask, offset, drops[0] - previous[0],
+             drops[1] - previous[1], drops[2] - previous[2], drops[3] - previous[3]);
+    for (int l = 0; l < LANES; l++) begin
+      int lost;
+      lost = 16'(drops[l] - previous[l]);
+      if (mask[l] ? lost > 2 : lost > 1) begin
+        fail($sformatf("lane %0d lost %0d captures to clear %h", l, lost, mask));
+      end
+    end
+  endtask
+
+  // Clears in adapted traffic with the four captures on one aclk edge, posted at each
+  // rclk offset across the engine's queue, then again as ppm offsets walk the lanes apart.
+  // Every capture has ok set, so each drop is a capture lost to a clear.
+  task automatic run_clears_aligned();
+    lane_config_t plan [LANES];
+    int drops [LANES];
+    int aligned_masks [6] = '{4'hF, 4'h4, 4'h3, 4'hF, 4'h4, 4'hB};
+    int walk_masks [6] = '{4'hF, 4'h4, 4'hF, 4'h3, 4'hF, 4'h6};
+    real walk_ppm [LANES] = '{0.0, 1100.0, -700.0, 1900.0};
+    plan_common();
+    spread_plans(plan);
+    alternating_reflections(plan, 64);
+    for (int l = 0; l < LANES; l++) begin
+      lane_phase[l] = 0.1;
+      lane_period[l] = period_ns * (1.0 + 7e-6 * l);
+      tent_drop_rate[l] = 0;
+    end
+    set_neighbors(plan);
+    start_design();
+    program_engine();
+    program_lanes(plan);
+    ring_idle();
+    wait_time(100.0);
+    @(negedge lclk[0]);
+    #(0.2);
+    for (int l = 0; l < LANES; l++) lrst_n[l] = 1'b1;
+    for (int l = 0; l < LANES; l++) begin
+      models[l].lane_reset_release(cycle[l] - 1, held[l]);
+      lane_released(l);
+    end
+    wait_words(0, 900);
+    $display("lane periods %0.5f %0.5f %0.5f %0.5f ns", lane_period[0], lane_period[1], lane_period[2],
+             lane_period[3]);
+    read_drops(drops);
+    foreach (aligned_masks[i]) clear_at(aligned_masks[i], i % 6, drops);
+
+    // every clock stopped after the same word and restarted at once, at new periods
+    fork
+      stop_lane_after_capture(0, 58);
+      stop_lane_after_capture(1, 58);
+      stop_lane_after_capture(2, 58);
+      stop_lane_after_capture(3, 58);
+    join
+    wait_time(300.0);
+    for (int l = 0; l < LANES; l++) lane_period[l] = period_ns * (1.0 + 1e-6 * walk_ppm[l]);
+    for (int l = 0; l < LANES; l++) restart_lane(l);
+    $display("lane periods %0.5f %0.5f %0.5f %0.5f ns", lane_period[0], lane_period[1], lane_period[2],
+             lane_period[3]);
+    wait_cycle(0, cycle[0] + 64 * 5);
+    read_drops(drops);
+    foreach (walk_masks[i]) clear_at(walk_masks[i], 0, drops);
+    finish_lanes(1);
+  endtask
+
   // final verdict
 
   initial begin
@@ -1509,6 +1598,7 @@ module osorno_rce_tb;
       "ring": run_ring();
       "retune": run_retune();
       "clears": run_clears();
+      "clears_aligned": run_clears_aligned();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
