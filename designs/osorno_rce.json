@@ -58,7 +58,7 @@
     ],
     "inc": [],
     "data": [],
-    "plusargs": ["+test=workload", "+test=latency", "+test=taps", "+test=resets", "+test=clockstop", "+test=aligned", "+test=probe", "+test=ring", "+test=retune", "+test=clears", "+test=clears_aligned"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=taps", "+test=resets", "+test=clockstop", "+test=aligned", "+test=probe", "+test=ring", "+test=retune", "+test=clears", "+test=clears_aligned", "+test=status"]
   },
   "spec": "doc/specification.rst",
   "model": "model/rce_model_pkg.sv",

@@ -51,7 +51,7 @@
     "inc": [],
     "data": [],
     "instance": "dut.u_lane0",
-    "plusargs": ["+test=workload", "+test=latency", "+test=taps", "+test=resets", "+test=clockstop", "+test=aligned", "+test=probe", "+test=ring", "+test=retune", "+test=clears"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=taps", "+test=resets", "+test=clockstop", "+test=aligned", "+test=probe", "+test=ring", "+test=retune", "+test=clears", "+test=clears_aligned", "+test=status"]
   },
   "spec": "doc/specification.rst",
   "model": "model/rce_model_pkg.sv",

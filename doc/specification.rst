@@ -211,7 +211,8 @@ read its SRAM drives offset 1, so offset 0 is never driven.
 The coefficients come from the engine through ``coef_data`` with a 2-bit tag.
 A new set is loaded between two output words and is used from the next word
 on, all taps at once. The tag of the set in use travels with the word to the
-capture.
+capture. The word at which a set takes over follows from the engine's send, as
+the section on update timing gives.
 
 Error
 -----
@@ -303,6 +304,34 @@ the gain, ``T`` for ``w`` and ``T (T + 1) / 2`` for ``P``: 20 at 4 taps. The
 engine has ``ceil(multiplies / 6)`` pipelined 18 by 18 signed multipliers, and
 an elaboration check stops the build if four intervals do not fit in 30
 cycles for the configured ``TAPS``.
+
+Update timing
+-------------
+
+We count ``aclk`` edges from the first one at or after the lane clock edge on
+which ``cap_toggle`` changes (edge 1). The ``aclk`` half copies the capture on
+edge 5 and the engine sees it pending from edge 6. The update is chosen in the
+next phase-5 cycle that finds the lane eligible, and its phase 0 begins on the
+edge that ends that cycle, so on edge 7 at the earliest. The engine writes the
+new set and tag into the lane's bank 14 edges after the start of phase 0 and
+sends them 17 edges after it, on edge 24 at the earliest. The lane must not take
+a set before it is sent.
+
+The lane uses a sent set from output word ``c + 4`` on, where ``c`` is the lane
+cycle that ends on the first ``lclkN`` edge at or after the send. When the
+synchronizer resolves a cycle late it is word ``c + 5``. So the window is two
+words wide, for every set the engine sends. The path is the toggle flip in
+``aclk``, two synchronizer stages and a change detector in ``lclkN``, the
+``coef_load`` pulse, the load register and the register of the set in use,
+which the products of a word's window read one cycle after the window is
+formed.
+
+For example, if the send comes 0.3 ns after a lane clock edge, cycle ``c`` is
+the one that ends on the next edge, 0.641 ns later, and the set first forms
+output word ``c + 4``. Should the engine wait in its six-cycle count, or for
+other lanes, every step moves later together. A lane clock that stops holds
+the set until it runs again, and ``c`` then ends on the first edge after the
+restart.
 
 Update arithmetic
 -----------------
@@ -514,6 +543,108 @@ Modes
 ``scan_en`` is 1 by case analysis and every regional gate is forced on
 through its test enable. Setup is signed off at SS (0.63 V, 100 C) and hold
 at SS and FF, with 5% OCV. Power and IR drop use TT.
+
+Regional clock gating
+---------------------
+
+Each level's registers are grouped into regions, each behind one clock gate
+with a registered enable. Regional gating is how the block meets its power, so
+the idle periods of each region are part of its behavior. A region is idle
+wherever nothing it holds may change, and its enable must then be low. Outside
+the periods listed below, every enable must be low, except while the region's
+own reset forces it high and in ``shift``, where the test enable holds every
+gate on.
+
+.. list-table:: Lane regions
+   :header-rows: 1
+
+   * - region
+     - clock
+     - runs only
+   * - sample path, history
+     - ``lclk``
+     - while the lane is out of reset
+   * - tap ``j``
+     - ``lclk``
+     - while tap ``j`` is enabled or borrowed, under its new setting or the
+       one in use, and one cycle after
+   * - tap pair, term sum
+     - ``lclk``
+     - while a tap of the pair runs, or any pair
+   * - coefficient load
+     - ``lclk``
+     - in the cycle after each ``coef_load`` pulse
+   * - set in use
+     - ``lclk``
+     - in the cycle after the coefficient load region ran
+   * - tap setup
+     - ``lclk``
+     - for the 15 cycles of the setup sequence after a configuration copy that
+       changed a setting
+   * - configuration copy
+     - ``lclk``
+     - in the cycle after each request rise of the configuration handshake
+   * - error
+     - ``lclk``
+     - in cycles 5 to 9 of each 64-cycle capture count, and while the probe
+       waits for its start or measures
+   * - capture staging, held capture
+     - ``lclk``
+     - once per capture, in count cycles 2 and 10
+   * - probe
+     - ``lclk``
+     - while the probe waits for its start or measures
+   * - ring registers
+     - ``rclk``
+     - in the cycle after a ring write to the lane
+   * - transfer copy
+     - ``rclk``
+     - once in a handshake round that follows a ring write, and in no round
+       without one
+   * - status copy
+     - ``rclk``
+     - in the cycle after each acknowledge rise
+
+The count cycles are those of the capture section: cycle 0 is the first lane
+cycle after the lane's reset synchronizer releases. So the capture regions are
+idle for 63 of every 64 cycles, and the error region for 59 while the probe is
+idle.
+
+.. list-table:: Top regions
+   :header-rows: 1
+
+   * - region
+     - clock
+     - runs only
+   * - lane N memory (write register, pointers, SRAMs)
+     - ``lclkN``
+     - while lane N is out of reset
+   * - lane N capture copy
+     - ``aclk``
+     - in the cycle that copies a capture of lane N
+   * - engine settings copy
+     - ``aclk``
+     - once per settings handshake round
+   * - held settings, status
+     - ``rclk``
+     - once per settings handshake round each
+   * - engine slot registers
+     - ``aclk``
+     - in phase 5, while a capture or clear is pending or an update is in
+       its first two slots
+   * - engine pipeline and its stage registers
+     - ``aclk``
+     - from the start of an update to its last write-back, each stage only in
+       the offsets that use it
+   * - bank group of lane N
+     - ``aclk``
+     - in the offset that writes the group for an update of lane N
+
+The error region, for example, holds the delayed corrected words and the
+errors, which only the capture (in count cycle 10) and the probe read. Run
+outside its periods, it reloads values that nothing reads then, so the ports
+and registers do not show it, only power does. The testbench sees the ports
+alone, so this rule is not checked by the testbench.
 
 Clock crossings
 ===============

@@ -10,10 +10,17 @@ package rce_model_pkg;
 
   // Lane word windows for events whose lane cycle is not fixed by the specification,
   // counted from the capture toggle. A set crosses into aclk, waits under 30 aclk
-  // cycles for the engine, takes an update of about a dozen, is held 8 lane cycles and
-  // crosses back, so it is loaded 25 to 140 words after the toggle.
-  localparam int SET_EARLIEST = 25;
+  // cycles for the engine, takes an update of 17 and crosses back, so it is loaded
+  // by 140 words after the toggle.
   localparam int SET_LATEST = 140;
+
+  // Earliest use of a set, from the specification's coefficient timing. The toggle of
+  // capture word n changes at the end of cycle n + 11, the engine sends the set on the
+  // 24th aclk edge after the toggle at the earliest, and the lane uses it from output
+  // word c + 4 on, where cycle c ends at the first lane clock edge at or after the send.
+  localparam int CAPTURE_TOGGLE_WORDS = 11;
+  localparam int SEND_ACLK_EDGES = 24;
+  localparam int SET_USE_WORDS = 4;
   localparam int RESET_SET_LATEST = 180;
   localparam int CONFIG_EARLY = -6;
   localparam int CONFIG_LATEST = 180;
@@ -215,6 +222,9 @@ package rce_model_pkg;
     bit out_seen [];
     bit judged [];
 
+    // time of the lane clock edge that ends each cycle
+    real rise_time [];
+
     // per word, as formed by the first surviving candidate
     int fill [];
     lane_config_t setup [];
@@ -232,6 +242,7 @@ package rce_model_pkg;
       out_valid = new[size];
       out_seen = new[size];
       judged = new[size];
+      rise_time = new[size];
       fill = new[size];
       setup = new[size];
       coef = new[size];
@@ -241,6 +252,7 @@ package rce_model_pkg;
         final_valid[i] = 0;
         out_seen[i] = 0;
         judged[i] = 0;
+        rise_time[i] = 0.0;
         fill[i] = 0;
       end
     endfunction
@@ -681,6 +693,13 @@ package rce_model_pkg;
     int other_last [$];
 
     int coef_seen [coef_set_t];
+
+    // clocks as the bench drives them, and the earliest word of the set being served
+    real aclk_first_edge;
+    real aclk_period;
+    real lane_period;
+    int set_first_word;
+
     int variants_dropped;
     int errors;
     int fill_before;
@@ -700,11 +719,35 @@ package rce_model_pkg;
       first.word0 = 32'h3fff_ffff;
       first.reset_last = 32'h3fff_ffff;
       candidates.push_back(first);
+      aclk_first_edge = 0.0;
+      aclk_period = 2.0;
+      lane_period = 0.941;
+      set_first_word = 0;
       errors = 0;
       words_checked = 0;
       valid_words = 0;
       max_candidates = 1;
       report = "";
+    endfunction
+
+    function void set_clocks(real aclk_first_edge, real aclk_period, real lane_period);
+      this.aclk_first_edge = aclk_first_edge;
+      this.aclk_period = aclk_period;
+      this.lane_period = lane_period;
+    endfunction
+
+    // First output word that may use the set of a capture whose toggle changed at the
+    // end of the given cycle. Edges that meet count as seen, which keeps the bound early.
+    function int set_earliest(int toggle_cycle);
+      real changed;
+      real sent;
+      int first_aclk;
+      int seen;
+      changed = stream.rise_time[toggle_cycle];
+      first_aclk = int'($ceil((changed - aclk_first_edge) / aclk_period - 1.0e-6));
+      sent = aclk_first_edge + (first_aclk + SEND_ACLK_EDGES - 1) * aclk_period;
+      seen = toggle_cycle + int'($ceil((sent - changed) / lane_period - 1.0e-6));
+      return seen + SET_USE_WORDS;
     endfunction
 
     // lane reset: asserted after the word of cycle k_assert, released after the word of
@@ -935,7 +978,7 @@ package rce_model_pkg;
             loaded.last_load = n;
             if (!s.set_queue[j].optional) begin
               int delay;
-              delay = n - (s.set_queue[j].earliest - SET_EARLIEST);
+              delay = n - s.set_queue[j].earliest;
               if (delay > loaded.set_delay_max) loaded.set_delay_max = delay;
               if (delay < loaded.set_delay_min) loaded.set_delay_min = delay;
             end
@@ -1121,7 +1164,7 @@ package rce_model_pkg;
       end else begin
         coef_set_t set;
         set = c.engine.update(capture, settings);
-        c.push_set(set, toggle + SET_EARLIEST, toggle + SET_LATEST);
+        c.push_set(set, set_first_word, toggle + SET_LATEST);
       end
       out.push_back(c);
     endfunction
@@ -1221,6 +1264,7 @@ package rce_model_pkg;
         if (!match) continue;
         if (result.capture_taken) begin
           toggle = n + 6 + int'(expanded[i].setup.mt) + 2;
+          set_first_word = set_earliest(n + CAPTURE_TOGGLE_WORDS);
           serve_capture(expanded[i], result.capture, toggle, served);
           foreach (served[s]) survivors.push_back(served[s]);
           served.delete();

@@ -22,6 +22,10 @@ module osorno_rce_tb;
   // lane words by which a status read may lag the lane before its clock stops
   localparam int STATUS_LAG = 120;
 
+  // resets of the status run, and the time after each release for new sets to arrive
+  localparam int STATUS_ROUNDS = 10;
+  localparam real STATUS_RECOVER_NS = 480.0;
+
   // an engine setting reaches aclk within this time after byte 3 of its frame
   localparam real SETTING_NS = 200.0;
 
@@ -202,6 +206,7 @@ module osorno_rce_tb;
   int rcycle;
 
   bit clocks_on;
+  real aclk_first_edge;
 
   // Outputs are judged only after every reset has been asserted and released through
   // its synchronizers, because a netlist starts from any state.
@@ -239,12 +244,17 @@ module osorno_rce_tb;
     always @(negedge lclk[l]) begin
       if (lane_started[l]) lane_cycle(l);
     end
+
+    always @(posedge lclk[l]) begin
+      if (lane_started[l] && cycle[l] > 0 && cycle[l] <= STREAM_SIZE) models[l].stream.rise_time[cycle[l] - 1] = $realtime;
+    end
   end
 
   initial begin
     aclk = 1'b0;
     wait (clocks_on);
     #0.37;
+    aclk_first_edge = $realtime;
     forever begin
       aclk = 1'b1;
       #(ACLK_PERIOD / 2);
@@ -714,6 +724,7 @@ module osorno_rce_tb;
     ring_judged = 0;
     clocks_on = 1;
     #(25.0);
+    for (int l = 0; l < LANES; l++) models[l].set_clocks(aclk_first_edge, ACLK_PERIOD, lane_period[l]);
     @(negedge rclk);
     rrst_n = 1'b1;
     arst_n = 1'b1;
@@ -1126,6 +1137,68 @@ module osorno_rce_tb;
     if (value != 16'h5200 + TAPS) begin
       fail($sformatf("TOP_ID read %h", value));
     end
+  endtask
+
+  // Status read while a lane is held in reset. A lane reset also restarts the
+  // configuration handshake, so each round asserts the next reset one rclk cycle
+  // later after the release, and the rounds meet every phase of a handshake round.
+  task automatic status_in_reset(int l, int round);
+    coef_set_t status;
+    int value;
+    int k;
+    @(negedge lclk[l]);
+    #(lane_period[l] / 4);
+    lrst_n[l] = 1'b0;
+    k = cycle[l] - 1;
+    models[l].lane_reset_assert(k);
+    for (int j = 0; j < TAPS; j++) begin
+      ring_read(l + 1, COEF_BASE + j, value);
+      status.coef[j] = COEF_W'(value);
+    end
+    ring_read(l + 1, COEF_TAG, value);
+    status.tag = 2'(value);
+    if (!models[l].status_set_possible(status, k - STATUS_LAG)) begin
+      fail($sformatf("lane %0d reset %0d: COEF_j and COEF_TAG read %s during the reset, a set the lane did not use",
+                     l, round, coef_text(status)));
+    end
+    release_lane(l);
+    gap_first[l] = cycle[l] + 4;
+    gap_last[l] = cycle[l] + 100;
+  endtask
+
+  task automatic run_status();
+    lane_config_t plan [LANES];
+    plan_common();
+    spread_plans(plan);
+    alternating_reflections(plan, 56);
+    set_neighbors(plan);
+    start_design();
+    program_engine();
+    program_lanes(plan);
+    ring_idle();
+    wait_time(100.0);
+    fork
+      release_lane(0);
+      release_lane(1);
+      release_lane(2);
+      release_lane(3);
+    join
+    wait_words(2, 64 * 7);
+
+    // lanes 2 and 0 side by side, with the lane sets refreshed in between
+    fork
+      for (int round = 0; round < STATUS_ROUNDS; round++) begin
+        status_in_reset(2, round);
+        wait_time(STATUS_RECOVER_NS + RCLK_PERIOD * round);
+      end
+      begin
+        wait_time(3.0 * RCLK_PERIOD + 0.4);
+        for (int round = 0; round < STATUS_ROUNDS; round++) begin
+          status_in_reset(0, round);
+          wait_time(STATUS_RECOVER_NS + RCLK_PERIOD * round);
+        end
+      end
+    join
   endtask
 
   task automatic run_clockstop();
@@ -1599,6 +1672,7 @@ module osorno_rce_tb;
       "retune": run_retune();
       "clears": run_clears();
       "clears_aligned": run_clears_aligned();
+      "status": run_status();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
@@ -1610,7 +1684,7 @@ module osorno_rce_tb;
       $display("lane %0d: %0d words checked, %0d valid, %0d mismatches, at most %0d candidate states, %0d engine variants dropped",
                l, models[l].words_checked, models[l].valid_words, models[l].errors,
                models[l].max_candidates, models[l].variants_dropped);
-      $display("lane %0d: coefficients in use %s, configuration loaded up to %0d words after the write, sets %0d to %0d words after the capture toggle",
+      $display("lane %0d: coefficients in use %s, configuration loaded up to %0d words after the write, sets used %0d to %0d words after the earliest word allowed",
                l, coef_text(models[l].candidates[0].coef), models[l].candidates[0].config_delay_max,
                models[l].candidates[0].set_delay_min, models[l].candidates[0].set_delay_max);
       if (models[l].words_checked < 200) begin
