@@ -111,6 +111,7 @@ module rls_engine
   logic [LANES-1:0]            clear_request;
   logic [LANES-1:0]            clear_in_flight;
   logic [LANES-1:0]            clearing;
+  logic [LANES-1:0]            tag_known;
   logic [LANES-1:0]            accepted;
   logic [LANES-1:0]            rejected;
   logic [LANES-1:0]            overwritten;
@@ -121,7 +122,7 @@ module rls_engine
                          | ({LANES{age_valid[1] & clear1}} & lane1)
                          | ({LANES{age_valid[2] & clear2}} & lane2);
   assign clearing = clear_request | lane_clear | clear_in_flight;
-  assign accepted = cap_valid & cap_ok & lane_alive & ~lane_in_reset & lane_enable & ~clearing;
+  assign accepted = cap_valid & cap_ok & tag_known & lane_alive & ~lane_in_reset & lane_enable & ~clearing;
   assign rejected = cap_valid & ~accepted;
   assign overwritten = accepted & pending;
   assign pending_lost = pending & lane_clear & ~start_lanes;
@@ -348,12 +349,27 @@ module rls_engine
   logic [TAPS-1:0][P_W-1:0]                 result;
   logic [TAPS-1:0][COEF_W-1:0]              coef;
 
+  // A lane is fresh from its own reset until its clear is written, and that
+  // clear restarts the tags at 1. An aclk reset alone leaves the flag, and the
+  // tag count, as they were.
+  logic [LANES-1:0] fresh;
+
+  for (genvar n = 0; n < LANES; n++) begin : g_fresh
+    always_ff @(posedge clk) begin
+      fresh[n] <= lane_in_reset[n] | (fresh[n] & ~(clear2 & bank_enable[n][W_GROUP]));
+    end
+
+    // A capture is taken only if its set was sent since the lane's last clear.
+    assign tag_known[n] = bank_known[n][2'(bank_tag[n] - cap_tag[n])];
+  end
+
   for (genvar n = 0; n < LANES; n++) begin : g_lane
     rls_lane_state u_state (
       .group_clk(bank_clk[n]),
       .result   (result),
       .coef     (coef),
       .clear    (clear2),
+      .restart  (fresh[n]),
       .p        (bank_p[n]),
       .w        (bank_w[n]),
       .sets     (bank_sets[n]),

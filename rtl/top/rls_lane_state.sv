@@ -8,6 +8,7 @@ module rls_lane_state
   input  logic [TAPS-1:0][P_W-1:0]           result,
   input  logic [TAPS-1:0][COEF_W-1:0]        coef,
   input  logic                               clear,
+  input  logic                               restart,
   output logic [P_ENTRIES-1:0][P_W-1:0]      p,
   output logic [TAPS-1:0][W_W-1:0]           w,
   output logic [3:0][TAPS*COEF_W-1:0]        sets,
@@ -40,10 +41,11 @@ module rls_lane_state
     sets[3] <= sets[2];
   end
 
-  // A clear leaves only the zero set of tag 1, so older tags read as zero.
+  // A clear leaves only the zero set known. It takes the next tag, so that no
+  // set still in use at the lane carries it, or tag 1 after the lane's reset.
   always_ff @(posedge group_clk[W_GROUP]) begin
     if (clear) begin
-      tag <= TAG_W'(1);
+      tag <= restart ? TAG_W'(1) : tag + TAG_W'(1);
       known <= 4'b0001;
     end else begin
       tag <= tag + TAG_W'(1);
