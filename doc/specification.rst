@@ -1386,3 +1386,11 @@ called for no RTL change: every check on the RTL passed (testbench,
 coverage, equivalence, crossings), and the open mutant survivors need better
 tests, not design changes. From here on an RTL change needs a reason from a
 report, a review or a failing test, and its commit gives that reason.
+
+One change has been made since the freeze, in the engine only (commit
+db8164b). The runs ``clears`` and ``clears_aligned`` showed the engine
+taking, after an ``RLS_CLEAR``, a capture that the lane had measured with its
+set from before the clear (run record ``clears-1``). The engine now drops a
+capture whose tag names no set sent since the lane's re-initialization, and
+the zero set takes the tag after the last one sent, as the Re-initialization
+section states. The lane partition is unchanged, and the outline stands.
