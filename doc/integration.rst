@@ -365,11 +365,17 @@ Power and IR drop
    * - figure
      - value
      - run
-   * - power at the workload (TT), with the four lanes
-     - 86.1 mW (estimate)
+   * - power at the workload (TT), with the four lanes, as sign-off gives it
+     - 86.1 mW (estimate, counts the register files twice)
      - ``signoff-4``
-   * - of which the top's own cells and register files
-     - 39.3 mW, 32.8 mW of it in the 16 register files (estimate)
+   * - the same with 1.2 mW for each register file
+     - 53.3 mW (estimate)
+     - ``signoff-4``, the top's power table
+   * - the top's own cells
+     - 6.5 mW
+     - ``signoff-4``, the top's power table
+   * - the 16 register files, from their model's power tables
+     - 32.8 mW (estimate)
      - ``signoff-4``, the top's power table
    * - one lane in its own run
      - 6.89 mW
@@ -380,6 +386,15 @@ Power and IR drop
    * - static IR drop in the lane (limit 1%)
      - 0.20%, 1.4 mV
      - ``signoff-4``
+
+Sign-off's power figure adds the 1.2 mW per SRAM that the requirements give
+(19.2 mW for 16) to the register file model's own power tables (32.8 mW), so
+each register file counts twice: 6.5 mW for the top's cells, 32.8 and 19.2 mW
+for the register files and 4 x 6.89 mW for the lanes make the 86.1 mW. With
+1.2 mW for each SRAM in place of the model's tables the block draws about
+53.3 mW at the workload. Sign-off's note names the same two sources for the
+register files' share of the IR drop. Whether its drop counts them twice as
+well was not checked; if it does, the drop figures are high.
 
 The register file in the east column is a model with a typical view only
 and no layout. Its power and currents stand in the top's power and IR
