@@ -231,11 +231,37 @@ define write_view
 endef
 
 .PHONY: views
-views: $(VIEW_FILES)
 $(VIEW_FILES) &: $(BUILD)/final.odb $(BUILD)/final.spef $(SDC) flow/common/write_views.tcl
 	mkdir -p $(VIEW_DIR)
 	grep -v 'set_driving_cell' $(SDC) > $(VIEW_DIR)/$(LEVEL)_views.sdc
 	$(foreach corner,$(VIEW_CORNERS),$(call write_view,$(corner)))
+
+# parasitics at each corner, one session each
+# ASAP7's extraction rules hold a single model, so every corner gets the same
+# extraction under its own name and the corners differ in their Liberty alone.
+# A kit with a model for each corner fails here until the corners are mapped.
+RCX_RULES     := $(PLATFORM_DIR)/rcx_patterns.rules
+RCX_MODEL     := 0
+SPEF_FILES     = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(LEVEL)_$(corner).spef)
+$(SPEF_FILES): $(VIEW_DIR)/$(LEVEL)_%.spef: $(BUILD)/final.odb scripts/extract_corner.tcl
+	grep -Eq '^DensityRate +1 ' $(RCX_RULES) || { echo "$(RCX_RULES) holds several models"; exit 1; }
+	mkdir -p $(VIEW_DIR)
+	export EXTRACT_ODB=$(BUILD)/final.odb EXTRACT_CORNER=$* EXTRACT_MODEL=$(RCX_MODEL) EXTRACT_RULES=$(RCX_RULES) \
+	  EXTRACT_SPEF=$@; \
+	$(PNR_EXE) -threads 4 -exit scripts/extract_corner.tcl > $(BUILD)/spef_$*.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/spef_$*.log; exit 1; }
+
+# constraints of each sign-off mode as plain SDC, with the built tree's reference pins
+VIEW_MODES    := func shift
+MODE_SDC_FILES = $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(LEVEL)_$(mode).sdc)
+$(MODE_SDC_FILES): $(VIEW_DIR)/$(LEVEL)_%.sdc: $(BUILD)/final.odb $(BUILD)/final.spef $(SDC) scripts/write_mode_sdc.tcl
+	mkdir -p $(VIEW_DIR)
+	export MODE_NAME=$* MODE_LIBS="$(call view_libs,slow)" MODE_ODB=$(BUILD)/final.odb MODE_SPEF=$(BUILD)/final.spef \
+	  MODE_SDC=$(SDC) MODE_SOURCE=$(patsubst $(ROOT)/%,%,$(SDC)) MODE_OUT=$@; \
+	$(PNR_EXE) -threads 4 -exit scripts/write_mode_sdc.tcl > $(BUILD)/sdc_$*.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/sdc_$*.log; exit 1; }
+
+views: $(VIEW_FILES) $(SPEF_FILES) $(MODE_SDC_FILES)
 
 # the lane's views, which the top is built with
 LANE_VIEWS = $(LANE_LEF) $(foreach corner,$(VIEW_CORNERS),$(LANE_BUILD)/abstract/rce_lane_$(corner).lib)
@@ -502,17 +528,113 @@ signoff:
 	  equivalence-top equivalence-top-bad || status=1; \
 	exit $$status
 
-# hand-off views of both levels
-HANDOFF := $(ROOT)/build/handoff
+# hand-off views of both levels, each opened once in a fresh session
+HANDOFF        := $(ROOT)/build/handoff
+HANDOFF_LEVELS := rce_lane osorno_rce
 handoff:
 	$(MAKE) LEVEL=rce_lane final views
+	$(MAKE) $(LANE_GATES)
 	$(MAKE) LEVEL=osorno_rce final views
-	for level in rce_lane osorno_rce; do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  for kind in gds v spef sdc def; do cp build/$$level/final.$$kind $(HANDOFF)/$$level/$$level.$$kind; done; \
-	  cp build/$$level/abstract/$$level.lef build/$$level/abstract/$$level\_*.lib $(HANDOFF)/$$level/; \
+	for level in $(HANDOFF_LEVELS); do \
+	  rm -rf $(HANDOFF)/$$level && mkdir -p $(HANDOFF)/$$level; \
+	  for kind in gds v def; do cp build/$$level/final.$$kind $(HANDOFF)/$$level/$$level.$$kind; done; \
+	  cp build/$$level/abstract/$$level.lef $(foreach corner,$(VIEW_CORNERS),build/$$level/abstract/$$level\_$(corner).lib \
+	    build/$$level/abstract/$$level\_$(corner).spef) $(foreach mode,$(VIEW_MODES),build/$$level/abstract/$$level\_$(mode).sdc) \
+	    $(HANDOFF)/$$level/; \
 	done
-	ls -l $(HANDOFF)/*
+	cd $(HANDOFF) && sha256sum $(addsuffix /*,$(HANDOFF_LEVELS)) > SHA256SUMS
+	ls -l $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
+	$(MAKE) handoff-open
+
+# Each level is opened as its users would: the DEF against the LEFs, the GDS
+# in KLayout, its own LEF and Liberty as a block placed in a parent, and the
+# netlist with each mode's SDC and each corner's SPEF in a timer, the top with
+# the lanes by their hand-off Liberty.
+OPEN_DIR   := $(HANDOFF)/open
+OPEN_LEFS   = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(HANDOFF)/rce_lane/rce_lane.lef
+open_macros = $(if $(filter osorno_rce,$(1)),rce_lane=4 $(SRAM)=16)
+open_libs   = $(call corner_libs,$(2)) $(if $(filter osorno_rce,$(1)),$(SRAM_LIB) $(HANDOFF)/rce_lane/rce_lane_$(2).lib)
+
+define open_level
+$(OPEN_DIR)/$(1)_layout.txt: $(HANDOFF)/$(1)/$(1).def $(HANDOFF)/$(1)/$(1).lef scripts/open_layout.tcl
+	mkdir -p $(OPEN_DIR)
+	export OPEN_LEVEL=$(1) OPEN_LEFS="$(OPEN_LEFS)" OPEN_DEF=$(HANDOFF)/$(1)/$(1).def OPEN_MACROS="$(call open_macros,$(1))" \
+	  OPEN_ABSTRACT=$(HANDOFF)/$(1)/$(1).lef OPEN_OUT=$(OPEN_DIR)/$(1)_layout; \
+	$(PNR_EXE) -threads 4 -exit scripts/open_layout.tcl > $(OPEN_DIR)/$(1)_layout.log 2>&1 \
+	  || { tail -n 5 $(OPEN_DIR)/$(1)_layout.log; exit 1; }
+
+$(OPEN_DIR)/$(1)_gds.txt: $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).def scripts/open_gds.py
+	mkdir -p $(OPEN_DIR)
+	klayout -zz -r scripts/open_gds.py -rd gds=$(HANDOFF)/$(1)/$(1).gds -rd def_file=$(HANDOFF)/$(1)/$(1).def -rd level=$(1) \
+	  -rd empty="$(SRAM)" -rd out=$$@ > $(OPEN_DIR)/$(1)_gds.log 2>&1 || { tail -n 5 $(OPEN_DIR)/$(1)_gds.log; exit 1; }
+endef
+
+define open_abstract
+$(OPEN_DIR)/$(1)_abstract_$(2).txt: $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1)_$(2).lib scripts/open_abstract.tcl
+	mkdir -p $(OPEN_DIR)
+	export OPEN_LEVEL=$(1) OPEN_CORNER=$(2) OPEN_LEFS="$(TECH_LEF) $(HANDOFF)/$(1)/$(1).lef" \
+	  OPEN_LIB=$(HANDOFF)/$(1)/$(1)_$(2).lib OPEN_OUT=$(OPEN_DIR)/$(1)_abstract_$(2); \
+	$(PNR_EXE) -threads 4 -exit scripts/open_abstract.tcl > $(OPEN_DIR)/$(1)_abstract_$(2).log 2>&1 \
+	  || { tail -n 5 $(OPEN_DIR)/$(1)_abstract_$(2).log; exit 1; }
+endef
+
+define open_timing
+$(OPEN_DIR)/$(1)_timing_$(2)_$(3).txt: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_$(2).sdc $(HANDOFF)/$(1)/$(1)_$(3).spef \
+  $(if $(filter osorno_rce,$(1)),$(HANDOFF)/rce_lane/rce_lane_$(3).lib) scripts/open_timing.tcl
+	mkdir -p $(OPEN_DIR)
+	export OPEN_LEVEL=$(1) OPEN_MODE=$(2) OPEN_CORNER=$(3) OPEN_LIBS="$(call open_libs,$(1),$(3))" \
+	  OPEN_NETLIST=$(HANDOFF)/$(1)/$(1).v OPEN_SDC=$(HANDOFF)/$(1)/$(1)_$(2).sdc OPEN_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef \
+	  OPEN_OUT=$(OPEN_DIR)/$(1)_timing_$(2)_$(3); \
+	$(PNR_EXE) -threads 4 -exit scripts/open_timing.tcl > $(OPEN_DIR)/$(1)_timing_$(2)_$(3).log 2>&1 \
+	  || { tail -n 5 $(OPEN_DIR)/$(1)_timing_$(2)_$(3).log; exit 1; }
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call open_level,$(level))) \
+  $(foreach corner,$(VIEW_CORNERS),$(eval $(call open_abstract,$(level),$(corner))) \
+    $(foreach mode,$(VIEW_MODES),$(eval $(call open_timing,$(level),$(mode),$(corner))))))
+OPEN_SUMMARIES = $(foreach level,$(HANDOFF_LEVELS),$(OPEN_DIR)/$(level)_layout.txt $(OPEN_DIR)/$(level)_gds.txt \
+  $(foreach corner,$(VIEW_CORNERS),$(OPEN_DIR)/$(level)_abstract_$(corner).txt \
+    $(foreach mode,$(VIEW_MODES),$(OPEN_DIR)/$(level)_timing_$(mode)_$(corner).txt)))
+
+.PHONY: handoff-open handoff-open-bad
+handoff-open: $(OPEN_SUMMARIES)
+	grep -h -v '^layers ' $^ | tee $(OPEN_DIR)/summary.txt
+	! grep -q FAIL $(OPEN_DIR)/summary.txt
+
+# every open check must reject a view that a user could not use
+BAD_DIR := $(OPEN_DIR)/bad
+handoff-open-bad:
+	rm -rf $(BAD_DIR) && mkdir -p $(BAD_DIR)
+	sed 's/pin("scan_en")/pin("scan_enable")/' $(HANDOFF)/rce_lane/rce_lane_slow.lib > $(BAD_DIR)/renamed_pin.lib
+	! OPEN_LEVEL=rce_lane OPEN_CORNER=slow OPEN_LEFS="$(TECH_LEF) $(HANDOFF)/rce_lane/rce_lane.lef" \
+	  OPEN_LIB=$(BAD_DIR)/renamed_pin.lib OPEN_OUT=$(BAD_DIR)/abstract $(PNR_EXE) -threads 4 -exit scripts/open_abstract.tcl \
+	  > $(BAD_DIR)/abstract.log 2>&1
+	grep -v create_clock $(HANDOFF)/rce_lane/rce_lane_func.sdc > $(BAD_DIR)/no_clocks.sdc
+	! OPEN_LEVEL=rce_lane OPEN_MODE=func OPEN_CORNER=slow OPEN_LIBS="$(call open_libs,rce_lane,slow)" \
+	  OPEN_NETLIST=$(HANDOFF)/rce_lane/rce_lane.v OPEN_SDC=$(BAD_DIR)/no_clocks.sdc OPEN_SPEF=$(HANDOFF)/rce_lane/rce_lane_slow.spef \
+	  OPEN_OUT=$(BAD_DIR)/timing $(PNR_EXE) -threads 4 -exit scripts/open_timing.tcl > $(BAD_DIR)/timing.log 2>&1
+	! OPEN_LEVEL=osorno_rce OPEN_LEFS="$(OPEN_LEFS)" OPEN_DEF=$(HANDOFF)/osorno_rce/osorno_rce.def OPEN_MACROS="rce_lane=5" \
+	  OPEN_ABSTRACT=$(HANDOFF)/rce_lane/rce_lane.lef OPEN_OUT=$(BAD_DIR)/layout $(PNR_EXE) -threads 4 -exit scripts/open_layout.tcl \
+	  > $(BAD_DIR)/layout.log 2>&1
+	! klayout -zz -r scripts/open_gds.py -rd gds=$(HANDOFF)/osorno_rce/osorno_rce.gds -rd def_file=$(HANDOFF)/osorno_rce/osorno_rce.def \
+	  -rd level=osorno_rce -rd empty="" -rd out=$(BAD_DIR)/gds.txt > $(BAD_DIR)/gds.log 2>&1
+	cat $(BAD_DIR)/*.txt
+	@echo "every open check rejected its bad case, as it must"
+
+# README picture: the whole block from the top's merged GDS
+PICTURE := doc/images/osorno_rce.png
+.PHONY: picture
+picture:
+	$(MAKE) LEVEL=rce_lane final views
+	$(MAKE) $(LANE_GATES)
+	$(MAKE) LEVEL=osorno_rce final
+	$(MAKE) $(PICTURE)
+
+$(PICTURE): $(TOP_BUILD)/final.gds scripts/gds_picture.py
+	klayout -zz -r scripts/gds_picture.py -rd gds=$< -rd lefs=$(SRAM_LEF) -rd png=$(TOP_BUILD)/picture.png -rd width_px=900 \
+	  -rd note="Generated by make picture (scripts/gds_picture.py) from osorno_rce final.gds, MD5 $$(md5sum $< | cut -c1-8)" \
+	  > $(TOP_BUILD)/picture.log 2>&1 || { tail -n 20 $(TOP_BUILD)/picture.log; exit 1; }
+	cp $(TOP_BUILD)/picture.png $@
 
 clean-level:
 	rm -rf $(BUILD)/orfs $(BUILD)/ci $(BUILD)/synth $(BUILD)/*.inputs $(BUILD)/synth.v $(BUILD)/die.mk $(BUILD)/placed.def \

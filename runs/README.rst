@@ -10,7 +10,9 @@ overflow column gives the global placer's final density overflow. Routed runs
 are timed with propagated clocks and extracted parasitics by the flow's final
 report; their overflow column gives the global router's overflowing gcell
 edges, and the DRC column the detailed router's violations. Hold is the fast
-corner's for routed runs.
+corner's for routed runs. Cell area is the standard-cell area of the level's own
+cells, without the lanes and SRAMs (but with them at the top's synthesis), and
+core area is the area inside the core boundary, both in um2.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +25,8 @@ corner's for routed runs.
      - hold (ps)
      - overflow
      - DRC
-     - area (um2)
+     - cell area (um2)
+     - core area (um2)
    * - ``lane-synth-1``
      - ``rce_lane``
      - synthesis
@@ -32,7 +35,8 @@ corner's for routed runs.
      - not timed
      - none
      - none
-     - 4,352 cells
+     - 4,352
+     - not placed
    * - ``lane-place-1``
      - ``rce_lane``
      - ``3_place``
@@ -41,7 +45,8 @@ corner's for routed runs.
      - +17.4
      - 0.0996
      - not routed
-     - 5,087 cells in a 9,447 core
+     - 5,087
+     - 9,447
    * - ``top-synth-1``
      - ``osorno_rce``
      - synthesis
@@ -51,6 +56,7 @@ corner's for routed runs.
      - none
      - none
      - 7,597 with macros
+     - not placed
    * - ``top-place-1``
      - ``osorno_rce``
      - ``3_place``
@@ -59,7 +65,8 @@ corner's for routed runs.
      - +17.4
      - 0.0990
      - not routed
-     - 4,618 cells in a 62,792 core
+     - 4,618
+     - 62,792
    * - ``lane-place-2``
      - ``rce_lane``
      - ``3_place``
@@ -68,7 +75,8 @@ corner's for routed runs.
      - +17.4
      - 0.0986
      - not routed
-     - 4,957 cells in a 9,215 core
+     - 4,957
+     - 9,215
    * - ``top-place-2``
      - ``osorno_rce``
      - ``3_place``
@@ -77,7 +85,8 @@ corner's for routed runs.
      - +16.2
      - not read
      - not routed
-     - 4,640 cells in a 61,565 core
+     - 4,640
+     - 61,565
    * - ``lane-ci-1``
      - ``rce_lane``
      - global placement, checks, equivalence
@@ -86,6 +95,7 @@ corner's for routed runs.
      - not reported
      - 0.0996
      - not routed
+     - as ``lane-place-1``
      - as ``lane-place-1``
    * - ``lane-route-1``
      - ``rce_lane``
@@ -96,6 +106,7 @@ corner's for routed runs.
      - 0
      - 0
      - not read
+     - not read
    * - ``lane-route-2``
      - ``rce_lane``
      - GDS and views
@@ -104,7 +115,8 @@ corner's for routed runs.
      - +8.6
      - 0
      - 0
-     - 5,060 cells in an 8,873 core
+     - 5,060
+     - 8,873
    * - ``top-route-1``
      - ``osorno_rce``
      - GDS and views
@@ -113,7 +125,8 @@ corner's for routed runs.
      - not read
      - 0
      - 0
-     - 5,695 cells in a 64,276 core
+     - 5,695
+     - 64,276
    * - ``lane-signoff-2``
      - ``rce_lane``
      - SIGNOFF PASS
@@ -122,7 +135,8 @@ corner's for routed runs.
      - +8.4
      - 0
      - 0
-     - 5,060 cells in an 8,873 core
+     - 5,060
+     - 8,873
    * - ``top-route-2``
      - ``osorno_rce``
      - GDS, views, flat timing
@@ -131,7 +145,8 @@ corner's for routed runs.
      - +4.0 (flat)
      - 0
      - 0
-     - 5,754 cells in a 64,276 core
+     - 5,754
+     - 64,276
    * - ``top-signoff-1``
      - ``osorno_rce``
      - whole sign-off run, FAIL (grid, ir, record), mutants open
@@ -140,7 +155,8 @@ corner's for routed runs.
      - +2.5
      - 0
      - 0
-     - 5,695 cells in a 64,276 core
+     - 5,695
+     - 64,276
    * - ``top-signoff-2``
      - ``osorno_rce``
      - whole sign-off run, FAIL (levels), mutants open
@@ -149,7 +165,8 @@ corner's for routed runs.
      - +6.2
      - 0
      - 0
-     - 5,754 cells in a 64,276 core
+     - 5,754
+     - 64,276
    * - ``lane-signoff-3``
      - ``rce_lane``
      - SIGNOFF PASS
@@ -158,7 +175,8 @@ corner's for routed runs.
      - +8.4
      - 0
      - 0
-     - 5,060 cells in an 8,873 core
+     - 5,060
+     - 8,873
    * - ``top-signoff-3``
      - ``osorno_rce``
      - whole sign-off run, FAIL (record)
@@ -167,7 +185,8 @@ corner's for routed runs.
      - +6.2
      - 0
      - 0
-     - 5,754 cells in a 64,276 core
+     - 5,754
+     - 64,276
    * - ``signoff-4`` (lane)
      - ``rce_lane``
      - SIGNOFF PASS
@@ -176,7 +195,8 @@ corner's for routed runs.
      - +8.4
      - 0
      - 0
-     - 5,060 cells in an 8,873 core
+     - 5,060
+     - 8,873
    * - ``signoff-4`` (top)
      - ``osorno_rce``
      - SIGNOFF PASS
@@ -185,7 +205,8 @@ corner's for routed runs.
      - +6.2
      - 0
      - 0
-     - 5,754 cells in a 64,276 core
+     - 5,754
+     - 64,276
    * - ``release-1``
      - both
      - ``make signoff`` from a clean checkout, both SIGNOFF PASS
@@ -195,12 +216,14 @@ corner's for routed runs.
      - 0
      - 0
      - as ``signoff-4`` (same GDS)
+     - as ``signoff-4`` (same GDS)
    * - ``top-proof-1``
      - ``osorno_rce``
      - equivalence of the routed netlist with the RTL, equivalent
      - not timed
      - not timed
      - not timed
+     - as ``signoff-4``
      - as ``signoff-4``
      - as ``signoff-4``
      - as ``signoff-4``
@@ -212,6 +235,7 @@ corner's for routed runs.
      - +4.0 (flat)
      - not rerun
      - not rerun
+     - as ``signoff-4`` (same GDS)
      - as ``signoff-4`` (same GDS)
 
 Records: ``lane-synth-1.rst``, ``lane-place-1.rst``, ``top-place-1.rst`` (with
