@@ -148,6 +148,20 @@ Findings
        into the lane clock under a request level held until the lane
        acknowledges it. The ring never stalls.
      - ``ring``: writes to a stopped lane take effect when it restarts.
+   * - S6
+     - Found after the first sign-off, in a closure reading of the engine.
+       Four lanes on nearly equal clocks deliver their captures on one
+       ``aclk`` edge, and ``RLS_CLEAR`` lands while lane 2 waits behind lanes
+       0 and 1. A capture that the lane measured with its set from before the
+       clear arrives after the re-initialization's slot and is taken, with
+       its error unadjusted, because its tag names a zeroed set or equals the
+       zero set's tag.
+     - high
+     - A capture whose tag names no set sent since the lane's
+       re-initialization is dropped, and the zero set takes the tag after
+       the last one sent. A clear costs a named lane at most two captures
+       and another lane at most one.
+     - ``clears_aligned`` and ``clears`` (record ``clears-1``).
 
 Reported and not accepted
 =========================
