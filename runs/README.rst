@@ -238,21 +238,68 @@ core area is the area inside the core boundary, both in um2.
      - as ``signoff-4`` (same GDS)
      - as ``signoff-4`` (same GDS)
 
-Records: ``lane-synth-1.rst``, ``lane-place-1.rst``, ``top-place-1.rst`` (with
-``top-synth-1``), ``place-2.rst`` (both levels on the next lane RTL),
-``lane-ci-1.rst``, ``lane-route-1.rst``, ``lane-route-2.rst`` (with the lane's
-views), ``top-route-1.rst``, ``engine-taps6.rst`` (the engine at 4 and 6 taps),
-``lane-signoff-1.rst`` (the first whole sign-off of the lane),
-``lane-signoff-2.rst`` (the lane signed off), ``top-route-2.rst`` (gates
-balanced across the levels, with the top's congestion map and layout
-pictures), ``top-signoff-1.rst`` (the first whole run of the top),
-``top-signoff-2.rst``, ``lane-signoff-3.rst``, ``top-signoff-3.rst`` and
-``signoff-4.rst`` (both levels signed off), ``release-1.rst`` (``make
-signoff`` from a clean checkout), ``trunk-plan-1.rst`` (the tables of the
-trunk plan), ``top-proof-1.rst`` (the top's routed netlist proved against
-its RTL, and why sign-off's own comparison leaves 383 points to random
-cycles) and ``flat-hold-1.rst`` (flat hold by class and the clock arrival at
-the lanes' port registers).
+   * - ``signoff-5``
+     - both
+     - whole sign-off runs under the outline goals, SIGNOFF PASS
+     - +47.5 lane, +59.5 top
+     - 0.0
+     - +8.4 lane, +6.2 top
+     - 0
+     - 0
+     - 5,060 lane, 5,754 top
+     - 8,873 lane, 64,276 top
+   * - ``clears-1``
+     - both
+     - testbench runs ``clears`` and ``clears_aligned`` on RTL only
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
+     - not placed
+   * - ``mutants-1``
+     - both
+     - testbench checks and mutant draws on RTL only
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
+     - not placed
+   * - ``signoff-6``
+     - both
+     - ``make signoff`` after the engine's tag fix, both SIGNOFF PASS
+     - +47.5 lane, +48.7 top; +29.8 flat
+     - 0.0
+     - +8.4 lane, +9.5 top; +6.1 flat
+     - 0
+     - 0
+     - 5,060 lane, 5,750 top
+     - 8,873 lane, 64,276 top
+
+Records, in order:
+
+* ``lane-synth-1``, ``lane-place-1``, ``top-place-1`` (with ``top-synth-1``)
+  and ``place-2``: synthesis and placement of both levels.
+* ``lane-ci-1``, ``lane-route-1``, ``lane-route-2`` (with the lane's views),
+  ``top-route-1`` and ``engine-taps6`` (the engine at 4 and 6 taps).
+* ``lane-signoff-1`` to ``lane-signoff-3``, ``top-route-2`` (gates balanced
+  across the levels, with the congestion map and layout pictures) and
+  ``top-signoff-1`` to ``top-signoff-3``: the first whole sign-off runs.
+* ``signoff-4`` and ``release-1``: both levels signed off, and ``make
+  signoff`` from a clean checkout.
+* ``signoff-5``: both levels under the outline goals of the locked limits.
+* ``trunk-plan-1``, ``top-proof-1``, ``flat-hold-1`` and ``boundary-1``: the
+  trunk plan's tables, the top's routed netlist proved against its RTL, flat
+  hold by class with the clock arrival at the lanes' port registers, and the
+  split of the lane's boundary paths between the levels, all on the layouts
+  of commit d1e81ab.
+* ``clears-1`` and ``mutants-1``: the aligned ``RLS_CLEAR`` case with the
+  engine's tag fix, and the mutant survivors after the new checks.
+* ``signoff-6``: ``make signoff`` after the tag fix, both levels signed off.
+
 Commands are given in each; layout runs used 8 threads, sign-off runs 6 (lane)
 or 8 (top). ``signoff.csv`` holds the figures of the recorded sign-off runs,
 as the sign-off command wrote them.
