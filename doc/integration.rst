@@ -11,9 +11,11 @@ on its west edge and the MLSE detectors on its east edge, one lane per
 receive lane. These notes are for the chip team that places it.
 
 Every figure names the run that made it. The records are in ``runs/``. The
-layouts are those of ``signoff-4``, where both levels pass sign-off. The
-flat figures of ``flat-hold-1`` come from the same GDS, rebuilt on main at
-commit d1e81ab.
+lane's layout is that of ``signoff-4``, unchanged since. The top was laid
+out again after the engine's tag fix, and its figures come from the layouts
+of commit d50298c, where both levels pass sign-off in ``signoff-6``. The
+flat figures come from the flat timing tables of the same ``make signoff``,
+so they carry the name ``signoff-6`` as well.
 
 What the neighbors must provide
 ===============================
@@ -64,7 +66,7 @@ The mean is taken flat over the 759 port registers of each lane. These are
 the registers that the west, tentative and final inputs reach directly and
 the registers that drive the east outputs. Figures are in ps from the
 block's ``lclkN`` pin, late and early, with the 5% derates of the
-constraints (``flat-hold-1``, func mode).
+constraints (``signoff-6``, flat, func mode).
 
 .. list-table:: Mean arrival at the port registers (ps, late / early)
    :header-rows: 1
@@ -74,34 +76,34 @@ constraints (``flat-hold-1``, func mode).
      - TT (0.70 V, 25 C)
      - FF (0.77 V, 0 C)
    * - 0
-     - 310.4 / 263.0
-     - 231.2 / 197.4
-     - 186.9 / 160.6
+     - 295.6 / 250.1
+     - 219.2 / 187.0
+     - 176.9 / 152.0
    * - 1
-     - 311.0 / 263.3
-     - 233.1 / 199.0
-     - 189.8 / 163.0
+     - 322.3 / 273.8
+     - 241.1 / 206.3
+     - 195.7 / 168.5
    * - 2
-     - 301.6 / 255.8
-     - 223.7 / 191.1
-     - 180.3 / 155.0
+     - 306.9 / 260.5
+     - 227.8 / 194.7
+     - 183.8 / 158.1
    * - 3
-     - 301.1 / 255.2
-     - 223.3 / 190.7
-     - 180.1 / 154.8
+     - 310.3 / 263.7
+     - 230.8 / 197.4
+     - 186.6 / 160.5
 
-The port registers of one lane spread over about 18 ps (late) around that
-mean, and the final-decision registers at the top sit 0.2 to 7.2 ps before
-it. In the flat
-session the constraints count the budgets from one register near the mean
-(the reference), at most 6.8 ps before it and 2.0 ps after it. A neighbor
-balanced to the mean rather than to the reference launches up to 6.8 ps
-later. That adds to the input hold figures below and takes as much from the
-input setup budgets. ``flat-hold-1`` gives the references and the
-arrivals of each port class.
+The port registers of one lane spread over 18 to 21 ps (late) around that
+mean. The final-decision registers at the top sit between 13.2 ps before it
+(lane 3, SS) and 4.0 ps after it (lane 0, FF). In the flat session the
+constraints count the budgets from one register near the mean (the
+reference), at most 6.6 ps before it (lane 2, SS) and 2.3 ps after it
+(lane 1, SS). A neighbor balanced to the mean rather than to the reference
+launches up to 6.6 ps later. That adds to the input hold figures below and
+takes as much from the input setup budgets. The flat timing tables of
+``signoff-6`` give the arrivals of the references and of each port class.
 
 As an example, lane 2's equalizer output registers are balanced at SS when
-their clock edge comes 301.6 ps (late) after the edge reaches the block's
+their clock edge comes 306.9 ps (late) after the edge reaches the block's
 ``lclk2`` pin. They then have 425 ps for their clock-to-output and the wire
 to the pin.
 
@@ -115,7 +117,7 @@ its clock-to-output and wire included. For an output, it is how much the
 neighbor's capture register may need for its hold time and its clock's
 lateness against the reference, less the wire.
 
-.. list-table:: Budgets (func) and flat hold slack (``flat-hold-1``)
+.. list-table:: Budgets (func) and flat hold slack (``signoff-6``)
    :header-rows: 1
 
    * - ports
@@ -127,52 +129,52 @@ lateness against the reference, less the wire.
      - west
      - 425 ps input
      - 0
-     - 61.1 / 33.0 / 19.3 ps
+     - 61.9 / 33.5 / 19.8 ps
    * - ``tentN_dec``, ``tentN_valid``
      - east
      - 375 ps input
      - 0
-     - 71.6 / 47.8 / 32.9 ps
+     - 69.5 / 45.9 / 35.0 ps
    * - ``finalN_dec``, ``finalN_valid``
      - east
      - 375 ps input
      - 0
-     - 26.9 / 10.7 / 4.0 ps
+     - 41.4 / 17.7 / 6.1 ps
    * - ``outN_sample``, ``outN_valid``
      - east
      - 470 ps output
      - 0
-     - 168.7 / 116.7 / 85.2 ps
+     - 185.9 / 129.5 / 95.4 ps
    * - ``ring_in_*``
      - north
      - 4.0 ns input
      - 0
-     - 66.9 / 40.0 / 20.4 ps
+     - 47.1 / 25.3 / 16.2 ps
    * - ``ring_out_*``
      - north
      - 4.0 ns output
      - 0
-     - 442.8 / 301.1 / 219.8 ps
+     - 744.8 / 500.1 / 360.6 ps
    * - ``scan_in``
      - north
      - 40% of the chain clock's period
      - 0
-     - 58.2 / 36.1 / 18.5 ps
+     - 65.0 / 34.3 / 16.0 ps
    * - ``scan_out``
      - north
      - 40% of the chain clock's period
      - 0
-     - 119.8 / 68.7 / 52.1 ps
+     - 109.4 / 67.7 / 42.2 ps
 
 The final decisions need the most care. They go straight into the top's
 own SRAM write registers, and at FF the MLSE's final-decision launch may
-lead the reference by no more than 4.0 ps. In shift every clocked port
+lead the reference by no more than 6.1 ps. In shift every clocked port
 gets 4.0 ns each way.
 
 The other hold classes lie inside the block and ask nothing of the
-neighbors: the SRAM inputs (+9.7 ps at FF, on the register file's typical
+neighbors: the SRAM inputs (+12.4 ps at FF, on the register file's typical
 view), the scan links inside the lanes (+8.6 ps) and the lanes' read offsets
-into the top's address registers (+54.2 ps). Resets and clock crossings
+into the top's address registers (+53.3 ps). Resets and clock crossings
 carry a delay bound of one lane period (941 ps) and no hold check, since
 each passes a two-stage synchronizer or is held behind one.
 
@@ -181,9 +183,9 @@ Pins
 
 Every signal pin lies on the block's edge, on M4 to M7. The table counts
 them from the top's abstract LEF, as ``make pins`` writes it from the
-layout of ``signoff-4``. Positions are y on the west and east edges and x
-on the north edge, in um from the lower left corner. Wherever a lane is
-given, lanes 0 to 3 follow in that order.
+layout of commit d50298c (``signoff-6``). Positions are y on the west and
+east edges and x on the north edge, in um from the lower left corner.
+Wherever a lane is given, lanes 0 to 3 follow in that order.
 
 .. list-table::
    :header-rows: 1
@@ -201,8 +203,8 @@ given, lanes 0 to 3 follow in that order.
    * - ``lclkN``
      - west
      - 1
-     - M6 (M4 in lane 3)
-     - 252.7, 191.2, 117.5, 28.0
+     - M4 (M6 in lane 1)
+     - 294.9, 191.2, 103.5, 42.1
    * - ``lrstN_n``
      - west
      - 1
@@ -221,8 +223,8 @@ given, lanes 0 to 3 follow in that order.
    * - ``finalN_dec``, ``finalN_valid``
      - east
      - 51
-     - M4 29 and M6 22
-     - 263.2 to 265.9, 188.3 to 191.0, 112.2 to 115.0, 37.3 to 40.0
+     - M4 29 and M6 22 (M4 30 and M6 21 in lane 2)
+     - 263.2 to 265.9, 188.3 to 191.0, 111.9 to 115.0, 37.3 to 40.0
 
 .. list-table::
    :header-rows: 1
@@ -240,8 +242,8 @@ given, lanes 0 to 3 follow in that order.
    * - ``scan_out``
      - north
      - 27
-     - M5 17, M7 10
-     - 51.9 to 101.3
+     - M5 15, M7 12
+     - 51.9 to 101.2
    * - ``ring_out_valid``, ``ring_out_data``
      - north
      - 9
@@ -250,33 +252,33 @@ given, lanes 0 to 3 follow in that order.
    * - ``rrst_n``
      - north
      - 1
-     - M7
-     - 92.0
+     - M5
+     - 89.6
    * - ``rclk``
      - north
      - 1
-     - M5
-     - 132.0
+     - M7
+     - 132.5
    * - ``aclk``
      - north
      - 1
-     - M7
-     - 136.6
+     - M5
+     - 138.4
    * - ``ring_in_valid``, ``ring_in_data``
      - north
      - 9
-     - M5 5, M7 4
-     - 142.4 to 144.2
+     - M5 6, M7 3
+     - 142.5 to 145.0
    * - ``arst_n``
      - north
      - 1
-     - M5
-     - 143.5
+     - M7
+     - 148.6
    * - ``scan_en``
      - north
      - 1
      - M5
-     - 165.4
+     - 165.6
 
 The LEF blocks M1 to M7 over the whole block, so wires can cross it on M8
 and above. The grid pins are vertical M7 stripes over the full height
@@ -290,8 +292,9 @@ Scan
 The block has 27 chains, each on one clock. Every flop is on a chain except
 the reset synchronizers (20 at the top and 4 in each lane), because the kit
 has no scan flop with an asynchronous reset. The lengths come from the
-flush of ``flat-hold-1`` on the netlists of the signed-off layouts. A chain
-that inverts returns the complement of what was shifted in.
+flush of ``signoff-6`` (``make scan-flush``) on the netlists of the layouts
+of commit d50298c. A chain that inverts returns the complement of what was
+shifted in.
 
 .. list-table::
    :header-rows: 1
@@ -306,11 +309,11 @@ that inverts returns the complement of what was shifted in.
      - inverted
    * - 4
      - ``aclk``
-     - 2,005
+     - 2,007
      - inverted
    * - 5
      - ``aclk``
-     - 2,006
+     - 2,008
      - as shifted in
    * - 6
      - ``rclk``
@@ -332,10 +335,10 @@ that inverts returns the complement of what was shifted in.
 In shift, ``scan_en`` is 1 and every clock runs at 100 MHz (10 ns). The
 enable also forces every regional clock gate on through its test enable,
 so every flop on a chain sees every shift edge. The longest chain takes
-2,006 cycles, 20.1 us, to load. ``scan_en`` is timed as a constant in both
+2,008 cycles, 20.1 us, to load. ``scan_en`` is timed as a constant in both
 modes, so it should change only while the clocks are stopped. Shift timing
-met in ``signoff-4`` (setup +151.6 ps at SS, hold +6.2 ps at FF) and flat
-in ``flat-hold-1`` (+269.7 ps and +4.0 ps). In functional use ``scan_en``
+met in ``signoff-6`` (setup +121.9 ps at SS, hold +9.5 ps at FF) and flat
+in the same run (+306.3 ps and +6.1 ps). In functional use ``scan_en``
 is tied low.
 
 Resets and bring-up
@@ -367,25 +370,25 @@ Power and IR drop
      - run
    * - power at the workload (TT), with the four lanes, as sign-off gives it
      - 86.1 mW (estimate, counts the register files twice)
-     - ``signoff-4``
+     - ``signoff-6``
    * - the same with 1.2 mW for each register file
      - 53.3 mW (estimate)
-     - ``signoff-4``, the top's power table
+     - ``signoff-6``, the top's power table
    * - the top's own cells
      - 6.5 mW
-     - ``signoff-4``, the top's power table
+     - ``signoff-6``, the top's power table
    * - the 16 register files, from their model's power tables
      - 32.8 mW (estimate)
-     - ``signoff-4``, the top's power table
+     - ``signoff-6``, the top's power table
    * - one lane in its own run
      - 6.89 mW
-     - ``signoff-4``
+     - ``signoff-6``
    * - static IR drop at the top (limit 2%)
      - 0.44%, 3.1 mV of 0.70 V (estimate)
-     - ``signoff-4``
+     - ``signoff-6``
    * - static IR drop in the lane (limit 1%)
      - 0.20%, 1.4 mV
-     - ``signoff-4``
+     - ``signoff-6``
 
 Sign-off's power figure adds the 1.2 mW per SRAM that the requirements give
 (19.2 mW for 16) to the register file model's own power tables (32.8 mW), so
@@ -404,7 +407,7 @@ where the constraints derate the typical view by 10% each way.
 A real SRAM's views would change the following:
 
 * Its slow and fast Liberty replace the 10% derate. The SRAM-input hold
-  (+9.7 ps at FF flat, +6.2 ps in ``signoff-4``) and the lane's read-data
+  (+12.4 ps at FF flat, +9.5 ps in ``signoff-6``) and the lane's read-data
   budget, which counts on a clock-to-output of 218 ps typical, must be timed
   again, and the hold repair on the SRAM inputs may change.
 * Its power tables replace the 32.8 mW, and the IR run takes its own
@@ -459,10 +462,24 @@ built and timed with them.
      - one
      - The routed layout.
 
-**Placeholder for the lead:** the file names of the SPEF and SDC views,
-whether the SPEF differs between corners, and how the SDC views resolve the
-port references (the constraints take them from the sign-off helper) follow
-from the extended ``make handoff``.
+``make handoff`` builds both levels' views and copies them to
+``build/handoff/rce_lane`` and ``build/handoff/osorno_rce`` with a
+``SHA256SUMS`` list, and ``make handoff-open`` then opens each view once, as
+its user would. The SPEF comes per corner as ``LEVEL_slow.spef``,
+``LEVEL_typical.spef`` and ``LEVEL_fast.spef``. ASAP7 has one set of RC
+rules, so the three files hold the same extraction, and the corners differ
+in their Liberty alone. The SDC comes per mode as ``LEVEL_func.sdc`` and
+``LEVEL_shift.sdc``. The level's constraints take each port budget's
+reference pin from the sign-off helper, which picks it from the built tree.
+``scripts/write_mode_sdc.tcl`` resolves these pins in the view session, on
+the routed database, and writes plain SDC with each pin named
+(``-reference_pin``), so the files need no sign-off helper. Note that timing
+with them is more pessimistic than sign-off's own port budgets. On the
+layouts of commit d1e81ab the open check read +26.6 ps setup at SS for the
+top, against +59.5 ps in ``signoff-4``. ``make handoff`` was not run on
+the layouts of commit d50298c. Their views were built by the ``make
+signoff`` of ``signoff-6``, and there the top's three SPEF files are
+byte-identical.
 
 The timing model leaves out path exceptions that use ``-through`` or
 ``-to``, so it can be tighter than the block. The block's views time the

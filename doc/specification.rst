@@ -735,10 +735,12 @@ straight from the west edge, and the corrected samples and decisions pass
 the east column below the SRAM row of their band. Every lane sits in the
 same orientation, so one hardened layout serves all four.
 
-Unless another run is named, the figures below were measured on the layouts
-of ``lane-route-2`` and ``top-route-2``, which ``signoff-4`` signed off
-unchanged. The register file has a typical view only, so every figure that
-includes an SRAM path or the SRAM power is an estimate.
+Unless another run is named, the lane's figures below were measured on the
+layout of ``lane-route-2``, which ``signoff-4`` and ``signoff-6`` signed
+off unchanged. The top was laid out again after the engine's tag fix, and
+its figures were measured on the layout of commit d50298c in ``signoff-6``.
+The register file has a typical view only, so every figure that includes an
+SRAM path or the SRAM power is an estimate.
 
 Outline
 -------
@@ -869,17 +871,18 @@ The top's outline is the sum of its parts, which ``plan.tcl`` sets and
 The die adds 1.08 um on every side, as for the lane. The measured channels
 are 5.95, 6.14 and 5.95 um, because each lane stands on the row grid. The
 top's own logic does not size the block. The core less the macros leaves
-64,276.2 - 41,729.6 = 22,546.6 um2, and the top's 5,754.0 um2 of placed
-cells fill 25.5% of it (``signoff-4``).
+64,276.2 - 41,729.6 = 22,546.6 um2, and the top's 5,750.2 um2 of placed
+cells fill 25.5% of it (``signoff-6``).
 
-The placer did not keep the engine in the north strip. In the signed-off
-layout 3,513 of the engine's 3,684 named cells stand in the east column,
-between the SRAM rows of bands 0 to 2 and close to the lanes' coefficient
-and capture pins, and only 134 in the strip, which holds the ring node
-(214 of its 373 named cells) and the two banks. The column had room, and
-timing and routing met with the engine there, so we left it. A change that
-needs the column's space for the memory logic must fence the engine back
-into the strip.
+The placer did not keep the engine in the north strip. In the layout of
+commit d50298c 3,458 of the engine's 3,688 named cells stand in the east
+column, between the SRAM rows of bands 0 to 2 and close to the lanes'
+coefficient and capture pins, 122 in the channel south of ``u_lane0`` and
+only 108 in the strip. The strip holds the two banks and 135 of the ring
+node's 373 named cells, and the rest of the ring node stands in the east
+column of band 0. The column had room, and timing and routing met with the
+engine there, so we left it. A change that needs the column's space for the
+memory logic must fence the engine back into the strip.
 
 Macro placement
 ---------------
@@ -921,8 +924,9 @@ by ``flow/rce_lane/pins.tcl`` and the top's by ``flow/osorno_rce/pins.tcl``,
 which keeps each lane's ports in that lane's band. Pins on the west and
 east edges use the horizontal layers M4 and M6, and pins on the north edge
 the vertical ones (M5 in the lane, M5 and M7 at the top). The counts below
-were taken from the LEF views of the signed-off layouts
-(``build/*/abstract/*.lef``) with ``scripts/pin_edges.py``.
+were taken from the LEF views (``build/*/abstract/*.lef``) with
+``scripts/pin_edges.py``, the lane's from its signed-off layout and the
+top's from the layout of commit d50298c.
 
 .. list-table:: ``rce_lane``
    :header-rows: 1
@@ -1025,9 +1029,9 @@ The south edge has no pins.
    * - west
      - ``lclkN``, ``lrstN_n``
      - 8
-     - 1
+     - 3
      -
-     - 7
+     - 5
      -
    * - east
      - ``outN_sample``, ``outN_valid``, 201 a lane
@@ -1046,17 +1050,17 @@ The south edge has no pins.
    * - east
      - ``finalN_dec``, ``finalN_valid``, 51 a lane
      - 204
-     - 116
+     - 117
      -
-     - 88
+     - 87
      -
    * - north
      - ``ring_in``, ``ring_out``
      - 18
      -
-     - 14
+     - 15
      -
-     - 4
+     - 3
    * - north
      - ``aclk``, ``rclk``, ``arst_n``, ``rrst_n``
      - 4
@@ -1068,9 +1072,9 @@ The south edge has no pins.
      - ``scan_in``, ``scan_out`` (27 chains), ``scan_en``
      - 55
      -
-     - 34
+     - 32
      -
-     - 21
+     - 23
 
 The top has 2,101 signal pins. The east edge carries 4 x (201 + 51 + 51) =
 1,212 of them, against the "about 1,200" of the requirements. Each lane's
@@ -1132,16 +1136,17 @@ rule.
 
 The static IR limit is 3% of 0.7 V on each rail, and the drops of the two
 levels add. We give the lane 1% and the top 2%, because the top's grid
-carries the current of the whole block (86.1 mW at TT in ``signoff-4``,
-with 1.2 mW for each SRAM) and the lane's only its own (6.89 mW).
+carries the current of the whole block (86.1 mW at TT in ``signoff-6``,
+which counts each SRAM both by its model's power tables and at 1.2 mW) and
+the lane's only its own (6.89 mW).
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - limit
-     - VDD (``signoff-4``)
-     - VSS (``signoff-4``)
+     - VDD (``signoff-6``)
+     - VSS (``signoff-6``)
    * - ``rce_lane``
      - 1% (7 mV)
      - 0.17% (1.21 mV)
@@ -1176,8 +1181,9 @@ the tree is built, each clock's ungated registers move to a net driven by a
 ``BUFx12f`` leaf root at the centre of that clock's bank, and the tree
 builder then treats the leaf root as one more region behind the bank. These
 are the enable registers, synchronizers and ring stages, 94 on ``lclk`` and
-74 on ``rclk`` in the lane, and 295 on ``aclk``, 66 on ``rclk`` and 17 on
-each ``lclkN`` at the top (build logs of ``release-1``).
+74 on ``rclk`` in the lane, and 299 on ``aclk``, 66 on ``rclk`` and 17 on
+each ``lclkN`` at the top (the lane's build log of ``release-1`` and the
+top's of the layout of commit d50298c).
 
 After the tree each region (a gate's tree, the leaf root's tree, or a lane
 clock pin with the insertion of the lane's slow view) gets ``BUFx12f``
@@ -1186,7 +1192,8 @@ region's. At the top a gate region's delay goes ahead of its gate while the
 gate is more than 20 ps earlier than the lanes' own gates, whose arrivals
 the lane's measurement gives. That lines the top's gates up with the
 lanes' gates, which sit about 80 ps down the lane's tree. The lane took 57
-delay buffers (``lane-route-2``) and the top 121 (``release-1``).
+delay buffers (``lane-route-2``) and the top 127 (layout of commit
+d50298c).
 
 The SRAMs' ``rclk`` and ``wclk`` pins are taken off the net before the tree
 is built, since the tree builder would give the macros a tree of their own.
@@ -1198,8 +1205,9 @@ SRAMs slowed that leaf by 70 ps.
 The budgets come from the requirements. A lane's clock may take 350 ps of
 insertion inside the partition and 595 ps from the block's port to any sink
 of that lane, SRAMs included, which leaves 595 - 350 = 245 ps for the top's
-trunk to the lane's clock pin. The measured trunk takes 91 to 102 ps to the
-lane pins (``boundary-1``, SS).
+trunk to the lane's clock pin. The measured trunk took 91 to 102 ps to the
+lane pins (``boundary-1``, SS, measured on the layouts of commit d1e81ab,
+before the top was laid out again).
 
 .. list-table::
    :header-rows: 1
@@ -1218,33 +1226,33 @@ lane pins (``boundary-1``, SS).
      - 152.9 ps, 11.5 ps
    * - ``lclkN`` insertion, port to latest lane sink, SRAMs included
      - 595 ps
-     - 315.5 to 322.3 ps
+     - 306.8 to 336.4 ps
    * - ``lclkN`` skew across the hierarchy, per lane (6,954 sinks)
      - 100 ps
-     - 23.7 to 44.7 ps
-   * - ``aclk`` insertion and skew (4,013 sinks)
+     - 23.7 to 34.0 ps
+   * - ``aclk`` insertion and skew (4,017 sinks)
      - 595 ps, 100 ps
-     - 304.4 ps, 28.7 ps
+     - 306.5 ps, 33.9 ps
    * - ``rclk`` insertion and skew, top and each lane
      - 595 ps, 100 ps
-     - 288.7 to 296.5 ps, 11.5 ps at most
+     - 290.4 to 298.7 ps, 11.5 ps at most
    * - gate clock-pin spread, lane alone (``lclk``, ``rclk``)
      - 25 ps
      - 1.8 ps, 0.1 ps
    * - gate clock-pin spread per domain, both levels
      - 25 ps
-     - 20.8 ps (``rclk``), 13.7 ps at most elsewhere
+     - 19.8 ps (``rclk``), 12.7 ps at most elsewhere
    * - worst gate-enable setup and hold, both levels
      - 0
-     - +488.2 ps, +183.0 ps
+     - +488.3 ps, +182.9 ps
    * - registers behind a gate
      - 85%
-     - 97.7% in the lane, 90.8% at the top
+     - 97.7% in the lane, 90.7% at the top
 
-The latest sink of lanes 2 and 3 is an SRAM clock pin, so their skew is the
-largest. The gate enables have ample margin because each gate sits early on
-the trunk and its enable register hangs on the leaf tree, so the enable is
-launched late and captured early.
+The latest sink of lanes 1 to 3 is an SRAM clock pin, so their skew is
+larger than lane 0's. The gate enables have ample margin because each gate
+sits early on the trunk and its enable register hangs on the leaf tree, so
+the enable is launched late and captured early.
 
 Lane boundary budgets
 ---------------------
@@ -1314,7 +1322,8 @@ with the lane clock's 941 ps period and 30 ps setup uncertainty.
 Measured slack of each class in the lane's sign-off (``signoff-4``,
 functional mode, setup at SS and hold at FF), and the top's share of the
 worst path of each lane, from the lane pin to the top's port or from the
-SRAM's clock pin (``boundary-1``, SS):
+SRAM's clock pin (``boundary-1``, SS, measured on the layouts of commit
+d1e81ab, before the top was laid out again):
 
 .. list-table::
    :header-rows: 1
@@ -1365,16 +1374,17 @@ SRAM's clock pin (``boundary-1``, SS):
      - 40%
      - not measured
 
-The top spends more than its planned share on every class that was measured.
-On the east samples six buffers stand between the lane pin and the port, and
-on the read bus from tap 2 four, which the top's repair placed for wire
-length and slew, where the plan counted on a port buffer or one repeater.
-The lane's own slack covers the overrun in each case, and the paths meet in
-full, at the top against the block's budgets (``signoff-4``, worst +63.7 ps
-on ``outN_sample``) and in flat timing across both levels (``top-route-2``,
-+35.2 ps setup at SS and +4.0 ps hold at FF). A change that eats into the
-lane's slack on the east samples or the tentative decisions must therefore
-be checked at the top or flat, not against the lane budget alone.
+In ``boundary-1`` the top spent more than its planned share on every class
+that was measured. On the east samples six buffers stood between the lane
+pin and the port, and on the read bus from tap 2 four, which the top's
+repair placed for wire length and slew, where the plan counted on a port
+buffer or one repeater. The lane's own slack covered the overrun in each
+case, and the paths meet in full, at the top against the block's budgets
+(``signoff-6``, worst +60.3 ps on ``outN_sample``) and in flat timing
+across both levels (``signoff-6``, +29.8 ps setup at SS and +6.1 ps hold at
+FF). A change that eats into the lane's slack on the east samples or the
+tentative decisions must therefore be checked at the top or flat, not
+against the lane budget alone.
 
 RTL freeze
 ==========

@@ -298,7 +298,8 @@ Records, in order:
   of commit d1e81ab.
 * ``clears-1`` and ``mutants-1``: the aligned ``RLS_CLEAR`` case with the
   engine's tag fix, and the mutant survivors after the new checks.
-* ``signoff-6``: ``make signoff`` after the tag fix, both levels signed off.
+* ``signoff-6`` and ``trunk-plan-2``: ``make signoff`` after the tag fix,
+  both levels signed off, and the trunk plan's tables on those layouts.
 
 Commands are given in each; layout runs used 8 threads, sign-off runs 6 (lane)
 or 8 (top). ``signoff.csv`` holds the figures of the recorded sign-off runs,
