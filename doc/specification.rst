@@ -1,6 +1,6 @@
-=========================
+========================
 Osorno-RCE specification
-=========================
+========================
 
 Osorno-RCE cancels the reflection term on the four 53.125 Gb/s PAM4 receive
 lanes of the 200G optical DSP. It sits between the feed-forward equalizers

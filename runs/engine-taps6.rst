@@ -1,6 +1,6 @@
-=================================================
+===============================================
 engine-taps6: the RLS engine at 4 and at 6 taps
-=================================================
+===============================================
 
 The engine was synthesized alone at the slow corner (LVT, RVT and SLVT
 libraries, 2.0 ns on ``aclk``), once with ``TAPS = 4`` and once with a copy

@@ -1,6 +1,6 @@
-=====================================
+==================================
 lane-ci-1: CI flow and equivalence
-=====================================
+==================================
 
 ``make ci-flow`` takes the lane through global placement, reads the logs and
 the placed database, proves the placed netlist against the RTL, and runs the

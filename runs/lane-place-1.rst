@@ -1,6 +1,6 @@
-=================================
+===============================
 lane-place-1: lane at placement
-=================================
+===============================
 
 ``make place LEVEL=rce_lane`` on the netlist of ``lane-synth-1``, with the
 scan swap after the floorplan and the clock gate bank fenced at the core

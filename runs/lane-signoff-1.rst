@@ -1,6 +1,6 @@
-==============================================
+================================================
 lane-signoff-1: first whole sign-off of the lane
-==============================================
+================================================
 
 A whole ``signoff run`` of ``rce_lane`` (6 cores, 38 minutes) on a copy of
 the routed layout of ``lane-route-2`` (netlist, DEF and GDS copied aside so

@@ -1,6 +1,6 @@
-=====================================
+======================================
 lane-signoff-2: the lane is signed off
-=====================================
+======================================
 
 ``signoff run signoff/rce_lane.toml -j 6`` on the lane rebuilt from commit
 900b7e7 with the flow of commit fd02dd6 (``make LEVEL=rce_lane final``; the

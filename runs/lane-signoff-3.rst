@@ -1,6 +1,6 @@
-==============================================
+=================================================
 lane-signoff-3: the lane again, on a dateless GDS
-==============================================
+=================================================
 
 ``signoff run signoff/rce_lane.toml -j 6`` at commit ec924c4, with the
 testbench's retune run and the lane's final GDS rewritten without dates (the

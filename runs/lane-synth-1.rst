@@ -1,6 +1,6 @@
-============================
+=============================
 lane-synth-1: first lane size
-============================
+=============================
 
 ``make synth LEVEL=rce_lane`` on the first complete lane RTL, with
 ``constraints/rce_lane.sdc``.

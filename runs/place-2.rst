@@ -1,6 +1,6 @@
-==========================================
+=========================================
 place-2: both levels on the next lane RTL
-==========================================
+=========================================
 
 The lane RTL changed after ``lane-place-1``. ``make place LEVEL=rce_lane``,
 ``make abstract`` and ``make synth place LEVEL=osorno_rce`` were run again in

@@ -1,6 +1,6 @@
-=================================================
+=============================================
 release-1: make signoff from a clean checkout
-=================================================
+=============================================
 
 ``make signoff`` in a fresh clone of commit 7113f5b, with an empty ``HOME``
 and ``build/`` as a plain folder. It rebuilt both levels from the RTL to

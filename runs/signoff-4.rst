@@ -1,6 +1,6 @@
-=====================================
+=================================
 signoff-4: both levels signed off
-=====================================
+=================================
 
 ``signoff run signoff/rce_lane.toml -j 6``, then ``signoff run
 signoff/osorno_rce.toml -j 8``, at commit 7113f5b on the layouts of

@@ -1,6 +1,6 @@
-==============================================================
+============================================================
 signoff-6: both levels signed off after the engine's tag fix
-==============================================================
+============================================================
 
 ``make signoff`` at commit d50298c rebuilt both levels from the sources,
 ran both whole sign-off runs (``signoff run signoff/rce_lane.toml -j 8``,

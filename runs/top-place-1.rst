@@ -1,6 +1,6 @@
-==================================
+=============================
 top-place-1: top at placement
-==================================
+=============================
 
 ``make synth place LEVEL=osorno_rce`` with the lane as a macro (abstract and
 slow view of ``lane-place-1``, from ``make abstract``).

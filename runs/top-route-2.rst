@@ -1,6 +1,6 @@
-===============================================
+=============================================
 top-route-2: gates balanced across the levels
-===============================================
+=============================================
 
 ``make LEVEL=osorno_rce final`` from the tree on (the last trial from the
 floorplan on, for the grid), with the lane of ``lane-signoff-2``. Judged

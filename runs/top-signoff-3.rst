@@ -1,6 +1,6 @@
-==============================================
+================================================
 top-signoff-3: every check but the figure record
-==============================================
+================================================
 
 ``signoff run signoff/osorno_rce.toml -j 8`` at commit ec924c4, after
 ``lane-signoff-3``, on the top of ``top-route-2`` with the dateless GDS and
