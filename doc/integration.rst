@@ -474,12 +474,10 @@ reference pin from the sign-off helper, which picks it from the built tree.
 ``scripts/write_mode_sdc.tcl`` resolves these pins in the view session, on
 the routed database, and writes plain SDC with each pin named
 (``-reference_pin``), so the files need no sign-off helper. Note that timing
-with them is more pessimistic than sign-off's own port budgets. On the
-layouts of commit d1e81ab the open check read +26.6 ps setup at SS for the
-top, against +59.5 ps in ``signoff-4``. ``make handoff`` was not run on
-the layouts of commit d50298c. Their views were built by the ``make
-signoff`` of ``signoff-6``, and there the top's three SPEF files are
-byte-identical.
+with them is more pessimistic than sign-off's own port budgets: in
+``release-2`` the open check read +17.6 ps setup at SS for the top, against
++48.7 ps in sign-off, and +42.4 against +47.5 ps for the lane. The top's
+three SPEF files are byte-identical.
 
 The timing model leaves out path exceptions that use ``-through`` or
 ``-to``, so it can be tighter than the block. The block's views time the

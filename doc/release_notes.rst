@@ -5,7 +5,8 @@ Osorno-RCE release notes, 1.0
 Release 1.0 hands off both levels of the block, ``rce_lane`` and
 ``osorno_rce``, routed to GDS in ASAP7 at 941 ps and signed off in both modes
 (func, shift) at the slow, typical and fast corners. The release is tagged
-``v1.0``; the README names its commit and the runs that give its figures.
+``v1.0`` at commit a3cf105. Its record, ``release-2``, gives the clean-checkout
+run of ``make signoff SIGNOFF_FLAGS=--release`` and ``make handoff``.
 
 Hand-off items
 ==============

@@ -278,6 +278,17 @@ core area is the area inside the core boundary, both in um2.
      - 0
      - 5,060 lane, 5,750 top
      - 8,873 lane, 64,276 top
+   * - ``release-2``
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--release`` and ``make handoff`` from a
+       clean checkout of ``v1.0``, both SIGNOFF PASS
+     - +47.5 lane, +48.7 top
+     - 0.0
+     - +8.4 lane, +9.5 top
+     - 0
+     - 0
+     - as ``signoff-6`` (same GDS)
+     - as ``signoff-6`` (same GDS)
 
 Records, in order:
 
@@ -300,6 +311,8 @@ Records, in order:
   engine's tag fix, and the mutant survivors after the new checks.
 * ``signoff-6`` and ``trunk-plan-2``: ``make signoff`` after the tag fix,
   both levels signed off, and the trunk plan's tables on those layouts.
+* ``release-2``: release 1.0 from a clean checkout of ``v1.0``, with the
+  release bars and the hand-off views opened.
 
 Commands are given in each; layout runs used 8 threads, sign-off runs 6 (lane)
 or 8 (top). ``signoff.csv`` holds the figures of the recorded sign-off runs,
