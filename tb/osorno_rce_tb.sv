@@ -634,6 +634,17 @@ module osorno_rce_tb;
     lane_released(l);
   endtask
 
+  // every lane out of reset on one edge, for runs whose captures must stay aligned
+  task automatic release_lanes_together();
+    @(negedge lclk[0]);
+    #(0.2);
+    for (int l = 0; l < LANES; l++) lrst_n[l] = 1'b1;
+    for (int l = 0; l < LANES; l++) begin
+      models[l].lane_reset_release(cycle[l] - 1, held[l]);
+      lane_released(l);
+    end
+  endtask
+
   // the first release of a lane, after the engine and ring resets, starts the judging
   function automatic void lane_released(int l);
     if (judge_from[l] == NEVER) judge_from[l] = cycle[l] + SYNC_CYCLES;
@@ -1257,13 +1268,7 @@ module osorno_rce_tb;
     program_lanes(plan);
     ring_idle();
     wait_time(100.0);
-    @(negedge lclk[0]);
-    #(0.2);
-    for (int l = 0; l < LANES; l++) lrst_n[l] = 1'b1;
-    for (int l = 0; l < LANES; l++) begin
-      models[l].lane_reset_release(cycle[l] - 1, held[l]);
-      lane_released(l);
-    end
+    release_lanes_together();
     wait_words(0, 2500);
     finish_lanes(1);
   endtask
@@ -1603,13 +1608,7 @@ module osorno_rce_tb;
     program_lanes(plan);
     ring_idle();
     wait_time(100.0);
-    @(negedge lclk[0]);
-    #(0.2);
-    for (int l = 0; l < LANES; l++) lrst_n[l] = 1'b1;
-    for (int l = 0; l < LANES; l++) begin
-      models[l].lane_reset_release(cycle[l] - 1, held[l]);
-      lane_released(l);
-    end
+    release_lanes_together();
     wait_words(0, 900);
     $display("lane periods %0.5f %0.5f %0.5f %0.5f ns", lane_period[0], lane_period[1], lane_period[2],
              lane_period[3]);
