@@ -240,26 +240,40 @@ $(VIEW_FILES) &: $(BUILD)/final.odb $(BUILD)/final.spef $(SDC) flow/common/write
 # ASAP7's extraction rules hold a single model, so every corner gets the same
 # extraction under its own name and the corners differ in their Liberty alone.
 # A kit with a model for each corner fails here until the corners are mapped.
+# Parasitics and port budgets are resolved in OpenROAD from the DEF, with the
+# kit's via resistances, as sign-off does. The layout tool's extraction gave
+# other capacitances (19% on one net), and its sessions picked other reference
+# registers.
+OPENROAD      ?= openroad
+VIEW_THREADS  ?= 4
 RCX_RULES     := $(PLATFORM_DIR)/rcx_patterns.rules
 RCX_MODEL     := 0
+VIEW_LEFS      = $(TECH_LEF) $(CELL_LEFS) $(EXTRA_LEFS)
 SPEF_FILES     = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(LEVEL)_$(corner).spef)
-$(SPEF_FILES): $(VIEW_DIR)/$(LEVEL)_%.spef: $(BUILD)/final.odb scripts/extract_corner.tcl
+$(SPEF_FILES): $(VIEW_DIR)/$(LEVEL)_%.spef: $(BUILD)/final.def scripts/extract_corner.tcl
 	grep -Eq '^DensityRate +1 ' $(RCX_RULES) || { echo "$(RCX_RULES) holds several models"; exit 1; }
 	mkdir -p $(VIEW_DIR)
-	export EXTRACT_ODB=$(BUILD)/final.odb EXTRACT_CORNER=$* EXTRACT_MODEL=$(RCX_MODEL) EXTRACT_RULES=$(RCX_RULES) \
+	export EXTRACT_LIBS="$(call view_libs,$*)" EXTRACT_LEFS="$(VIEW_LEFS)" EXTRACT_DEF=$(BUILD)/final.def \
+	  EXTRACT_RC=$(PLATFORM_DIR)/setRC.tcl EXTRACT_CORNER=$* EXTRACT_MODEL=$(RCX_MODEL) EXTRACT_RULES=$(RCX_RULES) \
 	  EXTRACT_SPEF=$@; \
-	$(PNR_EXE) -threads 4 -exit scripts/extract_corner.tcl > $(BUILD)/spef_$*.log 2>&1 \
+	$(OPENROAD) -threads $(VIEW_THREADS) -exit scripts/extract_corner.tcl > $(BUILD)/spef_$*.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/spef_$*.log; exit 1; }
 
-# constraints of each sign-off mode as plain SDC, with the built tree's reference pins
+# constraints of each sign-off mode at each corner as plain SDC, with the port
+# budgets counted from the built tree as sign-off counts them
 VIEW_MODES    := func shift
-MODE_SDC_FILES = $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(LEVEL)_$(mode).sdc)
-$(MODE_SDC_FILES): $(VIEW_DIR)/$(LEVEL)_%.sdc: $(BUILD)/final.odb $(BUILD)/final.spef $(SDC) scripts/write_mode_sdc.tcl
-	mkdir -p $(VIEW_DIR)
-	export MODE_NAME=$* MODE_LIBS="$(call view_libs,slow)" MODE_ODB=$(BUILD)/final.odb MODE_SPEF=$(BUILD)/final.spef \
-	  MODE_SDC=$(SDC) MODE_SOURCE=$(patsubst $(ROOT)/%,%,$(SDC)) MODE_OUT=$@; \
-	$(PNR_EXE) -threads 4 -exit scripts/write_mode_sdc.tcl > $(BUILD)/sdc_$*.log 2>&1 \
-	  || { tail -n 20 $(BUILD)/sdc_$*.log; exit 1; }
+MODE_SDC_FILES = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(LEVEL)_$(mode)_$(corner).sdc))
+define mode_sdc
+$(VIEW_DIR)/$(LEVEL)_$(1)_$(2).sdc: $(BUILD)/final.def $(VIEW_DIR)/$(LEVEL)_$(2).spef $(SDC) scripts/write_mode_sdc.tcl \
+  $(if $(filter shift,$(1)),$(VIEW_DIR)/$(LEVEL)_func_$(2).sdc)
+	export MODE_NAME=$(1) MODE_CORNER=$(2) MODE_LIBS="$(call view_libs,$(2))" MODE_LEFS="$(VIEW_LEFS)" \
+	  MODE_DEF=$(BUILD)/final.def MODE_SPEF=$(VIEW_DIR)/$(LEVEL)_$(2).spef MODE_SDC=$(SDC) \
+	  $(if $(filter shift,$(1)),MODE_REFERENCES=$(VIEW_DIR)/$(LEVEL)_func_$(2).sdc) \
+	  MODE_SOURCE=$(patsubst $(ROOT)/%,%,$(SDC)) MODE_OUT=$$@; \
+	$(OPENROAD) -threads $(VIEW_THREADS) -exit scripts/write_mode_sdc.tcl > $(BUILD)/sdc_$(1)_$(2).log 2>&1 \
+	  || { tail -n 20 $(BUILD)/sdc_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call mode_sdc,$(mode),$(corner)))))
 
 views: $(VIEW_FILES) $(SPEF_FILES) $(MODE_SDC_FILES)
 
@@ -539,7 +553,7 @@ handoff:
 	  rm -rf $(HANDOFF)/$$level && mkdir -p $(HANDOFF)/$$level; \
 	  for kind in gds v def; do cp build/$$level/final.$$kind $(HANDOFF)/$$level/$$level.$$kind; done; \
 	  cp build/$$level/abstract/$$level.lef $(foreach corner,$(VIEW_CORNERS),build/$$level/abstract/$$level\_$(corner).lib \
-	    build/$$level/abstract/$$level\_$(corner).spef) $(foreach mode,$(VIEW_MODES),build/$$level/abstract/$$level\_$(mode).sdc) \
+	    build/$$level/abstract/$$level\_$(corner).spef $(foreach mode,$(VIEW_MODES),build/$$level/abstract/$$level\_$(mode)_$(corner).sdc)) \
 	    $(HANDOFF)/$$level/; \
 	done
 	cd $(HANDOFF) && sha256sum $(addsuffix /*,$(HANDOFF_LEVELS)) > SHA256SUMS
@@ -579,11 +593,11 @@ $(OPEN_DIR)/$(1)_abstract_$(2).txt: $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1
 endef
 
 define open_timing
-$(OPEN_DIR)/$(1)_timing_$(2)_$(3).txt: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_$(2).sdc $(HANDOFF)/$(1)/$(1)_$(3).spef \
+$(OPEN_DIR)/$(1)_timing_$(2)_$(3).txt: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc $(HANDOFF)/$(1)/$(1)_$(3).spef \
   $(if $(filter osorno_rce,$(1)),$(HANDOFF)/rce_lane/rce_lane_$(3).lib) scripts/open_timing.tcl
 	mkdir -p $(OPEN_DIR)
 	export OPEN_LEVEL=$(1) OPEN_MODE=$(2) OPEN_CORNER=$(3) OPEN_LIBS="$(call open_libs,$(1),$(3))" \
-	  OPEN_NETLIST=$(HANDOFF)/$(1)/$(1).v OPEN_SDC=$(HANDOFF)/$(1)/$(1)_$(2).sdc OPEN_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef \
+	  OPEN_NETLIST=$(HANDOFF)/$(1)/$(1).v OPEN_SDC=$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc OPEN_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef \
 	  OPEN_OUT=$(OPEN_DIR)/$(1)_timing_$(2)_$(3); \
 	$(PNR_EXE) -threads 4 -exit scripts/open_timing.tcl > $(OPEN_DIR)/$(1)_timing_$(2)_$(3).log 2>&1 \
 	  || { tail -n 5 $(OPEN_DIR)/$(1)_timing_$(2)_$(3).log; exit 1; }
@@ -596,10 +610,21 @@ OPEN_SUMMARIES = $(foreach level,$(HANDOFF_LEVELS),$(OPEN_DIR)/$(level)_layout.t
   $(foreach corner,$(VIEW_CORNERS),$(OPEN_DIR)/$(level)_abstract_$(corner).txt \
     $(foreach mode,$(VIEW_MODES),$(OPEN_DIR)/$(level)_timing_$(mode)_$(corner).txt)))
 
+# The timing views must read sign-off's worst slack in every mode and corner.
+# The layout tool's timer and sign-off's differ by up to 0.5 ps on the same
+# files, so 1 ps is allowed.
+SIGNOFF_OUT       ?= $(ROOT)/build/signoff
+HANDOFF_TOLERANCE := 1.0
+OPEN_TIMING = $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),\
+  $(OPEN_DIR)/$(level)_timing_$(mode)_$(corner).txt)))
+check_handoff_timing = python3 scripts/check_handoff_timing.py --tolerance $(HANDOFF_TOLERANCE) \
+  $(foreach level,$(HANDOFF_LEVELS),--report $(level)=$(SIGNOFF_OUT)/$(level)/report.json) $(1)
+
 .PHONY: handoff-open handoff-open-bad
 handoff-open: $(OPEN_SUMMARIES)
 	grep -h -v '^layers ' $^ | tee $(OPEN_DIR)/summary.txt
 	! grep -q FAIL $(OPEN_DIR)/summary.txt
+	$(call check_handoff_timing,$(OPEN_TIMING)) | tee $(OPEN_DIR)/signoff_slack.txt
 
 # every open check must reject a view that a user could not use
 BAD_DIR := $(OPEN_DIR)/bad
@@ -609,7 +634,7 @@ handoff-open-bad:
 	! OPEN_LEVEL=rce_lane OPEN_CORNER=slow OPEN_LEFS="$(TECH_LEF) $(HANDOFF)/rce_lane/rce_lane.lef" \
 	  OPEN_LIB=$(BAD_DIR)/renamed_pin.lib OPEN_OUT=$(BAD_DIR)/abstract $(PNR_EXE) -threads 4 -exit scripts/open_abstract.tcl \
 	  > $(BAD_DIR)/abstract.log 2>&1
-	grep -v create_clock $(HANDOFF)/rce_lane/rce_lane_func.sdc > $(BAD_DIR)/no_clocks.sdc
+	grep -v create_clock $(HANDOFF)/rce_lane/rce_lane_func_slow.sdc > $(BAD_DIR)/no_clocks.sdc
 	! OPEN_LEVEL=rce_lane OPEN_MODE=func OPEN_CORNER=slow OPEN_LIBS="$(call open_libs,rce_lane,slow)" \
 	  OPEN_NETLIST=$(HANDOFF)/rce_lane/rce_lane.v OPEN_SDC=$(BAD_DIR)/no_clocks.sdc OPEN_SPEF=$(HANDOFF)/rce_lane/rce_lane_slow.spef \
 	  OPEN_OUT=$(BAD_DIR)/timing $(PNR_EXE) -threads 4 -exit scripts/open_timing.tcl > $(BAD_DIR)/timing.log 2>&1
@@ -618,7 +643,10 @@ handoff-open-bad:
 	  > $(BAD_DIR)/layout.log 2>&1
 	! klayout -zz -r scripts/open_gds.py -rd gds=$(HANDOFF)/osorno_rce/osorno_rce.gds -rd def_file=$(HANDOFF)/osorno_rce/osorno_rce.def \
 	  -rd level=osorno_rce -rd empty="" -rd out=$(BAD_DIR)/gds.txt > $(BAD_DIR)/gds.log 2>&1
-	cat $(BAD_DIR)/*.txt
+	@echo "a top timing view that reads release 1.0's setup at SS"
+	sed -E 's/setup [+-][0-9.]+ ps/setup +17.6 ps/' $(OPEN_DIR)/osorno_rce_timing_func_slow.txt > $(BAD_DIR)/osorno_rce_timing_func_slow.txt
+	! $(call check_handoff_timing,$(BAD_DIR)/osorno_rce_timing_func_slow.txt) > $(BAD_DIR)/signoff_slack.log
+	cat $(BAD_DIR)/*.txt $(BAD_DIR)/signoff_slack.log
 	@echo "every open check rejected its bad case, as it must"
 
 # README picture: the whole block from the top's merged GDS

@@ -454,10 +454,13 @@ built and timed with them.
        and the lane's netlist comes with it.
    * - SPEF
      - see the note below
-     - Extracted from the routed layout. ASAP7 has one set of RC rules.
+     - Extracted from the routed DEF with the kit's RC rules and via
+       resistances, in the same way and with the same result as sign-off's
+       own extraction. ASAP7 has one set of RC rules.
    * - SDC
-     - func, shift
-     - From the level's constraints, one file per mode.
+     - func and shift, each at slow, typical and fast
+     - From the level's constraints, one file per mode and corner, with
+       each port budget written as a number (below).
    * - DEF
      - one
      - The routed layout.
@@ -468,16 +471,33 @@ built and timed with them.
 its user would. The SPEF comes per corner as ``LEVEL_slow.spef``,
 ``LEVEL_typical.spef`` and ``LEVEL_fast.spef``. ASAP7 has one set of RC
 rules, so the three files hold the same extraction, and the corners differ
-in their Liberty alone. The SDC comes per mode as ``LEVEL_func.sdc`` and
-``LEVEL_shift.sdc``. The level's constraints take each port budget's
-reference pin from the sign-off helper, which picks it from the built tree.
-``scripts/write_mode_sdc.tcl`` resolves these pins in the view session, on
-the routed database, and writes plain SDC with each pin named
-(``-reference_pin``), so the files need no sign-off helper. Note that timing
-with them is more pessimistic than sign-off's own port budgets: in
-``release-2`` the open check read +17.6 ps setup at SS for the top, against
-+48.7 ps in sign-off, and +42.4 against +47.5 ps for the lane. The top's
-three SPEF files are byte-identical.
+in their Liberty alone.
+
+The SDC comes per mode and corner, as ``LEVEL_func_slow.sdc`` to
+``LEVEL_shift_fast.sdc``. In the level's constraints each port budget counts
+from one register near the mean clock arrival, which the sign-off helper
+picks at each corner. Sign-off then takes that register's late arrival for
+the ``-max`` delays and its early arrival for the ``-min`` delays. Other
+timers take the arrival of the capture side instead (the early one on
+setup, which put the top 31.1 ps short of sign-off's setup at SS in release
+1.0), so the files carry no reference pin. ``scripts/write_mode_sdc.tcl``
+resolves the constraints as sign-off does, on the same parasitics and with
+one corner loaded, and adds the reference's arrival to each input delay and
+subtracts it from each output delay. The head of each file names the register and its
+two arrivals for every clock. For example, ``osorno_rce_func_slow.sdc``
+counts ``lclk2`` from ``u_mem2.final_dec_q[30]``, 302.9 ps late and
+261.7 ps early, so the 425 ps budget of ``in2_sample`` reads as an input
+delay of 727.9 ps (``-max``) and 261.7 ps (``-min``). In shift every
+regional gate is held on through its test enable, and the kit's gate model
+then passes no clock edge to the gated registers, so shift takes the func
+mode's registers of the same corner, which are the ones sign-off picks in
+both modes.
+
+Timed with these files in a fresh session, each level reads sign-off's
+worst setup and hold in every mode and corner (``handoff-sdc-1``). The
+largest difference is at the top in func at SS, +49.2 against +48.7 ps of
+setup, where the two timers' delay calculation differs by 0.5 ps on the
+worst path. ``make handoff-open`` fails beyond 1 ps.
 
 The timing model leaves out path exceptions that use ``-through`` or
 ``-to``, so it can be tighter than the block. The block's views time the

@@ -34,11 +34,12 @@ handoff-open`` opens each one as its user would.
    * - routed netlists
      - ``LEVEL.v``
      - ``make handoff``
-   * - SPEF at SS, TT and FF
+   * - SPEF at SS, TT and FF, the same extraction as sign-off's
      - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
      - ``make handoff``
-   * - SDC for the func and shift modes
-     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+   * - SDC for the func and shift modes at SS, TT and FF, with sign-off's
+       port budgets written as numbers
+     - ``LEVEL_func_slow.sdc`` to ``LEVEL_shift_fast.sdc``
      - ``make handoff``
    * - DEF
      - ``LEVEL.def``
@@ -64,6 +65,14 @@ handoff-open`` opens each one as its user would.
    * - layout picture
      - ``doc/images/osorno_rce.png``
      - ``make picture``
+
+Timed with the hand-off netlist, SDC and SPEF of one mode and corner, each
+level reads sign-off's worst setup and hold. The largest difference is at
+the top in func at SS, +49.2 against +48.7 ps of setup, where the two timers'
+delay calculation differs by 0.5 ps on the worst path; ``make handoff-open``
+fails beyond 1 ps (record ``handoff-sdc-1``). The files of tag ``v1.0`` came
+one per mode, with the SS reference pins of the view session, and timed the
+top 31.1 ps short of sign-off's setup at SS.
 
 Changes since the first sign-off
 ================================

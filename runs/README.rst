@@ -289,6 +289,17 @@ core area is the area inside the core boundary, both in um2.
      - 0
      - as ``signoff-6`` (same GDS)
      - as ``signoff-6`` (same GDS)
+   * - ``handoff-sdc-1``
+     - both
+     - hand-off views of the ``signoff-6`` layouts, each timed in a fresh
+       session against ``signoff run --only slack``
+     - +47.4 lane, +49.2 top (views); +47.5, +48.7 sign-off
+     - 0.0
+     - +8.4 lane, +9.5 top (views and sign-off)
+     - as ``signoff-6`` (same layouts)
+     - as ``signoff-6`` (same layouts)
+     - as ``signoff-6`` (same layouts)
+     - as ``signoff-6`` (same layouts)
 
 Records, in order:
 
@@ -313,6 +324,8 @@ Records, in order:
   both levels signed off, and the trunk plan's tables on those layouts.
 * ``release-2``: release 1.0 from a clean checkout of ``v1.0``, with the
   release bars and the hand-off views opened.
+* ``handoff-sdc-1``: the hand-off SDC and SPEF written as sign-off resolves
+  them, per mode and corner, and each timing view compared with sign-off.
 
 Commands are given in each; layout runs used 8 threads, sign-off runs 6 (lane)
 or 8 (top). ``signoff.csv`` holds the figures of the recorded sign-off runs,
