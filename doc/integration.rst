@@ -172,8 +172,9 @@ lead the reference by no more than 6.1 ps. In shift every clocked port
 gets 4.0 ns each way.
 
 The other hold classes lie inside the block and ask nothing of the
-neighbors: the SRAM inputs (+12.4 ps at FF, on the register file's typical
-view), the scan links inside the lanes (+8.6 ps) and the lanes' read offsets
+neighbors: the SRAM inputs (+11.7 ps at FF in ``sram-clock-1``, on the
+register file's typical view, with each SRAM clocked 11 to 24 ps ahead of
+its launch registers at FF as the specification's clock plan derives), the scan links inside the lanes (+8.6 ps) and the lanes' read offsets
 into the top's address registers (+53.3 ps). Resets and clock crossings
 carry a delay bound of one lane period (941 ps) and no hold check, since
 each passes a two-stage synchronizer or is held behind one.
@@ -407,9 +408,11 @@ where the constraints derate the typical view by 10% each way.
 A real SRAM's views would change the following:
 
 * Its slow and fast Liberty replace the 10% derate. The SRAM-input hold
-  (+12.4 ps at FF flat, +9.5 ps in ``signoff-6``) and the lane's read-data
+  (+11.7 ps at FF flat in ``sram-clock-1``) and the lane's read-data
   budget, which counts on a clock-to-output of 218 ps typical, must be timed
-  again, and the hold repair on the SRAM inputs may change.
+  again. The SRAM clock offset, derived from the model's 50 ps hold, must
+  be derived again from the real hold and clock-to-output, and the hold
+  repair on the SRAM inputs may change.
 * Its power tables replace the 32.8 mW, and the IR run takes its own
   currents and power pins. The model's pins are M4 rails, which the top's
   grid joins through M5 straps at a 2.16 um pitch.

@@ -1199,8 +1199,8 @@ The SRAMs' ``rclk`` and ``wclk`` pins are taken off the net before the tree
 is built, since the tree builder would give the macros a tree of their own.
 After it each SRAM gets a ``BUFx12f`` of its own 2 um outside its pin edge,
 driven from the net that feeds the nearest leaf buffer of its memory gate's
-tree, so that it stands as one more leaf. Hung on a leaf net directly, four
-SRAMs slowed that leaf by 70 ps.
+tree, so that the regions are balanced with the SRAM load in place. Hung on
+a leaf net directly, four SRAMs slowed that leaf by 70 ps.
 
 The budgets come from the requirements. A lane's clock may take 350 ps of
 insertion inside the partition and 595 ps from the block's port to any sink
@@ -1226,10 +1226,10 @@ before the top was laid out again).
      - 152.9 ps, 11.5 ps
    * - ``lclkN`` insertion, port to latest lane sink, SRAMs included
      - 595 ps
-     - 306.8 to 336.4 ps
+     - 305.9 to 334.2 ps
    * - ``lclkN`` skew across the hierarchy, per lane (6,954 sinks)
      - 100 ps
-     - 23.7 to 34.0 ps
+     - 48.7 to 67.0 ps
    * - ``aclk`` insertion and skew (4,017 sinks)
      - 595 ps, 100 ps
      - 306.5 ps, 33.9 ps
@@ -1249,10 +1249,108 @@ before the top was laid out again).
      - 85%
      - 97.7% in the lane, 90.7% at the top
 
-The latest sink of lanes 1 to 3 is an SRAM clock pin, so their skew is
-larger than lane 0's. The gate enables have ample margin because each gate
+The earliest sink of each lane is an SRAM clock pin, which leads by plan, so
+the skew across the hierarchy is larger than inside the lane. The
+``lclkN`` insertion and skew are from ``sram-clock-1``, the rest from
+``signoff-6``. The gate enables have ample margin because each gate
 sits early on the trunk and its enable register hangs on the leaf tree, so
 the enable is launched late and captured early.
+
+Register file clock offset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input of the register file needs 50 ps of hold at every corner, and
+its launch registers (``u_memN.final_dec_q``, ``write_row``, ``read_row``
+and ``region_rst_n``) sit behind the same memory gate as the SRAM. With the
+SRAM clocked level with them, hold repair put 892 hold cells on 796 of the
+16 SRAMs' inputs in release 1.0. We therefore clock the SRAMs early, as
+useful skew. The offset is the lead of the SRAM's clock
+pins on the mean late arrival of its gate's registers.
+
+The lead that hold needs is set at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term (FF)
+     - value
+   * - hold at the register file's pins (Liberty, every corner)
+     - 50 ps
+   * - hold uncertainty
+     - 10 ps
+   * - launch clock-to-output, ``SDFHx1`` CLK to QN at these loads, with
+       the 0.95 early derate
+     - 33 to 38 ps
+   * - inverter from QN to the true value, with the wire
+     - about 5 ps
+   * - 5% OCV on the branches below the common point (about 50 ps each)
+     - about 5 ps
+   * - lead for no hold cells at sign-off
+     - 50 + 10 + 5 - (35 + 5) = 25 ps
+   * - lead for no hold cells in the flow, which repairs to 10 ps of margin
+     - 35 ps
+
+The SRAM's branch (a buffer at the end of a long wire, driving 50 fF) and
+the registers' branch scale differently between corners, and in the layout
+the lead at FF came out at 0.4 to 0.5 times the lead at SS. The plan is
+therefore a lead of 60 ps at SS (``CLOCK_MACRO_LEAD``), about 25 to 30 ps
+at FF. It must stay inside three limits:
+
+* Skew across the hierarchy per lane is at most 100 ps at SS with the SRAM
+  pins counted. The latest sink of a lane is 13 to 22 ps after the mean of
+  the top's memory registers (``signoff-6``), so the lead may be at most
+  78 ps.
+* Insertion from the block's port is at most 595 ps. An earlier SRAM never
+  raises it.
+* The read path from the register file into the lane's ``mem_rdata`` port
+  register must fit one cycle at SS. The data leave 218 x 1.10 = 240 ps
+  after the SRAM's clock, and the lane's 300 ps input budget counts the SRAM
+  level with the registers, so every picosecond of lead is margin on the
+  read path. Setup at the SRAM's own inputs loses the lead, from +339.7 ps
+  at SS, and read-path hold loses it from +215.1 ps at FF.
+
+After the regions are balanced, each SRAM buffer's input moves up its gate's
+tree a stage at a time until the lead is reached. It goes no higher than the
+output of the first buffer after the gate, because the gate (``ICGx2``),
+loaded with the four SRAM wires, made its registers 60 ps later at SS in a
+trial on the release 1.0 layout. The buffers are SLVT (``BUFx12f`` SLVT
+gave 9 ps of lead at SS over LVT in the same trial). In the layout of
+``sram-clock-1`` every SRAM buffer reached that highest tap, and the tree
+gives less than the plan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (``signoff-6``)
+     - ``sram-clock-1``
+   * - SRAM lead at SS, lanes 0 to 3
+     - -24.4 to -4.1 ps
+     - 30.6 to 48.2 ps
+   * - SRAM lead at FF, lanes 0 to 3
+     - -15.4 to +0.8 ps
+     - 11.4 to 24.1 ps
+   * - hold cells at register file inputs (inputs with a cell)
+     - 892 (796)
+     - 177 (167)
+   * - worst register file input hold, flat, FF
+     - +12.4 ps
+     - +11.7 ps
+   * - worst read path setup, flat, SS
+     - +263.9 ps
+     - +359.0 ps
+   * - worst register file input setup, flat, SS
+     - +339.7 ps
+     - +306.0 ps
+   * - ``lclkN`` skew across the hierarchy per lane, SS
+     - 23.7 to 34.0 ps
+     - 48.7 to 67.0 ps
+
+The register-branch stages below the first buffer after the gate (one or
+two delay buffers, the region's root buffer and a leaf) take about 50 ps at
+FF, and the SRAM branch itself about 45 ps, so the lead at FF stops at 11
+to 24 ps. The remaining hold cells are on the inputs with the shortest
+data paths, mostly the write data of tap 3 and the read address of tap 0.
 
 Lane boundary budgets
 ---------------------
@@ -1286,8 +1384,9 @@ with the lane clock's 941 ps period and 30 ps setup uncertainty.
      - 941 - 30 - 435 = 476 ps
    * - SRAM read data (``mem_rdata``)
      - input 300 ps
-     - The SRAM's clock pin is a leaf of the lane clock's tree, level with
-       the lane's registers. The register file's clock-to-output is 218 ps
+     - The budget counts the SRAM's clock pin level with the lane's
+       registers, and its planned lead is margin. The register file's
+       clock-to-output is 218 ps
        in its typical view, or 218 x 1.10 = 240 ps with its late derate.
        That leaves 60 ps for up to 45 um of bus over the SRAM row with one
        repeater.

@@ -300,6 +300,17 @@ core area is the area inside the core boundary, both in um2.
      - as ``signoff-6`` (same layouts)
      - as ``signoff-6`` (same layouts)
      - as ``signoff-6`` (same layouts)
+   * - ``sram-clock-1``
+     - ``osorno_rce``
+     - ``make final`` with the register files clocked ahead of their
+       registers, two attempts; slack and electrical of sign-off
+     - +49.5 top; +22.0 flat
+     - 0.0
+     - +9.6 top; +6.7 flat
+     - 3
+     - 0
+     - 5,656 top
+     - 64,276 top
 
 Records, in order:
 
@@ -326,6 +337,9 @@ Records, in order:
   release bars and the hand-off views opened.
 * ``handoff-sdc-1``: the hand-off SDC and SPEF written as sign-off resolves
   them, per mode and corner, and each timing view compared with sign-off.
+* ``sram-clock-1``: the register files clocked ahead of their registers
+  (issue 12, item 4), with the hold cells at their inputs counted before
+  and after, and the trunk plan's tables on that layout.
 
 Commands are given in each; layout runs used 8 threads, sign-off runs 6 (lane)
 or 8 (top). ``signoff.csv`` holds the figures of the recorded sign-off runs,

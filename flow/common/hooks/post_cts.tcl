@@ -1,6 +1,6 @@
 # After the tree: the SRAM clock pins back on their register tree, the regions
-# balanced, the constraints again with the tree built, timing repair, and the
-# stage's DEF
+# balanced, the SRAMs moved ahead of their registers, the constraints again
+# with the tree built, timing repair, and the stage's DEF
 
 source $::env(FLOW_DIR)/common/clock_procs.tcl
 set block [ord::get_db_block]
@@ -43,21 +43,23 @@ proc tree_leaves {root} {
 # Each SRAM gets a buffer of its own beside its clock pins (25 fF each),
 # driven from the net that feeds the nearest leaf buffer of its gate's tree,
 # so that it stands as one more leaf. Hung on a leaf net directly, four SRAMs
-# slowed that leaf by 70 ps.
+# slowed that leaf by 70 ps. The SRAMs join before the regions are balanced:
+# balanced without their load, the gate's registers came out 13 to 21 ps
+# later at SS, and flat hold on the final decisions failed.
 set macro_pins [dict create]
 foreach entry $::detached_clock_pins {
   lassign $entry inst_name pin net_name
   dict lappend macro_pins [list $inst_name $net_name] $pin
 }
-set leaf_master [[ord::get_db] findMaster $::env(CLOCK_LEAF_BUFFER)]
+set macro_buffers {}
 dict for {key pins} $macro_pins {
   lassign $key inst_name net_name
   set inst [$block findInst $inst_name]
-  set leaves [tree_leaves [$block findNet $net_name]]
+  set root [$block findNet $net_name]
   lassign [[$inst findITerm [lindex $pins 0]] getAvgXY] found pin_x pin_y
-  set feed [$block findNet $net_name]
+  set feed $root
   set best_distance {}
-  foreach leaf $leaves {
+  foreach leaf [tree_leaves $root] {
     set driver [$leaf getFirstOutput]
     if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
       continue
@@ -71,7 +73,8 @@ dict for {key pins} $macro_pins {
   }
   set net [odb::dbNet_create $block clock_macro_[$inst getId]]
   $net setSigType CLOCK
-  set buffer [odb::dbInst_create $block $leaf_master clock_macro_buffer_[$inst getId]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_MACRO_BUFFER)] \
+    clock_macro_buffer_[$inst getId]]
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   foreach supply {VDD VSS} {
@@ -84,6 +87,7 @@ dict for {key pins} $macro_pins {
   foreach pin $pins {
     [$inst findITerm $pin] connect $net
   }
+  lappend macro_buffers [list $buffer $inst $pins $root]
 }
 if {[dict size $macro_pins] > 0} {
   utl::info FLW 963 "[dict size $macro_pins] macros back on the tree, each behind a buffer of its own"
@@ -92,6 +96,73 @@ detailed_placement
 
 source $::env(FLOW_DIR)/common/clock_balance.tcl
 detailed_placement
+
+# SRAMs early by plan
+# Each SRAM buffer's input moves up its gate's tree a stage at a time until
+# the SRAM leads the mean of the gate's registers by CLOCK_MACRO_LEAD at the
+# slow corner, so that its inputs meet their 50 ps of hold without delay
+# cells. It goes no higher than the output of the first buffer after the
+# gate: loaded with the SRAM wires, the gate (ICGx2) made its registers 60 ps
+# later.
+proc macro_arrival {inst pins} {
+  set arrivals {}
+  foreach pin $pins {
+    lappend arrivals [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+  }
+  return [tcl::mathfunc::max {*}$arrivals]
+}
+
+if {[llength $macro_buffers] > 0} {
+  estimate_parasitics -placement
+  set register_means [dict create]
+  foreach entry $macro_buffers {
+    set root [lindex $entry 3]
+    if {[dict exists $register_means [$root getName]]} {
+      continue
+    }
+    set arrivals {}
+    foreach sink [region_sinks $root] {
+      if {[[[$sink getInst] getMaster] getType] ne "BLOCK"} {
+        lappend arrivals [sink_arrival $sink]
+      }
+    }
+    dict set register_means [$root getName] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+
+  set lead $::env(CLOCK_MACRO_LEAD)
+  for {set round 0} {$round < 10} {incr round} {
+    set moved 0
+    foreach entry $macro_buffers {
+      lassign $entry buffer inst pins root
+      if {[dict get $register_means [$root getName]] - [macro_arrival $inst $pins] >= $lead} {
+        continue
+      }
+      set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set above [[[$driver getInst] findITerm A] getNet]
+      if {$above eq "NULL" || [$above getId] == [$root getId]} {
+        continue
+      }
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $above
+      incr moved
+    }
+    if {$moved == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  foreach entry $macro_buffers {
+    lassign $entry buffer inst pins root
+    set arrival [macro_arrival $inst $pins]
+    utl::info FLW 964 [format "%s: clock at %.1f ps, %.1f ps ahead of its registers, from %s" \
+      [$inst getName] $arrival [expr {[dict get $register_means [$root getName]] - $arrival}] \
+      [[[$buffer findITerm A] getNet] getName]]
+  }
+  detailed_placement
+}
 estimate_parasitics -placement
 
 # Port budgets follow the tree once it stands. Hold is repaired in shift
