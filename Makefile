@@ -123,7 +123,8 @@ $(BUILD)/die.mk: $(BUILD)/synth.v $(SIZE_SCRIPT) $(EXTRA_LEFS) $(if $(filter oso
 
 # placement through the stock flow; the tree and routing scripts have a stamp of their own
 ROUTE_FILES = flow/$(LEVEL)/route.mk $(addprefix flow/common/hooks/,pre_cts.tcl post_cts.tcl pre_global_route.tcl post_global_route.tcl \
-  post_detail_route.tcl) flow/common/clock_balance.tcl flow/common/reroute_violations.tcl tools/routed_repair.tcl \
+  post_detail_route.tcl) flow/common/clock_balance.tcl flow/common/reroute_violations.tcl \
+  flow/common/trunk_channels.tcl flow/common/trunk_rule.tcl tools/routed_repair.tcl \
   $(if $(filter osorno_rce,$(LEVEL)),$(LANE_GATES))
 PLACE_INPUTS = $(BUILD)/synth.v $(BUILD)/die.mk $(SDC) $(filter-out $(ROUTE_FILES) flow/common/write_views.tcl,$(sort $(wildcard \
   flow/common/*.tcl flow/common/hooks/*.tcl)) $(wildcard flow/$(LEVEL)/*)) tools/tools.mk \
@@ -383,7 +384,7 @@ TRUNK_THREADS := 4
 TRUNK_LANE_DB := $(realpath $(LANE_BUILD))
 TRUNK_TOP_DB  := $(realpath $(TOP_BUILD))
 TRUNK_CLOCKS  := $(foreach lane,$(LANES),lclk$(lane)) aclk rclk
-trunk_tables   = $(addprefix $(TRUNK_DIR)/$(1)/,nodes.tsv nets.tsv partitions.tsv banks.tsv)
+trunk_tables   = $(addprefix $(TRUNK_DIR)/$(1)/,nodes.tsv nets.tsv rules.tsv partitions.tsv banks.tsv)
 
 define trunk_layout
 $(call trunk_tables,$(1)) &: $(2)/final.odb scripts/trunk_layout.tcl

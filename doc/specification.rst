@@ -1202,6 +1202,27 @@ driven from the net that feeds the nearest leaf buffer of its memory gate's
 tree, so that the regions are balanced with the SRAM load in place. Hung on
 a leaf net directly, four SRAMs slowed that leaf by 70 ps.
 
+The trunk nets of both levels, from each clock port to the gates, the leaf
+roots and the lanes' clock pins, are routed on their own rule,
+``clock_trunk``, and the leaf nets below them keep the default rule. The
+rule doubles the spacing on every layer and keeps the least width. A
+double width is not possible in ASAP7, because each layer's width table
+allows only one, five or nine times the least width on M2 to M7, and a wider
+wire needs a via as wide as itself, which the kit's LEF does not have. With
+a rule of double width and double spacing the router laid every trunk wire
+at the least width and without the wider spacing (``trunk-route-1``). The
+wider spacing lowers the coupling to the neighboring wires. The rule is
+assigned just before global routing (``flow/common/trunk_rule.tcl``), so it
+does not change the tree or the balance.
+
+At the top each ``lclkN`` trunk runs east in the channel south of lane N,
+as the floorplan reserves it. The tree builder does not follow the
+channels, so after the tree is built the trunk buffers that stand between
+the lane's west edge and the band's first SRAM move to the middle of that
+channel (``flow/common/trunk_channels.tcl``), before the regions are
+balanced. The lane's clock pin is then fed from the channel, up the west
+gap, and the balancing allows for the longer path.
+
 The budgets come from the requirements. A lane's clock may take 350 ps of
 insertion inside the partition and 595 ps from the block's port to any sink
 of that lane, SRAMs included, which leaves 595 - 350 = 245 ps for the top's

@@ -311,6 +311,17 @@ core area is the area inside the core boundary, both in um2.
      - 0
      - 5,656 top
      - 64,276 top
+   * - ``trunk-route-1``
+     - both
+     - ``make final`` with the trunk rule and channels, trial 4; partial
+       sign-off (slack, electrical, clocks)
+     - +47.4 lane, +42.3 top; +30.7 flat
+     - 0.0
+     - +8.5 lane, +9.2 top; -0.1 flat
+     - 0
+     - 0
+     - 5,060 lane, about 5,752 top
+     - 8,873 lane, 64,276 top
 
 Records, in order:
 
@@ -340,7 +351,11 @@ Records, in order:
 * ``sram-clock-1``: the register files clocked ahead of their registers
   (issue 12, item 4), with the hold cells at their inputs counted before
   and after, and the trunk plan's tables on that layout.
+* ``trunk-route-1`` and ``trunk-plan-3``: the clock trunks of both levels on
+  a rule of double spacing and the ``lclkN`` trunks in the channels south of
+  their lanes, with the trunk plan's tables on those layouts.
 
 Commands are given in each; layout runs used 8 threads, sign-off runs 6 (lane)
-or 8 (top). ``signoff.csv`` holds the figures of the recorded sign-off runs,
-as the sign-off command wrote them.
+or 8 (top), except ``trunk-route-1``, whose layout runs used 3 threads and
+its partial sign-off runs 2. ``signoff.csv`` holds the figures of the
+recorded sign-off runs, as the sign-off command wrote them.

@@ -14,24 +14,30 @@ proc microns {value} {
   return [format %.3f [expr {$value / $::dbu}]]
 }
 
-# wire length of a net on each layer, as LAYER=um pairs, and its longest
-# straight segment as LAYER:x0,y0:x1,y1
+# wire length of a net on each layer, as LAYER=um pairs, its longest straight
+# segment as LAYER:x0,y0:x1,y1, and the length that keeps the net's
+# non-default rule (a segment written as TAPER has the default width)
 proc wire_layers {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
-    return [list - -]
+    return [list - - 0.000]
   }
   set lengths [dict create]
+  set on_rule 0
   set longest 0
   set segment -
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
   set previous {}
+  set ruled 0
   while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
     if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
                   $odb::dbWireDecoder_VWIRE]} {
       set layer [[$decoder getLayer] getName]
+      set ruled [expr {[$decoder getRule] ne "NULL"}]
       set previous {}
+    } elseif {$op == $odb::dbWireDecoder_RULE} {
+      set ruled [expr {[$decoder getRule] ne "NULL"}]
     } elseif {$op in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
       set layer [[$decoder getLayer] getName]
     } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
@@ -40,6 +46,9 @@ proc wire_layers {net} {
         lassign $previous x0 y0
         set length [expr {abs($x - $x0) + abs($y - $y0)}]
         dict incr lengths $layer $length
+        if {$ruled} {
+          incr on_rule $length
+        }
         if {$length > $longest} {
           set longest $length
           set segment "$layer:[microns $x0],[microns $y0]:[microns $x],[microns $y]"
@@ -52,13 +61,20 @@ proc wire_layers {net} {
   foreach layer [lsort -dictionary [dict keys $lengths]] {
     lappend pairs $layer=[microns [dict get $lengths $layer]]
   }
-  return [list [expr {[llength $pairs] ? [join $pairs ,] : "-"}] $segment]
+  return [list [expr {[llength $pairs] ? [join $pairs ,] : "-"}] $segment [microns $on_rule]]
+}
+
+proc rule_name {net} {
+  set rule [$net getNonDefaultRule]
+  return [expr {$rule eq "NULL" ? "default" : [$rule getName]}]
 }
 
 set nodes [open $out/nodes.tsv w]
 puts $nodes "clock\tkind\tname\tcell\tx\ty\tbank\tparent\tnet"
 set nets [open $out/nets.tsv w]
-puts $nets "clock\tnet\tdriver\tloads\tother_loads\twire\tlongest"
+puts $nets "clock\tnet\tdriver\tloads\tother_loads\twire\tlongest\trule_wire\trule"
+
+set trunk_nets {}
 
 # A trunk runs from the port through buffers and ends at a gate, a leaf root
 # or a partition's clock pin. Whatever else it drives is counted apart.
@@ -114,11 +130,23 @@ foreach clock $::env(TRUNK_CLOCKS) {
         }
       }
     }
-    puts $nets [join [list $clock [name $net] $driver [join $loads ,] $others {*}[wire_layers $net]] \t]
+    puts $nets [join [list $clock [name $net] $driver [join $loads ,] $others {*}[wire_layers $net] [rule_name $net]] \t]
+    lappend trunk_nets [name $net]
   }
 }
 close $nodes
 close $nets
+
+# every net of the level that has a non-default rule, so that a leaf net on
+# the trunk's rule shows
+set rules [open $out/rules.tsv w]
+puts $rules "net\trule\ttrunk"
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    puts $rules [join [list [name $net] [rule_name $net] [expr {[name $net] in $trunk_nets ? "yes" : "no"}]] \t]
+  }
+}
+close $rules
 
 set partitions [open $out/partitions.tsv w]
 puts $partitions "name\tmaster\torient\tx\ty\twidth\theight"

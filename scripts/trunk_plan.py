@@ -21,6 +21,9 @@ parser.add_argument("--out", required=True)
 arguments = parser.parse_args()
 
 CORNERS = (("slow", "SS"), ("fast", "FF"))
+# The router writes wire next to a pin at the default width, as TAPER, so a
+# trunk net shorter than this may have none on its rule.
+PIN_ACCESS_UM = 1.0
 problems = []
 
 # layout of both levels
@@ -28,6 +31,8 @@ top_nodes = read_table(os.path.join(arguments.top, "nodes.tsv"))
 top_nets = read_table(os.path.join(arguments.top, "nets.tsv"))
 lane_nodes = read_table(os.path.join(arguments.lane, "nodes.tsv"))
 lane_nets = read_table(os.path.join(arguments.lane, "nets.tsv"))
+top_rules = read_table(os.path.join(arguments.top, "rules.tsv"))
+lane_rules = read_table(os.path.join(arguments.lane, "rules.tsv"))
 partitions = {row["name"]: row for row in read_table(os.path.join(arguments.top, "partitions.tsv"))}
 top_banks = read_table(os.path.join(arguments.top, "banks.tsv"))
 lane_banks = read_table(os.path.join(arguments.lane, "banks.tsv"))
@@ -131,6 +136,10 @@ def wire_text(wire):
     return ", ".join(parts) if parts else "pin access only"
 
 
+def wire_total(wire):
+    return 0.0 if wire == "-" else sum(float(pair.split("=")[1]) for pair in wire.split(","))
+
+
 def longest_text(longest, partition):
     if longest == "-":
         return "-", "-"
@@ -184,6 +193,7 @@ def domain_tables(clock):
     levels = [(None, None)] + [(instance, pin) for instance, pin in sorted(reached[clock])]
     gates = []
     nets = []
+    routing = {"nets": 0, "ruled": 0, "wire": 0.0, "on_rule": 0.0, "rules": set()}
     for partition, lane_clock in levels:
         nodes = level_nodes(clock, partition, lane_clock)
         if not nodes:
@@ -233,9 +243,23 @@ def domain_tables(clock):
             if partition and driver == f"port {lane_clock}":
                 driver = f"pin {partition}/{lane_clock}"
             run, lies = longest_text(net["longest"], partition)
-            nets.append([prefixed(partition, net["net"]), driver, ", ".join(others), wire_text(net["wire"]), run, lies])
-    lines += list_table(f"Trunk nets of {clock}: wire by layer and longest straight run (um)",
-                        ["net", "driver", "loads", "wire", "longest run", "lies in"], nets)
+            name = prefixed(partition, net["net"])
+            total, on_rule = wire_total(net["wire"]), float(net["rule_wire"])
+            routing["nets"] += 1
+            routing["wire"] += total
+            routing["on_rule"] += on_rule
+            if net["rule"] == "default":
+                problems.append(f"{name}: trunk net on the default rule")
+            else:
+                routing["ruled"] += 1
+                routing["rules"].add(net["rule"])
+                if total >= PIN_ACCESS_UM and on_rule == 0:
+                    problems.append(f"{name}: none of its {total:.1f} um of wire keeps rule {net['rule']}")
+            nets.append([name, driver, ", ".join(others), wire_text(net["wire"]), run, lies, net["rule"],
+                         f"{on_rule:.1f}"])
+    lines += list_table(f"Trunk nets of {clock}: wire by layer, longest straight run and routing rule (um)",
+                        ["net", "driver", "loads", "wire", "longest run", "lies in", "rule", "wire on the rule"],
+                        nets)
 
     rows = []
     for node, gate_stage, slow, fast in sorted(gates, key=lambda item: (item[0]["partition"] or "", item[0]["name"])):
@@ -245,7 +269,7 @@ def domain_tables(clock):
         problems.append(f"{clock}: no regional gate")
     lines += list_table(f"Regional gates of {clock}: places and clock-pin arrivals (ps)",
                         ["instance", "cell", "bank", "x (um)", "y (um)", "stage", "SS", "FF"], rows)
-    return lines, gates
+    return lines, gates, routing
 
 
 # sinks of each region, SRAM clock pins included
@@ -297,8 +321,11 @@ def header():
 os.makedirs(arguments.out, exist_ok=True)
 summary_gates = []
 summary_insertion = []
+summary_rules = []
 for clock in domains:
-    lines, gates = domain_tables(clock)
+    lines, gates, routing = domain_tables(clock)
+    summary_rules.append([clock, ", ".join(sorted(routing["rules"])) or "default", routing["nets"], routing["ruled"],
+                          f"{routing['wire']:.1f}", f"{routing['on_rule']:.1f}"])
     lines += region_tables(clock)
     with open(os.path.join(arguments.out, f"{clock}.rst"), "w") as handle:
         handle.write("\n".join(header() + lines))
@@ -342,6 +369,9 @@ lines += list_table("Spread of the regional gates' clock-pin arrivals per domain
 lines += list_table("Insertion per domain from the block's clock port, SRAM clock pins included (ps)",
                     ["domain", "registers", "SRAM pins", "SS earliest", "SS latest", "FF earliest", "FF latest",
                      "limit", "verdict"], summary_insertion)
+lines += list_table("Routing rule of the trunk nets per domain, both levels (wire in um)",
+                    ["domain", "rule", "trunk nets", "nets on the rule", "trunk wire", "wire on the rule"],
+                    summary_rules)
 with open(os.path.join(arguments.out, "summary.rst"), "w") as handle:
     handle.write("\n".join(lines))
 
@@ -376,6 +406,13 @@ print(f"targets: gate spread {arguments.max_spread:.0f} ps, insertion {arguments
 print(f"wrote {len(domains) + 2} tables to {arguments.out}")
 if not domains:
     problems.append("no clock port in the top's trunk table")
+for level, rules in (("top", top_rules), ("partition", lane_rules)):
+    for row in rules:
+        if row["trunk"] != "yes":
+            problems.append(f"{row['net']} in the {level} is no trunk net but has rule {row['rule']}")
+print(f"trunk nets on a non-default rule: {sum(row[3] for row in summary_rules)} of "
+      f"{sum(row[2] for row in summary_rules)}, wire on the rule {sum(float(row[5]) for row in summary_rules):.1f} "
+      f"of {sum(float(row[4]) for row in summary_rules):.1f} um")
 for name in sorted(set(input_pin) - tabulated):
     problems.append(f"{name} is timed but missing from the trunk tables")
 for problem in problems:

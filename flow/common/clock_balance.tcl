@@ -204,13 +204,22 @@ for {set round 0} {$round < 20} {incr round} {
     set updated {}
     foreach region $clock_regions mean $means {
       lassign $region kind root name
-      if {$target - $mean > $tolerance} {
-        set gate [$block findInst $name]
-        set ahead 0
-        if {[llength $gate_arrivals] > 0 && $gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]]} {
-          set gate_arrival [get_property [get_pins $name/CLK] arrival_max_rise]
-          set ahead [expr {$gate_target - $gate_arrival > 2 * $tolerance}]
-        }
+      set gate [$block findInst $name]
+      set ahead 0
+      if {[llength $gate_arrivals] > 0 && $gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]]} {
+        set gate_arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+        set ahead [expr {$gate_target - $gate_arrival > 2 * $tolerance}]
+      }
+
+      # A gate more than two steps ahead of the partitions' gates gets a delay
+      # ahead of it even when its region is on time, because the gate spread is
+      # held across the levels. Its region then moves at most one step late.
+      if {$ahead && $target - $mean <= $tolerance && $mean - $target < $tolerance} {
+        utl::info FLW 977 [format "%s: region on time, gate at %.1f ps, partitions' gates at %.1f ps, delay ahead of it" \
+          $name $gate_arrival $gate_target]
+        delay_region pin [$gate findITerm CLK] [incr step]
+        incr inserted
+      } elseif {$target - $mean > $tolerance} {
         # A delay buffer adds about twice the step, so a gate that is closer
         # than that to its target keeps its place, to avoid overshooting it.
         if {$ahead} {

@@ -15,14 +15,17 @@ export CTS_DETACHED_MACROS    = fakeregfile*
 export CTS_DETACHED_PINS      = rclk wclk
 export CLOCK_MACRO_BUFFER     = BUFx12f_ASAP7_75t_SL
 export CLOCK_MACRO_LEAD       = 60
+export CLOCK_TRUNK_CHANNELS   = lclk0=u_lane0 lclk1=u_lane1 lclk2=u_lane2 lclk3=u_lane3
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/common/hooks/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/common/hooks/post_cts.tcl
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/common/hooks/pre_global_route.tcl
+# After hold repair one M6 edge at an SRAM pin edge stayed a track over the
+# 10% reserve, with free tracks, so these layers keep 5%.
 export GRT_GAP_LAYERS         = M5-M6
-export GRT_GAP_RESERVE        = 0.10
+export GRT_GAP_RESERVE        = 0.05
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/common/hooks/post_global_route.tcl
 export POST_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/common/hooks/post_detail_route.tcl
 

@@ -94,6 +94,7 @@ if {[dict size $macro_pins] > 0} {
 }
 detailed_placement
 
+source $::env(FLOW_DIR)/common/trunk_channels.tcl
 source $::env(FLOW_DIR)/common/clock_balance.tcl
 detailed_placement
 

@@ -12,3 +12,5 @@ set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.20
 if {[info exists ::env(GRT_GAP_LAYERS)]} {
   set_global_routing_layer_adjustment $::env(GRT_GAP_LAYERS) $::env(GRT_GAP_RESERVE)
 }
+
+source $::env(FLOW_DIR)/common/trunk_rule.tcl
