@@ -5,7 +5,7 @@
 #   make final LEVEL=rce_lane       tree, routing, fill and GDS (build/rce_lane/final.*)
 #   make abstract                   the routed lane's LEF and Liberty at three corners
 #   make final LEVEL=osorno_rce     the top, with the lane as a macro
-#   make measure                    clock, gating, threshold, area and flat timing checks
+#   make measure                    clock, gating, threshold, area, cell class and flat timing checks
 #   make signoff                    all of it, then both sign-off runs
 #   make signoff SIGNOFF_FLAGS=--release   the same with the release bars
 #   make handoff                    views of both levels in build/handoff
@@ -127,7 +127,7 @@ ROUTE_FILES = flow/$(LEVEL)/route.mk $(addprefix flow/common/hooks/,pre_cts.tcl 
   flow/common/trunk_channels.tcl flow/common/trunk_rule.tcl tools/routed_repair.tcl \
   $(if $(filter osorno_rce,$(LEVEL)),$(LANE_GATES))
 PLACE_INPUTS = $(BUILD)/synth.v $(BUILD)/die.mk $(SDC) $(filter-out $(ROUTE_FILES) flow/common/write_views.tcl,$(sort $(wildcard \
-  flow/common/*.tcl flow/common/hooks/*.tcl)) $(wildcard flow/$(LEVEL)/*)) tools/tools.mk \
+  flow/common/*.tcl flow/common/hooks/*.tcl)) $(wildcard flow/$(LEVEL)/*)) tools/tools.mk tools/repair_settings.tcl \
   $(if $(filter osorno_rce,$(LEVEL)),$(LANE_LEF) $(LANE_LIB) $(LANE_LIB_FAST))
 
 # one stamp for each flow folder, so that CI and full runs keep their own
@@ -314,7 +314,17 @@ $(LANE_MEASURE)/sinks.tsv $(LANE_GATES) &: $(LANE_BUILD)/final.odb scripts/measu
 	  MEASURE_SDC=$(ROOT)/constraints/rce_lane.sdc MEASURE_OUT=$(LANE_MEASURE); \
 	$(PNR_EXE) -exit scripts/measure_clocks.tcl > $(LANE_BUILD)/measure.log 2>&1 || { tail -n 20 $(LANE_BUILD)/measure.log; exit 1; }
 
-measure-lane: $(LANE_MEASURE)/sinks.tsv
+# placed cells by class; the top's table adds the flat total
+$(LANE_MEASURE)/cells.tsv: $(LANE_BUILD)/final.def scripts/cell_classes.py
+	mkdir -p $(LANE_MEASURE)
+	python3 scripts/cell_classes.py --def $(LANE_BUILD)/final.def --level rce_lane --out $@
+
+$(TOP_MEASURE)/cells.tsv: $(TOP_BUILD)/final.def $(LANE_MEASURE)/cells.tsv scripts/cell_classes.py
+	mkdir -p $(TOP_MEASURE)
+	python3 scripts/cell_classes.py --def $(TOP_BUILD)/final.def --level osorno_rce \
+	  --partition $(LANE_MEASURE)/cells.tsv --copies $(words $(LANES)) --out $@
+
+measure-lane: $(LANE_MEASURE)/sinks.tsv $(LANE_MEASURE)/cells.tsv
 	cd scripts && python3 check_clock_tree.py $(LANE_MEASURE)/sinks.tsv --max-insertion $(LIMIT_PARTITION_INSERTION) \
 	  --max-skew $(LIMIT_PARTITION_SKEW) | tee $(LANE_MEASURE)/clock_tree.txt
 	cd scripts && python3 check_gate_arrivals.py $(LANE_MEASURE)/gates.tsv --max-spread $(LIMIT_GATE_SPREAD) \
@@ -334,7 +344,7 @@ $(TOP_MEASURE)/sinks.tsv: $(HIERARCHY_NETLISTS) $(TOP_BUILD)/final.spef $(LANE_B
 	  MEASURE_MACRO_PINS="*u_macro/rclk *u_macro/wclk"; \
 	$(PNR_EXE) -exit scripts/measure_clocks.tcl > $(TOP_BUILD)/measure.log 2>&1 || { tail -n 20 $(TOP_BUILD)/measure.log; exit 1; }
 
-measure-top: $(TOP_MEASURE)/sinks.tsv
+measure-top: $(TOP_MEASURE)/sinks.tsv $(TOP_MEASURE)/cells.tsv
 	cd scripts && python3 check_clock_tree.py $(TOP_MEASURE)/sinks.tsv --group lane \
 	  --max-insertion $(LIMIT_BLOCK_INSERTION) --max-skew $(LIMIT_LANE_SKEW) | tee $(TOP_MEASURE)/clock_tree_lanes.txt
 	cd scripts && python3 check_clock_tree.py $(TOP_MEASURE)/sinks.tsv --clocks 'aclk|rclk' \
@@ -433,6 +443,7 @@ check-scripts-bad:
 	  --partition rce_lane --max-width $(LIMIT_CHANNEL)
 	! python3 scripts/check_flat_timing.py $(CASES)/bad_flat_timing.txt
 	! python3 scripts/check_global_route.py $(CASES)/bad_global_route.log
+	! python3 scripts/cell_classes.py --def $(CASES)/bad_cells.def --level bad_cells --out $(ROOT)/build/bad_cells.tsv
 	cd scripts && ! python3 trunk_plan.py --top ../$(CASES)/bad_trunk/top --lane ../$(CASES)/bad_trunk/lane \
 	  --slow ../$(CASES)/bad_trunk/slow.tsv --fast ../$(CASES)/bad_trunk/fast.tsv --max-spread $(LIMIT_GATE_SPREAD) \
 	  --max-insertion $(LIMIT_BLOCK_INSERTION) --run bad-case --command "make check-scripts-bad" --out $(TRUNK_DIR)/bad_case

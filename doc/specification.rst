@@ -730,7 +730,8 @@ um strip along the north edge holds the ring node and the gate banks of
 ``aclk`` and ``rclk``. East of the lanes runs a column in which each lane's
 four SRAMs stand in a row, two mirrored pairs level with the upper half of
 the lane, with the lane's memory and crossing logic in the gaps around them.
-The RLS engine fills the column below the SRAM rows. Samples enter each lane
+The RLS engine is fenced into the column below the SRAM rows of bands 0 to 2.
+Samples enter each lane
 straight from the west edge, and the corrected samples and decisions pass
 the east column below the SRAM row of their band. Every lane sits in the
 same orientation, so one hardened layout serves all four.
@@ -852,8 +853,8 @@ The top's outline is the sum of its parts, which ``plan.tcl`` sets and
      - Rounded up to whole sites (3,714).
    * - north strip
      - 20.0
-     - Sized for the RLS engine and the ring node, with the ``aclk`` and
-       ``rclk`` gate banks. See below for where the engine went.
+     - The ring node with the ``aclk`` and ``rclk`` gate banks. It was
+       sized for the RLS engine too, which does not fit (see below).
    * - lane bands
      - 4 x (69.12 + 6.0)
      - Each lane with a channel to its south.
@@ -874,15 +875,41 @@ top's own logic does not size the block. The core less the macros leaves
 64,276.2 - 41,729.6 = 22,546.6 um2, and the top's 5,750.2 um2 of placed
 cells fill 25.5% of it (``signoff-6``).
 
-The placer did not keep the engine in the north strip. In the layout of
-commit d50298c 3,458 of the engine's 3,688 named cells stand in the east
-column, between the SRAM rows of bands 0 to 2 and close to the lanes'
-coefficient and capture pins, 122 in the channel south of ``u_lane0`` and
-only 108 in the strip. The strip holds the two banks and 135 of the ring
-node's 373 named cells, and the rest of the ring node stands in the east
-column of band 0. The column had room, and timing and routing met with the
-engine there, so we left it. A change that needs the column's space for the
-memory logic must fence the engine back into the strip.
+The engine's region
+-------------------
+
+The RLS engine is the top's largest part. Tracing the fan-in of its
+registers through the netlist gives 18,590 of the top's 21,077 synthesized
+cells, with 3,058 um2 after the scan swap. Its nets lead to the ring
+node (446 nets, the settings), to the four bridges (44 to 62 nets each, the
+captures and coefficient sets), and to little else. The north strip offers
+20 um x 200.6 um = 4,011 um2, which the ring node and the two gate banks
+share. The engine would fill about 80% of it and stretch 200 um from end to
+end, so the strip cannot hold it.
+
+The bridges stand in the column gap beside their lanes, one per band, and
+the ring node stands at the north end of the column. The engine therefore
+belongs in the east column, and towards its north end. In each band the
+column below the SRAM row is free (the register files take the upper 33.6
+um), so ``flow/osorno_rce/engine_region.tcl`` fences the engine into the
+column of bands 0 to 2. Each box runs from 2 um east of the lane to the east
+end of the SRAM row, and from the lane's bottom row to 1 um below the SRAMs.
+The gate bank of ``lclkN`` stands in the middle of band N's box, so each box
+is cut into the parts below and above the bank's rows. Band 0 thus gets the
+boxes x = 141.764 to 194.336 um, y = 232.740 to 249.480 um and 251.100 to
+267.030 um, and bands 1 and 2 the same 75.06 and 150.39 um lower. The six
+boxes hold 5,153 um2, so the engine starts at 59% of its region. Bridge 3
+is one band below the region, and its paths are crossings with a full cycle.
+
+The fence is inclusive: the engine's cells must stay inside, while repair
+and clock buffers and the memory logic may stand there too. It leaves the
+east gap to the east port buffers, and the column gap and the SRAM channel
+beside the register files to their hold buffers and the memory logic. With
+the fence, 3,635 of the engine's 3,688 named cells stand in the region (the
+rest are the clock gates of the ``aclk`` gate bank with their enable
+registers, and seven tie cells), against 2,273 in
+these boxes in release 1.0, where the placer spread the engine from band 0
+to band 2 around the SRAM rows and into the north strip (``top-place-2``).
 
 Macro placement
 ---------------

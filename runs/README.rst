@@ -322,6 +322,47 @@ core area is the area inside the core boundary, both in um2.
      - 0
      - 5,060 lane, about 5,752 top
      - 8,873 lane, 64,276 top
+   * - ``cells-1``
+     - both
+     - placed cells by class on the layouts of ``signoff-6``
+     - not timed
+     - not timed
+     - not timed
+     - as ``signoff-6``
+     - as ``signoff-6``
+     - 5,060 lane, 5,750 top
+     - 8,873 lane, 64,276 top
+   * - ``top-place-2``
+     - ``osorno_rce``
+     - global route, three trials; figures of the kept one (c)
+     - +31.0
+     - 0.0
+     - +10.1
+     - 0
+     - not routed
+     - 4,647
+     - 64,276
+   * - ``lane-place-3``
+     - ``rce_lane``
+     - global route, two trials, and trial a routed; not kept
+     - +22.2 (routed, trial a)
+     - 0.0
+     - +10.8
+     - 0
+     - 0
+     - 5,056 (global route)
+     - 8,873
+   * - ``top-route-3``
+     - ``osorno_rce``
+     - routed, with trial c of ``top-place-2``; sign-off's slack,
+       electrical and power groups pass
+     - +71.1
+     - 0.0
+     - +10.0
+     - 0
+     - 0
+     - 4,647
+     - 64,276
 
 Records, in order:
 
@@ -359,3 +400,15 @@ Commands are given in each; layout runs used 8 threads, sign-off runs 6 (lane)
 or 8 (top), except ``trunk-route-1``, whose layout runs used 3 threads and
 its partial sign-off runs 2. ``signoff.csv`` holds the figures of the
 recorded sign-off runs, as the sign-off command wrote them.
+* ``cells-1``: the placed cells of release 1.0 by class, with the cause of
+  each large class.
+* ``top-place-2`` and ``lane-place-3``: the rebuffering of both levels
+  judged at global route, and the engine's region; the lane's change was
+  not kept.
+* ``top-route-3``: the top routed with the changes of ``top-place-2``, with
+  sign-off's slack, electrical and power groups.
+
+Commands are given in each; layout runs used 8 threads (4 from
+``top-place-2`` on), sign-off runs 6 (lane) or 8 (top). ``signoff.csv``
+holds the figures of the recorded sign-off runs, as the sign-off command
+wrote them.

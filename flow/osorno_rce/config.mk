@@ -42,6 +42,10 @@ export POST_PDN_TCL = $(FLOW_DIR)/common/hooks/post_pdn.tcl
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Timing-driven placement weights nets and leaves the netlist alone. Its own
+# repair ran while the cells were still spread thin, and buffered thousands of
+# the engine's adder outputs that setup repair after the tree does not need.
+export GPL_KEEP_OVERFLOW      = 0
 export TNS_END_PERCENT        = 100
 # Every scan link needs a hold buffer, so the margin is kept to what flat
 # timing was seen to lose against a block alone.

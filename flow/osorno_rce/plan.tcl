@@ -5,10 +5,10 @@ set row_height   0.270
 set margin_x     1.080
 set margin_y     1.080
 
-# The north strip holds the ring node and the aclk and rclk gate banks; the
-# placer puts most of the engine in the east column below the SRAM rows. Each
-# lane band is the lane and a channel to its south, reserved for lclkN's run
-# east to the column.
+# The north strip holds the ring node and the aclk and rclk gate banks, and
+# the engine is fenced into the east column below the SRAM rows of bands 0 to
+# 2 (engine_region.tcl). Each lane band is the lane and a channel to its
+# south, reserved for lclkN's run east to the column.
 set north_strip  20.0
 set lane_channel 6.0
 
