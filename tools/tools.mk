@@ -35,7 +35,9 @@ define write_equivalence_job
 endef
 
 # place and route: the stock flow on laypnr, with its repair after detailed routing
-PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE) ROUTED_REPAIR_TCL=$(TOOLS_DIR)/routed_repair.tcl
+# and its own repair settings after the floorplan
+PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE) ROUTED_REPAIR_TCL=$(TOOLS_DIR)/routed_repair.tcl \
+  REPAIR_SETTINGS_TCL=$(TOOLS_DIR)/repair_settings.tcl
 
 tool-versions:
 	@$(SYNTH_EXE) --version 2>&1 | head -n 1
