@@ -123,7 +123,7 @@ $(BUILD)/die.mk: $(BUILD)/synth.v $(SIZE_SCRIPT) $(EXTRA_LEFS) $(if $(filter oso
 
 # placement through the stock flow; the tree and routing scripts have a stamp of their own
 ROUTE_FILES = flow/$(LEVEL)/route.mk $(addprefix flow/common/hooks/,pre_cts.tcl post_cts.tcl pre_global_route.tcl post_global_route.tcl \
-  post_detail_route.tcl) flow/common/clock_balance.tcl flow/common/reroute_violations.tcl \
+  post_detail_route.tcl) flow/common/clock_balance.tcl flow/common/scan_order.tcl flow/common/reroute_violations.tcl \
   flow/common/trunk_channels.tcl flow/common/trunk_rule.tcl tools/routed_repair.tcl \
   $(if $(filter osorno_rce,$(LEVEL)),$(LANE_GATES))
 PLACE_INPUTS = $(BUILD)/synth.v $(BUILD)/die.mk $(SDC) $(filter-out $(ROUTE_FILES) flow/common/write_views.tcl,$(sort $(wildcard \
@@ -306,8 +306,13 @@ HIERARCHY_SPEFS = $(TOP_BUILD)/final.spef $(foreach lane,$(LANES),u_lane$(lane)=
 HIERARCHY_NETLISTS = $(LANE_BUILD)/final.v $(TOP_BUILD)/final.v
 STD_LEFS = $(TECH_LEF) $(CELL_LEFS)
 
-.PHONY: measure measure-lane measure-top flat-timing check-scripts-bad
+.PHONY: measure measure-lane measure-top flat-timing check-scripts-bad hold-ends
 measure: measure-lane measure-top flat-timing
+
+# hold cells of each routed level by the pins their chains end at
+hold-ends:
+	python3 scripts/hold_ends.py $(LANE_BUILD)/final.def | tee $(LANE_BUILD)/hold_ends.txt
+	python3 scripts/hold_ends.py $(TOP_BUILD)/final.def | tee $(TOP_BUILD)/hold_ends.txt
 
 $(LANE_MEASURE)/sinks.tsv $(LANE_GATES) &: $(LANE_BUILD)/final.odb scripts/measure_clocks.tcl
 	export MEASURE_LIBS="$(slow_libs)" MEASURE_ODB=$(LANE_BUILD)/final.odb MEASURE_SPEFS=$(LANE_BUILD)/final.spef \
@@ -444,6 +449,8 @@ check-scripts-bad:
 	! python3 scripts/check_flat_timing.py $(CASES)/bad_flat_timing.txt
 	! python3 scripts/check_global_route.py $(CASES)/bad_global_route.log
 	! python3 scripts/cell_classes.py --def $(CASES)/bad_cells.def --level bad_cells --out $(ROOT)/build/bad_cells.tsv
+	! python3 scripts/hold_ends.py $(CASES)/bad_hold_ends.def
+	! python3 scripts/hold_ends.py $(CASES)/no_such_layout.def
 	cd scripts && ! python3 trunk_plan.py --top ../$(CASES)/bad_trunk/top --lane ../$(CASES)/bad_trunk/lane \
 	  --slow ../$(CASES)/bad_trunk/slow.tsv --fast ../$(CASES)/bad_trunk/fast.tsv --max-spread $(LIMIT_GATE_SPREAD) \
 	  --max-insertion $(LIMIT_BLOCK_INSERTION) --run bad-case --command "make check-scripts-bad" --out $(TRUNK_DIR)/bad_case

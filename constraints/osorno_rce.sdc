@@ -2,12 +2,19 @@
 
 # SIGNOFF_MODE picks func or shift. SDC_FREE_SCAN_ENABLE=1 leaves scan_en
 # untied in func so that the flow repairs hold on the chains.
+# SDC_PORT_HOLD_MARGIN (ps) lowers every minimum port delay in the flow alone,
+# so that hold repair keeps that margin on the port paths, where flat timing
+# loses against the block timed alone. Sign-off reads the minimum delays of 0.
 set sdc_mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set sdc_mode $::env(SIGNOFF_MODE)
 }
 set shift [expr {$sdc_mode eq "shift"}]
 set free_scan_enable [expr {!$shift && [info exists ::env(SDC_FREE_SCAN_ENABLE)] && $::env(SDC_FREE_SCAN_ENABLE)}]
+set min_port_delay 0
+if {[info exists ::env(SDC_PORT_HOLD_MARGIN)]} {
+  set min_port_delay [expr {-$::env(SDC_PORT_HOLD_MARGIN)}]
+}
 set lanes {0 1 2 3}
 
 # lclk0 to lclk3, one per lane
@@ -73,26 +80,26 @@ foreach lane $lanes {
   # west samples
   set west_inputs [get_ports "in${lane}_sample* in${lane}_valid"]
   set_input_delay {*}$mean_arrival(lclk$lane) -max [expr {$shift ? $shift_budget : 425}] $west_inputs
-  set_input_delay {*}$mean_arrival(lclk$lane) -min 0 $west_inputs
+  set_input_delay {*}$mean_arrival(lclk$lane) -min $min_port_delay $west_inputs
 
   # east corrected samples
   set east_outputs [get_ports "out${lane}_sample* out${lane}_valid"]
   set_output_delay {*}$mean_arrival(lclk$lane) -max [expr {$shift ? $shift_budget : 470}] $east_outputs
-  set_output_delay {*}$mean_arrival(lclk$lane) -min 0 $east_outputs
+  set_output_delay {*}$mean_arrival(lclk$lane) -min $min_port_delay $east_outputs
 
   # east tentative and final decisions
   set decision_inputs [get_ports "tent${lane}_dec* tent${lane}_valid final${lane}_dec* final${lane}_valid"]
   set_input_delay {*}$mean_arrival(lclk$lane) -max [expr {$shift ? $shift_budget : 375}] $decision_inputs
-  set_input_delay {*}$mean_arrival(lclk$lane) -min 0 $decision_inputs
+  set_input_delay {*}$mean_arrival(lclk$lane) -min $min_port_delay $decision_inputs
 }
 
 # register ring
 set ring_inputs [get_ports ring_in*]
 set_input_delay {*}$mean_arrival(rclk) -max [expr {$shift ? $shift_budget : 4000}] $ring_inputs
-set_input_delay {*}$mean_arrival(rclk) -min 0 $ring_inputs
+set_input_delay {*}$mean_arrival(rclk) -min $min_port_delay $ring_inputs
 set ring_outputs [get_ports ring_out*]
 set_output_delay {*}$mean_arrival(rclk) -max [expr {$shift ? $shift_budget : 4000}] $ring_outputs
-set_output_delay {*}$mean_arrival(rclk) -min 0 $ring_outputs
+set_output_delay {*}$mean_arrival(rclk) -min $min_port_delay $ring_outputs
 
 # scan chains
 # Chains 0 to 3 are the lane regions of the top, 4 and 5 aclk and 6 rclk. Lane N
@@ -105,9 +112,9 @@ foreach lane $lanes {
 set chain 0
 foreach clock $chain_clocks {
   set_input_delay {*}$mean_arrival($clock) -max [expr {0.4 * $sdc_period($clock)}] [get_ports "scan_in\[$chain\]"]
-  set_input_delay {*}$mean_arrival($clock) -min 0 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$mean_arrival($clock) -min $min_port_delay [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$mean_arrival($clock) -max [expr {0.4 * $sdc_period($clock)}] [get_ports "scan_out\[$chain\]"]
-  set_output_delay {*}$mean_arrival($clock) -min 0 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$mean_arrival($clock) -min $min_port_delay [get_ports "scan_out\[$chain\]"]
   incr chain
 }
 
@@ -116,7 +123,7 @@ if {$free_scan_enable} {
   # times it like a scan input against every clock.
   foreach clock [lsort [array names sdc_period]] {
     set_input_delay {*}$mean_arrival($clock) -max [expr {0.4 * $sdc_period($clock)}] -add_delay [get_ports scan_en]
-    set_input_delay {*}$mean_arrival($clock) -min 0 -add_delay [get_ports scan_en]
+    set_input_delay {*}$mean_arrival($clock) -min $min_port_delay -add_delay [get_ports scan_en]
   }
 }
 

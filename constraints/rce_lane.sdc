@@ -3,6 +3,9 @@
 # SIGNOFF_MODE picks func or shift. SDC_WITHOUT_DRIVERS=1 leaves out the
 # driving cells for writing the lane's timing views, and SDC_FREE_SCAN_ENABLE=1
 # leaves scan_en untied in func so that the flow repairs hold on the chains.
+# SDC_PORT_HOLD_MARGIN (ps) lowers every minimum port delay in the flow alone,
+# so that hold repair keeps that margin on the port paths, where flat timing
+# loses against the block timed alone. Sign-off reads the minimum delays of 0.
 set sdc_mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set sdc_mode $::env(SIGNOFF_MODE)
@@ -10,6 +13,10 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 set shift [expr {$sdc_mode eq "shift"}]
 set with_drivers [expr {![info exists ::env(SDC_WITHOUT_DRIVERS)] || !$::env(SDC_WITHOUT_DRIVERS)}]
 set free_scan_enable [expr {!$shift && [info exists ::env(SDC_FREE_SCAN_ENABLE)] && $::env(SDC_FREE_SCAN_ENABLE)}]
+set min_port_delay 0
+if {[info exists ::env(SDC_PORT_HOLD_MARGIN)]} {
+  set min_port_delay [expr {-$::env(SDC_PORT_HOLD_MARGIN)}]
+}
 
 # lclk
 set lclk_period [expr {$shift ? 10000 : 941}]
@@ -64,7 +71,7 @@ set shift_budget 4500
 # wire to the lane.
 set west_inputs [get_ports {in_sample* in_valid}]
 set_input_delay {*}$lane_clock -max [expr {$shift ? $shift_budget : 450}] $west_inputs
-set_input_delay {*}$lane_clock -min 0 $west_inputs
+set_input_delay {*}$lane_clock -min $min_port_delay $west_inputs
 
 # east corrected samples and tentative decisions
 # We add 60 ps to the block's 470 ps and 375 ps for the port buffer and the
@@ -73,10 +80,10 @@ set_input_delay {*}$lane_clock -min 0 $west_inputs
 # (run boundary-1); the lane's own slack covers the difference.
 set east_outputs [get_ports {out_sample* out_valid}]
 set_output_delay {*}$lane_clock -max [expr {$shift ? $shift_budget : 530}] $east_outputs
-set_output_delay {*}$lane_clock -min 0 $east_outputs
+set_output_delay {*}$lane_clock -min $min_port_delay $east_outputs
 set tentative_inputs [get_ports {tent_dec* tent_valid}]
 set_input_delay {*}$lane_clock -max [expr {$shift ? $shift_budget : 435}] $tentative_inputs
-set_input_delay {*}$lane_clock -min 0 $tentative_inputs
+set_input_delay {*}$lane_clock -min $min_port_delay $tentative_inputs
 
 # SRAM read data
 # The register file's clock to output is 218 ps typical, or 240 ps with its 10%
@@ -84,7 +91,7 @@ set_input_delay {*}$lane_clock -min 0 $tentative_inputs
 # the lane keeps the other 611 ps of the cycle.
 set read_inputs [get_ports mem_rdata*]
 set_input_delay {*}$lane_clock -max [expr {$shift ? $shift_budget : 300}] $read_inputs
-set_input_delay {*}$lane_clock -min 0 $read_inputs
+set_input_delay {*}$lane_clock -min $min_port_delay $read_inputs
 
 # read offsets and captures to the top
 # The top gets about half the cycle. It subtracts each offset from the write
@@ -92,7 +99,7 @@ set_input_delay {*}$lane_clock -min 0 $read_inputs
 # under a bound of one lane period that counts the lane's clock tree too.
 set top_outputs [get_ports {mem_offset* cap_data* cap_toggle}]
 set_output_delay {*}$lane_clock -max [expr {$shift ? $shift_budget : 450}] $top_outputs
-set_output_delay {*}$lane_clock -min 0 $top_outputs
+set_output_delay {*}$lane_clock -min $min_port_delay $top_outputs
 
 # coefficients and fill clear from the top
 # The engine holds coef_data and coef_tag for at least 8 lane cycles around
@@ -100,37 +107,37 @@ set_output_delay {*}$lane_clock -min 0 $top_outputs
 # keeps the coefficient registers beside the east edge.
 set top_inputs [get_ports {coef_data* coef_tag* coef_load fill_clear}]
 set_input_delay {*}$lane_clock -max [expr {$shift ? $shift_budget : 450}] $top_inputs
-set_input_delay {*}$lane_clock -min 0 $top_inputs
+set_input_delay {*}$lane_clock -min $min_port_delay $top_inputs
 
 # register ring
 set ring_inputs [get_ports ring_in*]
 set_input_delay {*}$ring_clock -max [expr {$shift ? $shift_budget : 4000}] $ring_inputs
-set_input_delay {*}$ring_clock -min 0 $ring_inputs
+set_input_delay {*}$ring_clock -min $min_port_delay $ring_inputs
 set ring_outputs [get_ports ring_out*]
 set_output_delay {*}$ring_clock -max [expr {$shift ? $shift_budget : 4000}] $ring_outputs
-set_output_delay {*}$ring_clock -min 0 $ring_outputs
+set_output_delay {*}$ring_clock -min $min_port_delay $ring_outputs
 
 # scan chains 0 to 3 on lclk, chain 4 on rclk
 # Every mode gives them 60% of the chain's clock period, the top's 40% plus its
 # route from the north edge down to the lane.
 set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$lane_clock -max [expr {0.6 * $lclk_period}] $scan_inputs
-set_input_delay {*}$lane_clock -min 0 $scan_inputs
+set_input_delay {*}$lane_clock -min $min_port_delay $scan_inputs
 set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$lane_clock -max [expr {0.6 * $lclk_period}] $scan_outputs
-set_output_delay {*}$lane_clock -min 0 $scan_outputs
+set_output_delay {*}$lane_clock -min $min_port_delay $scan_outputs
 set_input_delay {*}$ring_clock -max [expr {0.6 * $rclk_period}] [get_ports {scan_in[4]}]
-set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[4]}]
+set_input_delay {*}$ring_clock -min $min_port_delay [get_ports {scan_in[4]}]
 set_output_delay {*}$ring_clock -max [expr {0.6 * $rclk_period}] [get_ports {scan_out[4]}]
-set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[4]}]
+set_output_delay {*}$ring_clock -min $min_port_delay [get_ports {scan_out[4]}]
 
 if {$free_scan_enable} {
   # The flow leaves scan_en free so that the shift paths get hold repair, and
   # times it like a scan input against both clocks.
   set_input_delay {*}$lane_clock -max [expr {0.6 * $lclk_period}] [get_ports scan_en]
-  set_input_delay {*}$lane_clock -min 0 [get_ports scan_en]
+  set_input_delay {*}$lane_clock -min $min_port_delay [get_ports scan_en]
   set_input_delay {*}$ring_clock -max [expr {0.6 * $rclk_period}] -add_delay [get_ports scan_en]
-  set_input_delay {*}$ring_clock -min 0 -add_delay [get_ports scan_en]
+  set_input_delay {*}$ring_clock -min $min_port_delay -add_delay [get_ports scan_en]
 }
 
 # bound on crossings and asynchronous inputs

@@ -179,6 +179,18 @@ into the top's address registers (+53.3 ps). Resets and clock crossings
 carry a delay bound of one lane period (941 ps) and no hold check, since
 each passes a two-stage synchronizer or is held behind one.
 
+From release 1.1 on, the layout flow repairs hold with 10 ps beyond the
+constraints on the port paths alone, which is what the block alone was seen
+to lose against flat timing at the ports (``flat-hold-1``). The flow lowers
+each minimum port delay to -10 ps for that, and the constraints that are
+handed off keep the minimum delays of 0. Every lane input is repaired the
+same way inside the lane, so the top's paths into the lanes' pins carry the
+10 ps too. Paths inside a level are repaired to the constraints, with
+their 10 ps of hold uncertainty. On the layouts of ``hold-4`` the
+final-decision inputs read +12.3 ps at FF flat, and the worst flat hold
+paths lie inside the block: a scan link of ``u_mem0`` (+5.0 ps) and the
+write data into a register file (+6.1 ps).
+
 Pins
 ====
 
@@ -332,6 +344,16 @@ shifted in.
      - ``rclk``
      - 344
      - as shifted in
+
+Each chain runs through one clock region (the flops behind one regional
+gate, or the clock's ungated flops) after the other. Inside a region the
+flops follow the clock arrival of the built tree from the latest to the
+earliest, so that no link captures later than it launches. Where a chain
+steps into a region that is clocked more than 5 ps later, a lockup latch
+(``scan_lockup_*``, DLLx1, open while the clock is low) on the launching
+flop's clock passes the bit on half a cycle later. The latches add no bit
+to a chain, so the lengths above hold. From ``hold-4`` on the lane has 21
+latches and the top 33.
 
 In shift, ``scan_en`` is 1 and every clock runs at 100 MHz (10 ns). The
 enable also forces every regional clock gate on through its test enable,

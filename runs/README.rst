@@ -362,6 +362,46 @@ core area is the area inside the core boundary, both in um2.
      - 0
      - 0
      - 4,647
+   * - ``hold-1``
+     - ``rce_lane``
+     - GDS, twice; sign-off slack, electrical (and drc on the first)
+     - +46.2 and +47.4 (sign-off)
+     - 0.0
+     - +7.6 and +5.4 (sign-off)
+     - 0
+     - 0
+     - not read
+     - 8,873
+   * - ``hold-2``
+     - ``rce_lane``
+     - GDS; sign-off slack, electrical, structure, drc; scan flush
+     - +44.7 (sign-off)
+     - 0.0
+     - +6.4 (sign-off)
+     - 0
+     - 0
+     - not read
+     - 8,873
+   * - ``hold-3``
+     - ``rce_lane``
+     - GDS, twice; sign-off slack, electrical, structure, drc and logic checks
+     - +39.3 and +21.1 (sign-off)
+     - 0.0
+     - +6.4 and +5.1 (sign-off)
+     - 0
+     - 0
+     - 4,929 (second run)
+     - 8,873
+   * - ``hold-4``
+     - ``osorno_rce``
+     - GDS, twice; sign-off slack, electrical, structure, crossings; flat
+       timing; scan flush
+     - +51.4 (sign-off); +14.9 flat
+     - 0.0
+     - +2.8 (sign-off); +5.0 flat
+     - 0
+     - 0
+     - not read
      - 64,276
 
 Records, in order:
@@ -412,3 +452,11 @@ Commands are given in each; layout runs used 8 threads (4 from
 ``top-place-2`` on), sign-off runs 6 (lane) or 8 (top). ``signoff.csv``
 holds the figures of the recorded sign-off runs, as the sign-off command
 wrote them.
+* ``hold-1`` to ``hold-4``: the hold margin kept on the port paths alone,
+  the scan chains ordered on the clock tree with lockup latches, the kit's
+  delay cells freed for the tree stage's hold repair, and all three at the
+  top.
+
+Commands are given in each; layout runs used 8 threads (4 from ``hold-1``
+on), sign-off runs 6 (lane) or 8 (top). ``signoff.csv`` holds the figures of the recorded sign-off runs,
+as the sign-off command wrote them.

@@ -7,11 +7,13 @@ the net feeding the nearest leaf buffer of its memory gate's tree. The SRAM
 then arrives with its launch registers or a little after them (4 to 24 ps
 at SS, up to 15 ps at FF), while its inputs need 50 ps of hold. Hold repair
 put 892 hold cells on 796 SRAM inputs. We traced every ``hold*`` cell of the
-top's ``final.v`` through buffers to the pins it ends at with
-``scripts/hold_ends.py``. It reports cells by end class. On the ``final.v`` of ``signoff-6`` it
-finds 6,970 hold cells in all, as issue 12 counts them, but 892 rather than
-the issue's 469 at register-file inputs: a cell counts here when any chain
-through it ends at an SRAM pin.
+top's ``final.v`` through buffers to the pins it ends at, with a netlist
+trace that ``scripts/hold_ends.py`` (which reads the routed DEF) has since
+replaced. On the ``final.v`` of ``signoff-6`` the trace found 6,970 hold
+cells in all, as issue 12 counts them, but 892 rather than the issue's 469
+at register-file inputs: a cell counts here when any chain through it ends
+at an SRAM pin. The DEF version reads 879 at register-file pins and 16
+mixed on the same layout, and 176 and 2 on this run's second layout.
 
 The specification's clock plan now derives a lead of the SRAM clock on its
 gate's registers (60 ps at SS, about 25 ps at FF), and ``post_cts.tcl``
@@ -145,9 +147,8 @@ branch, a buffer at the end of a long wire driving 50 fF, about 45 ps, so
 the lead stops at 11 to 24 ps at FF against the 25 ps that the derivation
 asks for. Flat setup at SS fell from +29.8 to +22.0 ps.
 
-``scripts/hold_ends.py`` exits with an error on a netlist without hold
-cells (the top's ``synth.v``: ``hold_ends: no cell named hold* in
-osorno_rce``) and on a missing file.
+The netlist trace exited with an error on a netlist without hold cells
+and on a missing file.
 
 The second layout routed with 0 violations and 3 overflowing gcell edges at
 global route (2 in release 1.0). The top's own cell area fell from 5,750 to

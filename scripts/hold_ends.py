@@ -1,96 +1,115 @@
-"""Hold cells of a routed netlist, counted by the pin that each chain ends at."""
+#!/usr/bin/env python3
+"""Count a routed DEF's hold cells by the pins that their chains end at."""
 
 import argparse
 import re
 import sys
 from collections import Counter, defaultdict
 
-parser = argparse.ArgumentParser()
-parser.add_argument("netlist")
-parser.add_argument("--top", required=True)
-parser.add_argument("--prefix", default="hold", help="instance name prefix of the hold cells")
-parser.add_argument("--list", action="store_true", help="print each hold cell with its end pins")
-arguments = parser.parse_args()
-
-text = open(arguments.netlist).read()
-start = text.find(f"module {arguments.top}")
-if start < 0:
-    sys.exit(f"hold_ends: module {arguments.top} not found in {arguments.netlist}")
-body = text[start:text.find("endmodule", start)]
-
-name = r"(?:\\\S+\s|[A-Za-z_][\w$]*)"
-statement = re.compile(rf"^\s*([A-Za-z_]\w*)\s+({name})\s*\((.*?)\);", re.M | re.S)
-connection = re.compile(r"\.(\w+)\s*\(((?:[^()]|\\\S+\s)*)\)")
-net_token = re.compile(r"\\\S+\s|[A-Za-z_][\w$]*(?:\[\d+\])?")
-
-masters = {}
-pins_of_net = defaultdict(list)
-output_of = {}
-for match in statement.finditer(body):
-    master, instance, ports = match.group(1), match.group(2).strip(), match.group(3)
-    if master in ("module", "input", "output", "wire", "assign", "inout"):
-        continue
-    masters[instance] = master
-    for pin, expression in connection.findall(ports):
-        tokens = net_token.findall(expression)
-        for index, token in enumerate(tokens):
-            net = token.strip()
-            bit = f"{pin}[{len(tokens) - 1 - index}]" if expression.strip().startswith("{") else pin
-            pins_of_net[net].append((instance, bit))
-            if pin in ("Y", "Q", "QN") and not master.startswith("fakeregfile"):
-                output_of[(instance, pin)] = net
-
-holds = sorted(instance for instance in masters if instance.startswith(arguments.prefix))
-if not holds:
-    sys.exit(f"hold_ends: no cell named {arguments.prefix}* in {arguments.top}")
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
 
-def buffer(instance):
-    return re.match(r"(BUF|HB)", masters.get(instance, "")) is not None
+def read_def(path):
+    masters = {}
+    loads = defaultdict(list)
+    output_net = {}
+    section = None
+    net = None
+    header = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                section = "components"
+            elif line.startswith("NETS"):
+                section = "nets"
+            elif line.startswith("END "):
+                section = None
+            elif section == "components":
+                match = COMPONENT.match(line)
+                if match:
+                    masters[match.group(1).replace("\\", "")] = match.group(2)
+            elif section == "nets":
+                # connections stand ahead of the net's first "+", routes after it
+                if line.lstrip().startswith("- "):
+                    net = line.split()[1]
+                    header = True
+                if net is None:
+                    continue
+                text = line
+                if header and "+" in line:
+                    text = line[:line.index("+")]
+                    header = False
+                elif not header:
+                    text = ""
+                for instance, pin in CONNECTION.findall(text):
+                    instance = instance.replace("\\", "")
+                    if pin == "Y":
+                        output_net[instance] = net
+                    else:
+                        loads[net].append((instance, pin))
+                if line.rstrip().endswith(";"):
+                    net = None
+    return masters, loads, output_net
 
 
-def ends(instance):
-    found, queue, seen = [], [instance], set()
-    while queue:
-        cell = queue.pop()
-        if cell in seen:
-            continue
-        seen.add(cell)
-        net = output_of.get((cell, "Y"))
-        if net is None:
-            continue
-        for load, pin in pins_of_net[net]:
-            if load == cell:
-                continue
-            if buffer(load) and (load, "Y") in output_of:
-                queue.append(load)
+def end_class(instance, pin, masters):
+    if instance == "PIN":
+        return "port"
+    if "_ASAP7_" not in masters.get(instance, "_ASAP7_"):
+        return "macro"
+    if pin == "SI":
+        return "SI"
+    if pin == "D":
+        return "D"
+    return "other"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    args = parser.parse_args()
+
+    try:
+        masters, loads, output_net = read_def(args.def_file)
+    except OSError as error:
+        sys.exit(f"FAIL: {error}")
+    holds = [name for name in masters if name.startswith("hold")]
+    if not masters:
+        sys.exit(f"FAIL: no components in {args.def_file}")
+    missing = [name for name in holds if name not in output_net]
+    if missing:
+        sys.exit(f"FAIL: {len(missing)} hold cells drive nothing, such as {missing[0]}")
+
+    ends = {}
+
+    def ends_of(name, depth=0):
+        if name in ends:
+            return ends[name]
+        found = set()
+        for instance, pin in loads[output_net[name]]:
+            # through the hold cells after it and through port buffers
+            passing = instance.startswith("hold") or masters.get(instance, "").startswith("BUF")
+            if passing and pin == "A" and instance in output_net and depth < 200:
+                found |= ends_of(instance, depth + 1)
             else:
-                found.append((load, pin))
-    return found
+                found.add(end_class(instance, pin, masters))
+        ends[name] = found
+        return found
+
+    counts = Counter()
+    for name in holds:
+        found = ends_of(name)
+        counts[found.pop() if len(found) == 1 else "mixed" if found else "none"] += 1
+
+    print(f"hold cells {len(holds)}")
+    for kind in ("SI", "D", "macro", "port", "other", "mixed", "none"):
+        # mixed: one cell serves ends of more than one kind
+        print(f"  {kind:6s} {counts[kind]}")
+    masters_used = Counter(masters[name] for name in holds)
+    for master, count in sorted(masters_used.items()):
+        print(f"  {master} {count}")
 
 
-def kind(instance, pin):
-    master = masters.get(instance, "")
-    if master.startswith("fakeregfile"):
-        return "register file"
-    if master == "rce_lane":
-        return "lane pin"
-    if re.match(r"(DFF|SDF|DHL|DLL)", master):
-        return "register SI" if pin == "SI" else "register D"
-    if master.startswith("ICG"):
-        return "clock gate"
-    return "logic"
-
-
-classes = Counter()
-for hold in holds:
-    found = ends(hold)
-    kinds = sorted({kind(*end) for end in found}) or ["port"]
-    classes[" + ".join(kinds)] += 1
-    if arguments.list:
-        print(hold, " ".join(f"{load}/{pin}" for load, pin in found) or "(port)")
-
-print(f"{'end pins':32} {'hold cells':>10}")
-for label, count in classes.most_common():
-    print(f"{label:32} {count:10d}")
-print(f"{'total':32} {len(holds):10d}")
+if __name__ == "__main__":
+    main()

@@ -119,3 +119,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the RTL only declares the scan ports, and the scan flops are swapped in and stitched after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (DLLx1, open while the clock is low) where a scan chain steps into a clock region that is clocked later"

@@ -70,12 +70,14 @@ scan-flush-top: test-netlists
 
 # Chain 2 of the lane, cut at its 100th flop, must fail the trace and, against
 # the intact netlist's chain lengths, the flush. A small netlist with a chain
-# across two clocks, a chain ending on a synchronizer's first stage and a clock
-# gate without scan_en must fail the trace on each count.
+# across two clocks, a chain ending on a synchronizer's first stage, a lockup
+# latch on another clock and a clock gate without scan_en must fail the trace
+# on each count.
 SCAN_BAD = $(TESTS_BUILD)/scan-bad
 scan-flush-bad: test-netlists
-	! { $(call scan_trace,$(SCAN_BAD)/rules,bad_chains,$(SCAN_DIR)/cases/bad_chains.v,clk_a:0 clk_b:1); }
+	! { $(call scan_trace,$(SCAN_BAD)/rules,bad_chains,$(SCAN_DIR)/cases/bad_chains.v,clk_a:0 clk_b:1 clk_a:2); }
 	grep -q 'chain 0 mixes clocks' $(SCAN_BAD)/rules/chains.tsv
+	grep -q 'chain 2 mixes clocks' $(SCAN_BAD)/rules/chains.tsv
 	grep -q "chain 1 ends on a synchronizer's first stage" $(SCAN_BAD)/rules/chains.tsv
 	grep -q 'has no scan_en on its test enable' $(SCAN_BAD)/rules/chains.tsv
 	python3 $(SCAN_DIR)/rewire_flop.py --netlist $(LANE_NETLIST) --cells $(CELL_MODELS) --top rce_lane \

@@ -25,6 +25,31 @@ proc clock_source {net} {
   return {}
 }
 
+# region of a clock pin: the gate or leaf root above it, or its clock port
+proc clock_region {net} {
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] || [string match clock_leaf_root_* [$inst getName]]} {
+      return [$inst getName]
+    }
+    if {![regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      return {}
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+
 proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]

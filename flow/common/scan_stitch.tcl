@@ -1,4 +1,4 @@
-# Scan chains by location, after the first global placement
+# Scan chains by clock region and location, after the first global placement
 #
 # SCAN_CHAINS maps each clock port to its chain numbers, such as
 # "lclk:0,1,2,3 rclk:4". Chain k runs from port scan_in[k] to scan_out[k].
@@ -39,16 +39,17 @@ proc split_groups {insts count} {
 
 # Down the west half and back up the east half, in serpentine bands of eight
 # rows, so that both ends of a chain lie at the north, where the scan ports are.
-proc chain_order {insts band} {
+# Each point is {name x y}.
+proc serpentine {points band} {
   set xs {}
-  foreach inst $insts {
-    lappend xs [lindex [center $inst] 0]
+  foreach point $points {
+    lappend xs [lindex $point 1]
   }
   set middle [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
   set halves [dict create west {} east {}]
-  foreach inst $insts {
-    lassign [center $inst] x y
-    dict lappend halves [expr {$x < $middle ? "west" : "east"}] [list $inst $x [expr {$y / $band}]]
+  foreach point $points {
+    lassign $point name x y
+    dict lappend halves [expr {$x < $middle ? "west" : "east"}] [list $name $x [expr {$y / $band}]]
   }
   set order {}
   foreach half {west east} direction {-decreasing -increasing} {
@@ -67,6 +68,36 @@ proc chain_order {insts band} {
       }
       set reverse [expr {!$reverse}]
     }
+  }
+  return $order
+}
+
+# One clock region after the other, so that a chain crosses between regions
+# as seldom as its share of the domain allows. The tree hook orders each
+# region again once the clock arrivals are known.
+proc region_order {insts band} {
+  set regions [dict create]
+  foreach inst $insts {
+    dict lappend regions [clock_region [[$inst findITerm CLK] getNet]] $inst
+  }
+  set centers {}
+  dict for {region members} $regions {
+    set x 0
+    set y 0
+    foreach inst $members {
+      lassign [center $inst] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+    }
+    lappend centers [list $region [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+  }
+  set order {}
+  foreach region [serpentine $centers $band] {
+    set points {}
+    foreach inst [dict get $regions $region] {
+      lappend points [list $inst {*}[center $inst]]
+    }
+    lappend order {*}[serpentine $points $band]
   }
   return $order
 }
@@ -141,7 +172,7 @@ foreach entry $::env(SCAN_CHAINS) {
   dict unset domains $clock
 
   foreach number $numbers group $groups {
-    set order [chain_order $group $band]
+    set order [region_order $group $band]
 
     # A synchronizer's first stage must not drive the scan output.
     set last [expr {[llength $order] - 1}]

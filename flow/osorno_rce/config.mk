@@ -28,6 +28,9 @@ export IO_PLACER_H        = $(PIN_LAYERS_H)
 export IO_PLACER_V        = $(PIN_LAYERS_V)
 export SCAN_ENABLE_PORT   = scan_en
 export SCAN_CHAINS        = lclk0:0 lclk1:1 lclk2:2 lclk3:3 aclk:4,5 rclk:6
+# lockup latch where a chain steps into a region clocked over 5 ps later
+export SCAN_LOCKUP_CELL   = DLLx1_ASAP7_75t_L
+export SCAN_LOCKUP_SKEW   = 5
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
 export MACRO_PLACE_HALO   = 1 1
@@ -47,9 +50,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # the engine's adder outputs that setup repair after the tree does not need.
 export GPL_KEEP_OVERFLOW      = 0
 export TNS_END_PERCENT        = 100
-# Every scan link needs a hold buffer, so the margin is kept to what flat
-# timing was seen to lose against a block alone.
-export HOLD_SLACK_MARGIN      = 10
+# Hold is repaired to the constraints' own uncertainty inside the block. The
+# port paths keep 10 ps more, what flat timing was seen to lose against the
+# block alone, through their minimum delays (constraints, flow only).
+export HOLD_SLACK_MARGIN      = 0
+export SDC_PORT_HOLD_MARGIN   = 10
+export HOLD_DELAY_CELLS       = */HB3xp67_ASAP7* */HB4xp67_ASAP7*
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/common/hooks/post_global_place.tcl
 export POST_RESIZE_TCL        = $(FLOW_DIR)/common/hooks/post_resize.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/common/hooks/post_detail_place.tcl

@@ -26,6 +26,9 @@ export IO_PLACER_H        = $(PIN_LAYERS_H)
 export IO_PLACER_V        = $(PIN_LAYERS_V)
 export SCAN_ENABLE_PORT   = scan_en
 export SCAN_CHAINS        = lclk:0,1,2,3 rclk:4
+# lockup latch where a chain steps into a region clocked over 5 ps later
+export SCAN_LOCKUP_CELL   = DLLx1_ASAP7_75t_L
+export SCAN_LOCKUP_SKEW   = 5
 export CLOCK_GATE_PATTERN = *u_cg_*
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M6
@@ -39,9 +42,12 @@ export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
-# Every scan link needs a hold buffer, so the margin is kept to what flat
-# timing was seen to lose against a block alone.
-export HOLD_SLACK_MARGIN      = 10
+# Hold is repaired to the constraints' own uncertainty inside the block. The
+# port paths keep 10 ps more, what flat timing was seen to lose against the
+# block alone, through their minimum delays (constraints, flow only).
+export HOLD_SLACK_MARGIN      = 0
+export SDC_PORT_HOLD_MARGIN   = 10
+export HOLD_DELAY_CELLS       = */HB3xp67_ASAP7* */HB4xp67_ASAP7*
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/common/hooks/post_global_place.tcl
 export POST_RESIZE_TCL        = $(FLOW_DIR)/common/hooks/post_resize.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/common/hooks/post_detail_place.tcl

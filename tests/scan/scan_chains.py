@@ -8,6 +8,7 @@ import sys
 import netlist
 
 PASSING = re.compile(r"^(BUF|INV|HB)")
+LOCKUP = re.compile(r"^DLL")
 SYNC_FIRST_STAGE = re.compile(r"sync\w*\.stage1\b")
 
 
@@ -17,7 +18,7 @@ def is_scan_flop(design, instance):
 
 def is_flop(design, instance):
     cell = design.cells.get(instance, "")
-    return "CLK" in design.directions.get(cell, {}) and not cell.startswith("ICG")
+    return "CLK" in design.directions.get(cell, {}) and not cell.startswith("ICG") and not LOCKUP.match(cell)
 
 
 class Level:
@@ -38,9 +39,10 @@ class Level:
         return self.cache[cell]
 
     def through_buffers(self, net):
-        """Loads behind a net, through buffers and inverters, with their inversions."""
+        """Loads behind a net, through buffers, inverters and lockup latches, with their inversions."""
         design = self.design
         found = []
+        self.lockups = []
         stack = [(net, 0)]
         seen = set()
         while stack:
@@ -54,6 +56,11 @@ class Level:
                     output = design.pins.get((instance, "Y"))
                     if output:
                         stack.append((output, inversions + cell.startswith("INV")))
+                elif LOCKUP.match(cell) and pin == "D":
+                    self.lockups.append(instance)
+                    output = design.pins.get((instance, "Q"))
+                    if output:
+                        stack.append((output, inversions))
                 else:
                     found.append((instance, pin, inversions))
         return found
@@ -146,6 +153,9 @@ class Level:
                     break
                 instance, pin, link_inversions = sinks[0]
                 inversions += link_inversions
+                # a lockup latch counts no place but must share the chain's clock
+                for latch in self.lockups:
+                    members.append((latch, self.clock_of_pin(latch, "CLK"), 0, ""))
                 if instance == "<port>":
                     end = pin
                     break

@@ -171,9 +171,20 @@ estimate_parasitics -placement
 # The constraints' free scan enable would time scan_en against rclk into lclk
 # flops under the one-period crossing bound, which no layout meets.
 set ::clock_tree_built 1
+uplevel #0 [list source $::env(CLOCK_SDC)]
+source $::env(FLOW_DIR)/common/scan_order.tcl
+
+# The kit's delay cells are freed for this hold repair alone, so that setup
+# repair and the tree never pick them.
 set ::env(SIGNOFF_MODE) shift
 uplevel #0 [list source $::env(CLOCK_SDC)]
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+  set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
 set ::env(SIGNOFF_MODE) func
 uplevel #0 [list source $::env(CLOCK_SDC)]
 
