@@ -35,9 +35,13 @@ define write_equivalence_job
 endef
 
 # place and route: the stock flow on laypnr, with its repair after detailed routing
-# and its own repair settings after the floorplan
+# and its own repair settings after the floorplan. laypnr's guide says that
+# repair_timing pads ends that meet hold narrowly at a margin of 0 and that a
+# margin just under 0 stops it. On the lane it changed two cells of 2,470 (run
+# hold-1), and the tree stage still ends about 4 ps past the constraints on the
+# port paths.
 PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE) ROUTED_REPAIR_TCL=$(TOOLS_DIR)/routed_repair.tcl \
-  REPAIR_SETTINGS_TCL=$(TOOLS_DIR)/repair_settings.tcl
+  REPAIR_SETTINGS_TCL=$(TOOLS_DIR)/repair_settings.tcl HOLD_SLACK_MARGIN=-0.01
 
 tool-versions:
 	@$(SYNTH_EXE) --version 2>&1 | head -n 1
