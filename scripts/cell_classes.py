@@ -12,6 +12,7 @@ CLASSES = [
     ("repair", "slew, capacitance and wire length repair", r"(load_slew|max_cap|max_length|wire)\d+"),
     ("ports", "port buffers", r"(input|output)\d+|scan_out_buffer_\d+"),
     ("clock", "clock tree", r"clkbuf_\w+|clock_(delay|leaf_root|macro_buffer)_\w+"),
+    ("lockups", "scan lockup latches", r"scan_lockup_\d+_\d+"),
 ]
 SYNTHESIZED = re.compile(r"_\d+_|.*[.$].*")
 TIE_MASTER = re.compile(r"TIE(HI|LO)x\w+")
