@@ -7,7 +7,7 @@ import sys
 
 import netlist
 
-PASSING = re.compile(r"^(BUF|INV|HB)")
+PASSING = re.compile(r"^(BUF|INV|CKINV|HB)")
 LOCKUP = re.compile(r"^DLL")
 SYNC_FIRST_STAGE = re.compile(r"sync\w*\.stage1\b")
 
@@ -55,7 +55,7 @@ class Level:
                 if instance != "<port>" and PASSING.match(cell):
                     output = design.pins.get((instance, "Y"))
                     if output:
-                        stack.append((output, inversions + cell.startswith("INV")))
+                        stack.append((output, inversions + cell.startswith(("INV", "CKINV"))))
                 elif LOCKUP.match(cell) and pin == "D":
                     self.lockups.append(instance)
                     output = design.pins.get((instance, "Q"))
@@ -78,7 +78,7 @@ class Level:
                 return instance, pin, inversions
             cell = design.cells[instance]
             if PASSING.match(cell):
-                inversions += cell.startswith("INV")
+                inversions += cell.startswith(("INV", "CKINV"))
                 net = design.pins.get((instance, "A"))
             elif through_gates and cell.startswith("ICG"):
                 net = design.pins.get((instance, "CLK"))
