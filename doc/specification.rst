@@ -899,7 +899,10 @@ is cut into the parts below and above the bank's rows. Band 0 thus gets the
 boxes x = 141.764 to 194.336 um, y = 232.740 to 249.480 um and 251.100 to
 267.030 um, and bands 1 and 2 the same 75.06 and 150.39 um lower. The six
 boxes hold 5,153 um2, so the engine starts at 59% of its region. Bridge 3
-is one band below the region, and its paths are crossings with a full cycle.
+is one band below the region. Its ``aclk`` copies of the captures reach the
+engine as ordinary ``aclk`` paths with the 2.0 ns period, and the
+coefficient sets travel up to about 310 um to lane 3's pins under the 941
+ps bound of the crossing, so band 3 costs wire but no cycle.
 
 The fence is inclusive: the engine's cells must stay inside, while repair
 and clock buffers and the memory logic may stand there too. It leaves the
@@ -909,7 +912,7 @@ the fence, 3,635 of the engine's 3,688 named cells stand in the region (the
 rest are the clock gates of the ``aclk`` gate bank with their enable
 registers, and seven tie cells), against 2,273 in
 these boxes in release 1.0, where the placer spread the engine from band 0
-to band 2 around the SRAM rows and into the north strip (``top-place-2``).
+to band 2 around the SRAM rows and into the north strip (``top-place-3``).
 
 Macro placement
 ---------------

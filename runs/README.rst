@@ -332,7 +332,7 @@ core area is the area inside the core boundary, both in um2.
      - as ``signoff-6``
      - 5,060 lane, 5,750 top
      - 8,873 lane, 64,276 top
-   * - ``top-place-2``
+   * - ``top-place-3``
      - ``osorno_rce``
      - global route, three trials; figures of the kept one (c)
      - +31.0
@@ -354,7 +354,7 @@ core area is the area inside the core boundary, both in um2.
      - 8,873
    * - ``top-route-3``
      - ``osorno_rce``
-     - routed, with trial c of ``top-place-2``; sign-off's slack,
+     - routed, with trial c of ``top-place-3``; sign-off's slack,
        electrical and power groups pass
      - +71.1
      - 0.0
@@ -429,8 +429,8 @@ Records, in order:
   release bars and the hand-off views opened.
 * ``handoff-sdc-1``: the hand-off SDC and SPEF written as sign-off resolves
   them, per mode and corner, and each timing view compared with sign-off.
-* ``sram-clock-1``: the register files clocked ahead of their registers
-  (issue 12, item 4), with the hold cells at their inputs counted before
+* ``sram-clock-1``: the register files clocked ahead of their registers,
+  with the hold cells at their inputs counted before
   and after, and the trunk plan's tables on that layout.
 * ``trunk-route-1`` and ``trunk-plan-3``: the clock trunks of both levels on
   a rule of double spacing and the ``lclkN`` trunks in the channels south of
@@ -442,14 +442,14 @@ its partial sign-off runs 2. ``signoff.csv`` holds the figures of the
 recorded sign-off runs, as the sign-off command wrote them.
 * ``cells-1``: the placed cells of release 1.0 by class, with the cause of
   each large class.
-* ``top-place-2`` and ``lane-place-3``: the rebuffering of both levels
+* ``top-place-3`` and ``lane-place-3``: the rebuffering of both levels
   judged at global route, and the engine's region; the lane's change was
   not kept.
-* ``top-route-3``: the top routed with the changes of ``top-place-2``, with
+* ``top-route-3``: the top routed with the changes of ``top-place-3``, with
   sign-off's slack, electrical and power groups.
 
 Commands are given in each; layout runs used 8 threads (4 from
-``top-place-2`` on), sign-off runs 6 (lane) or 8 (top). ``signoff.csv``
+``top-place-3`` on), sign-off runs 6 (lane) or 8 (top). ``signoff.csv``
 holds the figures of the recorded sign-off runs, as the sign-off command
 wrote them.
 * ``hold-1`` to ``hold-4``: the hold margin kept on the port paths alone,

@@ -49,8 +49,8 @@ A cell whose name no rule takes fails the count.
      - 44,374
 
 The flat block holds 4 x 30,407 + 44,374 = 166,002 placed standard cells,
-and 20 macros at the top (16 register files and the four lanes). The
-issue's count of 44,394 for the top included those macros.
+and 20 macros at the top (16 register files and the four lanes). A count of
+44,394 for the top includes those macros.
 
 Causes
 ======

@@ -33,10 +33,10 @@ a first stage, and its crossings check passed.
      - 6,970
      - 878
    * - at register-file pins
-     - 469 (counted by chain in issue 12)
+     - 469 (counted by chain from ``final.v``)
      - 490
    * - at SI pins
-     - 2,678 (counted by chain in issue 12)
+     - 2,678 (counted by chain from ``final.v``)
      - 11
    * - at D pins and other
      - not counted

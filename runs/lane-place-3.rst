@@ -3,7 +3,7 @@ lane-place-3: the lane's rebuffering, judged at global route and routed
 =======================================================================
 
 ``make grt LEVEL=rce_lane NUM_CORES=4``, twice, judged as the top's trials
-in ``top-place-2``. Trial a sets ``GPL_KEEP_OVERFLOW = 0`` in
+in ``top-place-3``. Trial a sets ``GPL_KEEP_OVERFLOW = 0`` in
 ``flow/rce_lane/config.mk``. Trial b adds the layout tool's setting
 that lets placement and setup repair trade slack beyond the target for
 area, from a scratch copy of ``tools/repair_settings.tcl``.

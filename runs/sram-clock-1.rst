@@ -10,8 +10,7 @@ put 892 hold cells on 796 SRAM inputs. We traced every ``hold*`` cell of the
 top's ``final.v`` through buffers to the pins it ends at, with a netlist
 trace that ``scripts/hold_ends.py`` (which reads the routed DEF) has since
 replaced. On the ``final.v`` of ``signoff-6`` the trace found 6,970 hold
-cells in all, as issue 12 counts them, but 892 rather than the issue's 469
-at register-file inputs: a cell counts here when any chain through it ends
+cells in all, but 892 rather than 469 at register-file inputs: a cell counts here when any chain through it ends
 at an SRAM pin. The DEF version reads 879 at register-file pins and 16
 mixed on the same layout, and 176 and 2 on this run's second layout.
 
@@ -164,5 +163,5 @@ On the first attempt the ``clocks`` group also passed, but the second
 layout overwrote ``final.def`` while it ran. No whole sign-off run was
 made, and the shift mode, the
 typical corner and power were not looked at beyond ``make flat-timing``.
-The other items of issue 12 (hold margin, scan order, trunk rule) change
+The other changes of release 1.1 (hold margin, scan order, trunk rule) change
 the same hold counts, and were not combined with this one.

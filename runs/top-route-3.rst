@@ -2,7 +2,7 @@
 top-route-3: the top routed without placement's rebuffering
 ===========================================================
 
-``make final LEVEL=osorno_rce NUM_CORES=4`` with trial c of ``top-place-2``
+``make final LEVEL=osorno_rce NUM_CORES=4`` with trial c of ``top-place-3``
 (placement keeps the netlist, no crosstalk buffers, the engine's region),
 on the lane rebuilt from release 1.0's settings (GDS md5 5f99df83..., the
 same as ``signoff-6``). Then ``signoff run signoff/osorno_rce.toml --only

@@ -1,5 +1,5 @@
 ==========================================================
-top-place-2: the top's rebuffering, judged at global route
+top-place-3: the top's rebuffering, judged at global route
 ==========================================================
 
 ``make grt LEVEL=osorno_rce NUM_CORES=4`` three times on the lane of
