@@ -403,6 +403,17 @@ core area is the area inside the core boundary, both in um2.
      - 0
      - not read
      - 64,276
+   * - ``lane-cells-1``
+     - ``rce_lane``
+     - placement, two trials; GDS with input port buffers as delay cells;
+       sign-off slack, electrical, structure
+     - +36.3 (sign-off)
+     - 0.0
+     - +4.1 (sign-off)
+     - 0
+     - 0
+     - 4,899
+     - 8,873
 
 Records, in order:
 
@@ -456,6 +467,9 @@ wrote them.
   the scan chains ordered on the clock tree with lockup latches, the kit's
   delay cells freed for the tree stage's hold repair, and all three at the
   top.
+* ``lane-cells-1``: the lane's rebuffer and hold cells traced to their
+  nets, and delay cells as the port buffers of inputs short of hold, which
+  brings the lane under its cell target.
 
 Commands are given in each; layout runs used 8 threads (4 from ``hold-1``
 on), sign-off runs 6 (lane) or 8 (top). ``signoff.csv`` holds the figures of the recorded sign-off runs,

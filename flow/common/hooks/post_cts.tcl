@@ -174,12 +174,53 @@ set ::clock_tree_built 1
 uplevel #0 [list source $::env(CLOCK_SDC)]
 source $::env(FLOW_DIR)/common/scan_order.tcl
 
+# input port buffers and their slack
+set port_buffers {}
+if {[info exists ::env(PORT_DELAY_CELL)]} {
+  estimate_parasitics -placement
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+      continue
+    }
+    set inst [[lindex $iterms 0] getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/Y]
+    lappend port_buffers [list $inst [get_property $pin slack_max] [get_property $pin slack_min]]
+  }
+}
+
 # The kit's delay cells are freed for this hold repair alone, so that setup
 # repair and the tree never pick them.
 set ::env(SIGNOFF_MODE) shift
 uplevel #0 [list source $::env(CLOCK_SDC)]
 if {[info exists ::env(HOLD_DELAY_CELLS)]} {
   unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
+
+# An input whose path is short of hold gets a delay cell as its port buffer,
+# so that the one cell serves as both and its chain needs one cell fewer.
+# Paths with less than PORT_DELAY_SETUP_SLACK ps of setup keep their buffer.
+if {[llength $port_buffers] > 0} {
+  estimate_parasitics -placement
+  set delay_master [[ord::get_db] findMaster $::env(PORT_DELAY_CELL)]
+  set swapped 0
+  foreach entry $port_buffers {
+    lassign $entry inst setup hold
+    set hold [expr {min($hold, [get_property [get_pins [$inst getName]/Y] slack_min])}]
+    if {$hold < 0 && $setup > $::env(PORT_DELAY_SETUP_SLACK)} {
+      $inst swapMaster $delay_master
+      incr swapped
+    }
+  }
+  utl::info FLW 995 "$swapped of [llength $port_buffers] input port buffers made $::env(PORT_DELAY_CELL)"
+  estimate_parasitics -placement
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 if {[info exists ::env(HOLD_DELAY_CELLS)]} {
