@@ -1,6 +1,6 @@
 # laypnr's own repair settings, set after the floorplan and kept in the
-# database for every later stage. Sourced by the top's post-floorplan hook
-# (flow/osorno_rce/post_floorplan.tcl).
+# database for every later stage. Sourced by the post-floorplan hooks of both
+# levels (flow/rce_lane/post_floorplan.tcl, flow/osorno_rce/post_floorplan.tcl).
 
 # No buffers against crosstalk on nets into or over the SRAMs and lanes: no
 # sign-off check asks for them, and at global route they took 3,090 buffers
