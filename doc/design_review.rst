@@ -163,6 +163,124 @@ Findings
        and another lane at most one.
      - ``clears_aligned`` and ``clears`` (record ``clears-1``).
 
+Release 1.1 plan
+================
+
+Three parts of the plan changed for release 1.1: the RLS engine's region,
+the register files' clock offset, and the clock trunk's routing rule with
+the ``lclkN`` trunks in their lane channels. A reviewer who had no part in
+these changes read the requirements and the changed plan, and worked
+concrete cases through it before the release layouts were built. The cases
+that found nothing were the read of SRAM data into the lane's port
+register at SS, the skew across the hierarchy per lane with the SRAM pins
+counted, insertion and gate spread, the gating of the SRAMs behind their
+memory gate, scan and shift, and the room left to the memory logic in the
+fenced bands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - Each change had been measured on a layout of its own (``sram-clock-1``,
+       ``trunk-route-1``, ``top-route-3``), and the documents mixed figures
+       of four layouts. No layout held all three.
+     - high
+     - Both levels are built once with every change, checked by both whole
+       sign-off runs and the project's own checks, and every table of the
+       specification, trunk plan and integration notes is taken from that
+       build.
+     - ``signoff-7``, ``signoff-8``, ``release-3``
+   * - T2
+     - Flat hold on the final decisions into ``u_memN.final_dec_q`` fell to
+       -0.1 ps (``trunk-route-1``) and -1.8 ps (first attempt of
+       ``sram-clock-1``), because the longer trunk to the lane pin and the
+       SRAM load made the memory registers later than the port reference.
+     - high
+     - The SRAMs join the tree before the regions are balanced, and the
+       flow keeps its 10 ps of extra hold margin on every port path, so
+       these paths are repaired to 10 ps in the top alone.
+     - ``make flat-timing`` in ``signoff-7`` (+5.3 ps at FF, worst path
+       inside a lane) and ``signoff-8``
+   * - T3
+     - The SRAM lead is set at SS against the mean of the gate's registers,
+       while hold needs it at FF against the earliest launch register. The
+       tree gives 11 to 24 ps at FF against the 25 ps derived, so some
+       register-file inputs keep delay cells.
+     - medium
+     - Kept as planned and measured: the remaining chains are counted by
+       ``scripts/hold_ends.py`` (15 cells at register-file pins in
+       ``signoff-7``). A clone of the memory gate for the SRAMs alone, with a
+       corner-aware lead, is the next step if real views need more.
+     - ``sram-clock-1``, ``signoff-7``; listed in the README
+   * - T4
+     - The offset rests on the register file's typical-only model: a real
+       fast view with more hold has no lead left to absorb it.
+     - question
+     - The integration notes require the offset to be derived again from
+       real views, and the README lists the model as open.
+     - not covered; listed open
+   * - T5
+     - The branch buffer of each ``lclkN`` trunk moved into the channel
+       south of the lane, so the clock to the lane pin runs east and back
+       (``clknet_0_lclk0`` 191.9 um), and insertion grew by up to 23.2 ps.
+     - low
+     - Accepted for this release: insertion stays at most 336 ps against
+       595 ps, and the balancing absorbs the detour. Moving only the
+       buffers that feed the bank is the better plan for the next layout.
+     - ``trunk-plan-3``; listed in the README
+   * - T6
+     - The trunk rule's benefit is unmeasured (no coupling figure, and
+       sign-off's routing check holds rule nets to the LEF spacing), and no
+       electromigration limit is stated for the trunk.
+     - question
+     - The requirements give no electromigration limit, and the kit's LEF
+       has no current data, so none is checked. The rule is checked by the
+       trunk plan (every trunk net on it, no leaf net on it) and by the
+       router.
+     - ``trunk-plan-4``; listed in the README
+   * - T7
+     - The engine's fence spans 185 um across the SRAM rows of bands 1 and
+       2, and its fill and the ``aclk`` figures after fencing were not
+       reported.
+     - medium
+     - Measured on the release layout: the six boxes are 61.5% full in
+       ``signoff-7`` (engine and all other cells standing in them), and
+       ``aclk`` insertion, skew and gate spread are in the trunk plan.
+     - ``signoff-7``, ``trunk-plan-4``
+   * - T8
+     - The specification called bridge 3's paths crossings with a full
+       cycle. They are ``aclk`` paths at the 2.0 ns period, and the
+       coefficient sets travel about 310 um to lane 3 under the 941 ps
+       crossing bound.
+     - low
+     - The wording is corrected in the engine's region section. Both kinds
+       of path are timed by sign-off in every mode and corner.
+     - ``signoff-7``, ``signoff-8``
+   * - T9
+     - Documents were stale (the README on the ``lclkN`` channels, the
+       integration notes on the lead), records named work items, and one
+       run name was used twice.
+     - low
+     - The documents were brought up to date from the release layouts, the
+       records renamed and reworded (``top-place-3``).
+     - this release's documents
+   * - T10
+     - Power and IR drop were not run on the changed layouts, and a power
+       check on the release 1.0 layout read 58.5 mW against the recorded
+       86.1 mW.
+     - medium
+     - A whole sign-off run adds the four lanes' own power (4 x 6.89 mW in
+       release 1.0) to the top's, which a run of the power check alone does
+       not, so the two figures agree. Power and IR drop are read from the
+       whole runs.
+     - ``signoff-7``, ``signoff-8``
+
 Reported and not accepted
 =========================
 

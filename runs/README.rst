@@ -415,6 +415,18 @@ core area is the area inside the core boundary, both in um2.
      - 4,899
      - 8,873
 
+   * - ``signoff-7``
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--record`` with every change of release
+       1.1 but ``lane-cells-1``; both whole sign-off runs
+     - +27.0 lane, +99.5 top (sign-off); +22.4 flat
+     - 0.0
+     - +5.1 lane, +5.9 top (sign-off); +5.3 flat
+     - 0
+     - 0
+     - 4,930 lane, 4,133 top
+     - 8,873 lane, 64,276 top
+
 Records, in order:
 
 * ``lane-synth-1``, ``lane-place-1``, ``top-place-1`` (with ``top-synth-1``)
@@ -440,17 +452,6 @@ Records, in order:
   release bars and the hand-off views opened.
 * ``handoff-sdc-1``: the hand-off SDC and SPEF written as sign-off resolves
   them, per mode and corner, and each timing view compared with sign-off.
-* ``sram-clock-1``: the register files clocked ahead of their registers,
-  with the hold cells at their inputs counted before
-  and after, and the trunk plan's tables on that layout.
-* ``trunk-route-1`` and ``trunk-plan-3``: the clock trunks of both levels on
-  a rule of double spacing and the ``lclkN`` trunks in the channels south of
-  their lanes, with the trunk plan's tables on those layouts.
-
-Commands are given in each; layout runs used 8 threads, sign-off runs 6 (lane)
-or 8 (top), except ``trunk-route-1``, whose layout runs used 3 threads and
-its partial sign-off runs 2. ``signoff.csv`` holds the figures of the
-recorded sign-off runs, as the sign-off command wrote them.
 * ``cells-1``: the placed cells of release 1.0 by class, with the cause of
   each large class.
 * ``top-place-3`` and ``lane-place-3``: the rebuffering of both levels
@@ -458,11 +459,12 @@ recorded sign-off runs, as the sign-off command wrote them.
   not kept.
 * ``top-route-3``: the top routed with the changes of ``top-place-3``, with
   sign-off's slack, electrical and power groups.
-
-Commands are given in each; layout runs used 8 threads (4 from
-``top-place-3`` on), sign-off runs 6 (lane) or 8 (top). ``signoff.csv``
-holds the figures of the recorded sign-off runs, as the sign-off command
-wrote them.
+* ``sram-clock-1``: the register files clocked ahead of their registers,
+  with the hold cells at their inputs counted before and after, and the
+  trunk plan's tables on that layout.
+* ``trunk-route-1`` and ``trunk-plan-3``: the clock trunks of both levels on
+  a rule of double spacing and the ``lclkN`` trunks in the channels south of
+  their lanes, with the trunk plan's tables on those layouts.
 * ``hold-1`` to ``hold-4``: the hold margin kept on the port paths alone,
   the scan chains ordered on the clock tree with lockup latches, the kit's
   delay cells freed for the tree stage's hold repair, and all three at the
@@ -470,7 +472,11 @@ wrote them.
 * ``lane-cells-1``: the lane's rebuffer and hold cells traced to their
   nets, and delay cells as the port buffers of inputs short of hold, which
   brings the lane under its cell target.
+* ``signoff-7``: the first build with every change of release 1.1, both
+  levels signed off; the top's scan trace fixed for clock-style inverters.
 
-Commands are given in each; layout runs used 8 threads (4 from ``hold-1``
-on), sign-off runs 6 (lane) or 8 (top). ``signoff.csv`` holds the figures of the recorded sign-off runs,
-as the sign-off command wrote them.
+Commands are given in each. Layout runs used 8 threads up to
+``release-2`` and in ``signoff-7``; the trials of release 1.1 in between
+used 2 to 4 (each record says how many). Sign-off runs used 6 threads
+(lane) or 8 (top). ``signoff.csv`` holds the figures of the recorded
+sign-off runs, as the sign-off command wrote them.
