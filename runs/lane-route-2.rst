@@ -110,7 +110,7 @@ Views
 
 ``make abstract`` wrote ``rce_lane.lef`` and ``rce_lane_slow.lib``,
 ``_typical.lib`` and ``_fast.lib`` in ``build/rce_lane/abstract``, each
-corner in a laypnr session of its own with only that corner's libraries,
+corner in a layout-tool session of its own with only that corner's libraries,
 from the lane constraints without the ``set_driving_cell`` lines and with
 the routed SPEF. The clock-tree path of ``lclk`` in the views:
 
