@@ -1,29 +1,29 @@
 name,figure,value
 osorno_rce,bench_symbols_per_cycle,25
-osorno_rce,cell_area_um2,4132.98
+osorno_rce,cell_area_um2,4132.92
 osorno_rce,core_area_um2,64276.2
 osorno_rce,die_area_um2,65406.3
 osorno_rce,excepted_endpoints,1964
 osorno_rce,exceptions,12
-osorno_rce,hold_slack_ns,0.005911
+osorno_rce,hold_slack_ns,0.003699
 osorno_rce,max_delays_ns,0.941
 osorno_rce,period_ns,0.941
-osorno_rce,power_mw,84.0103
-osorno_rce,setup_slack_ns,0.099457
+osorno_rce,power_mw,83.6852
+osorno_rce,setup_slack_ns,0.067522
 osorno_rce,synth_cells,21077
-osorno_rce,timed_endpoints,26652
-osorno_rce,wire_length_um,383639
+osorno_rce,timed_endpoints,26636
+osorno_rce,wire_length_um,384999
 rce_lane,bench_symbols_per_cycle,25
-rce_lane,cell_area_um2,4930.12
+rce_lane,cell_area_um2,4899.29
 rce_lane,core_area_um2,8873.27
 rce_lane,die_area_um2,9308.81
 rce_lane,excepted_endpoints,780
 rce_lane,exceptions,8
-rce_lane,hold_slack_ns,0.005083
+rce_lane,hold_slack_ns,0.004091
 rce_lane,max_delays_ns,0.941
 rce_lane,period_ns,0.941
-rce_lane,power_mw,6.71294
-rce_lane,setup_slack_ns,0.026997
+rce_lane,power_mw,6.64239
+rce_lane,setup_slack_ns,0.03629
 rce_lane,synth_cells,25628
-rce_lane,timed_endpoints,29364
-rce_lane,wire_length_um,199521
+rce_lane,timed_endpoints,29356
+rce_lane,wire_length_um,198466
