@@ -427,6 +427,28 @@ core area is the area inside the core boundary, both in um2.
      - 4,930 lane, 4,133 top
      - 8,873 lane, 64,276 top
 
+   * - ``signoff-8``
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--record``, the release 1.1 layouts;
+       both whole sign-off runs
+     - +36.3 lane, +67.5 top (sign-off); +32.0 flat
+     - 0.0
+     - +4.1 lane, +3.7 top (sign-off); +4.8 flat
+     - 0
+     - 0
+     - 4,899 lane, 4,133 top
+     - 8,873 lane, 64,276 top
+   * - ``trunk-plan-4``
+     - both
+     - ``make trunk-plan`` on the layouts of ``signoff-8``
+     - as ``signoff-8``
+     - 0.0
+     - as ``signoff-8``
+     - as ``signoff-8``
+     - as ``signoff-8``
+     - as ``signoff-8``
+     - as ``signoff-8``
+
 Records, in order:
 
 * ``lane-synth-1``, ``lane-place-1``, ``top-place-1`` (with ``top-synth-1``)
@@ -475,8 +497,12 @@ Records, in order:
 * ``signoff-7``: the first build with every change of release 1.1, both
   levels signed off; the top's scan trace fixed for clock-style inverters.
 
+* ``signoff-8`` and ``trunk-plan-4``: the release 1.1 layouts, both levels
+  signed off with every own check passed, and the trunk plan's tables on
+  them.
+
 Commands are given in each. Layout runs used 8 threads up to
-``release-2`` and in ``signoff-7``; the trials of release 1.1 in between
+``release-2`` and from ``signoff-7`` on; the trials of release 1.1 in between
 used 2 to 4 (each record says how many). Sign-off runs used 6 threads
 (lane) or 8 (top). ``signoff.csv`` holds the figures of the recorded
 sign-off runs, as the sign-off command wrote them.
