@@ -10,12 +10,12 @@ and the register ring. The block sits between the feed-forward equalizers
 on its west edge and the MLSE detectors on its east edge, one lane per
 receive lane. These notes are for the chip team that places it.
 
-Every figure names the run that made it. The records are in ``runs/``. The
-lane's layout is that of ``signoff-4``, unchanged since. The top was laid
-out again after the engine's tag fix, and its figures come from the layouts
-of commit d50298c, where both levels pass sign-off in ``signoff-6``. The
-flat figures come from the flat timing tables of the same ``make signoff``,
-so they carry the name ``signoff-6`` as well.
+Every figure names the run that made it. The records are in ``runs/``.
+The figures describe the release 1.1 layouts of both levels, which pass
+sign-off in ``signoff-8``. The flat figures come from the flat timing
+tables of the same build, so they carry the name ``signoff-8`` as well.
+Where a figure of release 1.0 (``signoff-6``) is given, it is there for
+comparison and is named as such.
 
 What the neighbors must provide
 ===============================
@@ -66,7 +66,7 @@ The mean is taken flat over the 759 port registers of each lane. These are
 the registers that the west, tentative and final inputs reach directly and
 the registers that drive the east outputs. Figures are in ps from the
 block's ``lclkN`` pin, late and early, with the 5% derates of the
-constraints (``signoff-6``, flat, func mode).
+constraints (``signoff-8``, flat, func mode).
 
 .. list-table:: Mean arrival at the port registers (ps, late / early)
    :header-rows: 1
@@ -76,34 +76,36 @@ constraints (``signoff-6``, flat, func mode).
      - TT (0.70 V, 25 C)
      - FF (0.77 V, 0 C)
    * - 0
-     - 295.6 / 250.1
-     - 219.2 / 187.0
-     - 176.9 / 152.0
+     - 318.1 / 270.4
+     - 236.2 / 202.3
+     - 190.4 / 164.0
    * - 1
-     - 322.3 / 273.8
-     - 241.1 / 206.3
+     - 322.2 / 274.0
+     - 241.2 / 206.4
      - 195.7 / 168.5
    * - 2
-     - 306.9 / 260.5
-     - 227.8 / 194.7
-     - 183.8 / 158.1
+     - 314.2 / 267.8
+     - 232.7 / 199.5
+     - 187.1 / 161.2
    * - 3
-     - 310.3 / 263.7
-     - 230.8 / 197.4
-     - 186.6 / 160.5
+     - 306.9 / 260.9
+     - 227.4 / 194.6
+     - 183.0 / 157.6
 
-The port registers of one lane spread over 18 to 21 ps (late) around that
-mean. The final-decision registers at the top sit between 13.2 ps before it
-(lane 3, SS) and 4.0 ps after it (lane 0, FF). In the flat session the
-constraints count the budgets from one register near the mean (the
-reference), at most 6.6 ps before it (lane 2, SS) and 2.3 ps after it
-(lane 1, SS). A neighbor balanced to the mean rather than to the reference
-launches up to 6.6 ps later. That adds to the input hold figures below and
-takes as much from the input setup budgets. The flat timing tables of
-``signoff-6`` give the arrivals of the references and of each port class.
+The port registers of one lane spread over 14.5 to 25.3 ps (late) around
+that mean, the most in lane 3. On average the final-decision registers at the
+top sit between 11.5 ps before it (lane 3, SS) and 11.1 ps after it
+(lane 1, SS). In the flat session the constraints count the budgets from
+one register near the mean (the reference), at most 2.2 ps before it
+(lane 1, SS) and 6.3 ps after it (lane 0, SS). A neighbor balanced to the
+mean rather than to the reference therefore launches up to 2.2 ps later or
+up to 6.3 ps earlier. A later launch adds to the input hold figures below
+and takes as much from the input setup budgets, and an earlier one does
+the reverse. The flat timing tables of ``signoff-8`` give the arrivals of
+the references and of each port class.
 
 As an example, lane 2's equalizer output registers are balanced at SS when
-their clock edge comes 306.9 ps (late) after the edge reaches the block's
+their clock edge comes 314.2 ps (late) after the edge reaches the block's
 ``lclk2`` pin. They then have 425 ps for their clock-to-output and the wire
 to the pin.
 
@@ -117,7 +119,7 @@ its clock-to-output and wire included. For an output, it is how much the
 neighbor's capture register may need for its hold time and its clock's
 lateness against the reference, less the wire.
 
-.. list-table:: Budgets (func) and flat hold slack (``signoff-6``)
+.. list-table:: Budgets (func) and flat hold slack (``signoff-8``)
    :header-rows: 1
 
    * - ports
@@ -129,74 +131,76 @@ lateness against the reference, less the wire.
      - west
      - 425 ps input
      - 0
-     - 61.9 / 33.5 / 19.8 ps
+     - 62.9 / 39.0 / 25.2 ps
    * - ``tentN_dec``, ``tentN_valid``
      - east
      - 375 ps input
      - 0
-     - 69.5 / 45.9 / 35.0 ps
+     - 90.5 / 62.6 / 41.4 ps
    * - ``finalN_dec``, ``finalN_valid``
      - east
      - 375 ps input
      - 0
-     - 41.4 / 17.7 / 6.1 ps
+     - 46.5 / 20.8 / 12.9 ps
    * - ``outN_sample``, ``outN_valid``
      - east
      - 470 ps output
      - 0
-     - 185.9 / 129.5 / 95.4 ps
+     - 167.3 / 111.6 / 75.8 ps
    * - ``ring_in_*``
      - north
      - 4.0 ns input
      - 0
-     - 47.1 / 25.3 / 16.2 ps
+     - 62.2 / 31.4 / 16.5 ps
    * - ``ring_out_*``
      - north
      - 4.0 ns output
      - 0
-     - 744.8 / 500.1 / 360.6 ps
+     - 272.4 / 195.3 / 151.0 ps
    * - ``scan_in``
      - north
      - 40% of the chain clock's period
      - 0
-     - 65.0 / 34.3 / 16.0 ps
+     - 30.9 / 19.0 / 8.3 ps
    * - ``scan_out``
      - north
      - 40% of the chain clock's period
      - 0
-     - 109.4 / 67.7 / 42.2 ps
+     - 101.9 / 64.8 / 44.1 ps
 
 The final decisions need the most care. They go straight into the top's
 own SRAM write registers, and at FF the MLSE's final-decision launch may
-lead the reference by no more than 6.1 ps. In shift every clocked port
-gets 4.0 ns each way.
+lead the reference by no more than 12.9 ps (6.1 ps in release 1.0). The
+scan inputs come next, with 8.3 ps at FF. In shift every clocked port gets
+4.0 ns each way.
+
+The layout flow repairs hold with 10 ps beyond the constraints on the port
+paths alone, which is what the block alone was seen to lose against flat
+timing at the ports (``flat-hold-1``). The flow lowers each minimum port
+delay to -10 ps for that, and the constraints that are handed off keep the
+minimum delays of 0. Every lane input is repaired the same way inside the
+lane, so the top's paths into the lanes' pins carry the 10 ps too. Where a
+lane input port buffer is short of hold, the buffer itself is a delay cell
+(HB4). Paths inside a level are repaired to the constraints, with their
+10 ps of hold uncertainty.
 
 The other hold classes lie inside the block and ask nothing of the
-neighbors: the SRAM inputs (+11.7 ps at FF in ``sram-clock-1``, on the
-register file's typical view, with each SRAM clocked 11 to 24 ps ahead of
-its launch registers at FF as the specification's clock plan derives), the scan links inside the lanes (+8.6 ps) and the lanes' read offsets
-into the top's address registers (+53.3 ps). Resets and clock crossings
-carry a delay bound of one lane period (941 ps) and no hold check, since
-each passes a two-stage synchronizer or is held behind one.
-
-From release 1.1 on, the layout flow repairs hold with 10 ps beyond the
-constraints on the port paths alone, which is what the block alone was seen
-to lose against flat timing at the ports (``flat-hold-1``). The flow lowers
-each minimum port delay to -10 ps for that, and the constraints that are
-handed off keep the minimum delays of 0. Every lane input is repaired the
-same way inside the lane, so the top's paths into the lanes' pins carry the
-10 ps too. Paths inside a level are repaired to the constraints, with
-their 10 ps of hold uncertainty. On the layouts of ``hold-4`` the
-final-decision inputs read +12.3 ps at FF flat, and the worst flat hold
-paths lie inside the block: a scan link of ``u_mem0`` (+5.0 ps) and the
-write data into a register file (+6.1 ps).
+neighbors. In the flat timing of ``signoff-8`` at FF they are the SRAM
+inputs (+7.7 ps, on the register file's typical view, with each SRAM
+clocked ahead of its launch registers as the specification's clock plan
+derives), the scan links (+5.2 ps, in the engine) and the lanes' read
+offsets into the top's address registers (+50.3 ps). The worst flat hold
+path of the block, +4.8 ps, runs between two registers inside each lane.
+Resets and clock crossings carry a delay bound of one lane period (941 ps)
+and no hold check, since each passes a two-stage synchronizer or is held
+behind one.
 
 Pins
 ====
 
 Every signal pin lies on the block's edge, on M4 to M7. The table counts
 them from the top's abstract LEF, as ``make pins`` writes it from the
-layout of commit d50298c (``signoff-6``). Positions are y on the west and
+release layout (``signoff-8``). Positions are y on the west and
 east edges and x on the north edge, in um from the lower left corner.
 Wherever a lane is given, lanes 0 to 3 follow in that order.
 
@@ -216,8 +220,8 @@ Wherever a lane is given, lanes 0 to 3 follow in that order.
    * - ``lclkN``
      - west
      - 1
-     - M4 (M6 in lane 1)
-     - 294.9, 191.2, 103.5, 42.1
+     - M6 (M4 in lane 3)
+     - 247.1, 191.2, 117.5, 28.0
    * - ``lrstN_n``
      - west
      - 1
@@ -236,8 +240,8 @@ Wherever a lane is given, lanes 0 to 3 follow in that order.
    * - ``finalN_dec``, ``finalN_valid``
      - east
      - 51
-     - M4 29 and M6 22 (M4 30 and M6 21 in lane 2)
-     - 263.2 to 265.9, 188.3 to 191.0, 111.9 to 115.0, 37.3 to 40.0
+     - M4 29 and M6 22
+     - 263.2 to 265.9, 188.3 to 191.0, 112.2 to 115.0, 37.3 to 40.0
 
 .. list-table::
    :header-rows: 1
@@ -256,7 +260,7 @@ Wherever a lane is given, lanes 0 to 3 follow in that order.
      - north
      - 27
      - M5 15, M7 12
-     - 51.9 to 101.2
+     - 51.9 to 102.0
    * - ``ring_out_valid``, ``ring_out_data``
      - north
      - 9
@@ -265,33 +269,33 @@ Wherever a lane is given, lanes 0 to 3 follow in that order.
    * - ``rrst_n``
      - north
      - 1
-     - M5
-     - 89.6
+     - M7
+     - 94.5
    * - ``rclk``
      - north
      - 1
-     - M7
-     - 132.5
+     - M5
+     - 131.0
    * - ``aclk``
      - north
      - 1
-     - M5
-     - 138.4
+     - M7
+     - 139.5
    * - ``ring_in_valid``, ``ring_in_data``
      - north
      - 9
      - M5 6, M7 3
-     - 142.5 to 145.0
+     - 142.5 to 143.1
    * - ``arst_n``
      - north
      - 1
      - M7
-     - 148.6
+     - 142.5
    * - ``scan_en``
      - north
      - 1
      - M5
-     - 165.6
+     - 164.0
 
 The LEF blocks M1 to M7 over the whole block, so wires can cross it on M8
 and above. The grid pins are vertical M7 stripes over the full height
@@ -305,9 +309,10 @@ Scan
 The block has 27 chains, each on one clock. Every flop is on a chain except
 the reset synchronizers (20 at the top and 4 in each lane), because the kit
 has no scan flop with an asynchronous reset. The lengths come from the
-flush of ``signoff-6`` (``make scan-flush``) on the netlists of the layouts
-of commit d50298c. A chain that inverts returns the complement of what was
-shifted in.
+flush of the release layouts' netlists (``make scan-flush`` on the build of
+``signoff-8``), which passed on all 27 chains of the top and the 5 of the
+lane. They are the same as in release 1.0. A chain that inverts returns
+the complement of what was shifted in.
 
 .. list-table::
    :header-rows: 1
@@ -352,17 +357,17 @@ earliest, so that no link captures later than it launches. Where a chain
 steps into a region that is clocked more than 5 ps later, a lockup latch
 (``scan_lockup_*``, DLLx1, open while the clock is low) on the launching
 flop's clock passes the bit on half a cycle later. The latches add no bit
-to a chain, so the lengths above hold. From ``hold-4`` on the lane has 21
-latches and the top 33.
+to a chain, so the lengths above hold. In the release layouts the lane has
+17 latches and the top 34.
 
 In shift, ``scan_en`` is 1 and every clock runs at 100 MHz (10 ns). The
 enable also forces every regional clock gate on through its test enable,
 so every flop on a chain sees every shift edge. The longest chain takes
 2,008 cycles, 20.1 us, to load. ``scan_en`` is timed as a constant in both
 modes, so it should change only while the clocks are stopped. Shift timing
-met in ``signoff-6`` (setup +121.9 ps at SS, hold +9.5 ps at FF) and flat
-in the same run (+306.3 ps and +6.1 ps). In functional use ``scan_en``
-is tied low.
+met in ``signoff-8`` at the top (setup +349.4 ps at SS, hold +3.7 ps at FF),
+in the lane (+647.1 ps and +4.1 ps) and flat (+283.6 ps and +4.8 ps). In
+functional use ``scan_en`` is tied low.
 
 Resets and bring-up
 ===================
@@ -392,35 +397,36 @@ Power and IR drop
      - value
      - run
    * - power at the workload (TT), with the four lanes, as sign-off gives it
-     - 86.1 mW (estimate, counts the register files twice)
-     - ``signoff-6``
+     - 83.7 mW (estimate, counts the register files twice)
+     - ``signoff-8``
    * - the same with 1.2 mW for each register file
-     - 53.3 mW (estimate)
-     - ``signoff-6``, the top's power table
+     - 50.7 mW (estimate)
+     - ``signoff-8``, the top's power table
    * - the top's own cells
-     - 6.5 mW
-     - ``signoff-6``, the top's power table
+     - 4.9 mW
+     - ``signoff-8``, the top's power table
    * - the 16 register files, from their model's power tables
-     - 32.8 mW (estimate)
-     - ``signoff-6``, the top's power table
+     - 33.0 mW (estimate)
+     - ``signoff-8``, the top's power table
    * - one lane in its own run
-     - 6.89 mW
-     - ``signoff-6``
+     - 6.64 mW
+     - ``signoff-8``
    * - static IR drop at the top (limit 2%)
      - 0.44%, 3.1 mV of 0.70 V (estimate)
-     - ``signoff-6``
+     - ``signoff-8``
    * - static IR drop in the lane (limit 1%)
-     - 0.20%, 1.4 mV
-     - ``signoff-6``
+     - 0.21%, 1.5 mV
+     - ``signoff-8``
 
 Sign-off's power figure adds the 1.2 mW per SRAM that the requirements give
-(19.2 mW for 16) to the register file model's own power tables (32.8 mW), so
-each register file counts twice: 6.5 mW for the top's cells, 32.8 and 19.2 mW
-for the register files and 4 x 6.89 mW for the lanes make the 86.1 mW. With
-1.2 mW for each SRAM in place of the model's tables the block draws about
-53.3 mW at the workload. Sign-off's note names the same two sources for the
-register files' share of the IR drop. Whether its drop counts them twice as
-well was not checked; if it does, the drop figures are high.
+(19.2 mW for 16) to the register file model's own power tables (33.0 mW),
+so each register file counts twice: 4.9 mW for the top's cells, 33.0 and
+19.2 mW for the register files and 4 x 6.64 mW for the lanes make the
+83.7 mW. With 1.2 mW for each SRAM in place of the model's tables the block draws
+about 50.7 mW at the workload, against 53.3 mW in release 1.0. Sign-off's
+note names the same two sources for the register files' share of the IR
+drop. Whether its drop counts them twice as well was not checked; if it
+does, the drop figures are high.
 
 The register file in the east column is a model with a typical view only
 and no layout. Its power and currents stand in the top's power and IR
@@ -430,12 +436,12 @@ where the constraints derate the typical view by 10% each way.
 A real SRAM's views would change the following:
 
 * Its slow and fast Liberty replace the 10% derate. The SRAM-input hold
-  (+11.7 ps at FF flat in ``sram-clock-1``) and the lane's read-data
+  (+7.7 ps at FF flat in ``signoff-8``) and the lane's read-data
   budget, which counts on a clock-to-output of 218 ps typical, must be timed
   again. The SRAM clock offset, derived from the model's 50 ps hold, must
   be derived again from the real hold and clock-to-output, and the hold
   repair on the SRAM inputs may change.
-* Its power tables replace the 32.8 mW, and the IR run takes its own
+* Its power tables replace the 33.0 mW, and the IR run takes its own
   currents and power pins. The model's pins are M4 rails, which the top's
   grid joins through M5 straps at a 2.16 um pitch.
 * Its LEF may move the east column, which reopens the top's layout and its
@@ -508,21 +514,24 @@ setup, which put the top 31.1 ps short of sign-off's setup at SS in release
 1.0), so the files carry no reference pin. ``scripts/write_mode_sdc.tcl``
 resolves the constraints as sign-off does, on the same parasitics and with
 one corner loaded, and adds the reference's arrival to each input delay and
-subtracts it from each output delay. The head of each file names the register and its
-two arrivals for every clock. For example, ``osorno_rce_func_slow.sdc``
-counts ``lclk2`` from ``u_mem2.final_dec_q[30]``, 302.9 ps late and
-261.7 ps early, so the 425 ps budget of ``in2_sample`` reads as an input
-delay of 727.9 ps (``-max``) and 261.7 ps (``-min``). In shift every
+subtracts it from each output delay. The head of each file names the
+register and its two arrivals for every clock. For example,
+``osorno_rce_func_slow.sdc`` of the release layout counts ``lclk2`` from
+``u_mem2.read_row[14]``, 310.9 ps late and 268.6 ps early, so the 425 ps
+budget of ``in2_sample`` reads as an input delay of 735.9 ps (``-max``)
+and 268.6 ps (``-min``). In shift every
 regional gate is held on through its test enable, and the kit's gate model
 then passes no clock edge to the gated registers, so shift takes the func
 mode's registers of the same corner, which are the ones sign-off picks in
 both modes.
 
-Timed with these files in a fresh session, each level reads sign-off's
-worst setup and hold in every mode and corner (``handoff-sdc-1``). The
-largest difference is at the top in func at SS, +49.2 against +48.7 ps of
-setup, where the two timers' delay calculation differs by 0.5 ps on the
-worst path. ``make handoff-open`` fails beyond 1 ps.
+Timed with these files in a fresh session, each level read sign-off's
+worst setup and hold in every mode and corner when this was first checked,
+on the release 1.0 layouts (``handoff-sdc-1``). The largest difference
+there was at the top in func at SS, +49.2 against +48.7 ps of setup, where
+the two timers' delay calculation differs by 0.5 ps on the worst path.
+``make handoff-open`` makes the same comparison on every hand-off and fails
+beyond 1 ps.
 
 The timing model leaves out path exceptions that use ``-through`` or
 ``-to``, so it can be tighter than the block. The block's views time the

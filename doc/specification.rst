@@ -37,16 +37,19 @@ lane and leaves the throughput unchanged.
      - first plan
      - first synthesis
      - corrected plan
+     - placed in release 1.1
    * - ``osorno_rce``
      - 1
      - 16,000 of its own
      - 21,013 of its own
      - 21,000 of its own, about 150,000 placed in all
+     - 27,532 of its own, 141,084 in all
    * - ``rce_lane``
      - 4
      - 21,000 each
      - 27,656 each, 7,405 registers
      - 28,000 each
+     - 28,388 each
 
 The first synthesis of both levels came out over the first plan, and
 ``TAPS`` stays at 4: the 16 SRAMs of the requirements are one per tap per
@@ -66,7 +69,13 @@ sizes are corrected instead, for these reasons.
   2,500 cells), and the lane's state is read through 4-to-1 multiplexers of
   624 bits (about 2,000 cells).
 
-The counts and outlines of each run are in the run records.
+The placed counts are standard cells without fill, decap and tap cells, as
+``make measure`` counts them on the release layouts (``signoff-8``). The
+lane's count includes 368 hold cells and the top's 351. Release 1.0 placed
+30,407 cells in each lane and 44,374 of the top's own, 166,002 in all
+(``cells-1``). Most of the difference is hold repair, and at the top also
+setup and slew repair. The
+counts and outlines of each run are in the run records.
 
 Number formats
 ==============
@@ -736,10 +745,9 @@ straight from the west edge, and the corrected samples and decisions pass
 the east column below the SRAM row of their band. Every lane sits in the
 same orientation, so one hardened layout serves all four.
 
-Unless another run is named, the lane's figures below were measured on the
-layout of ``lane-route-2``, which ``signoff-4`` and ``signoff-6`` signed
-off unchanged. The top was laid out again after the engine's tag fix, and
-its figures were measured on the layout of commit d50298c in ``signoff-6``.
+Unless another run is named, the figures below were measured on the
+release 1.1 layouts of both levels, which ``signoff-8`` signed off. Figures
+of release 1.0 (``signoff-6``) are given only beside them, for comparison.
 The register file has a typical view only, so every figure that includes an
 SRAM path or the SRAM power is an estimate.
 
@@ -775,7 +783,7 @@ sqrt(8,870.0 / 2) = 66.60 um, which is rounded up to an even number of
 132.47 um, rounded up to whole 0.054 um sites (2,454 sites, 132.516 um).
 The die adds 1.08 um on every side (20 sites, 4 rows). The core starts at
 4,612.4 / 8,873.3 = 52.0%, and after the tree, repair and hold buffers the
-cells fill 57.0% of it (limit 70%).
+cells fill 55.2% of it (limit 70%), against 57.0% in release 1.0.
 
 We chose two to one because of the top. The requirements ask for a block
 about 1.5 times as tall as wide with the lanes stacked, and the lane's shape
@@ -872,8 +880,8 @@ The top's outline is the sum of its parts, which ``plan.tcl`` sets and
 The die adds 1.08 um on every side, as for the lane. The measured channels
 are 5.95, 6.14 and 5.95 um, because each lane stands on the row grid. The
 top's own logic does not size the block. The core less the macros leaves
-64,276.2 - 41,729.6 = 22,546.6 um2, and the top's 5,750.2 um2 of placed
-cells fill 25.5% of it (``signoff-6``).
+64,276.2 - 41,729.6 = 22,546.6 um2, and the top's 4,132.9 um2 of placed
+cells fill 18.3% of it. In release 1.0 they took 5,750.2 um2, or 25.5%.
 
 The engine's region
 -------------------
@@ -904,15 +912,19 @@ engine as ordinary ``aclk`` paths with the 2.0 ns period, and the
 coefficient sets travel up to about 310 um to lane 3's pins under the 941
 ps bound of the crossing, so band 3 costs wire but no cycle.
 
-The fence is inclusive: the engine's cells must stay inside, while repair
+The fence is inclusive. The engine's cells must stay inside, while repair
 and clock buffers and the memory logic may stand there too. It leaves the
 east gap to the east port buffers, and the column gap and the SRAM channel
-beside the register files to their hold buffers and the memory logic. With
-the fence, 3,635 of the engine's 3,688 named cells stand in the region (the
-rest are the clock gates of the ``aclk`` gate bank with their enable
-registers, and seven tie cells), against 2,273 in
-these boxes in release 1.0, where the placer spread the engine from band 0
-to band 2 around the SRAM rows and into the north strip (``top-place-3``).
+beside the register files to their hold buffers and the memory logic. The
+clock gates of the ``aclk`` gate bank, which belong to the engine, stand
+with their enable registers in the bank in the north strip. In the first
+build with every change of release 1.1 (``signoff-7``), 3,634 engine cells
+stood in the six boxes, which were 61.5% full with them and the 15,979
+other cells there. In release 1.0 only 2,273 engine cells stood
+in these boxes, because the placer spread the engine from band 0 to band 2
+around the SRAM rows and into the north strip (``top-place-3``). The fill
+was not read again on the layouts of ``signoff-8``, whose top has the same
+settings.
 
 Macro placement
 ---------------
@@ -954,9 +966,8 @@ by ``flow/rce_lane/pins.tcl`` and the top's by ``flow/osorno_rce/pins.tcl``,
 which keeps each lane's ports in that lane's band. Pins on the west and
 east edges use the horizontal layers M4 and M6, and pins on the north edge
 the vertical ones (M5 in the lane, M5 and M7 at the top). The counts below
-were taken from the LEF views (``build/*/abstract/*.lef``) with
-``scripts/pin_edges.py``, the lane's from its signed-off layout and the
-top's from the layout of commit d50298c.
+were taken from the LEF views (``build/*/abstract/*.lef``) of the release
+layouts with ``scripts/lef_pins.py``.
 
 .. list-table:: ``rce_lane``
    :header-rows: 1
@@ -1059,9 +1070,9 @@ The south edge has no pins.
    * - west
      - ``lclkN``, ``lrstN_n``
      - 8
-     - 3
+     - 1
      -
-     - 5
+     - 7
      -
    * - east
      - ``outN_sample``, ``outN_valid``, 201 a lane
@@ -1080,9 +1091,9 @@ The south edge has no pins.
    * - east
      - ``finalN_dec``, ``finalN_valid``, 51 a lane
      - 204
-     - 117
+     - 116
      -
-     - 87
+     - 88
      -
    * - north
      - ``ring_in``, ``ring_out``
@@ -1095,9 +1106,9 @@ The south edge has no pins.
      - ``aclk``, ``rclk``, ``arst_n``, ``rrst_n``
      - 4
      -
-     - 2
+     - 1
      -
-     - 2
+     - 3
    * - north
      - ``scan_in``, ``scan_out`` (27 chains), ``scan_en``
      - 55
@@ -1166,27 +1177,28 @@ rule.
 
 The static IR limit is 3% of 0.7 V on each rail, and the drops of the two
 levels add. We give the lane 1% and the top 2%, because the top's grid
-carries the current of the whole block (86.1 mW at TT in ``signoff-6``,
+carries the current of the whole block (83.7 mW at TT in ``signoff-8``,
 which counts each SRAM both by its model's power tables and at 1.2 mW) and
-the lane's only its own (6.89 mW).
+the lane's only its own (6.64 mW).
 
-.. list-table::
+.. list-table:: Static IR drop at TT (``signoff-8``)
    :header-rows: 1
 
    * - level
      - limit
-     - VDD (``signoff-6``)
-     - VSS (``signoff-6``)
+     - VDD
+     - VSS
    * - ``rce_lane``
      - 1% (7 mV)
-     - 0.17% (1.21 mV)
-     - 0.20% (1.38 mV)
+     - 0.21% (1.46 mV)
+     - 0.20% (1.39 mV)
    * - ``osorno_rce``
      - 2% (14 mV)
-     - 0.44% (3.08 mV)
-     - 0.39% (2.74 mV)
+     - 0.44% (3.09 mV)
+     - 0.38% (2.69 mV)
 
-A lane cell thus sees at most 0.44 + 0.20 = 0.64% of drop, against 3%.
+A lane cell thus sees at most 0.44 + 0.21 = 0.65% of drop, against 3%. In
+release 1.0 the figure was 0.64%.
 
 Clock plan
 ----------
@@ -1212,8 +1224,7 @@ the tree is built, each clock's ungated registers move to a net driven by a
 builder then treats the leaf root as one more region behind the bank. These
 are the enable registers, synchronizers and ring stages, 94 on ``lclk`` and
 74 on ``rclk`` in the lane, and 299 on ``aclk``, 66 on ``rclk`` and 17 on
-each ``lclkN`` at the top (the lane's build log of ``release-1`` and the
-top's of the layout of commit d50298c).
+each ``lclkN`` at the top (the clock tree logs of the release layouts).
 
 After the tree each region (a gate's tree, the leaf root's tree, or a lane
 clock pin with the insertion of the lane's slow view) gets ``BUFx12f``
@@ -1221,9 +1232,8 @@ buffers at its root until its mean arrival is within 10 ps of the latest
 region's. At the top a gate region's delay goes ahead of its gate while the
 gate is more than 20 ps earlier than the lanes' own gates, whose arrivals
 the lane's measurement gives. That lines the top's gates up with the
-lanes' gates, which sit about 80 ps down the lane's tree. The lane took 57
-delay buffers (``lane-route-2``) and the top 127 (layout of commit
-d50298c).
+lanes' gates, which sit 78.5 ps down the lane's tree at SS. The lane took
+62 delay buffers and the top 119.
 
 The SRAMs' ``rclk`` and ``wclk`` pins are taken off the net before the tree
 is built, since the tree builder would give the macros a tree of their own.
@@ -1240,7 +1250,8 @@ double width is not possible in ASAP7, because each layer's width table
 allows only one, five or nine times the least width on M2 to M7, and a wider
 wire needs a via as wide as itself, which the kit's LEF does not have. With
 a rule of double width and double spacing the router laid every trunk wire
-at the least width and without the wider spacing (``trunk-route-1``). The
+at the least width and without the wider spacing in a trial
+(``trunk-route-1``). The
 wider spacing lowers the coupling to the neighboring wires. The rule is
 assigned just before global routing (``flow/common/trunk_rule.tcl``), so it
 does not change the tree or the balance.
@@ -1256,55 +1267,55 @@ gap, and the balancing allows for the longer path.
 The budgets come from the requirements. A lane's clock may take 350 ps of
 insertion inside the partition and 595 ps from the block's port to any sink
 of that lane, SRAMs included, which leaves 595 - 350 = 245 ps for the top's
-trunk to the lane's clock pin. The measured trunk took 91 to 102 ps to the
-lane pins (``boundary-1``, SS, measured on the layouts of commit d1e81ab,
-before the top was laid out again).
+trunk to the lane's clock pin. The trunk reaches each lane's root buffer,
+79 um of wire inside the lane, at 96.7 to 110.5 ps at SS, as the trunk
+plan gives.
 
 .. list-table::
    :header-rows: 1
 
    * - figure (SS, late, 5% derate)
      - limit
-     - measured
-   * - ``lclk`` insertion, lane alone (6,839 sinks)
+     - release 1.1 (``signoff-8``)
+   * - ``lclk`` insertion, lane alone (6,856 sinks)
      - 350 ps
-     - 245.2 ps
+     - 250.9 ps
    * - ``lclk`` skew, lane alone
      - 80 ps
-     - 23.7 ps
+     - 19.6 ps
    * - ``rclk`` insertion and skew, lane alone (346 sinks)
      - 350 ps, 80 ps
-     - 152.9 ps, 11.5 ps
+     - 159.0 ps, 18.7 ps
    * - ``lclkN`` insertion, port to latest lane sink, SRAMs included
      - 595 ps
-     - 305.9 to 334.2 ps
-   * - ``lclkN`` skew across the hierarchy, per lane (6,954 sinks)
+     - 320.5 to 334.3 ps
+   * - ``lclkN`` skew across the hierarchy, per lane (6,971 or 6,972 sinks)
      - 100 ps
-     - 48.7 to 67.0 ps
-   * - ``aclk`` insertion and skew (4,017 sinks)
+     - 53.6 to 73.6 ps
+   * - ``aclk`` insertion and skew (4,048 sinks)
      - 595 ps, 100 ps
-     - 306.5 ps, 33.9 ps
-   * - ``rclk`` insertion and skew, top and each lane
+     - 310.6 ps, 35.5 ps
+   * - ``rclk`` insertion and skew, top (218 sinks) and each lane
      - 595 ps, 100 ps
-     - 290.4 to 298.7 ps, 11.5 ps at most
+     - 303.8 to 316.3 ps, 27.1 ps at the top and 18.7 ps at most in a lane
    * - gate clock-pin spread, lane alone (``lclk``, ``rclk``)
      - 25 ps
-     - 1.8 ps, 0.1 ps
+     - 1.7 ps, 0.0 ps
    * - gate clock-pin spread per domain, both levels
      - 25 ps
-     - 19.8 ps (``rclk``), 12.7 ps at most elsewhere
+     - 17.4 ps (``lclk1``), 13.1 ps at most elsewhere
    * - worst gate-enable setup and hold, both levels
      - 0
-     - +488.3 ps, +182.9 ps
+     - +449.8 ps, +180.9 ps
    * - registers behind a gate
      - 85%
      - 97.7% in the lane, 90.7% at the top
 
 The earliest sink of each lane is an SRAM clock pin, which leads by plan, so
-the skew across the hierarchy is larger than inside the lane. The
-``lclkN`` insertion and skew are from ``sram-clock-1``, the rest from
-``signoff-6``. The gate enables have ample margin because each gate
-sits early on the trunk and its enable register hangs on the leaf tree, so
+the skew across the hierarchy is larger than inside the lane (23.7 to
+34.0 ps in release 1.0, before the lead). The figures come from ``make
+measure`` on the release layouts. The gate enables have ample margin
+because each gate sits early on the trunk and its enable register hangs on the leaf tree, so
 the enable is launched late and captured early.
 
 Register file clock offset
@@ -1342,15 +1353,16 @@ The lead that hold needs is set at FF:
      - 35 ps
 
 The SRAM's branch (a buffer at the end of a long wire, driving 50 fF) and
-the registers' branch scale differently between corners, and in the layout
-the lead at FF came out at 0.4 to 0.5 times the lead at SS. The plan is
+the registers' branch scale differently between corners, and in the first
+layout with a lead (``sram-clock-1``) the lead at FF came out at 0.4 to 0.5
+times the lead at SS. The plan is
 therefore a lead of 60 ps at SS (``CLOCK_MACRO_LEAD``), about 25 to 30 ps
 at FF. It must stay inside three limits:
 
 * Skew across the hierarchy per lane is at most 100 ps at SS with the SRAM
-  pins counted. The latest sink of a lane is 13 to 22 ps after the mean of
-  the top's memory registers (``signoff-6``), so the lead may be at most
-  78 ps.
+  pins counted. The latest sink of a lane is 1.0 to 24.6 ps after the mean
+  of the top's memory registers in the release layouts, so the lead may be
+  at most 75 ps.
 * Insertion from the block's port is at most 595 ps. An earlier SRAM never
   raises it.
 * The read path from the register file into the lane's ``mem_rdata`` port
@@ -1358,50 +1370,63 @@ at FF. It must stay inside three limits:
   after the SRAM's clock, and the lane's 300 ps input budget counts the SRAM
   level with the registers, so every picosecond of lead is margin on the
   read path. Setup at the SRAM's own inputs loses the lead, from +339.7 ps
-  at SS, and read-path hold loses it from +215.1 ps at FF.
+  at SS in release 1.0, and read-path hold loses it from +215.1 ps at FF.
 
 After the regions are balanced, each SRAM buffer's input moves up its gate's
 tree a stage at a time until the lead is reached. It goes no higher than the
 output of the first buffer after the gate, because the gate (``ICGx2``),
 loaded with the four SRAM wires, made its registers 60 ps later at SS in a
 trial on the release 1.0 layout. The buffers are SLVT (``BUFx12f`` SLVT
-gave 9 ps of lead at SS over LVT in the same trial). In the layout of
-``sram-clock-1`` every SRAM buffer reached that highest tap, and the tree
-gives less than the plan:
+gave 9 ps of lead at SS over LVT in the same trial). In the release
+layouts the flow's clock tree log gives each SRAM 59.5 to 61.8 ps of lead
+at SS in lane 0, which meets the plan, and 45.7 to 49.0 ps in lanes 1 to 3,
+which falls short of it. The trial that first built the lead on a layout of
+its own (``sram-clock-1``) is given for comparison:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.0 (``signoff-6``)
-     - ``sram-clock-1``
-   * - SRAM lead at SS, lanes 0 to 3
+     - trial (``sram-clock-1``)
+     - release 1.1 (``signoff-8``)
+   * - SRAM lead at SS, lanes 0 to 3, from the clock tree log
      - -24.4 to -4.1 ps
      - 30.6 to 48.2 ps
+     - 45.7 to 61.8 ps
    * - SRAM lead at FF, lanes 0 to 3
      - -15.4 to +0.8 ps
      - 11.4 to 24.1 ps
-   * - hold cells at register file inputs (inputs with a cell)
-     - 892 (796)
-     - 177 (167)
+     - not measured
+   * - hold cells that end at register file inputs
+     - 892
+     - 177
+     - 7
    * - worst register file input hold, flat, FF
      - +12.4 ps
      - +11.7 ps
+     - +7.7 ps
    * - worst read path setup, flat, SS
      - +263.9 ps
      - +359.0 ps
+     - not tabulated
    * - worst register file input setup, flat, SS
      - +339.7 ps
      - +306.0 ps
+     - not tabulated
    * - ``lclkN`` skew across the hierarchy per lane, SS
      - 23.7 to 34.0 ps
      - 48.7 to 67.0 ps
+     - 53.6 to 73.6 ps
 
-The register-branch stages below the first buffer after the gate (one or
-two delay buffers, the region's root buffer and a leaf) take about 50 ps at
-FF, and the SRAM branch itself about 45 ps, so the lead at FF stops at 11
-to 24 ps. The remaining hold cells are on the inputs with the shortest
-data paths, mostly the write data of tap 3 and the read address of tap 0.
+In the release layouts the hold cells were counted by the pins that their
+chains end at (``scripts/hold_ends.py``), and the worst flat hold at an
+SRAM input is the read address of tap 1 in lane 3. The register-branch
+stages below the first buffer after the gate (delay buffers, the region's
+root buffer and a leaf) take about 50 ps at FF, and the SRAM branch itself
+about 45 ps, so the lead at FF stays well below the lead at SS
+(``sram-clock-1`` measured 11 to 24 ps). The lead at FF was not measured
+on the release layouts.
 
 Lane boundary budgets
 ---------------------
@@ -1469,11 +1494,14 @@ with the lane clock's 941 ps period and 30 ps setup uncertainty.
      - The block's budget, since ``rclk`` has 10 ns.
      - 5.7 ns
 
-Measured slack of each class in the lane's sign-off (``signoff-4``,
-functional mode, setup at SS and hold at FF), and the top's share of the
-worst path of each lane, from the lane pin to the top's port or from the
-SRAM's clock pin (``boundary-1``, SS, measured on the layouts of commit
-d1e81ab, before the top was laid out again):
+The table below is kept from release 1.0 to show how the budgets were
+split. It gives the measured slack of each class in the lane's sign-off
+(``signoff-4``, functional mode, setup at SS and hold at FF), and the top's
+share of the worst path of each lane, from the lane pin to the top's port
+or from the SRAM's clock pin (``boundary-1``, SS). It was not measured
+again on the release 1.1 layouts, where the lane's input port buffers
+short of hold are delay cells and every port path is repaired with 10 ps
+of extra hold margin.
 
 .. list-table::
    :header-rows: 1
@@ -1529,10 +1557,11 @@ that was measured. On the east samples six buffers stood between the lane
 pin and the port, and on the read bus from tap 2 four, which the top's
 repair placed for wire length and slew, where the plan counted on a port
 buffer or one repeater. The lane's own slack covered the overrun in each
-case, and the paths meet in full, at the top against the block's budgets
-(``signoff-6``, worst +60.3 ps on ``outN_sample``) and in flat timing
-across both levels (``signoff-6``, +29.8 ps setup at SS and +6.1 ps hold at
-FF). A change that eats into the lane's slack on the east samples or the
+case. In release 1.1 the paths meet in full at the top against the
+block's budgets (``signoff-8``, worst setup +67.5 ps at SS and hold
++3.7 ps at FF over all paths) and in flat timing across both levels
+(``signoff-8``, +32.0 ps setup at SS and +4.8 ps hold at FF, both inside
+a lane). A change that eats into the lane's slack on the east samples or the
 tentative decisions must therefore be checked at the top or flat, not
 against the lane budget alone.
 
@@ -1554,3 +1583,4 @@ set from before the clear (run record ``clears-1``). The engine now drops a
 capture whose tag names no set sent since the lane's re-initialization, and
 the zero set takes the tag after the last one sent, as the Re-initialization
 section states. The lane partition is unchanged, and the outline stands.
+Release 1.1 changed the layouts of both levels and no RTL.
