@@ -449,6 +449,18 @@ core area is the area inside the core boundary, both in um2.
      - as ``signoff-8``
      - as ``signoff-8``
 
+   * - ``release-3``
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--release`` and ``make handoff`` from a
+       clean checkout of ``v1.1``
+     - as ``signoff-8``
+     - 0.0
+     - as ``signoff-8``
+     - as ``signoff-8``
+     - as ``signoff-8``
+     - as ``signoff-8``
+     - as ``signoff-8``
+
 Records, in order:
 
 * ``lane-synth-1``, ``lane-place-1``, ``top-place-1`` (with ``top-synth-1``)
@@ -500,6 +512,9 @@ Records, in order:
 * ``signoff-8`` and ``trunk-plan-4``: the release 1.1 layouts, both levels
   signed off with every own check passed, and the trunk plan's tables on
   them.
+
+* ``release-3``: release 1.1 from a clean checkout of ``v1.1``, with the
+  release bars and the hand-off views opened.
 
 Commands are given in each. Layout runs used 8 threads up to
 ``release-2`` and from ``signoff-7`` on; the trials of release 1.1 in between
