@@ -1,7 +1,9 @@
 # Clock network helpers shared by the floorplan, scan and tree scripts
 
-# clock port behind a clock pin, through gates and buffers
-proc clock_source {net} {
+# Walk up a clock pin's tree through buffers and inverters to its clock port.
+# With regions set, the walk stops at the first gate or leaf root and returns
+# its name; else it passes gates through their clock pin.
+proc clock_walk {net regions} {
   for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
@@ -14,6 +16,9 @@ proc clock_source {net} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
+    if {$regions && ([string match ICG* $master] || [string match clock_leaf_root_* [$inst getName]])} {
+      return [$inst getName]
+    }
     if {[string match ICG* $master]} {
       set net [[$inst findITerm CLK] getNet]
     } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
@@ -25,29 +30,38 @@ proc clock_source {net} {
   return {}
 }
 
+# clock port behind a clock pin, through gates and buffers
+proc clock_source {net} {
+  return [clock_walk $net 0]
+}
+
 # region of a clock pin: the gate or leaf root above it, or its clock port
 proc clock_region {net} {
-  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
+  return [clock_walk $net 1]
+}
+
+# Nets of a clock's trunk, breadth first from its port: through buffers and
+# inverters, ending at the gates, the leaf roots and the partitions' pins.
+proc trunk_nets {block clock} {
+  set nets {}
+  set queue [list [[$block findBTerm $clock] getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [string match clock_leaf_root_* [$inst getName]]
+          || ![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend queue $output
       }
     }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return {}
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master] || [string match clock_leaf_root_* [$inst getName]]} {
-      return [$inst getName]
-    }
-    if {![regexp {^(BUF|INV|HB|CKINV)} $master]} {
-      return {}
-    }
-    set net [[$inst findITerm A] getNet]
   }
-  return {}
+  return $nets
 }
 
 proc center {inst} {

@@ -150,7 +150,7 @@ foreach entry $::env(SCAN_CHAINS) {
     while {1} {
       set inst [next_on_chain $net]
       if {$inst eq ""} {
-        utl::error FLW 991 "chain $number breaks after [llength $flops] flops"
+        utl::error FLW 985 "chain $number breaks after [llength $flops] flops"
       }
       if {[string match scan_out_buffer_* [$inst getName]]} {
         set tail_buffer $inst
@@ -215,7 +215,7 @@ foreach entry $::env(SCAN_CHAINS) {
         lassign [center $previous] x y
         $latch setLocation $x $y
         $latch setPlacementStatus PLACED
-        utl::info FLW 992 [format "chain %d: lockup latch from %s (%.1f ps) to %s (%.1f ps)" $number \
+        utl::info FLW 986 [format "chain %d: lockup latch from %s (%.1f ps) to %s (%.1f ps)" $number \
           [$previous getName] [clock_arrival $previous] [$first getName] [clock_arrival $first]]
         set source $latch_net
         incr latch_count
@@ -247,6 +247,6 @@ close $report
 close $links
 
 remove_unloaded_buffers [lsort -unique $freed_nets]
-utl::info FLW 993 "scan chains ordered by clock arrival, $latch_count lockup latches"
+utl::info FLW 987 "scan chains ordered by clock arrival, $latch_count lockup latches"
 detailed_placement
 estimate_parasitics -placement

@@ -11,6 +11,7 @@ if {![info exists ::env(CLOCK_TRUNK_CHANNELS)]} {
   return
 }
 
+source $::env(FLOW_DIR)/common/clock_procs.tcl
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
@@ -40,26 +41,17 @@ foreach entry $::env(CLOCK_TRUNK_CHANNELS) {
   set channel_y [expr {([$lane_box yMin] + $floor) / 2}]
 
   set moved 0
-  set queue [list [[$block findBTerm $clock] getNet]]
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] || [string match clock_leaf_root_* [$inst getName]]
-          || ![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
-        continue
-      }
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend queue $output
-      }
-      set box [$inst getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      if {$x > [$lane_box xMin] && $x < $east} {
-        $inst setLocation [$box xMin] [expr {$channel_y - [$box getDY] / 2}]
-        incr moved
-      }
+  foreach net [trunk_nets $block $clock] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$x > [$lane_box xMin] && $x < $east} {
+      $inst setLocation [$box xMin] [expr {$channel_y - [$box getDY] / 2}]
+      incr moved
     }
   }
   utl::info FLW 993 [format "%s: %d trunk buffers to the channel at y %.2f um" $clock $moved \

@@ -9,28 +9,15 @@
 # library lacks, so a double-width rule was routed at the least width and lost
 # its spacing as well.
 
+source $::env(FLOW_DIR)/common/clock_procs.tcl
 set block [ord::get_db_block]
 create_ndr -name clock_trunk -spacing *2
 
 set count 0
 foreach clock $::env(CLOCK_PORTS) {
-  set queue [list [[$block findBTerm $clock] getNet]]
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
+  foreach net [trunk_nets $block $clock] {
     assign_ndr -ndr clock_trunk -net [$net getName]
     incr count
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] || [string match clock_leaf_root_* [$inst getName]]
-          || ![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
-        continue
-      }
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend queue $output
-      }
-    }
   }
 }
 utl::info FLW 991 "$count trunk nets on rule clock_trunk"

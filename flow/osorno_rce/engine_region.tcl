@@ -138,5 +138,5 @@ set group [odb::dbGroup_create $region engine]
 foreach inst $members {
   $group addInst $inst
 }
-utl::info FLW 971 [format "engine region: %d cells, %.1f um2 in %d boxes of %.1f um2 (%.1f%%)" \
+utl::info FLW 978 [format "engine region: %d cells, %.1f um2 in %d boxes of %.1f um2 (%.1f%%)" \
   [llength $members] $area [llength $cut_boxes] $room [expr {100.0 * $area / $room}]]

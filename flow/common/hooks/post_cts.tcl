@@ -174,10 +174,12 @@ set ::clock_tree_built 1
 uplevel #0 [list source $::env(CLOCK_SDC)]
 source $::env(FLOW_DIR)/common/scan_order.tcl
 
+# scan_order.tcl ends with placement parasitics, which the port buffers' slack
+# below reads.
+
 # input port buffers and their slack
 set port_buffers {}
 if {[info exists ::env(PORT_DELAY_CELL)]} {
-  estimate_parasitics -placement
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -208,7 +210,6 @@ if {[info exists ::env(HOLD_DELAY_CELLS)]} {
 # so that the one cell serves as both and its chain needs one cell fewer.
 # Paths with less than PORT_DELAY_SETUP_SLACK ps of setup keep their buffer.
 if {[llength $port_buffers] > 0} {
-  estimate_parasitics -placement
   set delay_master [[ord::get_db] findMaster $::env(PORT_DELAY_CELL)]
   set swapped 0
   foreach entry $port_buffers {
