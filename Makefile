@@ -456,6 +456,17 @@ check-scripts-bad:
 	  --max-insertion $(LIMIT_BLOCK_INSERTION) --run bad-case --command "make check-scripts-bad" --out $(TRUNK_DIR)/bad_case
 	@echo "every measurement script rejected its bad case, as it must"
 
+# The engine's slot schedule around a clear, which the specification's
+# re-initialization bounds rest on. Release 1.1's order, re-initializations
+# ahead of waiting captures, must fail it.
+.PHONY: schedule-model schedule-model-bad
+schedule-model:
+	python3 model/engine_schedule.py --jobs $(NUM_CORES)
+
+schedule-model-bad:
+	! python3 model/engine_schedule.py --jobs $(NUM_CORES) --cases 16000 --release-1-1
+	@echo "the schedule model rejected release 1.1's order, as it must"
+
 # CI: the lane to global placement, held to its constraints and to the RTL
 CI_BUILD := $(ROOT)/build/rce_lane
 ci-flow:

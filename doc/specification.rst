@@ -298,15 +298,20 @@ interval of 6 ``aclk`` cycles: an update starts only on phase 0 of a
 free-running six-cycle count. Service is oldest capture first, and captures
 that arrive in one cycle go to the lower lane first. A lane whose previous
 update is still writing ``P`` and ``w`` back is passed over for the next
-oldest, so no update reads state that is about to change.
+oldest, so no update reads state that is about to change. A lane
+re-initialization (see below) takes a slot only in a phase 5 in which no
+waiting capture can be served.
 
 A capture is dropped, and counted as dropped, when its ``ok`` bit is 0, or
 when at its arrival the lane is not alive, is in reset, is disabled in
 ``RLS_CTRL``, or is being re-initialized. Captures arrive every 30.1 ``aclk``
 cycles per lane and four intervals take 24, so a capture is served before the
-next one of its lane unless re-initializations take slots ahead of it (see
-below). Should a second capture arrive first, it replaces the first, which
-counts as dropped. ``UPDATES_N`` counts at the last write-back of an update.
+next one of its lane. It waits at most 24 cycles from its arrival: up to 6 to
+the next phase 5 that can serve it (a capture that arrives in a phase 5 waits
+for the next one) and 18 for the captures of the three other lanes, which can
+be older. Should a second capture arrive first, it replaces the first, which
+counts as dropped, but the slot budget leaves no case in which that happens.
+``UPDATES_N`` counts at the last write-back of an update.
 
 With ``T = TAPS`` the multiplies per update are 2 for the reciprocal, ``T`` for
 the gain, ``T`` for ``w`` and ``T (T + 1) / 2`` for ``P``: 20 at 4 taps. The
@@ -401,14 +406,14 @@ older set in use. A lane still in reset when the ``aclk`` reset ends, as at
 power-up, also starts at tag 1. Otherwise an ``aclk`` reset leaves the count as
 it was.
 
-A re-initialization takes an update slot of its own, ahead of any capture, and
-all idle lanes waiting for one share a slot, so after an ``aclk`` reset the four
-lanes get their zero sets together. An update that has already started when its
-lane is cleared completes, sends and counts. The lane is passed over until that
-update has left its first two slots, so its re-initialization can come up to 18
-cycles after the clear, in a slot of its own. An ``RLS_CLEAR`` write reaches the
-engine within 200 ns after byte 3 of its frame, through the settings handshake,
-and re-initializes each lane it names once.
+A re-initialization takes an update slot of its own, and all idle lanes
+waiting for one share a slot, so after an ``aclk`` reset the four lanes get their
+zero sets together. It takes only a phase 5 in which no waiting capture can be
+served, so the captures of other lanes go first. An update that has already
+started when its lane is cleared completes, sends and counts. The lane is passed
+over until that update has left its first two slots. An ``RLS_CLEAR`` write
+reaches the engine within 200 ns after byte 3 of its frame, through the settings
+handshake, and re-initializes each lane it names once.
 
 A re-initialization drops these captures of its lane and counts each as
 dropped:
@@ -422,18 +427,44 @@ The zero set goes out 17 cycles after its slot starts and is in use at the lane
 about 3 cycles later. A capture takes its tag about 8 lane cycles before its
 toggle and reaches the engine 5 to 6 cycles after the toggle. Captures that were
 measured with the old set therefore still arrive until about 30 cycles after the
-slot started, up to 12 cycles after it has ended. The third rule drops them by
-their tag, so no update ever uses a capture whose error was measured with a set
-from before the re-initialization.
+slot started (31 at most), up to 12 cycles after it has ended. The third rule
+drops them by their tag, so no update ever uses a capture whose error was
+measured with a set from before the re-initialization.
 
-From the clear until the last capture measured with the old set arrives, at
-most 48 cycles pass for a lane whose update is in flight and 36 for a lane whose
-capture waits, and a lane's captures are 30.1 cycles apart. One clear therefore
-costs each lane it names at most two captures. It can also cost a lane it does
-not name one capture. Each re-initialization slot delays the waiting captures
-by 6 cycles, and with two or three such slots ahead, the last lane in the queue
-can wait longer than its capture interval, so that its next capture replaces the
-waiting one.
+A clear costs a lane that it does not name nothing. Its re-initialization slots
+take only phase 5 cycles that no waiting capture could use, so every capture of
+another lane is served in the same slot as without the clear, or earlier where
+a dropped capture of a named lane was ahead of it. That lane's ``DROPS_N`` stays
+as it would have been, and its ``UPDATES_N`` counts the same updates.
+
+The named lane pays for this with a later slot. If the lane is idle when the
+clear lands, its re-initialization starts within 24 cycles: up to 6 to the next
+phase 5 and three slots for the other lanes' waiting captures, at most one of
+each lane. If its capture that arrived in cycle ``a`` still waits, it is
+dropped, and the re-initialization starts at most 24 cycles after ``a``,
+because the captures that go first are the ones that the waiting capture would
+have waited for. If an update of the lane is in flight, let ``a`` be the arrival
+of that update's capture. The re-initialization waits until the update has left
+its first two slots, up to 42 cycles after ``a``, and then for the waiting
+captures of the other lanes. A capture that waited long was served just after
+the other lanes' captures, whose next ones arrive about 30 cycles after those,
+so the two waits do not add up in full: the re-initialization starts at most
+55 cycles after ``a``. This bound comes from a model of the engine's slots
+(``make schedule-model``), which works through 120,000 arrival patterns of the
+four lanes (aligned and spread, at capture intervals of 29 to 31 cycles) with a
+clear of a random mask at a random cycle. Its worst case was 54 cycles, and no
+capture waited more than 24.
+
+With the old set in use until 31 cycles after the slot starts, a clear drops
+nothing that arrives later than ``a + 86``, while the lane's third capture after
+``a`` arrives at ``a + 89`` or later (three intervals of 30.1 cycles, less a cycle
+for each of the two synchronizers' uncertainty). One clear therefore costs each
+lane it names at most two captures: a waiting capture and the next one, or the
+next two after an update in flight, or the next two of an idle lane. A capture
+that waits behind the lane's own update in flight arrived at about ``a + 30`` and
+is one of these two. How many a given clear costs follows from the slot in which
+its re-initialization starts, which the testbench's reference model works out
+for every lane.
 
 As an example, take the captures of all four lanes arriving in one cycle, and
 let ``P`` be the phase 5 that follows. They are served in lane order in ``P``,
@@ -443,13 +474,18 @@ let ``P`` be the phase 5 that follows. They are served in lane order in ``P``,
   captures, and the lanes share the re-initialization slot ``P``. The next
   captures arrive about 30 cycles after the first, after that slot has ended but
   before the zero sets were in use, and are dropped by their tags.
-* If the clear lands while lane 2 waits behind the updates of lanes 0 and 1
-  (between ``P + 6`` and ``P + 12``), lanes 2 and 3 drop their waiting captures
-  and share slot ``P + 12``, and their next captures arrive while it runs. Lanes
-  0 and 1 complete their updates, are re-initialized in ``P + 18`` and
-  ``P + 24``, and drop their next captures, which arrive during those slots.
-* Had the clear named lanes 0 and 1 alone, lane 3 would wait behind both
-  re-initializations until ``P + 30`` and lose its capture to the next one.
+* If the clear of all lanes lands while lane 2 waits behind the updates of
+  lanes 0 and 1 (between ``P + 6`` and ``P + 12``), lanes 2 and 3 drop their
+  waiting captures and share slot ``P + 12``, and their next captures arrive
+  while it runs. Lanes 0 and 1 complete their updates, are re-initialized in
+  ``P + 18`` and ``P + 24``, and drop their next captures, which arrive during
+  those slots.
+* Had the clear named lanes 0 and 1 alone, lanes 2 and 3 would be served in
+  ``P + 12`` and ``P + 18`` as without the clear, and lanes 0 and 1 would share
+  the re-initialization slot ``P + 24``. Their next captures arrive by ``P + 30``,
+  while the clear is still in flight, and are dropped. (In release 1.1 lane 0
+  took ``P + 12`` and lane 1 ``P + 18``, so lane 3 waited until ``P + 30`` and lost
+  its capture to the next one.)
 
 A set that was in flight when a lane's reset began can still be loaded after
 the reset ends, ahead of the all-zero set. No capture uses it, because the fill
