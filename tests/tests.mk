@@ -138,3 +138,5 @@ reset-check-bad: test-netlists
 	  $(RESET_BAD)/rce_lane_no_reset.v); }
 	grep -q 'cap_toggle is X' $(RESET_BAD)/lane_netlist.log
 	@echo "the reset check rejected the lane RTL and netlist without the cap_toggle reset, as it must"
+
+include $(ROOT)/tests/gating/gating.mk
