@@ -281,6 +281,109 @@ fenced bands.
        whole runs.
      - ``signoff-7``, ``signoff-8``
 
+ECO 1 plan
+==========
+
+ECO 1 changes the RLS engine's choice of the next slot so that a clear never
+costs a lane that it does not name a capture. A reviewer who had no part in
+the change read the requirements and the changed specification, and worked
+cases through the engine's rules cycle by cycle, by hand and in a cycle model
+of its own, before the patch was laid out. The cases that found nothing were
+all four captures on one edge with every mask and landing cycle (3,960
+cases), about 1.5 million random arrival schedules (no unnamed lane's counts
+changed, no capture waited more than 24 cycles), the specification's three
+examples as to their slots, a clear landing with a capture or in a phase 5, a
+clear of a disabled lane, a clear while a lane's clock is stopped, tag
+aliasing, the ``aclk`` reset's shared slot, the counters and the gating rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A lane reset ends while other lanes' captures wait. Its
+       re-initialization, which now waited behind them, was chosen up to 42
+       cycles after the choice of an update still in flight, and the zero
+       set came within a few words of word 127, the first capture with
+       ``ok`` set. A capture measured with the stale set could carry tag 1
+       and be taken.
+     - high
+     - The re-initialization at the end of a lane's own reset goes ahead of
+       every capture again, as in release 1.1 (the engine's fresh flag marks
+       it). Only clears and the ``aclk`` reset yield. The specification
+       derives the margin (zero set in use about 45 cycles after the
+       release, against about 60).
+     - testbench runs ``resets`` and ``status``; ``eco1-bench``
+   * - E2
+     - "Every capture of another lane is served in the same slot as without
+       the clear, or earlier" is false: a lane served early is free early,
+       and its next capture can pass an older one of another lane, which is
+       then served 6 cycles later.
+     - medium
+     - The claim now rests on the wait bound (24 cycles, behind at most one
+       capture of each other lane) and says the order can change by one
+       slot. Counts are unchanged.
+     - ``make schedule-model`` (waits with and without the clear)
+   * - E3
+     - A capture that waits behind its lane's own update in flight was
+       counted as waiting, and its re-initialization came 26 cycles after
+       its arrival, past the 24 stated.
+     - low
+     - The bounds count to the phase 5 that chooses the slot, and the
+       waiting case excludes a lane with an update in flight, which the
+       55-cycle bound covers.
+     - ``make schedule-model``
+   * - E4
+     - How many captures a clear costs a named lane depends on its landing
+       cycle, which the ports do not show, and whether a phase 5 in the
+       landing cycle sees the clear was not stated.
+     - medium
+     - The specification defines the landing cycle and what a phase 5 in it
+       chooses, and says what the testbench checks: the count of a possible
+       landing cycle that the output words bear out, for every lane.
+     - ``eco1-bench``
+   * - E5
+     - Two clears in quick succession had no defined outcome: whether they
+       merge, and whether a re-initialization passes its lane over like an
+       update.
+     - medium
+     - Stated: writes in one handshake round land as one clear, a clear
+       merges with a waiting re-initialization, a later one gives a second
+       re-initialization, and a started re-initialization passes its lane
+       over like an update.
+     - ``eco1-bench``
+   * - E6
+     - The examples missed the capture after next that a lane can lose to its
+       tag, gave wrong causes in two places, and misplaced release 1.1's
+       slots.
+     - low
+     - Corrected.
+     - this specification
+   * - E7
+     - Arrival and landing were not defined as cycles.
+     - low
+     - Both are defined once.
+     - this specification
+   * - E8
+     - The gating rule's engine rows named only captures, clears and
+       updates, not re-initializations.
+     - low
+     - The rows name re-initializations.
+     - ``make gating-check``
+   * - E9
+     - The values of the engine's settings copy and of the six-cycle count
+       after an ``aclk`` reset were not given.
+     - medium
+     - Given (k 8, p 2, every lane enabled, phase 0). The stop detector's
+       state right after an ``aclk`` reset is still not stated in the
+       specification.
+     - testbench run ``resets``
+
 Reported and not accepted
 =========================
 

@@ -300,7 +300,8 @@ that arrive in one cycle go to the lower lane first. A lane whose previous
 update is still writing ``P`` and ``w`` back is passed over for the next
 oldest, so no update reads state that is about to change. A lane
 re-initialization (see below) takes a slot only in a phase 5 in which no
-waiting capture can be served.
+waiting capture can be served, except the one at the end of the lane's own
+reset, which goes first.
 
 A capture is dropped, and counted as dropped, when its ``ok`` bit is 0, or
 when at its arrival the lane is not alive, is in reset, is disabled in
@@ -324,8 +325,9 @@ Update timing
 
 We count ``aclk`` edges from the first one at or after the lane clock edge on
 which ``cap_toggle`` changes (edge 1). The ``aclk`` half copies the capture on
-edge 5 and the engine sees it pending from edge 6. The update is chosen in the
-next phase-5 cycle that finds the lane eligible, and its phase 0 begins on the
+edge 5 and the engine sees it pending from edge 6. The capture arrives in the
+cycle that begins on edge 5, and the slot figures below count from that cycle.
+The update is chosen in the next phase-5 cycle that finds the lane eligible, and its phase 0 begins on the
 edge that ends that cycle, so on edge 7 at the earliest. The engine writes the
 new set and tag into the lane's bank 14 edges after the start of phase 0 and
 sends them 17 edges after it, on edge 24 at the earliest. The lane must not take
@@ -384,7 +386,11 @@ minus infinity. ``P`` carries 30 fraction bits, ``w`` 18.
 
 ``k`` (the forgetting shift, 4 to 14, ``lambda = 1 - 2^-k``) and the initial
 diagonal ``P0 = 2^(30 - p)`` (``p`` 0 to 7) are ``ring_top`` registers, taken
-when the update starts. Step 2 always finds the capture's set, because a capture
+when the update starts. The engine's copy of them returns to the reset values
+of ``RLS_CTRL`` (k 8, p 2, every lane enabled) at an ``aclk`` reset, until the
+next handshake round copies the register, so the re-initializations after that
+reset use ``P0 = 2^28``. The six-cycle count starts at phase 0 in the first
+cycle after the reset. Step 2 always finds the capture's set, because a capture
 whose tag names no set sent since the lane's last re-initialization is dropped
 (see below).
 
@@ -408,12 +414,25 @@ it was.
 
 A re-initialization takes an update slot of its own, and all idle lanes
 waiting for one share a slot, so after an ``aclk`` reset the four lanes get their
-zero sets together. It takes only a phase 5 in which no waiting capture can be
-served, so the captures of other lanes go first. An update that has already
-started when its lane is cleared completes, sends and counts. The lane is passed
-over until that update has left its first two slots. An ``RLS_CLEAR`` write
-reaches the engine within 200 ns after byte 3 of its frame, through the settings
-handshake, and re-initializes each lane it names once.
+zero sets together. A re-initialization for ``RLS_CLEAR`` or an ``aclk`` reset
+takes only a phase 5 in which no waiting capture can be served, so the captures
+of other lanes go first. The one at the end of a lane's own reset goes ahead of
+every capture, as it did in release 1.1, because its zero set must be in use
+before the lane's first capture with ``ok`` set (see the end of this section).
+An ``RLS_CLEAR`` of a lane that is still in reset waits like any clear, and
+merges with the re-initialization at the end of the reset if that comes first.
+
+An update that has already started when its lane is cleared completes, sends
+and counts. The lane is passed over until that update, or a re-initialization
+that has started, has left its first two slots. An ``RLS_CLEAR`` write reaches
+the engine within 200 ns after byte 3 of its frame, through the settings
+handshake, and re-initializes each lane it names once. It lands in the ``aclk``
+cycle after the settings copy. Writes that reach the same handshake round land
+together, as one clear of both masks. A clear that lands while its lane's
+re-initialization still waits merges with it. One that lands after the
+re-initialization has started gives a second one, which drops captures as a
+clear does. A phase 5 in the landing cycle can still choose the lane's waiting
+capture, whose update then counts as one in flight.
 
 A re-initialization drops these captures of its lane and counts each as
 dropped:
@@ -432,39 +451,50 @@ drops them by their tag, so no update ever uses a capture whose error was
 measured with a set from before the re-initialization.
 
 A clear costs a lane that it does not name nothing. Its re-initialization slots
-take only phase 5 cycles that no waiting capture could use, so every capture of
-another lane is served in the same slot as without the clear, or earlier where
-a dropped capture of a named lane was ahead of it. That lane's ``DROPS_N`` stays
-as it would have been, and its ``UPDATES_N`` counts the same updates.
+take only phase 5 cycles in which no capture could be served, so every capture
+still waits at most 24 cycles, behind at most one capture of each other lane.
+The order among the other lanes can change by one slot (a lane whose capture
+ahead was dropped is served earlier, is free earlier, and its next capture can
+pass an older one), so a set can reach a lane 6 cycles later than without the
+clear, but no capture is lost. That lane's ``DROPS_N`` stays as it would have
+been, and its ``UPDATES_N`` counts the same updates.
 
-The named lane pays for this with a later slot. If the lane is idle when the
-clear lands, its re-initialization starts within 24 cycles: up to 6 to the next
-phase 5 and three slots for the other lanes' waiting captures, at most one of
-each lane. If its capture that arrived in cycle ``a`` still waits, it is
-dropped, and the re-initialization starts at most 24 cycles after ``a``,
-because the captures that go first are the ones that the waiting capture would
-have waited for. If an update of the lane is in flight, let ``a`` be the arrival
-of that update's capture. The re-initialization waits until the update has left
-its first two slots, up to 42 cycles after ``a``, and then for the waiting
-captures of the other lanes. A capture that waited long was served just after
-the other lanes' captures, whose next ones arrive about 30 cycles after those,
-so the two waits do not add up in full: the re-initialization starts at most
-55 cycles after ``a``. This bound comes from a model of the engine's slots
-(``make schedule-model``), which works through 120,000 arrival patterns of the
-four lanes (aligned and spread, at capture intervals of 29 to 31 cycles) with a
+The named lane pays for this with a later slot. The figures count to the
+phase 5 that chooses the slot, which begins on the next edge. If the lane is
+idle when the clear lands, its re-initialization is chosen within 24 cycles: up
+to 6 to the next phase 5 and three slots for the other lanes' waiting captures,
+at most one of each lane. If the lane has no update in flight and its capture
+that arrived in cycle ``a`` still waits, that capture is dropped, and the
+re-initialization is chosen at most 24 cycles after ``a``, because the captures
+that go first are the ones that the waiting capture would have waited for. If
+an update of the lane is in flight, let ``a`` be the arrival of that update's
+capture. The re-initialization waits until the update has left its first two
+slots, up to 42 cycles after ``a``, and then for the waiting captures of the
+other lanes. A capture that waited long was served just after the other lanes'
+captures, whose next ones arrive about 30 cycles after those, so the two waits
+do not add up in full: the re-initialization is chosen at most 55 cycles after
+``a``. This bound comes from a model of the engine's slots (``make
+schedule-model``), which works through 120,000 arrival patterns of the four
+lanes (aligned and spread, at capture intervals of 29 to 31 cycles) with a
 clear of a random mask at a random cycle. Its worst case was 54 cycles, and no
-capture waited more than 24.
+capture waited more than 24, with the clear or without it.
 
-With the old set in use until 31 cycles after the slot starts, a clear drops
-nothing that arrives later than ``a + 86``, while the lane's third capture after
-``a`` arrives at ``a + 89`` or later (three intervals of 30.1 cycles, less a cycle
-for each of the two synchronizers' uncertainty). One clear therefore costs each
-lane it names at most two captures: a waiting capture and the next one, or the
-next two after an update in flight, or the next two of an idle lane. A capture
-that waits behind the lane's own update in flight arrived at about ``a + 30`` and
-is one of these two. How many a given clear costs follows from the slot in which
-its re-initialization starts, which the testbench's reference model works out
-for every lane.
+Captures measured with the old set arrive until 31 cycles after the slot is
+chosen, so a clear drops nothing that arrives later than ``a + 86``, while the
+lane's third capture after ``a`` arrives at ``a + 89`` or later (three intervals
+of 30.1 cycles, less a cycle for each of the two synchronizers' uncertainty).
+One clear therefore costs each lane it names at most two captures: a waiting
+capture and the next one, or the next two after an update in flight, or the
+next two of an idle lane. A capture that waits behind the lane's own update in
+flight arrived at about ``a + 30`` and is one of these two.
+
+How many a given clear costs a named lane depends on the cycle in which it
+lands, which the ports do not show. The sum of ``DROPS_N`` and ``UPDATES_N``
+still grows by one for every capture that arrives, and the split follows from
+the sets that the lane uses: an update that completes sends a set, a dropped
+capture sends none. The testbench's reference model follows each possible
+landing cycle and checks the counts read back against the one that the output
+words bear out, for every lane.
 
 As an example, take the captures of all four lanes arriving in one cycle, and
 let ``P`` be the phase 5 that follows. They are served in lane order in ``P``,
@@ -472,25 +502,35 @@ let ``P`` be the phase 5 that follows. They are served in lane order in ``P``,
 
 * An ``RLS_CLEAR`` of all lanes that lands before ``P`` drops the four waiting
   captures, and the lanes share the re-initialization slot ``P``. The next
-  captures arrive about 30 cycles after the first, after that slot has ended but
-  before the zero sets were in use, and are dropped by their tags.
+  captures arrive about 30 cycles after the first, after that slot has ended,
+  and were measured with the old sets, so they are dropped by their tags.
 * If the clear of all lanes lands while lane 2 waits behind the updates of
   lanes 0 and 1 (between ``P + 6`` and ``P + 12``), lanes 2 and 3 drop their
-  waiting captures and share slot ``P + 12``, and their next captures arrive
-  while it runs. Lanes 0 and 1 complete their updates, are re-initialized in
-  ``P + 18`` and ``P + 24``, and drop their next captures, which arrive during
-  those slots.
+  waiting captures and share slot ``P + 12``. Their next captures arrive about
+  30 cycles after the first, while that re-initialization is still in flight,
+  and are dropped. Lanes 0 and 1 complete their updates, are re-initialized in
+  ``P + 18`` and ``P + 24``, and drop their next captures. Where the first
+  captures arrived in a phase 5, lane 1 can lose the capture after next to its
+  tag as well.
 * Had the clear named lanes 0 and 1 alone, lanes 2 and 3 would be served in
   ``P + 12`` and ``P + 18`` as without the clear, and lanes 0 and 1 would share
   the re-initialization slot ``P + 24``. Their next captures arrive by ``P + 30``,
-  while the clear is still in flight, and are dropped. (In release 1.1 lane 0
-  took ``P + 12`` and lane 1 ``P + 18``, so lane 3 waited until ``P + 30`` and lost
-  its capture to the next one.)
+  while the re-initialization is in flight, and are dropped, and where the first
+  captures arrived in a phase 5 the captures after next can fall to their tags.
+  (In release 1.1 the re-initializations of lanes 0 and 1 took ``P + 18`` and
+  ``P + 24`` ahead of lane 3, which waited until ``P + 30`` and lost its capture
+  to its next one.)
 
 A set that was in flight when a lane's reset began can still be loaded after
 the reset ends, ahead of the all-zero set. No capture uses it, because the fill
-counter holds ``ok`` at 0 for the first 128 words, and the all-zero set follows
-within a few hundred lane cycles.
+counter holds ``ok`` at 0 for the first 128 words, so the first capture that
+counts is taken from word 127, about 60 ``aclk`` cycles after the release. The
+re-initialization at the end of the reset goes ahead of every capture, so it is
+chosen within 24 cycles of the release, and within 18 cycles of the start of an
+update still in flight, and the zero set is in use about 21 cycles after that.
+Had it waited for the other lanes' captures as well, up to 18 cycles more, the
+zero set would come only a few words before word 127, and a capture measured
+with the stale set could carry tag 1 and be taken.
 
 Clocks, resets and modes
 ========================
@@ -675,15 +715,16 @@ idle.
      - once per settings handshake round each
    * - engine slot registers
      - ``aclk``
-     - in phase 5, while a capture or clear is pending or an update is in
-       its first two slots
+     - in phase 5, while a capture or a re-initialization is pending or an
+       update or re-initialization is in its first two slots
    * - engine pipeline and its stage registers
      - ``aclk``
-     - from the start of an update to its last write-back, each stage only in
-       the offsets that use it
+     - from the start of an update or re-initialization to its last
+       write-back, each stage only in the offsets that use it
    * - bank group of lane N
      - ``aclk``
-     - in the offset that writes the group for an update of lane N
+     - in the offset that writes the group for an update or
+       re-initialization of lane N
 
 The error region, for example, holds the delayed corrected words and the
 errors, which only the capture (in count cycle 10) and the probe read. Run
