@@ -510,13 +510,17 @@ TOP_EQUIVALENCE_THREADS := 4
 TOP_EQUIVALENCE_WALL_S := 3600
 TOP_EQUIVALENCE_MEMORY_GB := 12
 
+# $(call top_equivalence_job,FOLDER,NETLIST[,RTL FILES,SYNTHESIS FOLDER]): the
+# release's RTL and its synthesis stages unless others are given
+top_equivalence_rtl = $(or $(1),$(COMMON_RTL) $(LANE_RTL) $(TOP_RTL))
+top_equivalence_synth = $(or $(1),$(TOP_BUILD)/synth)
 define top_equivalence_job
 	@test -f $(2) || { echo "missing netlist $(2)"; exit 1; }
-	@test -d $(TOP_BUILD)/synth/stages || { echo "missing $(TOP_BUILD)/synth/stages (make synth LEVEL=osorno_rce)"; exit 1; }
+	@test -d $(call top_equivalence_synth,$(4))/stages || { echo "missing $(call top_equivalence_synth,$(4))/stages (synthesize it first)"; exit 1; }
 	rm -rf $(1) && mkdir -p $(1)/in
-	$(call run_equivalence_reference,osorno_rce,$(slow_libs) $(SRAM_LIB),rce_lane,scan_out,$(1)/in/ref.v,$(addprefix $(ROOT)/,$(COMMON_RTL) $(LANE_RTL) $(TOP_RTL)))
+	$(call run_equivalence_reference,osorno_rce,$(slow_libs) $(SRAM_LIB),rce_lane,scan_out,$(1)/in/ref.v,$(addprefix $(ROOT)/,$(call top_equivalence_rtl,$(3))))
 	python3 scripts/drop_ports.py $(2) osorno_rce scan_out > $(1)/in/net.v
-	cp -r $(TOP_BUILD)/synth/stages $(1)/in/stages
+	cp -r $(call top_equivalence_synth,$(4))/stages $(1)/in/stages
 	$(call write_equivalence_job,--libs "$(slow_libs) $(SRAM_LIB)" --top osorno_rce --clocks "$(TOP_CLOCKS)" \
 	  --constant scan_en=0 $(foreach reset,$(TOP_RESETS),--reset $(reset)=0) --threads $(TOP_EQUIVALENCE_THREADS) \
 	  --wall $(TOP_EQUIVALENCE_WALL_S) --memory $(TOP_EQUIVALENCE_MEMORY_GB) --report report.json,$(1)/job.yaml)
@@ -702,3 +706,9 @@ FORCE:
 
 include ci.mk
 include tests/tests.mk
+include eco/eco1/logic.mk
+# The ECO's synthesis runs this makefile with BUILD at the ECO's folder, where
+# the level's own layout rules would name the ECO's final files too.
+ifneq ($(BUILD),$(ROOT)/build/eco1)
+include eco/eco1/layout.mk
+endif
