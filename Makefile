@@ -6,9 +6,10 @@
 #   make abstract                   the routed lane's LEF and Liberty at three corners
 #   make final LEVEL=osorno_rce     the top, with the lane as a macro
 #   make measure                    clock, gating, threshold, area, cell class and flat timing checks
-#   make signoff                    all of it, then both sign-off runs
+#   make eco1                       ECO 1 on the routed top (build/eco1/final.*)
+#   make signoff                    all of it, ECO 1 included, then the sign-off runs and our own checks
 #   make signoff SIGNOFF_FLAGS=--release   the same with the release bars
-#   make handoff                    views of both levels in build/handoff
+#   make handoff                    views of release 1.2 (the lane, and the top with ECO 1) in build/handoff
 #   make ci-flow                    lane to global placement, checks, equivalence
 #   make equivalence-top            the top's routed netlist against its RTL
 
@@ -557,39 +558,52 @@ check-floorplan-bad:
 	  --config tests/cases/bad_lane_config.mk $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS))
 	@echo "check_floorplan rejected the bad case, as it must"
 
-# sign-off: both levels from the sources to GDS, each level's sign-off run, then our own measurements
-# Whole runs write build/signoff/NAME, where the top's run looks for the lane's
+# sign-off: both levels from the sources to GDS, ECO 1 on the routed top,
+# each configuration's sign-off run, then our own measurements and checks
+# Whole runs write build/signoff/NAME, where the top's runs look for the lane's
 # verdict. The scan and reset checks and the measurements run even after a
 # failed sign-off run, and the target fails if anything failed.
 SIGNOFF_CORES := 8
 SIGNOFF_FLAGS ?=
+SIGNOFF_NAMES := rce_lane osorno_rce osorno_rce_eco1
+
+# The lane's error and capture staging regions run one cycle into an
+# asynchronous lane reset in the testbench's status run. The lane is frozen
+# for ECO 1, so these misses of the gating rule stay listed (README).
+GATING_LANE_RESET_MISSES := status:lane.error status:lane.capture_stage
+
 .PHONY: signoff handoff
 signoff:
 	$(MAKE) LEVEL=rce_lane final
 	$(MAKE) abstract
 	$(MAKE) measure-lane
 	$(MAKE) LEVEL=osorno_rce final views
+	$(MAKE) eco1 eco1-views
 	status=0; \
-	signoff run signoff/rce_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/osorno_rce.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	for name in $(SIGNOFF_NAMES); do \
+	  signoff run signoff/$$name.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
 	$(MAKE) -k measure check-scripts-bad scan-flush reset-check scan-flush-bad reset-check-bad \
-	  equivalence-top equivalence-top-bad || status=1; \
+	  equivalence-top equivalence-top-bad schedule-model schedule-model-bad gating-check-bad eco1-checks || status=1; \
 	exit $$status
 
-# hand-off views of both levels, each opened once in a fresh session
+# hand-off views of release 1.2: the lane, and the top with ECO 1, each opened
+# once in a fresh session
 HANDOFF        := $(ROOT)/build/handoff
 HANDOFF_LEVELS := rce_lane osorno_rce
+handoff_build   = $(if $(filter osorno_rce,$(1)),$(ECO1_BUILD),$(ROOT)/build/$(1))
+handoff_report  = $(SIGNOFF_OUT)/$(if $(filter osorno_rce,$(1)),osorno_rce_eco1,$(1))/report.json
 handoff:
 	$(MAKE) LEVEL=rce_lane final views
 	$(MAKE) $(LANE_GATES)
-	$(MAKE) LEVEL=osorno_rce final views
-	for level in $(HANDOFF_LEVELS); do \
-	  rm -rf $(HANDOFF)/$$level && mkdir -p $(HANDOFF)/$$level; \
-	  for kind in gds v def; do cp build/$$level/final.$$kind $(HANDOFF)/$$level/$$level.$$kind; done; \
-	  cp build/$$level/abstract/$$level.lef $(foreach corner,$(VIEW_CORNERS),build/$$level/abstract/$$level\_$(corner).lib \
-	    build/$$level/abstract/$$level\_$(corner).spef $(foreach mode,$(VIEW_MODES),build/$$level/abstract/$$level\_$(mode)_$(corner).sdc)) \
-	    $(HANDOFF)/$$level/; \
-	done
+	$(MAKE) LEVEL=osorno_rce final
+	$(MAKE) eco1 eco1-views
+	$(foreach level,$(HANDOFF_LEVELS),rm -rf $(HANDOFF)/$(level) && mkdir -p $(HANDOFF)/$(level) && \
+	  for kind in gds v def; do cp $(call handoff_build,$(level))/final.$$kind $(HANDOFF)/$(level)/$(level).$$kind; done && \
+	  cp $(call handoff_build,$(level))/abstract/$(level).lef $(foreach corner,$(VIEW_CORNERS),\
+	    $(call handoff_build,$(level))/abstract/$(level)_$(corner).lib $(call handoff_build,$(level))/abstract/$(level)_$(corner).spef \
+	    $(foreach mode,$(VIEW_MODES),$(call handoff_build,$(level))/abstract/$(level)_$(mode)_$(corner).sdc)) \
+	    $(HANDOFF)/$(level)/;)
 	cd $(HANDOFF) && sha256sum $(addsuffix /*,$(HANDOFF_LEVELS)) > SHA256SUMS
 	ls -l $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
 	$(MAKE) handoff-open
@@ -652,7 +666,7 @@ HANDOFF_TOLERANCE := 1.0
 OPEN_TIMING = $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),\
   $(OPEN_DIR)/$(level)_timing_$(mode)_$(corner).txt)))
 check_handoff_timing = python3 scripts/check_handoff_timing.py --tolerance $(HANDOFF_TOLERANCE) \
-  $(foreach level,$(HANDOFF_LEVELS),--report $(level)=$(SIGNOFF_OUT)/$(level)/report.json) $(1)
+  $(foreach level,$(HANDOFF_LEVELS),--report $(level)=$(call handoff_report,$(level))) $(1)
 
 .PHONY: handoff-open handoff-open-bad
 handoff-open: $(OPEN_SUMMARIES)
@@ -711,4 +725,5 @@ include eco/eco1/logic.mk
 # the level's own layout rules would name the ECO's final files too.
 ifneq ($(BUILD),$(ROOT)/build/eco1)
 include eco/eco1/layout.mk
+include eco/eco1/checks.mk
 endif

@@ -101,17 +101,19 @@ lane_rtl_files = $(1)/common/rce_pkg.sv $(filter-out %/rce_pkg.sv,$(sort $(wildc
   $(sort $(wildcard $(1)/lane/*.sv))
 top_rtl_files = $(call lane_rtl_files,$(1)) $(1)/top/rls_pkg.sv $(filter-out %/rls_pkg.sv,$(sort $(wildcard $(1)/top/*.sv)))
 
+# RESET_RTL: the RTL folder of the RTL runs, the release's unless an ECO's copy is given
+RESET_RTL ?= $(ROOT)/rtl
 RESET_OUT = $(TESTS_BUILD)/reset
 RTL_CELL_MODELS = $(RESET_OUT)/rtl_cells.v
 rtl_cell_models = mkdir -p $(RESET_OUT) && python3 $(SCAN_DIR)/cell_models.py $(addprefix --lib ,$(slow_libs)) \
-  $(addprefix --netlist ,$(wildcard $(ROOT)/rtl/*/*.sv)) -o $(RTL_CELL_MODELS)
+  $(addprefix --netlist ,$(wildcard $(RESET_RTL)/*/*.sv)) -o $(RTL_CELL_MODELS)
 
 reset-check: reset-check-rtl reset-check-netlist
 
 reset-check-rtl:
 	$(rtl_cell_models)
-	$(call reset_sim,$(RESET_OUT),lane_rtl,lane_reset_tb,$(call lane_rtl_files,$(ROOT)/rtl) $(RTL_CELL_MODELS))
-	$(call reset_sim,$(RESET_OUT),top_rtl,top_reset_tb,$(call top_rtl_files,$(ROOT)/rtl) $(SRAM_MODEL) $(RTL_CELL_MODELS))
+	$(call reset_sim,$(RESET_OUT),lane_rtl,lane_reset_tb,$(call lane_rtl_files,$(RESET_RTL)) $(RTL_CELL_MODELS))
+	$(call reset_sim,$(RESET_OUT),top_rtl,top_reset_tb,$(call top_rtl_files,$(RESET_RTL)) $(SRAM_MODEL) $(RTL_CELL_MODELS))
 
 reset-check-netlist: test-netlists
 	@echo "top netlist: $(TOP_NETLIST)"
