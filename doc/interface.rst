@@ -488,8 +488,21 @@ Where requests meet
        sent while the clock is stopped is loaded when it runs again, and is
        then the latest set. The configuration waits on ``rclk``.
    * - new capture before the last one was served
-     - Cannot happen at 64 lane cycles per capture; the engine interlock and
-       initiation interval keep every lane's wait under 30 ``aclk`` cycles.
+     - Cannot happen at 64 lane cycles per capture. The engine interlock and
+       initiation interval keep every lane's wait at 24 ``aclk`` cycles or
+       less, clears included.
+   * - ``RLS_CLEAR`` while other lanes' captures wait
+     - The waiting captures are served first, so a clear never changes the
+       ``DROPS_N`` or ``UPDATES_N`` of a lane that it does not name. Each lane
+       that it names loses one or two captures, counted in its ``DROPS_N``.
+       The re-initialization at the end of a lane's own reset still goes
+       ahead of every capture.
+   * - two ``RLS_CLEAR`` writes close together
+     - Writes that reach the same settings handshake round act as one clear
+       of both masks. A write that lands while a named lane's
+       re-initialization still waits merges with it, and one that lands
+       later re-initializes the lane again after the first has left its
+       first two slots.
    * - capture and coefficient load in one lane cycle
      - The capture keeps the tag of the set that formed its word.
    * - two ring writes to one stopped lane

@@ -13,6 +13,7 @@ CLASSES = [
     ("ports", "port buffers", r"(input|output)\d+|scan_out_buffer_\d+"),
     ("clock", "clock tree", r"clkbuf_\w+|clock_(delay|leaf_root|macro_buffer)_\w+"),
     ("lockups", "scan lockup latches", r"scan_lockup_\d+_\d+"),
+    ("eco", "ECO logic", r"eco\d+_\d+"),
 ]
 SYNTHESIZED = re.compile(r"_\d+_|.*[.$].*")
 TIE_MASTER = re.compile(r"TIE(HI|LO)x\w+")

@@ -5,7 +5,7 @@ design = "designs/osorno_rce_eco1.json"
 lane_views = "build/rce_lane/abstract"
 
 [files]
-synth = "build/eco1/synth.v"
+synth = "build/eco1/synth_patched.v"
 def = "build/eco1/final.def"
 gds = "build/eco1/final.gds"
 

@@ -14,7 +14,7 @@ ECO1_THREADS := 8
 # the stock flow adds them, and on ASAP7 it has no metal fill. Release files
 # are named by their real paths, which no layout rule names, so that this
 # stage never rebuilds the release.
-ECO1_RELEASE := $(realpath $(TOP_BUILD))
+ECO1_RELEASE := $(realpath $(ROOT)/build/osorno_rce)
 ECO1_START   := $(ECO1_RELEASE)/orfs/results/asap7/osorno_rce/base
 ECO1_ORFS    := $(ECO1_BUILD)/orfs
 ECO1_RESULTS := $(ECO1_ORFS)/results/asap7/osorno_rce/base
@@ -46,7 +46,7 @@ eco1_patch_env = ECO_PATCH=$(1) ECO_TCLLIB=$(ECO1_TCLLIB) ECO_REGION=$(ECO1_REGI
   ECO_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) ECO_NETS=$(2)/route_nets.txt ECO_OUT=$(2)/patched.odb
 ECO1_PATCH_SETTINGS = $(ECO1_SLOW_LIBS) $(ECO1_FAST_LIBS) $(DONT_USE) $(ECO1_REGION) $(ECO1_HOLD_MARGIN) $(ECO1_THREADS)
 $(ECO1_BUILD)/place.inputs: FORCE
-	@test -n "$(ECO1_RELEASE)" || { echo "no release layout in $(TOP_BUILD)"; exit 1; }
+	@test -n "$(ECO1_RELEASE)" || { echo "no release layout in build/osorno_rce"; exit 1; }
 	@STAMP_SETTINGS="$(ECO1_PATCH_SETTINGS)" scripts/stamp_inputs.sh $@ $(ECO1_PATCH) $(ECO1_START)/5_2_route.odb \
 	  $(ECO1_START)/5_1_grt.sdc $(LANE_LIB) $(LANE_LIB_FAST) flow/eco/load.tcl flow/eco/patch.tcl
 

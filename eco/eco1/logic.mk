@@ -33,8 +33,8 @@ eco1-synth: $(ECO1_BUILD)/src.done
 
 # netlist patch of the routed top
 ECO1_PATCH_DIR := $(ECO1_BUILD)/patch
-ECO1_OLD       := $(TOP_BUILD)/final.v
-ECO1_OLD_DEF   := $(TOP_BUILD)/final.def
+ECO1_OLD       := $(ROOT)/build/osorno_rce/final.v
+ECO1_OLD_DEF   := $(ROOT)/build/osorno_rce/final.def
 ECO1_LIBS       = $(slow_libs) $(SRAM_LIB) $(LANE_LIB)
 ECO1_BOXES     := $(SRAM) rce_lane
 
@@ -52,8 +52,24 @@ $(ECO1_PATCH_DIR)/patch.json $(ECO1_PATCH_DIR)/patched.v &: $(ECO1_PATCH_DIR).in
 	$(call eco_patch,osorno_rce,$(ECO1_OLD),$(ECO1_BUILD)/synth.v,$(ECO1_PATCH_DIR)) --def $(ECO1_OLD_DEF) \
 	  | tee $(ECO1_PATCH_DIR)/summary.txt
 
+# The same patch made on release 1.1's synthesized netlist gives the patched
+# RTL's netlist that sign-off's equivalence compares the layout with. The
+# patched RTL synthesized afresh has multipliers of another structure, whose
+# equality with the release's the proof leaves undecided.
+ECO1_SYNTH_PATCH_DIR := $(ECO1_BUILD)/patch_synth
+ECO1_SYNTH_OLD       := $(ROOT)/build/osorno_rce/synth.v
+$(ECO1_SYNTH_PATCH_DIR).inputs: FORCE
+	@STAMP_SETTINGS="$(ECO1_BOXES)" scripts/stamp_inputs.sh $@ $(ECO1_SYNTH_OLD) $(ECO1_BUILD)/synth.v $(ECO1_LIBS) \
+	  scripts/eco_patch.py
+
+$(ECO1_BUILD)/synth_patched.v: $(ECO1_SYNTH_PATCH_DIR).inputs
+	mkdir -p $(ECO1_SYNTH_PATCH_DIR)
+	$(call eco_patch,osorno_rce,$(ECO1_SYNTH_OLD),$(ECO1_BUILD)/synth.v,$(ECO1_SYNTH_PATCH_DIR)) \
+	  | tee $(ECO1_SYNTH_PATCH_DIR)/summary.txt
+	cp $(ECO1_SYNTH_PATCH_DIR)/patched.v $@
+
 eco1-patch: eco1-synth
-	$(MAKE) $(ECO1_PATCH_DIR)/patch.json
+	$(MAKE) $(ECO1_PATCH_DIR)/patch.json $(ECO1_BUILD)/synth_patched.v
 
 # The script must refuse a new netlist with one register renamed, and a
 # netlist with a combinational loop.
@@ -91,6 +107,6 @@ equivalence-eco1-bad:
 equivalence-eco1-old:
 	$(call top_equivalence_job,$(ECO1_EQUIVALENCE_DIR)_release_rtl,$(ECO1_NETLIST))
 	$(call run_equivalence_expect_difference,$(ECO1_EQUIVALENCE_DIR)_release_rtl,job.yaml,$(ECO1_EQUIVALENCE_DIR)_release_rtl/equivalence.log)
-	$(call top_equivalence_job,$(ECO1_EQUIVALENCE_DIR)_release_netlist,$(TOP_BUILD)/final.v,$(ECO1_RTL_FILES),$(ECO1_BUILD)/synth)
+	$(call top_equivalence_job,$(ECO1_EQUIVALENCE_DIR)_release_netlist,$(ECO1_OLD),$(ECO1_RTL_FILES),$(ECO1_BUILD)/synth)
 	$(call run_equivalence_expect_difference,$(ECO1_EQUIVALENCE_DIR)_release_netlist,job.yaml,$(ECO1_EQUIVALENCE_DIR)_release_netlist/equivalence.log)
 	@echo "the patched RTL and the release RTL differ in function, as they must"
