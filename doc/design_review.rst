@@ -318,7 +318,7 @@ aliasing, the ``aclk`` reset's shared slot, the counters and the gating rule.
        it). Only clears and the ``aclk`` reset yield. The specification
        derives the margin (zero set in use about 45 cycles after the
        release, against about 60).
-     - testbench runs ``resets`` and ``status``; ``eco1-bench``
+     - testbench runs ``resets`` and ``status``; ``eco1-bench-1``
    * - E2
      - "Every capture of another lane is served in the same slot as without
        the clear, or earlier" is false: a lane served early is free early,
@@ -346,7 +346,7 @@ aliasing, the ``aclk`` reset's shared slot, the counters and the gating rule.
      - The specification defines the landing cycle and what a phase 5 in it
        chooses, and says what the testbench checks: the count of a possible
        landing cycle that the output words bear out, for every lane.
-     - ``eco1-bench``
+     - ``eco1-bench-1``
    * - E5
      - Two clears in quick succession had no defined outcome: whether they
        merge, and whether a re-initialization passes its lane over like an
@@ -356,7 +356,7 @@ aliasing, the ``aclk`` reset's shared slot, the counters and the gating rule.
        merges with a waiting re-initialization, a later one gives a second
        re-initialization, and a started re-initialization passes its lane
        over like an update.
-     - ``eco1-bench``
+     - ``eco1-bench-1``
    * - E6
      - The examples missed the capture after next that a lane can lose to its
        tag, gave wrong causes in two places, and misplaced release 1.1's

@@ -27,6 +27,12 @@ ECO1_FAST_LIBS = $(call corner_libs,fast) $(LANE_LIB_FAST) $(SRAM_LIB)
 ECO1_REGION      := engine
 ECO1_CELLS       := eco1_*
 ECO1_HOLD_MARGIN := 0
+
+# Setup repair of the new cells aims 40 ps past the period, what the release
+# top keeps at SS in the layout tool's timing. Without it the cells came out
+# at their smallest sizes, 20 to 25 um from their pins where the fence was
+# full, and the drop counters' path through them fell to +5.2 ps.
+ECO1_SETUP_MARGIN ?= 40
 ECO1_TCLLIB      ?= /usr/share/tcltk
 
 # goals of the ECO
@@ -43,8 +49,8 @@ eco1_session = $(call eco1_env,$(1),$(2)); $(call eco1_run,$(3),$(4)) || { tail 
 
 # patch and placement
 eco1_patch_env = ECO_PATCH=$(1) ECO_TCLLIB=$(ECO1_TCLLIB) ECO_REGION=$(ECO1_REGION) ECO_DONT_USE="$(DONT_USE)" \
-  ECO_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) ECO_NETS=$(2)/route_nets.txt ECO_OUT=$(2)/patched.odb
-ECO1_PATCH_SETTINGS = $(ECO1_SLOW_LIBS) $(ECO1_FAST_LIBS) $(DONT_USE) $(ECO1_REGION) $(ECO1_HOLD_MARGIN) $(ECO1_THREADS)
+  ECO_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) ECO_NETS=$(2)/route_nets.txt ECO_OUT=$(2)/patched.odb
+ECO1_PATCH_SETTINGS = $(ECO1_SLOW_LIBS) $(ECO1_FAST_LIBS) $(DONT_USE) $(ECO1_REGION) $(ECO1_HOLD_MARGIN) $(ECO1_SETUP_MARGIN) $(ECO1_THREADS)
 $(ECO1_BUILD)/place.inputs: FORCE
 	@test -n "$(ECO1_RELEASE)" || { echo "no release layout in build/osorno_rce"; exit 1; }
 	@STAMP_SETTINGS="$(ECO1_PATCH_SETTINGS)" scripts/stamp_inputs.sh $@ $(ECO1_PATCH) $(ECO1_START)/5_2_route.odb \

@@ -288,7 +288,7 @@ foreach net [$block getNets] {
 
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 legalize_new $start
 
 foreach object $held {
