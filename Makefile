@@ -193,11 +193,15 @@ $(BUILD)/route.def: $(BUILD)/grt.def
 	cp $(ORFS_RESULTS)/5_2_route.def $@
 
 FINAL_FILES = $(addprefix $(BUILD)/final.,def gds v sdc spef odb)
+# The ECO's views are made with BUILD at its folder, whose final files come
+# from the ECO's own stage.
+ifneq ($(BUILD),$(ROOT)/build/eco1)
 $(FINAL_FILES) &: $(BUILD)/route.def $(if $(filter osorno_rce,$(LEVEL)),$(LANE_GDS))
 	$(ORFS_STAGE) finish > $(BUILD)/finish.log 2>&1 || { tail -n 40 $(BUILD)/finish.log; exit 1; }
 	for kind in def v sdc spef odb; do cp $(ORFS_RESULTS)/6_final.$$kind $(BUILD)/final.$$kind; done
 	klayout -zz -r scripts/gds_without_dates.py -rd in_gds=$(ORFS_RESULTS)/6_final.gds -rd out_gds=$(BUILD)/final.gds \
 	  > $(BUILD)/final_gds.log 2>&1 || { tail -n 20 $(BUILD)/final_gds.log; exit 1; }
+endif
 
 .PHONY: cts grt route final
 cts: $(BUILD)/cts.def

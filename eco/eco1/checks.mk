@@ -7,17 +7,17 @@ ECO1_TESTS := $(ROOT)/build/tests_eco1
 # The views are made by the top's own rules in a make whose level folder is the
 # ECO's, with the finished files marked as made, so that no layout rule runs.
 eco1-views: $(ECO1_FINAL)
-	$(MAKE) LEVEL=osorno_rce BUILD=$(ECO1_BUILD) $(addprefix -o ,$(ECO1_FINAL)) views
+	$(MAKE) LEVEL=osorno_rce BUILD=$(ECO1_BUILD) views
 
 # clock tree, gating, threshold, channels, cell classes and flat timing of the patched top
 eco1-measure: $(ECO1_FINAL)
-	$(MAKE) measure-top flat-timing TOP_BUILD=$(ECO1_BUILD) $(addprefix -o ,$(ECO1_FINAL))
+	$(MAKE) measure-top flat-timing TOP_BUILD=$(ECO1_BUILD)
 
 # No register was added, so the chains are the release's: the flush runs on the
 # patched netlist, and the four-state reset check on the patched RTL and netlist.
 eco1-tests: $(ECO1_FINAL) $(ECO1_BUILD)/src.done
 	$(MAKE) -k scan-flush-top reset-check TESTS_BUILD=$(ECO1_TESTS) TOP_NETLIST=$(ECO1_BUILD)/final.v \
-	  RESET_RTL=$(ECO1_SRC)/rtl $(addprefix -o ,$(ECO1_FINAL))
+	  RESET_RTL=$(ECO1_SRC)/rtl
 
 # the gating rule on the release sources and on the patched copy
 eco1-gating: $(ECO1_BUILD)/src.done
@@ -32,4 +32,4 @@ eco1-checks: eco1-measure eco1-tests eco1-gating eco1-proofs
 
 # trunk plan of the patched top, whose trunk the ECO leaves as released
 eco1-trunk-plan: $(ECO1_FINAL)
-	$(MAKE) trunk-plan TOP_BUILD=$(ECO1_BUILD) TRUNK_DIR=$(ROOT)/build/trunk_plan_eco1 $(addprefix -o ,$(ECO1_FINAL))
+	$(MAKE) trunk-plan TOP_BUILD=$(ECO1_BUILD) TRUNK_DIR=$(ROOT)/build/trunk_plan_eco1
