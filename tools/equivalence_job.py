@@ -13,6 +13,7 @@ parser.add_argument("--threads", type=int, default=8)
 parser.add_argument("--wall", type=int, default=1800)
 parser.add_argument("--memory", type=int)
 parser.add_argument("--report")
+parser.add_argument("--hints", default="in/stages")
 args = parser.parse_args()
 
 libs = ", ".join(f"'{lib}'" for lib in args.libs.split())
@@ -36,7 +37,8 @@ if resets:
     print(f"reset_cycles: {args.reset_cycles}")
 if constants:
     print(f"constants: {{{constants}}}")
-print("hints: ['in/stages']")
+hints = ", ".join(f"'{folder}'" for folder in args.hints.split())
+print(f"hints: [{hints}]")
 print(f"threads: {args.threads}")
 print(f"budget_wall_s: {args.wall}")
 if args.memory:
