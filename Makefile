@@ -515,7 +515,7 @@ TOP_EQUIVALENCE_THREADS := 4
 TOP_EQUIVALENCE_WALL_S := 3600
 TOP_EQUIVALENCE_MEMORY_GB := 12
 
-# $(call top_equivalence_job,FOLDER,NETLIST[,RTL FILES,SYNTHESIS FOLDER]): the
+# $(call top_equivalence_job,FOLDER,NETLIST[,RTL FILES,SYNTHESIS FOLDER,MORE STAGES]): the
 # release's RTL and its synthesis stages unless others are given
 top_equivalence_rtl = $(or $(1),$(COMMON_RTL) $(LANE_RTL) $(TOP_RTL))
 top_equivalence_synth = $(or $(1),$(TOP_BUILD)/synth)
@@ -526,9 +526,11 @@ define top_equivalence_job
 	$(call run_equivalence_reference,osorno_rce,$(slow_libs) $(SRAM_LIB),rce_lane,scan_out,$(1)/in/ref.v,$(addprefix $(ROOT)/,$(call top_equivalence_rtl,$(3))))
 	python3 scripts/drop_ports.py $(2) osorno_rce scan_out > $(1)/in/net.v
 	cp -r $(call top_equivalence_synth,$(4))/stages $(1)/in/stages
+	$(if $(5),cp -r $(5)/stages $(1)/in/stages_more)
 	$(call write_equivalence_job,--libs "$(slow_libs) $(SRAM_LIB)" --top osorno_rce --clocks "$(TOP_CLOCKS)" \
 	  --constant scan_en=0 $(foreach reset,$(TOP_RESETS),--reset $(reset)=0) --threads $(TOP_EQUIVALENCE_THREADS) \
-	  --wall $(TOP_EQUIVALENCE_WALL_S) --memory $(TOP_EQUIVALENCE_MEMORY_GB) --report report.json,$(1)/job.yaml)
+	  --wall $(TOP_EQUIVALENCE_WALL_S) --memory $(TOP_EQUIVALENCE_MEMORY_GB) --report report.json \
+	  $(if $(5),--hints "in/stages in/stages_more"),$(1)/job.yaml)
 endef
 
 .PHONY: equivalence-top equivalence-top-bad
@@ -565,7 +567,8 @@ check-floorplan-bad:
 # sign-off: both levels from the sources to GDS, ECO 1 on the routed top,
 # each configuration's sign-off run, then our own measurements and checks
 # Whole runs write build/signoff/NAME, where the top's runs look for the lane's
-# verdict. The scan and reset checks and the measurements run even after a
+# verdict. ECO 1's equivalence jobs run beside the sign-off runs, which leave
+# them the memory they need (12 GB). The scan and reset checks and the measurements run even after a
 # failed sign-off run, and the target fails if anything failed.
 SIGNOFF_CORES := 8
 SIGNOFF_FLAGS ?=
@@ -584,11 +587,14 @@ signoff:
 	$(MAKE) LEVEL=osorno_rce final views
 	$(MAKE) eco1 eco1-views
 	status=0; \
+	( $(MAKE) -k eco1-proofs > $(ECO1_BUILD)/proofs.log 2>&1; echo $$? > $(ECO1_BUILD)/proofs.status ) & proofs=$$!; \
 	for name in $(SIGNOFF_NAMES); do \
 	  signoff run signoff/$$name.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) -k measure check-scripts-bad scan-flush reset-check scan-flush-bad reset-check-bad \
-	  equivalence-top equivalence-top-bad schedule-model schedule-model-bad gating-check-bad eco1-checks || status=1; \
+	  equivalence-top equivalence-top-bad schedule-model schedule-model-bad gating-check-bad eco1-layout-checks || status=1; \
+	wait $$proofs; tail -n 30 $(ECO1_BUILD)/proofs.log; \
+	test "$$(cat $(ECO1_BUILD)/proofs.status)" = 0 || { echo "FAIL: ECO 1's proofs, see $(ECO1_BUILD)/proofs.log"; status=1; }; \
 	exit $$status
 
 # hand-off views of release 1.2: the lane, and the top with ECO 1, each opened

@@ -13,6 +13,20 @@ osorno_rce,setup_slack_ns,0.067522
 osorno_rce,synth_cells,21077
 osorno_rce,timed_endpoints,26636
 osorno_rce,wire_length_um,384999
+osorno_rce_eco1,bench_symbols_per_cycle,25
+osorno_rce_eco1,cell_area_um2,4135.37
+osorno_rce_eco1,core_area_um2,64276.2
+osorno_rce_eco1,die_area_um2,65406.3
+osorno_rce_eco1,excepted_endpoints,1964
+osorno_rce_eco1,exceptions,12
+osorno_rce_eco1,hold_slack_ns,0.003647
+osorno_rce_eco1,max_delays_ns,0.941
+osorno_rce_eco1,period_ns,0.941
+osorno_rce_eco1,power_mw,83.6894
+osorno_rce_eco1,setup_slack_ns,0.067081
+osorno_rce_eco1,synth_cells,21094
+osorno_rce_eco1,timed_endpoints,26636
+osorno_rce_eco1,wire_length_um,386385
 rce_lane,bench_symbols_per_cycle,25
 rce_lane,cell_area_um2,4899.29
 rce_lane,core_area_um2,8873.27

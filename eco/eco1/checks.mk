@@ -1,6 +1,6 @@
 # ECO 1: views of the patched top and the project's own checks on it, included by the Makefile
 
-.PHONY: eco1-views eco1-checks eco1-measure eco1-tests eco1-gating eco1-proofs eco1-trunk-plan
+.PHONY: eco1-views eco1-checks eco1-layout-checks eco1-measure eco1-tests eco1-gating eco1-proofs eco1-trunk-plan
 
 ECO1_TESTS := $(ROOT)/build/tests_eco1
 
@@ -24,11 +24,12 @@ eco1-gating: $(ECO1_BUILD)/src.done
 	$(MAKE) gating-check GATING_SRC=$(ROOT) GATING_NAME=release GATING_KNOWN_MISSES="$(GATING_LANE_RESET_MISSES)"
 	$(MAKE) gating-check GATING_SRC=$(ECO1_SRC) GATING_NAME=eco1 GATING_KNOWN_MISSES="$(GATING_LANE_RESET_MISSES)"
 
-# the routed ECO netlist against the patched RTL, and the checks that must fail
+# the checks that must fail, then the routed ECO netlist against the patched RTL
 eco1-proofs: $(ECO1_FINAL)
-	$(MAKE) -k equivalence-eco1 equivalence-eco1-bad equivalence-eco1-old eco-patch-bad eco1-bad
+	$(MAKE) -k eco-patch-bad eco1-bad equivalence-eco1-bad equivalence-eco1-old equivalence-eco1
 
-eco1-checks: eco1-measure eco1-tests eco1-gating eco1-proofs
+eco1-layout-checks: eco1-measure eco1-tests eco1-gating
+eco1-checks: eco1-layout-checks eco1-proofs
 
 # trunk plan of the patched top, whose trunk the ECO leaves as released
 eco1-trunk-plan: $(ECO1_FINAL)
