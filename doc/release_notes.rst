@@ -1,39 +1,45 @@
 =============================
-Osorno-RCE release notes, 1.1
+Osorno-RCE release notes, 1.2
 =============================
 
-Release 1.1 hands off both levels of the block, ``rce_lane`` and
-``osorno_rce``, routed to GDS in ASAP7 at 941 ps and signed off in both modes
-(func, shift) at the slow, typical and fast corners. The RTL is that of
-release 1.0. Only the layouts of both levels changed. The release layouts
-are those of ``signoff-8`` (``make signoff`` at the release commit), where
-both whole sign-off runs pass, the lane with 27 checks and the top with 29.
-The release is tagged ``v1.1`` at commit d130439, and the
-clean-checkout release run ``release-3`` rebuilds the same GDS.
+Release 1.2 is release 1.1 with ECO 1, a change of the RLS engine's slot
+choice made on the routed top of release 1.1. A waiting capture now takes
+the engine's next slot ahead of a re-initialization for ``RLS_CLEAR``, so a
+clear never costs a lane that it does not name a capture. The lane
+partition, its views and the top's floorplan, clock tree and trunk are
+those of release 1.1. The release is tagged ``v1.2`` at the release commit
+that its record, ``release-4``, names, and ``signoff-9`` is ``make
+signoff`` of the same sources.
 
-Changes since 1.0
+Changes since 1.1
 =================
 
-* Hold is repaired with 10 ps beyond the constraints on the port paths
-  alone, instead of on every path. The hand-off constraints keep their
-  minimum port delays of 0.
-* Scan chains are ordered on the built clock tree, and a lockup latch
-  passes the bit on where a chain steps into a region clocked more than
-  5 ps later (17 latches in the lane, 34 at the top). The chain lengths are
-  unchanged.
-* Hold repair uses the HB3 and HB4 delay cells, and the lane's input port
-  buffers are HB4 delay cells where hold is short.
-* The register files are clocked ahead of their launch registers as useful
-  skew. The hold cells that end at their inputs fell from 892 to 7.
-* The clock trunks of both levels are routed on the non-default rule
-  ``clock_trunk`` (double spacing), and each ``lclkN`` trunk runs through
-  the channel south of its lane.
-* The RLS engine is fenced into the east column of bands 0 to 2.
-* The top's placement runs without its own repair, and the router without
-  its crosstalk cures.
-* The hand-off SDC comes per mode and corner, with sign-off's port budgets
-  written as numbers, and the SPEF is extracted as sign-off extracts it
-  (record ``handoff-sdc-1``).
+* In the engine, a re-initialization for ``RLS_CLEAR`` or an ``aclk`` reset
+  takes only a phase 5 in which no waiting capture can be served. The one
+  at the end of a lane's own reset still goes ahead of every capture, as in
+  release 1.1, because its zero set must be in use before the lane's first
+  capture with ``ok`` set. The specification's Re-initialization section
+  derives the new bounds, and the design review's section ECO 1 gives the
+  findings of the review of the change.
+* Firmware sees the difference in ``DROPS_N`` and ``UPDATES_N``. A clear
+  leaves the counts of every lane that it does not name as they would have
+  been, and each lane that it names loses one or two captures. In release
+  1.1 a clear of lanes 0 and 1 could cost lane 3 a capture.
+* The testbench checks exact counts of every lane after each clear, against
+  the reference model's engine schedule, in the runs ``clears`` and
+  ``clears_aligned``, with all 15 masks, a lane in reset, a stopped clock
+  and a disabled lane (record ``eco1-bench-1``).
+* The gating rule has a check of its own, ``make gating-check``, on the RTL
+  with bound assertions over the testbench's twelve runs.
+* The top's netlist took 36 cells and lost 6, all in the engine's fence; no
+  other cell moved, and 79 nets were routed again (records
+  ``eco1-patch-1``, ``eco1-layout-1``).
+
+The ECO is a stage on release 1.1's routed database (``make eco1``), with
+its RTL, model and testbench changes as patches in ``eco/eco1/`` that the
+build applies to a copy. ``make`` still builds release 1.1's layouts from
+the unchanged sources, byte for byte, and ``make signoff`` signs off the
+lane, the release 1.1 top and the ECO's top.
 
 The main figures of the two releases, from ``make signoff`` and ``make
 measure``:
@@ -42,45 +48,29 @@ measure``:
    :header-rows: 1
 
    * - figure
-     - 1.0 (``signoff-6``)
      - 1.1 (``signoff-8``)
-   * - placed cells of a lane, of which hold cells
-     - 30,407, 2,430
-     - 28,388, 368
-   * - placed cells of the top's own, of which hold cells
-     - 44,374, 6,970
-     - 27,532, 351
-   * - placed cells of the flat block
-     - 166,002
-     - 141,084
-   * - lane setup at SS and hold at FF (sign-off)
-     - +47.5, +8.4 ps
-     - +36.3, +4.1 ps
+     - 1.2 (``signoff-9``)
+   * - placed cells of the top's own, of which ECO cells
+     - 27,532, 0
+     - 27,562, 36
    * - top setup at SS and hold at FF (sign-off)
-     - +48.7, +9.5 ps
      - +67.5, +3.7 ps
+     - +67.1, +3.6 ps
    * - flat timing, setup at SS and hold at FF
-     - +29.8, +6.1 ps
      - +32.0, +4.8 ps
-   * - power at TT as sign-off gives it, lane and top
-     - 6.89 mW, 86.1 mW
-     - 6.64 mW, 83.7 mW
-   * - top with 1.2 mW for each register file
-     - 53.3 mW
-     - 50.7 mW
-   * - static IR drop, lane and top
-     - 0.20%, 0.44%
-     - 0.21%, 0.44%
+     - +32.0, +4.8 ps
+   * - power at TT as sign-off gives it, top
+     - 83.7 mW
+     - 83.7 mW
    * - ``lclkN`` skew per lane with the SRAM pins, latest lane sink
-     - 23.7 to 34.0 ps, 336.4 ps
      - 53.6 to 73.6 ps, 334.3 ps
+     - 53.8 to 73.6 ps, 334.5 ps
    * - worst gate spread
-     - 19.8 ps (``rclk``)
+     - 17.4 ps (``lclk1``)
      - 17.4 ps (``lclk1``)
 
-The skew per lane grew because each SRAM now leads its gate's registers by
-plan. Every figure stays within its limit, as the specification and the
-trunk plan give them.
+Every figure stays within its limit, as the specification and the trunk
+plan give them. The lane's figures are release 1.1's.
 
 Hand-off items
 ==============
@@ -88,7 +78,9 @@ Hand-off items
 Every item is built from a clean checkout by the command beside it. ``make
 handoff`` writes the views to ``build/handoff/rce_lane`` and
 ``build/handoff/osorno_rce`` with a ``SHA256SUMS`` list, and ``make
-handoff-open`` opens each one as its user would.
+handoff-open`` opens each one as its user would and times it against the
+level's sign-off report. The top's views are those of the ECO's layout
+(``build/eco1``), timed against the ECO's sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -146,6 +138,18 @@ top 31.1 ps short of sign-off's setup at SS. Timed with the new files on
 the release 1.0 layouts, each level read sign-off's worst setup and hold
 within 0.5 ps (record ``handoff-sdc-1``), and ``make handoff-open`` fails
 beyond 1 ps.
+
+Release 1.1
+===========
+
+Release 1.1 is tagged ``v1.1`` at commit d130439, and its record,
+``release-3``, gives the clean-checkout run. It took back the cells that
+placement and repair had added in release 1.0, moved hold repair to the
+port paths, ordered the scan chains on the built tree with lockup latches,
+clocked the register files ahead of their registers, and put the clock
+trunk on a routing rule of its own, with no change to the RTL. The same
+sources still build its layouts: ``make LEVEL=rce_lane final`` and ``make
+LEVEL=osorno_rce final`` give the GDS of ``signoff-8``.
 
 Release 1.0
 ===========

@@ -91,11 +91,10 @@ eco-patch-bad:
 ECO1_NETLIST         ?= $(ECO1_BUILD)/final.v
 ECO1_EQUIVALENCE_DIR  = $(or $(realpath $(ROOT)/build),$(ROOT)/build)/eco1/equivalence
 ECO1_RTL_FILES        = $(ECO1_RTL)
-# The layout keeps release 1.1's synthesized logic outside the patch, so the
-# checker takes its hints from the release's synthesis stages and from the
-# patched RTL's own.
-ECO1_EQUIVALENCE_STAGES ?= $(ROOT)/build/osorno_rce/synth
-ECO1_MORE_STAGES        ?= $(ECO1_BUILD)/synth
+# The checker takes its hints from the patched RTL's synthesis stages.
+# ECO1_MORE_STAGES can add another stages folder.
+ECO1_EQUIVALENCE_STAGES ?= $(ECO1_BUILD)/synth
+ECO1_MORE_STAGES        ?=
 equivalence-eco1:
 	$(call top_equivalence_job,$(ECO1_EQUIVALENCE_DIR),$(ECO1_NETLIST),$(ECO1_RTL_FILES),$(ECO1_EQUIVALENCE_STAGES),$(ECO1_MORE_STAGES))
 	$(call run_equivalence,$(ECO1_EQUIVALENCE_DIR),job.yaml,$(ECO1_EQUIVALENCE_DIR)/equivalence.log)
