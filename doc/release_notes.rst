@@ -7,9 +7,9 @@ choice made on the routed top of release 1.1. A waiting capture now takes
 the engine's next slot ahead of a re-initialization for ``RLS_CLEAR``, so a
 clear never costs a lane that it does not name a capture. The lane
 partition, its views and the top's floorplan, clock tree and trunk are
-those of release 1.1. The release is tagged ``v1.2`` at the release commit
-that its record, ``release-4``, names, and ``signoff-9`` is ``make
-signoff`` of the same sources.
+those of release 1.1. Release 1.2 is not tagged yet: its clean-checkout
+release run has not been made. The figures marked ``signoff-9`` come from
+the sign-off runs of record ``eco1-signoff-1``.
 
 Changes since 1.1
 =================
