@@ -515,7 +515,7 @@ TOP_EQUIVALENCE_THREADS := 4
 TOP_EQUIVALENCE_WALL_S := 3600
 TOP_EQUIVALENCE_MEMORY_GB := 12
 
-# $(call top_equivalence_job,FOLDER,NETLIST[,RTL FILES,SYNTHESIS FOLDER,MORE STAGES]): the
+# $(call top_equivalence_job,FOLDER,NETLIST[,RTL FILES,SYNTHESIS FOLDER]): the
 # release's RTL and its synthesis stages unless others are given
 top_equivalence_rtl = $(or $(1),$(COMMON_RTL) $(LANE_RTL) $(TOP_RTL))
 top_equivalence_synth = $(or $(1),$(TOP_BUILD)/synth)
@@ -526,11 +526,9 @@ define top_equivalence_job
 	$(call run_equivalence_reference,osorno_rce,$(slow_libs) $(SRAM_LIB),rce_lane,scan_out,$(1)/in/ref.v,$(addprefix $(ROOT)/,$(call top_equivalence_rtl,$(3))))
 	python3 scripts/drop_ports.py $(2) osorno_rce scan_out > $(1)/in/net.v
 	cp -r $(call top_equivalence_synth,$(4))/stages $(1)/in/stages
-	$(if $(5),cp -r $(5)/stages $(1)/in/stages_more)
 	$(call write_equivalence_job,--libs "$(slow_libs) $(SRAM_LIB)" --top osorno_rce --clocks "$(TOP_CLOCKS)" \
 	  --constant scan_en=0 $(foreach reset,$(TOP_RESETS),--reset $(reset)=0) --threads $(TOP_EQUIVALENCE_THREADS) \
-	  --wall $(TOP_EQUIVALENCE_WALL_S) --memory $(TOP_EQUIVALENCE_MEMORY_GB) --report report.json \
-	  $(if $(5),--hints "in/stages in/stages_more"),$(1)/job.yaml)
+	  --wall $(TOP_EQUIVALENCE_WALL_S) --memory $(TOP_EQUIVALENCE_MEMORY_GB) --report report.json,$(1)/job.yaml)
 endef
 
 .PHONY: equivalence-top equivalence-top-bad
@@ -567,9 +565,9 @@ check-floorplan-bad:
 # sign-off: both levels from the sources to GDS, ECO 1 on the routed top,
 # each configuration's sign-off run, then our own measurements and checks
 # Whole runs write build/signoff/NAME, where the top's runs look for the lane's
-# verdict. ECO 1's equivalence jobs run beside the sign-off runs, which leave
-# them the memory they need (12 GB). The scan and reset checks and the measurements run even after a
-# failed sign-off run, and the target fails if anything failed.
+# verdict. ECO 1's equivalence jobs (12 GB each) run beside the sign-off runs.
+# The scan and reset checks and the measurements run even after a failed
+# sign-off run, and the target fails if anything failed.
 SIGNOFF_CORES := 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_NAMES := rce_lane osorno_rce osorno_rce_eco1

@@ -92,17 +92,15 @@ ECO1_NETLIST         ?= $(ECO1_BUILD)/final.v
 ECO1_EQUIVALENCE_DIR  = $(or $(realpath $(ROOT)/build),$(ROOT)/build)/eco1/equivalence
 ECO1_RTL_FILES        = $(ECO1_RTL)
 # The checker takes its hints from the patched RTL's synthesis stages.
-# ECO1_MORE_STAGES can add another stages folder.
 ECO1_EQUIVALENCE_STAGES ?= $(ECO1_BUILD)/synth
-ECO1_MORE_STAGES        ?=
 equivalence-eco1:
-	$(call top_equivalence_job,$(ECO1_EQUIVALENCE_DIR),$(ECO1_NETLIST),$(ECO1_RTL_FILES),$(ECO1_EQUIVALENCE_STAGES),$(ECO1_MORE_STAGES))
+	$(call top_equivalence_job,$(ECO1_EQUIVALENCE_DIR),$(ECO1_NETLIST),$(ECO1_RTL_FILES),$(ECO1_EQUIVALENCE_STAGES))
 	$(call run_equivalence,$(ECO1_EQUIVALENCE_DIR),job.yaml,$(ECO1_EQUIVALENCE_DIR)/equivalence.log)
 
 equivalence-eco1-bad:
 	mkdir -p $(ECO1_BUILD)/bad
 	python3 scripts/invert_register_input.py $(ECO1_NETLIST) '$(TOP_BAD_REGISTER)' > $(ECO1_BUILD)/bad/final.v
-	$(call top_equivalence_job,$(ECO1_EQUIVALENCE_DIR)_bad,$(ECO1_BUILD)/bad/final.v,$(ECO1_RTL_FILES),$(ECO1_EQUIVALENCE_STAGES),$(ECO1_MORE_STAGES))
+	$(call top_equivalence_job,$(ECO1_EQUIVALENCE_DIR)_bad,$(ECO1_BUILD)/bad/final.v,$(ECO1_RTL_FILES),$(ECO1_EQUIVALENCE_STAGES))
 	$(call run_equivalence_expect_difference,$(ECO1_EQUIVALENCE_DIR)_bad,job.yaml,$(ECO1_EQUIVALENCE_DIR)_bad/equivalence.log)
 	@echo "the ECO's equivalence job found the inverted register input, as it must"
 
@@ -111,6 +109,6 @@ equivalence-eco1-bad:
 equivalence-eco1-old:
 	$(call top_equivalence_job,$(ECO1_EQUIVALENCE_DIR)_release_rtl,$(ECO1_NETLIST))
 	$(call run_equivalence_expect_difference,$(ECO1_EQUIVALENCE_DIR)_release_rtl,job.yaml,$(ECO1_EQUIVALENCE_DIR)_release_rtl/equivalence.log)
-	$(call top_equivalence_job,$(ECO1_EQUIVALENCE_DIR)_release_netlist,$(ECO1_OLD),$(ECO1_RTL_FILES),$(ECO1_EQUIVALENCE_STAGES),$(ECO1_MORE_STAGES))
+	$(call top_equivalence_job,$(ECO1_EQUIVALENCE_DIR)_release_netlist,$(ECO1_OLD),$(ECO1_RTL_FILES),$(ECO1_EQUIVALENCE_STAGES))
 	$(call run_equivalence_expect_difference,$(ECO1_EQUIVALENCE_DIR)_release_netlist,job.yaml,$(ECO1_EQUIVALENCE_DIR)_release_netlist/equivalence.log)
 	@echo "the patched RTL and the release RTL differ in function, as they must"
