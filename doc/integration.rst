@@ -11,11 +11,16 @@ on its west edge and the MLSE detectors on its east edge, one lane per
 receive lane. These notes are for the chip team that places it.
 
 Every figure names the run that made it. The records are in ``runs/``.
-The figures describe the release 1.1 layouts of both levels, which pass
-sign-off in ``signoff-8``. The flat figures come from the flat timing
-tables of the same build, so they carry the name ``signoff-8`` as well.
-Where a figure of release 1.0 (``signoff-6``) is given, it is there for
-comparison and is named as such.
+The figures describe release 1.2: the lane as released in 1.1, which
+passes sign-off in ``signoff-8``, and the top of release 1.1 with ECO 1,
+which passes in ``eco1-signoff-1``. ECO 1 changed 42 cells and 79 nets in
+the engine and left the floorplan, pins, clock tree and lanes as they
+were, so the pin table, the chains and the views are those of release 1.1.
+The flat figures come from the flat timing tables of the ECO's build and
+carry the name ``eco1-signoff-1``. They differ from release 1.1's by
+0.4 ps at most, in lane 1's final-decision and scan-input paths. Where a
+figure of release 1.0 (``signoff-6``) is given, it is there for comparison
+and is named as such.
 
 What the neighbors must provide
 ===============================
@@ -66,7 +71,7 @@ The mean is taken flat over the 759 port registers of each lane. These are
 the registers that the west, tentative and final inputs reach directly and
 the registers that drive the east outputs. Figures are in ps from the
 block's ``lclkN`` pin, late and early, with the 5% derates of the
-constraints (``signoff-8``, flat, func mode).
+constraints (``eco1-signoff-1``, flat, func mode).
 
 .. list-table:: Mean arrival at the port registers (ps, late / early)
    :header-rows: 1
@@ -80,8 +85,8 @@ constraints (``signoff-8``, flat, func mode).
      - 236.2 / 202.3
      - 190.4 / 164.0
    * - 1
-     - 322.2 / 274.0
-     - 241.2 / 206.4
+     - 322.3 / 274.1
+     - 241.2 / 206.5
      - 195.7 / 168.5
    * - 2
      - 314.2 / 267.8
@@ -94,14 +99,14 @@ constraints (``signoff-8``, flat, func mode).
 
 The port registers of one lane spread over 14.5 to 25.3 ps (late) around
 that mean, the most in lane 3. On average the final-decision registers at the
-top sit between 11.5 ps before it (lane 3, SS) and 11.1 ps after it
+top sit between 11.5 ps before it (lane 3, SS) and 11.3 ps after it
 (lane 1, SS). In the flat session the constraints count the budgets from
-one register near the mean (the reference), at most 2.2 ps before it
+one register near the mean (the reference), at most 2.3 ps before it
 (lane 1, SS) and 6.3 ps after it (lane 0, SS). A neighbor balanced to the
-mean rather than to the reference therefore launches up to 2.2 ps later or
+mean rather than to the reference therefore launches up to 2.3 ps later or
 up to 6.3 ps earlier. A later launch adds to the input hold figures below
 and takes as much from the input setup budgets, and an earlier one does
-the reverse. The flat timing tables of ``signoff-8`` give the arrivals of
+the reverse. The flat timing tables of ``eco1-signoff-1`` give the arrivals of
 the references and of each port class.
 
 As an example, lane 2's equalizer output registers are balanced at SS when
@@ -119,7 +124,7 @@ its clock-to-output and wire included. For an output, it is how much the
 neighbor's capture register may need for its hold time and its clock's
 lateness against the reference, less the wire.
 
-.. list-table:: Budgets (func) and flat hold slack (``signoff-8``)
+.. list-table:: Budgets (func) and flat hold slack (``eco1-signoff-1``)
    :header-rows: 1
 
    * - ports
@@ -141,7 +146,7 @@ lateness against the reference, less the wire.
      - east
      - 375 ps input
      - 0
-     - 46.5 / 20.8 / 12.9 ps
+     - 46.1 / 20.8 / 12.9 ps
    * - ``outN_sample``, ``outN_valid``
      - east
      - 470 ps output
@@ -161,7 +166,7 @@ lateness against the reference, less the wire.
      - north
      - 40% of the chain clock's period
      - 0
-     - 30.9 / 19.0 / 8.3 ps
+     - 31.1 / 19.1 / 8.3 ps
    * - ``scan_out``
      - north
      - 40% of the chain clock's period
@@ -185,7 +190,7 @@ lane input port buffer is short of hold, the buffer itself is a delay cell
 10 ps of hold uncertainty.
 
 The other hold classes lie inside the block and ask nothing of the
-neighbors. In the flat timing of ``signoff-8`` at FF they are the SRAM
+neighbors. In the flat timing of ``eco1-signoff-1`` at FF they are the SRAM
 inputs (+7.7 ps, on the register file's typical view, with each SRAM
 clocked ahead of its launch registers as the specification's clock plan
 derives), the scan links (+5.2 ps, in the engine) and the lanes' read
@@ -311,7 +316,9 @@ the reset synchronizers (20 at the top and 4 in each lane), because the kit
 has no scan flop with an asynchronous reset. The lengths come from the
 flush of the release layouts' netlists (``make scan-flush`` on the build of
 ``signoff-8``), which passed on all 27 chains of the top and the 5 of the
-lane. They are the same as in release 1.0. A chain that inverts returns
+lane. They are the same as in release 1.0. ECO 1 added no register, and the
+flush of its routed netlist (``eco1-signoff-1``) gave the same chains and
+lengths. A chain that inverts returns
 the complement of what was shifted in.
 
 .. list-table::
@@ -365,8 +372,9 @@ enable also forces every regional clock gate on through its test enable,
 so every flop on a chain sees every shift edge. The longest chain takes
 2,008 cycles, 20.1 us, to load. ``scan_en`` is timed as a constant in both
 modes, so it should change only while the clocks are stopped. Shift timing
-met in ``signoff-8`` at the top (setup +349.4 ps at SS, hold +3.7 ps at FF),
-in the lane (+647.1 ps and +4.1 ps) and flat (+283.6 ps and +4.8 ps). In
+met at the top with ECO 1 (setup +349.4 ps at SS, hold +3.6 ps at FF,
+``eco1-signoff-1``), in the lane (+647.1 ps and +4.1 ps, ``signoff-8``)
+and flat (+283.1 ps and +4.8 ps, ``eco1-signoff-1``). In
 functional use ``scan_en`` is tied low.
 
 Resets and bring-up
@@ -398,22 +406,22 @@ Power and IR drop
      - run
    * - power at the workload (TT), with the four lanes, as sign-off gives it
      - 83.7 mW (estimate, counts the register files twice)
-     - ``signoff-8``
+     - ``eco1-signoff-1``
    * - the same with 1.2 mW for each register file
      - 50.7 mW (estimate)
-     - ``signoff-8``, the top's power table
+     - ``eco1-signoff-1``, the top's power table
    * - the top's own cells
      - 4.9 mW
-     - ``signoff-8``, the top's power table
+     - ``eco1-signoff-1``, the top's power table
    * - the 16 register files, from their model's power tables
      - 33.0 mW (estimate)
-     - ``signoff-8``, the top's power table
+     - ``eco1-signoff-1``, the top's power table
    * - one lane in its own run
      - 6.64 mW
      - ``signoff-8``
    * - static IR drop at the top (limit 2%)
      - 0.44%, 3.1 mV of 0.70 V (estimate)
-     - ``signoff-8``
+     - ``eco1-signoff-1``
    * - static IR drop in the lane (limit 1%)
      - 0.21%, 1.5 mV
      - ``signoff-8``
@@ -436,7 +444,7 @@ where the constraints derate the typical view by 10% each way.
 A real SRAM's views would change the following:
 
 * Its slow and fast Liberty replace the 10% derate. The SRAM-input hold
-  (+7.7 ps at FF flat in ``signoff-8``) and the lane's read-data
+  (+7.7 ps at FF flat in ``eco1-signoff-1``) and the lane's read-data
   budget, which counts on a clock-to-output of 218 ps typical, must be timed
   again. The SRAM clock offset, derived from the model's 50 ps hold, must
   be derived again from the real hold and clock-to-output, and the hold

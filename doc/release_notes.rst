@@ -8,8 +8,7 @@ the engine's next slot ahead of a re-initialization for ``RLS_CLEAR``, so a
 clear never costs a lane that it does not name a capture. The lane
 partition, its views and the top's floorplan, clock tree and trunk are
 those of release 1.1. Release 1.2 is not tagged yet: its clean-checkout
-release run has not been made. The figures marked ``signoff-9`` come from
-the sign-off runs of record ``eco1-signoff-1``.
+release run has not been made.
 
 Changes since 1.1
 =================
@@ -49,7 +48,7 @@ measure``:
 
    * - figure
      - 1.1 (``signoff-8``)
-     - 1.2 (``signoff-9``)
+     - 1.2 (``eco1-signoff-1``)
    * - placed cells of the top's own, of which ECO cells
      - 27,532, 0
      - 27,562, 36
