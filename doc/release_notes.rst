@@ -7,8 +7,9 @@ choice made on the routed top of release 1.1. A waiting capture now takes
 the engine's next slot ahead of a re-initialization for ``RLS_CLEAR``, so a
 clear never costs a lane that it does not name a capture. The lane
 partition, its views and the top's floorplan, clock tree and trunk are
-those of release 1.1. Release 1.2 is not tagged yet: its clean-checkout
-release run has not been made.
+those of release 1.1. Release 1.2 is tagged ``v1.2`` at commit 53d45a2,
+and its record, ``release-4``, gives the clean-checkout run of ``make
+signoff SIGNOFF_FLAGS=--release`` and ``make handoff``.
 
 Changes since 1.1
 =================
@@ -48,7 +49,7 @@ measure``:
 
    * - figure
      - 1.1 (``signoff-8``)
-     - 1.2 (``eco1-signoff-1``)
+     - 1.2 (``eco1-signoff-1``, ``release-4``)
    * - placed cells of the top's own, of which ECO cells
      - 27,532, 0
      - 27,562, 36
