@@ -565,7 +565,8 @@ check-floorplan-bad:
 # sign-off: both levels from the sources to GDS, ECO 1 on the routed top,
 # each configuration's sign-off run, then our own measurements and checks
 # Whole runs write build/signoff/NAME, where the top's runs look for the lane's
-# verdict. ECO 1's equivalence jobs (12 GB each) run beside the sign-off runs.
+# verdict. ECO 1's equivalence jobs (one at a time, each
+# capped at 12 GB) run beside the sign-off runs.
 # The scan and reset checks and the measurements run even after a failed
 # sign-off run, and the target fails if anything failed.
 SIGNOFF_CORES := 8

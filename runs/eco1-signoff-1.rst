@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 eco1-signoff-1: sign-off of the lane, the top and ECO 1
-=====================================================
+=======================================================
 
 Whole sign-off runs, without the release bars, on the sources of commit
 d9d9f96 and the layouts built from them (the lane and top of release 1.1,
