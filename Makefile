@@ -6,10 +6,9 @@
 #   make abstract                   the routed lane's LEF and Liberty at three corners
 #   make final LEVEL=osorno_rce     the top, with the lane as a macro
 #   make measure                    clock, gating, threshold, area, cell class and flat timing checks
-#   make eco1                       ECO 1 on the routed top (build/eco1/final.*)
-#   make signoff                    all of it, ECO 1 included, then the sign-off runs and our own checks
+#   make signoff                    all of it, then the sign-off runs and our own checks
 #   make signoff SIGNOFF_FLAGS=--release   the same with the release bars
-#   make handoff                    views of release 1.2 (the lane, and the top with ECO 1) in build/handoff
+#   make handoff                    hand-off views of both levels in build/handoff
 #   make ci-flow                    lane to global placement, checks, equivalence
 #   make equivalence-top            the top's routed netlist against its RTL
 
@@ -193,15 +192,11 @@ $(BUILD)/route.def: $(BUILD)/grt.def
 	cp $(ORFS_RESULTS)/5_2_route.def $@
 
 FINAL_FILES = $(addprefix $(BUILD)/final.,def gds v sdc spef odb)
-# The ECO's views are made with BUILD at its folder, whose final files come
-# from the ECO's own stage.
-ifneq ($(BUILD),$(ROOT)/build/eco1)
 $(FINAL_FILES) &: $(BUILD)/route.def $(if $(filter osorno_rce,$(LEVEL)),$(LANE_GDS))
 	$(ORFS_STAGE) finish > $(BUILD)/finish.log 2>&1 || { tail -n 40 $(BUILD)/finish.log; exit 1; }
 	for kind in def v sdc spef odb; do cp $(ORFS_RESULTS)/6_final.$$kind $(BUILD)/final.$$kind; done
 	klayout -zz -r scripts/gds_without_dates.py -rd in_gds=$(ORFS_RESULTS)/6_final.gds -rd out_gds=$(BUILD)/final.gds \
 	  > $(BUILD)/final_gds.log 2>&1 || { tail -n 20 $(BUILD)/final_gds.log; exit 1; }
-endif
 
 .PHONY: cts grt route final
 cts: $(BUILD)/cts.def
@@ -562,20 +557,17 @@ check-floorplan-bad:
 	  --config tests/cases/bad_lane_config.mk $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS))
 	@echo "check_floorplan rejected the bad case, as it must"
 
-# sign-off: both levels from the sources to GDS, ECO 1 on the routed top,
-# each configuration's sign-off run, then our own measurements and checks
+# sign-off: both levels from the sources to GDS, each configuration's sign-off
+# run, then our own measurements and checks
 # Whole runs write build/signoff/NAME, where the top's runs look for the lane's
-# verdict. ECO 1's equivalence jobs (one at a time, each
-# capped at 12 GB) run beside the sign-off runs.
-# The scan and reset checks and the measurements run even after a failed
-# sign-off run, and the target fails if anything failed.
+# verdict. The scan and reset checks and the measurements run even after a
+# failed sign-off run, and the target fails if anything failed.
 SIGNOFF_CORES := 8
 SIGNOFF_FLAGS ?=
-SIGNOFF_NAMES := rce_lane osorno_rce osorno_rce_eco1
+SIGNOFF_NAMES := rce_lane osorno_rce
 
 # The lane's error and capture staging regions run one cycle into an
-# asynchronous lane reset in the testbench's status run. The lane is frozen
-# for ECO 1, so these misses of the gating rule stay listed (README).
+# asynchronous lane reset in the testbench's status run (README).
 GATING_LANE_RESET_MISSES := status:lane.error status:lane.capture_stage
 
 .PHONY: signoff handoff
@@ -584,29 +576,24 @@ signoff:
 	$(MAKE) abstract
 	$(MAKE) measure-lane
 	$(MAKE) LEVEL=osorno_rce final views
-	$(MAKE) eco1 eco1-views
 	status=0; \
-	( $(MAKE) -k eco1-proofs > $(ECO1_BUILD)/proofs.log 2>&1; echo $$? > $(ECO1_BUILD)/proofs.status ) & proofs=$$!; \
 	for name in $(SIGNOFF_NAMES); do \
 	  signoff run signoff/$$name.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) -k measure check-scripts-bad scan-flush reset-check scan-flush-bad reset-check-bad \
-	  equivalence-top equivalence-top-bad schedule-model schedule-model-bad gating-check-bad eco1-layout-checks || status=1; \
-	wait $$proofs; tail -n 30 $(ECO1_BUILD)/proofs.log; \
-	test "$$(cat $(ECO1_BUILD)/proofs.status)" = 0 || { echo "FAIL: ECO 1's proofs, see $(ECO1_BUILD)/proofs.log"; status=1; }; \
+	  equivalence-top equivalence-top-bad schedule-model schedule-model-bad gating-check gating-check-bad \
+	  GATING_KNOWN_MISSES="$(GATING_LANE_RESET_MISSES)" || status=1; \
 	exit $$status
 
-# hand-off views of release 1.2: the lane, and the top with ECO 1, each opened
-# once in a fresh session
+# hand-off views of both levels, each opened once in a fresh session
 HANDOFF        := $(ROOT)/build/handoff
 HANDOFF_LEVELS := rce_lane osorno_rce
-handoff_build   = $(if $(filter osorno_rce,$(1)),$(ECO1_BUILD),$(ROOT)/build/$(1))
-handoff_report  = $(SIGNOFF_OUT)/$(if $(filter osorno_rce,$(1)),osorno_rce_eco1,$(1))/report.json
+handoff_build   = $(ROOT)/build/$(1)
+handoff_report  = $(SIGNOFF_OUT)/$(1)/report.json
 handoff:
 	$(MAKE) LEVEL=rce_lane final views
 	$(MAKE) $(LANE_GATES)
-	$(MAKE) LEVEL=osorno_rce final
-	$(MAKE) eco1 eco1-views
+	$(MAKE) LEVEL=osorno_rce final views
 	$(foreach level,$(HANDOFF_LEVELS),rm -rf $(HANDOFF)/$(level) && mkdir -p $(HANDOFF)/$(level) && \
 	  for kind in gds v def; do cp $(call handoff_build,$(level))/final.$$kind $(HANDOFF)/$(level)/$(level).$$kind; done && \
 	  cp $(call handoff_build,$(level))/abstract/$(level).lef $(foreach corner,$(VIEW_CORNERS),\
@@ -729,10 +716,3 @@ FORCE:
 
 include ci.mk
 include tests/tests.mk
-include eco/eco1/logic.mk
-# The ECO's synthesis runs this makefile with BUILD at the ECO's folder, where
-# the level's own layout rules would name the ECO's final files too.
-ifneq ($(BUILD),$(ROOT)/build/eco1)
-include eco/eco1/layout.mk
-include eco/eco1/checks.mk
-endif

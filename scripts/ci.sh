@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Continuous integration: sign-off's function checks on both levels and on
-# ECO 1's patched copy, the lane through global placement with its checks and
+# Continuous integration: sign-off's function checks on both levels, the
+# engine's slot model, the lane through global placement with its checks and
 # equivalence, and the early constraint checks of both levels
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -36,10 +36,7 @@ step lock signoff lock
 signoff_step lane-function signoff/rce_lane.toml --only lock,design,bench,coverage -j 4 --out "$CI_OUT/so_lane"
 signoff_step top-function signoff/osorno_rce.toml --only lock,design,bench,coverage,mutants -j 8 --out "$CI_OUT/so_top"
 
-# ECO 1: the patched copy of the sources, and the function checks on it
-step eco1-sources make eco1-src
-signoff_step eco1-function signoff/osorno_rce_eco1.toml --only lock,design,bench -j 8 --out "$CI_OUT/so_eco1"
-step eco1-schedule make schedule-model schedule-model-bad
+step schedule make schedule-model schedule-model-bad
 
 step lane-flow make ci-flow
 step top-synthesis make synth LEVEL=osorno_rce

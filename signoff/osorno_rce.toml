@@ -132,3 +132,9 @@ reason = "the RTL only declares the scan ports, and the scan flops are swapped i
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches (DLLx1, open while the clock is low) where a scan chain steps into a clock region that is clocked later"
+
+# The testbench must fail on release 1.1's slot choice, which costs a lane
+# that a clear does not name a capture.
+[[fault]]
+patch = "tests/faults/slot_order_1_1.patch"
+fails = "bench"

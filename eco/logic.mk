@@ -1,3 +1,10 @@
+# The ECO stage's rules, kept for the next ECO. They made ECO 1 on release
+# 1.1's routed top (release 1.2, commit 53d45a2). ECO 1 now stands in the
+# sources, so the Makefile no longer includes this file and its paths still
+# name ECO 1: the next ECO takes it under its own name, with its patches in a
+# folder of its own. The layout scripts are flow/eco/*.tcl, and the netlist
+# patch and counts are scripts/eco_patch.py and scripts/eco_counts.py.
+#
 # ECO 1, logic side: patched sources, their synthesis, the netlist patch and its proof
 
 .PHONY: eco1-src eco1-synth eco1-patch eco-patch-bad equivalence-eco1 equivalence-eco1-bad equivalence-eco1-old

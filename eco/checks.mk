@@ -1,3 +1,10 @@
+# The ECO stage's rules, kept for the next ECO. They made ECO 1 on release
+# 1.1's routed top (release 1.2, commit 53d45a2). ECO 1 now stands in the
+# sources, so the Makefile no longer includes this file and its paths still
+# name ECO 1: the next ECO takes it under its own name, with its patches in a
+# folder of its own. The layout scripts are flow/eco/*.tcl, and the netlist
+# patch and counts are scripts/eco_patch.py and scripts/eco_counts.py.
+#
 # ECO 1: views of the patched top and the project's own checks on it, included by the Makefile
 
 .PHONY: eco1-views eco1-checks eco1-layout-checks eco1-measure eco1-tests eco1-gating eco1-proofs eco1-trunk-plan

@@ -1,3 +1,10 @@
+# The ECO stage's rules, kept for the next ECO. They made ECO 1 on release
+# 1.1's routed top (release 1.2, commit 53d45a2). ECO 1 now stands in the
+# sources, so the Makefile no longer includes this file and its paths still
+# name ECO 1: the next ECO takes it under its own name, with its patches in a
+# folder of its own. The layout scripts are flow/eco/*.tcl, and the netlist
+# patch and counts are scripts/eco_patch.py and scripts/eco_counts.py.
+#
 # ECO 1 on the routed top of release 1.1, included by the Makefile
 #
 #   make eco1                     the patch of eco1-patch (eco/eco1/logic.mk) applied, to build/eco1/final.*
