@@ -18,7 +18,7 @@ if {[info exists ::env(SDC_PORT_HOLD_MARGIN)]} {
 set lanes {0 1 2 3}
 
 # lclk0 to lclk3, one per lane
-set lclk_period [expr {$shift ? 10000 : 941}]
+set lclk_period [expr {$shift ? 10000 : 888}]
 foreach lane $lanes {
   create_clock -name lclk$lane -period $lclk_period [get_ports lclk$lane]
   set sdc_period(lclk$lane) $lclk_period
@@ -127,8 +127,8 @@ if {$free_scan_enable} {
   }
 }
 
-# bound on crossings and asynchronous inputs
-set crossing_bound 941
+# bound on crossings and asynchronous inputs: one lane period of the functional mode
+set crossing_bound 888
 set lane_clocks [get_clocks lclk*]
 
 # resets

@@ -19,7 +19,7 @@ if {[info exists ::env(SDC_PORT_HOLD_MARGIN)]} {
 }
 
 # lclk
-set lclk_period [expr {$shift ? 10000 : 941}]
+set lclk_period [expr {$shift ? 10000 : 888}]
 create_clock -name lclk -period $lclk_period [get_ports lclk]
 set_clock_uncertainty -setup 30 [get_clocks lclk]
 set_clock_uncertainty -hold 10 [get_clocks lclk]
@@ -140,8 +140,8 @@ if {$free_scan_enable} {
   set_input_delay {*}$ring_clock -min $min_port_delay -add_delay [get_ports scan_en]
 }
 
-# bound on crossings and asynchronous inputs
-set crossing_bound 941
+# bound on crossings and asynchronous inputs: one lane period of the functional mode
+set crossing_bound 888
 
 # resets
 # Each reset asserts asynchronously and is released by a two-stage reset

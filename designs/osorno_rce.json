@@ -35,10 +35,10 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "lclk0", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "lclk1", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "lclk2", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "lclk3", "period_ns": 0.941, "target_ns": 0.941},
+    {"port": "lclk0", "period_ns": 0.888, "target_ns": 0.888},
+    {"port": "lclk1", "period_ns": 0.888, "target_ns": 0.888},
+    {"port": "lclk2", "period_ns": 0.888, "target_ns": 0.888},
+    {"port": "lclk3", "period_ns": 0.888, "target_ns": 0.888},
     {"port": "aclk", "period_ns": 2.0, "target_ns": 2.0},
     {"port": "rclk", "period_ns": 10.0, "target_ns": 10.0}
   ],

@@ -22,7 +22,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "lclk", "period_ns": 0.941, "target_ns": 0.941},
+    {"port": "lclk", "period_ns": 0.888, "target_ns": 0.888},
     {"port": "rclk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "lrst_n", "active": "low", "sync": false},

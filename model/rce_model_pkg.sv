@@ -759,7 +759,7 @@ package rce_model_pkg;
       candidates.push_back(first);
       aclk_first_edge = 0.0;
       aclk_period = 2.0;
-      lane_period = 0.941;
+      lane_period = 0.888;
       set_first_word = 0;
       errors = 0;
       words_checked = 0;

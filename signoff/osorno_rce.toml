@@ -1,4 +1,4 @@
-include = "signoff/osorno_rce.limits.toml"
+include = ["signoff/osorno_rce.limits.toml", "signoff/osorno_rce_speed_grade.limits.toml"]
 design = "designs/osorno_rce.json"
 
 [vars]

@@ -1,4 +1,4 @@
-include = "signoff/rce_lane.limits.toml"
+include = ["signoff/rce_lane.limits.toml", "signoff/rce_lane_speed_grade.limits.toml"]
 design = "designs/rce_lane.json"
 
 [files]

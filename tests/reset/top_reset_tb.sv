@@ -7,7 +7,7 @@ module top_reset_tb;
 
   import rce_pkg::*;
 
-  localparam real LCLK_PERIOD = 0.941;
+  localparam real LCLK_PERIOD = 0.888;
   localparam real ACLK_PERIOD = 2.0;
   localparam real RCLK_PERIOD = 10.0;
   localparam real RESET_NS = 100.0;
