@@ -566,10 +566,6 @@ SIGNOFF_CORES := 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_NAMES := rce_lane osorno_rce
 
-# The lane's error and capture staging regions run one cycle into an
-# asynchronous lane reset in the testbench's status run (README).
-GATING_LANE_RESET_MISSES := status:lane.error status:lane.capture_stage
-
 .PHONY: signoff handoff
 signoff:
 	$(MAKE) LEVEL=rce_lane final
@@ -581,8 +577,7 @@ signoff:
 	  signoff run signoff/$$name.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) -k measure check-scripts-bad scan-flush reset-check scan-flush-bad reset-check-bad \
-	  equivalence-top equivalence-top-bad schedule-model schedule-model-bad gating-check gating-check-bad \
-	  GATING_KNOWN_MISSES="$(GATING_LANE_RESET_MISSES)" || status=1; \
+	  equivalence-top equivalence-top-bad schedule-model schedule-model-bad gating-check gating-check-bad || status=1; \
 	exit $$status
 
 # hand-off views of both levels, each opened once in a fresh session

@@ -162,6 +162,13 @@ module lane_clocks
     capture_stage_en <= armed && cycle == 6'd1;
     capture_en <= (armed && cycle == 6'd9) || !rst_n;
     probe_en <= probe_busy || !rst_n;
+
+    // The error and capture staging registers take no reset, and their enables
+    // would otherwise keep the value set in the cycle the reset lands in.
+    if (!rst_n) begin
+      error_en <= 1'b0;
+      capture_stage_en <= 1'b0;
+    end
   end
 
   // rclk enable registers
