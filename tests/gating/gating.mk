@@ -9,8 +9,8 @@ GATING_OUT  = $(TESTS_BUILD)/gating/$(GATING_NAME)
 GATING_RUNS ?= workload latency taps resets clockstop aligned probe ring retune clears clears_aligned status
 GATING_RUN_SECONDS ?= 600
 
-# On the release RTL the status run shows two misses, each one cycle after an
-# asynchronous lane reset: status:lane.error status:lane.capture_stage
+# misses to accept, as run:region (none since the lane holds its error and
+# capture staging enables low in reset)
 GATING_KNOWN_MISSES ?=
 
 GATING_CHECKERS = $(addprefix $(GATING_DIR)/,gating_rule.sv lane_gating.sv top_gating.sv gating_bind.sv)
