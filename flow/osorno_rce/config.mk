@@ -56,6 +56,10 @@ export TNS_END_PERCENT        = 100
 export HOLD_SLACK_MARGIN      = 0
 export SDC_PORT_HOLD_MARGIN   = 10
 export HOLD_DELAY_CELLS       = */HB3xp67_ASAP7* */HB4xp67_ASAP7*
+# Slew repair aims 10% inside Liberty's limits. Without it, one scan-enable
+# branch of 88 engine registers came out of routing at 333 ps against the
+# scan flops' 320 ps at SS (first layout at 888 ps).
+export SLEW_MARGIN            = 10
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/common/hooks/post_global_place.tcl
 export POST_RESIZE_TCL        = $(FLOW_DIR)/common/hooks/post_resize.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/common/hooks/post_detail_place.tcl
