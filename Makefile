@@ -111,11 +111,13 @@ $(BUILD)/synth.v: $(BUILD)/synth.inputs
 
 synth: $(BUILD)/synth.v
 
-# floorplan outline from the netlist (the top's comes from its macros)
+# floorplan outline: the lane's core is release 1.2's, which the speed grade
+# keeps as a drop-in (the top's outline follows from the lane and its macros)
+LANE_CORE_SIZE := 132.516 66.960
 SIZE_SCRIPT = flow/$(if $(filter rce_lane,$(LEVEL)),common,osorno_rce)/size_die.tcl
 $(BUILD)/die.mk: $(BUILD)/synth.v $(SIZE_SCRIPT) $(EXTRA_LEFS) $(if $(filter osorno_rce,$(LEVEL)),flow/osorno_rce/plan.tcl)
 	export TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $(EXTRA_LEFS)" NETLIST=$< DESIGN_NAME=$(LEVEL) FLOW_DIR=$(FLOW_DIR) \
-	  START_UTILIZATION=0.52 WIDTH_OVER_HEIGHT=2.0 DIE_MK=$@.tmp; \
+	  START_UTILIZATION=0.52 WIDTH_OVER_HEIGHT=2.0 CORE_SIZE="$(if $(filter rce_lane,$(LEVEL)),$(LANE_CORE_SIZE))" DIE_MK=$@.tmp; \
 	$(PNR_EXE) -exit $(SIZE_SCRIPT) \
 	  > $(BUILD)/size_die.log 2>&1 || { tail -n 20 $(BUILD)/size_die.log; exit 1; }
 	mv $@.tmp $@

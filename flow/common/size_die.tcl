@@ -1,4 +1,6 @@
-# Lane outline from the synthesized netlist, with every flop counted as its scan twin
+# Lane outline from the synthesized netlist, with every flop counted as its scan
+# twin, or a fixed core size (CORE_SIZE, width and height in um) with the
+# utilization that the netlist gives it
 
 read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
@@ -37,10 +39,14 @@ set utilization $::env(START_UTILIZATION)
 set aspect $::env(WIDTH_OVER_HEIGHT)
 set site_width 0.054
 set row_height 0.270
-set core_area [expr {$cell_area / $utilization}]
-set core_height [expr {sqrt($core_area / $aspect)}]
-set core_height [expr {ceil($core_height / $row_height / 2.0) * 2 * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
+  lassign $::env(CORE_SIZE) core_width core_height
+} else {
+  set core_area [expr {$cell_area / $utilization}]
+  set core_height [expr {sqrt($core_area / $aspect)}]
+  set core_height [expr {ceil($core_height / $row_height / 2.0) * 2 * $row_height}]
+  set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+}
 
 # die margin of whole rows and sites
 set margin_x [expr {20 * $site_width}]
@@ -55,5 +61,6 @@ puts $out [format "export CORE_AREA = %.3f %.3f %.3f %.3f" $margin_x $margin_y \
   [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 puts $out [format "export DIE_AREA = 0 0 %.3f %.3f" $die_width $die_height]
 close $out
-puts [format "cells %d, area %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  [llength [$block getInsts]] $cell_area $core_width $core_height $die_width $die_height]
+puts [format "cells %d, area %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
+  [llength [$block getInsts]] $cell_area $core_width $core_height $die_width $die_height \
+  [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
