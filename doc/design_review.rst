@@ -384,6 +384,225 @@ aliasing, the ``aclk`` reset's shared slot, the counters and the gating rule.
        specification.
      - testbench run ``resets``
 
+Release 2.0 plan
+================
+
+Release 2.0 is the 1.125 GHz speed grade. The lane clocks go from 0.941 ns
+to 0.888 ns, while ``aclk`` (2.0 ns), ``rclk`` (10 ns), scan shift (10 ns)
+and every port budget in ps stay as they were, and the crossing bound of
+the constraints follows the lane period. A reviewer who had no part in the
+plan worked cases at the new ratio on the plan as committed (constraints,
+design files and the model at 0.888 ns). The specification had not been
+re-derived for the new ratio yet. Its engine schedule, clear bound and stop
+detector were being worked again on another branch, not merged at the time
+of the review, so the engine and clear cases below were worked from the RTL
+and from runs of our own.
+
+There is no 2.0 layout yet. The timing cases were therefore run on the
+release 1.2 layouts (the lane of release 1.1 and the top with ECO 1) with
+the 0.888 ns constraints, both with sign-off's own slack and clock checks
+and flat in the router's timer. Paths through the register file rest on its
+typical view with the 10% derate, so they are estimates. Run record
+``review-2-0`` gives the commands and reports.
+
+Cases worked
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 32 20 20
+
+   * - case
+     - what was worked
+     - at 0.888 ns
+     - verdict
+   * - lane's own paths, SS
+     - sign-off's slack check on the lane, and flat timing
+     - -16.7 ps, 12 of 14,401 endpoints (sign-off); -21.0 ps, 33 endpoints
+       per lane (flat)
+     - fails (G1)
+   * - tentative loop, five registers at SS (flat)
+     - port to window word, window, pair sum, term, output register
+     - +15.9, +47.6, -19.2, -19.5, +0.4 ps
+     - fails (G1)
+   * - port budgets against the mean arrival, top, SS (sign-off)
+     - tentative decisions and east samples, budgets 375 and 470 ps
+     - +14.1 ps and +30.6 ps
+     - holds, thin (G2)
+   * - lane budgets, SS (router's timer, lane alone)
+     - lane keeps 888 - 30 - budget: 408, 328, 423, 558 ps for west,
+       east, tentative and read data
+     - +192.3, +3.6, +16.3, +303.7 ps
+     - holds, thin (G2)
+   * - SRAM read into the lane's port register, SS, register file
+       derated by 1.10 (218 ps becomes 239.8 ps)
+     - flat, each lane, and the top on the lane's view
+     - +387.9 ps (lane 1, tap 3), +390.0 ps on the view
+     - holds (G6)
+   * - six-cycle sample path across the lane, SS
+     - each hop of the port register, four delay registers and output
+       register (lane alone)
+     - west port +192.3 ps, delay hops +624.0 ps or more, into the output
+       register +30.0 ps (sample) and +0.4 ps (term)
+     - holds; the pinch is the term (G1)
+   * - crossings bounded at one lane period, SS (flat)
+     - every pair of clocks and the reset ports, against 888 ps
+     - +230.1 ps (coefficient set into lane 0) and more
+     - holds
+   * - capture crossing counted through the lane's tree (top on the view)
+     - held capture into ``cap_copy``, lane arc 449.4 ps
+     - +293.1 ps
+     - holds
+   * - hold, FF (flat and sign-off)
+     - every path; a hold check does not depend on the period
+     - +4.8 ps flat, +4.1 ps lane, +3.6 ps top, as at 0.941 ns
+     - holds
+   * - clock arrival at port registers (sign-off's clock check)
+     - registers on port paths near their mean clock arrival, as the
+       check measures them at 0.888 ns
+     - 16 of 16 items (lane), 40 of 40 (top)
+     - holds
+   * - engine slots and clears
+     - the project's slot model with captures every 64 x 0.888 / 2.0 =
+       28.416 ``aclk`` cycles (27 to 30 with the synchronizer), 360,000
+       cases
+     - longest wait 24, re-initialization after an update in flight 54,
+       at most two captures lost by a named lane, none by another
+     - holds by the model, not by the written bound (G3)
+   * - elaboration check of the engine's interval
+     - ``rls_engine``: four intervals of 6 cycles against the capture
+       period
+     - 24 cycles against 28.4, checked against 30
+     - stale (G4)
+   * - re-initialization at the end of a lane's own reset
+     - zero set in use at most about 45 ``aclk`` cycles after the release,
+       against the first capture with ``ok`` set, whose word 127 forms its
+       products about 130 lane cycles (115.4 ns, 57.7 cycles) after it
+     - about 12.7 cycles to spare, against about 15 at 0.941 ns
+     - holds
+   * - stop detector
+     - divide by 16: the wave changes every 8 x 0.888 = 7.104 ns, 3.55
+       ``aclk`` cycles, so with the synchronizer an edge is seen at least
+       every 5 cycles, against the 8-cycle limit
+     - 3 cycles to spare
+     - holds
+   * - testbench at 0.888 ns
+     - sign-off's ``design`` and ``bench`` checks on the committed RTL
+     - 19 of 20 runs pass, ``clears_aligned`` fails
+     - fails (G5)
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The lane of release 1.1 misses 0.888 ns at SS: sign-off reads
+       -16.7 ps with 12 failing endpoints (the probe's group sums, the term
+       register and the pair sums), the flat run -21.0 ps with 33 per lane,
+       and the top's sign-off fails the minimum period of every lane's
+       clock pin on the lane's view (908.955 ps). The term and pair-sum
+       registers lie in the tentative loop, which the requirements hold
+       to five cycles, so no register can be added there, and the five
+       stages of the loop have only +25 ps between them.
+     - high
+     - Close the lane again at 0.888 ns through synthesis and layout. The
+       lane is 82.0% RVT and 2.2% SLVT against the 35% limit, so the
+       faster cells have room. If the loop still misses, move logic from
+       the pair-sum stage into the window stage (+47.6 ps), for example by
+       registering the decoded coefficient selects in place of the raw
+       decisions, and keep five registers. The probe may take a pipeline
+       register, since its sum reaches only the ring.
+     - ``review-2-0``: sign-off slack of both levels and the flat run at
+       0.888 ns; the lane's sign-off slack once it is laid out again
+   * - G2
+     - The port budgets stay in ps, so the 53 ps of the shorter period come
+       out of the block's own share. On the release 1.2 layouts the
+       tentative decisions keep +14.1 ps and the east samples +30.6 ps at
+       the top (sign-off), and the lane alone keeps +16.3 and +3.6 ps
+       against its 435 and 530 ps budgets (router's timer). The lane's constraints load
+       each east output with 6 fF, while at the top the worst outputs
+       drive 20 to 30 fF across the east column. The specification's lane
+       budget table still gives what the lane keeps at 0.941 ns.
+     - medium
+     - Load the lane's east outputs with what the top measures (about
+       30 fF), so that the lane sizes its drivers for the column, and
+       derive the lane budget table at 0.888 ns (408, 328, 423, 558 and
+       408 ps kept). The closure of G1 must not take slack from these two
+       classes, and flat timing stays the reference for them.
+     - ``review-2-0``: top sign-off slack and flat port classes
+   * - G3
+     - The specification bounds a clear to two lost captures per named
+       lane because the old-set window ends by ``a + 86`` while the third
+       capture after ``a`` arrives at ``a + 89`` or later. At 0.888 ns
+       three intervals are 85.2 cycles, so the third capture can arrive at
+       ``a + 83``, inside the window, and the written bound no longer
+       closes. ``make schedule-model`` draws intervals of 29 to 31 cycles,
+       so it still tests the ratio of 0.941 ns.
+     - medium
+     - The slot model should take the lane period (intervals of 27 to 30
+       cycles at 0.888 ns) and the specification should rest the
+       two-capture bound on it, or derive a bound that closes at 28.4
+       cycles. Both belong to the re-derivation on its own branch.
+     - ``review-2-0``: the model at 28.416 cycles, 240,000 spread and
+       120,000 aligned cases, worst 54 cycles and two captures
+   * - G4
+     - The elaboration check in ``rls_engine`` stops the build when four
+       intervals exceed 30 cycles, which is 0.941 ns's capture period. At
+       0.888 ns the period is 28.4 cycles, so the check would let through
+       a schedule of 29 or 30 cycles, which loses captures. Every legal
+       ``TAPS`` gives 24 cycles today.
+     - low
+     - Check against 28 cycles, or against the period derived from the
+       lane clock, with the specification's wording.
+     - not covered; read in the RTL
+   * - G5
+     - The testbench run ``clears_aligned`` fails at 0.888 ns with a
+       mismatch in lane 3 (word 6925) and the report that no clear landed
+       as in the first example of the Re-initialization section. The other
+       19 runs pass.
+     - high
+     - Under diagnosis with the re-derivation of the engine schedule, and
+       not diagnosed here. The review's model runs find no schedule fault
+       at the new ratio (G3), so the example's landing at 28.4-cycle
+       intervals and the reference model are the places to look first.
+     - ``review-2-0``: sign-off ``design`` and ``bench`` at 0.888 ns
+   * - G6
+     - The read path's margin rests on the register file's typical view
+       with a 10% derate. On the same path the standard cells grow by 1.32
+       to 1.56 times from TT to SS.
+     - question
+     - None needed at 0.888 ns: a clock-to-output that scaled like them
+       (288 to 340 ps against 239.8) still leaves at least 287 ps. The
+       integration notes already require the path to be timed again with
+       real views.
+     - ``review-2-0``: flat SS and TT runs; listed open
+   * - G7
+     - The documents still describe 0.941 ns: the clock table, the
+       crossing bound, the capture interval of 30.1 cycles, the update
+       timing example, the divide-by-2 alias at 531 MHz, the lane budget
+       table, and the 1.0625 GHz of the interface and integration notes.
+     - low
+     - Bring them to 0.888 ns with the re-derivation, giving the figures
+       of this section where they are not derived again.
+     - this section
+
+The stop detector, the re-initialization after a lane reset, the written
+bound of G3, G4 and G7 were worked by hand from the RTL and the
+specification. The timing, testbench and slot-model figures come from the
+runs. Open items are the 2.0 layouts of both levels, whose sign-off
+replaces every figure taken here from the release 1.2 layouts, and the
+failing ``clears_aligned``. Power and IR drop were not run at 0.888 ns. The
+lane-clock logic switches 6% more often, against an IR drop of 0.65% of the
+3% allowed in release 1.2.
+
 Reported and not accepted
 =========================
 
