@@ -305,20 +305,26 @@ reset, which goes first.
 
 A capture is dropped, and counted as dropped, when its ``ok`` bit is 0, or
 when at its arrival the lane is not alive, is in reset, is disabled in
-``RLS_CTRL``, or is being re-initialized. Captures arrive every 30.1 ``aclk``
-cycles per lane and four intervals take 24, so a capture is served before the
-next one of its lane. It waits at most 24 cycles from its arrival: up to 6 to
-the next phase 5 that can serve it (a capture that arrives in a phase 5 waits
-for the next one) and 18 for the captures of the three other lanes, which can
-be older. Should a second capture arrive first, it replaces the first, which
-counts as dropped, but the slot budget leaves no case in which that happens.
-``UPDATES_N`` counts at the last write-back of an update.
+``RLS_CTRL``, or is being re-initialized. Captures arrive every 64 lane
+cycles per lane, 56.8 ns or 28.4 ``aclk`` cycles at 0.888 ns (64 x 0.888 / 2.0
+= 28.42), and four intervals take 24, so a capture is served before the next
+one of its lane, with 4.4 cycles to spare (6.1 at the 0.941 ns of release 1.2).
+Each capture arrives on the first ``aclk`` edge after its toggle, or one later
+when a synchronizer resolves late, so one lane's arrivals are 27 to 30 cycles
+apart. A capture waits at most 24 cycles from its arrival: up to 6 to the next
+phase 5 that can serve it (a capture that arrives in a phase 5 waits for the
+next one) and 18 for the captures of the three other lanes, which can be older.
+Should a second capture arrive first, it replaces the first, which counts as
+dropped, but the slot budget leaves no case in which that happens: the next
+capture of the lane comes 27 cycles or more after the first, later than its
+24th. ``UPDATES_N`` counts at the last write-back of an update.
 
 With ``T = TAPS`` the multiplies per update are 2 for the reciprocal, ``T`` for
 the gain, ``T`` for ``w`` and ``T (T + 1) / 2`` for ``P``: 20 at 4 taps. The
 engine has ``ceil(multiplies / 6)`` pipelined 18 by 18 signed multipliers, and
-an elaboration check stops the build if four intervals do not fit in 30
-cycles for the configured ``TAPS``.
+an elaboration check stops the build if four intervals do not fit in 28
+cycles, the whole ``aclk`` cycles of a capture period at 0.888 ns, for the
+configured ``TAPS``.
 
 Update timing
 -------------
@@ -331,7 +337,11 @@ The update is chosen in the next phase-5 cycle that finds the lane eligible, and
 edge that ends that cycle, so on edge 7 at the earliest. The engine writes the
 new set and tag into the lane's bank 14 edges after the start of phase 0 and
 sends them 17 edges after it, on edge 24 at the earliest. The lane must not take
-a set before it is sent.
+a set before it is sent. In the cycle of the send the engine copies the set and
+its tag into the lane's held set, which is what the lane loads, and the
+crossing's toggle flips; a send that the crossing holds back (see Clock
+crossings) copies and flips when it goes, and the figures below then count
+from that flip.
 
 The lane uses a sent set from output word ``c + 4`` on, where ``c`` is the lane
 cycle that ends on the first ``lclkN`` edge at or after the send. When the
@@ -340,14 +350,19 @@ words wide, for every set the engine sends. The path is the toggle flip in
 ``aclk``, two synchronizer stages and a change detector in ``lclkN``, the
 ``coef_load`` pulse, the load register and the register of the set in use,
 which the products of a word's window read one cycle after the window is
-formed.
+formed. The load register takes the held set two lane cycles after
+``coef_load`` is registered, and the held set stays as it is until the lane
+has taken it (see Clock crossings).
 
 For example, if the send comes 0.3 ns after a lane clock edge, cycle ``c`` is
-the one that ends on the next edge, 0.641 ns later, and the set first forms
+the one that ends on the next edge, 0.588 ns later, and the set first forms
 output word ``c + 4``. Should the engine wait in its six-cycle count, or for
 other lanes, every step moves later together. A lane clock that stops holds
 the set until it runs again, and ``c`` then ends on the first edge after the
-restart.
+restart. That holds at each step of the path: a set whose ``coef_load`` came
+before the stop is taken by the load register on the first edges after the
+restart and forms the same words as with the clock running, and a set sent
+while the clock is stopped follows it once the lane has taken it.
 
 Update arithmetic
 -----------------
@@ -442,13 +457,17 @@ dropped:
   ends (after an ``aclk`` reset this window lasts up to about 30 cycles),
 * every later capture whose tag names no set sent since the re-initialization.
 
-The zero set goes out 17 cycles after its slot starts and is in use at the lane
-about 3 cycles later. A capture takes its tag about 8 lane cycles before its
-toggle and reaches the engine 5 to 6 cycles after the toggle. Captures that were
-measured with the old set therefore still arrive until about 30 cycles after the
-slot started (31 at most), up to 12 cycles after it has ended. The third rule
-drops them by their tag, so no update ever uses a capture whose error was
-measured with a set from before the re-initialization.
+The zero set goes out 17 cycles after its slot starts, 18 after the phase 5
+that chose it, and is in use at the lane within 6 lane cycles of the send (the
+cycle that ends on the next lane edge, and word ``c + 5`` when the synchronizer
+resolves late), 2.7 ``aclk`` cycles at 0.888 ns. A capture takes its tag 8 lane
+cycles (3.6 ``aclk`` cycles) before its toggle and reaches the engine 5 to 6
+cycles after the toggle. Captures that were measured with the old set therefore
+still arrive until 18 + 14 x 0.444 + 6 = 30.2 cycles after the phase 5 that
+chose the slot (30.6 at 0.941 ns), so in cycle 30 after it at the latest, up to
+12 cycles after the slot has ended. The third rule drops them by their tag, so
+no update ever uses a capture whose error was measured with a set from before
+the re-initialization.
 
 A clear costs a lane that it does not name nothing. Its re-initialization slots
 take only phase 5 cycles in which no capture could be served, so every capture
@@ -471,22 +490,35 @@ an update of the lane is in flight, let ``a`` be the arrival of that update's
 capture. The re-initialization waits until the update has left its first two
 slots, up to 42 cycles after ``a``, and then for the waiting captures of the
 other lanes. A capture that waited long was served just after the other lanes'
-captures, whose next ones arrive about 30 cycles after those, so the two waits
-do not add up in full: the re-initialization is chosen at most 55 cycles after
-``a``. This bound comes from a model of the engine's slots (``make
-schedule-model``), which works through 120,000 arrival patterns of the four
-lanes (aligned and spread, at capture intervals of 29 to 31 cycles) with a
-clear of a random mask at a random cycle. Its worst case was 54 cycles, and no
-capture waited more than 24, with the clear or without it.
+captures, whose next ones arrive about 28.4 cycles after those, so the two
+waits do not add up in full: the re-initialization is chosen at most 55 cycles
+after ``a``. This bound comes from a model of the engine's slots (``make
+schedule-model``, ``model/engine_schedule.py``), which works through 120,000
+arrival patterns of the four lanes with a clear of a random mask at a random
+cycle. The lanes' toggles come every 28.42 cycles (64 lane cycles of 0.888 ns;
+``--lane-period`` sets another), aligned within one cycle or spread over an
+interval, and each capture arrives on the first edge after its toggle or, when
+the synchronizer resolves late, one edge later, so one lane's captures arrive
+27 to 30 cycles apart. Its worst case at 0.888 ns was 54 cycles, one under the
+bound, and no capture waited more than 24, with the clear or without it. At
+0.941 ns the same model gives 55 cycles, the bound itself; release 1.2's model,
+which drew each interval from 29 to 31 cycles, found 54 there.
 
-Captures measured with the old set arrive until 31 cycles after the slot is
-chosen, so a clear drops nothing that arrives later than ``a + 86``, while the
-lane's third capture after ``a`` arrives at ``a + 89`` or later (three intervals
-of 30.1 cycles, less a cycle for each of the two synchronizers' uncertainty).
+Captures measured with the old set arrive until cycle 30 after the phase 5
+that chose the slot, so a clear drops nothing that arrives later than
+``a + 85``, while the lane's third capture after ``a`` arrives at ``a + 84`` or
+later (three intervals of 28.42 cycles, less a cycle for each of the two
+synchronizers' uncertainty). At 0.941 ns the two were ``a + 86`` and ``a + 89``,
+which the arithmetic alone kept apart. At 0.888 ns it does not: the schedule
+model follows the drops of every named lane, and the third capture after ``a``
+came at least one cycle after the last arrival that the old set can still reach
+(at least five at 0.941 ns), and no named lane lost more than two captures.
+This margin of one cycle is the model's finding, not a bound that the
+arithmetic gives, and is the first figure to check if the ratio changes again.
 One clear therefore costs each lane it names at most two captures: a waiting
 capture and the next one, or the next two after an update in flight, or the
-next two of an idle lane. A capture that waits behind the lane's own update in
-flight arrived at about ``a + 30`` and is one of these two.
+next two of an idle lane. A capture that waits behind the lane's own update in flight arrived
+at about ``a + 28`` and is one of these two.
 
 How many a given clear costs a named lane depends on the cycle in which it
 lands, which the ports do not show. The sum of ``DROPS_N`` and ``UPDATES_N``
@@ -502,21 +534,24 @@ let ``P`` be the phase 5 that follows. They are served in lane order in ``P``,
 
 * An ``RLS_CLEAR`` of all lanes that lands before ``P`` drops the four waiting
   captures, and the lanes share the re-initialization slot ``P``. The next
-  captures arrive about 30 cycles after the first, after that slot has ended,
+  captures arrive about 28 cycles after the first, after that slot has ended,
   and were measured with the old sets, so they are dropped by their tags.
 * If the clear of all lanes lands while lane 2 waits behind the updates of
   lanes 0 and 1 (between ``P + 6`` and ``P + 12``), lanes 2 and 3 drop their
   waiting captures and share slot ``P + 12``. Their next captures arrive about
-  30 cycles after the first, while that re-initialization is still in flight,
+  28 cycles after the first, while that re-initialization is still in flight,
   and are dropped. Lanes 0 and 1 complete their updates, are re-initialized in
-  ``P + 18`` and ``P + 24``, and drop their next captures. Where the first
-  captures arrived in a phase 5, lane 1 can lose the capture after next to its
-  tag as well.
+  ``P + 18`` and ``P + 24``, and drop their next captures. Lane 1 can lose the
+  capture after next to its tag as well: it arrives 55 to 58 cycles after the
+  first, and old-set captures of lane 1 arrive until ``P + 54``. So it falls
+  where the first captures arrived four or more cycles before ``P``, and can
+  fall where they arrived later (at 0.941 ns, with 59 to 62 cycles, only where
+  they arrived five or six cycles before ``P``).
 * Had the clear named lanes 0 and 1 alone, lanes 2 and 3 would be served in
   ``P + 12`` and ``P + 18`` as without the clear, and lanes 0 and 1 would share
-  the re-initialization slot ``P + 24``. Their next captures arrive by ``P + 30``,
-  while the re-initialization is in flight, and are dropped, and where the first
-  captures arrived in a phase 5 the captures after next can fall to their tags.
+  the re-initialization slot ``P + 24``. Their next captures arrive by ``P + 29``,
+  while the re-initialization is in flight, and are dropped, and the captures
+  after next can fall to their tags as lane 1's above.
   (In release 1.1 the re-initializations of lanes 0 and 1 took ``P + 18`` and
   ``P + 24`` ahead of lane 3, which waited until ``P + 30`` and lost its capture
   to its next one.)
@@ -524,13 +559,16 @@ let ``P`` be the phase 5 that follows. They are served in lane order in ``P``,
 A set that was in flight when a lane's reset began can still be loaded after
 the reset ends, ahead of the all-zero set. No capture uses it, because the fill
 counter holds ``ok`` at 0 for the first 128 words, so the first capture that
-counts is taken from word 127, about 60 ``aclk`` cycles after the release. The
-re-initialization at the end of the reset goes ahead of every capture, so it is
-chosen within 24 cycles of the release, and within 18 cycles of the start of an
-update still in flight, and the zero set is in use about 21 cycles after that.
-Had it waited for the other lanes' captures as well, up to 18 cycles more, the
-zero set would come only a few words before word 127, and a capture measured
-with the stale set could carry tag 1 and be taken.
+counts is taken from word 127, about 58 ``aclk`` cycles after the release at
+0.888 ns (130 lane cycles of 0.888 ns with the reset synchronizer's; about 60
+at 0.941 ns). The re-initialization at the end of the reset goes ahead of every
+capture, so it is chosen within 24 cycles of the release, and within 18 cycles
+of the start of an update still in flight, and the zero set is in use about 21
+cycles after that, 45 cycles after the release, some 13 cycles (29 words)
+before word 127. Had it waited for the other lanes' captures as well, up to 18
+cycles more, the zero set would come about 63 cycles after the release, after
+word 127, and a capture measured with the stale set could carry tag 1 and be
+taken.
 
 Clocks, resets and modes
 ========================
@@ -545,12 +583,12 @@ Clocks, resets and modes
      - clocks
    * - ``lclk0`` to ``lclk3``
      - top
-     - 0.941 ns
+     - 0.888 ns (1.125 GHz speed grade; 0.941 ns up to release 1.2)
      - 30 / 10 ps
      - lane N partition (as ``lclk``), its SRAMs, its top logic
    * - ``lclk``
      - ``rce_lane``
-     - 0.941 ns
+     - 0.888 ns (0.941 ns up to release 1.2)
      - 30 / 10 ps
      - every lane register but the ring node and its half of the
        configuration transfer
@@ -601,7 +639,8 @@ What a reset of one domain alone does:
    * - ``arst_n``
      - The engine and the ``aclk`` halves clear. Every lane is
        re-initialized and gets an all-zero set when the reset ends. Lanes go
-       on with their last set until then.
+       on with their last set until then. The stop detectors count every lane
+       as alive until they see it stopped again (see Stop detector).
    * - ``rrst_n``
      - Every ring node and the held configuration return to their defaults,
        which are then copied into each running lane (taps disabled, probe
@@ -725,6 +764,11 @@ idle.
      - ``aclk``
      - in the offset that writes the group for an update or
        re-initialization of lane N
+   * - held set of lane N
+     - ``aclk``
+     - in the cycle of each send to lane N and the next, and while a send to
+       lane N is held back by the crossing and one cycle after; it takes a
+       new value only in the cycle its toggle flips
 
 The error region, for example, holds the delayed corrected words and the
 errors, which only the capture (in count cycle 10) and the probe read. Run
@@ -747,11 +791,15 @@ Clock crossings
        half copies the capture in the cycle the toggle is seen
    * - coefficients
      - ``aclk`` to ``lclkN``
-     - set and tag held by the engine, toggle through a two-stage
-       synchronizer, loaded on ``coef_load``; the lane side's copy of the
-       toggle returns to ``aclk``, and a set sent before the last toggle has
-       returned waits for it, so a toggle never changes twice while the
-       lane clock is stopped
+     - set and tag held by the engine in the lane's held set, copied when the
+       toggle flips, toggle through a two-stage synchronizer, loaded on
+       ``coef_load``; the lane side's copy of the toggle returns to ``aclk``
+       from the register that changes on the edge on which the lane's load
+       register takes the set, two lane cycles after ``coef_load``; a set sent
+       before the last toggle has returned waits for it, and then also for
+       the send of a newer set already written into the bank, so the held set
+       never changes before the lane has taken it and a toggle never changes
+       twice while the lane clock is stopped
    * - configuration
      - ``rclk`` to ``lclk``
      - held set, request level and acknowledge level, each through a
@@ -780,7 +828,7 @@ before a lane locks are never lost. Status read through the ring lags the
 lane by up to the same time.
 
 Each crossing has a ``set_max_delay -ignore_clock_latency`` bound of at most
-one lane period (0.941 ns) with ``set_false_path -hold``.
+one lane period (0.888 ns) with ``set_false_path -hold``.
 
 Stop detector
 =============
@@ -788,16 +836,68 @@ Stop detector
 The stop detector follows the divided-clock sampling of the reference paper
 on clock-generator fault detection ("A Low Overhead Fault Detection and
 Recovery Method for the Faults in Clock Generators", section II.A, the
-building block circuit). Each lane clock drives a
-divide-by-16 in ``lclkN`` (high and low for 7.5 ns each), which ``aclk``
-samples through a synchronizer. We divide by 16 rather than 2 because
-``aclk`` is slower than ``lclk``; a divide-by-2 wave at 531 MHz would alias.
-The lane is alive while an edge of the divided wave has been seen within the
-last 8 ``aclk`` cycles.
+building block circuit). Each lane clock drives a divide-by-16 in ``lclkN``,
+high and low for 8 lane cycles each (7.1 ns at 0.888 ns, 14.2 ns a period),
+which ``aclk`` samples through a two-stage synchronizer and an edge register.
+We divide by 16 rather than 2 because ``aclk`` is slower than ``lclk``; a
+divide-by-2 wave at 563 MHz would alias. ``aclk`` samples each level 7.1 / 2.0
+= 3.55 times, so with the clock running an edge is seen every 3 or 4 cycles,
+or 2 to 5 where the synchronizer resolves one edge late and the next on time.
+A count of the ``aclk`` cycles since the last edge seen, saturating at 8, is
+cleared on each edge, and the lane is alive while the count is below 8: a
+running lane's count reaches 4 at the most, 4 short of 8.
+
+When the clock stops, the last edge of the divided wave came on one of the
+last 8 lane edges, at most 7 lane cycles (6.2 ns) before the last one. The
+first ``aclk`` edge after it (0 to 2 ns later) takes it into the first stage,
+the next into the second, the next clears the count, and 8 more bring the
+count to 8: the lane is seen stopped 20 to 22 ns after the last divided edge,
+so 13.8 to 22 ns after the last lane edge, 7 to 11 ``aclk`` cycles (13.4 to
+22 ns at 0.941 ns). On a restart the divider goes on from where it stopped, so
+its next edge comes on one of the first 8 lane edges, at most 6.2 ns after the
+first; it is seen and clears the count 4 to 6 ns later, so the lane is alive
+again at most 12.2 ns after the first lane edge.
 
 While a lane is not alive its ``fill_clear`` is held, so its fill counter
 restarts when the clock runs again, and the engine drops its captures until
-the fill has covered the 128 SRAM rows again.
+the fill has covered the 128 SRAM rows again. The stop state asserts the
+``lclkN`` reset synchronizer of ``fill_clear`` at once, and the running lane
+clock releases it on its second edge after the lane is alive again: on the
+first two lane edges after a restart, and up to the 16th (13.3 ns after the
+first), ``fill_clear`` is still high and the words at the west port restart
+the fill counter.
+
+After an ``aclk`` reset
+-----------------------
+
+An ``aclk`` reset clears the count, so right after it every lane counts as
+alive, whether its clock runs or not; the reset does not disturb a running
+lane, whose ``fill_clear`` stays low. The count is held at 0 while the
+``aclk`` reset synchronizer holds the reset, from the first ``aclk`` edge after
+``arst_n`` falls, and counts from the first cycle after the synchronizer
+releases, on the second ``aclk`` edge after ``arst_n`` rises. A lane whose
+clock is stopped through the reset sees no divided edge, so its count reaches
+8 eight cycles after the release of the synchronizer, on the tenth ``aclk``
+edge after ``arst_n`` rises: the lane is seen stopped again 18 to 20 ns after
+the release (the first edge comes 0 to 2 ns after it), 16 ns after the
+synchronizer releases. Meanwhile:
+
+* a lane seen stopped before the reset keeps ``fill_clear`` high throughout,
+  because its reset synchronizer on ``lclkN`` needs lane clock edges to
+  release, and its fill counter restarts when its clock runs again;
+* a lane whose clock stops during the reset raises ``fill_clear`` when it is
+  seen stopped, on that tenth edge;
+* a lane in its own reset counts as alive in any case (see Resets).
+
+So a lane clock that stops during an ``aclk`` reset, or before it but too
+shortly for the detector to have seen it (13.8 to 22 ns, above), and runs
+again within 16 ns of the synchronizer's release is never
+seen stopped, however long the reset lasts, and its fill counter does not
+restart; with no ``aclk`` reset only a stop shorter than the 13.8 to 22 ns
+above goes unseen. ``make stop-check`` (``tests/stop``) checks these figures on
+the RTL: a lane clock stopped at each of the 16 phases of its divider and
+restarted, and two ``aclk`` resets with lane clocks stopped through them, with
+``lane_alive`` checked edge by edge after the release.
 
 Register ring
 =============

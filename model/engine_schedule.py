@@ -6,18 +6,43 @@ the pending captures and their age order, the lanes passed over while their
 update is in its first two slots, the clear requests and the drop rules of the
 specification's Re-initialization section. Each case runs twice, without and
 with one clear, and compares every lane's drops.
+
+The ratio of the lane clock to aclk sets the capture interval (64 lane cycles)
+and how long captures measured with an old set keep arriving; both follow
+--lane-period, whose default is the speed grade's 0.888 ns.
 """
 
 import argparse
+import math
 import multiprocessing
 import random
 import sys
 
 LANES = 4
 PHASES = 6
+CAPTURE_WORDS = 64
 
-# last arrival, counted from the start of the re-initialization's slot, of a
-# capture measured with the set from before it
+# From the phase 5 that chooses a re-initialization to the send of its zero
+# set: phase 0 begins on the next edge and the set goes out 17 edges later.
+SEND_EDGES = 18
+
+# Lane cycles from the send to the toggle of the last capture measured with
+# the old set: up to 6 until the zero set is in use (the cycle that ends on
+# the next lane edge, and word c + 5 when the synchronizer resolves late), and
+# 8 from the word that takes the tag to the capture's toggle.
+OLD_SET_LANE_CYCLES = 14
+
+# aclk cycles from a toggle to the arrival at the engine, at the most
+ARRIVAL_CYCLES = 6
+
+
+def old_set_cycles(ratio):
+    """First arrival cycle, counted from the choice of a re-initialization's
+    slot, at which no capture measured with the set from before it can come."""
+    return math.floor(SEND_EDGES + OLD_SET_LANE_CYCLES * ratio + ARRIVAL_CYCLES) + 1
+
+
+# set by main() for the worker processes
 OLD_SET_CYCLES = 31
 
 
@@ -105,29 +130,37 @@ def run(arrivals, clear, captures_first, horizon):
     return drops, slots, served
 
 
-def pattern(rng, horizon):
-    """Arrival cycles of each lane: first arrivals within one interval, intervals of 29 to 31."""
+def pattern(rng, horizon, interval):
+    """Arrival cycles of each lane. The toggles come every interval (64 lane
+    cycles in aclk cycles); each arrives on the first aclk edge after its
+    toggle, or one later when the synchronizer resolves late. The lanes' first
+    toggles fall within one aclk cycle (aligned) or one interval (spread)."""
     aligned = rng.random() < 0.4
-    first = rng.randint(60, 90)
+    first = rng.uniform(60, 90)
     arrivals = []
     for _ in range(LANES):
-        time = first + (rng.randint(0, 1) if aligned else rng.randint(0, 30))
+        toggle = first + (rng.uniform(0, 1) if aligned else rng.uniform(0, interval))
         times = []
-        while time < horizon:
+        while True:
+            time = math.ceil(toggle) + rng.randint(0, 1)
+            if time >= horizon:
+                break
             times.append(time)
-            time += rng.choice((30, 30, 30, 31, 30, 31, 29))
+            toggle += interval
         arrivals.append(times)
     return arrivals
 
 
 def worst_cases(job):
-    seed, count, captures_first = job
+    global OLD_SET_CYCLES
+    seed, count, captures_first, interval, old_set = job
+    OLD_SET_CYCLES = old_set
     rng = random.Random(seed)
     horizon = 330
     result = {"named": [0] * 3, "unnamed_lost": 0, "wait": 0, "slot_after_waiting": 0,
               "slot_after_in_flight": 0, "example": None}
     for _ in range(count):
-        arrivals = pattern(rng, horizon)
+        arrivals = pattern(rng, horizon, interval)
         clear = (rng.randint(150, 215), rng.randint(1, 15))
         base_drops, _, base_served = run(arrivals, None, captures_first, horizon)
         drops, slots, served = run(arrivals, clear, captures_first, horizon)
@@ -146,6 +179,12 @@ def worst_cases(job):
                            and not any(arrival == t for _, arrival in served[lane])]
                 if flight:
                     key, since = "slot_after_in_flight", flight[-1]
+                    # cycles by which the lane's third capture after the one in flight
+                    # comes after the last arrival that the old set can still reach
+                    later = [t for t in arrivals[lane] if t > since]
+                    if len(later) >= 3:
+                        margin = later[2] - (slots[lane][0] + OLD_SET_CYCLES - 1)
+                        result["third_margin"] = min(result.get("third_margin", margin), margin)
                 elif waiting and waiting[-1] > max([a for _, a in served[lane] if a <= clear[0]] + [-1]):
                     key, since = "slot_after_waiting", waiting[-1]
                 else:
@@ -166,10 +205,16 @@ def main():
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--release-1-1", action="store_true",
                         help="re-initializations ahead of waiting captures, as in release 1.1")
+    parser.add_argument("--lane-period", type=float, default=0.888,
+                        help="lane clock period in ns (default 0.888, the 1.125 GHz speed grade)")
+    parser.add_argument("--aclk-period", type=float, default=2.0, help="aclk period in ns")
     args = parser.parse_args()
 
+    ratio = args.lane_period / args.aclk_period
+    interval = CAPTURE_WORDS * ratio
+    old_set = old_set_cycles(ratio)
     per_job = args.cases // args.jobs
-    jobs = [(seed, per_job, not args.release_1_1) for seed in range(1, args.jobs + 1)]
+    jobs = [(seed, per_job, not args.release_1_1, interval, old_set) for seed in range(1, args.jobs + 1)]
     with multiprocessing.Pool(args.jobs) as pool:
         parts = pool.map(worst_cases, jobs)
 
@@ -181,13 +226,19 @@ def main():
     after_in_flight = max(p["slot_after_in_flight"] for p in parts)
     after_idle = max(p.get("slot_after_idle", 0) for p in parts)
     example = next((p["example"] for p in parts if p["example"]), None)
+    margins = [p["third_margin"] for p in parts if "third_margin" in p]
 
-    print(f"cases {per_job * args.jobs}, rule {'release 1.1' if args.release_1_1 else 'captures first'}")
+    print(f"cases {per_job * args.jobs}, rule {'release 1.1' if args.release_1_1 else 'captures first'}, "
+          f"lane {args.lane_period} ns, aclk {args.aclk_period} ns: a capture every {interval:.2f} aclk cycles, "
+          f"old-set captures arrive before cycle {old_set} of a re-initialization")
     print(f"named lanes losing 0, 1, 2 captures: {named[0]} {named[1]} {named[2]}, more than 2: {named_over}")
     print(f"unnamed lanes that lost a capture: {unnamed_lost}")
     print(f"longest wait of a capture: {wait} cycles")
     print(f"re-initialization after the arrival of the capture waiting: {after_waiting} cycles, "
           f"of the capture in flight: {after_in_flight} cycles, after the clear of an idle lane: {after_idle} cycles")
+    if margins:
+        print(f"a named lane's third capture after the one in flight comes {min(margins)} or more cycles "
+              f"after the last arrival that the old set can still reach")
 
     failures = []
     if unnamed_lost:

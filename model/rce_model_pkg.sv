@@ -1285,13 +1285,21 @@ package rce_model_pkg;
           if (k_release >= 0) release_state(c, k_release, held);
         end
       end
+      // A set sent while the clock is stopped is used from word k + 4 on, because the
+      // cycle that ends on the first edge after the restart is cycle k; the earliest
+      // words taken from the send's time assumed a running clock.
       while (pending_stop.size() > 0 && pending_stop[0] <= n) begin
         int k;
         k = pending_stop.pop_front();
         foreach (candidates[i]) begin
           candidates[i].clearing = 1;
           candidates[i].clear_last = k + FILL_CLEAR_WORDS;
-          foreach (candidates[i].set_queue[j]) candidates[i].set_queue[j].skippable = 1;
+          foreach (candidates[i].set_queue[j]) begin
+            candidates[i].set_queue[j].skippable = 1;
+            if (candidates[i].set_queue[j].earliest > k + SET_USE_WORDS) begin
+              candidates[i].set_queue[j].earliest = k + SET_USE_WORDS;
+            end
+          end
         end
       end
 

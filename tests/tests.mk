@@ -141,4 +141,36 @@ reset-check-bad: test-netlists
 	grep -q 'cap_toggle is X' $(RESET_BAD)/lane_netlist.log
 	@echo "the reset check rejected the lane RTL and netlist without the cap_toggle reset, as it must"
 
+
+# Stop detector of the top RTL at 0.888 ns (specification, section Stop
+# detector): a lane clock stopped at each phase of its divider, its restart,
+# and aclk resets with a lane clock stopped through them (design review E9).
+.PHONY: stop-check stop-check-bad
+STOP_DIR = $(ROOT)/tests/stop
+STOP_OUT = $(TESTS_BUILD)/stop
+STOP_BAD = $(TESTS_BUILD)/stop-bad
+STOP_BAD_RTL = $(patsubst $(ROOT)/rtl/%,$(STOP_BAD)/rtl/%,$(call top_rtl_files,$(ROOT)/rtl))
+
+# $(call stop_sim,OUT,FILES): one run of the stop bench
+stop_sim = mkdir -p $(1) && printf '%s\n' $(2) $(SCAN_DIR)/clock_gate.v $(STOP_DIR)/stop_tb.sv > $(1)/stop_rtl.f; \
+  $(call run_sim,$(1)/stop_rtl.f,stop_tb,$(1)/stop_rtl.log); status=$$?; \
+  grep -E '^(PASS|FAIL|ERROR|a stopped|reset with|lane 2 stopping)' $(1)/stop_rtl.log | tee $(1)/stop_rtl.txt; \
+  test $$status -eq 0 && grep -q '^PASS' $(1)/stop_rtl.log
+
+stop-check:
+	$(rtl_cell_models)
+	$(call stop_sim,$(STOP_OUT),$(call top_rtl_files,$(ROOT)/rtl) $(SRAM_MODEL) $(RTL_CELL_MODELS))
+
+# The detector reset to stopped at an aclk reset, in a patched copy of the RTL,
+# must fail the check on a lane's state right after the reset.
+stop-check-bad:
+	$(rtl_cell_models)
+	rm -rf $(STOP_BAD) && mkdir -p $(STOP_BAD)
+	cp -r $(ROOT)/rtl $(STOP_BAD)/rtl
+	patch -p1 -d $(STOP_BAD) < $(STOP_DIR)/cases/quiet_reset_stopped.patch
+	! { $(call stop_sim,$(STOP_BAD),$(STOP_BAD_RTL) $(SRAM_MODEL) $(RTL_CELL_MODELS)); }
+	grep -q 'lane_alive is 0 on the first aclk edge of the reset' $(STOP_BAD)/stop_rtl.log
+	grep -q '^ERROR.*FAIL stop detector' $(STOP_BAD)/stop_rtl.log
+	@echo "the stop check rejected the detector that resets to stopped, as it must"
+
 include $(ROOT)/tests/gating/gating.mk

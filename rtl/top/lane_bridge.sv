@@ -2,8 +2,12 @@
 //
 // The lane holds each capture for 64 cycles and flips cap_toggle, and the aclk
 // half copies the capture when it sees the synchronized toggle change. For the
-// other direction the engine holds a set and pulses coef_send, the aclk half
-// flips a toggle, and the lane half pulses coef_load when it sees the change.
+// other direction the engine pulses coef_send, the aclk half flips a toggle
+// and the engine copies the set into the lane's held set in the same cycle
+// (coef_flip), and the lane half pulses coef_load when it sees the change.
+// The lane half returns its copy of the toggle once the lane's load register
+// has taken the set, two lane cycles after coef_load, and the held set does
+// not change before the return, even if the lane clock stops in between.
 // A send that comes before the lane half has taken the last toggle flips it
 // again once the lane half has, so the lane always ends on the latest set.
 // Each half is held in reset by both resets and keeps following the sender's
@@ -33,6 +37,9 @@ module lane_bridge
   input  logic [COEF_W*TAPS-1:0] coef_set,
   input  logic [TAG_W-1:0]       coef_set_tag,
   input  logic                   coef_send,
+  input  logic                   coef_unsent,
+  output logic                   coef_flip,
+  output logic                   coef_waiting,
   output logic                   lane_in_reset,
   output logic                   lane_clear
 );
@@ -53,6 +60,8 @@ module lane_bridge
   logic coef_seen;
   logic coef_late;
   logic coef_reference;
+  logic coef_reference_load;
+  logic coef_reference_done;
 
   // lane reset seen in aclk
   rce_sync #(.W(1)) u_lane_reset_sync (
@@ -95,14 +104,21 @@ module lane_bridge
   // A lane reset blocks sends but leaves the toggle as it is, so the lane
   // half never sees a change that the reset alone made. A send while the last
   // toggle is still on its way is held back and flipped after it, because two
-  // quick flips, or two while the lane clock stops, would cancel out.
+  // quick flips, or two while the lane clock stops, would cancel out, and
+  // because the held set must stay as it is until the lane has loaded it. A
+  // held-back send waits too while the engine has written a newer set into
+  // the lane's bank but not yet sent it (coef_unsent), so the lane never takes
+  // a set before it is sent; that send follows within three cycles.
   rce_sync #(.W(1)) u_taken_sync (
     .clk(aclk),
-    .d  (coef_reference),
+    .d  (coef_reference_done),
     .q  (coef_taken)
   );
 
   assign coef_pending = coef_toggle ^ coef_taken;
+  assign coef_flip = aclk_rst_n & lane_running & ~coef_pending
+                   & (coef_send | (coef_resend & ~coef_unsent));
+  assign coef_waiting = coef_resend;
 
   always_ff @(posedge aclk) begin
     if (!aclk_rst_n) begin
@@ -112,7 +128,7 @@ module lane_bridge
       coef_resend <= 1'b0;
     end else if (coef_pending) begin
       coef_resend <= coef_resend | coef_send;
-    end else if (coef_send || coef_resend) begin
+    end else if (coef_flip) begin
       coef_toggle <= ~coef_toggle;
       coef_resend <= 1'b0;
     end
@@ -134,13 +150,18 @@ module lane_bridge
     .q  (coef_seen)
   );
 
+  // The lane registers coef_load into its gate enable and its load register
+  // takes the set on the next edge, so the reference returns to aclk from the
+  // register that changes on that same edge.
   always_ff @(posedge lclk) begin
     coef_late <= coef_seen;
     coef_reference <= coef_late;
     coef_load <= lane_ready & (coef_late ^ coef_reference);
+    coef_reference_load <= coef_reference;
+    coef_reference_done <= coef_reference_load;
   end
 
-  // set and tag straight from the engine registers
+  // set and tag held by the engine for the lane
   assign coef_data = coef_set;
   assign coef_tag = coef_set_tag;
 

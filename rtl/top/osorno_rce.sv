@@ -117,6 +117,9 @@ module osorno_rce
   logic [3:0]                         rls_k;
   logic [2:0]                         rls_p;
   logic [LANES-1:0]                   coef_send;
+  logic [LANES-1:0]                   coef_unsent;
+  logic [LANES-1:0]                   coef_flip;
+  logic [LANES-1:0]                   coef_waiting;
   logic [LANES-1:0][COEF_W*TAPS-1:0]  coef_set;
   logic [LANES-1:0][TAG_W-1:0]        coef_set_tag;
   logic [LANES-1:0][15:0]             update_count;
@@ -248,6 +251,9 @@ module osorno_rce
     .coef_set      (coef_set[0]),
     .coef_set_tag  (coef_set_tag[0]),
     .coef_send     (coef_send[0]),
+    .coef_unsent   (coef_unsent[0]),
+    .coef_flip     (coef_flip[0]),
+    .coef_waiting  (coef_waiting[0]),
     .lane_in_reset (lane_in_reset[0]),
     .lane_clear    (reset_clear[0])
   );
@@ -321,6 +327,9 @@ module osorno_rce
     .coef_set      (coef_set[1]),
     .coef_set_tag  (coef_set_tag[1]),
     .coef_send     (coef_send[1]),
+    .coef_unsent   (coef_unsent[1]),
+    .coef_flip     (coef_flip[1]),
+    .coef_waiting  (coef_waiting[1]),
     .lane_in_reset (lane_in_reset[1]),
     .lane_clear    (reset_clear[1])
   );
@@ -394,6 +403,9 @@ module osorno_rce
     .coef_set      (coef_set[2]),
     .coef_set_tag  (coef_set_tag[2]),
     .coef_send     (coef_send[2]),
+    .coef_unsent   (coef_unsent[2]),
+    .coef_flip     (coef_flip[2]),
+    .coef_waiting  (coef_waiting[2]),
     .lane_in_reset (lane_in_reset[2]),
     .lane_clear    (reset_clear[2])
   );
@@ -467,6 +479,9 @@ module osorno_rce
     .coef_set      (coef_set[3]),
     .coef_set_tag  (coef_set_tag[3]),
     .coef_send     (coef_send[3]),
+    .coef_unsent   (coef_unsent[3]),
+    .coef_flip     (coef_flip[3]),
+    .coef_waiting  (coef_waiting[3]),
     .lane_in_reset (lane_in_reset[3]),
     .lane_clear    (reset_clear[3])
   );
@@ -528,6 +543,9 @@ module osorno_rce
     .k            (rls_k),
     .p_shift      (rls_p),
     .coef_send    (coef_send),
+    .coef_unsent  (coef_unsent),
+    .coef_flip    (coef_flip),
+    .coef_waiting (coef_waiting),
     .coef_set     (coef_set),
     .coef_tag     (coef_set_tag),
     .update_count (update_count),

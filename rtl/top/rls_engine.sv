@@ -25,14 +25,18 @@ module rls_engine
   input  logic [3:0]                        k,
   input  logic [2:0]                        p_shift,
   output logic [LANES-1:0]                  coef_send,
+  output logic [LANES-1:0]                  coef_unsent,
+  input  logic [LANES-1:0]                  coef_flip,
+  input  logic [LANES-1:0]                  coef_waiting,
   output logic [LANES-1:0][TAPS*COEF_W-1:0] coef_set,
   output logic [LANES-1:0][TAG_W-1:0]       coef_tag,
   output logic [LANES-1:0][15:0]            update_count,
   output logic [LANES-1:0][15:0]            drop_count
 );
 
-  // elaboration checks
-  if (PHASES * LANES > 30) begin : g_interval_check
+  // elaboration checks: four intervals must fit the capture period, 64 lane
+  // cycles of 0.888 ns, or 28.4 aclk cycles
+  if (PHASES * LANES > 28) begin : g_interval_check
     $error("rls_engine: %0d lanes at an interval of %0d cycles miss the capture period", LANES, PHASES);
   end
 
@@ -230,6 +234,8 @@ module rls_engine
   logic                         gain_clk;
   logic                         pipe_clk;
   logic [LANES-1:0][GROUPS-1:0] bank_clk;
+  logic [LANES-1:0]             hold_enable;
+  logic [LANES-1:0]             hold_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -315,6 +321,26 @@ module rls_engine
     end
   end
 
+  // The held set of lane N is copied in the cycle its crossing's toggle flips,
+  // which needs a send or a send held back, so its gate runs in the cycle of
+  // each send and while a send is held back.
+  for (genvar n = 0; n < LANES; n++) begin : g_hold_gate
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        hold_enable[n] <= 1'b0;
+      end else begin
+        hold_enable[n] <= bank_enable[n][GROUPS-1] | coef_send[n] | coef_waiting[n];
+      end
+    end
+
+    rce_clock_gate u_cg_hold (
+      .clk        (clk),
+      .enable     (hold_enable[n]),
+      .test_enable(scan_en),
+      .gclk       (hold_clk[n])
+    );
+  end
+
   // slot registers
   logic [EADJ_W-1:0]  error_adjusted_q;
   logic [5:0]         exponent_q;
@@ -354,6 +380,8 @@ module rls_engine
   logic [LANES-1:0][3:0][TAPS*COEF_W-1:0]   bank_sets;
   logic [LANES-1:0][TAG_W-1:0]              bank_tag;
   logic [LANES-1:0][3:0]                    bank_known;
+  logic [LANES-1:0][TAPS*COEF_W-1:0]        held_set;
+  logic [LANES-1:0][TAG_W-1:0]              held_tag;
   logic [TAPS-1:0][P_W-1:0]                 result;
   logic [TAPS-1:0][COEF_W-1:0]              coef;
 
@@ -380,7 +408,11 @@ module rls_engine
       .w        (bank_w[n]),
       .sets     (bank_sets[n]),
       .tag      (bank_tag[n]),
-      .known    (bank_known[n])
+      .known    (bank_known[n]),
+      .hold_clk (hold_clk[n]),
+      .hold     (coef_flip[n]),
+      .sets_held(held_set[n]),
+      .tag_held (held_tag[n])
     );
   end
 
@@ -683,16 +715,20 @@ module rls_engine
 
   for (genvar n = 0; n < LANES; n++) begin : g_out
     assign update_done[n] = bank_enable[n][GROUPS-1] & ~clear2;
-    assign coef_set[n] = bank_sets[n][0];
-    assign coef_tag[n] = bank_tag[n];
+    assign coef_set[n] = held_set[n];
+    assign coef_tag[n] = held_tag[n];
 
+    // From the write of the set's group to the send, the bank holds a set that
+    // is not sent yet.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         coef_send[n] <= 1'b0;
+        coef_unsent[n] <= 1'b0;
         update_count[n] <= '0;
         drop_count[n] <= '0;
       end else begin
         coef_send[n] <= bank_enable[n][GROUPS-1];
+        coef_unsent[n] <= (coef_unsent[n] | bank_enable[n][W_GROUP]) & ~bank_enable[n][GROUPS-1];
         update_count[n] <= update_count[n] + 16'(update_done[n]);
         drop_count[n] <= drop_count[n] + 16'(rejected[n]) + 16'(overwritten[n]) + 16'(pending_lost[n]);
       end

@@ -1,4 +1,5 @@
-// P, w and the last four sent sets of one lane, each group on its own gated clock
+// P, w and the last four sent sets of one lane, each group on its own gated
+// clock, and the set held for the lane's crossing
 
 module rls_lane_state
   import rce_pkg::*;
@@ -9,11 +10,15 @@ module rls_lane_state
   input  logic [TAPS-1:0][COEF_W-1:0]        coef,
   input  logic                               clear,
   input  logic                               restart,
+  input  logic                               hold_clk,
+  input  logic                               hold,
   output logic [P_ENTRIES-1:0][P_W-1:0]      p,
   output logic [TAPS-1:0][W_W-1:0]           w,
   output logic [3:0][TAPS*COEF_W-1:0]        sets,
   output logic [TAG_W-1:0]                   tag,
-  output logic [3:0]                         known
+  output logic [3:0]                         known,
+  output logic [TAPS*COEF_W-1:0]             sets_held,
+  output logic [TAG_W-1:0]                   tag_held
 );
 
   // P entries, each written by the multiplier of its slot
@@ -50,6 +55,16 @@ module rls_lane_state
     end else begin
       tag <= tag + TAG_W'(1);
       known <= {known[2:0], 1'b1};
+    end
+  end
+
+  // The set and tag that the lane loads: the last set sent, copied when the
+  // crossing's toggle flips, and kept until the lane has taken it, because a
+  // lane clock can stop between the toggle and the lane's load register.
+  always_ff @(posedge hold_clk) begin
+    if (hold) begin
+      sets_held <= sets[0];
+      tag_held <= tag;
     end
   end
 
