@@ -100,9 +100,9 @@ reason = "the coefficient toggle, and the lane half's copy of it that returns to
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_engine.g_lane*.u_state.sets*", "u_engine.g_lane*.u_state.tag*"]
+from = ["u_engine.g_lane*.u_state.sets_held*", "u_engine.g_lane*.u_state.tag_held*"]
 gated_by = ["u_bridge*.u_coef_sync.stage2*"]
-reason = "the engine holds each set and tag for at least 8 lane cycles, and the partition loads them on coef_load, which follows the synchronized toggle"
+reason = "the engine copies the set and tag it sends into a held register as the toggle flips, and keeps them until the lane half returns its reference from the edge on which the partition's load register takes them, after coef_load, which follows the synchronized toggle"
 
 # engine settings and status, rclk and aclk
 [[crossing]]
