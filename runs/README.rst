@@ -516,6 +516,25 @@ Records, in order:
 * ``release-3``: release 1.1 from a clean checkout of ``v1.1``, with the
   release bars and the hand-off views opened.
 
+* ``eco1-patch-1``, ``eco1-layout-1``, ``eco1-bench-1``, ``eco1-signoff-1``
+  and ``release-4``: ECO 1 on release 1.1's routed top, and release 1.2 from
+  a clean checkout of ``v1.2``.
+
+Release 2.0, the 1.125 GHz grade:
+
+* ``period-888-1``: release 1.2's layouts timed at 888 ps before any change.
+* ``gating-fix-1``: the lane's error and capture staging enables held low in
+  reset, and the gating check without named misses.
+* ``clears-888-1``: the ``clears_aligned`` run at 888 ps, the engine's held
+  set for each lane's crossing, and the run's remaining failure on the
+  locked testbench.
+* ``review-2-0``: the design review's runs at 888 ps on release 1.2's
+  layouts.
+* ``lane-888-1``: the first layouts of both levels at 888 ps, and the top's
+  slew margin.
+* ``top-clock-2-0``: the ``lclkN`` branch buffer at the lane's port (T5) and
+  the register files' lead set by hold at FF (T3), on release 1.2's lane.
+
 Commands are given in each. Layout runs used 8 threads up to
 ``release-2`` and from ``signoff-7`` on; the trials of release 1.1 in between
 used 2 to 4 (each record says how many). Sign-off runs used 6 threads
