@@ -8,8 +8,14 @@
 #
 # A partition's own gates sit some way down its tree, so at a level with
 # partitions the delay of a gate's region goes ahead of the gate until the gate
-# is as late as the partitions' gates (CLOCK_PARTITION_GATES, the partition's
-# measured gate arrivals), and after it for the rest.
+# is as late as the partitions' gates, and after it for the rest.
+#
+# The partition's measured tables (CLOCK_PARTITION_GATES and _SINKS) time its
+# clock port from a weak driving cell, which put its gates 78.5 ps after the
+# pin where 56 ps were seen in place. The gates' distance from the partition's
+# latest sink held in both, so the gates are taken that far ahead of the
+# insertion of its view. CLOCK_PARTITION_GATE_SHIFT puts the level's own gates
+# that much later, for what routing is known to take off their trunk.
 
 source $::env(FLOW_DIR)/common/clock_procs.tcl
 
@@ -104,36 +110,33 @@ proc delay_region {kind root step} {
   return $net
 }
 
-# mean gate arrival inside a partition for each of its clock pins, from its
-# measured table (clock, partition, gate, clock_late, ...)
-proc partition_gate_arrivals {table} {
+# mean or latest arrival inside a partition for each of its clock pins, from
+# one column of its measured gate or sink table
+proc partition_arrivals {table column how} {
   set file [open $table]
   gets $file header
   set columns [split $header \t]
   set clock_column [lsearch $columns clock]
-  set late_column [lsearch $columns clock_late]
+  set late_column [lsearch $columns $column]
   set totals [dict create]
   while {[gets $file line] >= 0} {
     set fields [split $line \t]
     dict lappend totals [lindex $fields $clock_column] [lindex $fields $late_column]
   }
   close $file
-  set means [dict create]
+  set result [dict create]
   dict for {clock arrivals} $totals {
-    dict set means $clock [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {$how eq "mean"} {
+      dict set result $clock [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    } else {
+      dict set result $clock [tcl::mathfunc::max {*}$arrivals]
+    }
   }
-  return $means
+  return $result
 }
 
 set block [ord::get_db_block]
 set ::clock_view_insertion [dict create]
-set partition_gates [dict create]
-if {[info exists ::env(CLOCK_PARTITION_GATES)]} {
-  set partition_gates [partition_gate_arrivals $::env(CLOCK_PARTITION_GATES)]
-  dict for {pin arrival} $partition_gates {
-    utl::info FLW 975 [format "partition gates on %s: %.1f ps after its pin" $pin $arrival]
-  }
-}
 if {[info exists ::env(CLOCK_VIEWS)]} {
   foreach entry $::env(CLOCK_VIEWS) {
     lassign [split $entry =] master lib_file
@@ -142,6 +145,24 @@ if {[info exists ::env(CLOCK_VIEWS)]} {
       utl::info FLW 972 [format "%s/%s: %.1f ps of insertion from its view" $master $pin \
         [dict get $::clock_view_insertion $master/$pin]]
     }
+  }
+}
+
+# partition gates after the pin: the view's insertion less the gates' distance
+# from the latest sink in the partition's own tables
+set partition_gates [dict create]
+if {[info exists ::env(CLOCK_PARTITION_GATES)]} {
+  set gate_means [partition_arrivals $::env(CLOCK_PARTITION_GATES) clock_late mean]
+  set latest [partition_arrivals $::env(CLOCK_PARTITION_SINKS) late max]
+  foreach key [dict keys $::clock_view_insertion] {
+    set pin [lindex [split $key /] end]
+    if {![dict exists $gate_means $pin] || ![dict exists $latest $pin]} {
+      continue
+    }
+    dict set partition_gates $pin [expr {[dict get $::clock_view_insertion $key] - [dict get $latest $pin] \
+      + [dict get $gate_means $pin]}]
+    utl::info FLW 975 [format "partition gates on %s: %.1f ps after its pin (%.1f ps in its own table)" \
+      $pin [dict get $partition_gates $pin] [dict get $gate_means $pin]]
   }
 }
 
@@ -166,7 +187,9 @@ foreach inst [$block getInsts] {
 
 set step 0
 set targets [dict create]
+set gate_starts [dict create]
 set tolerance $::env(CLOCK_BALANCE_STEP)
+set gate_shift [expr {[info exists ::env(CLOCK_PARTITION_GATE_SHIFT)] ? $::env(CLOCK_PARTITION_GATE_SHIFT) : 0}]
 for {set round 0} {$round < 20} {incr round} {
   estimate_parasitics -placement
   set inserted 0
@@ -198,7 +221,7 @@ for {set round 0} {$round < 20} {incr round} {
       }
     }
     if {[llength $gate_arrivals] > 0} {
-      set gate_target [expr {[tcl::mathop::+ {*}$gate_arrivals] / [llength $gate_arrivals]}]
+      set gate_target [expr {[tcl::mathop::+ {*}$gate_arrivals] / [llength $gate_arrivals] + $gate_shift}]
     }
 
     set updated {}
@@ -206,30 +229,29 @@ for {set round 0} {$round < 20} {incr round} {
       lassign $region kind root name
       set gate [$block findInst $name]
       set ahead 0
+      set region_target $target
       if {[llength $gate_arrivals] > 0 && $gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]]} {
         set gate_arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+        if {![dict exists $gate_starts $name]} {
+          dict set gate_starts $name $gate_arrival
+        }
         set ahead [expr {$gate_target - $gate_arrival > 2 * $tolerance}]
+        set region_target [expr {$target + $gate_arrival - [dict get $gate_starts $name]}]
       }
 
       # A gate more than two steps ahead of the partitions' gates gets a delay
-      # ahead of it even when its region is on time, because the gate spread is
-      # held across the levels. Its region then moves at most one step late.
-      if {$ahead && $target - $mean <= $tolerance && $mean - $target < $tolerance} {
-        utl::info FLW 977 [format "%s: region on time, gate at %.1f ps, partitions' gates at %.1f ps, delay ahead of it" \
+      # ahead of it, because the gate spread is held across the levels. A delay
+      # buffer adds about twice the step, so a closer gate keeps its place. The
+      # region behind the gate aims later by what the gate took, so that it
+      # keeps its own delays after the gate, where the SRAMs take their lead.
+      if {$ahead} {
+        utl::info FLW 976 [format "%s: gate at %.1f ps, partitions' gates at %.1f ps, delay ahead of it" \
           $name $gate_arrival $gate_target]
         delay_region pin [$gate findITerm CLK] [incr step]
         incr inserted
-      } elseif {$target - $mean > $tolerance} {
-        # A delay buffer adds about twice the step, so a gate that is closer
-        # than that to its target keeps its place, to avoid overshooting it.
-        if {$ahead} {
-          utl::info FLW 976 [format "%s: gate at %.1f ps, partitions' gates at %.1f ps, delay ahead of it" \
-            $name $gate_arrival $gate_target]
-          delay_region pin [$gate findITerm CLK] [incr step]
-        } else {
-          set root [delay_region $kind $root [incr step]]
-          set region [list net $root $name]
-        }
+      } elseif {$region_target - $mean > $tolerance} {
+        set root [delay_region $kind $root [incr step]]
+        set region [list net $root $name]
         incr inserted
       }
       lappend updated $region

@@ -11,6 +11,11 @@ export CLOCK_BALANCE_STEP     = 10
 export CLOCK_VIEWS            = rce_lane=$(LANE_LIB)
 export CLOCK_VIEW_PINS        = lclk rclk
 export CLOCK_PARTITION_GATES  = $(LANE_GATES)
+export CLOCK_PARTITION_SINKS  = $(dir $(LANE_GATES))sinks.tsv
+# After routing, the trunk to each lclkN bank came out 12 to 24 ps faster,
+# against the lane pin beside its port, than the placement estimate that
+# balances it, so the top's gates aim 15 ps past the lanes' gates.
+export CLOCK_PARTITION_GATE_SHIFT = 15
 export CTS_DETACHED_MACROS    = fakeregfile*
 export CTS_DETACHED_PINS      = rclk wclk
 export CLOCK_MACRO_BUFFER     = BUFx12f_ASAP7_75t_SL
