@@ -19,7 +19,8 @@ export CLOCK_PARTITION_GATE_SHIFT = 15
 export CTS_DETACHED_MACROS    = fakeregfile*
 export CTS_DETACHED_PINS      = rclk wclk
 export CLOCK_MACRO_BUFFER     = BUFx12f_ASAP7_75t_SL
-export CLOCK_MACRO_LEAD       = 60
+export CLOCK_MACRO_HOLD_MARGIN = 15
+export CLOCK_HOLD_CORNER      = fast
 export CLOCK_TRUNK_CHANNELS   = lclk0=u_lane0 lclk1=u_lane1 lclk2=u_lane2 lclk3=u_lane3
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/common/hooks/pre_cts.tcl

@@ -99,45 +99,68 @@ source $::env(FLOW_DIR)/common/clock_balance.tcl
 detailed_placement
 
 # SRAMs early by plan
-# Each SRAM buffer's input moves up its gate's tree a stage at a time until
-# the SRAM leads the mean of the gate's registers by CLOCK_MACRO_LEAD at the
-# slow corner, so that its inputs meet their 50 ps of hold without delay
-# cells. It goes no higher than the output of the first buffer after the
-# gate: loaded with the SRAM wires, the gate (ICGx2) made its registers 60 ps
-# later.
-proc macro_arrival {inst pins} {
-  set arrivals {}
-  foreach pin $pins {
-    lappend arrivals [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+# The SRAM buffers behind one gate move up its tree together, a stage at a
+# time, until every input of those SRAMs meets hold at the fast corner by
+# CLOCK_MACRO_HOLD_MARGIN. An SRAM's clock must lead each register that
+# launches into it by the hold time and uncertainty less that register's
+# clock-to-output and wire, so the earliest of those registers at FF, where
+# hold needs it, sets the lead. The margin covers what hold repair keeps in
+# hand at this stage, which padded SRAM inputs that met hold by up to 14 ps.
+# Moved one by one, the SRAMs left behind kept loading the registers' tree,
+# and the lane's skew went over 100 ps. No buffer goes higher than the output
+# of the first buffer after the gate: loaded with the SRAM wires, the gate
+# (ICGx2) made its registers 60 ps later.
+proc macro_hold {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal] && [$net getSigType] eq "SIGNAL"} {
+      lappend inputs [sta::db_to_sta_pin $iterm]
+    }
   }
-  return [tcl::mathfunc::max {*}$arrivals]
+  set worst {}
+  set binding {- 0.0}
+  set earliest {- 0.0}
+  foreach end [find_timing_paths -path_delay min -corner $::env(CLOCK_HOLD_CORNER) -to $inputs \
+                 -group_path_count [llength $inputs] -endpoint_path_count 1] {
+    # The clock path's early arrival at the register against the SRAM's late
+    # one, with the shared part's pessimism given back (the path's methods
+    # give seconds).
+    foreach pin [get_pins -of_objects [get_property [get_property $end startpoint] instance]] {
+      if {![get_property $pin is_register_clock]} {
+        continue
+      }
+      set lead [expr {[get_property $pin arrival_min_rise] - ([$end target_clk_arrival] + [$end check_crpr]) * 1e12}]
+      if {[lindex $earliest 0] eq "-" || $lead < [lindex $earliest 1]} {
+        set earliest [list [get_full_name $pin] $lead]
+      }
+      set slack [get_property $end slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+        set binding [list [get_full_name $pin] $lead]
+      }
+    }
+  }
+  return [list $worst {*}$binding {*}$earliest]
 }
 
 if {[llength $macro_buffers] > 0} {
   estimate_parasitics -placement
-  set register_means [dict create]
+  set gate_buffers [dict create]
   foreach entry $macro_buffers {
-    set root [lindex $entry 3]
-    if {[dict exists $register_means [$root getName]]} {
-      continue
-    }
-    set arrivals {}
-    foreach sink [region_sinks $root] {
-      if {[[[$sink getInst] getMaster] getType] ne "BLOCK"} {
-        lappend arrivals [sink_arrival $sink]
-      }
-    }
-    dict set register_means [$root getName] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    dict lappend gate_buffers [[lindex $entry 3] getName] $entry
   }
-
-  set lead $::env(CLOCK_MACRO_LEAD)
   for {set round 0} {$round < 10} {incr round} {
     set moved 0
-    foreach entry $macro_buffers {
-      lassign $entry buffer inst pins root
-      if {[dict get $register_means [$root getName]] - [macro_arrival $inst $pins] >= $lead} {
-        continue
+    set short {}
+    dict for {root_name entries} $gate_buffers {
+      set holds [lmap entry $entries {lindex [macro_hold [lindex $entry 1]] 0}]
+      if {[tcl::mathfunc::min {*}$holds] < $::env(CLOCK_MACRO_HOLD_MARGIN)} {
+        lappend short {*}$entries
       }
+    }
+    foreach entry $short {
+      lassign $entry buffer inst pins root
       set driver [[[$buffer findITerm A] getNet] getFirstOutput]
       if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
         continue
@@ -157,9 +180,9 @@ if {[llength $macro_buffers] > 0} {
   }
   foreach entry $macro_buffers {
     lassign $entry buffer inst pins root
-    set arrival [macro_arrival $inst $pins]
-    utl::info FLW 964 [format "%s: clock at %.1f ps, %.1f ps ahead of its registers, from %s" \
-      [$inst getName] $arrival [expr {[dict get $register_means [$root getName]] - $arrival}] \
+    lassign [macro_hold $inst] worst binding lead earliest earliest_lead
+    utl::info FLW 964 [format "%s: hold %.1f ps at %s, set by %s with the clock %.1f ps ahead of it; earliest register %s at %.1f ps; from %s" \
+      [$inst getName] $worst $::env(CLOCK_HOLD_CORNER) $binding $lead $earliest $earliest_lead \
       [[[$buffer findITerm A] getNet] getName]]
   }
   detailed_placement
