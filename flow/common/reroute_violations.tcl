@@ -2,7 +2,8 @@
 #
 # A few violations can remain at an SRAM's pin edge, where the hold buffers of
 # its inputs crowd the access points. Routing those nets afresh, with new
-# guides, has cleared them, so we try it up to three times. A violation that
+# guides, has cleared them, so we try it up to five times (in top-clock-2-0,
+# three rounds left 12 at SRAM pins and a fourth cleared them). A violation that
 # survives the first round is hemmed in by the neighbors' wires, so the later
 # rounds also reroute every signal net with a pin within 2 um of it. Clock
 # nets keep their wires, to leave the balanced tree as it is.
@@ -10,7 +11,7 @@
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
 set block [ord::get_db_block]
 set window [ord::microns_to_dbu 2.0]
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
   set names {}
   set boxes {}
   set file [open $report]
