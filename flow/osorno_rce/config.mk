@@ -51,10 +51,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_KEEP_OVERFLOW      = 0
 export TNS_END_PERCENT        = 100
 # Hold is repaired to the constraints' own uncertainty inside the block. The
-# port paths keep 10 ps more, what flat timing was seen to lose against the
-# block alone, through their minimum delays (constraints, flow only).
+# port paths keep 20 ps more, through their minimum delays (constraints, flow
+# only): flat timing was seen to lose 10 ps against the block alone in release
+# 1.1, and 10.5 ps on the final inputs into u_mem0 once the register files'
+# gates were set later at 888 ps (-0.5 ps at FF with 10 ps kept).
 export HOLD_SLACK_MARGIN      = 0
-export SDC_PORT_HOLD_MARGIN   = 10
+export SDC_PORT_HOLD_MARGIN   = 20
 export HOLD_DELAY_CELLS       = */HB3xp67_ASAP7* */HB4xp67_ASAP7*
 # Slew repair aims 10% inside Liberty's limits. Without it, one scan-enable
 # branch of 88 engine registers came out of routing at 333 ps against the
