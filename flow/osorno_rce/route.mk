@@ -17,9 +17,8 @@ export CLOCK_PARTITION_SINKS  = $(dir $(LANE_GATES))sinks.tsv
 # balances it, so the top's gates aim 15 ps past the lanes' gates. The rclk
 # pins of lanes 1 and 2 come 12 to 15 ps after those of lanes 0 and 3, and
 # the top's two rclk gates stood 10 ps before the earliest lane's gates with
-# one delay buffer ahead (25.1 ps of spread), which a shift of 15 or 30 ps
-# gives alike. At 40 ps they take a second one.
-export CLOCK_PARTITION_GATE_SHIFT = 15 rclk=40
+# 15 ps (25.1 ps of spread), so they aim 30 ps past the mean.
+export CLOCK_PARTITION_GATE_SHIFT = 15 rclk=30
 export CTS_DETACHED_MACROS    = fakeregfile*
 export CTS_DETACHED_PINS      = rclk wclk
 export CLOCK_MACRO_BUFFER     = BUFx12f_ASAP7_75t_SL
