@@ -15,8 +15,7 @@
 # pin where 56 ps were seen in place. The gates' distance from the partition's
 # latest sink held in both, so the gates are taken that far ahead of the
 # insertion of its view. CLOCK_PARTITION_GATE_SHIFT puts the level's own gates
-# that much later, for what routing is known to take off their trunk: one
-# figure for every clock, or clock=figure pairs with a default figure first.
+# that much later, for what routing is known to take off their trunk.
 
 source $::env(FLOW_DIR)/common/clock_procs.tcl
 
@@ -190,18 +189,7 @@ set step 0
 set targets [dict create]
 set gate_starts [dict create]
 set tolerance $::env(CLOCK_BALANCE_STEP)
-set gate_shifts [dict create]
-set default_shift 0
-if {[info exists ::env(CLOCK_PARTITION_GATE_SHIFT)]} {
-  foreach entry $::env(CLOCK_PARTITION_GATE_SHIFT) {
-    if {[string first = $entry] < 0} {
-      set default_shift $entry
-    } else {
-      lassign [split $entry =] shift_clock shift_ps
-      dict set gate_shifts $shift_clock $shift_ps
-    }
-  }
-}
+set gate_shift [expr {[info exists ::env(CLOCK_PARTITION_GATE_SHIFT)] ? $::env(CLOCK_PARTITION_GATE_SHIFT) : 0}]
 for {set round 0} {$round < 20} {incr round} {
   estimate_parasitics -placement
   set inserted 0
@@ -233,7 +221,6 @@ for {set round 0} {$round < 20} {incr round} {
       }
     }
     if {[llength $gate_arrivals] > 0} {
-      set gate_shift [expr {[dict exists $gate_shifts $clock] ? [dict get $gate_shifts $clock] : $default_shift}]
       set gate_target [expr {[tcl::mathop::+ {*}$gate_arrivals] / [llength $gate_arrivals] + $gate_shift}]
     }
 

@@ -14,11 +14,8 @@ export CLOCK_PARTITION_GATES  = $(LANE_GATES)
 export CLOCK_PARTITION_SINKS  = $(dir $(LANE_GATES))sinks.tsv
 # After routing, the trunk to each lclkN bank came out 12 to 24 ps faster,
 # against the lane pin beside its port, than the placement estimate that
-# balances it, so the top's gates aim 15 ps past the lanes' gates. The rclk
-# pins of lanes 1 and 2 come 12 to 15 ps after those of lanes 0 and 3, and
-# the top's two rclk gates stood 10 ps before the earliest lane's gates with
-# 15 ps (25.1 ps of spread), so they aim 30 ps past the mean.
-export CLOCK_PARTITION_GATE_SHIFT = 15 rclk=30
+# balances it, so the top's gates aim 15 ps past the lanes' gates.
+export CLOCK_PARTITION_GATE_SHIFT = 15
 export CTS_DETACHED_MACROS    = fakeregfile*
 export CTS_DETACHED_PINS      = rclk wclk
 export CLOCK_MACRO_BUFFER     = BUFx12f_ASAP7_75t_SL
