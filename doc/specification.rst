@@ -3,7 +3,8 @@ Osorno-RCE specification
 ========================
 
 Osorno-RCE cancels the reflection term on the four 53.125 Gb/s PAM4 receive
-lanes of the 200G optical DSP. It sits between the feed-forward equalizers
+lanes of the 200G optical DSP (56.25 Gb/s in the 1.125 GHz speed grade of
+release 2.0). It sits between the feed-forward equalizers
 (west) and the MLSE detectors (east). Each lane takes 25 equalized 8-bit
 samples per lane clock, subtracts the sum of ``TAPS`` sparse taps and sends
 the corrected word east exactly six cycles later. A tap is a 10-bit
@@ -1086,7 +1087,7 @@ boxes x = 141.764 to 194.336 um, y = 232.740 to 249.480 um and 251.100 to
 boxes hold 5,153 um2, so the engine starts at 59% of its region. Bridge 3
 is one band below the region. Its ``aclk`` copies of the captures reach the
 engine as ordinary ``aclk`` paths with the 2.0 ns period, and the
-coefficient sets travel up to about 310 um to lane 3's pins under the 941
+coefficient sets travel up to about 310 um to lane 3's pins under the 888
 ps bound of the crossing, so band 3 costs wire but no cycle.
 
 The fence is inclusive. The engine's cells must stay inside, while repair
@@ -1612,7 +1613,9 @@ The lane's port budgets split each of the block's budgets between the two
 levels. A lane input delay is the block's input delay plus the top's share
 of the path, and a lane output delay is the block's output delay plus the
 top's share. Each counts from the mean clock arrival at the port registers,
-with the lane clock's 941 ps period and 30 ps setup uncertainty.
+with the lane clock's 888 ps period (941 ps up to release 1.2) and 30 ps
+setup uncertainty. The budgets stay in ps at 888 ps, so the lane keeps 53 ps
+less of each path than at 941 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1625,16 +1628,16 @@ with the lane clock's 941 ps period and 30 ps setup uncertainty.
      - input 450 ps
      - The block's 425 ps plus 25 ps for the top's port buffer and about
        5 um of wire over the west gap.
-     - 941 - 30 - 450 = 461 ps
+     - 888 - 30 - 450 = 408 ps
    * - east samples (``out_sample``, ``out_valid``)
      - output 530 ps
      - The block's 470 ps plus 60 ps for a port buffer and the wire across
        the east column, 63 um from the lane's edge to the die's.
-     - 941 - 30 - 530 = 381 ps
+     - 888 - 30 - 530 = 328 ps
    * - tentative decisions (``tent_dec``, ``tent_valid``)
      - input 435 ps
      - The block's 375 ps plus the same 60 ps across the column.
-     - 941 - 30 - 435 = 476 ps
+     - 888 - 30 - 435 = 423 ps
    * - SRAM read data (``mem_rdata``)
      - input 300 ps
      - The budget counts the SRAM's clock pin level with the lane's
@@ -1643,22 +1646,22 @@ with the lane clock's 941 ps period and 30 ps setup uncertainty.
        in its typical view, or 218 x 1.10 = 240 ps with its late derate.
        That leaves 60 ps for up to 45 um of bus over the SRAM row with one
        repeater.
-     - 941 - 30 - 300 = 611 ps
+     - 888 - 30 - 300 = 558 ps
    * - read offsets and captures (``mem_offset``, ``cap_data``,
        ``cap_toggle``)
      - output 450 ps
-     - The top gets about half the cycle, 941 - 30 - 450 = 461 ps, to
+     - The top gets about half the cycle, 888 - 30 - 450 = 408 ps, to
        subtract each offset from the write pointer ahead of the address
        register. The captures cross into ``aclk`` under the bound of one
        lane period, which counts the lane's clock tree too.
-     - 461 ps
+     - 408 ps
    * - coefficients (``coef_data``, ``coef_tag``, ``coef_load``,
        ``fill_clear``)
      - input 450 ps
-     - The engine holds each set for at least 8 lane cycles, but we time
-       them in one cycle, which keeps the coefficient registers beside the
-       east edge.
-     - 461 ps
+     - The engine holds each sent set until the lane has loaded it, but we
+       time them in one cycle, which keeps the coefficient registers beside
+       the east edge.
+     - 408 ps
    * - scan chains (``scan_in``, ``scan_out``)
      - 60% of the chain's clock period, every mode
      - The top's chains get 40%, and the other 20% pays for the route from
