@@ -924,7 +924,8 @@ the east column below the SRAM row of their band. Every lane sits in the
 same orientation, so one hardened layout serves all four.
 
 Unless another run is named, the figures below were measured on the
-release 1.1 layouts of both levels, which ``signoff-8`` signed off. Figures
+release 1.1 layouts of both levels, which ``signoff-8`` signed off. The
+clock plan gives release 2.0's figures where its clock changed them. Figures
 of release 1.0 (``signoff-6``) are given only beside them, for comparison.
 The register file has a typical view only, so every figure that includes an
 SRAM path or the SRAM power is an estimate.
@@ -1010,7 +1011,8 @@ The top's outline is the sum of its parts, which ``plan.tcl`` sets and
    * - west gap
      - 4.0
      - The west pins face the lane's own pins straight across, so only the
-       port buffers stand here.
+       port buffers stand here, with the branch buffer of each ``lclkN``
+       trunk beside its port.
    * - lane
      - 134.676
      - The lane die.
@@ -1046,11 +1048,11 @@ The top's outline is the sum of its parts, which ``plan.tcl`` sets and
      - Each lane with a channel to its south.
    * - channels
      - 6.0
-     - The trunk of ``lclkN`` enters the lane band from the west and runs
-       east through the channel south of the lane to the band's gate bank.
-       The lanes' north pins (ring, scan, ``rclk``) face the channel above
-       them. With the 1 um macro halos 4 um of rows remain, and the limit
-       is 12 um.
+     - The trunk of ``lclkN`` leaves its branch buffer in the west gap and
+       runs east through the channel south of the lane to the band's gate
+       bank. The lanes' north pins (ring, scan, ``rclk``) face the channel
+       above them. With the 1 um macro halos 4 um of rows remain, and the
+       limit is 12 um.
    * - height of the core
      - 320.48, so 320.490
      - Rounded up to whole rows (1,187).
@@ -1388,6 +1390,14 @@ of a bank at about the same time, and each gate's own tree then fans out
 to its registers. The locations and arrivals of each gate, per domain, are
 in the trunk plan.
 
+Release 2.0 changed two parts of the top's plan at the 0.888 ns lane
+period: the branch buffer that feeds each lane's clock pin now stands at the
+port, and the register files' lead is set by hold at FF. Both were worked
+out in run ``top-clock-2-0`` on release 1.2's lane, which was laid out at
+0.941 ns, so the figures of that run that reach inside a lane are from the
+older lane. Figures of the release layouts come from ``signoff-2-0-1`` and
+are marked ``[signoff-2-0-1]`` until that run fills them in.
+
 The lane's 17 ``lclk`` gates and 3 ``rclk`` gates stand with their enable
 registers in one bank at the core centre (58 cells, 8.26 x 3.24 um). At the
 top the bank of ``lclkN`` (the one gate of that lane's memory logic, with
@@ -1402,16 +1412,94 @@ the tree is built, each clock's ungated registers move to a net driven by a
 builder then treats the leaf root as one more region behind the bank. These
 are the enable registers, synchronizers and ring stages, 94 on ``lclk`` and
 74 on ``rclk`` in the lane, and 299 on ``aclk``, 66 on ``rclk`` and 17 on
-each ``lclkN`` at the top (the clock tree logs of the release layouts).
+each ``lclkN`` at the top (the clock tree logs of release 1.1's layouts).
+
+Branch to the lane pin
+~~~~~~~~~~~~~~~~~~~~~~
+
+At the top each ``lclkN`` trunk runs east in the channel south of lane N,
+as the floorplan reserves it, and the lane's own clock pin is fed from a
+branch buffer in the west gap beside the port. The tree builder follows
+neither, so after the tree is built ``flow/common/trunk_channels.tcl``
+moves the trunk buffers between the lane's west edge and the band's first
+SRAM. A buffer that feeds the bank alone goes to the middle of the channel.
+A buffer on the way from the port to the lane's pin goes to the west gap at
+the port's height, so the pin is reached a few um up the west gap and the
+run east to the bank leaves from the same point. Both moves come before
+the regions are balanced.
+
+Up to release 1.2 every moved buffer went to the channel. The branch buffer
+then stood 21 to 52 um east of the west gap, and the clock to the lane's
+pin ran east and back along the channel (design review T5). In the routed
+layout of ``top-clock-2-0`` each branch buffer stands at x 2.3 to 2.7 um,
+its port net is 1.7 to 2.3 um long, and the branch net keeps 135 to 202 um,
+which is the run east to the bank. At global route the lane pins were
+reached 27 to 52 ps earlier at SS and 17 to 36 ps earlier at FF than with
+the branch buffer in the channel:
+
+.. list-table:: Lane clock pin arrival, ``top-clock-2-0``
+   :header-rows: 1
+
+   * - lane
+     - branch buffer in the channel, SS and FF (global route)
+     - branch buffer at the port, SS and FF (routed)
+     - latest lane sink, SS (routed)
+   * - 0
+     - 117.1, 68.9 ps
+     - 88.6, 50.5 ps
+     - 317.0 ps
+   * - 1
+     - 123.8, 81.5 ps
+     - 75.3, 42.8 ps
+     - 303.8 ps
+   * - 2
+     - 111.1, 68.4 ps
+     - 58.6, 32.8 ps
+     - 287.1 ps
+   * - 3
+     - 125.6, 77.3 ps
+     - 71.0, 39.7 ps
+     - 301.1 ps
+
+Lane 0 gains least because its pin is three trunk buffers from the port,
+and the other lanes' pins two. In the release layouts the pins are reached
+at ``[signoff-2-0-1]`` ps at SS.
+
+Balancing the regions
+~~~~~~~~~~~~~~~~~~~~~
 
 After the tree each region (a gate's tree, the leaf root's tree, or a lane
 clock pin with the insertion of the lane's slow view) gets ``BUFx12f``
 buffers at its root until its mean arrival is within 10 ps of the latest
-region's. At the top a gate region's delay goes ahead of its gate while the
-gate is more than 20 ps earlier than the lanes' own gates, whose arrivals
-the lane's measurement gives. That lines the top's gates up with the
-lanes' gates, which sit 78.5 ps down the lane's tree at SS. The lane took
-62 delay buffers and the top 119.
+region's. The gate spread is held across both levels, so at the top a gate
+must also stand level with the lanes' gates. A top gate more than 20 ps
+ahead of them gets its delay ahead of the gate, and the region behind the
+gate then aims later by what the gate took. The delays after the gate,
+where the SRAM buffers tap, therefore stay in place.
+
+Where the lanes' gates stand is taken from the lane's own tables, which
+time its clock port from the constraints' weak driving cell. They put the
+gates 78.5 ps after the pin at SS, while in place the gates stand 56.0 to
+58.3 ps after it (``top-clock-2-0``). The distance from the gates to the
+lane's latest sink is the same in both, so the gates are taken to stand
+that far ahead of the insertion of the lane's view. This distance is
+172.3 ps in the lane's own tables, which puts the lanes' gates 50.9 ps
+after the pin on ``lclk`` and 25.9 ps after it on ``rclk``.
+
+The top's gates aim 15 ps past the lanes' gates
+(``CLOCK_PARTITION_GATE_SHIFT``). The balance runs on the placement
+estimate, and after routing the memory gates arrived 13 to 26 ps earlier
+than that estimate, while the lane pins moved by 5 to 8 ps. The trunk to a
+bank is about 200 um on the trunk rule and the path to the pin is now
+short, so the two no longer share the estimate's error. Without the shift
+the first routed layout came to 36.4 ps of gate spread on ``lclk0`` and
+36.0 ps on ``lclk3``, against 25 ps. With it the global route's estimate
+still reads ``lclk2`` at 29.9 ps at SS, so only the routed layout is judged
+against the spread. The 15 ps was measured on release 1.2's lane and is
+checked on the new lane by the release layouts. In ``top-clock-2-0`` every
+memory gate and both top ``rclk`` gates took one delay buffer ahead of the
+gate, and the top took 121 delay buffers in all. The release layouts have
+``[signoff-2-0-1]`` at the top and ``[signoff-2-0-1]`` in the lane.
 
 The SRAMs' ``rclk`` and ``wclk`` pins are taken off the net before the tree
 is built, since the tree builder would give the macros a tree of their own.
@@ -1419,6 +1507,9 @@ After it each SRAM gets a ``BUFx12f`` of its own 2 um outside its pin edge,
 driven from the net that feeds the nearest leaf buffer of its memory gate's
 tree, so that the regions are balanced with the SRAM load in place. Hung on
 a leaf net directly, four SRAMs slowed that leaf by 70 ps.
+
+Routing rule
+~~~~~~~~~~~~
 
 The trunk nets of both levels, from each clock port to the gates, the leaf
 roots and the lanes' clock pins, are routed on their own rule,
@@ -1434,20 +1525,14 @@ wider spacing lowers the coupling to the neighboring wires. The rule is
 assigned just before global routing (``flow/common/trunk_rule.tcl``), so it
 does not change the tree or the balance.
 
-At the top each ``lclkN`` trunk runs east in the channel south of lane N,
-as the floorplan reserves it. The tree builder does not follow the
-channels, so after the tree is built the trunk buffers that stand between
-the lane's west edge and the band's first SRAM move to the middle of that
-channel (``flow/common/trunk_channels.tcl``), before the regions are
-balanced. The lane's clock pin is then fed from the channel, up the west
-gap, and the balancing allows for the longer path.
+Limits
+~~~~~~
 
 The budgets come from the requirements. A lane's clock may take 350 ps of
 insertion inside the partition and 595 ps from the block's port to any sink
 of that lane, SRAMs included, which leaves 595 - 350 = 245 ps for the top's
-trunk to the lane's clock pin. The trunk reaches each lane's root buffer,
-79 um of wire inside the lane, at 96.7 to 110.5 ps at SS, as the trunk
-plan gives.
+trunk to the lane's clock pin. With the branch buffer at the port the top
+takes 58.6 to 88.6 ps of it at SS (``top-clock-2-0``, routed).
 
 .. list-table::
    :header-rows: 1
@@ -1455,156 +1540,205 @@ plan gives.
    * - figure (SS, late, 5% derate)
      - limit
      - release 1.1 (``signoff-8``)
-   * - ``lclk`` insertion, lane alone (6,856 sinks)
+     - ``top-clock-2-0``, routed
+     - release 2.0 (``signoff-2-0-1``)
+   * - ``lclk`` insertion, lane alone
      - 350 ps
      - 250.9 ps
+     - lane of release 1.2
+     - ``[signoff-2-0-1]``
    * - ``lclk`` skew, lane alone
      - 80 ps
      - 19.6 ps
-   * - ``rclk`` insertion and skew, lane alone (346 sinks)
+     - lane of release 1.2
+     - ``[signoff-2-0-1]``
+   * - ``rclk`` insertion and skew, lane alone
      - 350 ps, 80 ps
      - 159.0 ps, 18.7 ps
+     - lane of release 1.2
+     - ``[signoff-2-0-1]``
    * - ``lclkN`` insertion, port to latest lane sink, SRAMs included
      - 595 ps
      - 320.5 to 334.3 ps
-   * - ``lclkN`` skew across the hierarchy, per lane (6,971 or 6,972 sinks)
+     - 291.1 to 317.0 ps
+     - ``[signoff-2-0-1]``
+   * - ``lclkN`` skew across the hierarchy, per lane
      - 100 ps
      - 53.6 to 73.6 ps
-   * - ``aclk`` insertion and skew (4,048 sinks)
+     - 72.9 to 85.0 ps
+     - ``[signoff-2-0-1]``
+   * - ``aclk`` insertion and skew
      - 595 ps, 100 ps
      - 310.6 ps, 35.5 ps
-   * - ``rclk`` insertion and skew, top (218 sinks) and each lane
+     - not read, 34.2 ps
+     - ``[signoff-2-0-1]``
+   * - ``rclk`` insertion and skew, top and each lane
      - 595 ps, 100 ps
      - 303.8 to 316.3 ps, 27.1 ps at the top and 18.7 ps at most in a lane
+     - not read, 27.2 ps at the top
+     - ``[signoff-2-0-1]``
    * - gate clock-pin spread, lane alone (``lclk``, ``rclk``)
      - 25 ps
      - 1.7 ps, 0.0 ps
+     - lane of release 1.2
+     - ``[signoff-2-0-1]``
    * - gate clock-pin spread per domain, both levels
      - 25 ps
      - 17.4 ps (``lclk1``), 13.1 ps at most elsewhere
+     - 18.7 ps (``lclkN``), 8.6 ps (``rclk``), 2.5 ps (``aclk``)
+     - ``[signoff-2-0-1]``
    * - worst gate-enable setup and hold, both levels
      - 0
      - +449.8 ps, +180.9 ps
+     - +397.3 ps, +183.1 ps
+     - ``[signoff-2-0-1]``
    * - registers behind a gate
      - 85%
      - 97.7% in the lane, 90.7% at the top
+     - not read
+     - ``[signoff-2-0-1]``
 
-The earliest sink of each lane is an SRAM clock pin, which leads by plan, so
-the skew across the hierarchy is larger than inside the lane (23.7 to
-34.0 ps in release 1.0, before the lead). The figures come from ``make
-measure`` on the release layouts. The gate enables have ample margin
-because each gate sits early on the trunk and its enable register hangs on the leaf tree, so
-the enable is launched late and captured early.
+The earliest sink of each lane is an SRAM clock pin, which leads by plan,
+so the skew across the hierarchy is larger than inside the lane (23.7 to
+34.0 ps in release 1.0, before the lead). The figures of release 1.1 and
+release 2.0 come from ``make measure`` on the release layouts, and those of
+``top-clock-2-0`` from ``make measure-top`` and the clock report on its
+routed layout, with the lane of release 1.2. The gate enables have ample
+margin because each gate sits early on the trunk and its enable register
+hangs on the leaf tree, so the enable is launched late and captured early.
 
 Register file clock offset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every input of the register file needs 50 ps of hold at every corner, and
-its launch registers (``u_memN.final_dec_q``, ``write_row``, ``read_row``
-and ``region_rst_n``) sit behind the same memory gate as the SRAM. With the
-SRAM clocked level with them, hold repair put 892 hold cells on 796 of the
-16 SRAMs' inputs in release 1.0. We therefore clock the SRAMs early, as
-useful skew. The offset is the lead of the SRAM's clock
-pins on the mean late arrival of its gate's registers.
+Every input of the register file needs 50 ps of hold at every corner. Its
+launch registers (``u_memN.final_dec_q``, ``write_row`` and ``read_row``)
+sit behind the same memory gate as the SRAM, and ``u_memN.region_rst_n``
+hangs on the leaf root. With the SRAM clocked level with them, hold repair
+put 892 hold cells on 796 of the 16 SRAMs' inputs in release 1.0. We
+therefore clock the SRAMs early, as useful skew.
 
-The lead that hold needs is set at FF:
+The lead is measured at FF, where hold is checked, from a launch register's
+early clock arrival to the SRAM's late one. The part of the two clock paths
+that they share is given back, as the hold check does, so the on-chip
+variation of the two branches is inside the lead. Hold at an SRAM input is
+met when the lead covers the hold time and uncertainty less the data path.
+In the routed layout of ``top-clock-2-0`` the fastest input is
+``wdata_in[34]`` of ``u_mem0`` tap 3, launched by
+``u_mem0.final_dec_q[34]``:
 
-.. list-table::
+.. list-table:: Lead that hold needs, ``top-clock-2-0``
    :header-rows: 1
 
    * - term (FF)
      - value
-   * - hold at the register file's pins (Liberty, every corner)
+   * - hold at the register file's inputs (Liberty, every corner and slew)
      - 50 ps
-   * - hold uncertainty
+   * - hold uncertainty (constraints)
      - 10 ps
-   * - launch clock-to-output, ``SDFHx1`` CLK to QN at these loads, with
-       the 0.95 early derate
-     - 33 to 38 ps
-   * - inverter from QN to the true value, with the wire
-     - about 5 ps
-   * - 5% OCV on the branches below the common point (about 50 ps each)
-     - about 5 ps
-   * - lead for no hold cells at sign-off
-     - 50 + 10 + 5 - (35 + 5) = 25 ps
-   * - lead for no hold cells in the flow, which repairs to 10 ps of margin
-     - 35 ps
+   * - shortest data path: ``SDFHx1`` CLK to QN, the ``INVx1`` that drives
+       the four SRAMs' input, the wire, with the early derate
+     - 53.7 ps
+   * - lead for zero slack
+     - 60 - 53.7 = 6.3 ps
+   * - kept in hand for hold repair at the tree stage
+     - 15 ps
+   * - lead needed
+     - 6.3 + 15 = 21.3 ps
 
-The SRAM's branch (a buffer at the end of a long wire, driving 50 fF) and
-the registers' branch scale differently between corners, and in the first
-layout with a lead (``sram-clock-1``) the lead at FF came out at 0.4 to 0.5
-times the lead at SS. The plan is
-therefore a lead of 60 ps at SS (``CLOCK_MACRO_LEAD``), about 25 to 30 ps
-at FF. It must stay inside three limits:
+Over the 16 SRAMs' worst inputs the data path is 53.7 to 76.6 ps, so the
+fastest one sets the lead. The inverter at the shared write data takes
+about 15 ps at FF. The derivation up to release 1.2 counted 40 ps of data
+path and asked for 25 to 35 ps of lead at FF. The 15 ps kept in hand is
+what hold repair still pads at the tree stage, where it took SRAM inputs
+that met hold by up to 14 ps.
+
+The flow applies this rule directly. After the regions are balanced, the
+SRAM buffers of one memory gate move up that gate's tree together, a stage
+at a time, until every input of those SRAMs meets hold at FF
+(``CLOCK_HOLD_CORNER``) by 15 ps (``CLOCK_MACRO_HOLD_MARGIN``). Up to
+release 1.2 the flow aimed instead at 60 ps of lead at SS on the mean of
+the gate's registers (``CLOCK_MACRO_LEAD``). In the flow at 0.888 ns before
+the change, that gave 36 to 55 ps at SS and 0 to 16.7 ps at FF on the
+earliest launch register, and 38 hold cells stayed at register-file pins.
+Three details of the rule come from trials:
+
+* The buffers of one gate move together. Moved one SRAM at a time, the
+  buffers left low kept loading the registers' tree, and lane 0's skew
+  reached 103.6 ps at global route.
+* No buffer goes higher than the output of the first buffer after the gate,
+  because the gate (``ICGx2``), loaded with the four SRAM wires, made its
+  registers 60 ps later at SS in a trial on the release 1.0 layout.
+* The buffers are SLVT (``BUFx12f`` SLVT gave 9 ps of lead at SS over LVT
+  in the same trial).
+
+The clock tree log names the register that sets each SRAM's lead, for
+example (``top-clock-2-0``):
+
+.. code-block:: text
+
+   [INFO FLW-0964] u_mem0.g_tap\[3\].u_sram.u_macro: hold 17.9 ps at fast, set by u_mem0.final_dec_q[29]$_DFF_P_/CLK with the clock 24.1 ps ahead of it; earliest register u_mem0.region_rst_n$_DFF_P_/CLK at 19.4 ps; from clock_delay_54_net
+
+The earliest launch register is mostly ``u_memN.region_rst_n`` on the leaf
+root, whose data path is long enough that it never sets the lead. In
+``top-clock-2-0`` every SRAM ends at the highest tap allowed, where tap 3's
+write data meets hold by 17.8 to 19.5 ps in the tree stage's estimate. The
+lead must stay inside three limits:
 
 * Skew across the hierarchy per lane is at most 100 ps at SS with the SRAM
-  pins counted. The latest sink of a lane is 1.0 to 24.6 ps after the mean
-  of the top's memory registers in the release layouts, so the lead may be
-  at most 75 ps.
+  pins counted, and the SRAMs are each lane's earliest sinks.
+  ``top-clock-2-0`` reads 72.9 to 85.0 ps.
 * Insertion from the block's port is at most 595 ps. An earlier SRAM never
   raises it.
 * The read path from the register file into the lane's ``mem_rdata`` port
   register must fit one cycle at SS. The data leave 218 x 1.10 = 240 ps
   after the SRAM's clock, and the lane's 300 ps input budget counts the SRAM
   level with the registers, so every picosecond of lead is margin on the
-  read path. Setup at the SRAM's own inputs loses the lead, from +339.7 ps
-  at SS in release 1.0, and read-path hold loses it from +215.1 ps at FF.
+  read path. Setup at the SRAM's own inputs pays for the lead.
 
-After the regions are balanced, each SRAM buffer's input moves up its gate's
-tree a stage at a time until the lead is reached. It goes no higher than the
-output of the first buffer after the gate, because the gate (``ICGx2``),
-loaded with the four SRAM wires, made its registers 60 ps later at SS in a
-trial on the release 1.0 layout. The buffers are SLVT (``BUFx12f`` SLVT
-gave 9 ps of lead at SS over LVT in the same trial). In the release
-layouts the flow's clock tree log gives each SRAM 59.5 to 61.8 ps of lead
-at SS in lane 0, which meets the plan, and 45.7 to 49.0 ps in lanes 1 to 3,
-which falls short of it. The trial that first built the lead on a layout of
-its own (``sram-clock-1``) is given for comparison:
-
-.. list-table::
+.. list-table:: Register files at FF unless named (16 SRAMs)
    :header-rows: 1
 
    * - figure
-     - release 1.0 (``signoff-6``)
-     - trial (``sram-clock-1``)
-     - release 1.1 (``signoff-8``)
-   * - SRAM lead at SS, lanes 0 to 3, from the clock tree log
-     - -24.4 to -4.1 ps
-     - 30.6 to 48.2 ps
-     - 45.7 to 61.8 ps
-   * - SRAM lead at FF, lanes 0 to 3
-     - -15.4 to +0.8 ps
-     - 11.4 to 24.1 ps
-     - not measured
-   * - hold cells that end at register file inputs
-     - 892
-     - 177
-     - 7
-   * - worst register file input hold, flat, FF
-     - +12.4 ps
-     - +11.7 ps
-     - +7.7 ps
-   * - worst read path setup, flat, SS
-     - +263.9 ps
-     - +359.0 ps
-     - not tabulated
-   * - worst register file input setup, flat, SS
-     - +339.7 ps
-     - +306.0 ps
-     - not tabulated
-   * - ``lclkN`` skew across the hierarchy per lane, SS
-     - 23.7 to 34.0 ps
-     - 48.7 to 67.0 ps
-     - 53.6 to 73.6 ps
+     - lead at SS on the mean (flow before the change, global route)
+     - ``top-clock-2-0``, routed
+     - release 2.0 (``signoff-2-0-1``)
+   * - lead on the earliest launch register
+     - 0.0 to 16.7 ps
+     - 12.5 to 18.1 ps
+     - ``[signoff-2-0-1]``
+   * - lead on the register of the worst input
+     - 7.6 to 21.2 ps
+     - 22.4 to 27.4 ps
+     - ``[signoff-2-0-1]``
+   * - worst input hold, with the hold cells in place
+     - 11.4 to 38.4 ps
+     - 17.1 to 42.9 ps
+     - ``[signoff-2-0-1]``
+   * - hold cells at register-file pins, all hold cells
+     - 38, 446
+     - 0, 426
+     - ``[signoff-2-0-1]``
+   * - worst setup at SS, SRAM inputs
+     - +390.9 ps
+     - +332.6 ps
+     - ``[signoff-2-0-1]``
+   * - worst setup at SS, read path into the lane's ``mem_rdata``
+     - +384.9 ps
+     - +409.5 ps
+     - ``[signoff-2-0-1]``
 
-In the release layouts the hold cells were counted by the pins that their
-chains end at (``scripts/hold_ends.py``), and the worst flat hold at an
-SRAM input is the read address of tap 1 in lane 3. The register-branch
-stages below the first buffer after the gate (delay buffers, the region's
-root buffer and a leaf) take about 50 ps at FF, and the SRAM branch itself
-about 45 ps, so the lead at FF stays well below the lead at SS
-(``sram-clock-1`` measured 11 to 24 ps). The lead at FF was not measured
-on the release layouts.
+The read path is timed at the top against the lane view's setup at
+``mem_rdata``, which holds the lane's input path to its port register. In
+release 1.1 (``signoff-8``) the lead at FF was not measured, the lead at SS
+was 45.7 to 61.8 ps, and 7 hold cells ended at register-file inputs. The
+hold cells are counted by the pins that their chains end at
+(``scripts/hold_ends.py``).
+
+The register file's model has a typical view only (design review T4), so
+its 50 ps hold, the data path and the lead derived here are estimates. The
+flow finds the lead from the fast view it reads, so a real view changes the
+lead through the same rule, and the 15 ps kept in hand must then be checked
+against the hold repair on that view.
 
 Lane boundary budgets
 ---------------------
