@@ -217,7 +217,10 @@ fenced bands.
        ``scripts/hold_ends.py`` (15 cells at register-file pins in
        ``signoff-7``). A clone of the memory gate for the SRAMs alone, with a
        corner-aware lead, is the next step if real views need more.
-     - ``sram-clock-1``, ``signoff-7``; listed in the README
+     - ``sram-clock-1``, ``signoff-7``; listed in the README. Release 2.0:
+       the lead is set by hold at FF against the launch registers, with
+       15 ps kept, and no hold cell stays at a register-file pin
+       (``top-clock-2-0``)
    * - T4
      - The offset rests on the register file's typical-only model: a real
        fast view with more hold has no lead left to absorb it.
@@ -233,7 +236,9 @@ fenced bands.
      - Accepted for this release: insertion stays at most 336 ps against
        595 ps, and the balancing absorbs the detour. Moving only the
        buffers that feed the bank is the better plan for the next layout.
-     - ``trunk-plan-3``; listed in the README
+     - ``trunk-plan-3``; listed in the README. Release 2.0: the branch
+       buffer stands in the west gap at the port, and the lane pins come
+       27 to 52 ps earlier at SS (``top-clock-2-0``)
    * - T6
      - The trunk rule's benefit is unmeasured (no coupling figure, and
        sign-off's routing check holds rule nets to the LEF spacing), and no
@@ -382,7 +387,11 @@ aliasing, the ``aclk`` reset's shared slot, the counters and the gating rule.
      - Given (k 8, p 2, every lane enabled, phase 0). The stop detector's
        state right after an ``aclk`` reset is still not stated in the
        specification.
-     - testbench run ``resets``
+     - testbench run ``resets``. Release 2.0: the detector's state after
+       an ``aclk`` reset is specified and tested by ``make stop-check``; a
+       lane clock that stops during the reset and runs again within 16 ns
+       of the release is never seen stopped, which stays open
+       (``clears-888-1``)
 
 Release 2.0 plan
 ================
@@ -521,7 +530,9 @@ Findings
        decisions, and keep five registers. The probe may take a pipeline
        register, since its sum reaches only the ring.
      - ``review-2-0``: sign-off slack of both levels and the flat run at
-       0.888 ns; the lane's sign-off slack once it is laid out again
+       0.888 ns; the lane's sign-off slack once it is laid out again.
+       Release 2.0: the stock repair closes the lane at 0.888 ns with the
+       RTL as it was, +24.9 ps at SS and 8.6% SLVT (``lane-888-1``)
    * - G2
      - The port budgets stay in ps, so the 53 ps of the shorter period come
        out of the block's own share. On the release 1.2 layouts the
@@ -537,7 +548,10 @@ Findings
        derive the lane budget table at 0.888 ns (408, 328, 423, 558 and
        408 ps kept). The closure of G1 must not take slack from these two
        classes, and flat timing stays the reference for them.
-     - ``review-2-0``: top sign-off slack and flat port classes
+     - ``review-2-0``: top sign-off slack and flat port classes. Release
+       2.0: the lane budget table is derived at 0.888 ns; the east outputs'
+       load is as it was, and the two classes are judged at the top and
+       flat in ``[signoff-2-0-1]``
    * - G3
      - The specification bounds a clear to two lost captures per named
        lane because the old-set window ends by ``a + 86`` while the third
@@ -552,7 +566,9 @@ Findings
        two-capture bound on it, or derive a bound that closes at 28.4
        cycles. Both belong to the re-derivation on its own branch.
      - ``review-2-0``: the model at 28.416 cycles, 240,000 spread and
-       120,000 aligned cases, worst 54 cycles and two captures
+       120,000 aligned cases, worst 54 cycles and two captures. Release
+       2.0: the model takes the lane period, and the specification rests
+       the two-capture bound on its one cycle of margin (``clears-888-1``)
    * - G4
      - The elaboration check in ``rls_engine`` stops the build when four
        intervals exceed 30 cycles, which is 0.941 ns's capture period. At
@@ -562,7 +578,8 @@ Findings
      - low
      - Check against 28 cycles, or against the period derived from the
        lane clock, with the specification's wording.
-     - not covered; read in the RTL
+     - not covered; read in the RTL. Release 2.0: the check now uses 28
+       cycles (``clears-888-1``)
    * - G5
      - The testbench run ``clears_aligned`` fails at 0.888 ns with a
        mismatch in lane 3 (word 6925) and the report that no clear landed
@@ -573,7 +590,10 @@ Findings
        not diagnosed here. The review's model runs find no schedule fault
        at the new ratio (G3), so the example's landing at 28.4-cycle
        intervals and the reference model are the places to look first.
-     - ``review-2-0``: sign-off ``design`` and ``bench`` at 0.888 ns
+     - ``review-2-0``: sign-off ``design`` and ``bench`` at 0.888 ns.
+       Release 2.0: the mismatch was the RTL's and is fixed (each lane
+       loads a held set); the missing example 1 is the locked testbench's
+       placement of the clear and stays pending (``clears-888-1``)
    * - G6
      - The read path's margin rests on the register file's typical view
        with a 10% derate. On the same path the standard cells grow by 1.32
@@ -583,7 +603,8 @@ Findings
        (288 to 340 ps against 239.8) still leaves at least 287 ps. The
        integration notes already require the path to be timed again with
        real views.
-     - ``review-2-0``: flat SS and TT runs; listed open
+     - ``review-2-0``: flat SS and TT runs; listed open. Release 2.0:
+       unchanged, open with T4
    * - G7
      - The documents still describe 0.941 ns: the clock table, the
        crossing bound, the capture interval of 30.1 cycles, the update
@@ -592,7 +613,9 @@ Findings
      - low
      - Bring them to 0.888 ns with the re-derivation, giving the figures
        of this section where they are not derived again.
-     - this section
+     - this section. Release 2.0: the documents are brought to 0.888 ns
+       in this pass, with the release layouts' figures marked
+       ``[signoff-2-0-1]``
 
 The stop detector, the re-initialization after a lane reset, the written
 bound of G3, G4 and G7 were worked by hand from the RTL and the

@@ -8,10 +8,16 @@ stacked from lane 0 in the north to lane 3 in the south. The east column
 holds the 16 SRAMs, and a strip along the north edge holds the RLS engine
 and the register ring. The block sits between the feed-forward equalizers
 on its west edge and the MLSE detectors on its east edge, one lane per
-receive lane. These notes are for the chip team that places it.
+receive lane. Release 2.0 is the 1.125 GHz speed grade, for lanes of
+56.25 Gb/s, with the lane clocks at 0.888 ns. These notes are for the chip
+team that places it.
 
 Every figure names the run that made it. The records are in ``runs/``.
-The figures describe release 1.2: the lane as released in 1.1, which
+Release 2.0 keeps release 1.2's outline, pins, ports, latencies and port
+budgets in ps. Its layouts are signed off in ``signoff-2-0-1``, and the
+tables that ``make flat-timing`` and ``make pins`` write are taken again
+from them (``[signoff-2-0-1]``). Until then the figures describe release
+1.2, timed at 0.941 ns: the lane as released in 1.1, which
 passes sign-off in ``signoff-8``, and the top of release 1.1 with ECO 1,
 which passes in ``eco1-signoff-1``. ECO 1 changed 42 cells and 79 nets in
 the engine and left the floorplan, pins, clock tree and lanes as they
@@ -31,7 +37,7 @@ What the neighbors must provide
    * - item
      - requirement
    * - lane clocks
-     - ``lclk0`` to ``lclk3`` at 1.0625 GHz (0.941 ns) from each lane's CDR,
+     - ``lclk0`` to ``lclk3`` at 1.125 GHz (0.888 ns) from each lane's CDR,
        entering the west edge in the lane's band. They are asynchronous to
        each other and may stop at any time.
    * - engine and ring clocks
@@ -184,7 +190,10 @@ paths alone, which is what the block alone was seen to lose against flat
 timing at the ports (``flat-hold-1``). The flow lowers each minimum port
 delay to -10 ps for that, and the constraints that are handed off keep the
 minimum delays of 0. Every lane input is repaired the same way inside the
-lane, so the top's paths into the lanes' pins carry the 10 ps too. Where a
+lane, so the top's paths into the lanes' pins carry the 10 ps too. From
+release 2.0 the top's port paths keep 20 ps (``SDC_PORT_HOLD_MARGIN``),
+because with the register files' gates set later at 0.888 ns the final
+inputs into ``u_mem0`` lost 10.5 ps against flat timing (commit c60c81f). Where a
 lane input port buffer is short of hold, the buffer itself is a delay cell
 (HB4). Paths inside a level are repaired to the constraints, with their
 10 ps of hold uncertainty.
@@ -196,7 +205,7 @@ clocked ahead of its launch registers as the specification's clock plan
 derives), the scan links (+5.2 ps, in the engine) and the lanes' read
 offsets into the top's address registers (+50.3 ps). The worst flat hold
 path of the block, +4.8 ps, runs between two registers inside each lane.
-Resets and clock crossings carry a delay bound of one lane period (941 ps)
+Resets and clock crossings carry a delay bound of one lane period (888 ps)
 and no hold check, since each passes a two-stage synchronizer or is held
 behind one.
 

@@ -3,7 +3,8 @@ Osorno-RCE interfaces
 =====================
 
 This document gives everything seen at the ports and registers of
-``osorno_rce`` and ``rce_lane``. ``T`` is ``TAPS`` from ``rce_pkg`` (4). Port
+``osorno_rce`` and ``rce_lane`` in release 2.0, the 1.125 GHz speed grade
+for 56.25 Gb/s lanes. ``T`` is ``TAPS`` from ``rce_pkg`` (4). Port
 timing budgets are the specification's and stand in the constraints; they
 count from the mean clock arrival at the port registers.
 
@@ -26,7 +27,7 @@ Top ports
      - 1
      -
      - west
-     - lane N clock, 1.0625 GHz, from the lane's CDR
+     - lane N clock, 1.125 GHz (0.888 ns), from the lane's CDR
    * - ``lrstN_n``
      - in
      - 1

@@ -1,6 +1,214 @@
-=============================
-Osorno-RCE release notes, 1.2
-=============================
+========================
+Osorno-RCE release notes
+========================
+
+Release 2.0
+===========
+
+Release 2.0 is the 1.125 GHz speed grade, for lanes of 56.25 Gb/s. The lane
+clocks run at 0.888 ns instead of 0.941 ns, while ``aclk`` (2.0 ns),
+``rclk`` (10 ns) and scan shift (10 ns) keep their periods and every port
+budget keeps its value in ps. Both levels are laid out again from the
+sources, with ECO 1 folded in. The release layouts are signed off in
+``signoff-2-0-1``. The tag, its commit and the clean-checkout record are
+``[signoff-2-0-1]``.
+
+Changes since 1.2
+-----------------
+
+* ECO 1 is folded into the sources: the engine's slot choice is in
+  ``rtl/``, with the model and testbench of release 1.2, and the testbench
+  equals the locked file. ``eco/eco1`` is retired. Its make rules stay in
+  ``eco/*.mk``, which the Makefile no longer includes (commit 3f78fec).
+* The lane clocks are at 0.888 ns in the design files, both SDCs, the
+  model's default and the reset benches. The constraints' crossing bound is
+  one lane period, 888 ps, and sign-off includes each level's speed-grade
+  goals (commit 82e260e). Timed at 888 ps before any change, release 1.2's
+  lane missed setup at SS by 16.7 ps on 14 endpoints (``period-888-1``).
+* The lane's outline is held at release 1.2's core, 132.516 x 66.960 um
+  (die 134.676 x 69.120 um), so the grade is a drop-in. The netlist
+  synthesized at 888 ps starts at 52.1% of that core, and the stock repair
+  closes the lane with the RTL as it was, at +24.9 ps of setup at SS and
+  8.6% SLVT (``lane-888-1``).
+* The lane holds its error and capture staging enables low while its reset
+  is asserted, so neither region runs a cycle into an asynchronous reset.
+  ``make gating-check`` passes with no named misses, and the fixed
+  latencies are unchanged (``gating-fix-1``).
+* The engine copies each lane's set and tag into a held set when the
+  crossing's toggle flips and keeps it until the lane has loaded it, so a
+  lane clock that stops between ``coef_load`` and the load edge no longer
+  makes the lane take a newer set than its toggle announced. The model lets
+  a set sent during a stop be used from word ``k + 4``, the engine's
+  elaboration check allows four intervals in 28 cycles, the slot model
+  takes the lane period, and ``make stop-check`` tests the stop detector,
+  also after an ``aclk`` reset (``clears-888-1``). The specification's
+  engine schedule, clear bound and stop detector are derived again at the
+  0.888/2.0 ratio.
+* At the top, the branch buffer that feeds each lane's ``lclkN`` pin stands
+  in the west gap at the port, and the lane pins are reached 27 to 52 ps
+  earlier at SS. The top's gates aim at the lanes' gates as they stand in
+  place, 50.9 ps after the pin on ``lclk`` and 25.9 ps on ``rclk``, and
+  15 ps past them for what routing takes off the trunk to each bank
+  (``CLOCK_PARTITION_GATE_SHIFT``). Design review T5, ``top-clock-2-0``.
+* The register files' lead is set by hold at FF against the registers that
+  launch into them, with 15 ps kept (``CLOCK_MACRO_HOLD_MARGIN`` at
+  ``CLOCK_HOLD_CORNER`` fast), in place of 60 ps at SS on the mean of the
+  gate's registers (``CLOCK_MACRO_LEAD``). No hold cell stays at a
+  register-file pin. Design review T3, ``top-clock-2-0``.
+* The route hook reroutes the nets of routing violations up to five rounds.
+  In ``top-clock-2-0`` three rounds left 12 violations at SRAM pins and a
+  fourth cleared them (commit 8941b06).
+* The top's slew repair aims 10% inside Liberty's limits
+  (``SLEW_MARGIN``), because the first top at 888 ps left one scan-enable
+  branch at 333 ps against 320 ps at SS (``lane-888-1``).
+* The top's port paths keep 20 ps of hold in the flow
+  (``SDC_PORT_HOLD_MARGIN``, 10 ps in the lane), because the final inputs
+  into ``u_mem0`` lost 10.5 ps against flat timing once the register
+  files' gates were set later (commit c60c81f). The handed-off constraints
+  keep minimum delays of 0.
+
+What stays
+----------
+
+The lane's outline and the top's floorplan, every pin and port with its
+layer and place, the fixed latencies (six cycles west to east, ``Mt`` and
+``Mf``), the register map and the port budgets in ps are those of release
+1.2. Because the budgets stay in ps, the lane keeps 53 ps less of each port
+path, as the specification's section Lane boundary budgets gives. The
+hand-off views have the same files and formats.
+
+The main figures of the two releases, from ``make signoff`` and ``make
+measure``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.2 (``eco1-signoff-1``)
+     - 2.0 (``signoff-2-0-1``)
+   * - lane setup at SS and hold at FF (sign-off)
+     - +36.3, +4.1 ps at 941 ps
+     - ``[signoff-2-0-1]``
+   * - top setup at SS and hold at FF (sign-off)
+     - +67.1, +3.6 ps at 941 ps
+     - ``[signoff-2-0-1]``
+   * - flat timing, setup at SS and hold at FF
+     - +32.0, +4.8 ps at 941 ps
+     - ``[signoff-2-0-1]``
+   * - power at TT as sign-off gives it, top, and one lane
+     - 83.7 mW, 6.64 mW
+     - ``[signoff-2-0-1]``
+   * - ``lclkN`` skew per lane with the SRAM pins, latest lane sink
+     - 53.8 to 73.6 ps, 334.5 ps
+     - ``[signoff-2-0-1]``
+   * - worst gate spread
+     - 17.4 ps (``lclk1``)
+     - ``[signoff-2-0-1]``
+   * - hold cells at register-file pins
+     - 7 (``signoff-8``)
+     - ``[signoff-2-0-1]``
+
+What is open
+------------
+
+* The testbench run ``clears_aligned`` fails at 0.888 ns on the locked
+  testbench. No clear lands as Re-initialization example 1, because the run
+  places its clears by offsets tuned at 0.941 ns. Every other check of the
+  run passes, and the run passes at 0.941 ns on the same sources. The
+  checks that rest on it are open with it: coverage and the mutant draw of
+  both levels, and the gate-level copies of the run on the synthesized and
+  routed netlists. Each has a row in ``signoff/pending``, and
+  ``clears-888-1`` gives the testbench change that the run needs.
+* The stop detector misses one case (design review E9): a lane clock that
+  stops during an ``aclk`` reset, or too shortly before it to be seen, and
+  runs again within 16 ns of the synchronizer's release is never seen
+  stopped, so its fill counter does not restart. The specification states
+  it, and ``clears-888-1`` proposes a fix that is not made.
+* The register file has a typical view only (design review T4), so its
+  paths, the lead derived from its 50 ps hold, its power and the IR drop
+  are estimates, and the read path's margin rests on the 10% derate (G6).
+* The 15 ps gate shift was measured with release 1.2's lane, and
+  ``top-clock-2-0`` needed a reroute round by hand. Whether the release
+  top met the gate spread and routed clean within the hook is
+  ``[signoff-2-0-1]``.
+
+Hand-off items
+--------------
+
+Every item is built from a clean checkout by the command beside it. ``make
+handoff`` writes the views to ``build/handoff/rce_lane`` and
+``build/handoff/osorno_rce`` with a ``SHA256SUMS`` list, and ``make
+handoff-open`` opens each one as its user would and times it against the
+level's sign-off report. Both levels' views are those of the release
+layouts of ``signoff-2-0-1``. The last column is filled in from that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - files
+     - command
+     - release 2.0
+   * - GDS of both levels (the top's with the lanes merged in)
+     - ``LEVEL.gds``
+     - ``make handoff``
+     - ``[signoff-2-0-1]``
+   * - abstract LEF
+     - ``LEVEL.lef``
+     - ``make handoff``
+     - ``[signoff-2-0-1]``
+   * - Liberty at SS, TT and FF
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - ``make handoff``
+     - ``[signoff-2-0-1]``
+   * - routed netlists
+     - ``LEVEL.v``
+     - ``make handoff``
+     - ``[signoff-2-0-1]``
+   * - SPEF at SS, TT and FF, the same extraction as sign-off's
+     - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - ``make handoff``
+     - ``[signoff-2-0-1]``
+   * - SDC for the func and shift modes at SS, TT and FF, with sign-off's
+       port budgets written as numbers
+     - ``LEVEL_func_slow.sdc`` to ``LEVEL_shift_fast.sdc``
+     - ``make handoff``
+     - ``[signoff-2-0-1]``
+   * - DEF
+     - ``LEVEL.def``
+     - ``make handoff``
+     - ``[signoff-2-0-1]``
+   * - constraints as written, by clock and interface
+     - ``constraints/rce_lane.sdc``, ``constraints/osorno_rce.sdc``
+     - (sources)
+     - at 0.888 ns
+   * - trunk plan: gate locations and measured arrivals per domain
+     - ``doc/trunk_plan.rst`` with ``doc/trunk_plan/``
+     - ``make trunk-plan``
+     - ``[signoff-2-0-1]``
+   * - specification with the floorplan and clock plan
+     - ``doc/specification.rst``
+     - (source)
+     - figures marked ``[signoff-2-0-1]``
+   * - interface and register map
+     - ``doc/interface.rst``
+     - (source)
+     - at 1.125 GHz
+   * - integration notes
+     - ``doc/integration.rst``
+     - (source); its tables come from ``make flat-timing`` and ``make pins``
+     - ``[signoff-2-0-1]``
+   * - sign-off configurations and records
+     - ``signoff/``, ``runs/``
+     - ``make signoff SIGNOFF_FLAGS=--release``
+     - ``[signoff-2-0-1]``
+   * - layout picture
+     - ``doc/images/osorno_rce.png``
+     - ``make picture``
+     - ``[signoff-2-0-1]``
+
+Release 1.2
+===========
 
 Release 1.2 is release 1.1 with ECO 1, a change of the RLS engine's slot
 choice made on the routed top of release 1.1. A waiting capture now takes
@@ -12,7 +220,7 @@ and its record, ``release-4``, gives the clean-checkout run of ``make
 signoff SIGNOFF_FLAGS=--release`` and ``make handoff``.
 
 Changes since 1.1
-=================
+-----------------
 
 * In the engine, a re-initialization for ``RLS_CLEAR`` or an ``aclk`` reset
   takes only a phase 5 in which no waiting capture can be served. The one
@@ -73,7 +281,7 @@ Every figure stays within its limit, as the specification and the trunk
 plan give them. The lane's figures are release 1.1's.
 
 Hand-off items
-==============
+--------------
 
 Every item is built from a clean checkout by the command beside it. ``make
 handoff`` writes the views to ``build/handoff/rce_lane`` and
