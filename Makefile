@@ -582,6 +582,13 @@ signoff:
 	  equivalence-top equivalence-top-bad schedule-model schedule-model-bad gating-check gating-check-bad || status=1; \
 	exit $$status
 
+# runs/signoff.csv from the levels' last whole sign-off runs, which the
+# sign-off record check then compares with
+.PHONY: record-figures
+record-figures:
+	python3 scripts/record_figures.py --csv runs/signoff.csv \
+	  $(foreach name,$(SIGNOFF_NAMES),--report $(name)=$(SIGNOFF_OUT)/$(name)/report.json)
+
 # hand-off views of both levels, each opened once in a fresh session
 HANDOFF        := $(ROOT)/build/handoff
 HANDOFF_LEVELS := rce_lane osorno_rce
