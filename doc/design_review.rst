@@ -551,7 +551,7 @@ Findings
      - ``review-2-0``: top sign-off slack and flat port classes. Release
        2.0: the lane budget table is derived at 0.888 ns; the east outputs'
        load is as it was, and the two classes are judged at the top and
-       flat in ``[signoff-2-0-1]``
+       flat in (not filled from signoff-2-0-1)
    * - G3
      - The specification bounds a clear to two lost captures per named
        lane because the old-set window ends by ``a + 86`` while the third
@@ -615,7 +615,7 @@ Findings
        of this section where they are not derived again.
      - this section. Release 2.0: the documents are brought to 0.888 ns
        in this pass, with the release layouts' figures marked
-       ``[signoff-2-0-1]``
+       (not filled from signoff-2-0-1)
 
 The stop detector, the re-initialization after a lane reset, the written
 bound of G3, G4 and G7 were worked by hand from the RTL and the

@@ -16,7 +16,7 @@ Every figure names the run that made it. The records are in ``runs/``.
 Release 2.0 keeps release 1.2's outline, pins, ports, latencies and port
 budgets in ps. Its layouts are signed off in ``signoff-2-0-1``, and the
 tables that ``make flat-timing`` and ``make pins`` write are taken again
-from them (``[signoff-2-0-1]``). Until then the figures describe release
+from them ((not filled from signoff-2-0-1)). Until then the figures describe release
 1.2, timed at 0.941 ns: the lane as released in 1.1, which
 passes sign-off in ``signoff-8``, and the top of release 1.1 with ECO 1,
 which passes in ``eco1-signoff-1``. ECO 1 changed 42 cells and 79 nets in

@@ -9,9 +9,10 @@ Release 2.0 is the 1.125 GHz speed grade, for lanes of 56.25 Gb/s. The lane
 clocks run at 0.888 ns instead of 0.941 ns, while ``aclk`` (2.0 ns),
 ``rclk`` (10 ns) and scan shift (10 ns) keep their periods and every port
 budget keeps its value in ps. Both levels are laid out again from the
-sources, with ECO 1 folded in. The release layouts are signed off in
-``signoff-2-0-1``. The tag, its commit and the clean-checkout record are
-``[signoff-2-0-1]``.
+sources, with ECO 1 folded in. The layouts of ``signoff-2-0-1`` end
+SIGNOFF OPEN at both levels, on the locked testbench's ``clears_aligned``
+run (README), so release 2.0 has no tag and no clean-checkout record yet,
+and the figures marked as not filled below were not read in this pass.
 
 Changes since 1.2
 -----------------
@@ -88,25 +89,25 @@ measure``:
      - 2.0 (``signoff-2-0-1``)
    * - lane setup at SS and hold at FF (sign-off)
      - +36.3, +4.1 ps at 941 ps
-     - ``[signoff-2-0-1]``
+     - (not filled from signoff-2-0-1)
    * - top setup at SS and hold at FF (sign-off)
      - +67.1, +3.6 ps at 941 ps
-     - ``[signoff-2-0-1]``
+     - (not filled from signoff-2-0-1)
    * - flat timing, setup at SS and hold at FF
      - +32.0, +4.8 ps at 941 ps
-     - ``[signoff-2-0-1]``
+     - (not filled from signoff-2-0-1)
    * - power at TT as sign-off gives it, top, and one lane
      - 83.7 mW, 6.64 mW
-     - ``[signoff-2-0-1]``
+     - (not filled from signoff-2-0-1)
    * - ``lclkN`` skew per lane with the SRAM pins, latest lane sink
      - 53.8 to 73.6 ps, 334.5 ps
-     - ``[signoff-2-0-1]``
+     - (not filled from signoff-2-0-1)
    * - worst gate spread
      - 17.4 ps (``lclk1``)
-     - ``[signoff-2-0-1]``
+     - (not filled from signoff-2-0-1)
    * - hold cells at register-file pins
      - 7 (``signoff-8``)
-     - ``[signoff-2-0-1]``
+     - (not filled from signoff-2-0-1)
 
 What is open
 ------------
@@ -130,7 +131,7 @@ What is open
 * The 15 ps gate shift was measured with release 1.2's lane, and
   ``top-clock-2-0`` needed a reroute round by hand. Whether the release
   top met the gate spread and routed clean within the hook is
-  ``[signoff-2-0-1]``.
+  (not filled from signoff-2-0-1).
 
 Hand-off items
 --------------
@@ -152,32 +153,32 @@ layouts of ``signoff-2-0-1``. The last column is filled in from that run.
    * - GDS of both levels (the top's with the lanes merged in)
      - ``LEVEL.gds``
      - ``make handoff``
-     - ``[signoff-2-0-1]``
+     - (not filled from signoff-2-0-1)
    * - abstract LEF
      - ``LEVEL.lef``
      - ``make handoff``
-     - ``[signoff-2-0-1]``
+     - (not filled from signoff-2-0-1)
    * - Liberty at SS, TT and FF
      - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - ``make handoff``
-     - ``[signoff-2-0-1]``
+     - (not filled from signoff-2-0-1)
    * - routed netlists
      - ``LEVEL.v``
      - ``make handoff``
-     - ``[signoff-2-0-1]``
+     - (not filled from signoff-2-0-1)
    * - SPEF at SS, TT and FF, the same extraction as sign-off's
      - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
      - ``make handoff``
-     - ``[signoff-2-0-1]``
+     - (not filled from signoff-2-0-1)
    * - SDC for the func and shift modes at SS, TT and FF, with sign-off's
        port budgets written as numbers
      - ``LEVEL_func_slow.sdc`` to ``LEVEL_shift_fast.sdc``
      - ``make handoff``
-     - ``[signoff-2-0-1]``
+     - (not filled from signoff-2-0-1)
    * - DEF
      - ``LEVEL.def``
      - ``make handoff``
-     - ``[signoff-2-0-1]``
+     - (not filled from signoff-2-0-1)
    * - constraints as written, by clock and interface
      - ``constraints/rce_lane.sdc``, ``constraints/osorno_rce.sdc``
      - (sources)
@@ -185,11 +186,11 @@ layouts of ``signoff-2-0-1``. The last column is filled in from that run.
    * - trunk plan: gate locations and measured arrivals per domain
      - ``doc/trunk_plan.rst`` with ``doc/trunk_plan/``
      - ``make trunk-plan``
-     - ``[signoff-2-0-1]``
+     - (not filled from signoff-2-0-1)
    * - specification with the floorplan and clock plan
      - ``doc/specification.rst``
      - (source)
-     - figures marked ``[signoff-2-0-1]``
+     - figures marked (not filled from signoff-2-0-1)
    * - interface and register map
      - ``doc/interface.rst``
      - (source)
@@ -197,15 +198,15 @@ layouts of ``signoff-2-0-1``. The last column is filled in from that run.
    * - integration notes
      - ``doc/integration.rst``
      - (source); its tables come from ``make flat-timing`` and ``make pins``
-     - ``[signoff-2-0-1]``
+     - (not filled from signoff-2-0-1)
    * - sign-off configurations and records
      - ``signoff/``, ``runs/``
      - ``make signoff SIGNOFF_FLAGS=--release``
-     - ``[signoff-2-0-1]``
+     - (not filled from signoff-2-0-1)
    * - layout picture
      - ``doc/images/osorno_rce.png``
      - ``make picture``
-     - ``[signoff-2-0-1]``
+     - (not filled from signoff-2-0-1)
 
 Release 1.2
 ===========

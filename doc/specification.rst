@@ -1396,7 +1396,7 @@ port, and the register files' lead is set by hold at FF. Both were worked
 out in run ``top-clock-2-0`` on release 1.2's lane, which was laid out at
 0.941 ns, so the figures of that run that reach inside a lane are from the
 older lane. Figures of the release layouts come from ``signoff-2-0-1`` and
-are marked ``[signoff-2-0-1]`` until that run fills them in.
+are marked (not filled from signoff-2-0-1) until that run fills them in.
 
 The lane's 17 ``lclk`` gates and 3 ``rclk`` gates stand with their enable
 registers in one bank at the core centre (58 cells, 8.26 x 3.24 um). At the
@@ -1463,7 +1463,7 @@ the branch buffer in the channel:
 
 Lane 0 gains least because its pin is three trunk buffers from the port,
 and the other lanes' pins two. In the release layouts the pins are reached
-at ``[signoff-2-0-1]`` ps at SS.
+at (not filled from signoff-2-0-1) ps at SS.
 
 Balancing the regions
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1499,7 +1499,7 @@ against the spread. The 15 ps was measured on release 1.2's lane and is
 checked on the new lane by the release layouts. In ``top-clock-2-0`` every
 memory gate and both top ``rclk`` gates took one delay buffer ahead of the
 gate, and the top took 121 delay buffers in all. The release layouts have
-``[signoff-2-0-1]`` at the top and ``[signoff-2-0-1]`` in the lane.
+(not filled from signoff-2-0-1) at the top and (not filled from signoff-2-0-1) in the lane.
 
 The SRAMs' ``rclk`` and ``wclk`` pins are taken off the net before the tree
 is built, since the tree builder would give the macros a tree of their own.
@@ -1546,57 +1546,57 @@ takes 58.6 to 88.6 ps of it at SS (``top-clock-2-0``, routed).
      - 350 ps
      - 250.9 ps
      - lane of release 1.2
-     - ``[signoff-2-0-1]``
+     - 252.5 ps
    * - ``lclk`` skew, lane alone
      - 80 ps
      - 19.6 ps
      - lane of release 1.2
-     - ``[signoff-2-0-1]``
+     - 24.2 ps
    * - ``rclk`` insertion and skew, lane alone
      - 350 ps, 80 ps
      - 159.0 ps, 18.7 ps
      - lane of release 1.2
-     - ``[signoff-2-0-1]``
+     - 154.1 ps, 10.5 ps
    * - ``lclkN`` insertion, port to latest lane sink, SRAMs included
      - 595 ps
      - 320.5 to 334.3 ps
      - 291.1 to 317.0 ps
-     - ``[signoff-2-0-1]``
+     - at most 318.5 ps (latest lane sink)
    * - ``lclkN`` skew across the hierarchy, per lane
      - 100 ps
      - 53.6 to 73.6 ps
      - 72.9 to 85.0 ps
-     - ``[signoff-2-0-1]``
+     - 71.4 to 78.3 ps
    * - ``aclk`` insertion and skew
      - 595 ps, 100 ps
      - 310.6 ps, 35.5 ps
      - not read, 34.2 ps
-     - ``[signoff-2-0-1]``
+     - 324.5 ps, 43.4 ps
    * - ``rclk`` insertion and skew, top and each lane
      - 595 ps, 100 ps
      - 303.8 to 316.3 ps, 27.1 ps at the top and 18.7 ps at most in a lane
      - not read, 27.2 ps at the top
-     - ``[signoff-2-0-1]``
+     - 319.5 ps and 24.3 ps at the top, 314.2 ps and 10.5 ps in a lane
    * - gate clock-pin spread, lane alone (``lclk``, ``rclk``)
      - 25 ps
      - 1.7 ps, 0.0 ps
      - lane of release 1.2
-     - ``[signoff-2-0-1]``
+     - 2.0 ps, 0.2 ps
    * - gate clock-pin spread per domain, both levels
      - 25 ps
      - 17.4 ps (``lclk1``), 13.1 ps at most elsewhere
      - 18.7 ps (``lclkN``), 8.6 ps (``rclk``), 2.5 ps (``aclk``)
-     - ``[signoff-2-0-1]``
+     - 12.4 ps at most (``lclkN``), 25.1 ps (``rclk``, over the 25 ps limit), 3.1 ps (``aclk``)
    * - worst gate-enable setup and hold, both levels
      - 0
      - +449.8 ps, +180.9 ps
      - +397.3 ps, +183.1 ps
-     - ``[signoff-2-0-1]``
+     - not read
    * - registers behind a gate
      - 85%
      - 97.7% in the lane, 90.7% at the top
      - not read
-     - ``[signoff-2-0-1]``
+     - 97.7% in the lane, 90.7% at the top
 
 The earliest sink of each lane is an SRAM clock pin, which leads by plan,
 so the skew across the hierarchy is larger than inside the lane (23.7 to
@@ -1705,27 +1705,27 @@ lead must stay inside three limits:
    * - lead on the earliest launch register
      - 0.0 to 16.7 ps
      - 12.5 to 18.1 ps
-     - ``[signoff-2-0-1]``
+     - (not filled from signoff-2-0-1)
    * - lead on the register of the worst input
      - 7.6 to 21.2 ps
      - 22.4 to 27.4 ps
-     - ``[signoff-2-0-1]``
+     - (not filled from signoff-2-0-1)
    * - worst input hold, with the hold cells in place
      - 11.4 to 38.4 ps
      - 17.1 to 42.9 ps
-     - ``[signoff-2-0-1]``
+     - (not filled from signoff-2-0-1)
    * - hold cells at register-file pins, all hold cells
      - 38, 446
      - 0, 426
-     - ``[signoff-2-0-1]``
+     - (not filled from signoff-2-0-1)
    * - worst setup at SS, SRAM inputs
      - +390.9 ps
      - +332.6 ps
-     - ``[signoff-2-0-1]``
+     - (not filled from signoff-2-0-1)
    * - worst setup at SS, read path into the lane's ``mem_rdata``
      - +384.9 ps
      - +409.5 ps
-     - ``[signoff-2-0-1]``
+     - (not filled from signoff-2-0-1)
 
 The read path is timed at the top against the lane view's setup at
 ``mem_rdata``, which holds the lane's input path to its port register. In
