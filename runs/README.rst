@@ -362,6 +362,7 @@ core area is the area inside the core boundary, both in um2.
      - 0
      - 0
      - 4,647
+     - as ``top-place-3`` (the same floorplan, trial c)
    * - ``hold-1``
      - ``rce_lane``
      - GDS, twice; sign-off slack, electrical (and drc on the first)
