@@ -213,9 +213,11 @@ for {set round 0} {$round < 20} {incr round} {
     # where the partitions' gates on this clock stand
     set gate_arrivals {}
     foreach region $clock_regions {
-      lassign $region kind root name
-      set pin_name [expr {$kind eq "pin" ? [[$root getMTerm] getName] : ""}]
-      if {[dict exists $partition_gates $pin_name]} {
+      lassign $region kind root name pin_name
+      if {$kind eq "pin"} {
+        set pin_name [[$root getMTerm] getName]
+      }
+      if {$pin_name ne "" && [dict exists $partition_gates $pin_name]} {
         lappend gate_arrivals [expr {[get_property [get_pins $name/$pin_name] arrival_max_rise] \
           + [dict get $partition_gates $pin_name]}]
       }
@@ -250,8 +252,11 @@ for {set round 0} {$round < 20} {incr round} {
         delay_region pin [$gate findITerm CLK] [incr step]
         incr inserted
       } elseif {$region_target - $mean > $tolerance} {
+        # A partition's pin keeps its name in the region, so that its gates
+        # still count in later rounds with the delay now ahead of the pin.
+        set pin_name [expr {$kind eq "pin" ? [[$root getMTerm] getName] : [lindex $region 3]}]
         set root [delay_region $kind $root [incr step]]
-        set region [list net $root $name]
+        set region [list net $root $name $pin_name]
         incr inserted
       }
       lappend updated $region
