@@ -221,6 +221,66 @@ if {[info exists ::env(PORT_DELAY_CELL)]} {
   }
 }
 
+# Hold cells at register-file pins. Hold repair pads some SRAM inputs that
+# meet hold without the cell (one SRAM's write data took 23 cells whose pins
+# met hold by 19 to 26 ps at FF without them, inserted while repairing other
+# endpoints), so a cell that drives register-file pins alone goes again where
+# those pins keep CLOCK_MACRO_HOLD_MARGIN at the hold corner without its
+# delay. A cell that stays is named with the hold it leaves, and the FLW-0964
+# lines above give its SRAM's lead.
+proc free_macro_hold_cells {} {
+  if {![info exists ::env(CLOCK_MACRO_HOLD_MARGIN)]} {
+    return
+  }
+  set freed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match hold* [$inst getName]]} {
+      continue
+    }
+    set pins {}
+    set others 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[string match fakeregfile* [[[$iterm getInst] getMaster] getName]]} {
+        lappend pins [sta::db_to_sta_pin $iterm]
+      } else {
+        incr others
+      }
+    }
+    if {[llength $pins] == 0 || $others > 0} {
+      continue
+    }
+    set path [lindex [find_timing_paths -path_delay min -corner $::env(CLOCK_HOLD_CORNER) -to $pins] 0]
+    set delay {}
+    set before {}
+    foreach point [get_property $path points] {
+      if {[get_full_name [get_property $point pin]] eq "[$inst getName]/Y" && $before ne ""} {
+        set delay [expr {[get_property $point arrival] - $before}]
+      }
+      set before [get_property $point arrival]
+    }
+    if {$delay eq ""} {
+      utl::error FLW 966 "[$inst getName]: its worst register-file path does not pass through it"
+    }
+    set without [expr {[get_property $path slack] - $delay}]
+    if {$without >= $::env(CLOCK_MACRO_HOLD_MARGIN)} {
+      lappend freed [$inst getName]
+    } else {
+      utl::info FLW 967 [format "%s kept: %s meets hold by %.1f ps at %s without it" \
+        [$inst getName] [get_full_name [get_property $path endpoint]] $without $::env(CLOCK_HOLD_CORNER)]
+    }
+  }
+  utl::info FLW 968 "[llength $freed] hold cells at register-file pins removed, which met hold by $::env(CLOCK_MACRO_HOLD_MARGIN) ps without them"
+
+  # remove_buffers with no names would strip every buffer
+  if {[llength $freed] > 0} {
+    remove_buffers {*}$freed
+    estimate_parasitics -placement
+  }
+}
+
 # The kit's delay cells are freed for this hold repair alone, so that setup
 # repair and the tree never pick them.
 set ::env(SIGNOFF_MODE) shift
@@ -247,6 +307,8 @@ if {[llength $port_buffers] > 0} {
   estimate_parasitics -placement
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+free_macro_hold_cells
+
 if {[info exists ::env(HOLD_DELAY_CELLS)]} {
   set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 }
@@ -254,6 +316,7 @@ set ::env(SIGNOFF_MODE) func
 uplevel #0 [list source $::env(CLOCK_SDC)]
 
 repair_timing_helper
+free_macro_hold_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
