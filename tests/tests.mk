@@ -9,6 +9,7 @@ include $(ROOT)/tools/sim.mk
         reset-check reset-check-rtl reset-check-netlist reset-check-bad test-netlists
 
 TESTS_BUILD = $(ROOT)/build/tests
+COMMON_DIR  = $(ROOT)/tests/common
 SCAN_DIR    = $(ROOT)/tests/scan
 RESET_DIR   = $(ROOT)/tests/reset
 SRAM_MODEL  = $(ROOT)/macros/$(SRAM).sv
@@ -91,7 +92,8 @@ scan-flush-bad: test-netlists
 	@echo "the trace rejected each fault, and the flush the cut chain, as they must"
 
 # $(call reset_sim,OUT,NAME,TESTBENCH,FILES): one reset run
-reset_sim = mkdir -p $(1) && printf '%s\n' $(4) $(SCAN_DIR)/clock_gate.v $(RESET_DIR)/$(3).sv > $(1)/$(2).f; \
+reset_sim = mkdir -p $(1) && printf '%s\n' +incdir+$(RESET_DIR) +incdir+$(COMMON_DIR) $(4) $(SCAN_DIR)/clock_gate.v \
+  $(RESET_DIR)/$(3).sv > $(1)/$(2).f; \
   $(call run_sim,$(1)/$(2).f,$(3),$(1)/$(2).log); status=$$?; \
   grep -E '^(PASS|FAIL|ERROR)' $(1)/$(2).log | tee $(1)/$(2).txt; \
   test $$status -eq 0 && grep -q '^PASS' $(1)/$(2).log
@@ -152,7 +154,8 @@ STOP_BAD = $(TESTS_BUILD)/stop-bad
 STOP_BAD_RTL = $(patsubst $(ROOT)/rtl/%,$(STOP_BAD)/rtl/%,$(call top_rtl_files,$(ROOT)/rtl))
 
 # $(call stop_sim,OUT,FILES): one run of the stop bench
-stop_sim = mkdir -p $(1) && printf '%s\n' $(2) $(SCAN_DIR)/clock_gate.v $(STOP_DIR)/stop_tb.sv > $(1)/stop_rtl.f; \
+stop_sim = mkdir -p $(1) && printf '%s\n' +incdir+$(COMMON_DIR) $(2) $(SCAN_DIR)/clock_gate.v $(STOP_DIR)/stop_tb.sv \
+  > $(1)/stop_rtl.f; \
   $(call run_sim,$(1)/stop_rtl.f,stop_tb,$(1)/stop_rtl.log); status=$$?; \
   grep -E '^(PASS|FAIL|ERROR|a stopped|reset with|lane 2 stopping)' $(1)/stop_rtl.log | tee $(1)/stop_rtl.txt; \
   test $$status -eq 0 && grep -q '^PASS' $(1)/stop_rtl.log

@@ -2,14 +2,9 @@
 
 module lane_reset_tb;
 
-  timeunit 1ns;
-  timeprecision 1ps;
+  `include "clocks.svh"
+  `include "ports.svh"
 
-  import rce_pkg::*;
-
-  localparam real LCLK_PERIOD = 0.888;
-  localparam real RCLK_PERIOD = 10.0;
-  localparam real RESET_NS = 100.0;
   localparam int SETTLE = 4;
   localparam int LANE_CYCLES = 700;
   localparam int AFTER_ALONE = 300;
@@ -56,29 +51,12 @@ module lane_reset_tb;
     .coef_tag      ('0),
     .coef_load     (1'b0),
     .fill_clear    (1'b0),
-    .rclk          (rclk),
-    .rrst_n        (rrst_n),
-    .ring_in_data  ('0),
-    .ring_in_valid (1'b0),
-    .ring_out_data (ring_out_data),
-    .ring_out_valid(ring_out_valid),
-    .scan_en       (1'b0),
-    .scan_in       ('0),
-    .scan_out      (scan_out)
+    `RING_SCAN_PORTS(rclk, rrst_n, ring_out_data, ring_out_valid, 1'b0, '0, scan_out)
   );
 
-  int failures = 0;
-  int lane_checks = 0;
-  int ring_checks = 0;
-  bit released = 1'b0;
-  bit finished = 1'b0;
+  `include "reset_checks.svh"
 
-  task automatic fail(string what);
-    if (failures < 10) begin
-      $display("%t: %s", $realtime, what);
-    end
-    failures++;
-  endtask
+  int lane_checks = 0;
 
   // both resets with the clocks running, then release
   initial begin
@@ -93,14 +71,8 @@ module lane_reset_tb;
 
     // then each reset alone, the other domain running on
     repeat (LANE_CYCLES) @(posedge lclk);
-    lrst_n = 1'b0;
-    #(ALONE_NS);
-    lrst_n = 1'b1;
-    repeat (AFTER_ALONE) @(posedge lclk);
-    rrst_n = 1'b0;
-    #(ALONE_NS);
-    rrst_n = 1'b1;
-    repeat (AFTER_ALONE) @(posedge lclk);
+    reset_alone(lrst_n, lclk);
+    reset_alone(rrst_n, lclk);
     finished = 1'b1;
   end
 
@@ -124,17 +96,6 @@ module lane_reset_tb;
           fail($sformatf("mem_offset of tap %0d is %h, not 1", tap, mem_offset[tap*ROW_W +: ROW_W]));
         end
       end
-    end
-  end
-
-  // ring outputs
-  initial begin
-    wait (released);
-    repeat (SETTLE) @(posedge rclk);
-    while (!finished) begin
-      @(negedge rclk);
-      ring_checks++;
-      if ($isunknown(ring_out_valid)) fail("ring_out_valid is X");
     end
   end
 

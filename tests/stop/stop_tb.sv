@@ -5,15 +5,8 @@
 
 module stop_tb;
 
-  timeunit 1ns;
-  timeprecision 1ps;
+  `include "clocks.svh"
 
-  import rce_pkg::*;
-
-  localparam real LCLK_PERIOD = 0.888;
-  localparam real ACLK_PERIOD = 2.0;
-  localparam real RCLK_PERIOD = 10.0;
-  localparam real RESET_NS = 100.0;
   localparam real ARST_NS = 20.0;
 
   // the specification's figures at 0.888 ns
@@ -24,22 +17,12 @@ module stop_tb;
   localparam int  ALIVE_AFTER_ARST_EDGES = 9; // alive after edges 1 to 9 of aclk after arst_n rises
   localparam int  STOPS = 16;
 
-  logic lclk [LANES];
+  `include "top_signals.svh"
+
   bit run [LANES];
   real lane_phase [LANES] = '{0.11, 0.29, 0.47, 0.71};
   realtime last_rise [LANES];
   int rises [LANES];
-  logic aclk = 1'b0;
-  logic rclk = 1'b0;
-  logic lrst_n [LANES];
-  logic arst_n = 1'b0;
-  logic rrst_n = 1'b0;
-
-  logic [WORD_W-1:0]      out_sample [LANES];
-  logic                   out_valid [LANES];
-  logic [RING_W-1:0]      ring_out_data;
-  logic                   ring_out_valid;
-  logic [CHAINS-1:0]      scan_out;
 
   // A lane clock stops low and restarts on a half period of its own time base.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_clock
@@ -64,59 +47,7 @@ module stop_tb;
   initial #0.93 forever #(ACLK_PERIOD / 2) aclk = ~aclk;
   always #(RCLK_PERIOD / 2) rclk = ~rclk;
 
-  osorno_rce dut (
-    .lclk0         (lclk[0]),
-    .lrst0_n       (lrst_n[0]),
-    .in0_sample    ('0),
-    .in0_valid     (1'b0),
-    .out0_sample   (out_sample[0]),
-    .out0_valid    (out_valid[0]),
-    .tent0_dec     ('0),
-    .tent0_valid   (1'b0),
-    .final0_dec    ('0),
-    .final0_valid  (1'b0),
-    .lclk1         (lclk[1]),
-    .lrst1_n       (lrst_n[1]),
-    .in1_sample    ('0),
-    .in1_valid     (1'b0),
-    .out1_sample   (out_sample[1]),
-    .out1_valid    (out_valid[1]),
-    .tent1_dec     ('0),
-    .tent1_valid   (1'b0),
-    .final1_dec    ('0),
-    .final1_valid  (1'b0),
-    .lclk2         (lclk[2]),
-    .lrst2_n       (lrst_n[2]),
-    .in2_sample    ('0),
-    .in2_valid     (1'b0),
-    .out2_sample   (out_sample[2]),
-    .out2_valid    (out_valid[2]),
-    .tent2_dec     ('0),
-    .tent2_valid   (1'b0),
-    .final2_dec    ('0),
-    .final2_valid  (1'b0),
-    .lclk3         (lclk[3]),
-    .lrst3_n       (lrst_n[3]),
-    .in3_sample    ('0),
-    .in3_valid     (1'b0),
-    .out3_sample   (out_sample[3]),
-    .out3_valid    (out_valid[3]),
-    .tent3_dec     ('0),
-    .tent3_valid   (1'b0),
-    .final3_dec    ('0),
-    .final3_valid  (1'b0),
-    .aclk          (aclk),
-    .arst_n        (arst_n),
-    .rclk          (rclk),
-    .rrst_n        (rrst_n),
-    .ring_in_data  ('0),
-    .ring_in_valid (1'b0),
-    .ring_out_data (ring_out_data),
-    .ring_out_valid(ring_out_valid),
-    .scan_en       (1'b0),
-    .scan_in       ('0),
-    .scan_out      (scan_out)
-  );
+  `include "top_dut.svh"
 
   int failures = 0;
   int checks = 0;
