@@ -49,8 +49,8 @@ scan_trace = mkdir -p $(1) && python3 $(SCAN_DIR)/scan_chains.py $(addprefix --n
   --report $(1)/chains.tsv --include $(1)/chains.svh $(5)
 
 # $(call scan_sim,OUT,TESTBENCH,NETLISTS,INCLUDE_DIR): flush of every chain
-scan_sim = printf '%s\n' +incdir+$(4) +incdir+$(SCAN_DIR) $(CELL_MODELS) $(SCAN_DIR)/clock_gate.v $(SRAM_MODEL) \
-  $(3) $(SCAN_DIR)/$(2).sv > $(1)/flush.f; \
+scan_sim = printf '%s\n' +incdir+$(4) +incdir+$(SCAN_DIR) +incdir+$(COMMON_DIR) $(CELL_MODELS) \
+  $(SCAN_DIR)/clock_gate.v $(SRAM_MODEL) $(3) $(SCAN_DIR)/$(2).sv > $(1)/flush.f; \
   $(call run_sim,$(1)/flush.f,$(2),$(1)/flush.log); status=$$?; \
   grep -E '^(PASS|FAIL|ERROR)' $(1)/flush.log | tee $(1)/flush.txt; \
   test $$status -eq 0 && grep -q '^PASS flush' $(1)/flush.log
