@@ -11,39 +11,21 @@ module top_gating
   import rls_pkg::*;
 (
   input logic [LANES-1:0]              lclk,
-  input logic                          aclk,
-  input logic                          rclk,
-  input logic                          scan_en,
+  input logic                          aclk, rclk, scan_en,
   input logic [LANES-1:0]              lrst_n,
 
   // lane memories and capture copies
-  input logic [LANES-1:0]              mem_enable,
-  input logic [LANES-1:0]              capture_enable,
-  input logic [LANES-1:0]              cap_toggle,
+  input logic [LANES-1:0]              mem_enable, capture_enable, cap_toggle,
 
   // settings handshake
-  input logic                          copy_enable,
-  input logic                          held_load,
-  input logic                          status_load,
-  input logic                          request,
-  input logic                          request_seen,
-  input logic                          aclk_ready,
-  input logic                          rclk_ready,
+  input logic                          copy_enable, held_load, status_load,
+  input logic                          request, request_seen, aclk_ready, rclk_ready,
 
   // engine
   input logic [PHASES-1:0]             phase,
-  input logic [LANES-1:0]              start_lanes,
-  input logic [LANES-1:0]              pending,
-  input logic [LANES-1:0]              clear_request,
-  input logic [LANES-1:0]              lane_clear,
-  input logic [LANES-1:0]              cap_valid,
-  input logic                          slot_enable,
-  input logic                          pipe_enable,
-  input logic                          offset0_enable,
-  input logic                          offset1_enable,
-  input logic                          offset2_enable,
-  input logic                          offset8_enable,
-  input logic                          offset9_enable,
+  input logic [LANES-1:0]              start_lanes, pending, clear_request, lane_clear, cap_valid,
+  input logic                          slot_enable, pipe_enable,
+  input logic                          offset0_enable, offset1_enable, offset2_enable, offset8_enable, offset9_enable,
   input logic [LANES-1:0][GROUPS-1:0]  bank_enable
 );
 
