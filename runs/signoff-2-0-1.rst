@@ -62,7 +62,8 @@ signoff``):
 * top: per-lane skew 71.4 to 78.3 ps, latest lane sink 318.5 ps; ``aclk``
   324.5 ps and 43.4 ps; gate spread ``aclk`` 3.1, ``lclk0`` to ``lclk3``
   10.0, 12.4, 9.0, 3.8 ps, and ``rclk`` **25.1 ps against 25 ps (FAIL)**;
-  90.7% gated at the top; SLVT 7.3%; channels 5.95 to 6.14 um;
+  90.7% gated at the top; SLVT 7.3% (wrong: the same layout, rebuilt in
+  ``signoff-2-0-2``, reads 10.4%); channels 5.95 to 6.14 um;
 * scan flush of all 5 lane and 27 top chains, the four-state reset check on
   both RTLs and netlists, the top's equivalence job (EQUIVALENT, and its bad
   case rejected), the slot model and its bad case, the gating check with no

@@ -199,10 +199,13 @@ Placed cells by class, top: synthesized 21,591, hold 531, setup 805, repair
 814, port buffers 2,083, clock tree 637, lockup latches 36, ties 1,259 (flat
 141,876). The lane's are those of ``signoff-2-0-1``.
 
-SLVT at the top reads 10.4% (2,885 of 27,756 cells) in this run's count,
-against the 7.3% that ``signoff-2-0-1`` gave. Most are inverters, buffers
-and full adders of the engine that setup repair swapped. The limit is 35%.
-Where the 3 points come from was not traced here.
+SLVT at the top reads 10.4% (2,885 of 27,756 cells), against the 7.3%
+that the record of ``signoff-2-0-1`` gives. That layout, rebuilt from commit
+4a28c4b in a scratch worktree (GDS MD5 c3bf15a8, the same as in that run),
+reads 10.4% as well (2,875 of 27,745) with the same script, so the 7.3% in
+that record is wrong, and the change of the top's SLVT share came with the
+move to 888 ps, not with this run. Most SLVT cells are inverters, buffers
+and full adders that setup repair swapped. The limit is 35%.
 
 Not run in this pass: the hand-off views, which ``make handoff`` writes and
 opens afterwards from the same build.
