@@ -535,6 +535,13 @@ Release 2.0, the 1.125 GHz grade:
   slew margin.
 * ``top-clock-2-0``: the ``lclkN`` branch buffer at the lane's port (T5) and
   the register files' lead set by hold at FF (T3), on release 1.2's lane.
+* ``signoff-2-0-1``: both levels at 888 ps with ``make signoff``, SIGNOFF
+  OPEN on ``clears_aligned`` alone, and the ``rclk`` gate spread 0.1 ps over.
+* ``signoff-2-0-2``: the clock balance's fix for the ``rclk`` gates and the
+  tree stage's removal of needless hold cells at register-file pins, with
+  every own check passing.
+* ``handoff-2-0-1``: release 2.0's hand-off views, each opened and timed
+  within 1 ps of sign-off.
 
 Commands are given in each. Layout runs used 8 threads up to
 ``release-2`` and from ``signoff-7`` on; the trials of release 1.1 in between
