@@ -1395,24 +1395,33 @@ period: the branch buffer that feeds each lane's clock pin now stands at the
 port, and the register files' lead is set by hold at FF. Both were worked
 out in run ``top-clock-2-0`` on release 1.2's lane, which was laid out at
 0.941 ns, so the figures of that run that reach inside a lane are from the
-older lane. Figures of the release layouts come from ``signoff-2-0-1`` and
-are marked (not filled from signoff-2-0-1) until that run fills them in.
+older lane. Figures of the release layouts come from ``signoff-2-0-2``. Its
+lane is the one of ``signoff-2-0-1``, and its top was laid out again after
+two more changes of the flow: the balance counts a lane's gates in every
+round, and hold cells at register-file pins are removed again where the
+pins keep their margin without them. The figures of the release top come
+from ``make measure`` and ``make trunk-plan``, from the clock report
+(``flow/common/clock_report.tcl``) run on the routed top with its SPEF,
+one session at FF and one at SS, from ``scripts/hold_ends.py`` on the
+routed DEF, and from the tree log.
 
 The lane's 17 ``lclk`` gates and 3 ``rclk`` gates stand with their enable
-registers in one bank at the core centre (58 cells, 8.26 x 3.24 um). At the
-top the bank of ``lclkN`` (the one gate of that lane's memory logic, with
-its enable register) stands in the east column of band N below the SRAM
-row, and the banks of ``aclk`` (28 gates) and ``rclk`` (2 gates) stand in
-the north strip. A bank is fenced at half density and is at least 4 um
-wide, so that there is room beside the taps.
+registers in one bank at the core centre (62 cells in release 2.0, 8.26 x
+3.24 um). At the top the bank of ``lclkN`` (the one gate of that lane's
+memory logic, with its enable register) stands in the east column of band N
+below the SRAM row, and the banks of ``aclk`` (32 gates in release 2.0, 28
+before) and ``rclk`` (2 gates) stand in the north strip. A bank is fenced
+at half density and is at least 4 um wide, so that there is room beside
+the taps.
 
 The registers that no gate drives hang on a leaf tree of their own. Before
 the tree is built, each clock's ungated registers move to a net driven by a
 ``BUFx12f`` leaf root at the centre of that clock's bank, and the tree
 builder then treats the leaf root as one more region behind the bank. These
 are the enable registers, synchronizers and ring stages, 94 on ``lclk`` and
-74 on ``rclk`` in the lane, and 299 on ``aclk``, 66 on ``rclk`` and 17 on
-each ``lclkN`` at the top (the clock tree logs of release 1.1's layouts).
+74 on ``rclk`` in the lane, and 307 on ``aclk``, 66 on ``rclk`` and 19 on
+each ``lclkN`` at the top (the tree logs of the release layouts; release
+1.1 had 299 on ``aclk`` and 17 on each ``lclkN``).
 
 Branch to the lane pin
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1463,7 +1472,10 @@ the branch buffer in the channel:
 
 Lane 0 gains least because its pin is three trunk buffers from the port,
 and the other lanes' pins two. In the release layouts the pins are reached
-at (not filled from signoff-2-0-1) ps at SS.
+at 79.1, 74.4, 58.7 and 57.8 ps at SS and at 46.1, 42.5, 32.6 and 32.5 ps at
+FF (lanes 0 to 3), and the latest lane sink at 289.8 to 318.9 ps at SS.
+There lanes 0 and 1 have three trunk buffers ahead of the pin and lanes 2
+and 3 two.
 
 Balancing the regions
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1484,7 +1496,9 @@ gates 78.5 ps after the pin at SS, while in place the gates stand 56.0 to
 lane's latest sink is the same in both, so the gates are taken to stand
 that far ahead of the insertion of the lane's view. This distance is
 172.3 ps in the lane's own tables, which puts the lanes' gates 50.9 ps
-after the pin on ``lclk`` and 25.9 ps after it on ``rclk``.
+after the pin on ``lclk`` and 25.9 ps after it on ``rclk``. With the lane
+of release 2.0 the same rule gives 51.9 and 27.2 ps, against 77.7 and
+44.6 ps in that lane's own tables (tree log of the release top).
 
 The top's gates aim 15 ps past the lanes' gates
 (``CLOCK_PARTITION_GATE_SHIFT``). The balance runs on the placement
@@ -1495,11 +1509,20 @@ short, so the two no longer share the estimate's error. Without the shift
 the first routed layout came to 36.4 ps of gate spread on ``lclk0`` and
 36.0 ps on ``lclk3``, against 25 ps. With it the global route's estimate
 still reads ``lclk2`` at 29.9 ps at SS, so only the routed layout is judged
-against the spread. The 15 ps was measured on release 1.2's lane and is
-checked on the new lane by the release layouts. In ``top-clock-2-0`` every
-memory gate and both top ``rclk`` gates took one delay buffer ahead of the
-gate, and the top took 121 delay buffers in all. The release layouts have
-(not filled from signoff-2-0-1) at the top and (not filled from signoff-2-0-1) in the lane.
+against the spread. The 15 ps was measured on release 1.2's lane. On the
+lane of release 2.0 the routed top meets the spread with it, at 12.7 ps at
+most on ``lclkN`` and 15.5 ps on ``rclk`` at SS.
+
+A lane's clock pin stays a partition region when a delay buffer goes ahead
+of it, so the lane's gates count toward the top gates' target in every
+round. Until this was fixed, the lanes dropped out of the ``rclk`` target
+after the first round, and the top's two ring gates kept one delay buffer
+against the lanes' early gates. That layout (``signoff-2-0-1``) read
+25.1 ps of ``rclk`` spread against 25 ps. In the release top each ring gate
+took two delay buffers ahead of it and the memory gates of lanes 0 and 3
+one each, and the top has 175 delay buffers at its region roots and the
+lane 61. In ``top-clock-2-0`` every memory gate and both ring gates took
+one, and the top 121 in all.
 
 The SRAMs' ``rclk`` and ``wclk`` pins are taken off the net before the tree
 is built, since the tree builder would give the macros a tree of their own.
@@ -1532,7 +1555,8 @@ The budgets come from the requirements. A lane's clock may take 350 ps of
 insertion inside the partition and 595 ps from the block's port to any sink
 of that lane, SRAMs included, which leaves 595 - 350 = 245 ps for the top's
 trunk to the lane's clock pin. With the branch buffer at the port the top
-takes 58.6 to 88.6 ps of it at SS (``top-clock-2-0``, routed).
+takes 58.6 to 88.6 ps of it at SS (``top-clock-2-0``, routed), and 57.8 to
+79.1 ps in the release layouts.
 
 .. list-table::
    :header-rows: 1
@@ -1541,7 +1565,7 @@ takes 58.6 to 88.6 ps of it at SS (``top-clock-2-0``, routed).
      - limit
      - release 1.1 (``signoff-8``)
      - ``top-clock-2-0``, routed
-     - release 2.0 (``signoff-2-0-1``)
+     - release 2.0 (``signoff-2-0-2``)
    * - ``lclk`` insertion, lane alone
      - 350 ps
      - 250.9 ps
@@ -1561,22 +1585,22 @@ takes 58.6 to 88.6 ps of it at SS (``top-clock-2-0``, routed).
      - 595 ps
      - 320.5 to 334.3 ps
      - 291.1 to 317.0 ps
-     - at most 318.5 ps (latest lane sink)
+     - 289.8 to 318.9 ps
    * - ``lclkN`` skew across the hierarchy, per lane
      - 100 ps
      - 53.6 to 73.6 ps
      - 72.9 to 85.0 ps
-     - 71.4 to 78.3 ps
+     - 72.3 to 78.1 ps
    * - ``aclk`` insertion and skew
      - 595 ps, 100 ps
      - 310.6 ps, 35.5 ps
      - not read, 34.2 ps
-     - 324.5 ps, 43.4 ps
+     - 322.3 ps, 39.7 ps
    * - ``rclk`` insertion and skew, top and each lane
      - 595 ps, 100 ps
      - 303.8 to 316.3 ps, 27.1 ps at the top and 18.7 ps at most in a lane
      - not read, 27.2 ps at the top
-     - 319.5 ps and 24.3 ps at the top, 314.2 ps and 10.5 ps in a lane
+     - 341.9 ps and 46.7 ps at the top, 314.1 ps and 10.5 ps in a lane
    * - gate clock-pin spread, lane alone (``lclk``, ``rclk``)
      - 25 ps
      - 1.7 ps, 0.0 ps
@@ -1586,12 +1610,12 @@ takes 58.6 to 88.6 ps of it at SS (``top-clock-2-0``, routed).
      - 25 ps
      - 17.4 ps (``lclk1``), 13.1 ps at most elsewhere
      - 18.7 ps (``lclkN``), 8.6 ps (``rclk``), 2.5 ps (``aclk``)
-     - 12.4 ps at most (``lclkN``), 25.1 ps (``rclk``, over the 25 ps limit), 3.1 ps (``aclk``)
+     - 12.7 ps (``lclk1``), 15.5 ps (``rclk``), 3.1 ps (``aclk``)
    * - worst gate-enable setup and hold, both levels
      - 0
      - +449.8 ps, +180.9 ps
      - +397.3 ps, +183.1 ps
-     - not read
+     - +393.3 ps, +179.3 ps
    * - registers behind a gate
      - 85%
      - 97.7% in the lane, 90.7% at the top
@@ -1647,7 +1671,10 @@ In the routed layout of ``top-clock-2-0`` the fastest input is
 
 Over the 16 SRAMs' worst inputs the data path is 53.7 to 76.6 ps, so the
 fastest one sets the lead. The inverter at the shared write data takes
-about 15 ps at FF. The derivation up to release 1.2 counted 40 ps of data
+about 15 ps at FF. In the release layout the fastest of those inputs is the
+read address ``raddr_in[2]`` of ``u_mem0`` tap 0, launched by
+``u_mem0.read_row[2]`` with 54.1 ps of data path, so the lead needed stays
+at about 21 ps. The derivation up to release 1.2 counted 40 ps of data
 path and asked for 25 to 35 ps of lead at FF. The 15 ps kept in hand is
 what hold repair still pads at the tree stage, where it took SRAM inputs
 that met hold by up to 14 ps.
@@ -1655,12 +1682,13 @@ that met hold by up to 14 ps.
 The flow applies this rule directly. After the regions are balanced, the
 SRAM buffers of one memory gate move up that gate's tree together, a stage
 at a time, until every input of those SRAMs meets hold at FF
-(``CLOCK_HOLD_CORNER``) by 15 ps (``CLOCK_MACRO_HOLD_MARGIN``). Up to
-release 1.2 the flow aimed instead at 60 ps of lead at SS on the mean of
-the gate's registers (``CLOCK_MACRO_LEAD``). In the flow at 0.888 ns before
-the change, that gave 36 to 55 ps at SS and 0 to 16.7 ps at FF on the
-earliest launch register, and 38 hold cells stayed at register-file pins.
-Three details of the rule come from trials:
+(``CLOCK_HOLD_CORNER``) by 15 ps (``CLOCK_MACRO_HOLD_MARGIN``) or the
+buffers reach the highest tap allowed. Up to release 1.2 the flow aimed
+instead at 60 ps of lead at SS on the mean of the gate's registers
+(``CLOCK_MACRO_LEAD``). In the flow at 0.888 ns before the change, that
+gave 36 to 55 ps at SS and 0 to 16.7 ps at FF on the earliest launch
+register, and 38 hold cells stayed at register-file pins. Three details of
+the rule come from trials:
 
 * The buffers of one gate move together. Moved one SRAM at a time, the
   buffers left low kept loading the registers' tree, and lane 0's skew
@@ -1671,22 +1699,54 @@ Three details of the rule come from trials:
 * The buffers are SLVT (``BUFx12f`` SLVT gave 9 ps of lead at SS over LVT
   in the same trial).
 
-The clock tree log names the register that sets each SRAM's lead, for
-example (``top-clock-2-0``):
+The clock tree log names the register that sets each SRAM's lead, with the
+SRAM's hold at FF in the tree stage's estimate and the net its buffer taps.
+For example, in the release top:
 
 .. code-block:: text
 
-   [INFO FLW-0964] u_mem0.g_tap\[3\].u_sram.u_macro: hold 17.9 ps at fast, set by u_mem0.final_dec_q[29]$_DFF_P_/CLK with the clock 24.1 ps ahead of it; earliest register u_mem0.region_rst_n$_DFF_P_/CLK at 19.4 ps; from clock_delay_54_net
+   [INFO FLW-0964] u_mem2.g_tap\[3\].u_sram.u_macro: hold 7.0 ps at fast, set by u_mem2.final_valid_q$_DFF_P_/CLK with the clock 15.0 ps ahead of it; earliest register u_mem2.final_dec_q[49]$_DFF_P_/CLK at 14.2 ps; from clock_delay_37_net
 
-The earliest launch register is mostly ``u_memN.region_rst_n`` on the leaf
-root, whose data path is long enough that it never sets the lead. In
-``top-clock-2-0`` every SRAM ends at the highest tap allowed, where tap 3's
-write data meets hold by 17.8 to 19.5 ps in the tree stage's estimate. The
-lead must stay inside three limits:
+In the release top the SRAMs of ``u_mem1`` to ``u_mem3`` tap the output of
+the first buffer after their gate, the highest tap allowed, and those of
+``u_mem0`` one stage below it. In the tree stage's estimate they meet hold
+by 7.0 to 34.0 ps at FF, and the three below 15 ps (``u_mem1`` tap 0 and
+``u_mem2`` taps 0 and 3) are among those at the ceiling. In
+``top-clock-2-0`` every SRAM ended at the highest tap, where tap 3's write
+data met hold by 17.8 to 19.5 ps. The earliest launch register is often
+``u_memN.region_rst_n`` on the leaf root, whose data path is long enough
+that it never sets the lead, and in the release layout the worst inputs are
+mostly read addresses, launched by ``read_row``.
+
+Hold repair at the tree stage still pads some SRAM inputs that meet hold
+without the cell, because cells that it inserts for other endpoints land on
+the SRAMs' input nets. The top of ``signoff-2-0-1`` kept 28 hold cells at
+register-file pins. After each hold repair of the tree stage the flow
+therefore times every hold cell that drives register-file pins and nothing
+else, takes the cell's delay off the worst path through it at FF, and
+removes the cell where its pins keep 15 ps of hold
+(``CLOCK_MACRO_HOLD_MARGIN``) without it. A cell that stays is logged with
+the hold that its pins would have without it, and the FLW-0964 line of its
+SRAM shows whether the lead can still grow:
+
+.. code-block:: text
+
+   [INFO FLW-0967] hold20731 kept: u_mem2.g_tap[3].u_sram.u_macro/wdata_in[50] meets hold by -1.7 ps at fast without it
+   [INFO FLW-0968] 5 hold cells at register-file pins removed, which met hold by 15 ps without them
+
+In the release top the first hold repair left 27 cells that drive
+register-file pins alone, of which 23 were removed, and the second left 10,
+of which 5 were removed. The 5 that stay are on three read addresses of ``u_mem1`` tap 0,
+one of ``u_mem2`` tap 0 and the write data bit 50 of ``u_mem2`` tap 3.
+Without them these pins would meet hold by -1.7 to 1.9 ps at FF, and their
+SRAMs already stand at the highest tap.
+
+The lead must stay inside three limits:
 
 * Skew across the hierarchy per lane is at most 100 ps at SS with the SRAM
   pins counted, and the SRAMs are each lane's earliest sinks.
-  ``top-clock-2-0`` reads 72.9 to 85.0 ps.
+  ``top-clock-2-0`` reads 72.9 to 85.0 ps, and the release layouts 72.3 to
+  78.1 ps.
 * Insertion from the block's port is at most 595 ps. An earlier SRAM never
   raises it.
 * The read path from the register file into the lane's ``mem_rdata`` port
@@ -1701,38 +1761,40 @@ lead must stay inside three limits:
    * - figure
      - lead at SS on the mean (flow before the change, global route)
      - ``top-clock-2-0``, routed
-     - release 2.0 (``signoff-2-0-1``)
+     - release 2.0 (``signoff-2-0-2``)
    * - lead on the earliest launch register
      - 0.0 to 16.7 ps
      - 12.5 to 18.1 ps
-     - (not filled from signoff-2-0-1)
+     - 12.2 to 20.6 ps
    * - lead on the register of the worst input
      - 7.6 to 21.2 ps
      - 22.4 to 27.4 ps
-     - (not filled from signoff-2-0-1)
+     - 14.0 to 26.6 ps
    * - worst input hold, with the hold cells in place
      - 11.4 to 38.4 ps
      - 17.1 to 42.9 ps
-     - (not filled from signoff-2-0-1)
+     - 15.8 to 31.4 ps
    * - hold cells at register-file pins, all hold cells
      - 38, 446
      - 0, 426
-     - (not filled from signoff-2-0-1)
+     - 5, 531
    * - worst setup at SS, SRAM inputs
      - +390.9 ps
      - +332.6 ps
-     - (not filled from signoff-2-0-1)
+     - +361.7 ps
    * - worst setup at SS, read path into the lane's ``mem_rdata``
      - +384.9 ps
      - +409.5 ps
-     - (not filled from signoff-2-0-1)
+     - +404.5 ps
 
-The read path is timed at the top against the lane view's setup at
-``mem_rdata``, which holds the lane's input path to its port register. In
-release 1.1 (``signoff-8``) the lead at FF was not measured, the lead at SS
-was 45.7 to 61.8 ps, and 7 hold cells ended at register-file inputs. The
-hold cells are counted by the pins that their chains end at
-(``scripts/hold_ends.py``).
+The release column comes from the clock report on the routed top with its
+SPEF, at FF and, for the two setup rows, at SS, and the hold cells from
+``scripts/hold_ends.py`` on the routed DEF. The read path is timed at the
+top against the lane view's setup at ``mem_rdata``, which holds the lane's
+input path to its port register. In release 1.1 (``signoff-8``) the lead at
+FF was not measured, the lead at SS was 45.7 to 61.8 ps, and 7 hold cells
+ended at register-file inputs. The hold cells are counted by the pins that
+their chains end at.
 
 The register file's model has a typical view only (design review T4), so
 its 50 ps hold, the data path and the lead derived here are estimates. The
