@@ -9,10 +9,14 @@ Release 2.0 is the 1.125 GHz speed grade, for lanes of 56.25 Gb/s. The lane
 clocks run at 0.888 ns instead of 0.941 ns, while ``aclk`` (2.0 ns),
 ``rclk`` (10 ns) and scan shift (10 ns) keep their periods and every port
 budget keeps its value in ps. Both levels are laid out again from the
-sources, with ECO 1 folded in. The layouts of ``signoff-2-0-1`` end
-SIGNOFF OPEN at both levels, on the locked testbench's ``clears_aligned``
-run (README), so release 2.0 has no tag and no clean-checkout record yet,
-and the figures marked as not filled below were not read in this pass.
+sources, with ECO 1 folded in. The release layouts are those of
+``signoff-2-0-2``: the lane of ``signoff-2-0-1`` and a top laid out again
+after two fixes to the flow, because the top of ``signoff-2-0-1`` missed
+the ``rclk`` gate spread by 0.1 ps. Both levels end SIGNOFF OPEN, on the
+locked testbench's ``clears_aligned`` run and the checks that rest on it
+(What is open), so release 2.0 has no tag and no clean-checkout record yet.
+Every layout check passes at both levels, and the figures below come from
+that run.
 
 Changes since 1.2
 -----------------
@@ -27,7 +31,7 @@ Changes since 1.2
   goals (commit 82e260e). Timed at 888 ps before any change, release 1.2's
   lane missed setup at SS by 16.7 ps on 14 endpoints (``period-888-1``).
 * The lane's outline is held at release 1.2's core, 132.516 x 66.960 um
-  (die 134.676 x 69.120 um), so the grade is a drop-in. The netlist
+  (die 134.676 x 69.120 um), so the top's floorplan stays. The netlist
   synthesized at 888 ps starts at 52.1% of that core, and the stock repair
   closes the lane with the RTL as it was, at +24.9 ps of setup at SS and
   8.6% SLVT (``lane-888-1``).
@@ -48,17 +52,30 @@ Changes since 1.2
 * At the top, the branch buffer that feeds each lane's ``lclkN`` pin stands
   in the west gap at the port, and the lane pins are reached 27 to 52 ps
   earlier at SS. The top's gates aim at the lanes' gates as they stand in
-  place, 50.9 ps after the pin on ``lclk`` and 25.9 ps on ``rclk``, and
-  15 ps past them for what routing takes off the trunk to each bank
-  (``CLOCK_PARTITION_GATE_SHIFT``). Design review T5, ``top-clock-2-0``.
+  place, 50.9 ps after the pin on ``lclk`` and 25.9 ps on ``rclk`` (51.9
+  and 27.2 ps with the release lane), and 15 ps past them for what routing
+  takes off the trunk to each bank (``CLOCK_PARTITION_GATE_SHIFT``). Design
+  review T5, ``top-clock-2-0``.
+* The clock balance keeps a lane's clock pin as a partition region after a
+  delay buffer goes ahead of it, so the lane's gates count toward the top
+  gates' target in every round (commit 774a467). Before, the lanes dropped
+  out of the ``rclk`` target after the first round, and ``signoff-2-0-1``
+  read 25.1 ps of ``rclk`` gate spread against 25 ps. The release top puts
+  two delay buffers ahead of each ring gate, and the spread is 15.5 ps.
 * The register files' lead is set by hold at FF against the registers that
   launch into them, with 15 ps kept (``CLOCK_MACRO_HOLD_MARGIN`` at
   ``CLOCK_HOLD_CORNER`` fast), in place of 60 ps at SS on the mean of the
-  gate's registers (``CLOCK_MACRO_LEAD``). No hold cell stays at a
-  register-file pin. Design review T3, ``top-clock-2-0``.
+  gate's registers (``CLOCK_MACRO_LEAD``). Design review T3,
+  ``top-clock-2-0``.
+* After each hold repair at the tree stage, the flow removes the hold cells
+  that drive register-file pins alone where those pins keep 15 ps of hold
+  at FF without them, and logs the others (commit 5623f0a). The release
+  top keeps 5 such cells, against 28 in ``signoff-2-0-1``, and all 5 sit at
+  SRAMs whose lead already stands at the highest tap allowed.
 * The route hook reroutes the nets of routing violations up to five rounds.
   In ``top-clock-2-0`` three rounds left 12 violations at SRAM pins and a
-  fourth cleared them (commit 8941b06).
+  fourth cleared them (commit 8941b06). In the release top the first round
+  cleared the 22 that detailed routing left.
 * The top's slew repair aims 10% inside Liberty's limits
   (``SLEW_MARGIN``), because the first top at 888 ps left one scan-enable
   branch at 333 ps against 320 ps at SS (``lane-888-1``).
@@ -71,12 +88,17 @@ Changes since 1.2
 What stays
 ----------
 
-The lane's outline and the top's floorplan, every pin and port with its
-layer and place, the fixed latencies (six cycles west to east, ``Mt`` and
+The lane's outline and the top's floorplan, every port and the edge and
+band of its pin, the fixed latencies (six cycles west to east, ``Mt`` and
 ``Mf``), the register map and the port budgets in ps are those of release
-1.2. Because the budgets stay in ps, the lane keeps 53 ps less of each port
-path, as the specification's section Lane boundary budgets gives. The
-hand-off views have the same files and formats.
+1.2. The pins' places are not. The layout placed them again within their
+edges and bands, so many of them moved and some changed layer, while the
+final decisions kept theirs. ``lclk3`` moved by 14 um, ``lrst0_n`` by
+23 um and the ring outputs by 22 to 29 um. The integration notes' section
+Pins gives the release positions. Because the budgets stay in ps, the lane
+keeps 53 ps less of each port path, as the specification's section Lane
+boundary budgets gives. The hand-off views have the same files and
+formats.
 
 The main figures of the two releases, from ``make signoff`` and ``make
 measure``:
@@ -86,28 +108,33 @@ measure``:
 
    * - figure
      - 1.2 (``eco1-signoff-1``)
-     - 2.0 (``signoff-2-0-1``)
+     - 2.0 (``signoff-2-0-2``)
    * - lane setup at SS and hold at FF (sign-off)
      - +36.3, +4.1 ps at 941 ps
-     - (not filled from signoff-2-0-1)
+     - +29.5, +3.6 ps at 888 ps
    * - top setup at SS and hold at FF (sign-off)
      - +67.1, +3.6 ps at 941 ps
-     - (not filled from signoff-2-0-1)
+     - +24.4, +3.5 ps at 888 ps
    * - flat timing, setup at SS and hold at FF
      - +32.0, +4.8 ps at 941 ps
-     - (not filled from signoff-2-0-1)
+     - +24.5, +3.5 ps at 888 ps
    * - power at TT as sign-off gives it, top, and one lane
      - 83.7 mW, 6.64 mW
-     - (not filled from signoff-2-0-1)
+     - 85.3 mW, 6.91 mW
    * - ``lclkN`` skew per lane with the SRAM pins, latest lane sink
      - 53.8 to 73.6 ps, 334.5 ps
-     - (not filled from signoff-2-0-1)
+     - 72.3 to 78.1 ps, 318.9 ps
    * - worst gate spread
      - 17.4 ps (``lclk1``)
-     - (not filled from signoff-2-0-1)
+     - 15.5 ps (``rclk``)
    * - hold cells at register-file pins
      - 7 (``signoff-8``)
-     - (not filled from signoff-2-0-1)
+     - 5
+
+The 15 ps gate shift was measured with release 1.2's lane and holds on the
+release lane. Every domain's gate spread stays within 25 ps at SS and FF
+(15.5 ps at most), and the release top routed clean within the route hook,
+with no round run by hand.
 
 What is open
 ------------
@@ -128,10 +155,6 @@ What is open
 * The register file has a typical view only (design review T4), so its
   paths, the lead derived from its 50 ps hold, its power and the IR drop
   are estimates, and the read path's margin rests on the 10% derate (G6).
-* The 15 ps gate shift was measured with release 1.2's lane, and
-  ``top-clock-2-0`` needed a reroute round by hand. Whether the release
-  top met the gate spread and routed clean within the hook is
-  (not filled from signoff-2-0-1).
 
 Hand-off items
 --------------
@@ -141,7 +164,10 @@ handoff`` writes the views to ``build/handoff/rce_lane`` and
 ``build/handoff/osorno_rce`` with a ``SHA256SUMS`` list, and ``make
 handoff-open`` opens each one as its user would and times it against the
 level's sign-off report. Both levels' views are those of the release
-layouts of ``signoff-2-0-1``. The last column is filled in from that run.
+layouts of ``signoff-2-0-2``. After that run ``make handoff`` wrote them and
+``make handoff-open`` opened each one and read sign-off's setup and hold in
+every mode and corner within 0.2 ps. The last column gives each item's
+state for release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -153,32 +179,32 @@ layouts of ``signoff-2-0-1``. The last column is filled in from that run.
    * - GDS of both levels (the top's with the lanes merged in)
      - ``LEVEL.gds``
      - ``make handoff``
-     - (not filled from signoff-2-0-1)
+     - built from ``signoff-2-0-2`` and opened
    * - abstract LEF
      - ``LEVEL.lef``
      - ``make handoff``
-     - (not filled from signoff-2-0-1)
+     - opened with the Liberty, 2,101 pins at the top and 792 in the lane
    * - Liberty at SS, TT and FF
      - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - ``make handoff``
-     - (not filled from signoff-2-0-1)
+     - opened with the LEF at each corner
    * - routed netlists
      - ``LEVEL.v``
      - ``make handoff``
-     - (not filled from signoff-2-0-1)
+     - timed with the SPEF and SDC
    * - SPEF at SS, TT and FF, the same extraction as sign-off's
      - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
      - ``make handoff``
-     - (not filled from signoff-2-0-1)
+     - timed within 0.2 ps of sign-off
    * - SDC for the func and shift modes at SS, TT and FF, with sign-off's
        port budgets written as numbers
      - ``LEVEL_func_slow.sdc`` to ``LEVEL_shift_fast.sdc``
      - ``make handoff``
-     - (not filled from signoff-2-0-1)
+     - timed within 0.2 ps of sign-off
    * - DEF
      - ``LEVEL.def``
      - ``make handoff``
-     - (not filled from signoff-2-0-1)
+     - opened
    * - constraints as written, by clock and interface
      - ``constraints/rce_lane.sdc``, ``constraints/osorno_rce.sdc``
      - (sources)
@@ -186,11 +212,11 @@ layouts of ``signoff-2-0-1``. The last column is filled in from that run.
    * - trunk plan: gate locations and measured arrivals per domain
      - ``doc/trunk_plan.rst`` with ``doc/trunk_plan/``
      - ``make trunk-plan``
-     - (not filled from signoff-2-0-1)
+     - tables from ``signoff-2-0-2``
    * - specification with the floorplan and clock plan
      - ``doc/specification.rst``
      - (source)
-     - figures marked (not filled from signoff-2-0-1)
+     - figures from ``signoff-2-0-2``
    * - interface and register map
      - ``doc/interface.rst``
      - (source)
@@ -198,15 +224,16 @@ layouts of ``signoff-2-0-1``. The last column is filled in from that run.
    * - integration notes
      - ``doc/integration.rst``
      - (source); its tables come from ``make flat-timing`` and ``make pins``
-     - (not filled from signoff-2-0-1)
+     - tables from ``signoff-2-0-2``
    * - sign-off configurations and records
      - ``signoff/``, ``runs/``
      - ``make signoff SIGNOFF_FLAGS=--release``
-     - (not filled from signoff-2-0-1)
+     - SIGNOFF OPEN at both levels in ``signoff-2-0-2``, which ran
+       without ``--release``
    * - layout picture
      - ``doc/images/osorno_rce.png``
      - ``make picture``
-     - (not filled from signoff-2-0-1)
+     - the top of ``signoff-2-0-1``, not drawn again
 
 Release 1.2
 ===========
