@@ -92,13 +92,13 @@ The lane's outline and the top's floorplan, every port and the edge and
 band of its pin, the fixed latencies (six cycles west to east, ``Mt`` and
 ``Mf``), the register map and the port budgets in ps are those of release
 1.2. The pins' places are not. The layout placed them again within their
-edges and bands, so many of them moved and some changed layer, while the
-final decisions kept theirs. ``lclk3`` moved by 14 um, ``lrst0_n`` by
-23 um and the ring outputs by 22 to 29 um. The integration notes' section
-Pins gives the release positions. Because the budgets stay in ps, the lane
-keeps 53 ps less of each port path, as the specification's section Lane
-boundary budgets gives. The hand-off views have the same files and
-formats.
+edges and bands, so many of them moved and some changed layer. Only the
+final decisions and ``scan_in`` span the same positions on the same layers.
+``lclk3`` moved by 14 um, ``lrst0_n`` by 23 um and the ring outputs by 22
+to 29 um. The integration notes' section Pins gives the release positions.
+Because the budgets stay in ps, the lane keeps 53 ps less of each port
+path, as the specification's section Lane boundary budgets gives. The
+hand-off views have the same files and formats.
 
 The main figures of the two releases, from ``make signoff`` and ``make
 measure``:
