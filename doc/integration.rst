@@ -201,10 +201,10 @@ The other hold classes lie inside the block and ask nothing of the
 neighbors. In the flat timing of ``signoff-2-0-2`` at FF they are the SRAM
 inputs (+15.8 ps, on the register file's typical view, with each SRAM
 clocked ahead of its launch registers as the specification's clock plan
-derives), the scan links and the lanes' read offsets into the top's
-address registers (+29.3 ps). The worst flat hold path of the block,
-+3.5 ps, is a scan link in the engine (``u_engine.u_mantissa_copy``), and
-the scan links inside each lane follow at +3.6 ps.
+derives), the scan links (+3.5 ps, in the engine) and the lanes' read
+offsets into the top's address registers (+29.3 ps). That scan link, from
+``u_engine.u_mantissa_copy[57]``, is the worst flat hold path of the block,
+and the scan links inside each lane follow at +3.6 ps.
 Resets and clock crossings carry a delay bound of one lane period (888 ps)
 and no hold check, since each passes a two-stage synchronizer or is held
 behind one.
