@@ -221,10 +221,9 @@ a lane is given, lanes 0 to 3 follow in that order.
 The layout of release 2.0 placed the pins anew within their edges and
 bands, so most positions and some layers differ from release 1.2's. Only
 the final decisions and ``scan_in`` span the same positions on the same
-layers as before. ``lclk3`` moved from y 28.0 to
-42.1 um, ``lrst0_n`` from 261.5 to 238.7 um and the ring outputs from x 63.3
-to 67.8 um to 85.7 to 96.9 um, and ``rclk`` and ``aclk`` swapped their
-layers.
+layers as before. ``lclk3`` moved from y 28.0 to 42.1 um, ``lrst0_n`` from
+261.5 to 238.7 um and the ring outputs from x 63.3 to 67.8 um to 85.7 to
+96.9 um, and ``rclk`` and ``aclk`` swapped their layers.
 
 .. list-table::
    :header-rows: 1
