@@ -389,6 +389,19 @@ flat-timing: $(FLAT_SUMMARIES)
 pins:
 	python3 scripts/lef_pins.py $(TOP_BUILD)/abstract/osorno_rce.lef > $(TOP_BUILD)/abstract/pins.rst
 
+# The top keeps release 1.2's pins (layer and shape of each), so that a speed
+# grade drops in where that release stood.
+TOP_PIN_TABLE := flow/osorno_rce/pins_release_1_2.tsv
+.PHONY: pins-check pins-check-bad
+pins-check:
+	python3 scripts/pin_table.py $(TOP_BUILD)/final.def --compare $(TOP_PIN_TABLE)
+
+pins-check-bad:
+	mkdir -p $(TOP_BUILD)/bad
+	awk -F '\t' -v OFS='\t' '$$1 == "lclk3" { $$4 += 1000; $$6 += 1000 } { print }' $(TOP_PIN_TABLE) > $(TOP_BUILD)/bad/pins_moved.tsv
+	! python3 scripts/pin_table.py $(TOP_BUILD)/final.def --compare $(TOP_BUILD)/bad/pins_moved.tsv
+	@echo "the pin check rejected a table with lclk3 1 um away, as it must"
+
 # trunk plan: each domain's trunk, gates and arrivals at SS and FF, as the
 # tables of doc/trunk_plan.rst
 # The databases are named by their real paths, which no layout rule names, so
@@ -579,7 +592,8 @@ signoff:
 	  signoff run signoff/$$name.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) -k measure check-scripts-bad scan-flush reset-check scan-flush-bad reset-check-bad \
-	  equivalence-top equivalence-top-bad schedule-model schedule-model-bad gating-check gating-check-bad || status=1; \
+	  equivalence-top equivalence-top-bad schedule-model schedule-model-bad gating-check gating-check-bad \
+	  pins-check pins-check-bad || status=1; \
 	exit $$status
 
 # runs/signoff.csv from the levels' last whole sign-off runs, which the

@@ -26,6 +26,8 @@ export PIN_LAYERS_H       = M4 M6
 export PIN_LAYERS_V       = M5 M7
 export IO_PLACER_H        = $(PIN_LAYERS_H)
 export IO_PLACER_V        = $(PIN_LAYERS_V)
+# release 1.2's pins (release 1.1's routed top), written by scripts/pin_table.py
+export TOP_PIN_TABLE      = $(FLOW_DIR)/osorno_rce/pins_release_1_2.tsv
 export SCAN_ENABLE_PORT   = scan_en
 export SCAN_CHAINS        = lclk0:0 lclk1:1 lclk2:2 lclk3:3 aclk:4,5 rclk:6
 # lockup latch where a chain steps into a region clocked over 5 ps later

@@ -55,4 +55,41 @@ if {[llength $missing] > 0} {
   utl::error FLW 941 "ports without a side: $missing"
 }
 
-place_pins -hor_layers $::env(PIN_LAYERS_H) -ver_layers $::env(PIN_LAYERS_V) -corner_avoidance 2.0
+# A speed grade is a drop-in for the release it follows, so the pins are put
+# back where that release has them. place_pins alone would move them with
+# every change of the netlist.
+if {[info exists ::env(TOP_PIN_TABLE)] && $::env(TOP_PIN_TABLE) ne ""} {
+  set tech [[ord::get_db] getTech]
+  set table [open $::env(TOP_PIN_TABLE)]
+  set placed {}
+  while {[gets $table line] >= 0} {
+    if {[string match "#*" $line] || [string match "pin\t*" $line]} {
+      continue
+    }
+    lassign [split $line \t] name layer x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      utl::error FLW 942 "$name of the pin table is no port of the top"
+    }
+    foreach old [$bterm getBPins] {
+      odb::dbBPin_destroy $old
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus FIRM
+    lappend placed $name
+  }
+  close $table
+  set unplaced {}
+  foreach port [get_ports *] {
+    if {[lsearch -exact $placed [get_name $port]] < 0} {
+      lappend unplaced [get_name $port]
+    }
+  }
+  if {[llength $unplaced] > 0} {
+    utl::error FLW 943 "ports missing from the pin table: $unplaced"
+  }
+  utl::info FLW 944 "[llength $placed] pins placed from [file tail $::env(TOP_PIN_TABLE)]"
+} else {
+  place_pins -hor_layers $::env(PIN_LAYERS_H) -ver_layers $::env(PIN_LAYERS_V) -corner_avoidance 2.0
+}
