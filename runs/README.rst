@@ -542,6 +542,9 @@ Release 2.0, the 1.125 GHz grade:
   every own check passing.
 * ``handoff-2-0-1``: release 2.0's hand-off views, each opened and timed
   within 1 ps of sign-off.
+* ``signoff-2-0-3``: the top's pins put back where release 1.2 has them,
+  with their check, and both levels laid out and signed off again.
+* ``handoff-2-0-2``: the hand-off views of those layouts.
 
 Commands are given in each. Layout runs used 8 threads up to
 ``release-2`` and from ``signoff-7`` on; the trials of release 1.1 in between
