@@ -1143,7 +1143,11 @@ Pins
 
 Pins sit on the edge that faces their neighbor. The lane's pins are placed
 by ``flow/rce_lane/pins.tcl`` and the top's by ``flow/osorno_rce/pins.tcl``,
-which keeps each lane's ports in that lane's band. Pins on the west and
+which keeps each lane's ports in that lane's band. From release 2.0 the
+top's hook then puts every pin exactly where release 1.2 has it, layer and
+shape, from ``flow/osorno_rce/pins_release_1_2.tsv``, so that the speed
+grade is a drop-in, and ``make pins-check`` compares the routed top with
+that table. Pins on the west and
 east edges use the horizontal layers M4 and M6, and pins on the north edge
 the vertical ones (M5 in the lane, M5 and M7 at the top). The counts below
 were taken from the LEF views (``build/*/abstract/*.lef``) of the release
@@ -1395,11 +1399,12 @@ period: the branch buffer that feeds each lane's clock pin now stands at the
 port, and the register files' lead is set by hold at FF. Both were worked
 out in run ``top-clock-2-0`` on release 1.2's lane, which was laid out at
 0.941 ns, so the figures of that run that reach inside a lane are from the
-older lane. Figures of the release layouts come from ``signoff-2-0-2``. Its
-lane is the one of ``signoff-2-0-1``, and its top was laid out again after
-two more changes of the flow: the balance counts a lane's gates in every
-round, and hold cells at register-file pins are removed again where the
-pins keep their margin without them. The figures of the release top come
+older lane. Figures of the release layouts come from ``signoff-2-0-3``. Its
+lane is the one of ``signoff-2-0-1``. Its top has two more changes of the
+flow, which first ran in ``signoff-2-0-2``: the balance counts a lane's
+gates in every round, and hold cells at register-file pins are removed
+again where the pins keep their margin without them. It was then laid out
+once more with every pin where release 1.2 has it. The figures of the release top come
 from ``make measure`` and ``make trunk-plan``, from the clock report
 (``flow/common/clock_report.tcl``) run on the routed top with its SPEF,
 one session at FF and one at SS, from ``scripts/hold_ends.py`` on the
@@ -1472,8 +1477,8 @@ the branch buffer in the channel:
 
 Lane 0 gains least because its pin is three trunk buffers from the port,
 and the other lanes' pins two. In the release layouts the pins are reached
-at 79.1, 74.4, 58.7 and 57.8 ps at SS and at 46.1, 42.5, 32.6 and 32.5 ps at
-FF (lanes 0 to 3), and the latest lane sink at 289.8 to 318.9 ps at SS.
+at 81.0, 77.3, 60.6 and 62.7 ps at SS and at 47.1, 44.3, 33.9 and 36.0 ps at
+FF (lanes 0 to 3), and the latest lane sink at 292.7 to 312.8 ps at SS.
 There lanes 0 and 1 have three trunk buffers ahead of the pin and lanes 2
 and 3 two.
 
@@ -1510,18 +1515,19 @@ the first routed layout came to 36.4 ps of gate spread on ``lclk0`` and
 36.0 ps on ``lclk3``, against 25 ps. With it the global route's estimate
 still reads ``lclk2`` at 29.9 ps at SS, so only the routed layout is judged
 against the spread. The 15 ps was measured on release 1.2's lane. On the
-lane of release 2.0 the routed top meets the spread with it, at 12.7 ps at
-most on ``lclkN`` and 15.5 ps on ``rclk`` at SS.
+lane of release 2.0 the routed top meets the spread with it, at 11.9 ps at
+most on ``lclkN`` and 16.3 ps on ``rclk`` at SS.
 
 A lane's clock pin stays a partition region when a delay buffer goes ahead
 of it, so the lane's gates count toward the top gates' target in every
 round. Until this was fixed, the lanes dropped out of the ``rclk`` target
 after the first round, and the top's two ring gates kept one delay buffer
 against the lanes' early gates. That layout (``signoff-2-0-1``) read
-25.1 ps of ``rclk`` spread against 25 ps. In the release top each ring gate
-took two delay buffers ahead of it and the memory gates of lanes 0 and 3
-one each, and the top has 175 delay buffers at its region roots and the
-lane 61. In ``top-clock-2-0`` every memory gate and both ring gates took
+25.1 ps of ``rclk`` spread against 25 ps. With the fix each ring gate took
+two delay buffers ahead of it, and the spread came to 15.5 ps
+(``signoff-2-0-2``). In the release top each ring gate again took two and
+each memory gate one, and the top has 161 delay buffers at its region
+roots and the lane 61. In ``top-clock-2-0`` every memory gate and both ring gates took
 one, and the top 121 in all.
 
 The SRAMs' ``rclk`` and ``wclk`` pins are taken off the net before the tree
@@ -1555,8 +1561,8 @@ The budgets come from the requirements. A lane's clock may take 350 ps of
 insertion inside the partition and 595 ps from the block's port to any sink
 of that lane, SRAMs included, which leaves 595 - 350 = 245 ps for the top's
 trunk to the lane's clock pin. With the branch buffer at the port the top
-takes 58.6 to 88.6 ps of it at SS (``top-clock-2-0``, routed), and 57.8 to
-79.1 ps in the release layouts.
+takes 58.6 to 88.6 ps of it at SS (``top-clock-2-0``, routed), and 60.6 to
+81.0 ps in the release layouts.
 
 .. list-table::
    :header-rows: 1
@@ -1565,7 +1571,7 @@ takes 58.6 to 88.6 ps of it at SS (``top-clock-2-0``, routed), and 57.8 to
      - limit
      - release 1.1 (``signoff-8``)
      - ``top-clock-2-0``, routed
-     - release 2.0 (``signoff-2-0-2``)
+     - release 2.0 (``signoff-2-0-3``)
    * - ``lclk`` insertion, lane alone
      - 350 ps
      - 250.9 ps
@@ -1585,22 +1591,22 @@ takes 58.6 to 88.6 ps of it at SS (``top-clock-2-0``, routed), and 57.8 to
      - 595 ps
      - 320.5 to 334.3 ps
      - 291.1 to 317.0 ps
-     - 289.8 to 318.9 ps
+     - 292.7 to 312.8 ps
    * - ``lclkN`` skew across the hierarchy, per lane
      - 100 ps
      - 53.6 to 73.6 ps
      - 72.9 to 85.0 ps
-     - 72.3 to 78.1 ps
+     - 70.5 to 79.4 ps
    * - ``aclk`` insertion and skew
      - 595 ps, 100 ps
      - 310.6 ps, 35.5 ps
      - not read, 34.2 ps
-     - 322.3 ps, 39.7 ps
+     - 307.9 ps, 29.4 ps
    * - ``rclk`` insertion and skew, top and each lane
      - 595 ps, 100 ps
      - 303.8 to 316.3 ps, 27.1 ps at the top and 18.7 ps at most in a lane
      - not read, 27.2 ps at the top
-     - 341.9 ps and 46.7 ps at the top, 314.1 ps and 10.5 ps in a lane
+     - 315.5 ps and 35.5 ps at the top, 294.3 ps and 10.5 ps in a lane
    * - gate clock-pin spread, lane alone (``lclk``, ``rclk``)
      - 25 ps
      - 1.7 ps, 0.0 ps
@@ -1610,12 +1616,12 @@ takes 58.6 to 88.6 ps of it at SS (``top-clock-2-0``, routed), and 57.8 to
      - 25 ps
      - 17.4 ps (``lclk1``), 13.1 ps at most elsewhere
      - 18.7 ps (``lclkN``), 8.6 ps (``rclk``), 2.5 ps (``aclk``)
-     - 12.7 ps (``lclk1``), 15.5 ps (``rclk``), 3.1 ps (``aclk``)
+     - 11.9 ps (``lclk3``), 16.3 ps (``rclk``), 2.1 ps (``aclk``)
    * - worst gate-enable setup and hold, both levels
      - 0
      - +449.8 ps, +180.9 ps
      - +397.3 ps, +183.1 ps
-     - +393.3 ps, +179.3 ps
+     - +420.0 ps, +192.4 ps
    * - registers behind a gate
      - 85%
      - 97.7% in the lane, 90.7% at the top
@@ -1672,9 +1678,9 @@ In the routed layout of ``top-clock-2-0`` the fastest input is
 Over the 16 SRAMs' worst inputs the data path is 53.7 to 76.6 ps, so the
 fastest one sets the lead. The inverter at the shared write data takes
 about 15 ps at FF. In the release layout the fastest of those inputs is the
-read address ``raddr_in[2]`` of ``u_mem0`` tap 0, launched by
-``u_mem0.read_row[2]`` with 54.1 ps of data path, so the lead needed stays
-at about 21 ps. The derivation up to release 1.2 counted 40 ps of data
+write data ``wdata_in[33]`` of ``u_mem0`` tap 3, launched by
+``u_mem0.final_dec_q[33]`` with 53.5 ps of data path, so the lead needed
+stays at about 21 ps. The derivation up to release 1.2 counted 40 ps of data
 path and asked for 25 to 35 ps of lead at FF. The 15 ps kept in hand is
 what hold repair still pads at the tree stage, where it took SRAM inputs
 that met hold by up to 14 ps.
@@ -1705,13 +1711,13 @@ For example, in the release top:
 
 .. code-block:: text
 
-   [INFO FLW-0964] u_mem2.g_tap\[3\].u_sram.u_macro: hold 7.0 ps at fast, set by u_mem2.final_valid_q$_DFF_P_/CLK with the clock 15.0 ps ahead of it; earliest register u_mem2.final_dec_q[49]$_DFF_P_/CLK at 14.2 ps; from clock_delay_37_net
+   [INFO FLW-0964] u_mem2.g_tap\[3\].u_sram.u_macro: hold 14.8 ps at fast, set by u_mem2.final_valid_q$_DFF_P_/CLK with the clock 23.2 ps ahead of it; earliest register u_mem2.region_rst_n$_DFF_P_/CLK at 8.4 ps; from clock_delay_78_net
 
-In the release top the SRAMs of ``u_mem1`` to ``u_mem3`` tap the output of
+In the release top the SRAMs of ``u_mem0`` to ``u_mem2`` tap the output of
 the first buffer after their gate, the highest tap allowed, and those of
-``u_mem0`` one stage below it. In the tree stage's estimate they meet hold
-by 7.0 to 34.0 ps at FF, and the three below 15 ps (``u_mem1`` tap 0 and
-``u_mem2`` taps 0 and 3) are among those at the ceiling. In
+``u_mem3`` one stage below it. In the tree stage's estimate they meet hold
+by 14.8 to 43.9 ps at FF, and the one below 15 ps (``u_mem2`` tap 3) is at
+the ceiling. In
 ``top-clock-2-0`` every SRAM ended at the highest tap, where tap 3's write
 data met hold by 17.8 to 19.5 ps. The earliest launch register is often
 ``u_memN.region_rst_n`` on the leaf root, whose data path is long enough
@@ -1734,19 +1740,22 @@ SRAM shows whether the lead can still grow:
    [INFO FLW-0967] hold20731 kept: u_mem2.g_tap[3].u_sram.u_macro/wdata_in[50] meets hold by -1.7 ps at fast without it
    [INFO FLW-0968] 5 hold cells at register-file pins removed, which met hold by 15 ps without them
 
-In the release top the first hold repair left 27 cells that drive
-register-file pins alone, of which 23 were removed, and the second left 10,
-of which 5 were removed. The 5 that stay are on three read addresses of ``u_mem1`` tap 0,
-one of ``u_mem2`` tap 0 and the write data bit 50 of ``u_mem2`` tap 3.
-Without them these pins would meet hold by -1.7 to 1.9 ps at FF, and their
-SRAMs already stand at the highest tap.
+These lines are from ``signoff-2-0-2``, the first top with the removal.
+There the first hold repair left 27 cells that drive register-file pins
+alone, of which 23 were removed, and the second left 10, of which 5 were
+removed. The 5 that stayed were on three read addresses of ``u_mem1``
+tap 0, one of ``u_mem2`` tap 0 and the write data bit 50 of ``u_mem2``
+tap 3. Without them these pins would have met hold by -1.7 to 1.9 ps at
+FF, and their SRAMs already stood at the highest tap. In the release top
+neither hold repair put a cell on register-file pins alone, so both checks
+removed none and no hold cell ends at a register-file pin.
 
 The lead must stay inside three limits:
 
 * Skew across the hierarchy per lane is at most 100 ps at SS with the SRAM
   pins counted, and the SRAMs are each lane's earliest sinks.
-  ``top-clock-2-0`` reads 72.9 to 85.0 ps, and the release layouts 72.3 to
-  78.1 ps.
+  ``top-clock-2-0`` reads 72.9 to 85.0 ps, and the release layouts 70.5 to
+  79.4 ps.
 * Insertion from the block's port is at most 595 ps. An earlier SRAM never
   raises it.
 * The read path from the register file into the lane's ``mem_rdata`` port
@@ -1761,31 +1770,31 @@ The lead must stay inside three limits:
    * - figure
      - lead at SS on the mean (flow before the change, global route)
      - ``top-clock-2-0``, routed
-     - release 2.0 (``signoff-2-0-2``)
+     - release 2.0 (``signoff-2-0-3``)
    * - lead on the earliest launch register
      - 0.0 to 16.7 ps
      - 12.5 to 18.1 ps
-     - 12.2 to 20.6 ps
+     - 7.8 to 19.1 ps
    * - lead on the register of the worst input
      - 7.6 to 21.2 ps
      - 22.4 to 27.4 ps
-     - 14.0 to 26.6 ps
+     - 22.7 to 28.1 ps
    * - worst input hold, with the hold cells in place
      - 11.4 to 38.4 ps
      - 17.1 to 42.9 ps
-     - 15.8 to 31.4 ps
+     - 17.8 to 40.6 ps
    * - hold cells at register-file pins, all hold cells
      - 38, 446
      - 0, 426
-     - 5, 531
+     - 0, 583
    * - worst setup at SS, SRAM inputs
      - +390.9 ps
      - +332.6 ps
-     - +361.7 ps
+     - +372.7 ps
    * - worst setup at SS, read path into the lane's ``mem_rdata``
      - +384.9 ps
      - +409.5 ps
-     - +404.5 ps
+     - +411.3 ps
 
 The release column comes from the clock report on the routed top with its
 SPEF, at FF and, for the two setup rows, at SS, and the hold cells from
