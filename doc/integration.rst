@@ -13,18 +13,20 @@ receive lane. Release 2.0 is the 1.125 GHz speed grade, for lanes of
 team that places it.
 
 Every figure names the run that made it. The records are in ``runs/``.
-Release 2.0 keeps release 1.2's outline, ports, latencies and port budgets
-in ps, and each pin stays on its edge and in its lane's band. The layout
-placed the pins anew, though, so their positions and some of their layers
-differ from release 1.2's (Pins). The figures below describe the release
-layouts, those of ``signoff-2-0-2``, timed at 0.888 ns. Its lane is the one
-of ``signoff-2-0-1``, and its top was laid out again. Both levels end
-SIGNOFF OPEN there, on one testbench run and the checks that rest on it,
-while every layout check passes (the release notes' section What is open).
-The flat figures come from the tables that ``make flat-timing`` writes, and
-the pin table from ``make pins``, both on these layouts. Where a figure of
-release 1.2 (``eco1-signoff-1``) or release 1.0 (``signoff-6``) is given,
-it is there for comparison and is named as such.
+Release 2.0 keeps release 1.2's outline, ports, pins, latencies and port
+budgets in ps. Every signal pin of the top stands exactly where release 1.2
+has it, on the same layer and with the same shape, and ``make pins-check``
+confirms this on the release top (Pins). In ``signoff-2-0-2`` most pins had
+moved, because the place stage placed them again after the floorplan. The
+figures below describe the release layouts, those of ``signoff-2-0-3``,
+timed at 0.888 ns. Its lane is the one of ``signoff-2-0-1``, and its top
+was laid out again with release 1.2's pins. Both levels end SIGNOFF OPEN
+there, on one testbench run and the checks that rest on it, while every
+layout check passes (the release notes' section What is open). The flat
+figures come from the tables that ``make flat-timing`` writes, and the pin
+table from ``make pins``, both on these layouts. Where a figure of release
+1.2 (``eco1-signoff-1``) or release 1.0 (``signoff-6``) is given, it is
+there for comparison and is named as such.
 
 What the neighbors must provide
 ===============================
@@ -75,7 +77,7 @@ The mean is taken flat over the 759 port registers of each lane. These are
 the registers that the west, tentative and final inputs reach directly and
 the registers that drive the east outputs. Figures are in ps from the
 block's ``lclkN`` pin, late and early, with the 5% derates of the
-constraints (``signoff-2-0-2``, flat, func mode).
+constraints (``signoff-2-0-3``, flat, func mode).
 
 .. list-table:: Mean arrival at the port registers (ps, late / early)
    :header-rows: 1
@@ -85,37 +87,36 @@ constraints (``signoff-2-0-2``, flat, func mode).
      - TT (0.70 V, 25 C)
      - FF (0.77 V, 0 C)
    * - 0
-     - 298.3 / 253.1
-     - 220.8 / 188.8
-     - 177.5 / 152.7
+     - 299.2 / 254.0
+     - 221.4 / 189.4
+     - 177.8 / 153.0
    * - 1
-     - 291.6 / 247.5
-     - 215.1 / 184.0
-     - 172.7 / 148.6
+     - 295.8 / 251.2
+     - 218.3 / 186.9
+     - 175.4 / 150.9
    * - 2
-     - 276.2 / 234.0
-     - 203.3 / 173.6
-     - 163.2 / 140.1
+     - 279.2 / 236.6
+     - 205.7 / 175.7
+     - 165.1 / 141.8
    * - 3
-     - 276.1 / 233.7
-     - 203.6 / 173.7
-     - 163.6 / 140.4
+     - 281.6 / 238.6
+     - 208.0 / 177.7
+     - 167.3 / 143.7
 
-The port registers of one lane spread over 18.2 to 28.8 ps (late) around
-that mean, the most in lane 0 at SS. On average the final-decision
-registers at the top sit between 10.9 ps before it (lane 1, SS) and
-19.2 ps after it (lane 0, SS). In the flat session the constraints count
+The port registers of one lane spread over 18.3 to 21.7 ps (late) around
+that mean, the most at SS, where every lane spreads 21.7 ps. On average the
+final-decision registers at the top sit 6.4 ps (lane 0, SS and FF) to
+13.2 ps (lane 3, TT) after it. In the flat session the constraints count
 the budgets from one register near the mean (the reference), at most
-6.7 ps before it (lane 0, TT) and 1.6 ps after it (lane 1 at SS, lane 3 at
-TT). A neighbor balanced to the mean rather than to the reference
-therefore launches up to 6.7 ps later or up to 1.6 ps earlier. A later
-launch adds to the input hold figures below and takes as much from the
-input setup budgets, and an earlier one does the reverse. The flat timing
-tables of ``signoff-2-0-2`` give the arrivals of the references and of each
-port class.
+5.9 ps before it (lane 0, SS) and 2.5 ps after it (lane 1, FF). A neighbor
+balanced to the mean rather than to the reference therefore launches up to
+5.9 ps later or up to 2.5 ps earlier. A later launch adds to the input hold
+figures below and takes as much from the input setup budgets, and an
+earlier one does the reverse. The flat timing tables of ``signoff-2-0-3``
+give the arrivals of the references and of each port class.
 
 As an example, lane 2's equalizer output registers are balanced at SS when
-their clock edge comes 276.2 ps (late) after the edge reaches the block's
+their clock edge comes 279.2 ps (late) after the edge reaches the block's
 ``lclk2`` pin. They then have 425 ps for their clock-to-output and the wire
 to the pin.
 
@@ -129,7 +130,7 @@ its clock-to-output and wire included. For an output, it is how much the
 neighbor's capture register may need for its hold time and its clock's
 lateness against the reference, less the wire.
 
-.. list-table:: Budgets (func) and flat hold slack (``signoff-2-0-2``)
+.. list-table:: Budgets (func) and flat hold slack (``signoff-2-0-3``)
    :header-rows: 1
 
    * - ports
@@ -141,48 +142,49 @@ lateness against the reference, less the wire.
      - west
      - 425 ps input
      - 0
-     - 64.0 / 37.2 / 25.3 ps
+     - 74.1 / 47.0 / 27.5 ps
    * - ``tentN_dec``, ``tentN_valid``
      - east
      - 375 ps input
      - 0
-     - 82.7 / 49.3 / 33.7 ps
+     - 82.3 / 51.4 / 33.1 ps
    * - ``finalN_dec``, ``finalN_valid``
      - east
      - 375 ps input
      - 0
-     - 51.6 / 22.5 / 12.2 ps
+     - 60.0 / 32.2 / 16.8 ps
    * - ``outN_sample``, ``outN_valid``
      - east
      - 470 ps output
      - 0
-     - 153.6 / 105.7 / 75.3 ps
+     - 174.6 / 116.0 / 81.9 ps
    * - ``ring_in_*``
      - north
      - 4.0 ns input
      - 0
-     - 69.0 / 38.7 / 21.9 ps
+     - 87.6 / 44.7 / 23.5 ps
    * - ``ring_out_*``
      - north
      - 4.0 ns output
      - 0
-     - 289.9 / 199.2 / 145.9 ps
+     - 227.3 / 158.4 / 120.0 ps
    * - ``scan_in``
      - north
      - 40% of the chain clock's period
      - 0
-     - 56.6 / 29.6 / 18.4 ps
+     - 60.0 / 30.9 / 13.2 ps
    * - ``scan_out``
      - north
      - 40% of the chain clock's period
      - 0
-     - 136.6 / 89.1 / 58.2 ps
+     - 138.9 / 91.2 / 64.7 ps
 
-The final decisions need the most care. They go straight into the top's
-own SRAM write registers, and at FF the MLSE's final-decision launch may
-lead the reference by no more than 12.2 ps (12.9 ps in release 1.2, 6.1 ps
-in release 1.0). The scan inputs come next, with 18.4 ps at FF. In shift
-every clocked port gets 4.0 ns each way.
+The scan inputs and the final decisions need the most care. The scan
+inputs keep the least hold slack of any port, 13.2 ps at FF. The final
+decisions go straight into the top's own SRAM write registers, and at FF
+the MLSE's final-decision launch may lead the reference by no more than
+16.8 ps (12.9 ps in release 1.2, 6.1 ps in release 1.0). In shift every
+clocked port gets 4.0 ns each way.
 
 The layout flow repairs hold with 10 ps beyond the constraints on the port
 paths alone, which is what the block alone was seen to lose against flat
@@ -198,13 +200,13 @@ lane input port buffer is short of hold, the buffer itself is a delay cell
 10 ps of hold uncertainty.
 
 The other hold classes lie inside the block and ask nothing of the
-neighbors. In the flat timing of ``signoff-2-0-2`` at FF they are the SRAM
-inputs (+15.8 ps, on the register file's typical view, with each SRAM
+neighbors. In the flat timing of ``signoff-2-0-3`` at FF they are the SRAM
+inputs (+17.8 ps, on the register file's typical view, with each SRAM
 clocked ahead of its launch registers as the specification's clock plan
 derives), the scan links (+3.5 ps, in the engine) and the lanes' read
-offsets into the top's address registers (+29.3 ps). That scan link, from
-``u_engine.u_mantissa_copy[57]``, is the worst flat hold path of the block,
-and the scan links inside each lane follow at +3.6 ps.
+offsets into the top's address registers (+35.3 ps). That scan link, from
+``u_engine.g_mult[3].u_mult.product[35]``, is the worst flat hold path of
+the block, and the scan links inside each lane follow at +3.6 ps.
 Resets and clock crossings carry a delay bound of one lane period (888 ps)
 and no hold check, since each passes a two-stage synchronizer or is held
 behind one.
@@ -214,16 +216,17 @@ Pins
 
 Every signal pin lies on the block's edge, on M4 to M7. The table counts
 them from the top's abstract LEF, as ``make pins`` writes it from the
-release layout (``signoff-2-0-2``). Positions are y on the west and east
+release layout (``signoff-2-0-3``). Positions are y on the west and east
 edges and x on the north edge, in um from the lower left corner. Wherever
 a lane is given, lanes 0 to 3 follow in that order.
 
-The layout of release 2.0 placed the pins anew within their edges and
-bands, so most positions and some layers differ from release 1.2's. Only
-the final decisions and ``scan_in`` span the same positions on the same
-layers as before. ``lclk3`` moved from y 28.0 to 42.1 um, ``lrst0_n`` from
-261.5 to 238.7 um and the ring outputs from x 63.3 to 67.8 um to 85.7 to
-96.9 um, and ``rclk`` and ``aclk`` swapped their layers.
+The release top keeps release 1.2's pins. Its floorplan makes each signal
+pin from a table of release 1.2's pins, with its layer and shape, and fixes
+it there. ``make pins-check`` compares the routed top with that table and
+finds all 2,101 pins in place, so the table below equals the one of
+release 1.2. The top of ``signoff-2-0-2`` did not keep them. Its place stage
+placed the pins again within their edges and bands after the floorplan, and
+2,006 of them had moved.
 
 .. list-table::
    :header-rows: 1
@@ -236,28 +239,28 @@ layers as before. ``lclk3`` moved from y 28.0 to 42.1 um, ``lrst0_n`` from
    * - ``inN_sample``, ``inN_valid``
      - west
      - 201
-     - M4 and M6 (176 and 25 in lanes 0 and 3, 120 and 81 in lanes 1 and 2)
-     - 234.8 to 295.8, 159.8 to 220.7, 84.5 to 145.5, 9.4 to 70.4
+     - M4 and M6 (177 and 24 in lanes 0 and 3, 107 and 94 in lanes 1 and 2)
+     - 236.7 to 289.0, 161.6 to 213.9, 86.3 to 138.6, 11.2 to 63.6
    * - ``lclkN``
      - west
      - 1
-     - M4 in lanes 0 and 3, M6 in lanes 1 and 2
-     - 245.8, 191.2, 117.5, 42.1
+     - M6 (M4 in lane 3)
+     - 247.1, 191.2, 117.5, 28.0
    * - ``lrstN_n``
      - west
      - 1
-     - M6 in lane 2, M4 in the others
-     - 238.7, 205.3, 131.6, 47.3
+     - M6
+     - 261.5, 194.7, 119.3, 43.8
    * - ``outN_sample``, ``outN_valid``
      - east
      - 201
-     - M4 and M6 (150 and 51 in lanes 0 and 3, 115 and 86 in lanes 1 and 2)
-     - 234.1 to 261.1, 159.0 to 186.0, 83.7 to 110.7, 8.7 to 35.7
+     - M4 and M6 (151 and 50 in lanes 0 and 3, 115 and 86 in lanes 1 and 2)
+     - 234.6 to 259.7, 159.6 to 184.6, 84.4 to 109.3, 9.2 to 34.3
    * - ``tentN_dec``, ``tentN_valid``
      - east
      - 51
-     - M4 and M6 (32 and 19 in lanes 0 and 3, 29 and 22 in lanes 1 and 2)
-     - 243.1 to 256.7, 168.0 to 181.6, 92.7 to 106.4, 17.7 to 31.2
+     - M4 and M6 (30 and 21 in lanes 0 and 3, 31 and 20 in lanes 1 and 2)
+     - 253.1 to 257.5, 178.0 to 182.4, 102.7 to 107.1, 27.7 to 32.1
    * - ``finalN_dec``, ``finalN_valid``
      - east
      - 51
@@ -280,43 +283,43 @@ layers as before. ``lclk3`` moved from y 28.0 to 42.1 um, ``lrst0_n`` from
    * - ``scan_out``
      - north
      - 27
-     - M5 16, M7 11
-     - 56.0 to 102.0
+     - M5 15, M7 12
+     - 51.9 to 102.0
    * - ``ring_out_valid``, ``ring_out_data``
      - north
      - 9
      - M5
-     - 85.7 to 96.9
+     - 63.3 to 67.8
    * - ``rrst_n``
      - north
      - 1
-     - M5
-     - 101.1
+     - M7
+     - 94.5
    * - ``rclk``
      - north
      - 1
-     - M7
-     - 132.1
+     - M5
+     - 131.0
    * - ``aclk``
      - north
      - 1
-     - M5
-     - 137.8
+     - M7
+     - 139.5
+   * - ``ring_in_valid``, ``ring_in_data``
+     - north
+     - 9
+     - M5 6, M7 3
+     - 142.5 to 143.1
    * - ``arst_n``
      - north
      - 1
      - M7
-     - 140.2
-   * - ``ring_in_valid``, ``ring_in_data``
-     - north
-     - 9
-     - M5 4, M7 5
-     - 142.5 to 143.6
+     - 142.5
    * - ``scan_en``
      - north
      - 1
      - M5
-     - 162.3
+     - 164.0
 
 The LEF blocks M1 to M7 over the whole block, so wires can cross it on M8
 and above. The grid pins are vertical M7 stripes over the full height
@@ -331,7 +334,7 @@ The block has 27 chains, each on one clock. Every flop is on a chain except
 the reset synchronizers (20 at the top and 4 in each lane), because the kit
 has no scan flop with an asynchronous reset. The lengths come from the
 flush of the release layouts' netlists (``make scan-flush`` on the build of
-``signoff-2-0-2``), which passed on all 27 chains of the top and the 5 of
+``signoff-2-0-3``), which passed on all 27 chains of the top and the 5 of
 the lane. The lane's chains are as long as in release 1.2. At the top each
 lane region's chain has 101 flops (99 in release 1.2) and the two ``aclk``
 chains 2,095 and 2,096 (2,007 and 2,008). A chain that inverts returns the
@@ -381,16 +384,16 @@ steps into a region that is clocked more than 5 ps later, a lockup latch
 (``scan_lockup_*``, DLLx1, open while the clock is low) on the launching
 flop's clock passes the bit on half a cycle later. The latches add no bit
 to a chain, so the lengths above hold. In the release layouts the lane has
-20 latches and the top 36.
+20 latches and the top 39.
 
 In shift, ``scan_en`` is 1 and every clock runs at 100 MHz (10 ns). The
 enable also forces every regional clock gate on through its test enable,
 so every flop on a chain sees every shift edge. The longest chain takes
 2,096 cycles, 21.0 us, to load. ``scan_en`` is timed as a constant in both
 modes, so it should change only while the clocks are stopped. Shift timing
-meets at the top (setup +265.4 ps at SS, hold +3.5 ps at FF), in the lane
-(+661.7 ps and +3.6 ps) and flat (+262.9 ps and +3.5 ps), all in
-``signoff-2-0-2``. In functional use ``scan_en`` is tied low.
+meets at the top (setup +247.9 ps at SS, hold +3.4 ps at FF), in the lane
+(+661.7 ps and +3.6 ps) and flat (+251.5 ps and +3.5 ps), all in
+``signoff-2-0-3``. In functional use ``scan_en`` is tied low.
 
 Resets and bring-up
 ===================
@@ -420,35 +423,35 @@ Power and IR drop
      - value
      - run
    * - power at the workload (TT), with the four lanes, as sign-off gives it
-     - 85.3 mW (estimate, counts the register files twice)
-     - ``signoff-2-0-2``
+     - 85.4 mW (estimate, counts the register files twice)
+     - ``signoff-2-0-3``
    * - the same with 1.2 mW for each register file
-     - 51.7 mW (estimate)
-     - ``signoff-2-0-2``, the top's power table
+     - 51.8 mW (estimate)
+     - ``signoff-2-0-3``, the top's power table
    * - the top's own cells
-     - 4.9 mW
-     - ``signoff-2-0-2``, the top's power table
+     - 5.0 mW
+     - ``signoff-2-0-3``, the top's power table
    * - the 16 register files, from their model's power tables
      - 33.6 mW (estimate)
-     - ``signoff-2-0-2``, the top's power table
+     - ``signoff-2-0-3``, the top's power table
    * - one lane in its own run
      - 6.91 mW
-     - ``signoff-2-0-2``
+     - ``signoff-2-0-3``
    * - static IR drop at the top (limit 2%)
      - 0.45%, 3.1 mV of 0.70 V (estimate)
-     - ``signoff-2-0-2``
+     - ``signoff-2-0-3``
    * - static IR drop in the lane (limit 1%)
      - 0.21%, 1.4 mV
-     - ``signoff-2-0-2``
+     - ``signoff-2-0-3``
 
 Sign-off's power figure adds the 1.2 mW per SRAM that the requirements give
 (19.2 mW for 16) to the register file model's own power tables (33.6 mW),
-so each register file counts twice: 4.9 mW for the top's cells, 33.6 and
+so each register file counts twice: 5.0 mW for the top's cells, 33.6 and
 19.2 mW for the register files and 4 x 6.91 mW for the lanes make the
-85.3 mW. The 33.6 mW is the sum of the 16 register files' rows in the
-power check's instance table, and the 51.7 mW below is sign-off's figure
+85.4 mW. The 33.6 mW is the sum of the 16 register files' rows in the
+power check's instance table, and the 51.8 mW below is sign-off's figure
 less that sum. With 1.2 mW for each SRAM in place of the model's tables the
-block draws about 51.7 mW at the workload, against 50.7 mW in release 1.2
+block draws about 51.8 mW at the workload, against 50.7 mW in release 1.2
 and 53.3 mW in release 1.0. Sign-off's
 note names the same two sources for the register files' share of the IR
 drop. Whether its drop counts them twice as well was not checked; if it
@@ -462,7 +465,7 @@ where the constraints derate the typical view by 10% each way.
 A real SRAM's views would change the following:
 
 * Its slow and fast Liberty replace the 10% derate. The SRAM-input hold
-  (+15.8 ps at FF flat in ``signoff-2-0-2``) and the lane's read-data
+  (+17.8 ps at FF flat in ``signoff-2-0-3``) and the lane's read-data
   budget, which counts on a clock-to-output of 218 ps typical, must be timed
   again. The SRAM clock offset, derived from the model's 50 ps hold, must
   be derived again from the real hold and clock-to-output, and the hold
@@ -542,10 +545,10 @@ resolves the constraints as sign-off does, on the same parasitics and with
 one corner loaded, and adds the reference's arrival to each input delay and
 subtracts it from each output delay. The head of each file names the
 register and its two arrivals for every clock. For example,
-``osorno_rce_func_slow.sdc`` of the release layout (``signoff-2-0-2``)
-counts ``lclk2`` from ``u_mem2.write_row[0]``, 270.8 ps late and 233.9 ps
-early, so the 425 ps budget of ``in2_sample`` reads as an input delay of
-695.8 ps (``-max``) and 233.9 ps (``-min``). In shift every
+``osorno_rce_func_slow.sdc`` of the release layout (``signoff-2-0-3``)
+counts ``lclk2`` from ``u_mem2.final_dec_q[48]``, 285.5 ps late and
+246.6 ps early, so the 425 ps budget of ``in2_sample`` reads as an input
+delay of 710.5 ps (``-max``) and 246.6 ps (``-min``). In shift every
 regional gate is held on through its test enable, and the kit's gate model
 then passes no clock edge to the gated registers, so shift takes the func
 mode's registers of the same corner, which are the ones sign-off picks in
@@ -557,8 +560,8 @@ on the release 1.0 layouts (``handoff-sdc-1``). The largest difference
 there was at the top in func at SS, +49.2 against +48.7 ps of setup, where
 the two timers' delay calculation differs by 0.5 ps on the worst path.
 ``make handoff-open`` makes the same comparison on every hand-off and fails
-beyond 1 ps. On the views of ``signoff-2-0-2`` every figure was within
-0.2 ps of sign-off's.
+beyond 1 ps. On the views of ``handoff-2-0-2``, written from the layouts
+of ``signoff-2-0-3``, every figure was within 0.1 ps of sign-off's.
 
 The timing model leaves out path exceptions that use ``-through`` or
 ``-to``, so it can be tighter than the block. The block's views time the
