@@ -10,13 +10,15 @@ clocks run at 0.888 ns instead of 0.941 ns, while ``aclk`` (2.0 ns),
 ``rclk`` (10 ns) and scan shift (10 ns) keep their periods and every port
 budget keeps its value in ps. Both levels are laid out again from the
 sources, with ECO 1 folded in. The release layouts are those of
-``signoff-2-0-2``: the lane of ``signoff-2-0-1`` and a top laid out again
-after two fixes to the flow, because the top of ``signoff-2-0-1`` missed
-the ``rclk`` gate spread by 0.1 ps. Both levels end SIGNOFF OPEN, on the
-locked testbench's ``clears_aligned`` run and the checks that rest on it
-(What is open), so release 2.0 has no tag and no clean-checkout record yet.
-Every layout check passes at both levels, and the figures below come from
-that run.
+``signoff-2-0-3``: the lane of ``signoff-2-0-1`` and a top laid out twice
+more since. The top of ``signoff-2-0-1`` missed the ``rclk`` gate spread by
+0.1 ps, which two fixes to the flow closed in ``signoff-2-0-2``. That top
+had its pins placed anew, so the flow now puts every pin of the top where
+release 1.2 has it, and the top of ``signoff-2-0-3`` was laid out with them.
+Both levels end SIGNOFF OPEN, on the locked testbench's ``clears_aligned``
+run and the checks that rest on it (What is open), so release 2.0 has no tag
+and no clean-checkout record yet. Every layout check passes at both levels,
+and the figures below come from that run.
 
 Changes since 1.2
 -----------------
@@ -60,8 +62,10 @@ Changes since 1.2
   delay buffer goes ahead of it, so the lane's gates count toward the top
   gates' target in every round (commit 774a467). Before, the lanes dropped
   out of the ``rclk`` target after the first round, and ``signoff-2-0-1``
-  read 25.1 ps of ``rclk`` gate spread against 25 ps. The release top puts
-  two delay buffers ahead of each ring gate, and the spread is 15.5 ps.
+  read 25.1 ps of ``rclk`` gate spread against 25 ps. With the fix the top
+  put two delay buffers ahead of each ring gate, and the spread came to
+  15.5 ps (``signoff-2-0-2``). The release top does the same, and its
+  spread is 16.3 ps.
 * The register files' lead is set by hold at FF against the registers that
   launch into them, with 15 ps kept (``CLOCK_MACRO_HOLD_MARGIN`` at
   ``CLOCK_HOLD_CORNER`` fast), in place of 60 ps at SS on the mean of the
@@ -69,13 +73,15 @@ Changes since 1.2
   ``top-clock-2-0``.
 * After each hold repair at the tree stage, the flow removes the hold cells
   that drive register-file pins alone where those pins keep 15 ps of hold
-  at FF without them, and logs the others (commit 5623f0a). The release
-  top keeps 5 such cells, against 28 in ``signoff-2-0-1``, and all 5 sit at
-  SRAMs whose lead already stands at the highest tap allowed.
+  at FF without them, and logs the others (commit 5623f0a). The top of
+  ``signoff-2-0-2`` kept 5 such cells, against 28 in ``signoff-2-0-1``, and
+  all 5 sat at SRAMs whose lead already stood at the highest tap allowed.
+  In the release top hold repair put no cell at register-file pins alone.
 * The route hook reroutes the nets of routing violations up to five rounds.
   In ``top-clock-2-0`` three rounds left 12 violations at SRAM pins and a
-  fourth cleared them (commit 8941b06). In the release top the first round
-  cleared the 22 that detailed routing left.
+  fourth cleared them (commit 8941b06). In ``signoff-2-0-2`` the first
+  round cleared the 22 that detailed routing left, and in the release top
+  detailed routing left none.
 * The top's slew repair aims 10% inside Liberty's limits
   (``SLEW_MARGIN``), because the first top at 888 ps left one scan-enable
   branch at 333 ps against 320 ps at SS (``lane-888-1``).
@@ -84,21 +90,29 @@ Changes since 1.2
   into ``u_mem0`` lost 10.5 ps against flat timing once the register
   files' gates were set later (commit c60c81f). The handed-off constraints
   keep minimum delays of 0.
+* The top's floorplan makes every signal pin from a table of release 1.2's
+  pins, with its layer and shape, and fixes it, so the place stage's own
+  pin placement leaves it where it is. ``make pins-check`` compares the
+  routed top with the table, and ``make signoff`` runs it with its bad case
+  (commit d4bcb7b). Before, every layout placed the pins again, and the top
+  of ``signoff-2-0-2`` had 2,006 of its 2,101 pins moved. With release 1.2's
+  pins the top's wires are 10% longer than in ``signoff-2-0-2``, and setup
+  repair took 383 more cells, which raised SLVT from 10.4 to 14.0%.
 
 What stays
 ----------
 
-The lane's outline and the top's floorplan, every port and the edge and
-band of its pin, the fixed latencies (six cycles west to east, ``Mt`` and
-``Mf``), the register map and the port budgets in ps are those of release
-1.2. The pins' places are not. The layout placed them again within their
-edges and bands, so many of them moved and some changed layer. Only the
-final decisions and ``scan_in`` span the same positions on the same layers.
-``lclk3`` moved by 14 um, ``lrst0_n`` by 23 um and the ring outputs by 22
-to 29 um. The integration notes' section Pins gives the release positions.
-Because the budgets stay in ps, the lane keeps 53 ps less of each port
-path, as the specification's section Lane boundary budgets gives. The
-hand-off views have the same files and formats.
+The lane's outline and the top's floorplan, every port with its pin, the
+fixed latencies (six cycles west to east, ``Mt`` and ``Mf``), the register
+map and the port budgets in ps are those of release 1.2. Every signal pin of
+the top keeps release 1.2's place, layer and shape, which ``make
+pins-check`` confirms on the release top, and the integration notes' section
+Pins gives the positions. In ``signoff-2-0-2`` most pins had moved within
+their edges and bands, because the place stage placed them again after the
+floorplan. The lane partition's own pins lie inside the block and are still
+placed by the lane's layout. Because the budgets stay in ps, the lane keeps
+53 ps less of each port path, as the specification's section Lane boundary
+budgets gives. The hand-off views have the same files and formats.
 
 The main figures of the two releases, from ``make signoff`` and ``make
 measure``:
@@ -108,33 +122,37 @@ measure``:
 
    * - figure
      - 1.2 (``eco1-signoff-1``)
-     - 2.0 (``signoff-2-0-2``)
+     - 2.0 (``signoff-2-0-3``)
    * - lane setup at SS and hold at FF (sign-off)
      - +36.3, +4.1 ps at 941 ps
      - +29.5, +3.6 ps at 888 ps
    * - top setup at SS and hold at FF (sign-off)
      - +67.1, +3.6 ps at 941 ps
-     - +24.4, +3.5 ps at 888 ps
+     - +41.4, +3.4 ps at 888 ps
    * - flat timing, setup at SS and hold at FF
      - +32.0, +4.8 ps at 941 ps
-     - +24.5, +3.5 ps at 888 ps
+     - +6.3, +3.5 ps at 888 ps
    * - power at TT as sign-off gives it, top, and one lane
      - 83.7 mW, 6.64 mW
-     - 85.3 mW, 6.91 mW
+     - 85.4 mW, 6.91 mW
    * - ``lclkN`` skew per lane with the SRAM pins, latest lane sink
      - 53.8 to 73.6 ps, 334.5 ps
-     - 72.3 to 78.1 ps, 318.9 ps
+     - 70.5 to 79.4 ps, 312.8 ps
    * - worst gate spread
      - 17.4 ps (``lclk1``)
-     - 15.5 ps (``rclk``)
+     - 16.3 ps (``rclk``)
    * - hold cells at register-file pins
      - 7 (``signoff-8``)
-     - 5
+     - 0
 
 The 15 ps gate shift was measured with release 1.2's lane and holds on the
 release lane. Every domain's gate spread stays within 25 ps at SS and FF
-(15.5 ps at most), and the release top routed clean within the route hook,
-with no round run by hand.
+(16.3 ps at most), and the release top routed clean without a round of the
+route hook. The worst flat setup path is the output ``out0_sample[15]``,
+which meets its 470 ps budget by 6.3 ps at SS. Its budget counts from the
+reference register's early clock arrival, 47 ps before the late arrival at
+the lane register that launches it. Sign-off at the top, which sees the
+lane through its timing view, gives the path more room.
 
 What is open
 ------------
@@ -164,10 +182,10 @@ handoff`` writes the views to ``build/handoff/rce_lane`` and
 ``build/handoff/osorno_rce`` with a ``SHA256SUMS`` list, and ``make
 handoff-open`` opens each one as its user would and times it against the
 level's sign-off report. Both levels' views are those of the release
-layouts of ``signoff-2-0-2``. After that run ``make handoff`` wrote them and
-``make handoff-open`` opened each one and read sign-off's setup and hold in
-every mode and corner within 0.2 ps. The last column gives each item's
-state for release 2.0.
+layouts of ``signoff-2-0-3``. From that build ``make handoff`` wrote them
+and ``make handoff-open`` opened each one and read sign-off's setup and
+hold in every mode and corner within 0.1 ps (``handoff-2-0-2``). The last
+column gives each item's state for release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -179,7 +197,7 @@ state for release 2.0.
    * - GDS of both levels (the top's with the lanes merged in)
      - ``LEVEL.gds``
      - ``make handoff``
-     - built from ``signoff-2-0-2`` and opened
+     - built from ``signoff-2-0-3`` and opened
    * - abstract LEF
      - ``LEVEL.lef``
      - ``make handoff``
@@ -195,12 +213,12 @@ state for release 2.0.
    * - SPEF at SS, TT and FF, the same extraction as sign-off's
      - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
      - ``make handoff``
-     - timed within 0.2 ps of sign-off
+     - timed within 0.1 ps of sign-off
    * - SDC for the func and shift modes at SS, TT and FF, with sign-off's
        port budgets written as numbers
      - ``LEVEL_func_slow.sdc`` to ``LEVEL_shift_fast.sdc``
      - ``make handoff``
-     - timed within 0.2 ps of sign-off
+     - timed within 0.1 ps of sign-off
    * - DEF
      - ``LEVEL.def``
      - ``make handoff``
@@ -212,11 +230,11 @@ state for release 2.0.
    * - trunk plan: gate locations and measured arrivals per domain
      - ``doc/trunk_plan.rst`` with ``doc/trunk_plan/``
      - ``make trunk-plan``
-     - tables from ``signoff-2-0-2``
+     - tables from ``signoff-2-0-3``
    * - specification with the floorplan and clock plan
      - ``doc/specification.rst``
      - (source)
-     - figures from ``signoff-2-0-2``
+     - figures from ``signoff-2-0-3``
    * - interface and register map
      - ``doc/interface.rst``
      - (source)
@@ -224,16 +242,16 @@ state for release 2.0.
    * - integration notes
      - ``doc/integration.rst``
      - (source); its tables come from ``make flat-timing`` and ``make pins``
-     - tables from ``signoff-2-0-2``
+     - tables from ``signoff-2-0-3``
    * - sign-off configurations and records
      - ``signoff/``, ``runs/``
      - ``make signoff SIGNOFF_FLAGS=--release``
-     - SIGNOFF OPEN at both levels in ``signoff-2-0-2``, which ran
+     - SIGNOFF OPEN at both levels in ``signoff-2-0-3``, which ran
        without ``--release``
    * - layout picture
      - ``doc/images/osorno_rce.png``
      - ``make picture``
-     - the top of ``signoff-2-0-1``, not drawn again
+     - drawn from the top of ``signoff-2-0-3``
 
 Release 1.2
 ===========
