@@ -220,8 +220,9 @@ fenced bands.
      - ``sram-clock-1``, ``signoff-7``; listed in the README. Release 2.0:
        the lead is set by hold at FF against the launch registers, with
        15 ps kept, and no hold cell stays at a register-file pin
-       (``top-clock-2-0``). The release top keeps 5, at SRAMs whose lead
-       stands at the highest tap (``signoff-2-0-2``)
+       (``top-clock-2-0``). The top of ``signoff-2-0-2`` kept 5, at SRAMs
+       whose lead stood at the highest tap, and the release top none
+       (``signoff-2-0-3``)
    * - T4
      - The offset rests on the register file's typical-only model: a real
        fast view with more hold has no lead left to absorb it.
@@ -551,11 +552,12 @@ Findings
        classes, and flat timing stays the reference for them.
      - ``review-2-0``: top sign-off slack and flat port classes. Release
        2.0: the lane budget table is derived at 0.888 ns, and the east
-       outputs' load is as it was. In ``signoff-2-0-2`` the tentative
-       decisions keep +24.4 ps at the top, the top's worst setup, and the
-       east samples +70.3 ps (sign-off, SS). Flat, the three worst setup
-       paths of each lane clock lie inside the lanes (+24.5 to +28.7 ps at
-       SS), so both classes keep more there
+       outputs' load is as it was. In ``signoff-2-0-3``, with release 1.2's
+       pins, the tentative decisions keep +41.4 ps at the top, the top's
+       worst setup, and the east samples +44.9 ps (sign-off, SS). Flat, the
+       east samples hold the three worst setup paths of ``lclk0`` to
+       ``lclk2`` and two of ``lclk3`` (+6.3 to +24.8 ps at SS, the worst at
+       ``out0_sample[15]``), so that class is now the tighter one
    * - G3
      - The specification bounds a clear to two lost captures per named
        lane because the old-set window ends by ``a + 86`` while the third
@@ -618,7 +620,7 @@ Findings
      - Bring them to 0.888 ns with the re-derivation, giving the figures
        of this section where they are not derived again.
      - this section. Release 2.0: the documents are brought to 0.888 ns,
-       with the release layouts' figures from ``signoff-2-0-2``
+       with the release layouts' figures from ``signoff-2-0-3``
 
 The stop detector, the re-initialization after a lane reset, the written
 bound of G3, G4 and G7 were worked by hand from the RTL and the
