@@ -1147,11 +1147,11 @@ which keeps each lane's ports in that lane's band. From release 2.0 the
 top's hook then puts every pin exactly where release 1.2 has it, layer and
 shape, from ``flow/osorno_rce/pins_release_1_2.tsv``, so that the speed
 grade is a drop-in, and ``make pins-check`` compares the routed top with
-that table. Pins on the west and
-east edges use the horizontal layers M4 and M6, and pins on the north edge
-the vertical ones (M5 in the lane, M5 and M7 at the top). The counts below
-were taken from the LEF views (``build/*/abstract/*.lef``) of the release
-layouts with ``scripts/lef_pins.py``.
+that table. Pins on the west and east edges use the horizontal layers M4 and
+M6, and pins on the north edge the vertical ones (M5 in the lane, M5 and M7
+at the top). The counts below were taken from the LEF views
+(``build/*/abstract/*.lef``) of the release layouts with
+``scripts/lef_pins.py``.
 
 .. list-table:: ``rce_lane``
    :header-rows: 1
@@ -1394,21 +1394,21 @@ of a bank at about the same time, and each gate's own tree then fans out
 to its registers. The locations and arrivals of each gate, per domain, are
 in the trunk plan.
 
-Release 2.0 changed two parts of the top's plan at the 0.888 ns lane
-period: the branch buffer that feeds each lane's clock pin now stands at the
-port, and the register files' lead is set by hold at FF. Both were worked
-out in run ``top-clock-2-0`` on release 1.2's lane, which was laid out at
-0.941 ns, so the figures of that run that reach inside a lane are from the
-older lane. Figures of the release layouts come from ``signoff-2-0-3``. Its
-lane is the one of ``signoff-2-0-1``. Its top has two more changes of the
-flow, which first ran in ``signoff-2-0-2``: the balance counts a lane's
-gates in every round, and hold cells at register-file pins are removed
-again where the pins keep their margin without them. It was then laid out
-once more with every pin where release 1.2 has it. The figures of the release top come
-from ``make measure`` and ``make trunk-plan``, from the clock report
-(``flow/common/clock_report.tcl``) run on the routed top with its SPEF,
-one session at FF and one at SS, from ``scripts/hold_ends.py`` on the
-routed DEF, and from the tree log.
+Release 2.0 changed two parts of the top's plan at the 0.888 ns lane period:
+the branch buffer that feeds each lane's clock pin now stands at the port,
+and the register files' lead is set by hold at FF. Both were worked out in
+run ``top-clock-2-0`` on release 1.2's lane, which was laid out at 0.941 ns,
+so the figures of that run that reach inside a lane are from the older lane.
+Figures of the release layouts come from ``signoff-2-0-3``. Its lane is the
+one of ``signoff-2-0-1``. Its top has two more changes of the flow, which
+first ran in ``signoff-2-0-2``: the balance counts a lane's gates in every
+round, and hold cells at register-file pins are removed again where the pins
+keep their margin without them. It also keeps every pin where release 1.2
+has it. The figures of the release top come from
+``make measure`` and ``make trunk-plan``, from the clock report
+(``flow/common/clock_report.tcl``) run on the routed top with its SPEF, one
+session at FF and one at SS, from ``scripts/hold_ends.py`` on the routed
+DEF, and from the tree log.
 
 The lane's 17 ``lclk`` gates and 3 ``rclk`` gates stand with their enable
 registers in one bank at the core centre (62 cells in release 2.0, 8.26 x
