@@ -545,6 +545,8 @@ Release 2.0, the 1.125 GHz grade:
 * ``signoff-2-0-3``: the top's pins put back where release 1.2 has them,
   with their check, and both levels laid out and signed off again.
 * ``handoff-2-0-2``: the hand-off views of those layouts.
+* ``clean-2-0-1``: ``make signoff`` from a clean checkout, with both GDS
+  byte for byte as in ``signoff-2-0-3``.
 
 Commands are given in each. Layout runs used 8 threads up to
 ``release-2`` and from ``signoff-7`` on; the trials of release 1.1 in between
