@@ -3,6 +3,17 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# ports of the top whose names are not in the list
+proc ports_outside {names} {
+  set outside {}
+  foreach port [get_ports *] {
+    if {[lsearch -exact $names [get_name $port]] < 0} {
+      lappend outside [get_name $port]
+    }
+  }
+  return $outside
+}
+
 proc port_names {patterns} {
   set names {}
   foreach port [get_ports -quiet $patterns] {
@@ -45,12 +56,7 @@ set north [port_names {ring_* aclk rclk arst_n rrst_n scan_*}]
 set_io_pin_constraint -pin_names $north -region top:*
 lappend sided {*}$north
 
-set missing {}
-foreach port [get_ports *] {
-  if {[lsearch -exact $sided [get_name $port]] < 0} {
-    lappend missing [get_name $port]
-  }
-}
+set missing [ports_outside $sided]
 if {[llength $missing] > 0} {
   utl::error FLW 941 "ports without a side: $missing"
 }
@@ -80,12 +86,7 @@ if {[info exists ::env(TOP_PIN_TABLE)] && $::env(TOP_PIN_TABLE) ne ""} {
     lappend placed $name
   }
   close $table
-  set unplaced {}
-  foreach port [get_ports *] {
-    if {[lsearch -exact $placed [get_name $port]] < 0} {
-      lappend unplaced [get_name $port]
-    }
-  }
+  set unplaced [ports_outside $placed]
   if {[llength $unplaced] > 0} {
     utl::error FLW 943 "ports missing from the pin table: $unplaced"
   }

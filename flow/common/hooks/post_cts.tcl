@@ -229,7 +229,7 @@ if {[info exists ::env(PORT_DELAY_CELL)]} {
 # delay. A cell that stays is named with the hold it leaves, and the FLW-0964
 # lines above give its SRAM's lead.
 proc free_macro_hold_cells {} {
-  if {![info exists ::env(CLOCK_MACRO_HOLD_MARGIN)]} {
+  if {![info exists ::env(CLOCK_MACRO_HOLD_MARGIN)] || ![info exists ::env(CTS_DETACHED_MACROS)]} {
     return
   }
   set freed {}
@@ -243,7 +243,7 @@ proc free_macro_hold_cells {} {
       if {[$iterm isOutputSignal]} {
         continue
       }
-      if {[string match fakeregfile* [[[$iterm getInst] getMaster] getName]]} {
+      if {[string match $::env(CTS_DETACHED_MACROS) [[[$iterm getInst] getMaster] getName]]} {
         lappend pins [sta::db_to_sta_pin $iterm]
       } else {
         incr others
