@@ -384,6 +384,47 @@ flat-timing: $(FLAT_SUMMARIES)
 	python3 scripts/check_flat_timing.py $(FLAT_SUMMARIES) | tee $(FLAT_DIR)/summary.txt
 	python3 scripts/flat_tables.py $(FLAT_DIR) > $(FLAT_DIR)/tables.rst
 
+# east outputs against the lane clock port, flat and with the lanes' views at
+# each corner, with sign-off's reading of the same paths
+# The layouts are named by their real paths, as for the trunk plan, so that
+# this target never starts a layout run.
+.PHONY: east-outputs east-outputs-bad
+EAST_DIR      ?= $(FLAT_DIR)
+EAST_RUN      ?= east-budget-1
+EAST_CORNERS  := slow typical fast
+EAST_THREADS  := 4
+EAST_LANE_DB  := $(realpath $(LANE_BUILD))
+EAST_TOP_DB   := $(realpath $(TOP_BUILD))
+EAST_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/osorno_rce/timing/func/SS/setup.rpt
+east_libs    = $(call corner_libs,$(2)) $(SRAM_LIB) $(if $(filter view,$(1)),$(EAST_LANE_DB)/abstract/rce_lane_$(2).lib)
+east_inputs  = $(EAST_TOP_DB)/final.v $(EAST_TOP_DB)/final.spef \
+  $(if $(filter view,$(1)),$(EAST_LANE_DB)/abstract/rce_lane_$(2).lib,$(EAST_LANE_DB)/final.v $(EAST_LANE_DB)/final.spef)
+east_session = export EAST_LIBS="$(call east_libs,$(1),$(2))" EAST_TIMING=$(1) EAST_CORNER=$(2) EAST_SDC=$(ROOT)/constraints/osorno_rce.sdc \
+  EAST_NETLISTS="$(if $(filter flat,$(1)),$(EAST_LANE_DB)/final.v) $(EAST_TOP_DB)/final.v" \
+  EAST_SPEFS="$(EAST_TOP_DB)/final.spef $(if $(filter flat,$(1)),$(foreach lane,$(LANES),u_lane$(lane)=$(EAST_LANE_DB)/final.spef))" \
+  EAST_LANES="$(3)" EAST_OUT=$(4).tsv; \
+  $(PNR_EXE) -threads $(EAST_THREADS) -exit scripts/east_outputs.tcl > $(4).log 2>&1
+
+define east_run
+$(EAST_DIR)/east_$(1)_$(2).tsv: $(call east_inputs,$(1),$(2)) constraints/osorno_rce.sdc scripts/east_outputs.tcl
+	mkdir -p $(EAST_DIR)
+	$(call east_session,$(1),$(2),$(LANES),$(EAST_DIR)/east_$(1)_$(2)) || { tail -n 20 $(EAST_DIR)/east_$(1)_$(2).log; exit 1; }
+endef
+$(foreach timing,flat view,$(foreach corner,$(EAST_CORNERS),$(eval $(call east_run,$(timing),$(corner)))))
+EAST_SESSIONS = $(foreach timing,flat view,$(foreach corner,$(EAST_CORNERS),$(EAST_DIR)/east_$(timing)_$(corner).tsv))
+
+east-outputs: $(EAST_SESSIONS) scripts/east_outputs.py
+	python3 scripts/east_outputs.py --lanes "$(LANES)" --run $(EAST_RUN) --rst $(EAST_DIR)/east_outputs.rst \
+	  $(if $(EAST_SIGNOFF_REPORT),--signoff-report $(EAST_SIGNOFF_REPORT)) $(EAST_SESSIONS) | tee $(EAST_DIR)/east_outputs.txt
+
+# The session must stop at a lane without east outputs. The summary's own bad
+# cases are in check-scripts-bad.
+east-outputs-bad:
+	mkdir -p $(EAST_DIR)/bad
+	! ( $(call east_session,flat,slow,$(LANES) 4,$(EAST_DIR)/bad/east_flat_slow) )
+	grep 'lane 4: no clock' $(EAST_DIR)/bad/east_flat_slow.log
+	@echo "the east output session stopped at a lane without east outputs, as it must"
+
 # pin table of the top's abstract, for the integration notes
 .PHONY: pins
 pins:
@@ -462,6 +503,11 @@ check-scripts-bad:
 	cd scripts && ! python3 check_channels.py --def ../$(CASES)/bad_top.def --lef ../$(CASES)/bad_macros.lef \
 	  --partition rce_lane --max-width $(LIMIT_CHANNEL)
 	! python3 scripts/check_flat_timing.py $(CASES)/bad_flat_timing.txt
+	python3 scripts/east_outputs.py --lanes "$(LANES)" --run good-case $(CASES)/east_outputs/slow.tsv \
+	  $(CASES)/east_outputs/fast.tsv > /dev/null
+	! python3 scripts/east_outputs.py --lanes "$(LANES)" --run bad-case $(CASES)/east_outputs/late_lane_slow.tsv \
+	  $(CASES)/east_outputs/fast.tsv
+	! python3 scripts/east_outputs.py --lanes "$(LANES)" --run bad-case $(CASES)/east_outputs/slow.tsv
 	! python3 scripts/check_global_route.py $(CASES)/bad_global_route.log
 	! python3 scripts/cell_classes.py --def $(CASES)/bad_cells.def --level bad_cells --out $(ROOT)/build/bad_cells.tsv
 	! python3 scripts/hold_ends.py $(CASES)/bad_hold_ends.def
