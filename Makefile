@@ -399,10 +399,10 @@ EAST_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/osorno_rce/timing/func/SS/setup.rpt
 east_libs    = $(call corner_libs,$(2)) $(SRAM_LIB) $(if $(filter view,$(1)),$(EAST_LANE_DB)/abstract/rce_lane_$(2).lib)
 east_inputs  = $(EAST_TOP_DB)/final.v $(EAST_TOP_DB)/final.spef \
   $(if $(filter view,$(1)),$(EAST_LANE_DB)/abstract/rce_lane_$(2).lib,$(EAST_LANE_DB)/final.v $(EAST_LANE_DB)/final.spef)
+east_netlists = $(if $(filter flat,$(1)),$(EAST_LANE_DB)/final.v) $(EAST_TOP_DB)/final.v
+east_spefs   = $(EAST_TOP_DB)/final.spef $(if $(filter flat,$(1)),$(foreach lane,$(LANES),u_lane$(lane)=$(EAST_LANE_DB)/final.spef))
 east_session = export EAST_LIBS="$(call east_libs,$(1),$(2))" EAST_TIMING=$(1) EAST_CORNER=$(2) EAST_SDC=$(ROOT)/constraints/osorno_rce.sdc \
-  EAST_NETLISTS="$(if $(filter flat,$(1)),$(EAST_LANE_DB)/final.v) $(EAST_TOP_DB)/final.v" \
-  EAST_SPEFS="$(EAST_TOP_DB)/final.spef $(if $(filter flat,$(1)),$(foreach lane,$(LANES),u_lane$(lane)=$(EAST_LANE_DB)/final.spef))" \
-  EAST_LANES="$(3)" EAST_OUT=$(4).tsv; \
+  EAST_NETLISTS="$(call east_netlists,$(1))" EAST_SPEFS="$(call east_spefs,$(1))" EAST_LANES="$(3)" EAST_OUT=$(4).tsv; \
   $(PNR_EXE) -threads $(EAST_THREADS) -exit scripts/east_outputs.tcl > $(4).log 2>&1
 
 define east_run
@@ -424,6 +424,26 @@ east-outputs-bad:
 	! ( $(call east_session,flat,slow,$(LANES) 4,$(EAST_DIR)/bad/east_flat_slow) )
 	grep 'lane 4: no clock' $(EAST_DIR)/bad/east_flat_slow.log
 	@echo "the east output session stopped at a lane without east outputs, as it must"
+
+# the top's own SLVT cells by region and clock domain, with the worst setup
+# path through each at SS, flat and with the lanes' views
+.PHONY: slvt-regions
+SLVT_DIR ?= $(TOP_MEASURE)
+SLVT_RUN ?= east-budget-1
+define slvt_run
+$(SLVT_DIR)/slvt_$(1)_slow.tsv: $(call east_inputs,$(1),slow) constraints/osorno_rce.sdc scripts/slvt_cells.tcl
+	mkdir -p $(SLVT_DIR)
+	export SLVT_LIBS="$(call east_libs,$(1),slow)" SLVT_SDC=$(ROOT)/constraints/osorno_rce.sdc \
+	  SLVT_NETLISTS="$(call east_netlists,$(1))" SLVT_SPEFS="$(call east_spefs,$(1))" SLVT_OUT=$$@; \
+	$(PNR_EXE) -threads $(EAST_THREADS) -exit scripts/slvt_cells.tcl > $(SLVT_DIR)/slvt_$(1)_slow.log 2>&1 \
+	  || { tail -n 20 $(SLVT_DIR)/slvt_$(1)_slow.log; exit 1; }
+endef
+$(foreach timing,flat view,$(eval $(call slvt_run,$(timing))))
+
+slvt-regions: $(SLVT_DIR)/slvt_view_slow.tsv $(SLVT_DIR)/slvt_flat_slow.tsv scripts/slvt_regions.py
+	python3 scripts/slvt_regions.py --netlist $(EAST_TOP_DB)/final.v --synth $(EAST_TOP_DB)/synth.v \
+	  --view $(SLVT_DIR)/slvt_view_slow.tsv --flat $(SLVT_DIR)/slvt_flat_slow.tsv --run $(SLVT_RUN) \
+	  --rst $(SLVT_DIR)/slvt_regions.rst | tee $(SLVT_DIR)/slvt_regions.txt
 
 # pin table of the top's abstract, for the integration notes
 .PHONY: pins
@@ -508,6 +528,8 @@ check-scripts-bad:
 	! python3 scripts/east_outputs.py --lanes "$(LANES)" --run bad-case $(CASES)/east_outputs/late_lane_slow.tsv \
 	  $(CASES)/east_outputs/fast.tsv
 	! python3 scripts/east_outputs.py --lanes "$(LANES)" --run bad-case $(CASES)/east_outputs/slow.tsv
+	! python3 scripts/slvt_regions.py --netlist $(CASES)/bad_vt.v --synth $(CASES)/bad_vt.v --run bad-case \
+	  --view $(CASES)/slvt_regions/missing_cell.tsv --flat $(CASES)/slvt_regions/missing_cell.tsv
 	! python3 scripts/check_global_route.py $(CASES)/bad_global_route.log
 	! python3 scripts/cell_classes.py --def $(CASES)/bad_cells.def --level bad_cells --out $(ROOT)/build/bad_cells.tsv
 	! python3 scripts/hold_ends.py $(CASES)/bad_hold_ends.def
