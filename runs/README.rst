@@ -547,6 +547,10 @@ Release 2.0, the 1.125 GHz grade:
 * ``handoff-2-0-2``: the hand-off views of those layouts.
 * ``clean-2-0-1``: ``make signoff`` from a clean checkout, with both GDS
   byte for byte as in ``signoff-2-0-3``.
+* ``east-budget-1``: the reference clock arrival of the east output budget
+  in flat timing, the router's timing on the lanes' views and sign-off, the
+  east outputs as the MLSE sees them, and the top's SLVT cells by region and
+  clock domain, on the layouts of ``signoff-2-0-3``.
 
 Commands are given in each. Layout runs used 8 threads up to
 ``release-2`` and from ``signoff-7`` on; the trials of release 1.1 in between
