@@ -211,6 +211,80 @@ Resets and clock crossings carry a delay bound of one lane period (888 ps)
 and no hold check, since each passes a two-stage synchronizer or is held
 behind one.
 
+East edge timing as seen by the MLSE
+====================================
+
+Each lane's corrected samples leave a register inside the lane and reach
+the east pins through the lane's output buffer and the top's port buffer.
+The MLSE therefore sees ``outN_sample`` and ``outN_valid`` change within a
+fixed stretch after each edge of ``lclkN`` at the block's pin. The table
+gives that stretch from flat timing of the release layouts
+(``signoff-2-0-3``, measured by ``make east-outputs`` in ``east-budget-1``),
+over all 201 pins of each lane. The latest change is taken with the late
+derates and the earliest with the early ones, both in ps from the ``lclkN``
+edge at the pin.
+
+.. list-table:: East outputs from the ``lclkN`` pin edge (``signoff-2-0-3``)
+   :header-rows: 1
+
+   * - lane
+     - SS latest / earliest
+     - FF latest / earliest
+     - stable at SS
+     - setup margin at SS
+     - hold margin at FF
+   * - 0
+     - 645.9 / 471.3
+     - 373.5 / 265.5
+     - 713.4
+     - +41.3
+     - +102.5
+   * - 1
+     - 641.1 / 462.3
+     - 365.5 / 259.3
+     - 709.2
+     - +42.7
+     - +98.4
+   * - 2
+     - 623.4 / 449.5
+     - 353.6 / 254.8
+     - 714.1
+     - +43.8
+     - +103.0
+   * - 3
+     - 618.5 / 449.6
+     - 355.9 / 254.4
+     - 719.1
+     - +51.1
+     - +100.7
+
+The data is stable from its latest change to the earliest change after the
+next edge, 888 ps later. The margins count the MLSE's capture edge at the
+mean arrival of the section Clock arrival at the port registers, late at SS
+and early at FF, as every port budget does. For lane 0 at SS the capture
+edge then comes 888 + 299.2 = 1,187.2 ps after the first pin edge, which is
+541.3 ps after the data settled. The 470 ps budget and the 30 ps setup
+uncertainty take 500 ps of that, so 41.3 ps remain. At FF the earliest
+change comes 265.5 ps after the edge, 112.5 ps after the early mean of
+153.0 ps, so the MLSE's register may need up to 102.5 ps of hold beyond the
+10 ps of uncertainty.
+
+The setup margin holds only if the MLSE's clock is balanced to the late
+figure at SS. Balanced to the early mean (254.0 ps for lane 0) it would
+miss by 3.9 ps in lane 0 and 1.9 ps in lane 1.
+
+Flat timing (``make flat-timing``) reads +6.3 ps on the worst of these
+paths, ``out0_sample[15]``, and is not the margin at the pin. Its timer
+counts the budget from the reference register's early arrival (249.1 ps)
+and adds back 15.1 ps for the part of the block's clock tree that the
+reference shares with the launching register. The MLSE's register is clocked by the
+chip and shares none of the block's tree, and the hand-off constraints
+count output budgets from the late arrival. Sign-off counts from its
+reference register's late arrival as well and reads +44.9 ps on that path,
+3.6 ps more than the table. Its reference is one of the top's own registers,
+5.7 ps later than the port registers' mean, and the lane's timing view
+launches 2.0 ps later than the flat netlist.
+
 Pins
 ====
 
