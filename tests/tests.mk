@@ -146,34 +146,43 @@ reset-check-bad: test-netlists
 
 # Stop detector of the top RTL at 0.888 ns (specification, section Stop
 # detector): a lane clock stopped at each phase of its divider, its restart,
-# and aclk resets with a lane clock stopped through them (design review E9).
+# and aclk resets with lane clocks stopped before and during them (design
+# review E9).
 .PHONY: stop-check stop-check-bad
 STOP_DIR = $(ROOT)/tests/stop
 STOP_OUT = $(TESTS_BUILD)/stop
 STOP_BAD = $(TESTS_BUILD)/stop-bad
-STOP_BAD_RTL = $(patsubst $(ROOT)/rtl/%,$(STOP_BAD)/rtl/%,$(call top_rtl_files,$(ROOT)/rtl))
 
 # $(call stop_sim,OUT,FILES): one run of the stop bench
 stop_sim = mkdir -p $(1) && printf '%s\n' +incdir+$(COMMON_DIR) $(2) $(SCAN_DIR)/clock_gate.v $(STOP_DIR)/stop_tb.sv \
   > $(1)/stop_rtl.f; \
   $(call run_sim,$(1)/stop_rtl.f,stop_tb,$(1)/stop_rtl.log); status=$$?; \
-  grep -E '^(PASS|FAIL|ERROR|a stopped|reset with|lane 2 stopping)' $(1)/stop_rtl.log | tee $(1)/stop_rtl.txt; \
+  grep -E '^(PASS|FAIL|ERROR|a stopped|aclk reset|lane [0-9] after)' $(1)/stop_rtl.log | tee $(1)/stop_rtl.txt; \
   test $$status -eq 0 && grep -q '^PASS' $(1)/stop_rtl.log
 
 stop-check:
 	$(rtl_cell_models)
 	$(call stop_sim,$(STOP_OUT),$(call top_rtl_files,$(ROOT)/rtl) $(SRAM_MODEL) $(RTL_CELL_MODELS))
 
-# The detector reset to stopped at an aclk reset, in a patched copy of the RTL,
-# must fail the check on a lane's state right after the reset.
+# $(call stop_bad,CASE): the bench on a copy of the RTL with the case's patch, which must fail
+stop_bad = rm -rf $(STOP_BAD)/$(1) && mkdir -p $(STOP_BAD)/$(1) && cp -r $(ROOT)/rtl $(STOP_BAD)/$(1)/rtl \
+  && patch -p1 -d $(STOP_BAD)/$(1) < $(STOP_DIR)/cases/$(1).patch \
+  && ! { $(call stop_sim,$(STOP_BAD)/$(1),$(patsubst $(ROOT)/rtl/%,$(STOP_BAD)/$(1)/rtl/%,$(call top_rtl_files,$(ROOT)/rtl)) \
+  $(SRAM_MODEL) $(RTL_CELL_MODELS)); } \
+  && grep -q '^ERROR.*FAIL stop detector' $(STOP_BAD)/$(1)/stop_rtl.log
+
+# Two detectors must fail: the one whose count an aclk reset clears, which
+# misses a lane clock that stops around the reset, and the one reset to
+# stopped, which raises fill_clear on running lanes.
 stop-check-bad:
 	$(rtl_cell_models)
-	rm -rf $(STOP_BAD) && mkdir -p $(STOP_BAD)
-	cp -r $(ROOT)/rtl $(STOP_BAD)/rtl
-	patch -p1 -d $(STOP_BAD) < $(STOP_DIR)/cases/quiet_reset_stopped.patch
-	! { $(call stop_sim,$(STOP_BAD),$(STOP_BAD_RTL) $(SRAM_MODEL) $(RTL_CELL_MODELS)); }
-	grep -q 'lane_alive is 0 on the first aclk edge of the reset' $(STOP_BAD)/stop_rtl.log
-	grep -q '^ERROR.*FAIL stop detector' $(STOP_BAD)/stop_rtl.log
-	@echo "the stop check rejected the detector that resets to stopped, as it must"
+	$(call stop_bad,quiet_cleared_at_aclk_reset)
+	grep -q 'lane 1, seen stopped: lane_alive is 1' $(STOP_BAD)/quiet_cleared_at_aclk_reset/stop_rtl.log
+	grep -q 'lane 2 stopping 1.0 ns into it: not seen stopped before its restart' $(STOP_BAD)/quiet_cleared_at_aclk_reset/stop_rtl.log
+	grep -q 'lane 2 after an aclk reset, 12.0 ns after arst_n rises: fill_clear is 0 on the first edge' \
+	  $(STOP_BAD)/quiet_cleared_at_aclk_reset/stop_rtl.log
+	$(call stop_bad,quiet_reset_stopped)
+	grep -q 'running lane 0: fill_clear is 1' $(STOP_BAD)/quiet_reset_stopped/stop_rtl.log
+	@echo "the stop check rejected the detector cleared by an aclk reset and the one reset to stopped, as it must"
 
 include $(ROOT)/tests/gating/gating.mk

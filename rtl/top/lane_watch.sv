@@ -2,15 +2,15 @@
 //
 // A counter in the lane clock makes a wave that is high and low for 8 cycles.
 // aclk samples it through a synchronizer and counts the cycles since its last
-// edge, and the lane is alive while that count is below 8. While the lane is
-// not alive, fill_clear is held through a reset synchronizer that the stopped
-// state asserts at once and the running lane clock releases.
+// edge, and the lane is alive while that count is below 8. An aclk reset
+// leaves the detector running. While the lane is not alive, fill_clear is held
+// through a reset synchronizer that the stopped state asserts at once and the
+// running lane clock releases.
 
 module lane_watch (
   input  logic lclk,
   input  logic lane_rst_n,
   input  logic aclk,
-  input  logic aclk_rst_n,
   input  logic lane_in_reset,
   output logic lane_alive,
   output logic fill_clear
@@ -24,7 +24,10 @@ module lane_watch (
   logic       fill_run;
 
   // divide by 16
-  always_ff @(posedge lclk) begin
+  // The divider takes the lane's reset asynchronously, so that it is known
+  // even when the lane clock never runs after reset. Its flops have no scan
+  // twin, like those of the reset synchronizers.
+  always_ff @(posedge lclk or negedge lane_rst_n) begin
     if (!lane_rst_n) begin
       divider <= '0;
     end else begin
@@ -46,10 +49,13 @@ module lane_watch (
   assign wave_edge = wave_seen ^ wave_last;
 
   // cycles since the last edge, saturating at 8
-  // The divider rests during a lane reset, so the count rests too. Otherwise
-  // fill_clear would still be held for the first lane cycles after the reset.
+  // The count has no aclk reset, so a lane clock that stops around an aclk
+  // reset is seen stopped as it would be without one. The lane's reset at
+  // power-up gives it its first value. The divider rests during a lane reset,
+  // so the count rests too, or fill_clear would still be held for the first
+  // lane cycles after the reset.
   always_ff @(posedge aclk) begin
-    if (!aclk_rst_n || lane_in_reset || wave_edge) begin
+    if (lane_in_reset || wave_edge) begin
       quiet <= '0;
     end else if (!quiet[3]) begin
       quiet <= quiet + 4'd1;

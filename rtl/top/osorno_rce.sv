@@ -262,7 +262,6 @@ module osorno_rce
     .lclk         (lclk0),
     .lane_rst_n   (lane_rst_n[0]),
     .aclk         (aclk),
-    .aclk_rst_n   (aclk_rst_n),
     .lane_in_reset(lane_in_reset[0]),
     .lane_alive   (lane_alive[0]),
     .fill_clear   (fill_clear[0])
@@ -338,7 +337,6 @@ module osorno_rce
     .lclk         (lclk1),
     .lane_rst_n   (lane_rst_n[1]),
     .aclk         (aclk),
-    .aclk_rst_n   (aclk_rst_n),
     .lane_in_reset(lane_in_reset[1]),
     .lane_alive   (lane_alive[1]),
     .fill_clear   (fill_clear[1])
@@ -414,7 +412,6 @@ module osorno_rce
     .lclk         (lclk2),
     .lane_rst_n   (lane_rst_n[2]),
     .aclk         (aclk),
-    .aclk_rst_n   (aclk_rst_n),
     .lane_in_reset(lane_in_reset[2]),
     .lane_alive   (lane_alive[2]),
     .fill_clear   (fill_clear[2])
@@ -490,7 +487,6 @@ module osorno_rce
     .lclk         (lclk3),
     .lane_rst_n   (lane_rst_n[3]),
     .aclk         (aclk),
-    .aclk_rst_n   (aclk_rst_n),
     .lane_in_reset(lane_in_reset[3]),
     .lane_alive   (lane_alive[3]),
     .fill_clear   (fill_clear[3])

@@ -1,20 +1,22 @@
 // Stop detector of osorno_rce at 0.888 ns: the latency to see a stopped lane
-// clock and a restarted one, and the detector's state right after an aclk
-// reset, with a lane clock stopped through the reset (specification, section
-// Stop detector). Four-state, from X, on the RTL of the top.
+// clock and a restarted one, and aclk resets with lane clocks stopped before
+// or during them (specification, section Stop detector). Four-state, from X,
+// on the RTL of the top.
 
 module stop_tb;
 
   `include "clocks.svh"
 
-  localparam real ARST_NS = 20.0;
+  // aclk resets, short and long: arst_n falls 0.3 ns after an aclk edge and
+  // rises 0.7 ns after one
+  localparam real ARST_NS = 20.4;
+  localparam real LONG_ARST_NS = 200.4;
 
   // the specification's figures at 0.888 ns
   localparam real STOP_SEEN_MIN_NS = 13.7;    // 20 ns less 7 lane cycles
   localparam real STOP_SEEN_MAX_NS = 22.0;
   localparam real RUN_SEEN_MAX_NS = 12.3;     // 7 lane cycles, then 4 to 6 ns to see the edge
   localparam int  FILL_RELEASE_MAX_EDGES = 16;
-  localparam int  ALIVE_AFTER_ARST_EDGES = 9; // alive after edges 1 to 9 of aclk after arst_n rises
   localparam int  STOPS = 16;
 
   `include "top_signals.svh"
@@ -52,8 +54,9 @@ module stop_tb;
   int failures = 0;
   int checks = 0;
 
-  task automatic fail(string what);
-    if (failures < 20) $display("FAIL %0t: %s", $realtime, what);
+  // the first 20 failures, and every failure of a case's outcome
+  task automatic fail(string what, bit outcome = 1'b0);
+    if (failures < 20 || outcome) $display("FAIL %0t: %s", $realtime, what);
     failures++;
   endtask
 
@@ -65,15 +68,23 @@ module stop_tb;
     return dut.fill_clear[lane];
   endfunction
 
-  // Lanes that must stay alive with fill_clear low: checked on every aclk negedge.
+  // Running lanes must stay alive with fill_clear low, and lanes seen stopped
+  // must stay so with fill_clear high: both checked on every aclk negedge.
   bit [LANES-1:0] watched = '0;
+  bit [LANES-1:0] held = '0;
 
   always @(negedge aclk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (!watched[lane]) continue;
-      checks++;
-      if (alive(lane) !== 1'b1) fail($sformatf("running lane %0d: lane_alive is %b", lane, alive(lane)));
-      if (fill_clear(lane) !== 1'b0) fail($sformatf("running lane %0d: fill_clear is %b", lane, fill_clear(lane)));
+      if (watched[lane]) begin
+        checks++;
+        if (alive(lane) !== 1'b1) fail($sformatf("running lane %0d: lane_alive is %b", lane, alive(lane)));
+        if (fill_clear(lane) !== 1'b0) fail($sformatf("running lane %0d: fill_clear is %b", lane, fill_clear(lane)));
+      end
+      if (held[lane]) begin
+        checks++;
+        if (alive(lane) !== 1'b0) fail($sformatf("lane %0d, seen stopped: lane_alive is %b", lane, alive(lane)));
+        if (fill_clear(lane) !== 1'b1) fail($sformatf("lane %0d, seen stopped: fill_clear is %b", lane, fill_clear(lane)));
+      end
     end
   end
 
@@ -111,13 +122,13 @@ module stop_tb;
     @(posedge lclk[lane]);
     restart = $realtime;
     // the fill counter restarts on the words of the first restarted cycles
-    if (fill_clear(lane) !== 1'b1) fail($sformatf("lane %0d %s: fill_clear is %b on the first edge after the restart", lane, when, fill_clear(lane)));
+    if (fill_clear(lane) !== 1'b1) fail($sformatf("lane %0d %s: fill_clear is %b on the first edge after the restart", lane, when, fill_clear(lane)), 1'b1);
     @(posedge lclk[lane]);
-    if (fill_clear(lane) !== 1'b1) fail($sformatf("lane %0d %s: fill_clear is %b on the second edge after the restart", lane, when, fill_clear(lane)));
+    if (fill_clear(lane) !== 1'b1) fail($sformatf("lane %0d %s: fill_clear is %b on the second edge after the restart", lane, when, fill_clear(lane)), 1'b1);
     wait_alive(lane, 1'b1, 40.0, waited);
     waited = $realtime - restart;
     if (alive(lane) !== 1'b1 || waited > RUN_SEEN_MAX_NS) begin
-      fail($sformatf("lane %0d %s: seen running %0.2f ns after the restart, at most %0.1f ns allowed", lane, when, waited, RUN_SEEN_MAX_NS));
+      fail($sformatf("lane %0d %s: seen running %0.2f ns after the restart, at most %0.1f ns allowed", lane, when, waited, RUN_SEEN_MAX_NS), 1'b1);
     end
     fork
       begin
@@ -129,7 +140,7 @@ module stop_tb;
     join_any
     disable fork;
     if (fill_clear(lane) !== 1'b0 || rises[lane] - first > FILL_RELEASE_MAX_EDGES) begin
-      fail($sformatf("lane %0d %s: fill_clear released after %0d lane edges, at most %0d allowed", lane, when, rises[lane] - first, FILL_RELEASE_MAX_EDGES));
+      fail($sformatf("lane %0d %s: fill_clear released after %0d lane edges, at most %0d allowed", lane, when, rises[lane] - first, FILL_RELEASE_MAX_EDGES), 1'b1);
     end
     $display("lane %0d %s: restarted, seen running after %0.2f ns, fill_clear released after %0d lane edges",
              lane, when, waited, rises[lane] - first);
@@ -160,59 +171,81 @@ module stop_tb;
     end
   endtask
 
-  // An aclk reset while the given lanes' clocks are stopped, the others running:
-  // every lane is alive from the first aclk edge in the reset, and a stopped lane is
-  // seen stopped again on the tenth aclk edge after arst_n rises.
-  task automatic arst_with_stopped(bit [LANES-1:0] stopped, bit [LANES-1:0] stop_in_reset, string name);
-    bit [LANES-1:0] clear_before;
-    realtime release_time;
-    realtime last;
-    for (int lane = 0; lane < LANES; lane++) clear_before[lane] = fill_clear(lane) === 1'b1;
+  // an aclk reset of the given length, from 0.3 ns after an aclk edge
+  task automatic aclk_reset(real length_ns);
     @(posedge aclk);
     #0.3;
     arst_n = 1'b0;
-    @(posedge aclk);
-    #0.1;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (alive(lane) !== 1'b1) fail($sformatf("%s: lane %0d lane_alive is %b on the first aclk edge of the reset", name, lane, alive(lane)));
-    end
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (stop_in_reset[lane]) begin
-        run[lane] = 1'b0;
-        if (lclk[lane] === 1'b1) @(negedge lclk[lane]);
-      end
-    end
-    // release 0.7 ns after an aclk edge, so that it meets no edge
-    @(posedge aclk);
-    #(ARST_NS - ACLK_PERIOD + 0.7);
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (alive(lane) !== 1'b1) fail($sformatf("%s: lane %0d lane_alive is %b during the reset", name, lane, alive(lane)));
-      if (stopped[lane] && clear_before[lane] && fill_clear(lane) !== 1'b1) begin
-        fail($sformatf("%s: lane %0d, seen stopped before the reset, has fill_clear %b during it", name, lane, fill_clear(lane)));
-      end
-    end
+    #(length_ns);
     arst_n = 1'b1;
-    release_time = $realtime;
-    for (int edge_count = 1; edge_count <= ALIVE_AFTER_ARST_EDGES + 3; edge_count++) begin
-      @(posedge aclk);
-      #0.1;
-      for (int lane = 0; lane < LANES; lane++) begin
-        logic expected;
-        expected = (stopped[lane] || stop_in_reset[lane]) ? (edge_count <= ALIVE_AFTER_ARST_EDGES) : 1'b1;
-        checks++;
-        if (alive(lane) !== expected) begin
-          fail($sformatf("%s: lane %0d lane_alive is %b after aclk edge %0d after the release, %b expected",
-                         name, lane, alive(lane), edge_count, expected));
-        end
-        if ((stopped[lane] || stop_in_reset[lane]) && (clear_before[lane] || edge_count > ALIVE_AFTER_ARST_EDGES)
-            && fill_clear(lane) !== 1'b1) begin
-          fail($sformatf("%s: stopped lane %0d has fill_clear %b after aclk edge %0d after the release",
-                         name, lane, fill_clear(lane), edge_count));
+  endtask
+
+  real e9_min = 1.0e9;
+  real e9_max = 0.0;
+
+  // E9: a lane clock that stops shortly before an aclk reset or during it and
+  // runs again the given time after arst_n rises. It must be seen stopped with
+  // the usual latency, and its restart must restart the fill counter.
+  task automatic arst_stopping(int lane, real stop_ns, real length_ns, real restart_ns);
+    realtime last;
+    realtime fall;
+    realtime seen;
+    real latency;
+    string name;
+    seen = 0.0;
+    if (stop_ns < 0.0) begin
+      name = $sformatf("aclk reset of %0.1f ns, lane %0d stopped before it", length_ns, lane);
+      stop_lane(lane, 1, last);
+      #(-stop_ns - ACLK_PERIOD);
+    end else begin
+      name = $sformatf("aclk reset of %0.1f ns, lane %0d stopping %0.1f ns into it", length_ns, lane, stop_ns);
+    end
+
+    fork
+      begin
+        wait (alive(lane) === 1'b0);
+        seen = $realtime;
+        #0.001;
+        if (fill_clear(lane) !== 1'b1) fail($sformatf("%s: fill_clear is %b once the lane is seen stopped", name, fill_clear(lane)), 1'b1);
+      end
+    join_none
+    @(posedge aclk);
+    #0.3;
+    arst_n = 1'b0;
+    fall = $realtime;
+    fork
+      begin
+        #(length_ns);
+        arst_n = 1'b1;
+      end
+      begin
+        if (stop_ns >= 0.0) begin
+          #(stop_ns);
+          stop_lane(lane, 1, last);
         end
       end
+    join
+    #(fall + length_ns + restart_ns - $realtime);
+    disable fork;
+
+    if (seen == 0.0) begin
+      fail($sformatf("%s: not seen stopped before its restart %0.1f ns after arst_n rises, %0.2f ns after its last edge",
+                     name, restart_ns, $realtime - last), 1'b1);
+    end else if (seen < last) begin
+      fail($sformatf("%s: seen stopped %0.2f ns before its last edge", name, last - seen), 1'b1);
+    end else begin
+      latency = seen - last;
+      if (latency < STOP_SEEN_MIN_NS || latency > STOP_SEEN_MAX_NS) begin
+        fail($sformatf("%s: seen stopped %0.2f ns after its last edge, the specification gives %0.1f to %0.1f ns",
+                       name, latency, STOP_SEEN_MIN_NS, STOP_SEEN_MAX_NS), 1'b1);
+      end
+      if (latency < e9_min) e9_min = latency;
+      if (latency > e9_max) e9_max = latency;
+      $display("%s: seen stopped %0.2f ns after its last edge, %0.2f ns after arst_n %s",
+               name, latency, seen > fall + length_ns ? seen - fall - length_ns : seen - fall,
+               seen > fall + length_ns ? "rises" : "falls");
     end
-    $display("%s: aclk reset released at %0t; lanes %b checked alive up to aclk edge %0d after it and stopped from edge %0d",
-             name, release_time, stopped | stop_in_reset, ALIVE_AFTER_ARST_EDGES, ALIVE_AFTER_ARST_EDGES + 1);
+    restart_lane(lane, $sformatf("after an aclk reset, %0.1f ns after arst_n rises", restart_ns));
   endtask
 
   initial begin
@@ -233,26 +266,37 @@ module stop_tb;
     end
     $display("a stopped lane clock is seen stopped %0.2f to %0.2f ns after its last edge (%0d stops)", stop_min, stop_max, STOPS);
 
-    // E9: an aclk reset with lane 1 stopped and seen stopped before it
+    // aclk resets, short and long, with lane 1 stopped and seen stopped before them
     stop_and_measure(1, 45);
+    held = 4'b0010;
     #(100.0);
-    arst_with_stopped(4'b0010, 4'b0000, "reset with lane 1 stopped");
+    aclk_reset(ARST_NS);
     #(100.0);
-    if (alive(1) !== 1'b0 || fill_clear(1) !== 1'b1) fail("lane 1 not held stopped after the reset");
+    aclk_reset(LONG_ARST_NS);
+    #(100.0);
+    $display("aclk reset with lane 1 stopped: lane 1 held stopped, lanes 0, 2 and 3 alive with fill_clear low, through resets of %0.1f and %0.1f ns",
+             ARST_NS, LONG_ARST_NS);
 
-    // an aclk reset in which lane 2 stops, with lane 1 still stopped
+    // E9: lane 2 stopping before or during an aclk reset, restarted within
+    // 16 ns of the release, with lane 1 still stopped
     watched = 4'b1001;
-    arst_with_stopped(4'b0010, 4'b0100, "lane 2 stopping in the reset");
+    arst_stopping(2, -4.0, ARST_NS, 8.0);
     #(100.0);
+    arst_stopping(2, 1.0, ARST_NS, 12.0);
+    #(100.0);
+    arst_stopping(2, 8.0, ARST_NS, 15.5);
+    #(100.0);
+    arst_stopping(2, 50.0, LONG_ARST_NS, 6.0);
+    #(100.0);
+    held = 4'b0000;
     restart_lane(1, "after the resets");
-    restart_lane(2, "after the resets");
     watched = 4'b1111;
     #(300.0);
     watched = 4'b0000;
 
     if (failures == 0 && checks > 0) begin
-      $display("PASS stop detector: %0d checks; stopped lanes seen after %0.2f to %0.2f ns, and after an aclk reset on the %0dth aclk edge after its release",
-               checks, stop_min, stop_max, ALIVE_AFTER_ARST_EDGES + 1);
+      $display("PASS stop detector: %0d checks; stopped lanes seen after %0.2f to %0.2f ns, and %0.2f to %0.2f ns when they stop around an aclk reset",
+               checks, stop_min, stop_max, e9_min, e9_max);
     end else begin
       $error("FAIL stop detector: %0d failures in %0d checks", failures, checks);
     end
