@@ -91,11 +91,11 @@ scan-flush-bad: test-netlists
 	test $$(grep -c '^PASS chain' $(SCAN_BAD)/cut/flush.log) -eq 4
 	@echo "the trace rejected each fault, and the flush the cut chain, as they must"
 
-# $(call reset_sim,OUT,NAME,TESTBENCH,FILES): one reset run
+# $(call reset_sim,OUT,NAME,TESTBENCH,FILES[,PLUSARGS]): one reset run
 reset_sim = mkdir -p $(1) && printf '%s\n' +incdir+$(RESET_DIR) +incdir+$(COMMON_DIR) $(4) $(SCAN_DIR)/clock_gate.v \
   $(RESET_DIR)/$(3).sv > $(1)/$(2).f; \
-  $(call run_sim,$(1)/$(2).f,$(3),$(1)/$(2).log); status=$$?; \
-  grep -E '^(PASS|FAIL|ERROR)' $(1)/$(2).log | tee $(1)/$(2).txt; \
+  $(call run_sim_plusargs,$(1)/$(2).f,$(3),$(1)/$(2).log,$(5)); status=$$?; \
+  grep -E '^(PASS|FAIL|ERROR|idle lane)' $(1)/$(2).log | tee $(1)/$(2).txt; \
   test $$status -eq 0 && grep -q '^PASS' $(1)/$(2).log
 
 # sources in compile order, from an RTL folder
@@ -112,22 +112,33 @@ rtl_cell_models = mkdir -p $(RESET_OUT) && python3 $(SCAN_DIR)/cell_models.py $(
 
 reset-check: reset-check-rtl reset-check-netlist
 
+# The top runs twice: with every clock running, and with one lane clock that
+# never runs, whose stop detector must still come out of reset known.
+IDLE_LANE := 3
+
 reset-check-rtl:
 	$(rtl_cell_models)
 	$(call reset_sim,$(RESET_OUT),lane_rtl,lane_reset_tb,$(call lane_rtl_files,$(RESET_RTL)) $(RTL_CELL_MODELS))
 	$(call reset_sim,$(RESET_OUT),top_rtl,top_reset_tb,$(call top_rtl_files,$(RESET_RTL)) $(SRAM_MODEL) $(RTL_CELL_MODELS))
+	$(call reset_sim,$(RESET_OUT),top_rtl_idle,top_reset_tb,$(call top_rtl_files,$(RESET_RTL)) $(SRAM_MODEL) \
+	  $(RTL_CELL_MODELS),+idle_lane=$(IDLE_LANE))
+
+top_netlist_files = $(ROOT)/rtl/common/rce_pkg.sv $(CELL_MODELS) $(SRAM_MODEL) $(LANE_NETLIST) $(1)
 
 reset-check-netlist: test-netlists
 	@echo "top netlist: $(TOP_NETLIST)"
 	$(call reset_sim,$(RESET_OUT),lane_netlist,lane_reset_tb,$(ROOT)/rtl/common/rce_pkg.sv $(CELL_MODELS) $(LANE_NETLIST))
-	$(call reset_sim,$(RESET_OUT),top_netlist,top_reset_tb,$(ROOT)/rtl/common/rce_pkg.sv $(CELL_MODELS) $(SRAM_MODEL) \
-	  $(LANE_NETLIST) $(TOP_NETLIST))
+	$(call reset_sim,$(RESET_OUT),top_netlist,top_reset_tb,$(call top_netlist_files,$(TOP_NETLIST)))
+	$(call reset_sim,$(RESET_OUT),top_netlist_idle,top_reset_tb,$(call top_netlist_files,$(TOP_NETLIST)),+idle_lane=$(IDLE_LANE))
 
 # The lane without the reset of cap_toggle must fail: the RTL in a patched copy,
-# and the netlist with the toggle flop's D on its own output.
+# and the netlist with the toggle flop's D on its own output. The top's netlist
+# must fail the idle lane's run once the top bit of that lane's stop detector
+# divider has its reset pin on its own output.
 RESET_BAD = $(TESTS_BUILD)/reset-bad
 BAD_RTL = $(patsubst $(ROOT)/rtl/%,$(RESET_BAD)/rtl/%,$(call lane_rtl_files,$(ROOT)/rtl))
 CAP_TOGGLE_FLOP = u_capture.cap_toggle$$_SDFF_PP0_
+IDLE_DIVIDER_FLOP = u_watch$(IDLE_LANE).divider[3]$$_DFF_PN0_
 reset-check-bad: test-netlists
 	$(rtl_cell_models)
 	rm -rf $(RESET_BAD) && mkdir -p $(RESET_BAD)
@@ -141,7 +152,12 @@ reset-check-bad: test-netlists
 	! { $(call reset_sim,$(RESET_BAD),lane_netlist,lane_reset_tb,$(ROOT)/rtl/common/rce_pkg.sv $(CELL_MODELS) \
 	  $(RESET_BAD)/rce_lane_no_reset.v); }
 	grep -q 'cap_toggle is X' $(RESET_BAD)/lane_netlist.log
-	@echo "the reset check rejected the lane RTL and netlist without the cap_toggle reset, as it must"
+	python3 $(SCAN_DIR)/rewire_flop.py --netlist $(TOP_NETLIST) --cells $(CELL_MODELS) --cells $(SRAM_MODEL) \
+	  --cells $(LANE_NETLIST) --top osorno_rce --instance '$(IDLE_DIVIDER_FLOP)' --pin RESETN -o $(RESET_BAD)/osorno_rce_divider.v
+	! { $(call reset_sim,$(RESET_BAD),top_netlist_idle,top_reset_tb,$(call top_netlist_files,$(RESET_BAD)/osorno_rce_divider.v),\
+	  +idle_lane=$(IDLE_LANE)); }
+	grep -q 'lane $(IDLE_LANE), whose clock never runs: fill_clear is x' $(RESET_BAD)/top_netlist_idle.log
+	@echo "the reset check rejected the lane RTL and netlist without the cap_toggle reset, and the top's netlist with an idle lane's divider unreset, as it must"
 
 
 # Stop detector of the top RTL at 0.888 ns (specification, section Stop
