@@ -386,14 +386,19 @@ aliasing, the ``aclk`` reset's shared slot, the counters and the gating rule.
      - The values of the engine's settings copy and of the six-cycle count
        after an ``aclk`` reset were not given.
      - medium
-     - Given (k 8, p 2, every lane enabled, phase 0). The stop detector's
-       state right after an ``aclk`` reset is still not stated in the
-       specification.
-     - testbench run ``resets``. Release 2.0: the detector's state after
-       an ``aclk`` reset is specified and tested by ``make stop-check``; a
-       lane clock that stops during the reset and runs again within 16 ns
-       of the release is never seen stopped, which stays open
-       (``clears-888-1``)
+     - Given (k 8, p 2, every lane enabled, phase 0). Release 2.0 fixes
+       the stop detector's part: its count has no ``aclk`` reset, so a lane
+       clock that stops before or during the reset is seen stopped with the
+       usual latency, and its divider takes the lane's reset asynchronously,
+       so a lane whose clock never runs is seen stopped in the netlist too.
+       Before, a lane clock that stopped during the reset and ran again
+       within 16 ns of the release was never seen stopped.
+     - testbench run ``resets``; ``make stop-check`` (four ``aclk`` resets
+       with lane 2 stopping before or in them and running again within
+       16 ns of the release, seen stopped 16.9 to 19.0 ns after its last
+       edge, fill counter restarted), which rejects the detector as it was
+       (``make stop-check-bad``); ``make reset-check`` with ``lclk3`` never
+       running, RTL and netlist (``e9-fix-1``)
 
 Release 2.0 plan
 ================

@@ -338,7 +338,10 @@ flush of the release layouts' netlists (``make scan-flush`` on the build of
 the lane. The lane's chains are as long as in release 1.2. At the top each
 lane region's chain has 101 flops (99 in release 1.2) and the two ``aclk``
 chains 2,095 and 2,096 (2,007 and 2,008). A chain that inverts returns the
-complement of what was shifted in.
+complement of what was shifted in. The fix of design review E9, made after
+``signoff-2-0-3``, takes the 16 flops of the four stop detectors' dividers
+off the ``lclkN`` chains too, because they now take the lane's reset
+asynchronously. The chain lengths of the next layout of the top will show it.
 
 .. list-table::
    :header-rows: 1

@@ -51,6 +51,12 @@ Changes since 1.2
   also after an ``aclk`` reset (``clears-888-1``). The specification's
   engine schedule, clear bound and stop detector are derived again at the
   0.888/2.0 ratio.
+* The stop detector has no ``aclk`` reset, so a lane clock that stops
+  before or during an ``aclk`` reset is seen stopped as without one, and its
+  fill counter restarts (design review E9). Its divider takes the lane's
+  reset asynchronously, so a lane whose clock never runs is seen stopped in
+  the netlist too. ``make stop-check`` and ``make reset-check`` test both
+  (``e9-fix-1``).
 * At the top, the branch buffer that feeds each lane's ``lclkN`` pin stands
   in the west gap at the port, and the lane pins are reached 27 to 52 ps
   earlier at SS. The top's gates aim at the lanes' gates as they stand in
@@ -165,11 +171,10 @@ What is open
   both levels, and the gate-level copies of the run on the synthesized and
   routed netlists. Each has a row in ``signoff/pending``, and
   ``clears-888-1`` gives the testbench change that the run needs.
-* The stop detector misses one case (design review E9): a lane clock that
-  stops during an ``aclk`` reset, or too shortly before it to be seen, and
-  runs again within 16 ns of the synchronizer's release is never seen
-  stopped, so its fill counter does not restart. The specification states
-  it, and ``clears-888-1`` proposes a fix that is not made.
+* The stop detector's fix (design review E9, ``e9-fix-1``) changes the
+  top's RTL after ``signoff-2-0-3``, so the release top's layout, GDS and
+  figures are of the detector before the fix. The top must be laid out and
+  signed off again. The lane is unchanged.
 * The register file has a typical view only (design review T4), so its
   paths, the lead derived from its 50 ps hold, its power and the IR drop
   are estimates, and the read path's margin rests on the 10% derate (G6).

@@ -615,7 +615,10 @@ Each domain has its own reset port: ``lrst0_n`` to ``lrst3_n``, ``arst_n`` and
 ``rrst_n`` at the top, ``lrst_n`` and ``rrst_n`` at the lane. A reset asserts
 asynchronously and is released through a two-stage reset synchronizer in its
 own domain, in each level. All other registers use a synchronous reset or
-none, because ASAP7 has no scan flop with an asynchronous reset.
+none, because ASAP7 has no scan flop with an asynchronous reset. The one
+exception is the divider of each stop detector, which takes its lane's
+synchronized reset asynchronously and therefore stays off the scan chains,
+like the synchronizers (see Stop detector).
 
 A reset of another domain reaches running logic only through a two-stage
 synchronizer in the receiving clock, for assertion as well as release. So a
@@ -640,8 +643,8 @@ What a reset of one domain alone does:
    * - ``arst_n``
      - The engine and the ``aclk`` halves clear. Every lane is
        re-initialized and gets an all-zero set when the reset ends. Lanes go
-       on with their last set until then. The stop detectors count every lane
-       as alive until they see it stopped again (see Stop detector).
+       on with their last set until then. The stop detectors have no
+       ``aclk`` reset and run on through it (see Stop detector).
    * - ``rrst_n``
      - Every ring node and the held configuration return to their defaults,
        which are then copied into each running lane (taps disabled, probe
@@ -846,7 +849,10 @@ divide-by-2 wave at 563 MHz would alias. ``aclk`` samples each level 7.1 / 2.0
 or 2 to 5 where the synchronizer resolves one edge late and the next on time.
 A count of the ``aclk`` cycles since the last edge seen, saturating at 8, is
 cleared on each edge, and the lane is alive while the count is below 8: a
-running lane's count reaches 4 at the most, 4 short of 8.
+running lane's count reaches 4 at the most, 4 short of 8. The divider is held
+at 0 while the lane's reset synchronizer at the top holds its reset, and
+takes that reset asynchronously, so that it is 0 from the moment ``lrstN_n``
+falls, whether the lane clock runs or not.
 
 When the clock stops, the last edge of the divided wave came on one of the
 last 8 lane edges, at most 7 lane cycles (6.2 ns) before the last one. The
@@ -871,34 +877,56 @@ the fill counter.
 After an ``aclk`` reset
 -----------------------
 
-An ``aclk`` reset clears the count, so right after it every lane counts as
-alive, whether its clock runs or not; the reset does not disturb a running
-lane, whose ``fill_clear`` stays low. The count is held at 0 while the
-``aclk`` reset synchronizer holds the reset, from the first ``aclk`` edge after
-``arst_n`` falls, and counts from the first cycle after the synchronizer
-releases, on the second ``aclk`` edge after ``arst_n`` rises. A lane whose
-clock is stopped through the reset sees no divided edge, so its count reaches
-8 eight cycles after the release of the synchronizer, on the tenth ``aclk``
-edge after ``arst_n`` rises: the lane is seen stopped again 18 to 20 ns after
-the release (the first edge comes 0 to 2 ns after it), 16 ns after the
-synchronizer releases. Meanwhile:
+The detector has no ``aclk`` reset. Its synchronizer, edge register and
+count run on while ``arst_n`` is low, so an ``aclk`` reset neither clears
+nor sets the count, and each lane keeps the state it had:
 
-* a lane seen stopped before the reset keeps ``fill_clear`` high throughout,
-  because its reset synchronizer on ``lclkN`` needs lane clock edges to
-  release, and its fill counter restarts when its clock runs again;
-* a lane whose clock stops during the reset raises ``fill_clear`` when it is
-  seen stopped, on that tenth edge;
-* a lane in its own reset counts as alive in any case (see Resets).
+* a running lane stays alive, and its ``fill_clear`` stays low;
+* a lane seen stopped before the reset stays stopped, with ``fill_clear``
+  high, until its clock runs again;
+* a lane clock that stops before or during the reset is seen stopped 13.8
+  to 22 ns after its last edge, as without a reset, and its fill counter
+  restarts when the clock runs again.
 
-So a lane clock that stops during an ``aclk`` reset, or before it but too
-shortly for the detector to have seen it (13.8 to 22 ns, above), and runs
-again within 16 ns of the synchronizer's release is never
-seen stopped, however long the reset lasts, and its fill counter does not
-restart; with no ``aclk`` reset only a stop shorter than the 13.8 to 22 ns
-above goes unseen. ``make stop-check`` (``tests/stop``) checks these figures on
-the RTL: a lane clock stopped at each of the 16 phases of its divider and
-restarted, and two ``aclk`` resets with lane clocks stopped through them, with
-``lane_alive`` checked edge by edge after the release.
+For example, a lane clock that stops 1 ns into a 20 ns ``aclk`` reset and
+runs again 12 ns after ``arst_n`` rises has been stopped for about 31 ns. It
+is seen stopped 15 to 23 ns after ``arst_n`` falls, and ``fill_clear`` is
+high on the first two edges of the restarted clock. Only a stop shorter than
+13.8 to 22 ns can go unseen, with or without an ``aclk`` reset. Up to the fix
+of design review E9 the count was cleared while the ``aclk`` reset
+synchronizer held the reset, so such a lane was never seen stopped, however
+long the reset.
+
+The count needs no reset of its own. A running lane clears it on its next
+divided edge, a stopped lane's count saturates at 8, and a lane in its own
+reset holds it at 0, so that the lane counts as alive (see Resets). That is
+also how the count gets its first value at power-up, when every reset is
+asserted.
+
+The divider's asynchronous reset matters for a lane whose clock never runs
+after the power-up reset. Its divider is 0 from the reset on, so the count
+starts once the release of ``lrstN_n`` has crossed into ``aclk`` and reaches
+8 on the tenth ``aclk`` edge after ``lrstN_n`` rises, 18 to 20 ns later
+(19.0 ns in ``e9-fix-1``). ``fill_clear`` is then asserted and stays high. A
+divider reset on lane clock edges alone would stay unknown in such a lane.
+The RTL simulation hides that, since it takes the ``else`` branch of an
+unknown condition and counts on, but in the netlist the count and
+``fill_clear`` stay unknown.
+
+``make stop-check`` (``tests/stop``) checks these figures on the RTL:
+
+* lane 1 stopped at each of the 16 phases of its divider and restarted;
+* ``aclk`` resets of 20.4 and 200.4 ns with lane 1 stopped and seen stopped
+  before them, and the other lanes running;
+* four ``aclk`` resets in which lane 2 stops 4 ns before the reset, or 1,
+  8 or 50 ns into it, and runs again 6 to 15.5 ns after ``arst_n`` rises.
+
+The running lanes and the stopped lane 1 are checked on every ``aclk``
+cycle, and lane 2 must be seen stopped with the latency above and have
+``fill_clear`` high on the first two edges of its restarted clock. ``make
+reset-check`` runs the top once more with ``lclk3`` never running, in the RTL
+and in the netlist, and lane 3's ``fill_clear`` must be high from 30 ns after
+the release.
 
 Register ring
 =============
