@@ -547,6 +547,9 @@ Release 2.0, the 1.125 GHz grade:
 * ``handoff-2-0-2``: the hand-off views of those layouts.
 * ``clean-2-0-1``: ``make signoff`` from a clean checkout, with both GDS
   byte for byte as in ``signoff-2-0-3``.
+* ``e9-fix-1``: the stop detector without an ``aclk`` reset on its count and
+  with its divider reset asynchronously (design review E9), on the RTL and
+  the synthesized top, not laid out.
 
 Commands are given in each. Layout runs used 8 threads up to
 ``release-2`` and from ``signoff-7`` on; the trials of release 1.1 in between
