@@ -551,6 +551,9 @@ Release 2.0, the 1.125 GHz grade:
   in flat timing, the router's timing on the lanes' views and sign-off, the
   east outputs as the MLSE sees them, and the top's SLVT cells by region and
   clock domain, on the layouts of ``signoff-2-0-3``.
+* ``e9-fix-1``: the stop detector without an ``aclk`` reset on its count and
+  with its divider reset asynchronously (design review E9), on the RTL and
+  the synthesized top, not laid out.
 
 Commands are given in each. Layout runs used 8 threads up to
 ``release-2`` and from ``signoff-7`` on; the trials of release 1.1 in between

@@ -91,11 +91,11 @@ scan-flush-bad: test-netlists
 	test $$(grep -c '^PASS chain' $(SCAN_BAD)/cut/flush.log) -eq 4
 	@echo "the trace rejected each fault, and the flush the cut chain, as they must"
 
-# $(call reset_sim,OUT,NAME,TESTBENCH,FILES): one reset run
+# $(call reset_sim,OUT,NAME,TESTBENCH,FILES[,PLUSARGS]): one reset run
 reset_sim = mkdir -p $(1) && printf '%s\n' +incdir+$(RESET_DIR) +incdir+$(COMMON_DIR) $(4) $(SCAN_DIR)/clock_gate.v \
   $(RESET_DIR)/$(3).sv > $(1)/$(2).f; \
-  $(call run_sim,$(1)/$(2).f,$(3),$(1)/$(2).log); status=$$?; \
-  grep -E '^(PASS|FAIL|ERROR)' $(1)/$(2).log | tee $(1)/$(2).txt; \
+  $(call run_sim_plusargs,$(1)/$(2).f,$(3),$(1)/$(2).log,$(5)); status=$$?; \
+  grep -E '^(PASS|FAIL|ERROR|idle lane)' $(1)/$(2).log | tee $(1)/$(2).txt; \
   test $$status -eq 0 && grep -q '^PASS' $(1)/$(2).log
 
 # sources in compile order, from an RTL folder
@@ -112,22 +112,33 @@ rtl_cell_models = mkdir -p $(RESET_OUT) && python3 $(SCAN_DIR)/cell_models.py $(
 
 reset-check: reset-check-rtl reset-check-netlist
 
+# The top runs twice: with every clock running, and with one lane clock that
+# never runs, whose stop detector must still come out of reset known.
+IDLE_LANE := 3
+
 reset-check-rtl:
 	$(rtl_cell_models)
 	$(call reset_sim,$(RESET_OUT),lane_rtl,lane_reset_tb,$(call lane_rtl_files,$(RESET_RTL)) $(RTL_CELL_MODELS))
 	$(call reset_sim,$(RESET_OUT),top_rtl,top_reset_tb,$(call top_rtl_files,$(RESET_RTL)) $(SRAM_MODEL) $(RTL_CELL_MODELS))
+	$(call reset_sim,$(RESET_OUT),top_rtl_idle,top_reset_tb,$(call top_rtl_files,$(RESET_RTL)) $(SRAM_MODEL) \
+	  $(RTL_CELL_MODELS),+idle_lane=$(IDLE_LANE))
+
+top_netlist_files = $(ROOT)/rtl/common/rce_pkg.sv $(CELL_MODELS) $(SRAM_MODEL) $(LANE_NETLIST) $(1)
 
 reset-check-netlist: test-netlists
 	@echo "top netlist: $(TOP_NETLIST)"
 	$(call reset_sim,$(RESET_OUT),lane_netlist,lane_reset_tb,$(ROOT)/rtl/common/rce_pkg.sv $(CELL_MODELS) $(LANE_NETLIST))
-	$(call reset_sim,$(RESET_OUT),top_netlist,top_reset_tb,$(ROOT)/rtl/common/rce_pkg.sv $(CELL_MODELS) $(SRAM_MODEL) \
-	  $(LANE_NETLIST) $(TOP_NETLIST))
+	$(call reset_sim,$(RESET_OUT),top_netlist,top_reset_tb,$(call top_netlist_files,$(TOP_NETLIST)))
+	$(call reset_sim,$(RESET_OUT),top_netlist_idle,top_reset_tb,$(call top_netlist_files,$(TOP_NETLIST)),+idle_lane=$(IDLE_LANE))
 
 # The lane without the reset of cap_toggle must fail: the RTL in a patched copy,
-# and the netlist with the toggle flop's D on its own output.
+# and the netlist with the toggle flop's D on its own output. The top's netlist
+# must fail the idle lane's run once the top bit of that lane's stop detector
+# divider has its reset pin on its own output.
 RESET_BAD = $(TESTS_BUILD)/reset-bad
 BAD_RTL = $(patsubst $(ROOT)/rtl/%,$(RESET_BAD)/rtl/%,$(call lane_rtl_files,$(ROOT)/rtl))
 CAP_TOGGLE_FLOP = u_capture.cap_toggle$$_SDFF_PP0_
+IDLE_DIVIDER_FLOP = u_watch$(IDLE_LANE).divider[3]$$_DFF_PN0_
 reset-check-bad: test-netlists
 	$(rtl_cell_models)
 	rm -rf $(RESET_BAD) && mkdir -p $(RESET_BAD)
@@ -141,39 +152,53 @@ reset-check-bad: test-netlists
 	! { $(call reset_sim,$(RESET_BAD),lane_netlist,lane_reset_tb,$(ROOT)/rtl/common/rce_pkg.sv $(CELL_MODELS) \
 	  $(RESET_BAD)/rce_lane_no_reset.v); }
 	grep -q 'cap_toggle is X' $(RESET_BAD)/lane_netlist.log
-	@echo "the reset check rejected the lane RTL and netlist without the cap_toggle reset, as it must"
+	python3 $(SCAN_DIR)/rewire_flop.py --netlist $(TOP_NETLIST) --cells $(CELL_MODELS) --cells $(SRAM_MODEL) \
+	  --cells $(LANE_NETLIST) --top osorno_rce --instance '$(IDLE_DIVIDER_FLOP)' --pin RESETN -o $(RESET_BAD)/osorno_rce_divider.v
+	! { $(call reset_sim,$(RESET_BAD),top_netlist_idle,top_reset_tb,$(call top_netlist_files,$(RESET_BAD)/osorno_rce_divider.v),\
+	  +idle_lane=$(IDLE_LANE)); }
+	grep -q 'lane $(IDLE_LANE), whose clock never runs: fill_clear is x' $(RESET_BAD)/top_netlist_idle.log
+	@echo "the reset check rejected the lane RTL and netlist without the cap_toggle reset, and the top's netlist with an idle lane's divider unreset, as it must"
 
 
 # Stop detector of the top RTL at 0.888 ns (specification, section Stop
 # detector): a lane clock stopped at each phase of its divider, its restart,
-# and aclk resets with a lane clock stopped through them (design review E9).
+# and aclk resets with lane clocks stopped before and during them (design
+# review E9).
 .PHONY: stop-check stop-check-bad
 STOP_DIR = $(ROOT)/tests/stop
 STOP_OUT = $(TESTS_BUILD)/stop
 STOP_BAD = $(TESTS_BUILD)/stop-bad
-STOP_BAD_RTL = $(patsubst $(ROOT)/rtl/%,$(STOP_BAD)/rtl/%,$(call top_rtl_files,$(ROOT)/rtl))
 
 # $(call stop_sim,OUT,FILES): one run of the stop bench
 stop_sim = mkdir -p $(1) && printf '%s\n' +incdir+$(COMMON_DIR) $(2) $(SCAN_DIR)/clock_gate.v $(STOP_DIR)/stop_tb.sv \
   > $(1)/stop_rtl.f; \
   $(call run_sim,$(1)/stop_rtl.f,stop_tb,$(1)/stop_rtl.log); status=$$?; \
-  grep -E '^(PASS|FAIL|ERROR|a stopped|reset with|lane 2 stopping)' $(1)/stop_rtl.log | tee $(1)/stop_rtl.txt; \
+  grep -E '^(PASS|FAIL|ERROR|a stopped|aclk reset|lane [0-9] after)' $(1)/stop_rtl.log | tee $(1)/stop_rtl.txt; \
   test $$status -eq 0 && grep -q '^PASS' $(1)/stop_rtl.log
 
 stop-check:
 	$(rtl_cell_models)
 	$(call stop_sim,$(STOP_OUT),$(call top_rtl_files,$(ROOT)/rtl) $(SRAM_MODEL) $(RTL_CELL_MODELS))
 
-# The detector reset to stopped at an aclk reset, in a patched copy of the RTL,
-# must fail the check on a lane's state right after the reset.
+# $(call stop_bad,CASE): the bench on a copy of the RTL with the case's patch, which must fail
+stop_bad = rm -rf $(STOP_BAD)/$(1) && mkdir -p $(STOP_BAD)/$(1) && cp -r $(ROOT)/rtl $(STOP_BAD)/$(1)/rtl \
+  && patch -p1 -d $(STOP_BAD)/$(1) < $(STOP_DIR)/cases/$(1).patch \
+  && ! { $(call stop_sim,$(STOP_BAD)/$(1),$(patsubst $(ROOT)/rtl/%,$(STOP_BAD)/$(1)/rtl/%,$(call top_rtl_files,$(ROOT)/rtl)) \
+  $(SRAM_MODEL) $(RTL_CELL_MODELS)); } \
+  && grep -q '^ERROR.*FAIL stop detector' $(STOP_BAD)/$(1)/stop_rtl.log
+
+# Two detectors must fail: the one whose count an aclk reset clears, which
+# misses a lane clock that stops around the reset, and the one reset to
+# stopped, which raises fill_clear on running lanes.
 stop-check-bad:
 	$(rtl_cell_models)
-	rm -rf $(STOP_BAD) && mkdir -p $(STOP_BAD)
-	cp -r $(ROOT)/rtl $(STOP_BAD)/rtl
-	patch -p1 -d $(STOP_BAD) < $(STOP_DIR)/cases/quiet_reset_stopped.patch
-	! { $(call stop_sim,$(STOP_BAD),$(STOP_BAD_RTL) $(SRAM_MODEL) $(RTL_CELL_MODELS)); }
-	grep -q 'lane_alive is 0 on the first aclk edge of the reset' $(STOP_BAD)/stop_rtl.log
-	grep -q '^ERROR.*FAIL stop detector' $(STOP_BAD)/stop_rtl.log
-	@echo "the stop check rejected the detector that resets to stopped, as it must"
+	$(call stop_bad,quiet_cleared_at_aclk_reset)
+	grep -q 'lane 1, seen stopped: lane_alive is 1' $(STOP_BAD)/quiet_cleared_at_aclk_reset/stop_rtl.log
+	grep -q 'lane 2 stopping 1.0 ns into it: not seen stopped before its restart' $(STOP_BAD)/quiet_cleared_at_aclk_reset/stop_rtl.log
+	grep -q 'lane 2 after an aclk reset, 12.0 ns after arst_n rises: fill_clear is 0 on the first edge' \
+	  $(STOP_BAD)/quiet_cleared_at_aclk_reset/stop_rtl.log
+	$(call stop_bad,quiet_reset_stopped)
+	grep -q 'running lane 0: fill_clear is 1' $(STOP_BAD)/quiet_reset_stopped/stop_rtl.log
+	@echo "the stop check rejected the detector cleared by an aclk reset and the one reset to stopped, as it must"
 
 include $(ROOT)/tests/gating/gating.mk
