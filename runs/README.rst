@@ -547,6 +547,10 @@ Release 2.0, the 1.125 GHz grade:
 * ``handoff-2-0-2``: the hand-off views of those layouts.
 * ``clean-2-0-1``: ``make signoff`` from a clean checkout, with both GDS
   byte for byte as in ``signoff-2-0-3``.
+* ``erratum-1``: the coefficient hand-over race of releases 1.0 to 1.2,
+  with clock stops placed in release 1.2's testbench: the window, the one
+  word it shows, and an ``RLS_CLEAR`` after the restart, which repairs
+  nothing.
 
 Commands are given in each. Layout runs used 8 threads up to
 ``release-2`` and from ``signoff-7`` on; the trials of release 1.1 in between
