@@ -43,8 +43,9 @@ Changes since 1.2
   latencies are unchanged (``gating-fix-1``).
 * The engine copies each lane's set and tag into a held set when the
   crossing's toggle flips and keeps it until the lane has loaded it, so a
-  lane clock that stops between ``coef_load`` and the load edge no longer
-  makes the lane take a newer set than its toggle announced. The model lets
+  lane clock that stops between the toggle flip and the load edge no longer
+  makes the lane take a newer set than its toggle announced (Erratum for
+  releases 1.0 to 1.2, below). The model lets
   a set sent during a stop be used from word ``k + 4``, the engine's
   elaboration check allows four intervals in 28 cycles, the slot model
   takes the lane period, and ``make stop-check`` tests the stop detector,
@@ -153,6 +154,46 @@ which meets its 470 ps budget by 6.3 ps at SS. Its budget counts from the
 reference register's early clock arrival, 47 ps before the late arrival at
 the lane register that launches it. Sign-off at the top, which sees the
 lane through its timing view, gives the path more room.
+
+Erratum for releases 1.0 to 1.2
+-------------------------------
+
+In releases 1.0 to 1.2 the lane loads its set straight from the engine's
+bank, and the engine writes each lane's next set into the bank whatever the
+crossing holds. The load register takes the set on the sixth lane edge after
+the crossing's toggle flips. If the lane clock stops after any of the five
+edges before that one, and the engine writes the lane's next set while the
+clock is stopped, the lane loads the newer set when its clock runs again.
+The set that the toggle announced is never used. The newer set is the
+engine's latest, and the lane's captures carry its tag, so the engine's
+state is not disturbed.
+
+At most one output word shows the error. After a stop the stop detector
+restarts the fill, so the words that enter after the restart have no tap
+term while the newer set is early. Only with a stop right after the fifth
+edge, on which the load gate's enable is registered, are the products of one
+word already in the lane (the second to last before the stop) formed with
+the newer set. In run ``erratum-1`` that word differed by 1 LSB in 3 to 11
+of its 25 symbols, and by up to 8 LSB where the lane was still converging
+after a clear. From the next word on the lane's output is right. A load edge
+that meets a bank write can take a mix of two sets, and the newer set's own
+toggle then loads it cleanly about a dozen lane cycles later, so the same
+word is again all that can show it. The mix was not simulated.
+
+The engine writes during the stop only if the lane's next capture toggled
+before the stop, that is when the capture behind the announced set waited
+about 6 ``aclk`` cycles or more for its slot (5 at 0.888 ns). Every lane
+served behind another lane's capture waits that long. For such a lane a
+stop at a random time that lasts more than about 90 ns meets the race with
+a chance of 5 in 64 (7.8%), and 1 in 64 (1.6%) gives a wrong word. A lane
+whose captures never wait behind another's meets it in well under 1% of its
+stops. Run ``erratum-1`` derives these figures from the specification's
+Update timing.
+
+No workaround is needed, and none is given. An ``RLS_CLEAR`` of the lane
+after the restart leaves the same word wrong and costs the lane its
+converged coefficients. The same stops placed in release 2.0's sources give
+no error (``erratum-1``).
 
 What is open
 ------------
@@ -263,7 +304,9 @@ clear never costs a lane that it does not name a capture. The lane
 partition, its views and the top's floorplan, clock tree and trunk are
 those of release 1.1. Release 1.2 is tagged ``v1.2`` at commit 53d45a2,
 and its record, ``release-4``, gives the clean-checkout run of ``make
-signoff SIGNOFF_FLAGS=--release`` and ``make handoff``.
+signoff SIGNOFF_FLAGS=--release`` and ``make handoff``. Releases 1.0 to 1.2
+share an erratum of the coefficient crossing, which release 2.0's notes give
+(Erratum for releases 1.0 to 1.2).
 
 Changes since 1.1
 -----------------
