@@ -413,6 +413,43 @@ delay of the peak with the enable bit), and the engine converges the
 coefficients. Writes to a lane whose clock has not started yet are held and
 applied when it starts.
 
+Erratum of releases 1.0 to 1.2
+==============================
+
+A chip built on release 1.0, 1.1 or 1.2 can form one output word of a lane
+with the wrong coefficient set when that lane's clock stops. Release 2.0
+does not have this fault.
+
+The engine hands each lane a new set once per capture, every 64 lane cycles.
+The fault needs two things. First, ``lclkN`` stops within the five lane
+cycles that follow the flip of a hand-over's toggle, before the lane's load
+register has taken the set. Second, the engine writes the lane's next set
+while the clock is stopped, which happens when the lane's next capture was
+taken before the stop. The lane then loads the newer set when its clock
+runs again and never uses the set that was being handed over. Neither event
+is visible at the ports, and ``COEF_TAG`` afterwards shows the newer set's
+tag, which is the engine's latest.
+
+The output shows it in one word at most, the second to last word that
+entered the lane before the stop, and only when the stop came on the fifth
+of those lane cycles. That word was off by 1 LSB in 3 to 11 of its 25
+symbols in run ``erratum-1``, and by up to 8 LSB while the lane was still
+converging. Every later word is right, because the stop detector restarts
+the fill and the lane stays on the newer set.
+
+The engine writes during a stop only if the capture behind the set waited
+about 6 ``aclk`` cycles or more for its slot (5 at 0.888 ns), which every
+lane served behind another lane's capture does. For such a lane, a stop at a
+random time that lasts more than about 90 ns loses the set with a chance of
+5 in 64 (7.8%) and gives a wrong word with 1 in 64 (1.6%). A lane whose
+captures never wait behind another's meets it in well under 1% of its
+stops.
+
+No workaround is needed, and none is given. The lane recovers by itself
+with the next word. An ``RLS_CLEAR`` of the lane after the restart does not
+repair the word and costs the lane its converged coefficients
+(``erratum-1``).
+
 Power and IR drop
 =================
 
