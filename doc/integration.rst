@@ -441,8 +441,8 @@ The engine writes during a stop only if the capture behind the set waited
 about 6 ``aclk`` cycles or more for its slot (5 at 0.888 ns), which every
 lane served behind another lane's capture does. For such a lane, a stop at a
 random time that lasts more than about 90 ns loses the set with a chance of
-5 in 64 (7.8%) and gives a wrong word with 1 in 64 (1.6%). A lane whose
-captures never wait behind another's meets it in well under 1% of its
+up to 5 in 64 (7.8%) and gives a wrong word with 1 in 64 (1.6%). A lane
+whose captures never wait behind another's meets it in well under 1% of its
 stops.
 
 No workaround is needed, and none is given. The lane recovers by itself

@@ -183,11 +183,11 @@ word is again all that can show it. The mix was not simulated.
 The engine writes during the stop only if the lane's next capture toggled
 before the stop, that is when the capture behind the announced set waited
 about 6 ``aclk`` cycles or more for its slot (5 at 0.888 ns). Every lane
-served behind another lane's capture waits that long. For such a lane a
-stop at a random time that lasts more than about 90 ns meets the race with
-a chance of 5 in 64 (7.8%), and 1 in 64 (1.6%) gives a wrong word. A lane
-whose captures never wait behind another's meets it in well under 1% of its
-stops. Run ``erratum-1`` derives these figures from the specification's
+served behind another lane's capture waits that long. For such a lane a stop
+at a random time that lasts more than about 90 ns meets the race with a
+chance of up to 5 in 64 (7.8%), and 1 in 64 (1.6%) gives a wrong word. A
+lane whose captures never wait behind another's meets it in well under 1% of
+its stops. Run ``erratum-1`` derives these figures from the specification's
 Update timing.
 
 No workaround is needed, and none is given. An ``RLS_CLEAR`` of the lane
