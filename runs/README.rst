@@ -554,6 +554,10 @@ Release 2.0, the 1.125 GHz grade:
 * ``e9-fix-1``: the stop detector without an ``aclk`` reset on its count and
   with its divider reset asynchronously (design review E9), on the RTL and
   the synthesized top, not laid out.
+* ``erratum-1``: the coefficient hand-over race of releases 1.0 to 1.2,
+  with clock stops placed in release 1.2's testbench: the window, the one
+  word it shows, and an ``RLS_CLEAR`` after the restart, which repairs
+  nothing.
 
 Commands are given in each. Layout runs used 8 threads up to
 ``release-2`` and from ``signoff-7`` on; the trials of release 1.1 in between
