@@ -201,4 +201,54 @@ stop-check-bad:
 	grep -q 'running lane 0: fill_clear is 1' $(STOP_BAD)/quiet_reset_stopped/stop_rtl.log
 	@echo "the stop check rejected the detector cleared by an aclk reset and the one reset to stopped, as it must"
 
+# Coefficient hand-over of the top RTL at 0.888 ns (specification, sections
+# Update timing and Clock crossings): lane clock stops after each edge of a
+# send, restarts swept across a bank write and a send, sends while a lane is
+# stopped, aclk and lane resets during a send, and a lane clock that first runs
+# after the power-up reset, from X and from each of the 64 power-up states of
+# its lane half.
+.PHONY: handover-check handover-check-bad
+HANDOVER_DIR = $(ROOT)/tests/handover
+HANDOVER_OUT = $(TESTS_BUILD)/handover
+HANDOVER_BAD = $(TESTS_BUILD)/handover-bad
+LATE_LANE := 3
+
+# $(call handover_list,RTL_FILES,LIST): the bench's file list
+handover_list = printf '%s\n' +incdir+$(COMMON_DIR) $(1) $(SRAM_MODEL) $(RTL_CELL_MODELS) $(SCAN_DIR)/clock_gate.v \
+  $(HANDOVER_DIR)/handover_checks.sv $(HANDOVER_DIR)/handover_tb.sv > $(2)
+
+# Every run is made before the target fails, and the late lane's runs are
+# counted by outcome.
+handover-check:
+	$(rtl_cell_models)
+	mkdir -p $(HANDOVER_OUT)
+	$(call handover_list,$(call top_rtl_files,$(ROOT)/rtl),$(HANDOVER_OUT)/handover.f)
+	status=0; \
+	$(call run_sim,$(HANDOVER_OUT)/handover.f,handover_tb,$(HANDOVER_OUT)/handover.log) || status=1; \
+	grep -E '^(PASS|FAIL|ERROR)|closest' $(HANDOVER_OUT)/handover.log | tee $(HANDOVER_OUT)/handover.txt; \
+	grep -q '^PASS' $(HANDOVER_OUT)/handover.log || status=1; \
+	for state in x $$(seq 0 63); do \
+	  plusargs="+late_lane=$(LATE_LANE)"; test $$state = x || plusargs="$$plusargs +powerup=$$state"; \
+	  $(call run_sim_plusargs,$(HANDOVER_OUT)/handover.f,handover_tb,$(HANDOVER_OUT)/late_$$state.log,$$plusargs) || status=1; \
+	  grep -q '^PASS' $(HANDOVER_OUT)/late_$$state.log || status=1; \
+	done; \
+	cd $(HANDOVER_OUT) && echo "late lane $(LATE_LANE), 65 starts:" \
+	  "$$(grep -l '^PASS' late_*.log | wc -l) pass," \
+	  "$$(grep -l 'never sent' late_*.log | wc -l) load a held set never sent," \
+	  "$$(grep -l 'uses tag [0x], the engine sent tag 1' late_*.log | wc -l) do not use the engine's zero set" \
+	  | tee -a $(HANDOVER_OUT)/handover.txt; \
+	exit $$status
+
+# release 1.2's hand-over, in which the lane loads the bank register, must fail
+handover-check-bad:
+	$(rtl_cell_models)
+	rm -rf $(HANDOVER_BAD) && mkdir -p $(HANDOVER_BAD) && cp -r $(ROOT)/rtl $(HANDOVER_BAD)/rtl
+	patch -p1 -d $(HANDOVER_BAD) < $(HANDOVER_DIR)/cases/bank_set_loaded.patch
+	$(call handover_list,$(patsubst $(ROOT)/rtl/%,$(HANDOVER_BAD)/rtl/%,$(call top_rtl_files,$(ROOT)/rtl)),$(HANDOVER_BAD)/handover.f)
+	! { $(call run_sim,$(HANDOVER_BAD)/handover.f,handover_tb,$(HANDOVER_BAD)/handover.log); }
+	grep -q 'restart 0.013 ns after the bank write, stopped after edge 5 of a send: .*load edge 0.013 ns after the held set changed' \
+	  $(HANDOVER_BAD)/handover.log
+	grep -q '2 sends while stopped after edge 5 of a send: .*with a load under way in the lane half' $(HANDOVER_BAD)/handover.log
+	@echo "the hand-over check rejected a lane that loads the bank register, as it must"
+
 include $(ROOT)/tests/gating/gating.mk
