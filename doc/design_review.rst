@@ -636,6 +636,306 @@ failing ``clears_aligned``. Power and IR drop were not run at 0.888 ns. The
 lane-clock logic switches 6% more often, against an IR drop of 0.65% of the
 3% allowed in release 1.2.
 
+Release 2.0: coefficient hand-over and stop detector
+====================================================
+
+Release 2.0 changed each lane's crossing twice after the plan was reviewed.
+The engine now copies every set it sends into a held set of the lane
+(``sets_held``, ``tag_held``), the lane half returns its toggle from
+``coef_reference_done`` on the edge on which the lane's load register takes
+that set, and a held-back send also waits while ``coef_unsent`` is set
+(``clears-888-1``). The stop detector's count lost its ``aclk`` reset and
+its divider takes the lane's reset asynchronously (``e9-fix-1``). A
+reviewer who had no part in either change worked cases through the RTL of
+commit e6845a7, cycle by cycle, against the specification (Update timing,
+Re-initialization, Clock crossings, Resets, Stop detector and After an
+``aclk`` reset). Cases in doubt were run: ``make handover-check`` is a new
+four-state bench of the top's RTL for the hand-over, and the detector's
+cases ran in ``make stop-check``, ``make reset-check-rtl`` and a scratch
+bench. Run record ``review-2-0-2`` gives the commands and output.
+
+The cases below count the lane clock's edges from the first ``lclkN`` edge
+after the ``aclk`` edge on which the toggle flips and the held set is
+copied (edge A). In RTL simulation the synchronizer resolves on that edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - lane edge
+     - lane half of ``lane_bridge``
+     - lane (``lane_clocks``, ``lane_coef``)
+   * - A
+     - first synchronizer stage takes the new toggle
+     -
+   * - A + 1
+     - second stage (``coef_seen``)
+     -
+   * - A + 2
+     - ``coef_late``
+     -
+   * - A + 3
+     - ``coef_reference``, and ``coef_load`` is registered
+     -
+   * - A + 4
+     - ``coef_reference_load``
+     - ``coef_en`` is registered
+   * - A + 5
+     - ``coef_reference_done``, which returns to ``aclk``
+     - the load register takes the held set
+   * - A + 6
+     -
+     - the set is in use
+
+The ``aclk`` half sees the return two edges of its own later, and only then
+may the held set change again. Without an ``aclk`` reset the held set
+therefore stands still for at least five lane cycles before every load
+edge: the closest load edge came 4.45 ns after a change of the held set, in
+every group of cases that had no ``aclk`` reset.
+
+Cases worked
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 28 18
+
+   * - case
+     - what the RTL does
+     - specification
+     - verdict
+   * - lane clock stopped after each edge of a send, from before A to after
+       A + 6, restarted 80 ns later
+     - The lane half holds its state and the remaining edges follow the
+       restart. The set is in use on restart edge 7, 6, 5, 4, 3, 2 and 1
+       for a stop after 0 to 6 edges, seven lane edges from the flip in
+       each case. No further flip can come before the return.
+     - A set whose ``coef_load`` came before the stop is taken on the first
+       edges after the restart and forms the same words as with the clock
+       running (Update timing).
+     - agrees
+   * - restart edge on a bank write: restarts swept from 1.0 ns before to
+       8.0 ns after the write of the set's group, which comes 6 ns before
+       the send, with the lane stopped idle or after A + 4, so that its
+       first restart edge is a load edge
+     - The load register reads the held set, which a bank write leaves
+       alone. A held-back send copies nothing until the lane has returned
+       its toggle, so the load on the first restart edge takes the set
+       copied long before. A send to an idle lane copies at once, and the
+       lane loads it five edges after it sees the toggle. No load edge came
+       within 4.45 ns of a change of the held set.
+     - The held set never changes before the lane has taken it (Clock
+       crossings). The load register can take no mix of two sets.
+     - agrees; release 1.2's hand-over fails the same sweep with a load
+       edge 0.013 ns after the bank write
+   * - two and three sends while the lane clock is stopped, idle or after
+       A + 3 or A + 5
+     - The first send flips, or is held back if a load is under way, and
+       the later ones are held back and merged. After the restart the lane
+       loads the held set and then the latest: tags 2, 3, 0 for two sends,
+       and 0, 1, 3 for three, where tag 2 is never used.
+     - A set sent while the clock is stopped follows once the lane has
+       taken the one before, and the lane ends on the latest set.
+     - agrees; the sets between are in use for a few cycles while the fill
+       counter restarts, so no term or capture sees them
+   * - ``aclk`` reset during a held-back send: the lane stopped after edge
+       0 to 6 of a send, a clear's send held back, then a 20.4 ns reset
+     - The reset clears ``coef_resend`` and ``coef_toggle``, and leaves the
+       lane's returned toggle (``coef_taken``) as it was. After a flip to 0
+       the zero set waits for the return, and the lane takes the held set
+       and then the zero set. After a flip to 1 that the lane half has
+       taken (edges 1 to 5), the cleared toggle equals the returned one and
+       the zero set flips 49.3 ns after ``arst_n`` rises, under the lane's
+       pending load.
+     - The held set never changes before the lane has taken it, and lanes
+       go on with their last set until the zero set arrives.
+     - disagrees after a flip to 1 (H1)
+   * - ``aclk`` reset while the lane clock is stopped with no load under way
+     - The lane half samples ``arst_n`` only on its own edges, so it never
+       sees the reset. A toggle that the reset cleared from 1 to 0 reads as
+       a send on the restart, and the lane loads the held set once more.
+     - After either reset the receiving half takes the sender's toggle as
+       its reference and accepts nothing until the sender toggles again
+       (Resets).
+     - disagrees, harmless (H3)
+   * - lane reset during a send, with the lane clock running, after edge 0
+       to 7
+     - The top's lane reset synchronizer asserts at once, so ``lane_ready``
+       suppresses ``coef_load`` while the change detector follows the
+       toggle. The lane uses its reset set (tag 0) and then the zero set
+       (tag 1).
+     - Coefficients 0 and tag 0 at the reset, then the zero set with tag 1
+       (Resets, Re-initialization).
+     - agrees
+   * - lane reset while the lane clock is stopped after edge 0 to 6 of a
+       send, restarted 300 ns after the release
+     - The lane's own reset runs on the first three restart edges and a
+       load due on them takes zeros. A load due later takes the held set,
+       the set in flight, and then the zero set: tags 0, 2, 1 after a stop
+       after edge 0 or 1, and 0, 1 after edges 2 to 5. After edge 6 the set
+       is already in use on the first restart edge, before the reset set.
+     - A set in flight when a lane's reset began can still be loaded after
+       the reset, ahead of the zero set.
+     - agrees
+   * - ``RLS_CLEAR`` of a lane whose set is held, the lane stopped with a
+       load under way
+     - The zero set is written with the next tag and its send is held back
+       and merged. On the restart the lane takes the held set and then the
+       zero set. The held set's tag is not among the known ones after the
+       clear, and the fill counter's restart keeps ``ok`` at 0 until long
+       after the zero set is in use. Four clears while stopped bring the
+       bank's tag round to the held set's, which the fill restart covers
+       in the same way.
+     - Captures whose tag names no set sent since the re-initialization are
+       dropped (Re-initialization).
+     - agrees
+   * - stop detector: a lane stopped before, during and across an ``aclk``
+       reset
+     - The count runs through the reset. ``make stop-check``: seen stopped
+       16.94 to 19.01 ns after the last edge, ``fill_clear`` high on the
+       first two restarted edges.
+     - Seen stopped 13.8 to 22 ns after the last edge, with or without an
+       ``aclk`` reset.
+     - agrees
+   * - stop detector: a lane reset inside an ``aclk`` reset, the lane clock
+       running or stopped
+     - A running lane stays alive with ``fill_clear`` low through both
+       resets. A stopped lane is seen stopped after them, and its restart
+       restarts the fill counter. After a lane reset the count of a running
+       lane reached 5 at the most, over 200 release phases (scratch run).
+     - A lane in reset counts as alive, and a running lane is never seen
+       stopped.
+     - agrees, 3 cycles to spare after a lane reset
+   * - stop detector: a lane clock that never runs after the power-up
+       reset, and one that first runs 1 us after it
+     - The divider is 0 from the reset and the count reaches 8 19.00 ns
+       after the release (``make reset-check-rtl``). A lane clock that
+       starts later is alive again and releases ``fill_clear`` in all 65
+       starts of ``make handover-check``.
+     - ``fill_clear`` high from 30 ns after the release, and the usual
+       restart once the clock runs.
+     - agrees for the detector; the hand-over of such a lane does not (H2)
+   * - the divider's asynchronous reset: release, reset crossing and scan
+     - The reset asserts from ``lrstN_n`` through the clear of
+       ``u_laneN_reset.stage2`` and releases on an ``lclkN`` edge from that
+       register, so its release is a recovery and removal check in
+       ``lclkN``, which sign-off's timing enables. The divider's only
+       receiver is the ``aclk`` synchronizer, and an asserting reset can at
+       most clear the count early. Its four flops per lane leave the scan
+       chains, and the faults of the 4-bit incrementer are lost to test.
+     - The divider is reset asynchronously and stays off the scan chains
+       (Resets, Stop detector).
+     - agrees; the timing, the chain lengths and the flush wait for the
+       next layout of the top, as ``e9-fix-1`` lists
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - An ``aclk`` reset clears ``coef_toggle`` while a stopped lane's half
+       has taken a flip to 1 and not yet returned it. The cleared toggle
+       then equals ``coef_taken``, and the zero set after the reset flips
+       and changes the held set under the lane's pending load. If the lane
+       stopped after A + 4, its first restart edge is the load edge, and a
+       restart within the crossing's bound (0.888 ns) after the flip lets
+       the load register take a mix of the old held set and the zero set.
+       Nothing loads again, because the lane half already holds the
+       toggle's value. The mix stays in use until the next send, and with a
+       tag that the engine does not know every capture is dropped, so no
+       send comes until a clear or a reset. It needs a stop in one lane
+       cycle of a send, an ``aclk`` reset during that stop with the toggle
+       at 1, and a restart in a window of under 1 ns, so it is rare.
+     - high
+     - Proposed: in ``lane_bridge``, an ``aclk`` reset alone leaves
+       ``coef_toggle`` as it is (``if (!lane_running) coef_toggle <=
+       1'b0;`` in its reset branch, so it still clears at power-up, when
+       the lane's reset is asserted too). ``coef_pending`` then still shows
+       the pending load and the zero set waits like any send.
+       ``coef_resend`` is cleared as now.
+     - ``make handover-check``: after a flip to 1 and a stop after edges 1
+       to 5, the held set changes with a load under way (5 cases), and
+       after edge 5 the load edge comes 0.100 and 0.300 ns after the change
+       with one load; after a flip to 0 the same cases pass. A scratch copy
+       with the H1 and H2 proposals passes (``review-2-0-2``)
+   * - H2
+     - A lane clock that first runs after its reset has ended, as at
+       power-up with a lane clock that is not running yet, which the
+       integration notes allow. The lane half's six registers have no
+       reset, and ``lane_ready`` opens two edges after the clock starts
+       while the change detector is four registers deep, so it compares
+       power-up values. Over the 64 power-up states of those registers, 24
+       load the held set's own power-up value, a set never sent, for some
+       cycles before the zero set, and 8 take the zero set's flip, made
+       before the clock started, as their reference and never load it. The
+       lane then stays on tag 0 while the engine knows only tag 1, and
+       every capture is dropped until a clear or a lane reset. In
+       four-state simulation the lane's set stays unknown.
+     - high
+     - Proposed: in ``lane_bridge``, gate ``coef_load`` also with
+       ``lane_ready`` delayed by two lane cycles (two plain registers), so
+       that the detector is flushed and the lane half takes the toggle as
+       its reference, as the Resets section says. The ``aclk`` half sets
+       ``coef_resend`` when ``lane_alive`` rises, so a lane that comes
+       alive, at its first start or after a stop it was seen in, loads the
+       latest set again even where its half took that set's flip as the
+       reference. This adds one load after every restart, while the fill
+       counter restarts. The unknown set of the four-state start remains:
+       an asynchronous reset of the lane half by ``lane_rst_n`` would
+       remove it, but on its own it made the lane load its pre-reset set
+       after every lane reset (tags 0, 2, 1), against the Resets table.
+       The other way out is an integration rule that each ``lrstN_n``
+       stays low until its lane clock has run for eight cycles.
+     - ``make handover-check``, late lane: 32 of 64 power-up states pass,
+       24 load a set never sent, 8 keep tag 0, and the four-state start
+       fails. With the H1 and H2 proposals 64 of 64 pass, the four-state
+       start still fails, the locked testbench passes 19 of 20 as before,
+       and ``make reset-check-rtl`` and the stop bench pass
+       (``review-2-0-2``)
+   * - H3
+     - The lane half of a stopped lane never sees an ``aclk`` reset, because
+       it samples ``arst_n`` on its own edges. A toggle that the reset
+       clears from 1 to 0 reads as a send on the restart, and the lane
+       loads the held set, which is the set already in use or one sent
+       before the reset.
+     - low
+     - The H1 proposal removes the change the reset made. Otherwise the
+       specification should state this exception to the rule of the Resets
+       section.
+     - ``make handover-check``: an ``aclk`` reset with the lane stopped idle
+       after a flip to 1 gives two loads, one of them of the set already in
+       use
+   * - H4
+     - No check covered a lane clock stopped in a send across an ``aclk``
+       reset, or a lane clock that first runs after its reset. The locked
+       testbench stops lanes only with the engine running, and
+       ``make stop-check`` judges the detector alone.
+     - low
+     - ``make handover-check`` covers both. Once H1 and H2 are fixed, it
+       should join ``make signoff`` beside the stop check, with its bad
+       case.
+     - ``make handover-check-bad``: release 1.2's hand-over fails it (load
+       edge 0.013 ns after a bank write, held set changed with a load under
+       way)
+
+The hand-over cases and the detector's were worked by hand from the RTL
+and then run on the RTL alone. Zero-delay simulation cannot show a mix of
+two sets, so the bench flags the condition for one: a load edge less than
+one crossing bound after a change of the held set, or a change of the held
+set while the lane half has a load under way. Metastable resolution was
+modeled only as the edge on which a synchronizer samples. Not run: the
+hand-over on a netlist, the proposals in a layout, the mutant draw and
+coverage with the new bench, and a lane and an ``aclk`` reset asserted
+together while a lane clock is stopped in a send, with the proposals.
+
 Reported and not accepted
 =========================
 
