@@ -554,6 +554,9 @@ Release 2.0, the 1.125 GHz grade:
 * ``e9-fix-1``: the stop detector without an ``aclk`` reset on its count and
   with its divider reset asynchronously (design review E9), on the RTL and
   the synthesized top, not laid out.
+* ``review-2-0-2``: the design review's runs on the coefficient hand-over
+  and the stop detector, with the new hand-over check and a trial of the
+  proposed fixes on a scratch copy of the RTL.
 
 Commands are given in each. Layout runs used 8 threads up to
 ``release-2`` and from ``signoff-7`` on; the trials of release 1.1 in between
