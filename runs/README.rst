@@ -558,6 +558,9 @@ Release 2.0, the 1.125 GHz grade:
   with clock stops placed in release 1.2's testbench: the window, the one
   word it shows, and an ``RLS_CLEAR`` after the restart, which repairs
   nothing.
+* ``review-2-0-2``: the design review's runs on the coefficient hand-over
+  and the stop detector, with the new hand-over check and a trial of the
+  proposed fixes on a scratch copy of the RTL.
 
 Commands are given in each. Layout runs used 8 threads up to
 ``release-2`` and from ``signoff-7`` on; the trials of release 1.1 in between
