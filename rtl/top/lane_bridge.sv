@@ -41,7 +41,8 @@ module lane_bridge
   output logic                   coef_flip,
   output logic                   coef_waiting,
   output logic                   lane_in_reset,
-  output logic                   lane_clear
+  output logic                   lane_clear,
+  input  logic                   lane_alive
 );
 
   logic lane_running;
@@ -54,9 +55,13 @@ module lane_bridge
   logic coef_taken;
   logic coef_pending;
   logic coef_resend;
+  logic lane_alive_last;
+  logic lane_started;
 
   logic aclk_running;
   logic lane_ready;
+  logic lane_ready_delay;
+  logic lane_ready_late;
   logic coef_seen;
   logic coef_late;
   logic coef_reference;
@@ -101,8 +106,10 @@ module lane_bridge
   end
 
   // coefficient toggle
-  // A lane reset blocks sends but leaves the toggle as it is, so the lane
-  // half never sees a change that the reset alone made. A send while the last
+  // Either reset alone blocks sends but leaves the toggle as it is, so the
+  // lane half never sees a change that a reset made, and a load that the lane
+  // half has under way across an aclk reset still holds back the zero set.
+  // The toggle clears only when both resets are asserted, as at power-up. A send while the last
   // toggle is still on its way is held back and flipped after it, because two
   // quick flips, or two while the lane clock stops, would cancel out, and
   // because the held set must stay as it is until the lane has loaded it. A
@@ -120,17 +127,32 @@ module lane_bridge
                    & (coef_send | (coef_resend & ~coef_unsent));
   assign coef_waiting = coef_resend;
 
+  // A lane clock that comes alive, after a stop or at its first start after
+  // the power-up reset, gets its latest set sent again. Its lane half may have
+  // taken the last flip as its reference without a load.
   always_ff @(posedge aclk) begin
     if (!aclk_rst_n) begin
-      coef_toggle <= 1'b0;
+      lane_alive_last <= 1'b1;
+    end else begin
+      lane_alive_last <= lane_alive;
+    end
+  end
+
+  assign lane_started = lane_alive & ~lane_alive_last;
+
+  always_ff @(posedge aclk) begin
+    if (!aclk_rst_n) begin
+      if (!lane_running) coef_toggle <= 1'b0;
       coef_resend <= 1'b0;
     end else if (!lane_running) begin
       coef_resend <= 1'b0;
     end else if (coef_pending) begin
-      coef_resend <= coef_resend | coef_send;
+      coef_resend <= coef_resend | coef_send | lane_started;
     end else if (coef_flip) begin
       coef_toggle <= ~coef_toggle;
       coef_resend <= 1'b0;
+    end else if (lane_started) begin
+      coef_resend <= 1'b1;
     end
   end
 
@@ -142,6 +164,16 @@ module lane_bridge
   );
 
   assign lane_ready = lane_rst_n & aclk_running;
+
+  // Loads wait two more lane cycles after either reset, until the change
+  // detector holds the synchronized toggle in both registers. A lane clock
+  // that first runs after its reset has ended would otherwise compare
+  // power-up values. The two registers flush through lane_ready, which the
+  // lane's reset holds low on the first two edges.
+  always_ff @(posedge lclk) begin
+    lane_ready_delay <= lane_ready;
+    lane_ready_late <= lane_ready_delay;
+  end
 
   // coefficient toggle into the lane clock
   rce_sync #(.W(1)) u_coef_sync (
@@ -156,9 +188,21 @@ module lane_bridge
   always_ff @(posedge lclk) begin
     coef_late <= coef_seen;
     coef_reference <= coef_late;
-    coef_load <= lane_ready & (coef_late ^ coef_reference);
+    coef_load <= lane_ready & lane_ready_late & (coef_late ^ coef_reference);
     coef_reference_load <= coef_reference;
-    coef_reference_done <= coef_reference_load;
+  end
+
+  // The returned copy takes the lane's reset asynchronously, so that the aclk
+  // half sees a known value from the power-up reset on, even from a lane clock
+  // that is not running yet. A clear while the toggle is at 1 only holds sends
+  // back until the running lane clock refills it. Like the stop detector's
+  // divider, it has no scan twin.
+  always_ff @(posedge lclk or negedge lane_rst_n) begin
+    if (!lane_rst_n) begin
+      coef_reference_done <= 1'b0;
+    end else begin
+      coef_reference_done <= coef_reference_load;
+    end
   end
 
   // set and tag held by the engine for the lane

@@ -255,7 +255,8 @@ module osorno_rce
     .coef_flip     (coef_flip[0]),
     .coef_waiting  (coef_waiting[0]),
     .lane_in_reset (lane_in_reset[0]),
-    .lane_clear    (reset_clear[0])
+    .lane_clear    (reset_clear[0]),
+    .lane_alive    (lane_alive[0])
   );
 
   lane_watch u_watch0 (
@@ -330,7 +331,8 @@ module osorno_rce
     .coef_flip     (coef_flip[1]),
     .coef_waiting  (coef_waiting[1]),
     .lane_in_reset (lane_in_reset[1]),
-    .lane_clear    (reset_clear[1])
+    .lane_clear    (reset_clear[1]),
+    .lane_alive    (lane_alive[1])
   );
 
   lane_watch u_watch1 (
@@ -405,7 +407,8 @@ module osorno_rce
     .coef_flip     (coef_flip[2]),
     .coef_waiting  (coef_waiting[2]),
     .lane_in_reset (lane_in_reset[2]),
-    .lane_clear    (reset_clear[2])
+    .lane_clear    (reset_clear[2]),
+    .lane_alive    (lane_alive[2])
   );
 
   lane_watch u_watch2 (
@@ -480,7 +483,8 @@ module osorno_rce
     .coef_flip     (coef_flip[3]),
     .coef_waiting  (coef_waiting[3]),
     .lane_in_reset (lane_in_reset[3]),
-    .lane_clear    (reset_clear[3])
+    .lane_clear    (reset_clear[3]),
+    .lane_alive    (lane_alive[3])
   );
 
   lane_watch u_watch3 (
