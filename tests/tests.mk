@@ -207,7 +207,7 @@ stop-check-bad:
 # stopped, aclk and lane resets during a send, and a lane clock that first runs
 # after the power-up reset, from X and from each of the 64 power-up states of
 # its lane half.
-.PHONY: handover-check handover-check-bad
+.PHONY: handover-check handover-check-bad handover-check-bad-bank handover-check-bad-bridge
 HANDOVER_DIR = $(ROOT)/tests/handover
 HANDOVER_OUT = $(TESTS_BUILD)/handover
 HANDOVER_BAD = $(TESTS_BUILD)/handover-bad
@@ -239,8 +239,10 @@ handover-check:
 	  | tee -a $(HANDOVER_OUT)/handover.txt; \
 	exit $$status
 
+handover-check-bad: handover-check-bad-bank handover-check-bad-bridge
+
 # release 1.2's hand-over, in which the lane loads the bank register, must fail
-handover-check-bad:
+handover-check-bad-bank:
 	$(rtl_cell_models)
 	rm -rf $(HANDOVER_BAD) && mkdir -p $(HANDOVER_BAD) && cp -r $(ROOT)/rtl $(HANDOVER_BAD)/rtl
 	patch -p1 -d $(HANDOVER_BAD) < $(HANDOVER_DIR)/cases/bank_set_loaded.patch
@@ -250,5 +252,21 @@ handover-check-bad:
 	  $(HANDOVER_BAD)/handover.log
 	grep -q '2 sends while stopped after edge 5 of a send: .*with a load under way in the lane half' $(HANDOVER_BAD)/handover.log
 	@echo "the hand-over check rejected a lane that loads the bank register, as it must"
+
+# The bridge before design review H1 and H2 must fail the aclk reset after a
+# flip to 1, and a late lane whose half powers up with both synchronizer
+# stages at 1 (state 48) must keep its reset set.
+HANDOVER_BAD_BRIDGE = $(TESTS_BUILD)/handover-bad-bridge
+handover-check-bad-bridge:
+	$(rtl_cell_models)
+	rm -rf $(HANDOVER_BAD_BRIDGE) && mkdir -p $(HANDOVER_BAD_BRIDGE) && cp -r $(ROOT)/rtl $(HANDOVER_BAD_BRIDGE)/rtl
+	patch -p1 -d $(HANDOVER_BAD_BRIDGE) < $(HANDOVER_DIR)/cases/bridge_before_h1_h2.patch
+	$(call handover_list,$(patsubst $(ROOT)/rtl/%,$(HANDOVER_BAD_BRIDGE)/rtl/%,$(call top_rtl_files,$(ROOT)/rtl)),$(HANDOVER_BAD_BRIDGE)/handover.f)
+	! { $(call run_sim,$(HANDOVER_BAD_BRIDGE)/handover.f,handover_tb,$(HANDOVER_BAD_BRIDGE)/handover.log); }
+	grep -q 'lane stopped after edge 5 of a flip to 1, restart 0.30 ns after the held set changes: .*load edge 0.300 ns after the held set changed' \
+	  $(HANDOVER_BAD_BRIDGE)/handover.log
+	! { $(call run_sim_plusargs,$(HANDOVER_BAD_BRIDGE)/handover.f,handover_tb,$(HANDOVER_BAD_BRIDGE)/late_48.log,+late_lane=$(LATE_LANE) +powerup=48); }
+	grep -q 'uses tag 0, the engine sent tag 1' $(HANDOVER_BAD_BRIDGE)/late_48.log
+	@echo "the hand-over check rejected the bridge before H1 and H2, as it must"
 
 include $(ROOT)/tests/gating/gating.mk
