@@ -415,7 +415,10 @@ chains 2,095 and 2,096 (2,007 and 2,008). A chain that inverts returns the
 complement of what was shifted in. The fix of design review E9, made after
 ``signoff-2-0-3``, takes the 16 flops of the four stop detectors' dividers
 off the ``lclkN`` chains too, because they now take the lane's reset
-asynchronously. The chain lengths of the next layout of the top will show it.
+asynchronously. The fix of design review H2 does the same for one flop per
+lane, the register that returns the coefficient toggle to ``aclk``, and
+adds two scan flops per lane in ``lclkN`` and four in ``aclk``. The chain
+lengths of the next layout of the top will show it.
 
 .. list-table::
    :header-rows: 1

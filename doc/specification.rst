@@ -365,6 +365,13 @@ before the stop is taken by the load register on the first edges after the
 restart and forms the same words as with the clock running, and a set sent
 while the clock is stopped follows it once the lane has taken it.
 
+When the stop detector sees a lane come alive, after a stop or at the first
+start of its clock, the ``aclk`` half sends the lane's latest set again, as
+a held-back send. The lane then loads that set once more, while its fill
+counter restarts. We need this for a lane clock that first runs after its
+reset. Its lane half may take the last flip as its reference without a
+load, and without the second send the lane would stay on its reset set.
+
 Update arithmetic
 -----------------
 
@@ -615,10 +622,13 @@ Each domain has its own reset port: ``lrst0_n`` to ``lrst3_n``, ``arst_n`` and
 ``rrst_n`` at the top, ``lrst_n`` and ``rrst_n`` at the lane. A reset asserts
 asynchronously and is released through a two-stage reset synchronizer in its
 own domain, in each level. All other registers use a synchronous reset or
-none, because ASAP7 has no scan flop with an asynchronous reset. The one
-exception is the divider of each stop detector, which takes its lane's
-synchronized reset asynchronously and therefore stays off the scan chains,
-like the synchronizers (see Stop detector).
+none, because ASAP7 has no scan flop with an asynchronous reset. There are
+two exceptions, which take their lane's synchronized reset asynchronously
+and therefore stay off the scan chains, like the synchronizers: the divider
+of each stop detector (see Stop detector), and the register in each
+``lane_bridge`` that returns the lane half's copy of the coefficient toggle
+to ``aclk``. That register is read by ``aclk`` even while its lane clock has
+not run yet, so it needs a value from the reset alone.
 
 A reset of another domain reaches running logic only through a two-stage
 synchronizer in the receiving clock, for assertion as well as release. So a
@@ -641,7 +651,9 @@ What a reset of one domain alone does:
        The engine re-initializes the lane when the reset ends and drops its
        captures while it lasts. The other lanes run on.
    * - ``arst_n``
-     - The engine and the ``aclk`` halves clear. Every lane is
+     - The engine and the ``aclk`` halves clear, except the coefficient
+       toggle, which clears only while the lane's reset is asserted too, as
+       at power-up. Every lane is
        re-initialized and gets an all-zero set when the reset ends. Lanes go
        on with their last set until then. The stop detectors have no
        ``aclk`` reset and run on through it (see Stop detector).
@@ -662,7 +674,18 @@ raised by a long reset.
 No port accepts a transfer while the logic behind it is in reset. Each half
 of a crossing is reset by both its domains' resets. After either reset the
 receiving half takes the sender's current toggle as its reference and
-accepts nothing until the sender toggles again.
+accepts nothing until the sender toggles again. The lane half of the
+coefficient crossing loads nothing until two lane cycles after its reset
+ends, by which time both registers of its change detector hold the
+synchronized toggle. This also covers a lane clock that first runs after
+``lrstN_n`` has risen, as at power-up with a lane clock that is not running
+yet.
+
+An ``aclk`` reset alone leaves the coefficient toggle as it is, so a load
+that a stopped lane has under way still holds back the zero set that
+follows the reset. Were the toggle cleared, it could equal the lane's
+returned copy, and the zero set would change the held set before the lane
+has taken the one before (design review H1).
 
 Modes
 -----
