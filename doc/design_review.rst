@@ -855,17 +855,18 @@ Findings
        cycle of a send, an ``aclk`` reset during that stop with the toggle
        at 1, and a restart in a window of under 1 ns, so it is rare.
      - high
-     - Proposed: in ``lane_bridge``, an ``aclk`` reset alone leaves
-       ``coef_toggle`` as it is (``if (!lane_running) coef_toggle <=
-       1'b0;`` in its reset branch, so it still clears at power-up, when
-       the lane's reset is asserted too). ``coef_pending`` then still shows
-       the pending load and the zero set waits like any send.
-       ``coef_resend`` is cleared as now.
+     - Fixed as proposed (``handover-fix-1``). In ``lane_bridge`` an
+       ``aclk`` reset alone leaves ``coef_toggle`` as it is, which still
+       clears at power-up, when the lane's reset is asserted too.
+       ``coef_pending`` then still shows the pending load and the zero set
+       waits like any send. ``coef_resend`` is cleared as before.
      - ``make handover-check``: after a flip to 1 and a stop after edges 1
        to 5, the held set changes with a load under way (5 cases), and
        after edge 5 the load edge comes 0.100 and 0.300 ns after the change
-       with one load; after a flip to 0 the same cases pass. A scratch copy
-       with the H1 and H2 proposals passes (``review-2-0-2``)
+       with one load; after a flip to 0 the same cases pass. With the fix
+       every case passes, the closest load edge 4.455 ns after a change of
+       the held set, and ``make handover-check-bad`` rejects the bridge
+       before the fix (``handover-fix-1``)
    * - H2
      - A lane clock that first runs after its reset has ended, as at
        power-up with a lane clock that is not running yet, which the
@@ -880,7 +881,12 @@ Findings
        every capture is dropped until a clear or a lane reset. In
        four-state simulation the lane's set stays unknown.
      - high
-     - Proposed: in ``lane_bridge``, gate ``coef_load`` also with
+     - Fixed (``handover-fix-1``) as proposed, and with the last register of
+       the lane half's return (``coef_reference_done``) cleared
+       asynchronously by the lane's synchronized reset, which removes the
+       unknown set of the four-state start without a change to load after
+       a lane reset. The proposal was: in ``lane_bridge``, gate
+       ``coef_load`` also with
        ``lane_ready`` delayed by two lane cycles (two plain registers), so
        that the detector is flushed and the lane half takes the toggle as
        its reference, as the Resets section says. The ``aclk`` half sets
@@ -899,7 +905,9 @@ Findings
        fails. With the H1 and H2 proposals 64 of 64 pass, the four-state
        start still fails, the locked testbench passes 19 of 20 as before,
        and ``make reset-check-rtl`` and the stop bench pass
-       (``review-2-0-2``)
+       (``review-2-0-2``). With the fix all 65 starts pass, and
+       ``make handover-check-bad`` rejects the bridge before the fix from
+       power-up state 48 (``handover-fix-1``)
    * - H3
      - The lane half of a stopped lane never sees an ``aclk`` reset, because
        it samples ``arst_n`` on its own edges. A toggle that the reset
