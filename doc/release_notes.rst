@@ -58,6 +58,11 @@ Changes since 1.2
   reset asynchronously, so a lane whose clock never runs is seen stopped in
   the netlist too. ``make stop-check`` and ``make reset-check`` test both
   (``e9-fix-1``).
+* The coefficient crossing keeps its toggle through an ``aclk`` reset, and
+  a lane clock that first runs after its reset loads nothing until its lane
+  half has the toggle, then gets its latest set again, so neither case can
+  leave a lane on a set that was never sent or on its reset set (design
+  review H1 and H2, ``make handover-check``, ``handover-fix-1``).
 * At the top, the branch buffer that feeds each lane's ``lclkN`` pin stands
   in the west gap at the port, and the lane pins are reached 27 to 52 ps
   earlier at SS. The top's gates aim at the lanes' gates as they stand in

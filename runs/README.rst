@@ -561,6 +561,9 @@ Release 2.0, the 1.125 GHz grade:
 * ``review-2-0-2``: the design review's runs on the coefficient hand-over
   and the stop detector, with the new hand-over check and a trial of the
   proposed fixes on a scratch copy of the RTL.
+* ``handover-fix-1``: design review H1 and H2 fixed in ``lane_bridge``, on
+  the RTL, with the hand-over check's new bad case, not synthesized or laid
+  out.
 
 Commands are given in each. Layout runs used 8 threads up to
 ``release-2`` and from ``signoff-7`` on; the trials of release 1.1 in between
