@@ -107,9 +107,9 @@ module lane_bridge
 
   // coefficient toggle
   // Either reset alone blocks sends but leaves the toggle as it is, so the
-  // lane half never sees a change that a reset made, and a load that the lane
-  // half has under way across an aclk reset still holds back the zero set.
-  // The toggle clears only when both resets are asserted, as at power-up. A send while the last
+  // lane half never sees a change that a reset made, and a load under way
+  // across an aclk reset still holds back the zero set. The toggle clears
+  // only while both resets are asserted, as at power-up. A send while the last
   // toggle is still on its way is held back and flipped after it, because two
   // quick flips, or two while the lane clock stops, would cancel out, and
   // because the held set must stay as it is until the lane has loaded it. A
