@@ -61,10 +61,10 @@ review's trial with the whole lane half reset asynchronously, it does not
 touch the change detector, so a lane reset creates no change to load. A
 clear while the toggle is at 1 makes the ``aclk`` half hold its sends back
 until the running lane clock refills the register, which is the same as a
-load under way. The lane's tags in use after each of the bench's 17 lane
-reset cases are the same as with the review's proposal alone (0 then 1, or
-2, 0 then 1 after edge 6 or 7), checked in a scratch copy of the bench that
-printed lane 1's tag.
+load under way. In each of the bench's 17 lane reset cases lane 1 went
+through the same tags as with the review's proposal alone (for example 0
+then 1 after a stop after edge 3 of a send, and 2, 0 then 1 after edge 6),
+which a scratch copy of the bench printed.
 
 Results
 =======
