@@ -915,21 +915,20 @@ Findings
        loads the held set, which is the set already in use or one sent
        before the reset.
      - low
-     - The H1 proposal removes the change the reset made. Otherwise the
-       specification should state this exception to the rule of the Resets
-       section.
-     - ``make handover-check``: an ``aclk`` reset with the lane stopped idle
-       after a flip to 1 gives two loads, one of them of the set already in
-       use
+     - Removed with H1: an ``aclk`` reset alone no longer clears the
+       toggle, so a stopped lane finds nothing new on its restart
+       (``handover-fix-1``).
+     - ``make handover-check``: before the fix, an ``aclk`` reset with the
+       lane stopped idle after a flip to 1 gave two loads, one of them of
+       the set already in use; with the fix the case passes
    * - H4
      - No check covered a lane clock stopped in a send across an ``aclk``
        reset, or a lane clock that first runs after its reset. The locked
        testbench stops lanes only with the engine running, and
        ``make stop-check`` judges the detector alone.
      - low
-     - ``make handover-check`` covers both. Once H1 and H2 are fixed, it
-       should join ``make signoff`` beside the stop check, with its bad
-       case.
+     - ``make handover-check`` covers both, and ``make signoff`` runs it
+       beside the stop check, with its bad cases.
      - ``make handover-check-bad``: release 1.2's hand-over fails it (load
        edge 0.013 ns after a bank write, held set changed with a load under
        way)
