@@ -920,7 +920,8 @@ Findings
        (``handover-fix-1``).
      - ``make handover-check``: before the fix, an ``aclk`` reset with the
        lane stopped idle after a flip to 1 gave two loads, one of them of
-       the set already in use; with the fix the case passes
+       the set already in use; with the fix the whole check passes
+       (``handover-fix-1``), which was not read for this case alone
    * - H4
      - No check covered a lane clock stopped in a send across an ``aclk``
        reset, or a lane clock that first runs after its reset. The locked
