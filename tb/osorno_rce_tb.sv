@@ -8,12 +8,12 @@ module osorno_rce_tb;
   import rce_pkg::*;
   import rce_model_pkg::*;
 
-  localparam int STREAM_SIZE = 16384;
+  localparam int STREAM_SIZE = 40960;
   localparam int LAG = 12;
   localparam int MAX_REFLECTIONS = 6;
   localparam real ACLK_PERIOD = 2.0;
   localparam real RCLK_PERIOD = 10.0;
-  localparam real WATCHDOG_NS = 30000.0;
+  localparam real WATCHDOG_NS = 50000.0;
 
   // lane cycles from a reset release until its synchronizer has passed it on
   localparam int SYNC_CYCLES = 3;
@@ -33,6 +33,9 @@ module osorno_rce_tb;
   // 200 ns, the lane's slot follows within 55 aclk cycles and the last capture measured
   // with the old set reaches the engine some 33 cycles later.
   localparam real CLEAR_SETTLE_NS = 340.0;
+
+  // tries of the idle clear of every lane before the run gives up on example 1
+  localparam int IDLE_CLEAR_TRIES = 16;
 
   // a lane reset long enough for a clear posted at its start to land inside it
   localparam int CLEAR_RESET_CYCLES = 500;
@@ -1798,12 +1801,33 @@ module osorno_rce_tb;
     $display("engine cases that fit every clear:%s", schedule.live_text());
   endtask
 
+  // The idle clear of every lane, posted again until it lands before P as in
+  // Re-initialization example 1. A clear lands only on a settings copy, once every
+  // handshake round of 70 ns. Each try is posted one capture period later after the
+  // lanes' restart than the one before, which moves P by 13.2 ns against the round at
+  // 0.888 ns. The restart that ends each check moves it too, so the tries sample the
+  // round rather than step through it.
+  task automatic idle_clear_until_example(int mask, int offset, real delay [LANES], int later);
+    for (int attempt = 0; attempt < IDLE_CLEAR_TRIES; attempt++) begin
+      int index;
+      int reference;
+      post_clear(mask, offset, later + attempt, 1, index, reference);
+      check_clear(index, reference, CLEAR_SETTLE_NS, delay);
+      $display("idle clear of mask %h, try %0d of %0d: clear %0d, %s", mask, attempt + 1, IDLE_CLEAR_TRIES, index,
+               schedule.example[0] ? "example 1" : "not example 1");
+      if (schedule.example[0]) return;
+    end
+    fail($sformatf("the idle clear of mask %h did not land as Re-initialization example 1 in %0d tries", mask,
+                   IDLE_CLEAR_TRIES));
+  endtask
+
   // Clears in adapted traffic with the four captures on one aclk edge, posted at offsets
   // across the engine's queue, then with the lanes restarted apart before each clear so
   // that their captures queue in other orders. Every capture has ok set. The first three
-  // clears are placed to land as the three Re-initialization examples, which the run
-  // checks at its end; a change in the timing of the settings handshake can move them,
-  // and the run then fails for want of an example rather than passing without it.
+  // clears are placed to land as the three Re-initialization examples, the third posted
+  // again in later capture periods until it does. The run checks at its end that every
+  // example was met, so a change in the timing of the settings handshake that moves
+  // them fails the run rather than passing without an example.
   task automatic run_clears_aligned();
     lane_config_t plan [LANES];
     real together [LANES] = '{0.0, 0.0, 0.0, 0.0};
@@ -1832,12 +1856,20 @@ module osorno_rce_tb;
     wait_words(0, 900);
     $display("lane periods %0.5f %0.5f %0.5f %0.5f ns", lane_period[0], lane_period[1], lane_period[2],
              lane_period[3]);
-    foreach (aligned_masks[i]) clear_at(aligned_masks[i], aligned_offsets[i], together, aligned_later[i], i == 2);
+    foreach (aligned_masks[i]) begin
+      if (i == 2) idle_clear_until_example(aligned_masks[i], aligned_offsets[i], together, aligned_later[i]);
+      else clear_at(aligned_masks[i], aligned_offsets[i], together, aligned_later[i]);
+    end
 
     // new periods, the lanes restarted apart before each clear
     stop_lanes();
     wait_time(300.0);
-    for (int l = 0; l < LANES; l++) lane_period[l] = period_ns * (1.0 + 1e-6 * walk_ppm[l]);
+    // The models take the new periods too, because they place the earliest word of each
+    // set by counting lane periods from the capture toggle to the send.
+    for (int l = 0; l < LANES; l++) begin
+      lane_period[l] = period_ns * (1.0 + 1e-6 * walk_ppm[l]);
+      models[l].set_clocks(aclk_first_edge, ACLK_PERIOD, lane_period[l]);
+    end
     restart_lanes(walk_delays[0]);
     $display("lane periods %0.5f %0.5f %0.5f %0.5f ns", lane_period[0], lane_period[1], lane_period[2],
              lane_period[3]);
