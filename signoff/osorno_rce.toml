@@ -138,3 +138,10 @@ reason = "lockup latches (DLLx1, open while the clock is low) where a scan chain
 [[fault]]
 patch = "tests/faults/slot_order_1_1.patch"
 fails = "bench"
+
+# The testbench must fail on release 1.2's coefficient hand-over, whose lane loads
+# straight from the bank and so takes a newer set early when its clock stops between
+# coef_load and the load edge.
+[[fault]]
+patch = "tests/faults/coef_hand_over_1_2.patch"
+fails = "bench"

@@ -34,6 +34,14 @@ module osorno_rce_tb;
   // with the old set reaches the engine some 33 cycles later.
   localparam real CLEAR_SETTLE_NS = 340.0;
 
+  // Lane 3 is stopped for this many capture periods around the load of a set, long enough
+  // for the engine to write and send its next set meanwhile.
+  localparam int LOAD_STOP_PERIODS = 3;
+
+  // Every sample of the capture word after the stopped load is raised by this much, so
+  // that the set the engine sends during the stop differs from the one before.
+  localparam int RAISED_BY = 40;
+
   // tries of the idle clear of every lane before the run gives up on example 1
   localparam int IDLE_CLEAR_TRIES = 16;
 
@@ -174,6 +182,7 @@ module osorno_rce_tb;
   int gap_first [LANES];
   int gap_last [LANES];
   int gap_rate [LANES];
+  int raised_word [LANES];
 
   logic [DEC_W-1:0] tx_word [LANES][STREAM_SIZE];
 
@@ -233,6 +242,9 @@ module osorno_rce_tb;
 
   bit clocks_on;
   real aclk_first_edge;
+
+  // the last rise of arst_n, from which the engine's six-cycle count runs
+  real arst_rise;
 
   // The RLS_CLEAR about to be written, as the schedule numbers it (-1 for none), and what
   // the clears covered. The lane models learn of a clear before its frame, because they
@@ -350,6 +362,7 @@ module osorno_rce_tb;
         echo += reflection_rho[l][r] * tx_symbol(l, index - reflection_delay[l][r]);
       end
       value = tx_level[l] * tx_symbol(l, index) + ((echo + 8) >>> 4);
+      if (k == raised_word[l]) value += RAISED_BY;
       if (noise_span[l] > 0) value += $urandom_range(0, 2 * noise_span[l]) - noise_span[l];
       if (value > 127) value = 127;
       if (value < -128) value = -128;
@@ -745,6 +758,7 @@ module osorno_rce_tb;
     end
     #(length);
     arst_n = 1'b1;
+    arst_rise = $realtime;
     for (int l = 0; l < LANES; l++) begin
       models[l].arst_release[models[l].arst_release.size() - 1] = cycle[l];
     end
@@ -806,6 +820,7 @@ module osorno_rce_tb;
     @(negedge rclk);
     rrst_n = 1'b1;
     arst_n = 1'b1;
+    arst_rise = $realtime;
     repeat (3) @(negedge rclk);
     ring_judged = 1;
   endtask
@@ -1028,6 +1043,7 @@ module osorno_rce_tb;
       gap_first[l] = -1;
       gap_last[l] = -1;
       gap_rate[l] = 0;
+      raised_word[l] = -1;
       stop_at[l] = -1;
       lane_phase[l] = 0.1 + 0.173 * l;
     end
@@ -1801,6 +1817,54 @@ module osorno_rce_tb;
     $display("engine cases that fit every clear:%s", schedule.live_text());
   endtask
 
+  // first aclk edge at or after a time, counting the first edge of the run as 0
+  function automatic int aclk_edge_at(real t);
+    return int'($ceil((t - aclk_first_edge) / ACLK_PERIOD - 1.0e-6));
+  endfunction
+
+  // Time of the send of the set of a capture whose toggle changed at the given time, with
+  // the captures of the lanes below pending in the same cycle and served first. The
+  // six-cycle count is at phase 0 in the cycle that begins as the aclk reset
+  // synchronizer releases, on the second edge after arst_n rises.
+  function automatic real send_time(real toggle, int lanes_ahead);
+    int phase_zero;
+    int chosen;
+    phase_zero = aclk_edge_at(arst_rise) + 1;
+    chosen = aclk_edge_at(toggle) + 5;
+    while ((chosen - phase_zero) % 6 != 5) chosen++;
+    return aclk_first_edge + (chosen + 6 * lanes_ahead + 1 + 17) * ACLK_PERIOD;
+  endfunction
+
+  // Stop lane l around the load of the set of its next capture. Its last edge comes the
+  // given count of edges after edge 0, the first at or after the send: edge 3 registers
+  // coef_load and edge 5 is the load register's. The engine writes and sends the lane's
+  // next set while the clock is stopped. The clock runs again on its own grid some
+  // capture periods later, which keeps its captures aligned with the other lanes'.
+  task automatic stop_at_load(int l, int edge_count);
+    int n;
+    int toggle_cycle;
+    real toggle;
+    real send;
+    int c;
+    int k;
+    n = models[l].candidates[0].word0 + CAP_PERIOD - 1;
+    while (n + CAPTURE_TOGGLE_WORDS < cycle[l] + 2) n += CAP_PERIOD;
+    toggle_cycle = n + CAPTURE_TOGGLE_WORDS;
+    raised_word[l] = n + CAP_PERIOD;
+    wait_cycle(l, toggle_cycle + 1);
+    toggle = models[l].stream.rise_time[toggle_cycle];
+    send = send_time(toggle, l);
+    c = toggle_cycle + int'($ceil((send - toggle) / lane_period[l] - 1.0e-6));
+    k = c + edge_count + 1;
+    stop_at[l] = k;
+    wait_cycle(l, k);
+    models[l].clock_stop(k);
+    $display("lane %0d stopped after cycle %0d, edge %0d of the send of capture word %0d's set (%0.3f ns, cycle %0d)",
+             l, k, edge_count, n, send, c);
+    wait_until(models[l].stream.rise_time[k - 1] + lane_period[l] * (1 + LOAD_STOP_PERIODS * CAP_PERIOD));
+    restart_lane(l);
+  endtask
+
   // The idle clear of every lane, posted again until it lands before P as in
   // Re-initialization example 1. A clear lands only on a settings copy, once every
   // handshake round of 70 ns. Each try is posted one capture period later after the
@@ -1859,6 +1923,15 @@ module osorno_rce_tb;
     foreach (aligned_masks[i]) begin
       if (i == 2) idle_clear_until_example(aligned_masks[i], aligned_offsets[i], together, aligned_later[i]);
       else clear_at(aligned_masks[i], aligned_offsets[i], together, aligned_later[i]);
+    end
+
+    // Lane 3, served last, stopped in each cycle around the load of a set and in those on
+    // either side, each time once its captures are valid again. A set taken too early
+    // shows in the output words only after a stop at edge 4, in the word formed across
+    // the stop, because the fill counter restarts with the clock and hides the others.
+    for (int edge_count = -1; edge_count <= 6; edge_count++) begin
+      wait_cycle(3, cycle[3] + 3 * CAP_PERIOD);
+      stop_at_load(3, edge_count);
     end
 
     // new periods, the lanes restarted apart before each clear
