@@ -145,3 +145,9 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/coef_hand_over_1_2.patch"
 fails = "bench"
+
+# The testbench must fail on a stop detector whose count an aclk reset clears, so that
+# a lane clock stopped through the reset is never seen stopped (design review, E9).
+[[fault]]
+patch = "tests/faults/e9_detector_reset.patch"
+fails = "bench"

@@ -42,6 +42,13 @@ module osorno_rce_tb;
   // that the set the engine sends during the stop differs from the one before.
   localparam int RAISED_BY = 40;
 
+  // An aclk reset of the resets run with a lane clock stopped through it: the reset's
+  // length, how long before arst_n rises the clock runs again, and the words that the
+  // lane then runs before its FILL is read
+  localparam real ARST_STOP_NS = 40.0;
+  localparam real ARST_RESTART_LEAD_NS = 2.0;
+  localparam int FILL_RUN_WORDS = 250;
+
   // tries of the idle clear of every lane before the run gives up on example 1
   localparam int IDLE_CLEAR_TRIES = 16;
 
@@ -1208,6 +1215,8 @@ module osorno_rce_tb;
     pulse_arst(20.0);
     wait_cycle(1, models[1].candidates[0].word0 + 64 * 10 + 63 + 10 - 24);
     pulse_arst(20.0);
+    wait_cycle(2, cycle[2] + 2 * CAP_PERIOD);
+    arst_with_stopped_lane(2);
 
     // Ring resets, each followed at once by a frame. The taps come back during a gap in
     // in_valid, so that no capture is used while their copy into the lane is pending.
@@ -1232,6 +1241,45 @@ module osorno_rce_tb;
     if (value != 16'h5200 + TAPS) begin
       fail($sformatf("TOP_ID read %h", value));
     end
+  endtask
+
+  // An aclk reset with lane l's clock stopped from its start to just before its end. The
+  // stop is long enough for the stop detector to see it, so the lane's fill counter must
+  // restart when the clock runs again. The output words cannot show it, because the
+  // model accepts a fill clear that ends on the first word after a stop, so the lane
+  // stops again after some words and its FILL register must count from the restart.
+  // Its status lags the lane by up to 200 ns, which those words outlast.
+  task automatic arst_with_stopped_lane(int l);
+    real start;
+    int k;
+    int value;
+    start = $realtime;
+    k = cycle[l] + 1;
+    fork
+      pulse_arst(ARST_STOP_NS);
+      begin
+        stop_at[l] = k;
+        wait_cycle(l, k);
+        models[l].clock_stop(k);
+        wait_until(start + ARST_STOP_NS - ARST_RESTART_LEAD_NS);
+        restart_lane(l);
+      end
+    join
+    $display("lane %0d clock stopped after cycle %0d through the aclk reset, running again %0.1f ns before its end",
+             l, k, ARST_RESTART_LEAD_NS);
+    k += FILL_RUN_WORDS;
+    stop_at[l] = k;
+    wait_cycle(l, k);
+    models[l].clock_stop(k);
+    wait_time(300.0);
+    ring_read(l + 1, FILL, value);
+    if (value > FILL_RUN_WORDS - 2) begin
+      fail($sformatf("lane %0d: FILL read %0d %0d words after a stop through an aclk reset, which the fill counter did not restart after",
+                     l, value, FILL_RUN_WORDS));
+    end else begin
+      $display("lane %0d: FILL read %0d %0d words after a stop through an aclk reset", l, value, FILL_RUN_WORDS);
+    end
+    restart_with_gap(l);
   endtask
 
   // Status read while a lane is held in reset. A lane reset also restarts the
