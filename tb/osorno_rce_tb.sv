@@ -1925,9 +1925,12 @@ module osorno_rce_tb;
       int reference;
       post_clear(mask, offset, later + attempt, 1, index, reference);
       check_clear(index, reference, CLEAR_SETTLE_NS, delay);
-      $display("idle clear of mask %h, try %0d of %0d: clear %0d, %s", mask, attempt + 1, IDLE_CLEAR_TRIES, index,
-               schedule.example[0] ? "example 1" : "not example 1");
-      if (schedule.example[0]) return;
+      if (schedule.example[0]) begin
+        $display("idle clear of mask %h, try %0d of %0d: clear %0d, example 1", mask, attempt + 1, IDLE_CLEAR_TRIES, index);
+        return;
+      end
+      $display("idle clear of mask %h, try %0d of %0d: clear %0d, not example 1", mask, attempt + 1, IDLE_CLEAR_TRIES,
+               index);
     end
     fail($sformatf("the idle clear of mask %h did not land as Re-initialization example 1 in %0d tries", mask,
                    IDLE_CLEAR_TRIES));
