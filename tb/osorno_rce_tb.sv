@@ -1215,6 +1215,8 @@ module osorno_rce_tb;
     pulse_arst(20.0);
     wait_cycle(1, models[1].candidates[0].word0 + 64 * 10 + 63 + 10 - 24);
     pulse_arst(20.0);
+
+    // an aclk reset with lane 2's clock stopped through it
     wait_cycle(2, cycle[2] + 2 * CAP_PERIOD);
     arst_with_stopped_lane(2);
 
