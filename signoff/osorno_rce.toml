@@ -138,3 +138,16 @@ reason = "lockup latches (DLLx1, open while the clock is low) where a scan chain
 [[fault]]
 patch = "tests/faults/slot_order_1_1.patch"
 fails = "bench"
+
+# The testbench must fail on release 1.2's coefficient hand-over, whose lane loads
+# straight from the bank and so takes a newer set early when its clock stops between
+# coef_load and the load edge.
+[[fault]]
+patch = "tests/faults/coef_hand_over_1_2.patch"
+fails = "bench"
+
+# The testbench must fail on a stop detector whose count an aclk reset clears, so that
+# a lane clock stopped through the reset is never seen stopped (design review, E9).
+[[fault]]
+patch = "tests/faults/e9_detector_reset.patch"
+fails = "bench"

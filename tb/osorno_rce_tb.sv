@@ -8,12 +8,12 @@ module osorno_rce_tb;
   import rce_pkg::*;
   import rce_model_pkg::*;
 
-  localparam int STREAM_SIZE = 16384;
+  localparam int STREAM_SIZE = 40960;
   localparam int LAG = 12;
   localparam int MAX_REFLECTIONS = 6;
   localparam real ACLK_PERIOD = 2.0;
   localparam real RCLK_PERIOD = 10.0;
-  localparam real WATCHDOG_NS = 30000.0;
+  localparam real WATCHDOG_NS = 50000.0;
 
   // lane cycles from a reset release until its synchronizer has passed it on
   localparam int SYNC_CYCLES = 3;
@@ -33,6 +33,24 @@ module osorno_rce_tb;
   // 200 ns, the lane's slot follows within 55 aclk cycles and the last capture measured
   // with the old set reaches the engine some 33 cycles later.
   localparam real CLEAR_SETTLE_NS = 340.0;
+
+  // Lane 3 is stopped for this many capture periods around the load of a set, long enough
+  // for the engine to write and send its next set meanwhile.
+  localparam int LOAD_STOP_PERIODS = 3;
+
+  // Every sample of the capture word after the stopped load is raised by this much, so
+  // that the set the engine sends during the stop differs from the one before.
+  localparam int RAISED_BY = 40;
+
+  // An aclk reset of the resets run with a lane clock stopped through it: the reset's
+  // length, how long before arst_n rises the clock runs again, and the words that the
+  // lane then runs before its FILL is read
+  localparam real ARST_STOP_NS = 40.0;
+  localparam real ARST_RESTART_LEAD_NS = 2.0;
+  localparam int FILL_RUN_WORDS = 250;
+
+  // tries of the idle clear of every lane before the run gives up on example 1
+  localparam int IDLE_CLEAR_TRIES = 16;
 
   // a lane reset long enough for a clear posted at its start to land inside it
   localparam int CLEAR_RESET_CYCLES = 500;
@@ -171,6 +189,7 @@ module osorno_rce_tb;
   int gap_first [LANES];
   int gap_last [LANES];
   int gap_rate [LANES];
+  int raised_word [LANES];
 
   logic [DEC_W-1:0] tx_word [LANES][STREAM_SIZE];
 
@@ -230,6 +249,9 @@ module osorno_rce_tb;
 
   bit clocks_on;
   real aclk_first_edge;
+
+  // the last rise of arst_n, from which the engine's six-cycle count runs
+  real arst_rise;
 
   // The RLS_CLEAR about to be written, as the schedule numbers it (-1 for none), and what
   // the clears covered. The lane models learn of a clear before its frame, because they
@@ -347,6 +369,7 @@ module osorno_rce_tb;
         echo += reflection_rho[l][r] * tx_symbol(l, index - reflection_delay[l][r]);
       end
       value = tx_level[l] * tx_symbol(l, index) + ((echo + 8) >>> 4);
+      if (k == raised_word[l]) value += RAISED_BY;
       if (noise_span[l] > 0) value += $urandom_range(0, 2 * noise_span[l]) - noise_span[l];
       if (value > 127) value = 127;
       if (value < -128) value = -128;
@@ -742,6 +765,7 @@ module osorno_rce_tb;
     end
     #(length);
     arst_n = 1'b1;
+    arst_rise = $realtime;
     for (int l = 0; l < LANES; l++) begin
       models[l].arst_release[models[l].arst_release.size() - 1] = cycle[l];
     end
@@ -803,6 +827,7 @@ module osorno_rce_tb;
     @(negedge rclk);
     rrst_n = 1'b1;
     arst_n = 1'b1;
+    arst_rise = $realtime;
     repeat (3) @(negedge rclk);
     ring_judged = 1;
   endtask
@@ -1025,6 +1050,7 @@ module osorno_rce_tb;
       gap_first[l] = -1;
       gap_last[l] = -1;
       gap_rate[l] = 0;
+      raised_word[l] = -1;
       stop_at[l] = -1;
       lane_phase[l] = 0.1 + 0.173 * l;
     end
@@ -1190,6 +1216,10 @@ module osorno_rce_tb;
     wait_cycle(1, models[1].candidates[0].word0 + 64 * 10 + 63 + 10 - 24);
     pulse_arst(20.0);
 
+    // an aclk reset with lane 2's clock stopped through it
+    wait_cycle(2, cycle[2] + 2 * CAP_PERIOD);
+    arst_with_stopped_lane(2);
+
     // Ring resets, each followed at once by a frame. The taps come back during a gap in
     // in_valid, so that no capture is used while their copy into the lane is pending.
     wait_time(200.0);
@@ -1213,6 +1243,45 @@ module osorno_rce_tb;
     if (value != 16'h5200 + TAPS) begin
       fail($sformatf("TOP_ID read %h", value));
     end
+  endtask
+
+  // An aclk reset with lane l's clock stopped from its start to just before its end. The
+  // stop is long enough for the stop detector to see it, so the lane's fill counter must
+  // restart when the clock runs again. The output words cannot show it, because the
+  // model accepts a fill clear that ends on the first word after a stop, so the lane
+  // stops again after some words and its FILL register must count from the restart.
+  // Its status lags the lane by up to 200 ns, which those words outlast.
+  task automatic arst_with_stopped_lane(int l);
+    real start;
+    int k;
+    int value;
+    start = $realtime;
+    k = cycle[l] + 1;
+    fork
+      pulse_arst(ARST_STOP_NS);
+      begin
+        stop_at[l] = k;
+        wait_cycle(l, k);
+        models[l].clock_stop(k);
+        wait_until(start + ARST_STOP_NS - ARST_RESTART_LEAD_NS);
+        restart_lane(l);
+      end
+    join
+    $display("lane %0d clock stopped after cycle %0d through the aclk reset, running again %0.1f ns before its end",
+             l, k, ARST_RESTART_LEAD_NS);
+    k += FILL_RUN_WORDS;
+    stop_at[l] = k;
+    wait_cycle(l, k);
+    models[l].clock_stop(k);
+    wait_time(300.0);
+    ring_read(l + 1, FILL, value);
+    if (value > FILL_RUN_WORDS - 2) begin
+      fail($sformatf("lane %0d: FILL read %0d %0d words after a stop through an aclk reset, which the fill counter did not restart after",
+                     l, value, FILL_RUN_WORDS));
+    end else begin
+      $display("lane %0d: FILL read %0d %0d words after a stop through an aclk reset", l, value, FILL_RUN_WORDS);
+    end
+    restart_with_gap(l);
   endtask
 
   // Status read while a lane is held in reset. A lane reset also restarts the
@@ -1798,12 +1867,84 @@ module osorno_rce_tb;
     $display("engine cases that fit every clear:%s", schedule.live_text());
   endtask
 
+  // first aclk edge at or after a time, counting the first edge of the run as 0
+  function automatic int aclk_edge_at(real t);
+    return int'($ceil((t - aclk_first_edge) / ACLK_PERIOD - 1.0e-6));
+  endfunction
+
+  // Time of the send of the set of a capture whose toggle changed at the given time, with
+  // the captures of the lanes below pending in the same cycle and served first. The
+  // six-cycle count is at phase 0 in the cycle that begins as the aclk reset
+  // synchronizer releases, on the second edge after arst_n rises.
+  function automatic real send_time(real toggle, int lanes_ahead);
+    int phase_zero;
+    int chosen;
+    phase_zero = aclk_edge_at(arst_rise) + 1;
+    chosen = aclk_edge_at(toggle) + 5;
+    while ((chosen - phase_zero) % 6 != 5) chosen++;
+    return aclk_first_edge + (chosen + 6 * lanes_ahead + 1 + 17) * ACLK_PERIOD;
+  endfunction
+
+  // Stop lane l around the load of the set of its next capture. Its last edge comes the
+  // given count of edges after edge 0, the first at or after the send: edge 3 registers
+  // coef_load and edge 5 is the load register's. The engine writes and sends the lane's
+  // next set while the clock is stopped. The clock runs again on its own grid some
+  // capture periods later, which keeps its captures aligned with the other lanes'.
+  task automatic stop_at_load(int l, int edge_count);
+    int n;
+    int toggle_cycle;
+    real toggle;
+    real send;
+    int c;
+    int k;
+    n = models[l].candidates[0].word0 + CAP_PERIOD - 1;
+    while (n + CAPTURE_TOGGLE_WORDS < cycle[l] + 2) n += CAP_PERIOD;
+    toggle_cycle = n + CAPTURE_TOGGLE_WORDS;
+    raised_word[l] = n + CAP_PERIOD;
+    wait_cycle(l, toggle_cycle + 1);
+    toggle = models[l].stream.rise_time[toggle_cycle];
+    send = send_time(toggle, l);
+    c = toggle_cycle + int'($ceil((send - toggle) / lane_period[l] - 1.0e-6));
+    k = c + edge_count + 1;
+    stop_at[l] = k;
+    wait_cycle(l, k);
+    models[l].clock_stop(k);
+    $display("lane %0d stopped after cycle %0d, edge %0d of the send of capture word %0d's set (%0.3f ns, cycle %0d)",
+             l, k, edge_count, n, send, c);
+    wait_until(models[l].stream.rise_time[k - 1] + lane_period[l] * (1 + LOAD_STOP_PERIODS * CAP_PERIOD));
+    restart_lane(l);
+  endtask
+
+  // The idle clear of every lane, posted again until it lands before P as in
+  // Re-initialization example 1. A clear lands only on a settings copy, once every
+  // handshake round of 70 ns. Each try is posted one capture period later after the
+  // lanes' restart than the one before, which moves P by 13.2 ns against the round at
+  // 0.888 ns. The restart that ends each check moves it too, so the tries sample the
+  // round rather than step through it.
+  task automatic idle_clear_until_example(int mask, int offset, real delay [LANES], int later);
+    for (int attempt = 0; attempt < IDLE_CLEAR_TRIES; attempt++) begin
+      int index;
+      int reference;
+      post_clear(mask, offset, later + attempt, 1, index, reference);
+      check_clear(index, reference, CLEAR_SETTLE_NS, delay);
+      if (schedule.example[0]) begin
+        $display("idle clear of mask %h, try %0d of %0d: clear %0d, example 1", mask, attempt + 1, IDLE_CLEAR_TRIES, index);
+        return;
+      end
+      $display("idle clear of mask %h, try %0d of %0d: clear %0d, not example 1", mask, attempt + 1, IDLE_CLEAR_TRIES,
+               index);
+    end
+    fail($sformatf("the idle clear of mask %h did not land as Re-initialization example 1 in %0d tries", mask,
+                   IDLE_CLEAR_TRIES));
+  endtask
+
   // Clears in adapted traffic with the four captures on one aclk edge, posted at offsets
   // across the engine's queue, then with the lanes restarted apart before each clear so
   // that their captures queue in other orders. Every capture has ok set. The first three
-  // clears are placed to land as the three Re-initialization examples, which the run
-  // checks at its end; a change in the timing of the settings handshake can move them,
-  // and the run then fails for want of an example rather than passing without it.
+  // clears are placed to land as the three Re-initialization examples, the third posted
+  // again in later capture periods until it does. The run checks at its end that every
+  // example was met, so a change in the timing of the settings handshake that moves
+  // them fails the run rather than passing without an example.
   task automatic run_clears_aligned();
     lane_config_t plan [LANES];
     real together [LANES] = '{0.0, 0.0, 0.0, 0.0};
@@ -1832,12 +1973,29 @@ module osorno_rce_tb;
     wait_words(0, 900);
     $display("lane periods %0.5f %0.5f %0.5f %0.5f ns", lane_period[0], lane_period[1], lane_period[2],
              lane_period[3]);
-    foreach (aligned_masks[i]) clear_at(aligned_masks[i], aligned_offsets[i], together, aligned_later[i], i == 2);
+    foreach (aligned_masks[i]) begin
+      if (i == 2) idle_clear_until_example(aligned_masks[i], aligned_offsets[i], together, aligned_later[i]);
+      else clear_at(aligned_masks[i], aligned_offsets[i], together, aligned_later[i]);
+    end
+
+    // Lane 3, served last, stopped in each cycle around the load of a set and in those on
+    // either side, each time once its captures are valid again. A set taken too early
+    // shows in the output words only after a stop at edge 4, in the word formed across
+    // the stop, because the fill counter restarts with the clock and hides the others.
+    for (int edge_count = -1; edge_count <= 6; edge_count++) begin
+      wait_cycle(3, cycle[3] + 3 * CAP_PERIOD);
+      stop_at_load(3, edge_count);
+    end
 
     // new periods, the lanes restarted apart before each clear
     stop_lanes();
     wait_time(300.0);
-    for (int l = 0; l < LANES; l++) lane_period[l] = period_ns * (1.0 + 1e-6 * walk_ppm[l]);
+    // The models take the new periods too, because they place the earliest word of each
+    // set by counting lane periods from the capture toggle to the send.
+    for (int l = 0; l < LANES; l++) begin
+      lane_period[l] = period_ns * (1.0 + 1e-6 * walk_ppm[l]);
+      models[l].set_clocks(aclk_first_edge, ACLK_PERIOD, lane_period[l]);
+    end
     restart_lanes(walk_delays[0]);
     $display("lane periods %0.5f %0.5f %0.5f %0.5f ns", lane_period[0], lane_period[1], lane_period[2],
              lane_period[3]);
