@@ -9,7 +9,8 @@ as Re-initialization example 1 (commit e2dac52), lane 3 is stopped across the
 coefficient hand-over in the same run (1b45c82, with the fault
 ``coef_hand_over_1_2``), and the ``resets`` run stops a lane clock through an
 ``aclk`` reset (19d3404, with the fault ``e9_detector_reset``). Commits
-74d01b4 and 93e9e02 change only a printed line and a comment. The lane period
+74d01b4 and 93e9e02 change only a printed line and a comment, and the last
+runs below were made on 74d01b4. The lane period
 is 0.888 ns from ``designs/*.json`` unless a run names another. The runs at 0.914 and
 0.941 ns use scratch copies of the design files and the configurations under
 ``build/``, which include the limits without the speed grade and are not
@@ -223,7 +224,7 @@ detector):
      - 15.4 s (``clears_aligned`` fails)
      - not run
      - ``clears_aligned`` 3.4 s, ``status`` 2.2 s
-   * - this one (93e9e02)
+   * - this one (74d01b4)
      - 18.9 s
      - 19.4 s
      - ``clears_aligned`` 4.1 s, ``resets`` 3.5 s
@@ -348,11 +349,11 @@ marked "fix" a scratch copy of the branch with the detector fix
      - top, ``--only lock,design,faults``, 0.888 and 0.941 ns
      - PASS faults 3 of 3
      - 170 s, 184 s
-   * - 93e9e02, ``so_cm``, ``so_lane_cm``
+   * - 74d01b4, ``so_cm``, ``so_lane_cm``
      - top and lane, ``--only lock,design,bench,coverage,mutants``
      - FAIL bench (``resets``), coverage and mutants refused
      - 111 s, 94 s
-   * - 93e9e02 fix, ``so_cm``, ``so_lane_cm``
+   * - 74d01b4 fix, ``so_cm``, ``so_lane_cm``
      - the same
      - coverage and mutants pass their bars (pending rows only)
      - 424 s, 272 s
