@@ -564,6 +564,10 @@ Release 2.0, the 1.125 GHz grade:
 * ``handover-fix-1``: design review H1 and H2 fixed in ``lane_bridge``, on
   the RTL, with the hand-over check's new bad case, not synthesized or laid
   out.
+* ``bench-2-0-1``: the testbench of release 2.0 against release 1.2's,
+  hunk by hunk: ``clears_aligned`` at three lane periods, the clock stops
+  around a set's load, the ``aclk`` reset with a stopped lane, and the two
+  new faults.
 
 Commands are given in each. Layout runs used 8 threads up to
 ``release-2`` and from ``signoff-7`` on; the trials of release 1.1 in between
