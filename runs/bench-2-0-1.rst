@@ -301,6 +301,39 @@ Not checked, and open
   row", and the gate-level rows for ``clears_aligned`` were not run.
 * Gate-level simulation was not run.
 
+After integration
+=================
+
+Once the detector fix (``e9-fix-1``) and the hand-over fix of design review
+H1 and H2 (``handover-fix-1``) were merged, both fault patches were made
+again against those sources (commit 01bf011). ``coef_hand_over_1_2`` puts
+release 1.2's hand-over into the bridge after H1 and H2, and
+``e9_detector_reset`` now restores the detector exactly as the stop check's
+bad case does (its ``aclk_rst_n`` port and the four instances included),
+since the branch's patch named a port that the fix removed. Both apply
+without offsets. The runs on those sources, with the bench of this record:
+
+.. code-block:: text
+
+   signoff run signoff/osorno_rce.toml --only lock,design,bench,faults -j 6 --out build/so_tbm
+   FAIL  bench        20 of 21 items passed, 71 s
+           fail pending/run/test=clears_aligned: nothing fails under the pending row ...: remove the row
+   PASS  faults       3 of 3 items passed, 179 s
+
+   signoff run build/p941/osorno_rce.toml --only lock,design,bench,faults -j 4 --out build/so_f941
+   PASS  bench        20 of 20 items passed, 65 s
+   PASS  faults       3 of 3 items passed, 250 s
+   idle clear of mask 0000000f, try 1 of 16: clear 2, example 1
+
+   signoff run build/p914/osorno_rce.toml --only lock,design,bench -j 4 --out build/so_b914
+   PASS  bench        20 of 20 items passed, 61 s
+   idle clear of mask 0000000f, try 9 of 16: clear 10, example 1
+
+The 0.941 and 0.914 ns files are scratch copies of the design file and the
+configuration under ``build/``, not committed. The only failure at 0.888 ns
+was the stale pending row, and ``signoff/pending`` was emptied in the same
+commit. The points above that name the branch alone no longer hold.
+
 Sign-off runs
 =============
 
