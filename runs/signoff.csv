@@ -1,18 +1,18 @@
 name,figure,value
 osorno_rce,bench_symbols_per_cycle,25
-osorno_rce,cell_area_um2,4240.43
+osorno_rce,cell_area_um2,4344.65
 osorno_rce,core_area_um2,64276.2
 osorno_rce,die_area_um2,65406.3
 osorno_rce,excepted_endpoints,1964
 osorno_rce,exceptions,12
-osorno_rce,hold_slack_ns,0.003407
+osorno_rce,hold_slack_ns,0.003077
 osorno_rce,max_delays_ns,0.888
 osorno_rce,period_ns,0.888
-osorno_rce,power_mw,85.4453
-osorno_rce,setup_slack_ns,0.041367
-osorno_rce,synth_cells,21606
-osorno_rce,timed_endpoints,27390
-osorno_rce,wire_length_um,417086
+osorno_rce,power_mw,85.6241
+osorno_rce,setup_slack_ns,0.036031
+osorno_rce,synth_cells,22078
+osorno_rce,timed_endpoints,27438
+osorno_rce,wire_length_um,422631
 rce_lane,bench_symbols_per_cycle,25
 rce_lane,cell_area_um2,4918.26
 rce_lane,core_area_um2,8873.27
