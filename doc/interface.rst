@@ -153,6 +153,12 @@ Scan chains: chain ``N`` (0 to 3) is the top's ``lclkN`` region, chains 4 and 5
 are ``aclk``, chain 6 is ``rclk``, and chain ``7 + 5 N + k`` is chain ``k`` of
 lane ``N`` (0 to 3 on ``lclk``, 4 on ``rclk``).
 
+At power-up every reset (``lrstN_n``, ``arst_n`` and ``rrst_n``) must be
+asserted together, whether or not the clocks run yet. The stop detector's
+count takes its first value from the lane reset, and the coefficient
+crossing's returned copy clears on it, so a lane whose reset was never
+asserted is not defined. Later, each reset may be asserted alone at any time.
+
 Lane ports
 ==========
 
