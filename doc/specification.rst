@@ -1450,12 +1450,15 @@ the branch buffer that feeds each lane's clock pin now stands at the port,
 and the register files' lead is set by hold at FF. Both were worked out in
 run ``top-clock-2-0`` on release 1.2's lane, which was laid out at 0.941 ns,
 so the figures of that run that reach inside a lane are from the older lane.
-Figures of the release layouts come from ``signoff-2-0-3``. Its lane is the
-one of ``signoff-2-0-1``. Its top has two more changes of the flow, which
-first ran in ``signoff-2-0-2``: the balance counts a lane's gates in every
-round, and hold cells at register-file pins are removed again where the pins
-keep their margin without them. It also keeps every pin where release 1.2
-has it. The figures of the release top come from
+Figures of the release layouts come from ``release-5``. Its lane is byte
+for byte the one of ``signoff-2-0-1`` and ``signoff-2-0-3``, so the lane's
+own figures are those of these runs. Its top has two more changes of the
+flow, which first ran in ``signoff-2-0-2``: the balance counts a lane's
+gates in every round, and hold cells at register-file pins are removed
+again where the pins keep their margin without them. It also keeps every
+pin where release 1.2 has it, and it was laid out again after the fixes of
+the stop detector and the coefficient hand-over. The figures of the release
+top come from
 ``make measure`` and ``make trunk-plan``, from the clock report
 (``flow/common/clock_report.tcl``) run on the routed top with its SPEF, one
 session at FF and one at SS, from ``scripts/hold_ends.py`` on the routed
@@ -1475,7 +1478,7 @@ the tree is built, each clock's ungated registers move to a net driven by a
 ``BUFx12f`` leaf root at the centre of that clock's bank, and the tree
 builder then treats the leaf root as one more region behind the bank. These
 are the enable registers, synchronizers and ring stages, 94 on ``lclk`` and
-74 on ``rclk`` in the lane, and 307 on ``aclk``, 66 on ``rclk`` and 19 on
+74 on ``rclk`` in the lane, and 311 on ``aclk``, 66 on ``rclk`` and 21 on
 each ``lclkN`` at the top (the tree logs of the release layouts; release
 1.1 had 299 on ``aclk`` and 17 on each ``lclkN``).
 
@@ -1528,8 +1531,8 @@ the branch buffer in the channel:
 
 Lane 0 gains least because its pin is three trunk buffers from the port,
 and the other lanes' pins two. In the release layouts the pins are reached
-at 81.0, 77.3, 60.6 and 62.7 ps at SS and at 47.1, 44.3, 33.9 and 36.0 ps at
-FF (lanes 0 to 3), and the latest lane sink at 292.7 to 312.8 ps at SS.
+at 78.2, 76.1, 60.4 and 62.9 ps at SS and at 45.9, 43.4, 33.8 and 36.1 ps at
+FF (lanes 0 to 3), and the latest lane sink at 295.0 to 310.0 ps at SS.
 There lanes 0 and 1 have three trunk buffers ahead of the pin and lanes 2
 and 3 two.
 
@@ -1566,8 +1569,8 @@ the first routed layout came to 36.4 ps of gate spread on ``lclk0`` and
 36.0 ps on ``lclk3``, against 25 ps. With it the global route's estimate
 still reads ``lclk2`` at 29.9 ps at SS, so only the routed layout is judged
 against the spread. The 15 ps was measured on release 1.2's lane. On the
-lane of release 2.0 the routed top meets the spread with it, at 11.9 ps at
-most on ``lclkN`` and 16.3 ps on ``rclk`` at SS.
+lane of release 2.0 the routed top meets the spread with it, at 24.1 ps at
+most on ``lclkN`` (``lclk0``) and 19.0 ps on ``rclk`` at SS.
 
 A lane's clock pin stays a partition region when a delay buffer goes ahead
 of it, so the lane's gates count toward the top gates' target in every
@@ -1577,9 +1580,11 @@ against the lanes' early gates. That layout (``signoff-2-0-1``) read
 25.1 ps of ``rclk`` spread against 25 ps. With the fix each ring gate took
 two delay buffers ahead of it, and the spread came to 15.5 ps
 (``signoff-2-0-2``). In the release top each ring gate again took two and
-each memory gate one, and the top has 161 delay buffers at its region
-roots and the lane 61. In ``top-clock-2-0`` every memory gate and both ring gates took
-one, and the top 121 in all.
+the memory gates of lanes 1 to 3 one each, and the top has 150 delay
+buffers at its region roots and the lane 61. The memory gate of lane 0 took
+none ahead of it, and after routing it stands 24.1 ps ahead of lane 0's
+gates at SS, 0.9 ps inside the limit. In ``top-clock-2-0`` every memory
+gate and both ring gates took one, and the top 121 in all.
 
 The SRAMs' ``rclk`` and ``wclk`` pins are taken off the net before the tree
 is built, since the tree builder would give the macros a tree of their own.
@@ -1612,8 +1617,8 @@ The budgets come from the requirements. A lane's clock may take 350 ps of
 insertion inside the partition and 595 ps from the block's port to any sink
 of that lane, SRAMs included, which leaves 595 - 350 = 245 ps for the top's
 trunk to the lane's clock pin. With the branch buffer at the port the top
-takes 58.6 to 88.6 ps of it at SS (``top-clock-2-0``, routed), and 60.6 to
-81.0 ps in the release layouts.
+takes 58.6 to 88.6 ps of it at SS (``top-clock-2-0``, routed), and 60.4 to
+78.2 ps in the release layouts.
 
 .. list-table::
    :header-rows: 1
@@ -1622,7 +1627,7 @@ takes 58.6 to 88.6 ps of it at SS (``top-clock-2-0``, routed), and 60.6 to
      - limit
      - release 1.1 (``signoff-8``)
      - ``top-clock-2-0``, routed
-     - release 2.0 (``signoff-2-0-3``)
+     - release 2.0 (``release-5``)
    * - ``lclk`` insertion, lane alone
      - 350 ps
      - 250.9 ps
@@ -1642,22 +1647,22 @@ takes 58.6 to 88.6 ps of it at SS (``top-clock-2-0``, routed), and 60.6 to
      - 595 ps
      - 320.5 to 334.3 ps
      - 291.1 to 317.0 ps
-     - 292.7 to 312.8 ps
+     - 295.0 to 310.0 ps
    * - ``lclkN`` skew across the hierarchy, per lane
      - 100 ps
      - 53.6 to 73.6 ps
      - 72.9 to 85.0 ps
-     - 70.5 to 79.4 ps
+     - 70.0 to 93.5 ps
    * - ``aclk`` insertion and skew
      - 595 ps, 100 ps
      - 310.6 ps, 35.5 ps
      - not read, 34.2 ps
-     - 307.9 ps, 29.4 ps
+     - 313.2 ps, 39.9 ps
    * - ``rclk`` insertion and skew, top and each lane
      - 595 ps, 100 ps
      - 303.8 to 316.3 ps, 27.1 ps at the top and 18.7 ps at most in a lane
      - not read, 27.2 ps at the top
-     - 315.5 ps and 35.5 ps at the top, 294.3 ps and 10.5 ps in a lane
+     - 346.0 ps and 48.2 ps at the top, 320.7 ps and 10.5 ps in a lane
    * - gate clock-pin spread, lane alone (``lclk``, ``rclk``)
      - 25 ps
      - 1.7 ps, 0.0 ps
@@ -1667,17 +1672,17 @@ takes 58.6 to 88.6 ps of it at SS (``top-clock-2-0``, routed), and 60.6 to
      - 25 ps
      - 17.4 ps (``lclk1``), 13.1 ps at most elsewhere
      - 18.7 ps (``lclkN``), 8.6 ps (``rclk``), 2.5 ps (``aclk``)
-     - 11.9 ps (``lclk3``), 16.3 ps (``rclk``), 2.1 ps (``aclk``)
+     - 24.1 ps (``lclk0``), 19.0 ps (``rclk``), 2.0 ps (``aclk``)
    * - worst gate-enable setup and hold, both levels
      - 0
      - +449.8 ps, +180.9 ps
      - +397.3 ps, +183.1 ps
-     - +420.0 ps, +192.4 ps
+     - +399.6 ps, +174.0 ps
    * - registers behind a gate
      - 85%
      - 97.7% in the lane, 90.7% at the top
      - not read
-     - 97.7% in the lane, 90.7% at the top
+     - 97.7% in the lane, 90.4% at the top
 
 The earliest sink of each lane is an SRAM clock pin, which leads by plan,
 so the skew across the hierarchy is larger than inside the lane (23.7 to
@@ -1729,9 +1734,9 @@ In the routed layout of ``top-clock-2-0`` the fastest input is
 Over the 16 SRAMs' worst inputs the data path is 53.7 to 76.6 ps, so the
 fastest one sets the lead. The inverter at the shared write data takes
 about 15 ps at FF. In the release layout the fastest of those inputs is the
-write data ``wdata_in[33]`` of ``u_mem0`` tap 3, launched by
-``u_mem0.final_dec_q[33]`` with 53.5 ps of data path, so the lead needed
-stays at about 21 ps. The derivation up to release 1.2 counted 40 ps of data
+read address ``raddr_in[0]`` of ``u_mem0`` tap 1, launched by
+``u_mem0.read_row[7]`` with 52.8 ps of data path, so the lead needed is
+about 22 ps. The derivation up to release 1.2 counted 40 ps of data
 path and asked for 25 to 35 ps of lead at FF. The 15 ps kept in hand is
 what hold repair still pads at the tree stage, where it took SRAM inputs
 that met hold by up to 14 ps.
@@ -1762,13 +1767,12 @@ For example, in the release top:
 
 .. code-block:: text
 
-   [INFO FLW-0964] u_mem2.g_tap\[3\].u_sram.u_macro: hold 14.8 ps at fast, set by u_mem2.final_valid_q$_DFF_P_/CLK with the clock 23.2 ps ahead of it; earliest register u_mem2.region_rst_n$_DFF_P_/CLK at 8.4 ps; from clock_delay_78_net
+   [INFO FLW-0964] u_mem2.g_tap\[3\].u_sram.u_macro: hold 16.3 ps at fast, set by u_mem2.final_valid_q$_DFF_P_/CLK with the clock 24.6 ps ahead of it; earliest register u_mem2.region_rst_n$_DFF_P_/CLK at 19.9 ps; from clock_delay_75_net
 
 In the release top the SRAMs of ``u_mem0`` to ``u_mem2`` tap the output of
 the first buffer after their gate, the highest tap allowed, and those of
 ``u_mem3`` one stage below it. In the tree stage's estimate they meet hold
-by 14.8 to 43.9 ps at FF, and the one below 15 ps (``u_mem2`` tap 3) is at
-the ceiling. In
+by 16.3 to 35.1 ps at FF, so every SRAM keeps its 15 ps. In
 ``top-clock-2-0`` every SRAM ended at the highest tap, where tap 3's write
 data met hold by 17.8 to 19.5 ps. The earliest launch register is often
 ``u_memN.region_rst_n`` on the leaf root, whose data path is long enough
@@ -1805,8 +1809,9 @@ The lead must stay inside three limits:
 
 * Skew across the hierarchy per lane is at most 100 ps at SS with the SRAM
   pins counted, and the SRAMs are each lane's earliest sinks.
-  ``top-clock-2-0`` reads 72.9 to 85.0 ps, and the release layouts 70.5 to
-  79.4 ps.
+  ``top-clock-2-0`` reads 72.9 to 85.0 ps, and the release layouts 70.0 to
+  93.5 ps. Lane 0 has the most, from its SRAMs at 216.5 ps to its latest
+  register at 310.0 ps.
 * Insertion from the block's port is at most 595 ps. An earlier SRAM never
   raises it.
 * The read path from the register file into the lane's ``mem_rdata`` port
@@ -1821,31 +1826,31 @@ The lead must stay inside three limits:
    * - figure
      - lead at SS on the mean (flow before the change, global route)
      - ``top-clock-2-0``, routed
-     - release 2.0 (``signoff-2-0-3``)
+     - release 2.0 (``release-5``)
    * - lead on the earliest launch register
      - 0.0 to 16.7 ps
      - 12.5 to 18.1 ps
-     - 7.8 to 19.1 ps
+     - 12.4 to 22.5 ps
    * - lead on the register of the worst input
      - 7.6 to 21.2 ps
      - 22.4 to 27.4 ps
-     - 22.7 to 28.1 ps
+     - 23.1 to 26.4 ps
    * - worst input hold, with the hold cells in place
      - 11.4 to 38.4 ps
      - 17.1 to 42.9 ps
-     - 17.8 to 40.6 ps
+     - 16.6 to 27.1 ps
    * - hold cells at register-file pins, all hold cells
      - 38, 446
      - 0, 426
-     - 0, 583
+     - 0, 738
    * - worst setup at SS, SRAM inputs
      - +390.9 ps
      - +332.6 ps
-     - +372.7 ps
+     - +359.7 ps
    * - worst setup at SS, read path into the lane's ``mem_rdata``
      - +384.9 ps
      - +409.5 ps
-     - +411.3 ps
+     - +410.4 ps
 
 The release column comes from the clock report on the routed top with its
 SPEF, at FF and, for the two setup rows, at SS, and the hold cells from
