@@ -18,13 +18,14 @@ budgets in ps. Every signal pin of the top stands exactly where release 1.2
 has it, on the same layer and with the same shape, and ``make pins-check``
 confirms this on the release top (Pins). In ``signoff-2-0-2`` most pins had
 moved, because the place stage placed them again after the floorplan. The
-figures below describe the release layouts, those of ``signoff-2-0-3``,
-timed at 0.888 ns. Its lane is the one of ``signoff-2-0-1``, and its top
-was laid out again with release 1.2's pins. Both levels end SIGNOFF OPEN
-there, on one testbench run and the checks that rest on it, while every
-layout check passes (the release notes' section What is open). The flat
-figures come from the tables that ``make flat-timing`` writes, and the pin
-table from ``make pins``, both on these layouts. Where a figure of release
+figures below describe the release layouts, those of ``release-5``, timed
+at 0.888 ns. Its lane is byte for byte the one of ``signoff-2-0-1`` and
+``signoff-2-0-3``, so the lane's own figures are those of these runs. Its
+top was laid out again after the fixes of the stop detector and the
+coefficient hand-over, with release 1.2's pins. Both levels are signed off
+there, SIGNOFF PASS under the release bars. The flat figures come from the
+tables that ``make flat-timing`` writes, and the pin table from ``make
+pins``, both on these layouts. Where a figure of release
 1.2 (``eco1-signoff-1``) or release 1.0 (``signoff-6``) is given, it is
 there for comparison and is named as such.
 
@@ -77,7 +78,7 @@ The mean is taken flat over the 759 port registers of each lane. These are
 the registers that the west, tentative and final inputs reach directly and
 the registers that drive the east outputs. Figures are in ps from the
 block's ``lclkN`` pin, late and early, with the 5% derates of the
-constraints (``signoff-2-0-3``, flat, func mode).
+constraints (``release-5``, flat, func mode).
 
 .. list-table:: Mean arrival at the port registers (ps, late / early)
    :header-rows: 1
@@ -87,36 +88,37 @@ constraints (``signoff-2-0-3``, flat, func mode).
      - TT (0.70 V, 25 C)
      - FF (0.77 V, 0 C)
    * - 0
-     - 299.2 / 254.0
-     - 221.4 / 189.4
-     - 177.8 / 153.0
+     - 295.3 / 250.4
+     - 218.8 / 187.0
+     - 175.9 / 151.3
    * - 1
-     - 295.8 / 251.2
-     - 218.3 / 186.9
-     - 175.4 / 150.9
+     - 294.5 / 250.0
+     - 217.3 / 185.9
+     - 174.4 / 150.0
    * - 2
-     - 279.2 / 236.6
-     - 205.7 / 175.7
-     - 165.1 / 141.8
+     - 279.4 / 236.8
+     - 205.9 / 175.8
+     - 165.3 / 142.0
    * - 3
-     - 281.6 / 238.6
-     - 208.0 / 177.7
-     - 167.3 / 143.7
+     - 281.8 / 238.8
+     - 208.1 / 177.8
+     - 167.4 / 143.8
 
-The port registers of one lane spread over 18.3 to 21.7 ps (late) around
-that mean, the most at SS, where every lane spreads 21.7 ps. On average the
-final-decision registers at the top sit 6.4 ps (lane 0, SS and FF) to
-13.2 ps (lane 3, TT) after it. In the flat session the constraints count
-the budgets from one register near the mean (the reference), at most
-5.9 ps before it (lane 0, SS) and 2.5 ps after it (lane 1, FF). A neighbor
-balanced to the mean rather than to the reference therefore launches up to
-5.9 ps later or up to 2.5 ps earlier. A later launch adds to the input hold
-figures below and takes as much from the input setup budgets, and an
-earlier one does the reverse. The flat timing tables of ``signoff-2-0-3``
-give the arrivals of the references and of each port class.
+The port registers of one lane spread over 18.2 to 24.9 ps (late) around
+that mean, the most in lane 2 at FF and in lane 0 at SS (24.6 ps). The
+final-decision registers at the top sit on average 3.3 to 9.0 ps before
+that mean in lane 0, and 6.4 ps (lane 1, SS) to 17.0 ps (lane 2, FF) after
+it in the other lanes. In the flat session the constraints count the
+budgets from one register near the mean (the reference), at most 4.0 ps
+before it (lane 3, TT) and 3.4 ps after it (lane 0, FF). A neighbor balanced to the mean rather than
+to the reference therefore launches up to 4.0 ps later or up to 3.4 ps
+earlier. A later launch adds to the input hold figures below and takes as
+much from the input setup budgets, and an earlier one does the reverse.
+The flat timing tables of ``release-5`` give the arrivals of the references
+and of each port class.
 
 As an example, lane 2's equalizer output registers are balanced at SS when
-their clock edge comes 279.2 ps (late) after the edge reaches the block's
+their clock edge comes 279.4 ps (late) after the edge reaches the block's
 ``lclk2`` pin. They then have 425 ps for their clock-to-output and the wire
 to the pin.
 
@@ -130,7 +132,7 @@ its clock-to-output and wire included. For an output, it is how much the
 neighbor's capture register may need for its hold time and its clock's
 lateness against the reference, less the wire.
 
-.. list-table:: Budgets (func) and flat hold slack (``signoff-2-0-3``)
+.. list-table:: Budgets (func) and flat hold slack (``release-5``)
    :header-rows: 1
 
    * - ports
@@ -142,48 +144,48 @@ lateness against the reference, less the wire.
      - west
      - 425 ps input
      - 0
-     - 74.1 / 47.0 / 27.5 ps
+     - 79.8 / 49.0 / 31.7 ps
    * - ``tentN_dec``, ``tentN_valid``
      - east
      - 375 ps input
      - 0
-     - 82.3 / 51.4 / 33.1 ps
+     - 87.8 / 54.6 / 37.4 ps
    * - ``finalN_dec``, ``finalN_valid``
      - east
      - 375 ps input
      - 0
-     - 60.0 / 32.2 / 16.8 ps
+     - 66.6 / 33.9 / 20.9 ps
    * - ``outN_sample``, ``outN_valid``
      - east
      - 470 ps output
      - 0
-     - 174.6 / 116.0 / 81.9 ps
+     - 168.3 / 114.0 / 80.5 ps
    * - ``ring_in_*``
      - north
      - 4.0 ns input
      - 0
-     - 87.6 / 44.7 / 23.5 ps
+     - 83.5 / 46.1 / 28.5 ps
    * - ``ring_out_*``
      - north
      - 4.0 ns output
      - 0
-     - 227.3 / 158.4 / 120.0 ps
+     - 234.9 / 155.8 / 109.7 ps
    * - ``scan_in``
      - north
      - 40% of the chain clock's period
      - 0
-     - 60.0 / 30.9 / 13.2 ps
+     - 60.4 / 39.1 / 24.4 ps
    * - ``scan_out``
      - north
      - 40% of the chain clock's period
      - 0
-     - 138.9 / 91.2 / 64.7 ps
+     - 141.3 / 93.9 / 62.7 ps
 
-The scan inputs and the final decisions need the most care. The scan
-inputs keep the least hold slack of any port, 13.2 ps at FF. The final
-decisions go straight into the top's own SRAM write registers, and at FF
-the MLSE's final-decision launch may lead the reference by no more than
-16.8 ps (12.9 ps in release 1.2, 6.1 ps in release 1.0). In shift every
+The final decisions and the scan inputs need the most care. The final
+decisions go straight into the top's own SRAM write registers and keep the
+least hold slack of any port, so at FF the MLSE's final-decision launch may
+lead the reference by no more than 20.9 ps (12.9 ps in release 1.2, 6.1 ps
+in release 1.0). The scan inputs follow with 24.4 ps at FF. In shift every
 clocked port gets 4.0 ns each way.
 
 The layout flow repairs hold with 10 ps beyond the constraints on the port
@@ -200,13 +202,13 @@ lane input port buffer is short of hold, the buffer itself is a delay cell
 10 ps of hold uncertainty.
 
 The other hold classes lie inside the block and ask nothing of the
-neighbors. In the flat timing of ``signoff-2-0-3`` at FF they are the SRAM
-inputs (+17.8 ps, on the register file's typical view, with each SRAM
+neighbors. In the flat timing of ``release-5`` at FF they are the SRAM
+inputs (+16.6 ps, on the register file's typical view, with each SRAM
 clocked ahead of its launch registers as the specification's clock plan
-derives), the scan links (+3.5 ps, in the engine) and the lanes' read
-offsets into the top's address registers (+35.3 ps). That scan link, from
-``u_engine.g_mult[3].u_mult.product[35]``, is the worst flat hold path of
-the block, and the scan links inside each lane follow at +3.6 ps.
+derives), the scan links (+3.2 ps, in the engine) and the lanes' read
+offsets into the top's address registers (+35.5 ps). That scan link, from
+``u_engine.u_mantissa_q[46]``, is the worst flat hold path of the block,
+and the scan links inside each lane follow at +3.6 ps.
 Resets and clock crossings carry a delay bound of one lane period (888 ps)
 and no hold check, since each passes a two-stage synchronizer or is held
 behind one.
@@ -219,12 +221,12 @@ the east pins through the lane's output buffer and the top's port buffer.
 The MLSE therefore sees ``outN_sample`` and ``outN_valid`` change within a
 fixed stretch after each edge of ``lclkN`` at the block's pin. The table
 gives that stretch from flat timing of the release layouts
-(``signoff-2-0-3``, measured by ``make east-outputs`` in ``east-budget-1``),
-over all 201 pins of each lane. The latest change is taken with the late
+(``release-5``, measured by ``make east-outputs``), over all 201 pins of
+each lane. The latest change is taken with the late
 derates and the earliest with the early ones, both in ps from the ``lclkN``
 edge at the pin.
 
-.. list-table:: East outputs from the ``lclkN`` pin edge (``signoff-2-0-3``)
+.. list-table:: East outputs from the ``lclkN`` pin edge (``release-5``)
    :header-rows: 1
 
    * - lane
@@ -234,63 +236,64 @@ edge at the pin.
      - setup margin at SS
      - hold margin at FF
    * - 0
-     - 645.9 / 471.3
-     - 373.5 / 265.5
-     - 713.4
-     - +41.3
-     - +102.5
+     - 623.4 / 457.7
+     - 363.3 / 259.4
+     - 722.3
+     - +59.9
+     - +98.1
    * - 1
-     - 641.1 / 462.3
-     - 365.5 / 259.3
-     - 709.2
-     - +42.7
-     - +98.4
+     - 631.6 / 459.3
+     - 354.4 / 257.8
+     - 715.7
+     - +50.9
+     - +97.8
    * - 2
-     - 623.4 / 449.5
-     - 353.6 / 254.8
-     - 714.1
-     - +43.8
-     - +103.0
+     - 616.7 / 441.2
+     - 346.4 / 251.0
+     - 712.5
+     - +50.7
+     - +99.0
    * - 3
-     - 618.5 / 449.6
-     - 355.9 / 254.4
-     - 719.1
-     - +51.1
-     - +100.7
+     - 626.4 / 444.7
+     - 357.8 / 251.5
+     - 706.3
+     - +43.4
+     - +97.7
 
 The data is stable from its latest change to the earliest change after the
 next edge, 888 ps later. The margins count the MLSE's capture edge at the
 mean arrival of the section Clock arrival at the port registers, late at SS
 and early at FF, as every port budget does. For lane 0 at SS the capture
-edge then comes 888 + 299.2 = 1,187.2 ps after the first pin edge, which is
-541.3 ps after the data settled. The 470 ps budget and the 30 ps setup
-uncertainty take 500 ps of that, so 41.3 ps remain. At FF the earliest
-change comes 265.5 ps after the edge, 112.5 ps after the early mean of
-153.0 ps, so the MLSE's register may need up to 102.5 ps of hold beyond the
+edge then comes 888 + 295.3 = 1,183.3 ps after the first pin edge, which is
+559.9 ps after the data settled. The 470 ps budget and the 30 ps setup
+uncertainty take 500 ps of that, so 59.9 ps remain. At FF the earliest
+change comes 259.4 ps after the edge, 108.1 ps after the early mean of
+151.3 ps, so the MLSE's register may need up to 98.1 ps of hold beyond the
 10 ps of uncertainty.
 
-The setup margin holds only if the MLSE's clock is balanced to the late
-figure at SS. Balanced to the early mean (254.0 ps for lane 0) it would
-miss by 3.9 ps in lane 0 and 1.9 ps in lane 1.
+The setup margin assumes that the MLSE's clock is balanced to the late
+figure at SS. Balanced to the early mean (250.4 ps for lane 0) it would
+keep only 0.4 ps in lane 3 and 6.4 ps in lane 1.
 
-Flat timing (``make flat-timing``) reads +6.3 ps on the worst of these
-paths, ``out0_sample[15]``, and is not the margin at the pin. Its timer
-counts the budget from the reference register's early arrival (249.1 ps)
-and adds back 15.1 ps for the part of the block's clock tree that the
-reference shares with the launching register. The MLSE's register is clocked by the
-chip and shares none of the block's tree, and the hand-off constraints
-count output budgets from the late arrival. Sign-off counts from its
-reference register's late arrival as well and reads +44.9 ps on that path,
-3.6 ps more than the table. Its reference is one of the top's own registers,
-5.7 ps later than the port registers' mean, and the lane's timing view
-launches 2.0 ps later than the flat netlist.
+Flat timing (``make flat-timing``) reads +16.0 ps on the worst of these
+paths, ``out3_sample[10]``, and is not the margin at the pin. Its timer
+counts the budget from the reference register's early arrival (237.2 ps)
+and adds back 17.1 ps for the part of the block's clock tree that the
+reference shares with the launching register. The MLSE's register is
+clocked by the chip and shares none of the block's tree, and the hand-off
+constraints count output budgets from the late arrival. Sign-off counts
+from its reference register's late arrival as well and reads +47.6 ps on
+that path, 4.2 ps more than the table. Its reference,
+``u_mem3.final_dec_q[47]``, is one of the top's own registers, 9.7 ps
+later than the port registers' mean, and the lane's timing view launches
+5.5 ps later than the flat netlist.
 
 Pins
 ====
 
 Every signal pin lies on the block's edge, on M4 to M7. The table counts
 them from the top's abstract LEF, as ``make pins`` writes it from the
-release layout (``signoff-2-0-3``). Positions are y on the west and east
+release layout (``release-5``). Positions are y on the west and east
 edges and x on the north edge, in um from the lower left corner. Wherever
 a lane is given, lanes 0 to 3 follow in that order.
 
@@ -405,20 +408,24 @@ Scan
 ====
 
 The block has 27 chains, each on one clock. Every flop is on a chain except
-the reset synchronizers (20 at the top and 4 in each lane), because the kit
-has no scan flop with an asynchronous reset. The lengths come from the
-flush of the release layouts' netlists (``make scan-flush`` on the build of
-``signoff-2-0-3``), which passed on all 27 chains of the top and the 5 of
-the lane. The lane's chains are as long as in release 1.2. At the top each
-lane region's chain has 101 flops (99 in release 1.2) and the two ``aclk``
-chains 2,095 and 2,096 (2,007 and 2,008). A chain that inverts returns the
-complement of what was shifted in. The fix of design review E9, made after
-``signoff-2-0-3``, takes the 16 flops of the four stop detectors' dividers
-off the ``lclkN`` chains too, because they now take the lane's reset
-asynchronously. The fix of design review H2 does the same for one flop per
-lane, the register that returns the coefficient toggle to ``aclk``, and
-adds two scan flops per lane in ``lclkN`` and four in ``aclk``. The chain
-lengths of the next layout of the top will show it.
+the flops with an asynchronous reset, because the kit has no scan flop with
+one. In each lane these are its 4 reset synchronizers. At the top they are
+the 20 reset synchronizers, the 16 flops of the four stop detectors'
+dividers (design review E9) and the 4 registers that return the
+coefficient toggle to ``aclk`` (design review H2), 40 in all. The lengths
+come from the flush of the release layouts' netlists (``make scan-flush``
+on the build of ``release-5``), which passed on all 27 chains of the top
+and the 5 of the lane. The lane's chains are as long as in release 1.2. At
+the top each lane region's chain has 98 flops (99 in release 1.2). Each
+lost the 5 flops that now take the lane's reset asynchronously and gained
+the two registers that delay ``lane_ready`` (101 flops in
+``signoff-2-0-3``, before these fixes). The two ``aclk`` chains have 2,097
+and 2,098 flops (2,007 and 2,008 in release 1.2), with the 4 new
+``lane_alive_last`` registers. A chain that inverts returns the complement
+of what was shifted in. Whether a chain inverts follows its order on the
+built tree, so it can change with a layout: the top's four lane-region
+chains return what was shifted in, where those of ``signoff-2-0-3``
+inverted it.
 
 .. list-table::
    :header-rows: 1
@@ -429,15 +436,15 @@ lengths of the next layout of the top will show it.
      - ``scan_out``
    * - 0 to 3, the top's region of lane 0 to 3
      - ``lclk0`` to ``lclk3``
-     - 101 each
-     - inverted
+     - 98 each
+     - as shifted in
    * - 4
      - ``aclk``
-     - 2,095
+     - 2,097
      - inverted
    * - 5
      - ``aclk``
-     - 2,096
+     - 2,098
      - as shifted in
    * - 6
      - ``rclk``
@@ -469,11 +476,11 @@ to a chain, so the lengths above hold. In the release layouts the lane has
 In shift, ``scan_en`` is 1 and every clock runs at 100 MHz (10 ns). The
 enable also forces every regional clock gate on through its test enable,
 so every flop on a chain sees every shift edge. The longest chain takes
-2,096 cycles, 21.0 us, to load. ``scan_en`` is timed as a constant in both
+2,098 cycles, 21.0 us, to load. ``scan_en`` is timed as a constant in both
 modes, so it should change only while the clocks are stopped. Shift timing
-meets at the top (setup +247.9 ps at SS, hold +3.4 ps at FF), in the lane
-(+661.7 ps and +3.6 ps) and flat (+251.5 ps and +3.5 ps), all in
-``signoff-2-0-3``. In functional use ``scan_en`` is tied low.
+meets at the top (setup +233.8 ps at SS, hold +3.1 ps at FF), in the lane
+(+661.7 ps and +3.6 ps) and flat (+285.4 ps and +3.2 ps), all in
+``release-5``. In functional use ``scan_en`` is tied low.
 
 Resets and bring-up
 ===================
@@ -540,35 +547,35 @@ Power and IR drop
      - value
      - run
    * - power at the workload (TT), with the four lanes, as sign-off gives it
-     - 85.4 mW (estimate, counts the register files twice)
-     - ``signoff-2-0-3``
+     - 85.6 mW (estimate, counts the register files twice)
+     - ``release-5``
    * - the same with 1.2 mW for each register file
-     - 51.8 mW (estimate)
-     - ``signoff-2-0-3``, the top's power table
+     - 52.0 mW (estimate)
+     - ``release-5``, the top's power table
    * - the top's own cells
-     - 5.0 mW
-     - ``signoff-2-0-3``, the top's power table
+     - 5.2 mW
+     - ``release-5``, the top's power table
    * - the 16 register files, from their model's power tables
      - 33.6 mW (estimate)
-     - ``signoff-2-0-3``, the top's power table
+     - ``release-5``, the top's power table
    * - one lane in its own run
      - 6.91 mW
-     - ``signoff-2-0-3``
+     - ``release-5``
    * - static IR drop at the top (limit 2%)
      - 0.45%, 3.1 mV of 0.70 V (estimate)
-     - ``signoff-2-0-3``
+     - ``release-5``
    * - static IR drop in the lane (limit 1%)
      - 0.21%, 1.4 mV
-     - ``signoff-2-0-3``
+     - ``release-5``
 
 Sign-off's power figure adds the 1.2 mW per SRAM that the requirements give
 (19.2 mW for 16) to the register file model's own power tables (33.6 mW),
-so each register file counts twice: 5.0 mW for the top's cells, 33.6 and
+so each register file counts twice: 5.2 mW for the top's cells, 33.6 and
 19.2 mW for the register files and 4 x 6.91 mW for the lanes make the
-85.4 mW. The 33.6 mW is the sum of the 16 register files' rows in the
-power check's instance table, and the 51.8 mW below is sign-off's figure
+85.6 mW. The 33.6 mW is the sum of the 16 register files' rows in the
+power check's instance table, and the 52.0 mW below is sign-off's figure
 less that sum. With 1.2 mW for each SRAM in place of the model's tables the
-block draws about 51.8 mW at the workload, against 50.7 mW in release 1.2
+block draws about 52.0 mW at the workload, against 50.7 mW in release 1.2
 and 53.3 mW in release 1.0. Sign-off's
 note names the same two sources for the register files' share of the IR
 drop. Whether its drop counts them twice as well was not checked; if it
@@ -582,7 +589,7 @@ where the constraints derate the typical view by 10% each way.
 A real SRAM's views would change the following:
 
 * Its slow and fast Liberty replace the 10% derate. The SRAM-input hold
-  (+17.8 ps at FF flat in ``signoff-2-0-3``) and the lane's read-data
+  (+16.6 ps at FF flat in ``release-5``) and the lane's read-data
   budget, which counts on a clock-to-output of 218 ps typical, must be timed
   again. The SRAM clock offset, derived from the model's 50 ps hold, must
   be derived again from the real hold and clock-to-output, and the hold
@@ -662,10 +669,10 @@ resolves the constraints as sign-off does, on the same parasitics and with
 one corner loaded, and adds the reference's arrival to each input delay and
 subtracts it from each output delay. The head of each file names the
 register and its two arrivals for every clock. For example,
-``osorno_rce_func_slow.sdc`` of the release layout (``signoff-2-0-3``)
-counts ``lclk2`` from ``u_mem2.final_dec_q[48]``, 285.5 ps late and
-246.6 ps early, so the 425 ps budget of ``in2_sample`` reads as an input
-delay of 710.5 ps (``-max``) and 246.6 ps (``-min``). In shift every
+``osorno_rce_func_slow.sdc`` of the release layout (``release-5``)
+counts ``lclk2`` from ``u_mem2.final_valid_q``, 293.7 ps late and
+253.4 ps early, so the 425 ps budget of ``in2_sample`` reads as an input
+delay of 718.7 ps (``-max``) and 253.4 ps (``-min``). In shift every
 regional gate is held on through its test enable, and the kit's gate model
 then passes no clock edge to the gated registers, so shift takes the func
 mode's registers of the same corner, which are the ones sign-off picks in
@@ -678,7 +685,9 @@ there was at the top in func at SS, +49.2 against +48.7 ps of setup, where
 the two timers' delay calculation differs by 0.5 ps on the worst path.
 ``make handoff-open`` makes the same comparison on every hand-off and fails
 beyond 1 ps. On the views of ``handoff-2-0-2``, written from the layouts
-of ``signoff-2-0-3``, every figure was within 0.1 ps of sign-off's.
+of ``signoff-2-0-3``, every figure was within 0.1 ps of sign-off's. The
+views of release 2.0 are written by ``make handoff`` in ``release-5`` and
+compared there in the same way.
 
 The timing model leaves out path exceptions that use ``-through`` or
 ``-to``, so it can be tighter than the block. The block's views time the
