@@ -9,24 +9,23 @@ Release 2.0 is the 1.125 GHz speed grade, for lanes of 56.25 Gb/s. The lane
 clocks run at 0.888 ns instead of 0.941 ns, while ``aclk`` (2.0 ns),
 ``rclk`` (10 ns) and scan shift (10 ns) keep their periods and every port
 budget keeps its value in ps. Both levels are laid out again from the
-sources, with ECO 1 folded in. The release layouts are those of
-``signoff-2-0-3``: the lane of ``signoff-2-0-1`` and a top laid out twice
-more since. The top of ``signoff-2-0-1`` missed the ``rclk`` gate spread by
-0.1 ps, which two fixes to the flow closed in ``signoff-2-0-2``. That top
-had its pins placed anew, so the flow now puts every pin of the top where
-release 1.2 has it, and the top of ``signoff-2-0-3`` was laid out with them.
-Both levels end SIGNOFF OPEN, on the locked testbench's ``clears_aligned``
-run and the checks that rest on it (What is open), so release 2.0 has no tag
-and no clean-checkout record yet. Every layout check passes at both levels,
-and the figures below come from that run.
+sources, with ECO 1 folded in. Release 2.0 is signed off in ``release-5``,
+the run of ``make signoff SIGNOFF_FLAGS=--release`` and ``make handoff``
+from a clean checkout, where both levels end SIGNOFF PASS under the release
+bars. Its lane is byte for byte the lane of ``signoff-2-0-1`` and
+``signoff-2-0-3`` (GDS MD5 26739f21), so the lane's figures are also those
+of these runs. Its top was laid out again after ``signoff-2-0-3`` with the
+fixed stop detector and coefficient hand-over and with release 1.2's pins
+(GDS MD5 1042238a). The figures below come from ``release-5``.
 
 Changes since 1.2
 -----------------
 
 * ECO 1 is folded into the sources: the engine's slot choice is in
   ``rtl/``, with the model and testbench of release 1.2, and the testbench
-  equals the locked file. ``eco/eco1`` is retired. Its make rules stay in
-  ``eco/*.mk``, which the Makefile no longer includes (commit 3f78fec).
+  equals the locked file (commit 3f78fec, sign-off's ``lock`` check in
+  ``release-5``). ``eco/eco1`` is retired. Its make rules stay in
+  ``eco/*.mk``, which the Makefile no longer includes.
 * The lane clocks are at 0.888 ns in the design files, both SDCs, the
   model's default and the reset benches. The constraints' crossing bound is
   one lane period, 888 ps, and sign-off includes each level's speed-grade
@@ -44,8 +43,9 @@ Changes since 1.2
 * The engine copies each lane's set and tag into a held set when the
   crossing's toggle flips and keeps it until the lane has loaded it, so a
   lane clock that stops between the toggle flip and the load edge no longer
-  makes the lane take a newer set than its toggle announced (Erratum for
-  releases 1.0 to 1.2, below). The model lets
+  makes the lane take a newer set than its toggle announced. This removes
+  the erratum of releases 1.0 to 1.2 (below), and the same stops placed in
+  release 2.0's sources give no error (``erratum-1``). The model lets
   a set sent during a stop be used from word ``k + 4``, the engine's
   elaboration check allows four intervals in 28 cycles, the slot model
   takes the lane period, and ``make stop-check`` tests the stop detector,
@@ -57,12 +57,29 @@ Changes since 1.2
   fill counter restarts (design review E9). Its divider takes the lane's
   reset asynchronously, so a lane whose clock never runs is seen stopped in
   the netlist too. ``make stop-check`` and ``make reset-check`` test both
-  (``e9-fix-1``).
+  (``e9-fix-1``), the latter also on the routed top of ``release-5``.
 * The coefficient crossing keeps its toggle through an ``aclk`` reset, and
   a lane clock that first runs after its reset loads nothing until its lane
   half has the toggle, then gets its latest set again, so neither case can
   leave a lane on a set that was never sent or on its reset set (design
   review H1 and H2, ``make handover-check``, ``handover-fix-1``).
+* With these two fixes 20 more flops at the top take a lane's reset
+  asynchronously and leave the scan chains: the 16 of the stop detectors'
+  dividers and the 4 registers that return the coefficient toggle. The top
+  now has 40 flops without scan, its lane-region chains have 98 flops (99
+  in release 1.2) and its ``aclk`` chains 2,097 and 2,098 (2,007 and
+  2,008). The integration notes' section Scan gives each chain.
+* The testbench for release 2.0 (``bench-2-0-1``) posts the idle clear of
+  ``clears_aligned`` again, up to 16 times, until it lands as
+  Re-initialization example 1, which at 0.888 ns happens on the sixth try.
+  The same run stops lane 3 once in each cycle around the load of a set,
+  and ``resets`` stops a lane clock through an ``aclk`` reset. The faults
+  ``coef_hand_over_1_2`` (release 1.2's hand-over) and
+  ``e9_detector_reset`` (the detector before E9) make the bench fail, and
+  every run passes at 0.888, 0.914 and 0.941 ns. ``signoff/pending`` is
+  empty, and in ``release-5`` coverage, the mutant draw and the gate-level
+  runs pass at both levels (top 99.1% of lines, 97.6% of branches, 29 of 30
+  mutants).
 * At the top, the branch buffer that feeds each lane's ``lclkN`` pin stands
   in the west gap at the port, and the lane pins are reached 27 to 52 ps
   earlier at SS. The top's gates aim at the lanes' gates as they stand in
@@ -77,7 +94,7 @@ Changes since 1.2
   read 25.1 ps of ``rclk`` gate spread against 25 ps. With the fix the top
   put two delay buffers ahead of each ring gate, and the spread came to
   15.5 ps (``signoff-2-0-2``). The release top does the same, and its
-  spread is 16.3 ps.
+  ``rclk`` spread is 19.0 ps.
 * The register files' lead is set by hold at FF against the registers that
   launch into them, with 15 ps kept (``CLOCK_MACRO_HOLD_MARGIN`` at
   ``CLOCK_HOLD_CORNER`` fast), in place of 60 ps at SS on the mean of the
@@ -93,7 +110,7 @@ Changes since 1.2
   In ``top-clock-2-0`` three rounds left 12 violations at SRAM pins and a
   fourth cleared them (commit 8941b06). In ``signoff-2-0-2`` the first
   round cleared the 22 that detailed routing left, and in the release top
-  detailed routing left none.
+  two rounds cleared the 18 that it left at SRAM pins.
 * The top's slew repair aims 10% inside Liberty's limits
   (``SLEW_MARGIN``), because the first top at 888 ps left one scan-enable
   branch at 333 ps against 320 ps at SS (``lane-888-1``).
@@ -108,8 +125,10 @@ Changes since 1.2
   routed top with the table, and ``make signoff`` runs it with its bad case
   (commit d4bcb7b). Before, every layout placed the pins again, and the top
   of ``signoff-2-0-2`` had 2,006 of its 2,101 pins moved. With release 1.2's
-  pins the top's wires are 10% longer than in ``signoff-2-0-2``, and setup
-  repair took 383 more cells, which raised SLVT from 10.4 to 14.0%.
+  pins the wires of ``signoff-2-0-3`` were 10% longer than in
+  ``signoff-2-0-2``, and setup repair took 383 more cells, which raised
+  SLVT from 10.4 to 14.0%. The release top has 422,631 um of wire and
+  13.1% SLVT.
 
 What stays
 ----------
@@ -134,37 +153,40 @@ measure``:
 
    * - figure
      - 1.2 (``eco1-signoff-1``)
-     - 2.0 (``signoff-2-0-3``)
+     - 2.0 (``release-5``)
    * - lane setup at SS and hold at FF (sign-off)
      - +36.3, +4.1 ps at 941 ps
      - +29.5, +3.6 ps at 888 ps
    * - top setup at SS and hold at FF (sign-off)
      - +67.1, +3.6 ps at 941 ps
-     - +41.4, +3.4 ps at 888 ps
+     - +36.0, +3.1 ps at 888 ps
    * - flat timing, setup at SS and hold at FF
      - +32.0, +4.8 ps at 941 ps
-     - +6.3, +3.5 ps at 888 ps
+     - +16.0, +3.2 ps at 888 ps
    * - power at TT as sign-off gives it, top, and one lane
      - 83.7 mW, 6.64 mW
-     - 85.4 mW, 6.91 mW
+     - 85.6 mW, 6.91 mW
    * - ``lclkN`` skew per lane with the SRAM pins, latest lane sink
      - 53.8 to 73.6 ps, 334.5 ps
-     - 70.5 to 79.4 ps, 312.8 ps
+     - 70.0 to 93.5 ps, 310.0 ps
    * - worst gate spread
      - 17.4 ps (``lclk1``)
-     - 16.3 ps (``rclk``)
+     - 24.1 ps (``lclk0``)
    * - hold cells at register-file pins
      - 7 (``signoff-8``)
      - 0
 
 The 15 ps gate shift was measured with release 1.2's lane and holds on the
-release lane. Every domain's gate spread stays within 25 ps at SS and FF
-(16.3 ps at most), and the release top routed clean without a round of the
-route hook. The worst flat setup path is the output ``out0_sample[15]``,
-which meets its 470 ps budget by 6.3 ps at SS. Its budget counts from the
-reference register's early clock arrival, 47 ps before the late arrival at
-the lane register that launches it. Sign-off at the top, which sees the
-lane through its timing view, gives the path more room.
+release lane. Every domain's gate spread stays within 25 ps at SS and FF,
+but ``lclk0`` keeps only 0.9 ps of it at SS. Its memory gate took no delay
+buffer ahead of it in the balance and leads lane 0's gates by 24.1 ps, and
+lane 0 has the most skew, 93.5 ps against 100 ps. The top's worst setup is
+on the tentative decisions into lane 2 (``tent2_dec[15]``). The worst flat
+setup path is the output ``out3_sample[10]``, which meets its 470 ps budget
+by 16.0 ps at SS. Its budget counts from the reference register's early
+clock arrival, 41 ps before the late arrival at the lane register that
+launches it. Sign-off at the top, which sees the lane through its timing
+view, reads +47.6 ps on the same path.
 
 Erratum for releases 1.0 to 1.2
 -------------------------------
@@ -209,21 +231,16 @@ no error (``erratum-1``).
 What is open
 ------------
 
-* The testbench run ``clears_aligned`` fails at 0.888 ns on the locked
-  testbench. No clear lands as Re-initialization example 1, because the run
-  places its clears by offsets tuned at 0.941 ns. Every other check of the
-  run passes, and the run passes at 0.941 ns on the same sources. The
-  checks that rest on it are open with it: coverage and the mutant draw of
-  both levels, and the gate-level copies of the run on the synthesized and
-  routed netlists. Each has a row in ``signoff/pending``, and
-  ``clears-888-1`` gives the testbench change that the run needs.
-* The stop detector's fix (design review E9, ``e9-fix-1``) changes the
-  top's RTL after ``signoff-2-0-3``, so the release top's layout, GDS and
-  figures are of the detector before the fix. The top must be laid out and
-  signed off again. The lane is unchanged.
 * The register file has a typical view only (design review T4), so its
   paths, the lead derived from its 50 ps hold, its power and the IR drop
   are estimates, and the read path's margin rests on the 10% derate (G6).
+* ``make handover-check`` runs on the RTL alone, and a lane reset asserted
+  together with an ``aclk`` reset while a lane clock is stopped in a send
+  was not run (``handover-fix-1``).
+* The 16 tries of the idle clear are a bound that the three lane periods
+  met (6, 9 and 1 tries), not one that the schedule guarantees at any
+  period (``bench-2-0-1``).
+* The layout picture is still drawn from the top of ``signoff-2-0-3``.
 
 Hand-off items
 --------------
@@ -232,11 +249,11 @@ Every item is built from a clean checkout by the command beside it. ``make
 handoff`` writes the views to ``build/handoff/rce_lane`` and
 ``build/handoff/osorno_rce`` with a ``SHA256SUMS`` list, and ``make
 handoff-open`` opens each one as its user would and times it against the
-level's sign-off report. Both levels' views are those of the release
-layouts of ``signoff-2-0-3``. From that build ``make handoff`` wrote them
-and ``make handoff-open`` opened each one and read sign-off's setup and
-hold in every mode and corner within 0.1 ps (``handoff-2-0-2``). The last
-column gives each item's state for release 2.0.
+level's sign-off report, failing beyond 1 ps. The views of release 2.0 are
+those of the release layouts, written and opened by these two targets in
+``release-5``. The views of ``signoff-2-0-3``'s top (``handoff-2-0-2``) are
+not those of the release. The last column gives each item's state for
+release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -248,32 +265,33 @@ column gives each item's state for release 2.0.
    * - GDS of both levels (the top's with the lanes merged in)
      - ``LEVEL.gds``
      - ``make handoff``
-     - built from ``signoff-2-0-3`` and opened
+     - from ``release-5``, opened
    * - abstract LEF
      - ``LEVEL.lef``
      - ``make handoff``
-     - opened with the Liberty, 2,101 pins at the top and 792 in the lane
+     - from ``release-5``, opened with the Liberty, 2,101 pins at the top and
+       792 in the lane
    * - Liberty at SS, TT and FF
      - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - ``make handoff``
-     - opened with the LEF at each corner
+     - from ``release-5``, opened with the LEF at each corner
    * - routed netlists
      - ``LEVEL.v``
      - ``make handoff``
-     - timed with the SPEF and SDC
+     - from ``release-5``, timed with the SPEF and SDC
    * - SPEF at SS, TT and FF, the same extraction as sign-off's
      - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
      - ``make handoff``
-     - timed within 0.1 ps of sign-off
+     - from ``release-5``, timed against sign-off
    * - SDC for the func and shift modes at SS, TT and FF, with sign-off's
        port budgets written as numbers
      - ``LEVEL_func_slow.sdc`` to ``LEVEL_shift_fast.sdc``
      - ``make handoff``
-     - timed within 0.1 ps of sign-off
+     - from ``release-5``, timed against sign-off
    * - DEF
      - ``LEVEL.def``
      - ``make handoff``
-     - opened
+     - from ``release-5``, opened
    * - constraints as written, by clock and interface
      - ``constraints/rce_lane.sdc``, ``constraints/osorno_rce.sdc``
      - (sources)
@@ -281,11 +299,11 @@ column gives each item's state for release 2.0.
    * - trunk plan: gate locations and measured arrivals per domain
      - ``doc/trunk_plan.rst`` with ``doc/trunk_plan/``
      - ``make trunk-plan``
-     - tables from ``signoff-2-0-3``
+     - tables from ``release-5``
    * - specification with the floorplan and clock plan
      - ``doc/specification.rst``
      - (source)
-     - figures from ``signoff-2-0-3``
+     - figures from ``release-5``
    * - interface and register map
      - ``doc/interface.rst``
      - (source)
@@ -293,16 +311,15 @@ column gives each item's state for release 2.0.
    * - integration notes
      - ``doc/integration.rst``
      - (source); its tables come from ``make flat-timing`` and ``make pins``
-     - tables from ``signoff-2-0-3``
+     - tables from ``release-5``
    * - sign-off configurations and records
      - ``signoff/``, ``runs/``
      - ``make signoff SIGNOFF_FLAGS=--release``
-     - SIGNOFF OPEN at both levels in ``signoff-2-0-3``, which ran
-       without ``--release``
+     - SIGNOFF PASS at both levels in ``release-5``
    * - layout picture
      - ``doc/images/osorno_rce.png``
      - ``make picture``
-     - drawn from the top of ``signoff-2-0-3``
+     - drawn from the top of ``signoff-2-0-3``, not from the release top
 
 Release 1.2
 ===========
