@@ -222,7 +222,7 @@ fenced bands.
        15 ps kept, and no hold cell stays at a register-file pin
        (``top-clock-2-0``). The top of ``signoff-2-0-2`` kept 5, at SRAMs
        whose lead stood at the highest tap, and the release top none
-       (``signoff-2-0-3``)
+       (``release-5``)
    * - T4
      - The offset rests on the register file's typical-only model: a real
        fast view with more hold has no lead left to absorb it.
@@ -557,12 +557,13 @@ Findings
        classes, and flat timing stays the reference for them.
      - ``review-2-0``: top sign-off slack and flat port classes. Release
        2.0: the lane budget table is derived at 0.888 ns, and the east
-       outputs' load is as it was. In ``signoff-2-0-3``, with release 1.2's
-       pins, the tentative decisions keep +41.4 ps at the top, the top's
-       worst setup, and the east samples +44.9 ps (sign-off, SS). Flat, the
-       east samples hold the three worst setup paths of ``lclk0`` to
-       ``lclk2`` and two of ``lclk3`` (+6.3 to +24.8 ps at SS, the worst at
-       ``out0_sample[15]``), so that class is now the tighter one
+       outputs' load is as it was. In ``release-5``, with release 1.2's
+       pins, the tentative decisions keep +36.0 ps at the top, the top's
+       worst setup, and the east samples +47.6 ps (sign-off, SS). Flat, the
+       east samples hold the two worst setup paths of ``lclk3`` (+16.0 ps
+       at ``out3_sample[10]``, the block's worst, and +18.7 ps) and follow
+       the lane's term register (+24.5 ps) in ``lclk1`` and ``lclk2``
+       (+25.5 and +24.8 ps), so that class is still the tighter one
    * - G3
      - The specification bounds a clear to two lost captures per named
        lane because the old-set window ends by ``a + 86`` while the third
@@ -603,8 +604,10 @@ Findings
        intervals and the reference model are the places to look first.
      - ``review-2-0``: sign-off ``design`` and ``bench`` at 0.888 ns.
        Release 2.0: the mismatch was the RTL's and is fixed (each lane
-       loads a held set); the missing example 1 is the locked testbench's
-       placement of the clear and stays pending (``clears-888-1``)
+       loads a held set, ``clears-888-1``); the missing example 1 was the
+       testbench's placement of the clear, which now posts it again until
+       it lands there, and the run passes at 0.888 ns (``bench-2-0-1``,
+       ``release-5``)
    * - G6
      - The read path's margin rests on the register file's typical view
        with a 10% derate. On the same path the standard cells grow by 1.32
@@ -625,7 +628,7 @@ Findings
      - Bring them to 0.888 ns with the re-derivation, giving the figures
        of this section where they are not derived again.
      - this section. Release 2.0: the documents are brought to 0.888 ns,
-       with the release layouts' figures from ``signoff-2-0-3``
+       with the release layouts' figures from ``release-5``
 
 The stop detector, the re-initialization after a lane reset, the written
 bound of G3, G4 and G7 were worked by hand from the RTL and the
@@ -825,8 +828,10 @@ Cases worked
        chains, and the faults of the 4-bit incrementer are lost to test.
      - The divider is reset asynchronously and stays off the scan chains
        (Resets, Stop detector).
-     - agrees; the timing, the chain lengths and the flush wait for the
-       next layout of the top, as ``e9-fix-1`` lists
+     - agrees; in the release top (``release-5``) the dividers' release
+       meets recovery by +682.6 ps at SS and removal by +29.8 ps at FF,
+       each lane region's chain has 98 flops, and the flush passes on all
+       27 chains
 
 Findings
 --------
