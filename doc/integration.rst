@@ -423,9 +423,8 @@ the two registers that delay ``lane_ready`` (101 flops in
 and 2,098 flops (2,007 and 2,008 in release 1.2), with the 4 new
 ``lane_alive_last`` registers. A chain that inverts returns the complement
 of what was shifted in. Whether a chain inverts follows its order on the
-built tree, so it can change with a layout: the top's four lane-region
-chains return what was shifted in, where those of ``signoff-2-0-3``
-inverted it.
+built tree and can change with a layout. The top's four lane-region chains
+return what was shifted in, where those of ``signoff-2-0-3`` inverted it.
 
 .. list-table::
    :header-rows: 1
