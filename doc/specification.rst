@@ -2025,3 +2025,33 @@ capture whose tag names no set sent since the lane's re-initialization, and
 the zero set takes the tag after the last one sent, as the Re-initialization
 section states. The lane partition is unchanged, and the outline stands.
 Release 1.1 changed the layouts of both levels and no RTL.
+
+Since then each RTL change has come with its reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - 3f78fec
+     - the engine's slot choice of ECO 1 folded into the sources (release
+       1.2)
+     - ECO 1, design review section ECO 1
+   * - b8ef96c
+     - the lane's error and capture staging enables held low in reset
+     - the gating check (``gating-fix-1``)
+   * - 13184f8
+     - the engine's held set and the delayed reference of the hand-over
+     - a testbench mismatch at 0.888 ns (``clears-888-1``)
+   * - 6544efb
+     - the stop detector's count kept through an ``aclk`` reset, its
+       divider reset by the lane reset
+     - design review E9 (``e9-fix-1``)
+   * - 78fa2ca, cbee287
+     - the hand-over keeps its toggle through an ``aclk`` reset, waits two
+       lane cycles after a reset and resends to a lane that comes alive
+     - design review H1 and H2 (``review-2-0-2``, ``handover-fix-1``)
+
+The lane partition's RTL changed only in b8ef96c, before the lane of
+release 2.0 was laid out.
