@@ -240,7 +240,6 @@ What is open
 * The 16 tries of the idle clear are a bound that the three lane periods
   met (6, 9 and 1 tries), not one that the schedule guarantees at any
   period (``bench-2-0-1``).
-* The layout picture is still drawn from the top of ``signoff-2-0-3``.
 
 Hand-off items
 --------------

@@ -564,6 +564,12 @@ Release 2.0, the 1.125 GHz grade:
 * ``handover-fix-1``: design review H1 and H2 fixed in ``lane_bridge``, on
   the RTL, with the hand-over check's new bad case, not synthesized or laid
   out.
+* ``signoff-2-0-4``: the release sources laid out and signed off with the
+  release bars in the development build, both levels passing but for the
+  top's record check, whose figures had moved.
+* ``release-5``: release 2.0 from a clean checkout of commit 34ac847 (tag
+  ``v2.0``), both levels SIGNOFF PASS with the release bars, every own check,
+  and the hand-off views opened within 1 ps of sign-off.
 * ``bench-2-0-1``: the testbench of release 2.0 against release 1.2's,
   hunk by hunk: ``clears_aligned`` at three lane periods, the clock stops
   around a set's load, the ``aclk`` reset with a stopped lane, and the two
