@@ -908,7 +908,7 @@ Findings
      - ``make handover-check``, late lane: 32 of 64 power-up states pass,
        24 load a set never sent, 8 keep tag 0, and the four-state start
        fails. With the H1 and H2 proposals 64 of 64 pass, the four-state
-       start still fails, the locked testbench passes 19 of 20 as before,
+       start still fails, the testbench of that time passes 19 of 20 as before,
        and ``make reset-check-rtl`` and the stop bench pass
        (``review-2-0-2``). With the fix all 65 starts pass, and
        ``make handover-check-bad`` rejects the bridge before the fix from

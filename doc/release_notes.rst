@@ -22,9 +22,9 @@ Changes since 1.2
 -----------------
 
 * ECO 1 is folded into the sources: the engine's slot choice is in
-  ``rtl/``, with the model and testbench of release 1.2, and the testbench
-  equals the locked file (commit 3f78fec, sign-off's ``lock`` check in
-  ``release-5``). ``eco/eco1`` is retired. Its make rules stay in
+  ``rtl/``, with the model and testbench of release 1.2 (commit 3f78fec).
+  The testbench has since changed for release 2.0, hunk by hunk as listed
+  in ``bench-2-0-1``. ``eco/eco1`` is retired. Its make rules stay in
   ``eco/*.mk``, which the Makefile no longer includes.
 * The lane clocks are at 0.888 ns in the design files, both SDCs, the
   model's default and the reset benches. The constraints' crossing bound is
