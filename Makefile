@@ -370,7 +370,8 @@ measure-top: $(TOP_MEASURE)/sinks.tsv $(TOP_MEASURE)/cells.tsv
 FLAT_MODES   := func shift
 FLAT_CORNERS := slow typical fast
 define flat_run
-$(FLAT_DIR)/$(1)_$(2).txt: $(HIERARCHY_NETLISTS) $(TOP_BUILD)/final.spef $(LANE_BUILD)/final.spef scripts/flat_timing.tcl
+$(FLAT_DIR)/$(1)_$(2).txt: $(HIERARCHY_NETLISTS) $(TOP_BUILD)/final.spef $(LANE_BUILD)/final.spef scripts/flat_timing.tcl \
+  scripts/timing_session.tcl
 	mkdir -p $(FLAT_DIR)
 	export FLAT_LIBS="$(call corner_libs,$(2)) $(SRAM_LIB)" FLAT_NETLISTS="$(HIERARCHY_NETLISTS)" FLAT_TOP=osorno_rce \
 	  FLAT_SPEFS="$(HIERARCHY_SPEFS)" FLAT_SDC=$(ROOT)/constraints/osorno_rce.sdc FLAT_MODE=$(1) FLAT_CORNER=$(2) \
@@ -406,14 +407,15 @@ east_session = export EAST_LIBS="$(call east_libs,$(1),$(2))" EAST_TIMING=$(1) E
   $(PNR_EXE) -threads $(EAST_THREADS) -exit scripts/east_outputs.tcl > $(4).log 2>&1
 
 define east_run
-$(EAST_DIR)/east_$(1)_$(2).tsv: $(call east_inputs,$(1),$(2)) constraints/osorno_rce.sdc scripts/east_outputs.tcl
+$(EAST_DIR)/east_$(1)_$(2).tsv: $(call east_inputs,$(1),$(2)) constraints/osorno_rce.sdc scripts/east_outputs.tcl \
+  scripts/timing_session.tcl
 	mkdir -p $(EAST_DIR)
 	$(call east_session,$(1),$(2),$(LANES),$(EAST_DIR)/east_$(1)_$(2)) || { tail -n 20 $(EAST_DIR)/east_$(1)_$(2).log; exit 1; }
 endef
 $(foreach timing,flat view,$(foreach corner,$(EAST_CORNERS),$(eval $(call east_run,$(timing),$(corner)))))
 EAST_SESSIONS = $(foreach timing,flat view,$(foreach corner,$(EAST_CORNERS),$(EAST_DIR)/east_$(timing)_$(corner).tsv))
 
-east-outputs: $(EAST_SESSIONS) scripts/east_outputs.py
+east-outputs: $(EAST_SESSIONS) scripts/east_outputs.py scripts/rst_tables.py
 	python3 scripts/east_outputs.py --lanes "$(LANES)" --run $(EAST_RUN) --rst $(EAST_DIR)/east_outputs.rst \
 	  $(if $(EAST_SIGNOFF_REPORT),--signoff-report $(EAST_SIGNOFF_REPORT)) $(EAST_SESSIONS) | tee $(EAST_DIR)/east_outputs.txt
 
@@ -431,7 +433,8 @@ east-outputs-bad:
 SLVT_DIR ?= $(TOP_MEASURE)
 SLVT_RUN ?= east-budget-1
 define slvt_run
-$(SLVT_DIR)/slvt_$(1)_slow.tsv: $(call east_inputs,$(1),slow) constraints/osorno_rce.sdc scripts/slvt_cells.tcl
+$(SLVT_DIR)/slvt_$(1)_slow.tsv: $(call east_inputs,$(1),slow) constraints/osorno_rce.sdc scripts/slvt_cells.tcl \
+  scripts/timing_session.tcl
 	mkdir -p $(SLVT_DIR)
 	export SLVT_LIBS="$(call east_libs,$(1),slow)" SLVT_SDC=$(ROOT)/constraints/osorno_rce.sdc \
 	  SLVT_NETLISTS="$(call east_netlists,$(1))" SLVT_SPEFS="$(call east_spefs,$(1))" SLVT_OUT=$$@; \
@@ -440,7 +443,7 @@ $(SLVT_DIR)/slvt_$(1)_slow.tsv: $(call east_inputs,$(1),slow) constraints/osorno
 endef
 $(foreach timing,flat view,$(eval $(call slvt_run,$(timing))))
 
-slvt-regions: $(SLVT_DIR)/slvt_view_slow.tsv $(SLVT_DIR)/slvt_flat_slow.tsv scripts/slvt_regions.py
+slvt-regions: $(SLVT_DIR)/slvt_view_slow.tsv $(SLVT_DIR)/slvt_flat_slow.tsv scripts/slvt_regions.py scripts/rst_tables.py
 	python3 scripts/slvt_regions.py --netlist $(EAST_TOP_DB)/final.v --synth $(EAST_TOP_DB)/synth.v \
 	  --view $(SLVT_DIR)/slvt_view_slow.tsv --flat $(SLVT_DIR)/slvt_flat_slow.tsv --run $(SLVT_RUN) \
 	  --rst $(SLVT_DIR)/slvt_regions.rst | tee $(SLVT_DIR)/slvt_regions.txt

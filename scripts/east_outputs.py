@@ -6,6 +6,8 @@ import re
 import sys
 from pathlib import Path
 
+from rst_tables import list_table
+
 FIGURES = ("reference_late", "reference_early", "latest", "earliest", "period", "budget", "min_delay",
            "setup_uncertainty", "hold_uncertainty", "setup_slack", "setup_reference", "setup_crpr",
            "hold_slack", "hold_reference", "hold_crpr")
@@ -58,14 +60,6 @@ def signoff_paths(path):
         if lane not in found or row[0] < found[lane][0]:
             found[lane] = row
     return found
-
-
-def list_table(title, header, rows):
-    lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
-    for row in [header] + rows:
-        lines.append(f"   * - {row[0]}")
-        lines += [f"     - {cell}" for cell in row[1:]]
-    return "\n".join(lines) + "\n"
 
 
 parser = argparse.ArgumentParser()

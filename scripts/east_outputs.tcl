@@ -1,25 +1,15 @@
 # East outputs against the lane clock port at one corner, flat or with the lanes' views
 
-foreach lib $::env(EAST_LIBS) {
-  read_liberty $lib
-}
-foreach netlist $::env(EAST_NETLISTS) {
-  read_verilog $netlist
-}
-link_design osorno_rce
+source [file join [file dirname [info script]] timing_session.tcl]
+
+read_design $::env(EAST_LIBS) $::env(EAST_NETLISTS) osorno_rce
 
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
 source $::env(EAST_SDC)
 set_propagated_clock [all_clocks]
 
-foreach spef $::env(EAST_SPEFS) {
-  if {[regexp {^([^=]+)=(.+)$} $spef -> path file]} {
-    read_spef -path $path $file
-  } else {
-    read_spef $spef
-  }
-}
+read_parasitics $::env(EAST_SPEFS)
 
 # With the lanes' views the lane registers are hidden, so the port registers'
 # mean is left out and only the top's timing of the path is kept.
@@ -27,18 +17,6 @@ set timing [expr {$::env(EAST_TIMING) eq "view" ? "view" : "flat"}]
 
 proc ps {seconds} {
   return [format %.1f [expr {1e12 * $seconds}]]
-}
-
-proc clock_pins {pins} {
-  set clock_pins [dict create]
-  foreach pin $pins {
-    set cell [get_cells -quiet -of_objects $pin]
-    if {$cell eq "" || ![regexp {^(S?DF|DHL|DLL)} [get_property $cell ref_name]]} {
-      continue
-    }
-    dict set clock_pins [get_full_name $cell] [get_pins -of_objects $cell -filter "lib_pin_name==CLK"]
-  }
-  return [dict values $clock_pins]
 }
 
 set columns {corner timing lane ports reference reference_late reference_early registers mean_late mean_early

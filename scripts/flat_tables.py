@@ -5,6 +5,8 @@ import csv
 import sys
 from pathlib import Path
 
+from rst_tables import list_table
+
 CORNERS = ("slow", "typical", "fast")
 LISTS = ("west_inputs", "tentative_inputs", "final_inputs", "east_outputs", "ring_inputs", "ring_outputs",
          "sram_inputs", "scan_links", "scan_inputs", "scan_outputs", "crossings")
@@ -18,14 +20,6 @@ def read_rows(path):
     if not rows:
         sys.exit(f"flat_tables: no rows in {path}")
     return rows
-
-
-def list_table(title, header, rows):
-    lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
-    for row in [header] + rows:
-        lines.append(f"   * - {row[0]}")
-        lines += [f"     - {cell}" for cell in row[1:]]
-    return "\n".join(lines) + "\n"
 
 
 def short(name):

@@ -1,13 +1,9 @@
 # Flat timing of the whole block at one mode and corner: each level's final
 # netlist, the top's SPEF, and each lane's SPEF by -path
 
-foreach lib $::env(FLAT_LIBS) {
-  read_liberty $lib
-}
-foreach netlist $::env(FLAT_NETLISTS) {
-  read_verilog $netlist
-}
-link_design $::env(FLAT_TOP)
+source [file join [file dirname [info script]] timing_session.tcl]
+
+read_design $::env(FLAT_LIBS) $::env(FLAT_NETLISTS) $::env(FLAT_TOP)
 
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $::env(FLAT_MODE)
@@ -27,13 +23,7 @@ foreach lane_clock [get_clocks lclk*] {
   set_false_path -hold -from $lane_clock -to [get_clocks rclk]
 }
 
-foreach spef $::env(FLAT_SPEFS) {
-  if {[regexp {^([^=]+)=(.+)$} $spef -> path file]} {
-    read_spef -path $path $file
-  } else {
-    read_spef $spef
-  }
-}
+read_parasitics $::env(FLAT_SPEFS)
 
 set name $::env(FLAT_MODE)_$::env(FLAT_CORNER)
 set out $::env(FLAT_DIR)
@@ -128,18 +118,6 @@ write_hold_paths $hold_paths crossings crossing 40 -through [get_pins u_lane*/* 
 close $hold_paths
 
 # clock arrival at each lane's port registers
-proc clock_pins {pins} {
-  set clock_pins [dict create]
-  foreach pin $pins {
-    set cell [get_cells -quiet -of_objects $pin]
-    if {$cell eq "" || ![regexp {^(S?DF|DHL|DLL)} [get_property $cell ref_name]]} {
-      continue
-    }
-    dict set clock_pins [get_full_name $cell] [get_pins -of_objects $cell -filter "lib_pin_name==CLK"]
-  }
-  return [dict values $clock_pins]
-}
-
 proc arrival_row {lane class pins} {
   set late {}
   set early {}

@@ -1,25 +1,15 @@
 # The top's own SLVT cells with the worst setup path through each, at one corner
 
-foreach lib $::env(SLVT_LIBS) {
-  read_liberty $lib
-}
-foreach netlist $::env(SLVT_NETLISTS) {
-  read_verilog $netlist
-}
-link_design osorno_rce
+source [file join [file dirname [info script]] timing_session.tcl]
+
+read_design $::env(SLVT_LIBS) $::env(SLVT_NETLISTS) osorno_rce
 
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
 source $::env(SLVT_SDC)
 set_propagated_clock [all_clocks]
 
-foreach spef $::env(SLVT_SPEFS) {
-  if {[regexp {^([^=]+)=(.+)$} $spef -> path file]} {
-    read_spef -path $path $file
-  } else {
-    read_spef $spef
-  }
-}
+read_parasitics $::env(SLVT_SPEFS)
 
 # top-level instances only, so a flat session leaves the lanes' cells out
 set cells [get_cells * -filter "ref_name =~ *_ASAP7_75t_SL"]

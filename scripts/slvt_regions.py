@@ -8,6 +8,8 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+from rst_tables import list_table
+
 INSTANCE = re.compile(r"^\s*(\w+_ASAP7_75t_(?:SL|R|L))\s+\\?(\S+)\s*\(", re.M)
 LEFT_OUT = re.compile(r"(TAPCELL|FILLER|DECAP)")
 CLOCK_TREE = re.compile(r"clkbuf_\w+|clock_(delay|leaf_root|macro_buffer)_\w+")
@@ -85,14 +87,6 @@ def slack_text(values):
     if not values:
         return "-"
     return f"{min(values):+.1f} / {statistics.median(values):+.1f}"
-
-
-def list_table(title, header, rows):
-    lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
-    for row in [header] + rows:
-        lines.append(f"   * - {row[0]}")
-        lines += [f"     - {cell}" for cell in row[1:]]
-    return "\n".join(lines) + "\n"
 
 
 parser = argparse.ArgumentParser()
