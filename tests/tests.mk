@@ -131,6 +131,12 @@ reset-check-netlist: test-netlists
 	$(call reset_sim,$(RESET_OUT),top_netlist,top_reset_tb,$(call top_netlist_files,$(TOP_NETLIST)))
 	$(call reset_sim,$(RESET_OUT),top_netlist_idle,top_reset_tb,$(call top_netlist_files,$(TOP_NETLIST)),+idle_lane=$(IDLE_LANE))
 
+# $(call patched_rtl,DIR,PATCH): a copy of the RTL in DIR with the patch applied
+patched_rtl = rm -rf $(1) && mkdir -p $(1) && cp -r $(ROOT)/rtl $(1)/rtl && patch -p1 -d $(1) < $(2)
+
+# $(call patched_top_files,DIR): the top's RTL files in that copy
+patched_top_files = $(patsubst $(ROOT)/rtl/%,$(1)/rtl/%,$(call top_rtl_files,$(ROOT)/rtl))
+
 # The lane without the reset of cap_toggle must fail: the RTL in a patched copy,
 # and the netlist with the toggle flop's D on its own output. The top's netlist
 # must fail the idle lane's run once the top bit of that lane's stop detector
@@ -141,9 +147,7 @@ CAP_TOGGLE_FLOP = u_capture.cap_toggle$$_SDFF_PP0_
 IDLE_DIVIDER_FLOP = u_watch$(IDLE_LANE).divider[3]$$_DFF_PN0_
 reset-check-bad: test-netlists
 	$(rtl_cell_models)
-	rm -rf $(RESET_BAD) && mkdir -p $(RESET_BAD)
-	cp -r $(ROOT)/rtl $(RESET_BAD)/rtl
-	patch -p1 -d $(RESET_BAD) < $(RESET_DIR)/cases/cap_toggle_reset.patch
+	$(call patched_rtl,$(RESET_BAD),$(RESET_DIR)/cases/cap_toggle_reset.patch)
 	! { $(call reset_sim,$(RESET_BAD),lane_rtl,lane_reset_tb,$(BAD_RTL) $(RTL_CELL_MODELS)); }
 	grep -q 'cap_toggle is X' $(RESET_BAD)/lane_rtl.log
 	grep -q '^ERROR.*FAIL rce_lane reset' $(RESET_BAD)/lane_rtl.log
@@ -181,10 +185,8 @@ stop-check:
 	$(call stop_sim,$(STOP_OUT),$(call top_rtl_files,$(ROOT)/rtl) $(SRAM_MODEL) $(RTL_CELL_MODELS))
 
 # $(call stop_bad,CASE): the bench on a copy of the RTL with the case's patch, which must fail
-stop_bad = rm -rf $(STOP_BAD)/$(1) && mkdir -p $(STOP_BAD)/$(1) && cp -r $(ROOT)/rtl $(STOP_BAD)/$(1)/rtl \
-  && patch -p1 -d $(STOP_BAD)/$(1) < $(STOP_DIR)/cases/$(1).patch \
-  && ! { $(call stop_sim,$(STOP_BAD)/$(1),$(patsubst $(ROOT)/rtl/%,$(STOP_BAD)/$(1)/rtl/%,$(call top_rtl_files,$(ROOT)/rtl)) \
-  $(SRAM_MODEL) $(RTL_CELL_MODELS)); } \
+stop_bad = $(call patched_rtl,$(STOP_BAD)/$(1),$(STOP_DIR)/cases/$(1).patch) \
+  && ! { $(call stop_sim,$(STOP_BAD)/$(1),$(call patched_top_files,$(STOP_BAD)/$(1)) $(SRAM_MODEL) $(RTL_CELL_MODELS)); } \
   && grep -q '^ERROR.*FAIL stop detector' $(STOP_BAD)/$(1)/stop_rtl.log
 
 # Two detectors must fail: the one whose count an aclk reset clears, which
@@ -244,9 +246,8 @@ handover-check-bad: handover-check-bad-bank handover-check-bad-bridge
 # release 1.2's hand-over, in which the lane loads the bank register, must fail
 handover-check-bad-bank:
 	$(rtl_cell_models)
-	rm -rf $(HANDOVER_BAD) && mkdir -p $(HANDOVER_BAD) && cp -r $(ROOT)/rtl $(HANDOVER_BAD)/rtl
-	patch -p1 -d $(HANDOVER_BAD) < $(HANDOVER_DIR)/cases/bank_set_loaded.patch
-	$(call handover_list,$(patsubst $(ROOT)/rtl/%,$(HANDOVER_BAD)/rtl/%,$(call top_rtl_files,$(ROOT)/rtl)),$(HANDOVER_BAD)/handover.f)
+	$(call patched_rtl,$(HANDOVER_BAD),$(HANDOVER_DIR)/cases/bank_set_loaded.patch)
+	$(call handover_list,$(call patched_top_files,$(HANDOVER_BAD)),$(HANDOVER_BAD)/handover.f)
 	! { $(call run_sim,$(HANDOVER_BAD)/handover.f,handover_tb,$(HANDOVER_BAD)/handover.log); }
 	grep -q 'restart 0.013 ns after the bank write, stopped after edge 5 of a send: .*load edge 0.013 ns after the held set changed' \
 	  $(HANDOVER_BAD)/handover.log
@@ -259,9 +260,8 @@ handover-check-bad-bank:
 HANDOVER_BAD_BRIDGE = $(TESTS_BUILD)/handover-bad-bridge
 handover-check-bad-bridge:
 	$(rtl_cell_models)
-	rm -rf $(HANDOVER_BAD_BRIDGE) && mkdir -p $(HANDOVER_BAD_BRIDGE) && cp -r $(ROOT)/rtl $(HANDOVER_BAD_BRIDGE)/rtl
-	patch -p1 -d $(HANDOVER_BAD_BRIDGE) < $(HANDOVER_DIR)/cases/bridge_before_h1_h2.patch
-	$(call handover_list,$(patsubst $(ROOT)/rtl/%,$(HANDOVER_BAD_BRIDGE)/rtl/%,$(call top_rtl_files,$(ROOT)/rtl)),$(HANDOVER_BAD_BRIDGE)/handover.f)
+	$(call patched_rtl,$(HANDOVER_BAD_BRIDGE),$(HANDOVER_DIR)/cases/bridge_before_h1_h2.patch)
+	$(call handover_list,$(call patched_top_files,$(HANDOVER_BAD_BRIDGE)),$(HANDOVER_BAD_BRIDGE)/handover.f)
 	! { $(call run_sim,$(HANDOVER_BAD_BRIDGE)/handover.f,handover_tb,$(HANDOVER_BAD_BRIDGE)/handover.log); }
 	grep -q 'lane stopped after edge 5 of a flip to 1, restart 0.30 ns after the held set changes: .*load edge 0.300 ns after the held set changed' \
 	  $(HANDOVER_BAD_BRIDGE)/handover.log

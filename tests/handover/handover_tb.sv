@@ -222,6 +222,18 @@ module handover_tb;
     end
   endtask
 
+  // restart the stopped lane, follow its tags and check it against the engine;
+  // gives the loads since the restart
+  task automatic restart_and_check(int edges, output int restart_loads);
+    int loads_before;
+    loads_before = loads(LANE);
+    restart(LANE);
+    watch_tags(LANE, edges);
+    #(SETTLE_NS);
+    check_agree(LANE);
+    restart_loads = loads(LANE) - loads_before;
+  endtask
+
   function automatic string trace_text();
     string text;
     text = "";
@@ -265,18 +277,13 @@ module handover_tb;
   // a clear's send and a stop after each edge of its path
   task automatic stops_in_the_window();
     for (int edges = 0; edges <= 7; edges++) begin
-      int loads_before;
+      int restart_loads;
       begin_case($sformatf("stop after edge %0d of a send", edges));
       flip_to(LANE, ~toggle(LANE));
       stop_after(LANE, edges);
       #(80.0);
-      loads_before = loads(LANE);
-      restart(LANE);
-      watch_tags(LANE, 12);
-      #(SETTLE_NS);
-      check_agree(LANE);
-      $display("  set in use from restart edge %0d, tags %s, %0d loads", tag_edges, trace_text(),
-               loads(LANE) - loads_before);
+      restart_and_check(12, restart_loads);
+      $display("  set in use from restart edge %0d, tags %s, %0d loads", tag_edges, trace_text(), restart_loads);
     end
   endtask
 
@@ -315,7 +322,7 @@ module handover_tb;
 
   // two and three sends while the lane is stopped, idle or mid-window
   task automatic sends_while_stopped(int edges, int sends);
-    int loads_before;
+    int restart_loads;
     begin_case($sformatf("%0d sends while stopped %s", sends,
                          edges < 0 ? "idle" : $sformatf("after edge %0d of a send", edges)));
     if (edges < 0) begin
@@ -332,12 +339,8 @@ module handover_tb;
                dut.u_engine.bank_tag[LANE]);
     end
     #(30.0);
-    loads_before = loads(LANE);
-    restart(LANE);
-    watch_tags(LANE, 40);
-    #(SETTLE_NS);
-    check_agree(LANE);
-    $display("  tags in use after the restart %s, %0d loads", trace_text(), loads(LANE) - loads_before);
+    restart_and_check(40, restart_loads);
+    $display("  tags in use after the restart %s, %0d loads", trace_text(), restart_loads);
   endtask
 
   // an aclk reset while the lane is stopped with a send under way and a
@@ -348,7 +351,7 @@ module handover_tb;
     realtime change_time;
     bit seen;
     bit flipped;
-    int loads_before;
+    int restart_loads;
     begin_case($sformatf("aclk reset, lane stopped after edge %0d of a flip to %b, restart %0.2f ns after the held set changes",
                          edges, value, restart_ns));
     flip_to(LANE, value);
@@ -369,12 +372,8 @@ module handover_tb;
     end else begin
       $display("  held set unchanged 300 ns after arst_n rose, send waiting %b", dut.coef_waiting[LANE]);
     end
-    loads_before = loads(LANE);
-    restart(LANE);
-    watch_tags(LANE, 40);
-    #(SETTLE_NS);
-    check_agree(LANE);
-    $display("  tags in use after the restart %s, %0d loads", trace_text(), loads(LANE) - loads_before);
+    restart_and_check(40, restart_loads);
+    $display("  tags in use after the restart %s, %0d loads", trace_text(), restart_loads);
   endtask
 
   // an aclk reset while the lane is stopped with nothing under way. The
@@ -382,7 +381,7 @@ module handover_tb;
   // reads as a send on the restart.
   task automatic aclk_reset_stopped_idle(logic value);
     realtime release_time;
-    int loads_before;
+    int restart_loads;
     logic [TAG_W-1:0] tag_before;
     begin_case($sformatf("aclk reset, lane stopped idle after a flip to %b", value));
     flip_to(LANE, value);
@@ -393,13 +392,9 @@ module handover_tb;
     #(300.0);
     $display("  before the restart: toggle %b, returned %b, send waiting %b", toggle(LANE), returned(LANE),
              dut.coef_waiting[LANE]);
-    loads_before = loads(LANE);
-    restart(LANE);
-    watch_tags(LANE, 40);
-    #(SETTLE_NS);
-    check_agree(LANE);
+    restart_and_check(40, restart_loads);
     $display("  tags in use after the restart %s, %0d loads, %0d of them of tag %0d, the set in use before", trace_text(),
-             loads(LANE) - loads_before, loads(LANE) - loads_before - (tag_trace.size() - 1), tag_before);
+             restart_loads, restart_loads - (tag_trace.size() - 1), tag_before);
   endtask
 
   // a lane reset during a send, with the clock running or stopped
