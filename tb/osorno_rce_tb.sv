@@ -869,6 +869,13 @@ module osorno_rce_tb;
     end
   endtask
 
+  // lane l's clock stops after its cycle k, and its model learns of it
+  task automatic stop_lane_at(int l, int k);
+    stop_at[l] = k;
+    wait_cycle(l, k);
+    models[l].clock_stop(k);
+  endtask
+
   // stop a lane at the given phase of its capture period, some words after a capture
   task automatic stop_lane_after_capture(int l, int words_after);
     int word0;
@@ -876,9 +883,7 @@ module osorno_rce_tb;
     word0 = models[l].candidates[0].word0;
     k = cycle[l] + 2;
     while ((k - word0) % CAP_PERIOD != (CAP_PERIOD - 1 + words_after) % CAP_PERIOD) k++;
-    stop_at[l] = k;
-    wait_cycle(l, k);
-    models[l].clock_stop(k);
+    stop_lane_at(l, k);
   endtask
 
   task automatic restart_lane(int l);
@@ -1260,9 +1265,7 @@ module osorno_rce_tb;
     fork
       pulse_arst(ARST_STOP_NS);
       begin
-        stop_at[l] = k;
-        wait_cycle(l, k);
-        models[l].clock_stop(k);
+        stop_lane_at(l, k);
         wait_until(start + ARST_STOP_NS - ARST_RESTART_LEAD_NS);
         restart_lane(l);
       end
@@ -1270,9 +1273,7 @@ module osorno_rce_tb;
     $display("lane %0d clock stopped after cycle %0d through the aclk reset, running again %0.1f ns before its end",
              l, k, ARST_RESTART_LEAD_NS);
     k += FILL_RUN_WORDS;
-    stop_at[l] = k;
-    wait_cycle(l, k);
-    models[l].clock_stop(k);
+    stop_lane_at(l, k);
     wait_time(300.0);
     ring_read(l + 1, FILL, value);
     if (value > FILL_RUN_WORDS - 2) begin
@@ -1906,9 +1907,7 @@ module osorno_rce_tb;
     send = send_time(toggle, l);
     c = toggle_cycle + int'($ceil((send - toggle) / lane_period[l] - 1.0e-6));
     k = c + edge_count + 1;
-    stop_at[l] = k;
-    wait_cycle(l, k);
-    models[l].clock_stop(k);
+    stop_lane_at(l, k);
     $display("lane %0d stopped after cycle %0d, edge %0d of the send of capture word %0d's set (%0.3f ns, cycle %0d)",
              l, k, edge_count, n, send, c);
     wait_until(models[l].stream.rise_time[k - 1] + lane_period[l] * (1 + LOAD_STOP_PERIODS * CAP_PERIOD));
