@@ -14,6 +14,7 @@ CLASSES = [
     ("clock", "clock tree", r"clkbuf_\w+|clock_(delay|leaf_root|macro_buffer)_\w+"),
     ("lockups", "scan lockup latches", r"scan_lockup_\d+_\d+"),
     ("eco", "ECO logic", r"eco\d+_\d+"),
+    ("spares", "spare cells for metal-only changes and their tie cells", r"spare_\d+_\w+"),
 ]
 SYNTHESIZED = re.compile(r"_\d+_|.*[.$].*")
 TIE_MASTER = re.compile(r"TIE(HI|LO)x\w+")
@@ -46,6 +47,8 @@ def components(path):
 
 
 def classify(name, master):
+    if re.fullmatch(r"spare_\d+_\w+", name):
+        return "spares"
     if TIE_MASTER.fullmatch(master):
         return "ties"
     for key, _, pattern in CLASSES:

@@ -68,4 +68,16 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/common/hooks/post_global_place.tcl
 export POST_RESIZE_TCL        = $(FLOW_DIR)/common/hooks/post_resize.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/common/hooks/post_detail_place.tcl
 
+# spare cells for metal-only changes, after global placement (specification,
+# floorplan: spare cells)
+export SPARE_CELLS          = INVx2_ASAP7_75t_L:1 NAND2x1_ASAP7_75t_L:1 NOR2x1_ASAP7_75t_L:1 \
+                         OR4x1_ASAP7_75t_L:1 AO22x1_ASAP7_75t_L:1 BUFx4f_ASAP7_75t_L:1 DFFHQNx1_ASAP7_75t_L:1
+export SPARE_TIE_CELL       = TIELOx1_ASAP7_75t_L
+export SPARE_TIE_LOADS      = 24
+export SPARE_PITCH          = 20
+export SPARE_CLUSTER_WIDTH  = 6
+export SPARE_SAMPLE_STEP    = 2
+export SPARE_SAMPLE_ROWS    = 2
+export SPARE_CANDIDATE_STEP = 3
+
 include $(FLOW_DIR)/osorno_rce/route.mk

@@ -52,6 +52,19 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/common/hooks/post_global_place.tcl
 export POST_RESIZE_TCL        = $(FLOW_DIR)/common/hooks/post_resize.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/common/hooks/post_detail_place.tcl
 
+# spare cells for metal-only changes, after global placement (specification,
+# floorplan: spare cells)
+export SPARE_CELLS          = INVx2_ASAP7_75t_L:4 NAND2x1_ASAP7_75t_L:2 NOR2x1_ASAP7_75t_L:2 \
+                         AOI21x1_ASAP7_75t_L:2 OAI21x1_ASAP7_75t_L:2 AO22x1_ASAP7_75t_L:2 XOR2x1_ASAP7_75t_L:2 \
+                         OR4x1_ASAP7_75t_L:2 AND4x1_ASAP7_75t_L:2 BUFx4f_ASAP7_75t_L:2 DFFHQNx1_ASAP7_75t_L:6
+export SPARE_TIE_CELL       = TIELOx1_ASAP7_75t_L
+export SPARE_TIE_LOADS      = 24
+export SPARE_PITCH          = 20
+export SPARE_CLUSTER_WIDTH  = 6
+export SPARE_SAMPLE_STEP    = 2
+export SPARE_SAMPLE_ROWS    = 2
+export SPARE_CANDIDATE_STEP = 3
+
 # abstract for the top
 export ABSTRACT_SOURCE = 3_place
 

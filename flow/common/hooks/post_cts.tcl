@@ -324,4 +324,13 @@ report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# spare flops, free while the tree was built
+if {[info exists ::env(SPARE_CELLS)]} {
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+      set_dont_touch [get_cells [$inst getName]]
+    }
+  }
+}
+
 write_def $::env(RESULTS_DIR)/4_cts.def
