@@ -294,6 +294,9 @@ LIMIT_BLOCK_INSERTION     := 595
 LIMIT_PARTITION_SKEW      := 80
 LIMIT_LANE_SKEW           := 100
 LIMIT_GATE_SPREAD         := 25
+# release 2.1's own targets, inside the limits above
+TARGET_LANE_SKEW          := 85
+TARGET_GATE_SPREAD        := 20
 LIMIT_GATED_SHARE         := 85
 LIMIT_SLVT_SHARE          := 35
 LIMIT_UTILIZATION         := 70
@@ -334,7 +337,7 @@ $(TOP_MEASURE)/cells.tsv: $(TOP_BUILD)/final.def $(LANE_MEASURE)/cells.tsv scrip
 measure-lane: $(LANE_MEASURE)/sinks.tsv $(LANE_MEASURE)/cells.tsv
 	cd scripts && python3 check_clock_tree.py $(LANE_MEASURE)/sinks.tsv --max-insertion $(LIMIT_PARTITION_INSERTION) \
 	  --max-skew $(LIMIT_PARTITION_SKEW) | tee $(LANE_MEASURE)/clock_tree.txt
-	cd scripts && python3 check_gate_arrivals.py $(LANE_MEASURE)/gates.tsv --max-spread $(LIMIT_GATE_SPREAD) \
+	cd scripts && python3 check_gate_arrivals.py $(LANE_MEASURE)/gates.tsv --max-spread $(TARGET_GATE_SPREAD) \
 	  | tee $(LANE_MEASURE)/gate_arrivals.txt
 	cd scripts && python3 check_gate_enables.py $(LANE_MEASURE)/gates.tsv | tee $(LANE_MEASURE)/gate_enables.txt
 	cd scripts && python3 check_gated_share.py $(LANE_MEASURE)/sinks.tsv --min-percent $(LIMIT_GATED_SHARE) \
@@ -353,10 +356,10 @@ $(TOP_MEASURE)/sinks.tsv: $(HIERARCHY_NETLISTS) $(TOP_BUILD)/final.spef $(LANE_B
 
 measure-top: $(TOP_MEASURE)/sinks.tsv $(TOP_MEASURE)/cells.tsv
 	cd scripts && python3 check_clock_tree.py $(TOP_MEASURE)/sinks.tsv --group lane \
-	  --max-insertion $(LIMIT_BLOCK_INSERTION) --max-skew $(LIMIT_LANE_SKEW) | tee $(TOP_MEASURE)/clock_tree_lanes.txt
+	  --max-insertion $(LIMIT_BLOCK_INSERTION) --max-skew $(TARGET_LANE_SKEW) | tee $(TOP_MEASURE)/clock_tree_lanes.txt
 	cd scripts && python3 check_clock_tree.py $(TOP_MEASURE)/sinks.tsv --clocks 'aclk|rclk' \
 	  --max-insertion $(LIMIT_BLOCK_INSERTION) --max-skew $(LIMIT_LANE_SKEW) | tee $(TOP_MEASURE)/clock_tree_top.txt
-	cd scripts && python3 check_gate_arrivals.py $(TOP_MEASURE)/gates.tsv --max-spread $(LIMIT_GATE_SPREAD) \
+	cd scripts && python3 check_gate_arrivals.py $(TOP_MEASURE)/gates.tsv --max-spread $(TARGET_GATE_SPREAD) \
 	  | tee $(TOP_MEASURE)/gate_arrivals.txt
 	cd scripts && python3 check_gate_enables.py $(TOP_MEASURE)/gates.tsv | tee $(TOP_MEASURE)/gate_enables.txt
 	cd scripts && python3 check_gated_share.py $(TOP_MEASURE)/sinks.tsv --min-percent $(LIMIT_GATED_SHARE) \
@@ -506,7 +509,7 @@ trunk-plan: $(call trunk_tables,rce_lane) $(call trunk_tables,osorno_rce) $(TRUN
   $(TRUNK_DIR)/arrivals_fast.tsv scripts/trunk_plan.py
 	cd scripts && python3 trunk_plan.py --top $(TRUNK_DIR)/osorno_rce --lane $(TRUNK_DIR)/rce_lane \
 	  --slow $(TRUNK_DIR)/arrivals_slow.tsv --fast $(TRUNK_DIR)/arrivals_fast.tsv \
-	  --max-spread $(LIMIT_GATE_SPREAD) --max-insertion $(LIMIT_BLOCK_INSERTION) \
+	  --max-spread $(TARGET_GATE_SPREAD) --max-insertion $(LIMIT_BLOCK_INSERTION) \
 	  --run $(TRUNK_RUN) --command "make trunk-plan" --out $(TRUNK_DOC) | tee $(TRUNK_DIR)/summary.txt
 
 # every measurement script must reject its known bad case
@@ -515,9 +518,9 @@ check-scripts-bad:
 	cd scripts && ! python3 check_clock_tree.py ../$(CASES)/bad_sinks.tsv --max-insertion $(LIMIT_PARTITION_INSERTION) \
 	  --max-skew $(LIMIT_PARTITION_SKEW)
 	cd scripts && ! python3 check_clock_tree.py ../$(CASES)/bad_sinks.tsv --group lane \
-	  --max-insertion $(LIMIT_BLOCK_INSERTION) --max-skew $(LIMIT_LANE_SKEW)
-	cd scripts && ! python3 check_gate_arrivals.py ../$(CASES)/bad_gates.tsv --max-spread $(LIMIT_GATE_SPREAD)
-	cd scripts && ! python3 check_gate_arrivals.py ../$(CASES)/bad_gates_levels.tsv --max-spread $(LIMIT_GATE_SPREAD)
+	  --max-insertion $(LIMIT_BLOCK_INSERTION) --max-skew $(TARGET_LANE_SKEW)
+	cd scripts && ! python3 check_gate_arrivals.py ../$(CASES)/bad_gates.tsv --max-spread $(TARGET_GATE_SPREAD)
+	cd scripts && ! python3 check_gate_arrivals.py ../$(CASES)/bad_gates_levels.tsv --max-spread $(TARGET_GATE_SPREAD)
 	cd scripts && ! python3 check_gate_enables.py ../$(CASES)/bad_gates.tsv
 	cd scripts && ! python3 check_gated_share.py ../$(CASES)/bad_sinks.tsv --min-percent $(LIMIT_GATED_SHARE)
 	cd scripts && ! python3 check_vt_share.py ../$(CASES)/bad_vt.v --max-percent $(LIMIT_SLVT_SHARE)
@@ -538,7 +541,7 @@ check-scripts-bad:
 	! python3 scripts/hold_ends.py $(CASES)/bad_hold_ends.def
 	! python3 scripts/hold_ends.py $(CASES)/no_such_layout.def
 	cd scripts && ! python3 trunk_plan.py --top ../$(CASES)/bad_trunk/top --lane ../$(CASES)/bad_trunk/lane \
-	  --slow ../$(CASES)/bad_trunk/slow.tsv --fast ../$(CASES)/bad_trunk/fast.tsv --max-spread $(LIMIT_GATE_SPREAD) \
+	  --slow ../$(CASES)/bad_trunk/slow.tsv --fast ../$(CASES)/bad_trunk/fast.tsv --max-spread $(TARGET_GATE_SPREAD) \
 	  --max-insertion $(LIMIT_BLOCK_INSERTION) --run bad-case --command "make check-scripts-bad" --out $(TRUNK_DIR)/bad_case
 	@echo "every measurement script rejected its bad case, as it must"
 

@@ -15,7 +15,7 @@
 # pin where 56 ps were seen in place. The gates' distance from the partition's
 # latest sink held in both, so the gates are taken that far ahead of the
 # insertion of its view. CLOCK_PARTITION_GATE_SHIFT puts the level's own gates
-# that much later, for what routing is known to take off their trunk.
+# of a clock that much later, for what routing is known to take off their trunk.
 
 source $::env(FLOW_DIR)/common/clock_procs.tcl
 
@@ -189,7 +189,13 @@ set step 0
 set targets [dict create]
 set gate_starts [dict create]
 set tolerance $::env(CLOCK_BALANCE_STEP)
-set gate_shift [expr {[info exists ::env(CLOCK_PARTITION_GATE_SHIFT)] ? $::env(CLOCK_PARTITION_GATE_SHIFT) : 0}]
+set gate_shifts [dict create]
+if {[info exists ::env(CLOCK_PARTITION_GATE_SHIFT)]} {
+  foreach entry $::env(CLOCK_PARTITION_GATE_SHIFT) {
+    lassign [split $entry =] shift_clock shift
+    dict set gate_shifts $shift_clock $shift
+  }
+}
 for {set round 0} {$round < 20} {incr round} {
   estimate_parasitics -placement
   set inserted 0
@@ -223,6 +229,7 @@ for {set round 0} {$round < 20} {incr round} {
       }
     }
     if {[llength $gate_arrivals] > 0} {
+      set gate_shift [expr {[dict exists $gate_shifts $clock] ? [dict get $gate_shifts $clock] : 0}]
       set gate_target [expr {[tcl::mathop::+ {*}$gate_arrivals] / [llength $gate_arrivals] + $gate_shift}]
     }
 
@@ -237,14 +244,23 @@ for {set round 0} {$round < 20} {incr round} {
         if {![dict exists $gate_starts $name]} {
           dict set gate_starts $name $gate_arrival
         }
-        set ahead [expr {$gate_target - $gate_arrival > 2 * $tolerance}]
+        set lead [expr {$gate_target - $gate_arrival}]
         set region_target [expr {$target + $gate_arrival - [dict get $gate_starts $name]}]
+        set late [expr {$region_target - $mean > $tolerance}]
+        set ahead [expr {$lead > 2 * $tolerance || ($late && $lead > $tolerance)}]
+        if {$round == 0} {
+          utl::info FLW 977 [format "%s: gate at %.1f ps, %.1f ps ahead of the partitions' gates, region mean %.1f ps against %.1f ps" \
+            $name $gate_arrival $lead $mean $region_target]
+        }
       }
 
-      # A gate more than two steps ahead of the partitions' gates gets a delay
-      # ahead of it, because the gate spread is held across the levels. A delay
-      # buffer adds about twice the step, so a closer gate keeps its place. The
-      # region behind the gate aims later by what the gate took, so that it
+      # The gate spread is held across the levels. A gate more than two steps
+      # ahead of the partitions' gates gets a delay ahead of it even while its
+      # region is on time. A delay buffer adds about twice the step, so a gate
+      # whose region takes a delay anyway takes it ahead of the gate once the
+      # gate leads by more than one step: placed after the gate, that delay
+      # left lane 0's memory gate 24 ps ahead of the lane's gates once routed.
+      # The region behind the gate aims later by what the gate took, so that it
       # keeps its own delays after the gate, where the SRAMs take their lead.
       if {$ahead} {
         utl::info FLW 976 [format "%s: gate at %.1f ps, partitions' gates at %.1f ps, delay ahead of it" \

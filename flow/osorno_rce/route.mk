@@ -14,8 +14,10 @@ export CLOCK_PARTITION_GATES  = $(LANE_GATES)
 export CLOCK_PARTITION_SINKS  = $(dir $(LANE_GATES))sinks.tsv
 # After routing, the trunk to each lclkN bank came out 12 to 24 ps faster,
 # against the lane pin beside its port, than the placement estimate that
-# balances it, so the top's gates aim 15 ps past the lanes' gates.
-export CLOCK_PARTITION_GATE_SHIFT = 15
+# balances it, so the memory gates aim 15 ps past the lanes' gates. The ring
+# gates sit in the north strip beside the rclk port and get no shift: with
+# 15 ps, ring_held took a second delay and stood 16 ps after ring_status.
+export CLOCK_PARTITION_GATE_SHIFT = lclk0=15 lclk1=15 lclk2=15 lclk3=15
 export CTS_DETACHED_MACROS    = fakeregfile*
 export CTS_DETACHED_PINS      = rclk wclk
 export CLOCK_MACRO_BUFFER     = BUFx12f_ASAP7_75t_SL
