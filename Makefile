@@ -526,13 +526,13 @@ SPARES_RUN_rce_lane   ?= lane-spares-1
 SPARES_RUN_osorno_rce ?= top-spares-1
 spares_db = $(realpath $(ROOT)/build/$(1))/final.odb
 spares_session = export SPARES_ODB=$(1) SPARES_OUT=$(2); \
-  $(PNR_EXE) -threads $(SPARES_THREADS) -exit scripts/spare_cells.tcl > $(2)/session.log 2>&1 \
+  $(PNR_EXE) -threads $(SPARES_THREADS) -exit scripts/measure_spares.tcl > $(2)/session.log 2>&1 \
   || { tail -n 20 $(2)/session.log; exit 1; }
 spares_check = python3 scripts/spare_check.py --level $(1) --plan flow/$(1)/spare_plan.tsv --config flow/$(1)/config.mk \
   --summary $(2)/summary.tsv --table $(2)/spares.tsv
 
 define spares_level
-$(SPARES_DIR)/$(1)/summary.tsv: $(call spares_db,$(1)) scripts/spare_cells.tcl flow/common/clock_procs.tcl
+$(SPARES_DIR)/$(1)/summary.tsv: $(call spares_db,$(1)) scripts/measure_spares.tcl flow/common/clock_procs.tcl
 	rm -rf $(SPARES_DIR)/$(1) && mkdir -p $(SPARES_DIR)/$(1)
 	$(call spares_session,$(call spares_db,$(1)),$(SPARES_DIR)/$(1))
 endef
@@ -550,7 +550,7 @@ spares: $(foreach level,$(SPARES_LEVELS),$(SPARES_DIR)/$(level)/summary.tsv) scr
 # The lane without the spares of the region that holds the most clusters must
 # fail on its counts and distances.
 SPARES_BAD := $(SPARES_DIR)/bad
-spares-bad: $(call spares_db,rce_lane) scripts/strip_spares.tcl scripts/spare_cells.tcl scripts/spare_check.py
+spares-bad: $(call spares_db,rce_lane) scripts/strip_spares.tcl scripts/measure_spares.tcl scripts/spare_check.py
 	rm -rf $(SPARES_BAD) && mkdir -p $(SPARES_BAD)/rce_lane
 	export SPARES_ODB=$(call spares_db,rce_lane) SPARES_STRIP_OUT=$(SPARES_BAD)/rce_lane.odb; \
 	$(PNR_EXE) -threads $(SPARES_THREADS) -exit scripts/strip_spares.tcl > $(SPARES_BAD)/strip.log 2>&1 \
@@ -719,7 +719,7 @@ signoff:
 	$(MAKE) -k measure check-scripts-bad scan-flush reset-check scan-flush-bad reset-check-bad \
 	  equivalence-top equivalence-top-bad schedule-model schedule-model-bad gating-check gating-check-bad \
 	  pins-check pins-check-bad stop-check stop-check-bad handover-check handover-check-bad \
-	  east-outputs east-outputs-bad slvt-regions || status=1; \
+	  east-outputs east-outputs-bad slvt-regions spares spares-bad || status=1; \
 	exit $$status
 
 # runs/signoff.csv from the levels' last whole sign-off runs, which the

@@ -9,8 +9,8 @@ parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--level", required=True)
 parser.add_argument("--plan", required=True, help="the level's spare_plan.tsv")
 parser.add_argument("--config", required=True, help="the level's config.mk, for SPARE_CELLS")
-parser.add_argument("--summary", required=True, help="summary.tsv of scripts/spare_cells.tcl")
-parser.add_argument("--table", required=True, help="spares.tsv of scripts/spare_cells.tcl")
+parser.add_argument("--summary", required=True, help="summary.tsv of scripts/measure_spares.tcl")
+parser.add_argument("--table", required=True, help="spares.tsv of scripts/measure_spares.tcl")
 arguments = parser.parse_args()
 
 
