@@ -740,6 +740,7 @@ handoff:
 	$(MAKE) LEVEL=osorno_rce final views
 	$(foreach level,$(HANDOFF_LEVELS),rm -rf $(HANDOFF)/$(level) && mkdir -p $(HANDOFF)/$(level) && \
 	  for kind in gds v def; do cp $(call handoff_build,$(level))/final.$$kind $(HANDOFF)/$(level)/$(level).$$kind; done && \
+	  cp $(SPARES_DOC)/$(level).tsv $(HANDOFF)/$(level)/$(level)_spares.tsv && \
 	  cp $(call handoff_build,$(level))/abstract/$(level).lef $(foreach corner,$(VIEW_CORNERS),\
 	    $(call handoff_build,$(level))/abstract/$(level)_$(corner).lib $(call handoff_build,$(level))/abstract/$(level)_$(corner).spef \
 	    $(foreach mode,$(VIEW_MODES),$(call handoff_build,$(level))/abstract/$(level)_$(mode)_$(corner).sdc)) \
@@ -791,10 +792,19 @@ $(OPEN_DIR)/$(1)_timing_$(2)_$(3).txt: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(
 	  || { tail -n 5 $(OPEN_DIR)/$(1)_timing_$(2)_$(3).log; exit 1; }
 endef
 
+define open_spares
+$(OPEN_DIR)/$(1)_spares.txt: $(HANDOFF)/$(1)/$(1)_spares.tsv $(HANDOFF)/$(1)/$(1).def scripts/open_spares.py
+	mkdir -p $(OPEN_DIR)
+	python3 scripts/open_spares.py --table $(HANDOFF)/$(1)/$(1)_spares.tsv --def $(HANDOFF)/$(1)/$(1).def --level $(1) \
+	  > $$@ || { cat $$@; exit 1; }
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call open_spares,$(level))))
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call open_level,$(level))) \
   $(foreach corner,$(VIEW_CORNERS),$(eval $(call open_abstract,$(level),$(corner))) \
     $(foreach mode,$(VIEW_MODES),$(eval $(call open_timing,$(level),$(mode),$(corner))))))
 OPEN_SUMMARIES = $(foreach level,$(HANDOFF_LEVELS),$(OPEN_DIR)/$(level)_layout.txt $(OPEN_DIR)/$(level)_gds.txt \
+  $(OPEN_DIR)/$(level)_spares.txt \
   $(foreach corner,$(VIEW_CORNERS),$(OPEN_DIR)/$(level)_abstract_$(corner).txt \
     $(foreach mode,$(VIEW_MODES),$(OPEN_DIR)/$(level)_timing_$(mode)_$(corner).txt)))
 
@@ -831,6 +841,9 @@ handoff-open-bad:
 	  > $(BAD_DIR)/layout.log 2>&1
 	! klayout -zz -r scripts/open_gds.py -rd gds=$(HANDOFF)/osorno_rce/osorno_rce.gds -rd def_file=$(HANDOFF)/osorno_rce/osorno_rce.def \
 	  -rd level=osorno_rce -rd empty="" -rd out=$(BAD_DIR)/gds.txt > $(BAD_DIR)/gds.log 2>&1
+	grep -v spare_003_INVx2_0 $(HANDOFF)/rce_lane/rce_lane_spares.tsv > $(BAD_DIR)/spares_missing.tsv
+	! python3 scripts/open_spares.py --table $(BAD_DIR)/spares_missing.tsv --def $(HANDOFF)/rce_lane/rce_lane.def \
+	  --level rce_lane > $(BAD_DIR)/spares.txt
 	@echo "a top timing view that reads release 1.0's setup at SS"
 	sed -E 's/setup [+-][0-9.]+ ps/setup +17.6 ps/' $(OPEN_DIR)/osorno_rce_timing_func_slow.txt > $(BAD_DIR)/osorno_rce_timing_func_slow.txt
 	! $(call check_handoff_timing,$(BAD_DIR)/osorno_rce_timing_func_slow.txt) > $(BAD_DIR)/signoff_slack.log
