@@ -288,3 +288,107 @@ for {set round 0} {$round < 20} {incr round} {
   }
 }
 utl::info FLW 974 "$step delay buffers at region roots"
+
+# Trimming
+#
+# A delay buffer moves its region by about two steps, so the lanes' clock pins
+# of one clock came out up to 19 ps apart, and with the top's gates the rclk
+# gate spread was 24 to 26 ps against a 20 ps target. On a clock that reaches
+# several partitions, each partition pin is brought level with the latest one
+# by the size of the delay buffer just ahead of it (CLOCK_TRIM_BUFFERS, about
+# 3 to 17 ps slower than CLOCK_DELAY_BUFFER at SS). Each top gate of a clock
+# with partitions is then brought level with the partitions' gates plus its
+# clock's shift in the same way, after one more delay buffer ahead of it where
+# it still leads by more than a step.
+
+# the delay buffer that drives this pin alone, if the balance put one there
+proc trim_buffer {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+    return NULL
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clock_delay_* [[$driver getInst] getName]]} {
+    return NULL
+  }
+  return [$driver getInst]
+}
+
+# the size of the buffer that brings the pin nearest to the target
+proc trim_to {buffer pin target} {
+  set masters [list [[$buffer getMaster] getName] {*}$::env(CLOCK_TRIM_BUFFERS)]
+  set best {}
+  foreach master $masters {
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    set miss [expr {abs($target - [get_property [get_pins $pin] arrival_max_rise])}]
+    if {$best eq "" || $miss < [lindex $best 1]} {
+      set best [list $master $miss]
+    }
+  }
+  $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  return [lindex $best 0]
+}
+
+if {[info exists ::env(CLOCK_TRIM_BUFFERS)] && [dict size $partition_gates] > 0} {
+  estimate_parasitics -placement
+  dict for {clock clock_regions} $regions {
+    set pins {}
+    set gates {}
+    foreach region $clock_regions {
+      lassign $region kind root name pin_name
+      set inst [$block findInst $name]
+      if {$kind eq "pin"} {
+        set pin_name [[$root getMTerm] getName]
+      }
+      if {$inst ne "NULL" && [[$inst getMaster] getType] eq "BLOCK" && [dict exists $partition_gates $pin_name]} {
+        lappend pins [list $inst $pin_name]
+      } elseif {$inst ne "NULL" && [string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+      }
+    }
+    if {[llength $pins] == 0} {
+      continue
+    }
+
+    # partition pins level with the latest
+    if {[llength $pins] > 1} {
+      set latest [tcl::mathfunc::max {*}[lmap entry $pins {
+        get_property [get_pins [[lindex $entry 0] getName]/[lindex $entry 1]] arrival_max_rise}]]
+      foreach entry $pins {
+        lassign $entry inst pin_name
+        set pin [$inst getName]/$pin_name
+        set buffer [trim_buffer [$inst findITerm $pin_name]]
+        if {$buffer eq "NULL"} {
+          continue
+        }
+        set before [get_property [get_pins $pin] arrival_max_rise]
+        set master [trim_to $buffer $pin $latest]
+        utl::info FLW 982 [format "%s: %.1f ps, %.1f ps with %s ahead, against the latest partition pin at %.1f ps" \
+          $pin $before [get_property [get_pins $pin] arrival_max_rise] $master $latest]
+      }
+    }
+
+    # the top's gates level with the partitions' gates
+    set shift [expr {[dict exists $gate_shifts $clock] ? [dict get $gate_shifts $clock] : 0}]
+    set arrivals [lmap entry $pins {expr {[get_property [get_pins [[lindex $entry 0] getName]/[lindex $entry 1]] \
+      arrival_max_rise] + [dict get $partition_gates [lindex $entry 1]]}}]
+    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $shift}]
+    foreach gate $gates {
+      set pin [$gate getName]/CLK
+      set before [get_property [get_pins $pin] arrival_max_rise]
+      set buffer [trim_buffer [$gate findITerm CLK]]
+      if {$buffer eq "NULL" && $target - $before > $tolerance} {
+        delay_region pin [$gate findITerm CLK] [incr step]
+        set buffer [trim_buffer [$gate findITerm CLK]]
+      }
+      if {$buffer eq "NULL"} {
+        continue
+      }
+      set master [trim_to $buffer $pin $target]
+      utl::info FLW 983 [format "%s: %.1f ps, %.1f ps with %s ahead, against the partitions' gates at %.1f ps" \
+        $pin $before [get_property [get_pins $pin] arrival_max_rise] $master $target]
+    }
+  }
+  utl::info FLW 984 "$step delay buffers at region roots after trimming"
+}

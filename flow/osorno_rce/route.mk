@@ -18,6 +18,9 @@ export CLOCK_PARTITION_SINKS  = $(dir $(LANE_GATES))sinks.tsv
 # gates sit in the north strip beside the rclk port and get no shift: with
 # 15 ps, ring_held took a second delay and stood 16 ps after ring_status.
 export CLOCK_PARTITION_GATE_SHIFT = lclk0=15 lclk1=15 lclk2=15 lclk3=15
+# slower sizes for the delay buffers that trim the lanes' pins and the top's gates
+export CLOCK_TRIM_BUFFERS     = BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                                BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CTS_DETACHED_MACROS    = fakeregfile*
 export CTS_DETACHED_PINS      = rclk wclk
 export CLOCK_MACRO_BUFFER     = BUFx12f_ASAP7_75t_SL
