@@ -693,6 +693,69 @@ The timing model leaves out path exceptions that use ``-through`` or
 lanes through their own views. Flat timing of the whole hierarchy
 (``make flat-timing``) is the reference for paths that cross into a lane.
 
+Spare cells
+===========
+
+Release 2.1 has spare cells in both levels for a metal-only ECO. They stand
+in clusters over every row area, so that from any standard-cell row a spare
+of each type lies within 25 um. The lane has 19 clusters of 28 spares (532
+cells), the top 83 clusters of 7 (581 cells), all LVT, with their tie cells.
+The specification's section on spare cells gives the mix, the threshold
+and how the distance was derived. ``doc/spares/rce_lane.tsv`` and
+``doc/spares/osorno_rce.tsv``, copied into the hand-off as
+``LEVEL_spares.tsv``, list every spare and tie cell with its cell, the
+centre of its placement in um, the unit that the cluster serves and its
+clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - lane
+     - top
+   * - ``INVx2``
+     - 76
+     - 83
+   * - ``NAND2x1``, ``NOR2x1``
+     - 38 each
+     - 83 each
+   * - ``AOI21x1``, ``OAI21x1``, ``XOR2x1``, ``AND4x1``
+     - 38 each
+     - none
+   * - ``OR4x1``, ``AO22x1``, ``BUFx4f``
+     - 38 each
+     - 83 each
+   * - ``DFFHQNx1``
+     - 114
+     - 83
+   * - ``TIELOx1`` (tie cells of the spares)
+     - 57
+     - 83
+
+Each spare is named ``spare_NNN_<cell>_<k>``, its tie cells
+``spare_NNN_tie_<k>`` on nets ``spare_NNN_low_<k>``. A spare's inputs are
+tied low and its output is open. A spare flop's clock pin is on the clock
+net of the registers around it, so it is already a balanced sink of that
+region's tree, and its ``D`` is tied low. The spares and their ties are
+don't-touch in the databases.
+
+A metal-only change uses them as follows.
+
+1. Pick the spare of the needed type nearest to the logic being changed
+   (the table gives the place), and the nearest spare flop on the needed
+   clock region. A flop that needs another gate's clock has its clock pin
+   moved to a leaf net of that gate.
+2. Move the spare's input pins from its tie net to the existing nets, and
+   the existing loads to its output. No cell is added, removed, moved or
+   resized, so every layer that placement defines stays as it is.
+3. Destroy the wires of every touched net and route them again
+   incrementally, then write the GDS as the flow does.
+4. Compare the GDS with the base layer by layer, and run the sign-off with
+   the base database frozen (``base_layers``, spares excepted).
+
+The stage that does this is ``flow/eco/metal.tcl`` (``eco/metal.mk``), and
+its rehearsal on the lane is recorded in ``metal-eco-rehearsal-1``.
+
 Floorplan
 =========
 

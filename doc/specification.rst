@@ -1435,6 +1435,176 @@ the lane's only its own (6.64 mW).
 A lane cell thus sees at most 0.44 + 0.21 = 0.65% of drop, against 3%. In
 release 1.0 the figure was 0.64%.
 
+Spare cells
+-----------
+
+From release 2.1 both levels carry spare cells, so that a logic fix found
+after the base layers are made can be done by changing metal and vias only.
+The spares stand in clusters spread over every row area, each cluster with
+tie cells that hold all spare inputs low. Their outputs are open.
+
+.. list-table:: Spare cells of each level, all LVT
+   :header-rows: 1
+
+   * - cell
+     - use in a fix
+     - per lane cluster
+     - per top cluster
+   * - ``INVx2``
+     - polarity, the inverted output of a spare flop, a mux select
+     - 4
+     - 1
+   * - ``NAND2x1``, ``NOR2x1``
+     - a gate on a control term
+     - 2 each
+     - 1 each
+   * - ``AOI21x1``, ``OAI21x1``
+     - a gate on a control term with an enable
+     - 2 each
+     - none
+   * - ``OR4x1``, ``AND4x1``
+     - a wide term, as in ECO 1
+     - 2 each
+     - ``OR4x1`` only, 1
+   * - ``AO22x1``
+     - a mux on a data bit, with an inverter for the select
+     - 2
+     - 1
+   * - ``XOR2x1``
+     - a compare or a parity bit
+     - 2
+     - none
+   * - ``BUFx4f``
+     - drives a net that the fix made longer
+     - 2
+     - 1
+   * - ``DFFHQNx1``
+     - a flop of a pipeline stage
+     - 6
+     - 1
+   * - spare cells per cluster
+     -
+     - 28
+     - 7
+   * - clusters, spare cells
+     -
+     - 19, 532
+     - 83, 581
+
+The mix follows ECO 1 and the fixes we expect. ECO 1 added 23 cells to
+the engine, all x1 or x2 (six inverters, four 2-input gates, an ``OA22``
+and twelve 3- to 5-input ``OR`` and ``AND`` gates), and its layout then
+added 14 repair buffers (``eco1-patch-1``, ``eco1-layout-1``, and the patch
+made again at release 1.2's commit for its cell types). A lane fix is most
+often a gate on a control term, a flop added to a pipeline stage or a mux on
+a data bit, and the engine's wide terms need the 4-input gates. NAND, NOR and
+inverters build any other function. The budget is about 2% of each level's
+placed cells. The lane is one open block and needs only 19 clusters, so
+each holds two of every gate and six flops, enough for a byte-wide stage
+from two clusters. The top's rows include thin strips (the west gap, the
+channel under each lane, the north strip and lane 3's band), which need
+clusters along their length, so it has 83 clusters of seven cells.
+
+The spares are LVT, the threshold of the flops and clock buffers. A
+metal-only fix cannot change a cell's threshold, and the spare's delay and
+the wire it adds both come out of the path's slack, so the faster
+threshold is the better choice. At TT an LVT spare leaks about 1 nW (an
+RVT one about 0.1 nW), which is under 1 uW for each level.
+
+Distance
+~~~~~~~~
+
+From every point of a standard-cell row a spare of each type lies within
+25 um (Manhattan). The distance is set by the wire that a fix adds to a
+path. A fix that takes a spare at distance ``d`` lengthens the old net by
+about ``d`` to reach the spare, and the spare drives about ``d`` back. The
+platform's wire estimate is 0.173 fF/um, and an x1 LVT gate at SS slows by
+4.9 to 5.6 ps per fF, so each driven micrometre costs about 0.9 ps. At
+``d = 25`` um the wire costs about 45 ps. A ``NAND2x1`` takes 28 ps at SS
+with 20 ps of input slew and 2.9 fF of load (``OR4x1`` 56 ps). A fix with one
+such gate therefore needs about 78 ps of setup slack at SS, with 5 ps kept
+in hand. In release 2.0, 95.5% of the lane's register inputs had at least
+80 ps of setup slack at SS (``spares-plan-1``). A fix on a tighter path
+takes a spare closer than the bound, or drives the far end with the
+``BUFx4f``.
+
+The insertion aims at 20 um from the cluster's site. The remaining 5 um
+covers the cluster's own extent (up to 6 um of cells in a row, on up to
+three rows), the sampling of the rows and the moves of legalization.
+
+Placement
+~~~~~~~~~
+
+The spares are inserted after global placement, once the scan chains are
+stitched, so they stay outside the chains (``flow/common/spare_cells.tcl``,
+sourced from the global placement hook). The stage samples the rows every
+2 um on every other row, leaving out macros and the fenced gate banks. It
+starts the sites on a checkerboard lattice of 20 um pitch, adds sites
+greedily where thin strips are left uncovered, and keeps the fewest sites
+over four placings of the lattice and the greedy cover alone. A cluster
+inside the engine's region joins the region's group, because the legalizer
+moves other cells out of it (up to 12 um in a trial). Legalization then
+places the cells as it places any other.
+
+Each cluster is named after the unit that owns most registers within
+20 um of its site. In the lane these are the data path's units
+(``u_capture``, ``u_history``, ``u_input``, ``u_probe``, ``u_sum``) and
+``u_regs``, the only ``rclk`` unit. At the top they are the engine, each
+lane's SRAM pointer and write band (``u_memN``), the crossings
+(``u_bridgeN``, the lanes' reset synchronizers) and the ring. The table of
+every spare in ``doc/spares/`` gives the region and clock of each.
+
+Spare flops
+~~~~~~~~~~~
+
+A spare flop's clock pin hangs on the clock net that most registers of its
+cluster's unit use there, so it joins that unit's gated tree (or the leaf
+root of the ungated flops) and the tree builder balances it. A flop whose
+clock is tied has no clock in sign-off's timing, which fails the
+``constrained`` check (the first lane layout, ``spares-layout-1``). On the
+tree, a fix that uses the flop changes no clock net, so the tree stays
+balanced after the ECO. The cost is the clock power of the spare flops,
+which the release run's power figure includes. A fix whose flop needs
+another gate's clock reconnects the flop's clock pin to a leaf net of that
+gate, which adds one clock pin's load to that leaf.
+
+The spare flops are ``DFFHQNx1`` with ``D`` tied low and no reset. They hold
+0 from their first clock edge and their outputs are open.
+
+Naming and treatment
+~~~~~~~~~~~~~~~~~~~~
+
+Every spare is named ``spare_NNN_<cell>_<k>`` (``spare_004_NAND2x1_1``), where
+``NNN`` is the cluster. Its tie cells are ``spare_NNN_tie_<k>`` (``TIELOx1``,
+one for every 24 inputs) on nets ``spare_NNN_low_<k>``. Scripts find them
+with ``get_cells spare_*``. The gates, tie cells and tie nets are set
+don't-touch when they are inserted, and the flops once the tree is built,
+because the tree builder stops on a sink that it may not touch. Repair,
+resizing and the removal of unloaded cells leave don't-touch cells alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - how the spares are treated
+   * - scan insertion
+     - inserted after the chains are stitched, so never in a chain
+   * - sign-off's equivalence and RTL checks
+     - the spares drive nothing and are left out of the comparison
+   * - the equivalence job and scan flush
+     - see the integration notes' section on spare cells
+   * - four-state reset check
+     - spare flops are outside the reset check, their outputs being open
+   * - cell counts
+     - a class of their own (``spares``), tie cells included
+   * - clock measurements
+     - spare flops count as sinks of the region they hang on
+
+``make spares`` measures the spares of each routed level against this plan
+(count of each type, spare flops of each clock, largest distance from a row
+to the nearest spare of each type) and writes the tables in
+``doc/spares/``.
+
 Clock plan
 ----------
 
