@@ -25,6 +25,9 @@ export CTS_DETACHED_MACROS    = fakeregfile*
 export CTS_DETACHED_PINS      = rclk wclk
 export CLOCK_MACRO_BUFFER     = BUFx12f_ASAP7_75t_SL
 export CLOCK_MACRO_HOLD_MARGIN = 15
+# slower sizes for the register files' clock buffers, trimmed to what hold needs
+export CLOCK_MACRO_TRIM_BUFFERS = BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
+                                  BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CLOCK_HOLD_CORNER      = fast
 export CLOCK_TRUNK_CHANNELS   = lclk0=u_lane0 lclk1=u_lane1 lclk2=u_lane2 lclk3=u_lane3
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -178,16 +178,53 @@ if {[llength $macro_buffers] > 0} {
     }
     estimate_parasitics -placement
   }
+  # A buffer that moved up a stage leads by a whole stage, more than hold
+  # needs (lane 2's register files led their registers by 83 ps at SS and
+  # kept up to 32 ps of hold at FF, and the lane's skew across the hierarchy
+  # was 85.4 ps). Each buffer takes the size that leaves the least hold above
+  # CLOCK_MACRO_HOLD_MARGIN.
+  if {[info exists ::env(CLOCK_MACRO_TRIM_BUFFERS)]} {
+    foreach entry $macro_buffers {
+      lassign $entry buffer inst pins root
+      set best {}
+      foreach master [list [[$buffer getMaster] getName] {*}$::env(CLOCK_MACRO_TRIM_BUFFERS)] {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        estimate_parasitics -placement
+        set hold [lindex [macro_hold $inst] 0]
+        if {$hold >= $::env(CLOCK_MACRO_HOLD_MARGIN) && ($best eq "" || $hold < [lindex $best 1])} {
+          set best [list $master $hold]
+        }
+      }
+      if {$best eq ""} {
+        set best [list $::env(CLOCK_MACRO_BUFFER)]
+      }
+      $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    }
+    estimate_parasitics -placement
+  }
+
   foreach entry $macro_buffers {
     lassign $entry buffer inst pins root
     lassign [macro_hold $inst] worst binding lead earliest earliest_lead
     utl::info FLW 964 [format "%s: hold %.1f ps at %s, set by %s with the clock %.1f ps ahead of it; earliest register %s at %.1f ps; from %s" \
       [$inst getName] $worst $::env(CLOCK_HOLD_CORNER) $binding $lead $earliest $earliest_lead \
       [[[$buffer findITerm A] getNet] getName]]
+    utl::info FLW 965 "[$inst getName]: clock buffer [[$buffer getMaster] getName]"
   }
   detailed_placement
 }
 estimate_parasitics -placement
+
+# Spare flops were left free while the tree was built and balanced. Repair
+# from here on must leave them as they are (repair in this stage made the
+# top's spare flops RVT in a trial).
+if {[info exists ::env(SPARE_CELLS)]} {
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+      set_dont_touch [get_cells [$inst getName]]
+    }
+  }
+}
 
 # Port budgets follow the tree once it stands. Hold is repaired in shift
 # first, where the chains are timed, then both checks in the functional mode.
@@ -323,14 +360,5 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-
-# spare flops, free while the tree was built
-if {[info exists ::env(SPARE_CELLS)]} {
-  foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
-      set_dont_touch [get_cells [$inst getName]]
-    }
-  }
-}
 
 write_def $::env(RESULTS_DIR)/4_cts.def
