@@ -1589,12 +1589,18 @@ resizing and the removal of unloaded cells leave don't-touch cells alone.
      - how the spares are treated
    * - scan insertion
      - inserted after the chains are stitched, so never in a chain
-   * - sign-off's equivalence and RTL checks
-     - the spares drive nothing and are left out of the comparison
-   * - the equivalence job and scan flush
-     - see the integration notes' section on spare cells
+   * - sign-off's ``equiv``, ``rtl`` and ``structure`` checks
+     - pass with the spares in place and no entry for them, since the
+       spares drive nothing
+   * - the project's equivalence job of the top
+     - proves the outputs equal with the registers free, not paired one
+       to one, so the spare flops, which drive no output, need no entry
+   * - scan flush
+     - every chain flushes with the lengths it had before, since no spare
+       flop is in a chain
    * - four-state reset check
-     - spare flops are outside the reset check, their outputs being open
+     - judges the ports, which no spare reaches, so a spare flop that holds
+       X until its first clock edge does not count
    * - cell counts
      - a class of their own (``spares``), tie cells included
    * - clock measurements
@@ -1714,9 +1720,22 @@ clock pin with the insertion of the lane's slow view) gets ``BUFx12f``
 buffers at its root until its mean arrival is within 10 ps of the latest
 region's. The gate spread is held across both levels, so at the top a gate
 must also stand level with the lanes' gates. A top gate more than 20 ps
-ahead of them gets its delay ahead of the gate, and the region behind the
-gate then aims later by what the gate took. The delays after the gate,
-where the SRAM buffers tap, therefore stay in place.
+ahead of them gets its delay ahead of the gate, and so does a gate more
+than 10 ps ahead whose region needs a delay anyway (from release 2.1). The
+region behind the gate then aims later by what the gate took. The delays
+after the gate, where the SRAM buffers tap, therefore stay in place.
+
+A ``BUFx12f`` moves a region by about two steps, so after the rounds the
+regions can still stand up to a buffer's delay apart. On a clock that
+reaches several lanes, each lane's pin is then trimmed level with the
+latest lane pin by the size of the delay buffer just ahead of it
+(``BUFx6f``, ``BUFx4f``, ``BUFx3``, ``BUFx8``, ``BUFx2`` or ``BUFx4``, about
+3 to 17 ps slower than a ``BUFx12f`` at SS). Each top gate is then trimmed
+level with the lanes' gates plus its clock's shift in the same way, with
+one more delay buffer ahead where it still leads by more than a step. In
+the first tops with spares, before the trim, the lanes' ``rclk`` pins stood
+up to 19 ps apart and the ``rclk`` gate spread was 24 to 32 ps
+(``spares-layout-1``).
 
 Where the lanes' gates stand is taken from the lane's own tables, which
 time its clock port from the constraints' weak driving cell. They put the
@@ -1729,8 +1748,9 @@ after the pin on ``lclk`` and 25.9 ps after it on ``rclk``. With the lane
 of release 2.0 the same rule gives 51.9 and 27.2 ps, against 77.7 and
 44.6 ps in that lane's own tables (tree log of the release top).
 
-The top's gates aim 15 ps past the lanes' gates
-(``CLOCK_PARTITION_GATE_SHIFT``). The balance runs on the placement
+The top's memory gates aim 15 ps past the lanes' gates
+(``CLOCK_PARTITION_GATE_SHIFT``), and the ring gates, which sit in the
+north strip beside the ``rclk`` port, aim at them. The balance runs on the placement
 estimate, and after routing the memory gates arrived 13 to 26 ps earlier
 than that estimate, while the lane pins moved by 5 to 8 ps. The trunk to a
 bank is about 200 um on the trunk rule and the path to the pin is now
@@ -1752,16 +1772,24 @@ two delay buffers ahead of it, and the spread came to 15.5 ps
 (``signoff-2-0-2``). In the release top each ring gate again took two and
 the memory gates of lanes 1 to 3 one each, and the top has 150 delay
 buffers at its region roots and the lane 61. The memory gate of lane 0 took
-none ahead of it, and after routing it stands 24.1 ps ahead of lane 0's
+none ahead of it, and after routing it stood 24.1 ps ahead of lane 0's
 gates at SS, 0.9 ps inside the limit. In ``top-clock-2-0`` every memory
-gate and both ring gates took one, and the top 121 in all.
+gate and both ring gates took one, and the top 121 in all. In release 2.1
+every memory gate and both ring gates take a delay ahead of them, and the
+largest gate spread of any domain is 8.0 ps at SS (``rclk``).
 
 The SRAMs' ``rclk`` and ``wclk`` pins are taken off the net before the tree
 is built, since the tree builder would give the macros a tree of their own.
 After it each SRAM gets a ``BUFx12f`` of its own 2 um outside its pin edge,
 driven from the net that feeds the nearest leaf buffer of its memory gate's
 tree, so that the regions are balanced with the SRAM load in place. Hung on
-a leaf net directly, four SRAMs slowed that leaf by 70 ps.
+a leaf net directly, four SRAMs slowed that leaf by 70 ps. Once each SRAM's
+buffer has moved up the tree far enough for hold, it takes the size
+(``BUFx12f`` in SLVT, LVT or RVT, ``BUFx6f``, ``BUFx4f``, ``BUFx3``,
+``BUFx2`` or ``BUFx4``) that leaves the least hold above the 15 ps margin
+at FF. A buffer that moved up a stage otherwise leads by a whole stage, and
+lane 2's SRAMs led their registers by 83 ps at SS, which put the lane's
+skew across the hierarchy at 85.4 ps (``spares-layout-1``).
 
 Routing rule
 ~~~~~~~~~~~~
