@@ -2,6 +2,40 @@
 Osorno-RCE release notes
 ========================
 
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 with spare cells in both levels and lane 0's
+clock margins restored, laid out again and signed off at 0.888 ns as a
+drop-in for 2.0. The RTL, constraints, outline, pins, ports, latencies and
+port budgets are those of 2.0, and ``make pins-check`` confirms the top's
+pins against release 1.2's table. The figures come from ``release-6``, the
+run of ``make signoff SIGNOFF_FLAGS=--release`` and ``make handoff`` from a
+clean checkout.
+
+Changes since 2.0
+-----------------
+
+* Spare cells: the lane has 19 clusters of 28 LVT spares (532 cells) and
+  the top 83 clusters of 7 (581 cells), with their tie cells, inserted after
+  global placement and outside the scan chains. From every row a spare of
+  each type lies within 25 um. Spare flops hang on the clock net of the
+  registers around them. ``make spares`` checks them against the plan and
+  writes the table of every spare, which the hand-off carries
+  (specification, Spare cells; ``spares-plan-1``, ``spares-layout-1``).
+* The metal-only ECO stage that the next release will use, rehearsed on a
+  scratch copy of the lane (``metal-eco-rehearsal-1``).
+* Clock balance: a memory gate whose region needs a delay takes it ahead of
+  the gate once it leads the lane's gates by a step, the lanes' pins and the
+  top's gates are trimmed by the size of the delay buffer ahead of them, and
+  each register file's clock buffer takes the size that leaves the least
+  hold above its margin. The largest gate spread of any domain is 8.0 ps
+  (24.1 ps on ``lclk0`` in 2.0) and every lane's skew across the hierarchy
+  is at most 69.5 ps (93.5 ps in lane 0 in 2.0).
+* The interface gives a bound for the configuration's copy after a lane
+  reset, and the testbench checks it at the ports, which kills lane mutant
+  15 (``lane-reset-copy-1``).
+
 Release 2.0
 ===========
 
