@@ -421,6 +421,71 @@ the configuration handshake; the readable status is the last copy back
 through the same handshake. A status read can therefore lag the lane by a
 few ``rclk`` cycles, and shows the last values seen before a clock stopped.
 
+Configuration after a lane reset
+--------------------------------
+
+A lane reset returns the lane's copy of the writable registers to their reset
+values, so the lane runs with its taps disabled and the probe off until the
+configuration held on ``rclk`` is copied in again. Both halves of the
+configuration handshake restart. The ``lclk`` half follows the lane's reset
+synchronizer, and the ``rclk`` half follows the same reset once it has crossed
+into ``rclk`` through a two-stage synchronizer of its own. When that one
+releases, the ``rclk`` half raises its request two ``rclk`` cycles later, and
+the lane copies the configuration once the request has crossed into ``lclk``.
+
+After a lane reset held low for 38 ns or more, the lane takes its
+configuration on a lane clock edge at most 57.1 ns after ``lrstN_n`` rises.
+Every synchronizer on the way is counted as resolving one edge late:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``lclk`` cycles
+     - ``rclk`` cycles
+     - at 0.888 ns
+   * - lane reset synchronizer releases
+     - 3
+     -
+     - 2.7 ns
+   * - release reaches the ``rclk`` half
+     -
+     - 3
+     - 30.0 ns
+   * - request raised
+     -
+     - 2
+     - 20.0 ns
+   * - request reaches the ``lclk`` half
+     - 3
+     -
+     - 2.7 ns
+   * - copy enable registered, configuration copied
+     - 2
+     -
+     - 1.8 ns
+   * - total
+     - 8
+     - 5
+     - 57.1 ns
+
+The taps then set up as after any copy. With the copy on the edge that ends
+lane cycle ``c``, the new settings form output word ``c + 11`` and later, and
+after the three words of settling the taps contribute from word ``c + 14`` on.
+For example, a copy 40 ns after ``lrstN_n`` rises reaches every word that
+enters the west port from about 52 ns on, once a set with nonzero coefficients
+is in use.
+
+A shorter reset can end before the ``rclk`` half has dropped a request from
+before the reset. The lane half then acknowledges that request, and the
+``rclk`` half starts again only once the acknowledge has fallen, which puts the
+copy up to 90 ns and 5 lane cycles after ``lrstN_n`` falls. That is later than
+the bound above for any reset under 37.3 ns. A reset shorter than one
+``rclk`` period can also pass between two ``rclk`` edges, and the handshake
+then finishes the round under way before the lane copies. After any lane
+reset the copy comes at most 98.0 ns (90 ns and 9 lane cycles) after
+``lrstN_n`` rises.
+
 Top registers (``ring_top``)
 ----------------------------
 
