@@ -55,6 +55,16 @@ module osorno_rce_tb;
   // a lane reset long enough for a clear posted at its start to land inside it
   localparam int CLEAR_RESET_CYCLES = 500;
 
+  // lane resets with an update in flight, each long enough for the bound on the
+  // configuration copy to hold
+  localparam int UPDATE_RESETS = 4;
+  localparam real UPDATE_RESET_NS = 38.0;
+
+  // A configuration copy on the edge that ends lane cycle c forms output word c + 14 and
+  // later. The words checked after a reset must all show the taps.
+  localparam int COPY_TO_WORD = 14;
+  localparam int TAPS_SHOWN_WORDS = 12;
+
   // A clear is announced to the lane models this many lane cycles before its frame, and
   // its window in lane cycles is widened by this margin.
   localparam int ANNOUNCE_WORDS = 160;
@@ -1205,6 +1215,12 @@ module osorno_rce_tb;
       release_lane(3);
     join
 
+    // lane 0 reset while its update is in flight, its configuration back within the bound
+    for (int round = 0; round < UPDATE_RESETS; round++) begin
+      wait_words(0, 64 * 5);
+      reset_in_update(0);
+    end
+
     // each lane reset alone, after an odd and an even number of captures
     wait_words(0, 64 * 9 + 40);
     reset_lane(0, 40);
@@ -1247,6 +1263,112 @@ module osorno_rce_tb;
     ring_read(0, TOP_ID, value);
     if (value != 16'h5200 + TAPS) begin
       fail($sformatf("TOP_ID read %h", value));
+    end
+  endtask
+
+  // The configuration is back in the lane at most 50 ns and 8 lane cycles after lrst_n
+  // rises, for a reset of 38 ns or more (Osorno-RCE interfaces, Configuration after a
+  // lane reset).
+  function automatic real config_back_ns(int l);
+    return 50.0 + 8 * lane_period[l];
+  endfunction
+
+  // time of the lane clock edge that ends cycle c, for a running clock
+  function automatic real lane_edge_time(int l, int c);
+    int known;
+    known = cycle[l] - 2;
+    return models[l].stream.rise_time[known] + (c - known) * lane_period[l];
+  endfunction
+
+  // first point at or after time t that lies a quarter cycle after a falling lane edge
+  task automatic at_lane_quarter(int l, real t);
+    wait_until(t - lane_period[l] / 4);
+    @(negedge lclk[l]);
+    #(lane_period[l] / 4);
+  endtask
+
+  // A lane reset while the lane's update is in flight. The reset starts once the capture
+  // has reached the engine and ends before the update's send, so the lane loads that set
+  // after its release. An aclk reset from just after the send holds back the zero set of
+  // the lane's re-initialization, and the set stays in use. The lane comes out of reset
+  // with its taps disabled, so the output words show when the configuration is back.
+  task automatic reset_in_update(int l);
+    int n;
+    int arrival;
+    int start;
+    int k;
+    int first;
+    int last;
+    int shown;
+    int from;
+    real toggle;
+    real send;
+    real fall;
+    real rise;
+
+    // The capture arrives in the cycle that begins on aclk edge 5 after its toggle, and
+    // its update starts 17 edges before the send. A 38 ns reset fits between the two only
+    // where the update starts six or seven cycles after the arrival.
+    n = models[l].candidates[0].word0 + CAP_PERIOD - 1;
+    while (n < cycle[l] + 80) n += CAP_PERIOD;
+    forever begin
+      toggle = lane_edge_time(l, n + CAPTURE_TOGGLE_WORDS);
+      arrival = aclk_edge_at(toggle) + 4;
+      send = send_time(toggle, 0);
+      start = aclk_edge_at(send) - 17;
+      if (start - arrival >= 6) break;
+      n += CAP_PERIOD;
+    end
+
+    // The other lanes' captures around this one are invalid, so that none waits ahead of
+    // it and the update starts on the first phase 0 that it can take.
+    for (int o = 0; o < LANES; o++) begin
+      if (o == l) continue;
+      gap_first[o] = cycle[o] + n - cycle[l] - 70;
+      gap_last[o] = cycle[o] + n - cycle[l] + 30;
+    end
+
+    wait_cycle(l, n + CAPTURE_TOGGLE_WORDS + 1);
+    toggle = models[l].stream.rise_time[n + CAPTURE_TOGGLE_WORDS];
+    arrival = aclk_edge_at(toggle) + 4;
+    send = send_time(toggle, 0);
+    at_lane_quarter(l, aclk_first_edge + arrival * ACLK_PERIOD + 0.3);
+    lrst_n[l] = 1'b0;
+    fall = $realtime;
+    models[l].lane_reset_assert(cycle[l] - 1);
+    at_lane_quarter(l, fall + UPDATE_RESET_NS);
+    lrst_n[l] = 1'b1;
+    rise = $realtime;
+    models[l].lane_reset_release(cycle[l] - 1, held[l]);
+    if (rise > send - 2 * ACLK_PERIOD - 0.2) begin
+      fail($sformatf("lane %0d: reset released at %0.3f ns, too late for the send at %0.3f ns", l, rise, send));
+    end
+
+    // words that a copy at the latest allowed edge forms
+    k = cycle[l] - 2;
+    first = k + int'($floor((rise + config_back_ns(l) - models[l].stream.rise_time[k]) / lane_period[l] + 1.0e-6));
+    first += COPY_TO_WORD;
+    last = first + TAPS_SHOWN_WORDS - 1;
+
+    // The lane loads a set only while it sees aclk out of reset, so the aclk reset starts
+    // once the set is taken, well before the zero set's send 18 cycles later.
+    wait_until(send + 10.0);
+    pulse_arst(lane_edge_time(l, last + 1) - $realtime);
+
+    // a word that the taps reach differs from its input word
+    wait_cycle(l, last + 6);
+    shown = 0;
+    for (int w = first; w <= last; w++) begin
+      if (models[l].stream.out_sample[w] != models[l].stream.sample[w]) shown++;
+    end
+    if (shown < TAPS_SHOWN_WORDS) begin
+      fail($sformatf("lane %0d: %0d of output words %0d to %0d show the taps, so the configuration was not back %0.1f ns after lrst_n rose at %0.3f ns",
+                     l, shown, first, last, config_back_ns(l), rise));
+    end else begin
+      from = first;
+      while (models[l].stream.out_sample[from - 1] != models[l].stream.sample[from - 1]) from--;
+      $display("lane %0d reset for %0.1f ns during the update of capture word %0d: taps from word %0d, %0d words before the last that the bound allows (copy %0.1f ns after the release)",
+               l, rise - fall, n, from, first - from, lane_edge_time(l, from - COPY_TO_WORD) - rise);
     end
   endtask
 
