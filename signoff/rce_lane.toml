@@ -124,3 +124,9 @@ reason = "the RTL only declares the scan ports, and the scan flops are swapped i
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches (DLLx1, open while the clock is low) where a scan chain steps into a clock region that is clocked later"
+
+# The testbench must fail on a ring half that never sees the lane reset, whose
+# configuration then comes back a handshake round late after a lane reset.
+[[fault]]
+patch = "tests/faults/lane_reset_ring_sync.patch"
+fails = "bench"
