@@ -461,6 +461,17 @@ core area is the area inside the core boundary, both in um2.
      - as ``signoff-8``
      - as ``signoff-8``
      - as ``signoff-8``
+   * - ``lane-reset-copy-1``
+     - both
+     - testbench check, fault and mutant draws; gate-level runs on the
+       ``release-5`` netlists
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
+     - not placed
 
 Records, in order:
 
@@ -574,6 +585,9 @@ Release 2.0, the 1.125 GHz grade:
   hunk by hunk: ``clears_aligned`` at three lane periods, the clock stops
   around a set's load, the ``aclk`` reset with a stopped lane, and the two
   new faults.
+* ``lane-reset-copy-1``: the bound on the configuration copy after a lane
+  reset, checked at the ports by the ``resets`` run, lane mutant 15 as a
+  fault of the lane, and the testbench against v2.0's, hunk by hunk.
 
 Commands are given in each. Layout runs used 8 threads up to
 ``release-2`` and from ``signoff-7`` on; the trials of release 1.1 in between

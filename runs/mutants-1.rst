@@ -152,3 +152,7 @@ when a set may be used is checked at its early edge only; its late edge stays
 140 words after the capture toggle, because the engine's wait for its slot
 depends on the other lanes. Sets after a reset, a re-initialization or an
 engine reset keep their earlier windows.
+
+Lane 15 is caught from ``lane-reset-copy-1`` on: the interface document bounds
+the configuration copy after a lane reset, and the ``resets`` run checks the
+bound at the ports.
