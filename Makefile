@@ -12,6 +12,7 @@
 #   make handoff                    hand-off views of both levels in build/handoff
 #   make ci-flow                    lane to global placement, checks, equivalence
 #   make equivalence-top            the top's routed netlist against its RTL
+#   make metal-eco LEVEL=rce_lane METAL_ECO_CHANGE=FILE   a metal-only change with the level's spares
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -873,3 +874,4 @@ FORCE:
 
 include ci.mk
 include tests/tests.mk
+include eco/metal.mk
