@@ -462,6 +462,18 @@ core area is the area inside the core boundary, both in um2.
      - as ``signoff-8``
      - as ``signoff-8``
 
+   * - ``metal-eco-rehearsal-1``
+     - ``rce_lane``
+     - metal-only ECO with two spares on a scratch copy of the routed lane,
+       to GDS; sign-off's layout groups, DRC, LVS and frozen
+     - +17.6 (flow's final report)
+     - 0.0
+     - not read
+     - 0
+     - 0
+     - 5,002
+     - 8,873
+
 Records, in order:
 
 * ``lane-synth-1``, ``lane-place-1``, ``top-place-1`` (with ``top-synth-1``)
@@ -574,6 +586,14 @@ Release 2.0, the 1.125 GHz grade:
   hunk by hunk: ``clears_aligned`` at three lane periods, the clock stops
   around a set's load, the ``aclk`` reset with a stopped lane, and the two
   new faults.
+
+Release 2.1, spare cells for a metal-only ECO:
+
+* ``metal-eco-rehearsal-1``: one spare gate and one spare flop wired into
+  the lane's ``ring_out_valid`` on a scratch copy of the routed lane with
+  ``make metal-eco``, every layer below V1 unchanged in the GDS, and
+  sign-off's layout, DRC, LVS and frozen checks passed. The change is not
+  shipped.
 
 Commands are given in each. Layout runs used 8 threads up to
 ``release-2`` and from ``signoff-7`` on; the trials of release 1.1 in between
