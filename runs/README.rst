@@ -474,16 +474,17 @@ core area is the area inside the core boundary, both in um2.
      - not placed
 
    * - ``metal-eco-rehearsal-1``
-     - ``rce_lane``
-     - metal-only ECO with two spares on a scratch copy of the routed lane,
-       to GDS; sign-off's layout groups, DRC, LVS and frozen
-     - +17.6 (flow's final report)
+     - both
+     - metal-only ECO with two spares at each level on scratch copies of the
+       routed layouts, to GDS; sign-off's layout groups, LVS and frozen,
+       and DRC on the lane
+     - +17.6 lane, +19.7 top (layout tool)
      - 0.0
-     - not read
+     - +1.3 lane, +2.6 top (layout tool)
      - 0
      - 0
-     - 5,002
-     - 8,873
+     - 5,002 lane, 4,395 top
+     - 8,873 lane, 64,276 top
 
 Records, in order:
 
@@ -604,10 +605,10 @@ Release 2.0, the 1.125 GHz grade:
 Release 2.1, spare cells for a metal-only ECO:
 
 * ``metal-eco-rehearsal-1``: one spare gate and one spare flop wired into
-  the lane's ``ring_out_valid`` on a scratch copy of the routed lane with
-  ``make metal-eco``, every layer below V1 unchanged in the GDS, and
-  sign-off's layout, DRC, LVS and frozen checks passed. The change is not
-  shipped.
+  existing nets of the ``rclk`` domain at each level, on scratch copies of
+  the routed layouts, with ``make metal-eco``. Every layer below V1 is
+  unchanged in both GDS, and sign-off's layout, LVS and frozen checks
+  passed, with DRC run on the lane. The changes are not shipped.
 
 Commands are given in each. Layout runs used 8 threads up to
 ``release-2`` and from ``signoff-7`` on; the trials of release 1.1 in between

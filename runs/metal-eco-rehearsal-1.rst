@@ -1,16 +1,17 @@
 ==========================================================================
-metal-eco-rehearsal-1: a metal-only change on the lane, with spares alone
+metal-eco-rehearsal-1: metal-only changes with spares alone, both levels
 ==========================================================================
 
 Release 2.1 puts spare cells into both levels so that the next release can
-be a metal-only ECO. Here we rehearse such an ECO on a scratch copy of the
-routed lane: one spare gate and one spare flop are wired into existing nets,
-the touched nets are routed again incrementally, and the result is compared
-with the base layer by layer and run through sign-off's layout, DRC and LVS
-checks. The change lives only in the scratch build and is not shipped. The
-stage written for it is the one the next metal-only ECO will use.
+be a metal-only ECO. Here we rehearse such an ECO on scratch copies of the
+routed lane and top: at each level one spare gate and one spare flop are
+wired into existing nets, the touched nets are routed again incrementally,
+and the result is compared with the base layer by layer and run through
+sign-off's layout, DRC and LVS checks. The changes live only in the scratch
+build and are not shipped. The stage written for them is the one the next
+metal-only ECO will use.
 
-The base is the routed lane of the first layout with spares
+The lane's base is its routed layout of the first run with spares
 (``lane-spares-1`` in ``spares-layout-1``, GDS MD5 b497a106), copied into
 our own build. It holds 532 spare cells in 19 clusters, 114 of them flops,
 and 57 tie cells. In that layout the spare flops' clock pins were still
@@ -69,8 +70,8 @@ M1 shape of the top cell moved by 36 nm. Each is refused:
    19/0    M1 drawing        yes     600084       600084          no         0.000648
    FAIL: frozen layers differ: 19/0
 
-The rehearsal's change
-======================
+The lane's change
+=================
 
 We chose a change in the ``rclk`` domain, whose 10 ns period keeps timing
 out of the way of the layout checks, at the lane's ``ring_out_valid``
@@ -228,8 +229,8 @@ V1 vias, and its merged geometry is the same. The changes reach down to
 y = 35.6 um because ``_07184_`` also feeds the scan input of
 ``u_clocks.ring_en`` there.
 
-Sign-off
-========
+Sign-off of the lane
+====================
 
 We ran sign-off on a scratch copy of ``signoff/rce_lane.toml`` outside the
 repository, whose ``[files]`` name the changed DEF and GDS, with a
@@ -278,6 +279,67 @@ to V5 (rules V1.S.4, V2.M3.AUX.2, V4.M5.AUX.2 and V5.M6.AUX.2). We did not
 run the base through the same windows, so how many of those 59 are new is
 not known.
 
+The top
+=======
+
+The top's base is ``top-spares-6`` of ``spares-layout-1``, the layout of the
+release sources (GDS MD5 bea9f8a9), with the lane it was built on (GDS MD5
+de0df2bc, whose cell in the top's GDS matches it on every layer). We ran
+the stage with that lane's views and GDS in a folder of their own
+(``LANE_BUILD=...``), since our ``build/rce_lane`` holds the lane's base.
+
+The change is of the same kind, in the ring's ``rclk`` domain. The AND5
+``_36281_`` takes the frame hit of ``u_ring.frame_hit`` through an inverter
+(``_17832_``). After the change it takes the AND of that hit and the hit one
+cycle earlier, made by ``spare_074_AO22x1_0`` and ``spare_074_DFFHQNx1_0``
+about 4 um away. This spare flop's clock pin was already on the ring
+registers' leaf (``clknet_leaf_2_clock_leaf_rclk``), as the committed
+insertion puts it, so the change leaves it there.
+
+.. code-block:: text
+
+   net eco_frame_hit_late
+   connect spare_074_DFFHQNx1_0/D _04674_
+   connect spare_074_DFFHQNx1_0/QN eco_frame_hit_late
+   net eco_frame_hit_both
+   connect spare_074_AO22x1_0/A1 _17832_
+   connect spare_074_AO22x1_0/A2 eco_frame_hit_late
+   connect spare_074_AO22x1_0/Y eco_frame_hit_both
+   connect _36281_/E eco_frame_hit_both
+
+Five nets were routed again, on the top's layers M2 to M7 with its gap
+reserve on M5 and M6, and the router left no violation. Wire length rose
+from 423,806 to 423,821 um and vias from 314,424 to 314,433. The components
+are the same as the base's and the netlist differs only in the six pins and
+two new nets. The comparison covered 41 layers. The 20 frozen ones are
+those of the lane, here with five die areas (the top's and four lanes') and
+16 fence regions, and every one is identical. M1 again has four more shapes
+and the same merged geometry, and the differences lie within (140.899,
+294.133) to (143.627, 298.157) um. The changed GDS is MD5 71fa4a09.
+
+The layout tool's timing gives the top the same worst slacks before and
+after: setup +19.7 ps at SS and hold +2.6 ps at FF. The new paths hold at
++30.3 ps (FF) into the spare flop and +76.3 ps out of it.
+
+Sign-off ran on a scratch copy of ``signoff/osorno_rce.toml`` in the same
+way, without DRC, which takes about 20 minutes at the top and was left for
+a decision:
+
+.. code-block:: text
+
+   signoff run SCRATCH/osorno_rce.toml --only placement,routing,antenna,lvs,frozen -j 4 --out build/metal_eco/osorno_rce/so_rehearsal
+
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 14 s
+   PASS  frozen       1 of 1 items passed, 57 s
+   PASS  routing      6 of 6 items passed, 208 s
+   PASS  lvs          7 of 7 items passed, 246 s
+           note: traced to their pins, and not checked inside: rce_lane
+   SIGNOFF PARTIAL osorno_rce (not signed off): 4 passed; not applicable: antenna
+
+The frozen check counted 0 cells added, removed, resized or moved, and 5
+nets rerouted.
+
 Run times
 =========
 
@@ -302,21 +364,30 @@ Run times
      - 395 s
    * - sign-off, DRC with seeds 3, 4 and 5
      - 388, 325 and 368 s
+   * - top: edit and incremental route of 5 nets (8 threads)
+     - 1 s
+   * - top: stock finish
+     - about 20 s
+   * - top: layer comparison of 41 layers
+     - 12 minutes
+   * - top: sign-off without DRC (4 threads)
+     - 248 s
 
 Open points
 ===========
 
-* The top was not rehearsed. The stage takes the top's routing layer (M7)
-  and the gap reserve of its ``route.mk``, and its finish merges the lane's
-  GDS as the top's own does, but none of that has run.
-* Sign-off's function and timing checks were not run on the changed lane,
-  and no simulation or equivalence run shows the new behavior of
-  ``ring_out_valid``. The clock leaf that took the spare flop was routed
-  again, and the move of its sinks' arrivals was not measured.
+* Sign-off's DRC has not run on the changed top. Its sampled windows would
+  also have to be drawn until they cover the change.
+* The layer comparison flattens every shape, which took 12 minutes at the
+  top for about 100 million shapes a layout.
+* Sign-off's function and timing checks were not run on either changed
+  level, and no simulation or equivalence run shows the new behavior. The
+  lane's clock leaf that took the spare flop was routed again, and the move
+  of its sinks' arrivals was not measured.
 * The stage checks no timing and repairs nothing, since sizing or buffering
   would not be metal-only. Spares are picked by hand in the change file.
-* The base is ``lane-spares-1``, whose spare flops had open clock pins. On
-  the committed insertion a spare flop's ``CLK`` is already on a clock net,
-  and a change moves it from there or leaves it. That path has not run.
+* The lane's base is ``lane-spares-1``, whose spare flops had open clock
+  pins. At the top the spare flop's clock pin stayed on its leaf. A change
+  that moves a spare flop from one clock net to another has not run.
 * The stage's last guard (a cell changed while routing) cannot be reached
   from a change file, so it has not been seen to fail.
