@@ -42,7 +42,7 @@ metal_eco_route = mkdir -p $(2)/reports; \
 $(METAL_ECO_BUILD)/route.inputs: FORCE
 	@test -n "$(METAL_ECO_CHANGE)" || { echo "give the change as METAL_ECO_CHANGE=FILE"; exit 1; }
 	@test -n "$(METAL_ECO_BASE)" || { echo "no routed $(LEVEL) in build/$(LEVEL)"; exit 1; }
-	@STAMP_SETTINGS="$(LEVEL) $(METAL_ECO_SPARES) $(ROUTING_TOP) $(METAL_ECO_THREADS)" scripts/stamp_inputs.sh $@ \
+	@STAMP_SETTINGS="$(LEVEL) $(METAL_ECO_SPARES) $(ROUTING_TOP) $(METAL_ECO_GAP_LAYERS) $(METAL_ECO_GAP_RESERVE) $(METAL_ECO_THREADS)" scripts/stamp_inputs.sh $@ \
 	  $(METAL_ECO_CHANGE) $(METAL_ECO_START)/5_2_route.odb flow/eco/metal.tcl flow/common/reroute_violations.tcl
 
 $(METAL_ECO_BUILD)/routed.odb: $(METAL_ECO_BUILD)/route.inputs
