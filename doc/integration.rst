@@ -751,10 +751,12 @@ A metal-only change uses them as follows.
 3. Destroy the wires of every touched net and route them again
    incrementally, then write the GDS as the flow does.
 4. Compare the GDS with the base layer by layer, and run the sign-off with
-   the base database frozen (``base_layers``, spares excepted).
+   the base database frozen (``base_layers``). Reconnecting spares moves no
+   cell, so the frozen check needs no exception for them, and it fails on
+   one that matches nothing.
 
 The stage that does this is ``flow/eco/metal.tcl`` (``eco/metal.mk``), and
-its rehearsal on the lane is recorded in ``metal-eco-rehearsal-1``.
+its rehearsals on both levels are recorded in ``metal-eco-rehearsal-1``.
 
 Floorplan
 =========

@@ -18,7 +18,7 @@ every domain and a skew across the hierarchy of at most 85 ps in every lane
      - result
    * - ``lane-spares-1``
      - insertion stage, spare flops meant to be tied off
-     - Setup +24.5 ps in the flow's report. The flops' ``CLK`` was left
+     - Setup +17.6 ps in the flow's report (release 2.0: +24.5 ps). The flops' ``CLK`` was left
        open (the stage skipped clock pins with its signal filter). Sign-off:
        ``structure`` failed on 114 undriven clock pins and ``constrained`` on
        114 registers without a clock, every other check passed (``equiv``,
