@@ -8,6 +8,10 @@ GATING_NAME ?= release
 GATING_OUT  = $(TESTS_BUILD)/gating/$(GATING_NAME)
 GATING_RUNS ?= workload latency taps resets clockstop aligned probe ring retune clears clears_aligned status
 GATING_RUN_SECONDS ?= 600
+# The bench runs at the design's lane period, as sign-off runs it. Without the
+# plusarg it takes its default of 0.941 ns, release 1.2's period, which the
+# gating check did up to release 2.0.
+GATING_PERIOD_NS ?= $(shell python3 -c 'import json; print(json.load(open("$(ROOT)/designs/osorno_rce.json"))["clocks"][0]["period_ns"])')
 
 # misses to accept, as run:region (none since the lane holds its error and
 # capture staging enables low in reset)
@@ -30,7 +34,7 @@ gating-check:
 	@printf 'run\tstatus\tmilliseconds\n' > $(GATING_OUT)/runs.tsv
 	@for run in $(GATING_RUNS); do \
 	  start=$$(date +%s%N); \
-	  timeout $(GATING_RUN_SECONDS) $(call run_sim_plusargs,$(GATING_OUT)/files.f,osorno_rce_tb,$(GATING_OUT)/$$run.log,+test=$$run); \
+	  timeout $(GATING_RUN_SECONDS) $(call run_sim_plusargs,$(GATING_OUT)/files.f,osorno_rce_tb,$(GATING_OUT)/$$run.log,+test=$$run +period_ns=$(GATING_PERIOD_NS)); \
 	  status=$$?; \
 	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  printf '%s\t%s\t%s\n' $$run $$status $$milliseconds >> $(GATING_OUT)/runs.tsv; \
