@@ -340,6 +340,46 @@ a decision:
 The frozen check counted 0 cells added, removed, resized or moved, and 5
 nets rerouted.
 
+The lane of the release
+=======================
+
+The same lane change was run again on the lane of the release sources
+(GDS MD5 de0df2bc, the lane of ``release-6``), from the development build,
+with ``make metal-eco LEVEL=rce_lane``. There the spare flop
+``spare_017_DFFHQNx1_0`` already sits on the ungated ``rclk`` tree
+(``clknet_leaf_0_clock_leaf_rclk``), so the change file leaves its clock pin
+as it is and has seven lines. The comparison found every one of the 20
+frozen layers identical (M1 four raw shapes more, the same merged
+geometry), with the differences within (72.859, 60.853) to (83.117,
+67.853) um. Sign-off on a scratch copy of ``signoff/rce_lane.toml`` with
+the ``[frozen]`` section and no exception:
+
+.. code-block:: text
+
+   signoff run SCRATCH/rce_lane.toml --only placement,routing,antenna,lvs,frozen,drc -j 4 --out build/metal_eco/rce_lane/so_rel
+
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 9 s
+   PASS  frozen       1 of 1 items passed, 60 s
+   PASS  lvs          7 of 7 items passed, 76 s
+   PASS  routing      6 of 6 items passed, 148 s
+   PASS  drc          3 of 3 items passed, 407 s
+
+The DRC ran with the default draw of windows only. Whether its windows
+covered the changed shapes was not worked out for this run.
+
+Sign-off's DRC then ran on the changed top, in the helper's scratch
+configuration with the default draw of windows:
+
+.. code-block:: text
+
+   signoff run SCRATCH/osorno_rce.toml --only drc -j 4 --out build/metal_eco/osorno_rce/so_drc
+
+   PASS  drc          3 of 3 items passed, 1419 s
+
+As for the lane, whether its windows covered the changed shapes was not
+worked out.
+
 Run times
 =========
 
@@ -372,12 +412,17 @@ Run times
      - 12 minutes
    * - top: sign-off without DRC (4 threads)
      - 248 s
+   * - top: sign-off DRC alone (4 threads, beside the release run)
+     - 1419 s
+   * - release lane: sign-off layout groups with DRC (4 threads)
+     - 407 s
 
 Open points
 ===========
 
-* Sign-off's DRC has not run on the changed top. Its sampled windows would
-  also have to be drawn until they cover the change.
+* Sign-off's DRC on the changed top and on the release lane ran with one
+  draw of windows each, and whether those covered the changed shapes was
+  not worked out.
 * The layer comparison flattens every shape, which took 12 minutes at the
   top for about 100 million shapes a layout.
 * Sign-off's function and timing checks were not run on either changed
@@ -386,8 +431,9 @@ Open points
   of its sinks' arrivals was not measured.
 * The stage checks no timing and repairs nothing, since sizing or buffering
   would not be metal-only. Spares are picked by hand in the change file.
-* The lane's base is ``lane-spares-1``, whose spare flops had open clock
-  pins. At the top the spare flop's clock pin stayed on its leaf. A change
+* The lane's first base was ``lane-spares-1``, whose spare flops had open
+  clock pins; the change ran again on the release lane, where, as at the
+  top, the spare flop's clock pin stayed on its leaf. A change
   that moves a spare flop from one clock net to another has not run.
 * The stage's last guard (a cell changed while routing) cannot be reached
   from a change file, so it has not been seen to fail.
