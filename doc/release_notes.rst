@@ -9,7 +9,7 @@ Release 2.1 is release 2.0 with spare cells in both levels and lane 0's
 clock margins restored, laid out again and signed off at 0.888 ns as a
 drop-in for 2.0. The RTL, constraints, outline, pins, ports, latencies and
 port budgets are those of 2.0, and ``make pins-check`` confirms the top's
-pins against release 1.2's table. The figures come from ``release-6``, the
+pins against release 1.2's table. The figures come from ``release-7``, the
 run of ``make signoff SIGNOFF_FLAGS=--release`` and ``make handoff`` from a
 clean checkout.
 

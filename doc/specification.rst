@@ -1826,66 +1826,78 @@ takes 58.6 to 88.6 ps of it at SS (``top-clock-2-0``, routed), and 60.4 to
      - release 1.1 (``signoff-8``)
      - ``top-clock-2-0``, routed
      - release 2.0 (``release-5``)
+     - release 2.1 (``release-7``)
    * - ``lclk`` insertion, lane alone
      - 350 ps
      - 250.9 ps
      - lane of release 1.2
      - 252.5 ps
+     - 253.4 ps
    * - ``lclk`` skew, lane alone
      - 80 ps
      - 19.6 ps
      - lane of release 1.2
+     - 24.2 ps
      - 24.2 ps
    * - ``rclk`` insertion and skew, lane alone
      - 350 ps, 80 ps
      - 159.0 ps, 18.7 ps
      - lane of release 1.2
      - 154.1 ps, 10.5 ps
+     - 156.3 ps, 13.4 ps
    * - ``lclkN`` insertion, port to latest lane sink, SRAMs included
      - 595 ps
      - 320.5 to 334.3 ps
      - 291.1 to 317.0 ps
      - 295.0 to 310.0 ps
+     - 293.4 to 335.3 ps
    * - ``lclkN`` skew across the hierarchy, per lane
      - 100 ps
      - 53.6 to 73.6 ps
      - 72.9 to 85.0 ps
      - 70.0 to 93.5 ps
+     - 63.5 to 69.5 ps
    * - ``aclk`` insertion and skew
      - 595 ps, 100 ps
      - 310.6 ps, 35.5 ps
      - not read, 34.2 ps
      - 313.2 ps, 39.9 ps
+     - 315.1 ps, 46.0 ps
    * - ``rclk`` insertion and skew, top and each lane
      - 595 ps, 100 ps
      - 303.8 to 316.3 ps, 27.1 ps at the top and 18.7 ps at most in a lane
      - not read, 27.2 ps at the top
      - 346.0 ps and 48.2 ps at the top, 320.7 ps and 10.5 ps in a lane
+     - 329.5 ps and 48.9 ps at the top, 318.8 ps and 13.4 ps in a lane
    * - gate clock-pin spread, lane alone (``lclk``, ``rclk``)
      - 25 ps
      - 1.7 ps, 0.0 ps
      - lane of release 1.2
      - 2.0 ps, 0.2 ps
+     - 2.8 ps, 0.3 ps
    * - gate clock-pin spread per domain, both levels
      - 25 ps
      - 17.4 ps (``lclk1``), 13.1 ps at most elsewhere
      - 18.7 ps (``lclkN``), 8.6 ps (``rclk``), 2.5 ps (``aclk``)
      - 24.1 ps (``lclk0``), 19.0 ps (``rclk``), 2.0 ps (``aclk``)
+     - 8.0 ps (``rclk``), 6.9 ps at most (``lclkN``), 2.9 ps (``aclk``)
    * - worst gate-enable setup and hold, both levels
      - 0
      - +449.8 ps, +180.9 ps
      - +397.3 ps, +183.1 ps
      - +399.6 ps, +174.0 ps
+     - +406.7 ps, +179.3 ps
    * - registers behind a gate
      - 85%
      - 97.7% in the lane, 90.7% at the top
      - not read
      - 97.7% in the lane, 90.4% at the top
+     - 97.6% in the lane, 89.8% at the top
 
 The earliest sink of each lane is an SRAM clock pin, which leads by plan,
 so the skew across the hierarchy is larger than inside the lane (23.7 to
-34.0 ps in release 1.0, before the lead). The figures of release 1.1 and
-release 2.0 come from ``make measure`` on the release layouts, and those of
+34.0 ps in release 1.0, before the lead). The figures of release 1.1,
+release 2.0 and release 2.1 come from ``make measure`` on the release layouts, and those of
 ``top-clock-2-0`` from ``make measure-top`` and the clock report on its
 routed layout, with the lane of release 1.2. The gate enables have ample
 margin because each gate sits early on the trunk and its enable register
