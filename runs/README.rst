@@ -485,6 +485,39 @@ core area is the area inside the core boundary, both in um2.
      - 0
      - 5,002 lane, 4,395 top
      - 8,873 lane, 64,276 top
+   * - ``spares-layout-1``
+     - both
+     - development layouts with spares, routed; the last one (lane-spares-5
+       and top-spares-6) is the release's
+     - +26.1 lane, +19.7 top (flow's report, last run)
+     - 0.0
+     - not read (flow's report)
+     - 0
+     - 0
+     - 4,999 lane, 4,395 top (last run)
+     - 8,873 lane, 64,276 top
+   * - ``release-6``
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+       629d8ba; failed on the gating check
+     - +31.9 lane, +25.3 top
+     - 0.0
+     - +5.9 lane, +2.6 top
+     - 0
+     - 0
+     - 4,999 lane, 4,395 top
+     - 8,873 lane, 64,276 top
+   * - ``release-7``
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--release`` and ``make handoff`` from a
+       clean checkout of 29dd33e
+     - as ``release-6``
+     - 0.0
+     - as ``release-6``
+     - 0
+     - 0
+     - as ``release-6``
+     - as ``release-6``
 
 Records, in order:
 
@@ -607,8 +640,18 @@ Release 2.1, spare cells for a metal-only ECO:
 * ``metal-eco-rehearsal-1``: one spare gate and one spare flop wired into
   existing nets of the ``rclk`` domain at each level, on scratch copies of
   the routed layouts, with ``make metal-eco``. Every layer below V1 is
-  unchanged in both GDS, and sign-off's layout, LVS and frozen checks
-  passed, with DRC run on the lane. The changes are not shipped.
+  unchanged in both GDS, and sign-off's layout, LVS, frozen and DRC checks
+  passed, the lane's change also on the release lane. The changes are not
+  shipped.
+* ``spares-plan-1``: the figures behind the spare-cell plan (ECO 1's cells
+  from its patch made again, Liberty delays, register-input slack, cluster
+  counts by pitch).
+* ``spares-layout-1``: the development layouts that brought in the spares
+  and restored lane 0's clock margins, failed trials included.
+* ``release-6``: the first release run of 2.1, both levels SIGNOFF PASS,
+  failed on the gating check at 0.941 ns.
+* ``release-7``: release 2.1 from a clean checkout, both levels SIGNOFF PASS
+  with the release bars, every own check, and the hand-off views.
 
 Commands are given in each. Layout runs used 8 threads up to
 ``release-2`` and from ``signoff-7`` on; the trials of release 1.1 in between
