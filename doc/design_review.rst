@@ -949,6 +949,67 @@ hand-over on a netlist, the proposals in a layout, the mutant draw and
 coverage with the new bench, and a lane and an ``aclk`` reset asserted
 together while a lane clock is stopped in a send, with the proposals.
 
+Release 2.1: tag of the zero set after a lane reset
+===================================================
+
+The testbench check of the configuration copy after a lane reset
+(``lane-reset-copy-1``) resets lane 0 while its update is in flight, so that
+the set is loaded after the release, and delays the zero set that follows
+with an ``aclk`` reset. At the design's 0.888 ns the run passes. The gating
+check ran the same bench at 0.941 ns, where lane 0 disagreed with the model
+from output word 2292 (``release-6``). We then ran the RTL alone with the
+simulator, with ``+test=resets`` at 0.888, 0.914 and 0.941 ns and monitors in
+a scratch copy of the testbench; the model is unchanged since release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - A lane is fresh from its own reset until its clear is written
+       (``rls_engine.sv``, ``g_fresh``), and a fresh lane's clear restarts
+       the tag count, so the zero set takes tag 1. If the update in flight
+       at the lane reset carries tag 1 (the last tag sent before it was 0)
+       and is sent after the release, and an ``aclk`` reset then delays the
+       clear past the next capture with ``ok`` set, the zero set goes out
+       with tag 1 too. A capture measured with the in-flight set carries
+       tag 1, the engine takes it as measured with the zero set, and
+       updates on it. At 0.941 ns: zero set with tag 1 in use from lane
+       cycle 2244, capture of word 2227 accepted at cycle 2250, a tag-2 set
+       from it in use at 2295. The specification's Re-initialization
+       section forbids all three (the zero set's tag follows the last one
+       sent, captures never carry the new tag, no update uses a capture
+       measured with a set from before the re-initialization). Its
+       sentence that the zero set after a lane's own reset has tag 1
+       assumes that no set is in flight.
+     - medium: one update on a stale capture, so one set whose error term
+       is wrong, corrected by later updates; needs a lane reset during an
+       update and a delayed clear
+     - Not fixed in release 2.1, whose RTL is that of 2.0. Proposed: a
+       send also ends ``fresh`` (``& ~coef_flip[n]``), so that a clear after
+       a set sent since the lane's reset takes the next tag, and the
+       Re-initialization section says that an update in flight at a lane
+       reset advances the count. On a scratch copy of the RTL with the
+       model unchanged all 12 runs passed at 0.888, 0.914 and 0.941 ns, and
+       ``resets`` also at 0.900, 0.925, 0.930 and 0.950 ns. The change is a
+       gate on one register's input, a candidate for the metal-only ECO
+       that the spares prepare.
+     - Releases 2.0 and 2.1. The ``resets`` run at 0.914 and 0.941 ns
+       (``make gating-check GATING_PERIOD_NS=0.941``). At 0.888 ns the
+       in-flight tags of the four resets are 0, 2, 2 and 2, so the run
+       does not meet the case; the testbench of release 2.0 does not delay
+       the zero set and passes at all three periods
+
+The case was found by the new stimulus and read from the RTL and the
+simulator's monitors, on the RTL alone with seed 1. Not run: the netlists,
+the proposed fix in a layout, and the fix with the gating checkers, the
+equivalence job and the mutant draw.
+
 Reported and not accepted
 =========================
 

@@ -36,6 +36,18 @@ Changes since 2.0
   reset, and the testbench checks it at the ports, which kills lane mutant
   15 (``lane-reset-copy-1``).
 
+Known issue
+-----------
+
+Design review T1, found with the new lane-reset stimulus and present in
+releases 2.0 and 2.1: if a lane is reset while an update carrying tag 1 is
+in flight, and an ``aclk`` reset then delays the lane's clear past the next
+usable capture, the zero set goes out with tag 1 again and the engine makes
+one update from a capture measured with the old set. Later updates correct
+the coefficients. The RTL is frozen for this release; the proposed fix is
+one gate on the engine's ``fresh`` register, a candidate for the metal-only
+ECO.
+
 Release 2.0
 ===========
 

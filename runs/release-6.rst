@@ -37,7 +37,11 @@ stimulus added in ``lane-reset-copy-1``, mismatched the model in lane 0:
    lane 0: 8338 words checked, 6966 valid, 360 mismatches
    BENCH FAIL
 
-No gating property failed. The check now passes the design's lane period
+No gating property failed. Run again on the RTL alone, the mismatch
+comes from the design, not from the model: the zero set after the lane
+reset goes out with the tag of the set that was in flight, and a stale
+capture is taken for an update (design review T1). At 0.888 ns the run's
+in-flight tags differ and the case does not arise. The check now passes the design's lane period
 (``tests/gating/gating.mk``), and at 0.888 ns it passes and still rejects
 both of its bad mutants (commit 9392a80). The mismatch at 0.941 ns stays a
 listed miss in the README. The release was run again as ``release-7``.
