@@ -8,26 +8,32 @@ stacked from lane 0 in the north to lane 3 in the south. The east column
 holds the 16 SRAMs, and a strip along the north edge holds the RLS engine
 and the register ring. The block sits between the feed-forward equalizers
 on its west edge and the MLSE detectors on its east edge, one lane per
-receive lane. Release 2.0 is the 1.125 GHz speed grade, for lanes of
-56.25 Gb/s, with the lane clocks at 0.888 ns. These notes are for the chip
+receive lane. Release 2.1 is release 2.0's 1.125 GHz speed grade, for
+lanes of 56.25 Gb/s and lane clocks of 0.888 ns, laid out again with spare
+cells in both levels for a metal-only ECO. These notes are for the chip
 team that places it.
 
 Every figure names the run that made it. The records are in ``runs/``.
-Release 2.0 keeps release 1.2's outline, ports, pins, latencies and port
-budgets in ps. Every signal pin of the top stands exactly where release 1.2
-has it, on the same layer and with the same shape, and ``make pins-check``
-confirms this on the release top (Pins). In ``signoff-2-0-2`` most pins had
-moved, because the place stage placed them again after the floorplan. The
-figures below describe the release layouts, those of ``release-5``, timed
-at 0.888 ns. Its lane is byte for byte the one of ``signoff-2-0-1`` and
-``signoff-2-0-3``, so the lane's own figures are those of these runs. Its
-top was laid out again after the fixes of the stop detector and the
-coefficient hand-over, with release 1.2's pins. Both levels are signed off
-there, SIGNOFF PASS under the release bars. The flat figures come from the
-tables that ``make flat-timing`` writes, and the pin table from ``make
-pins``, both on these layouts. Where a figure of release
-1.2 (``eco1-signoff-1``) or release 1.0 (``signoff-6``) is given, it is
-there for comparison and is named as such.
+Release 2.1 keeps release 2.0's outline, ports, pins, latencies and port
+budgets in ps, which are those of release 1.2. Every signal pin of the top
+stands exactly where release 1.2 has it, on the same layer and with the same
+shape, and ``make pins-check`` confirms this on the release top (Pins). The
+clock arrival at the port registers did change. The new clock trees moved
+it by up to 31.5 ps, so the neighbors must be balanced to the figures of
+the section Clock arrival at the port registers again.
+
+The figures below describe the layouts of ``release-7``, timed at 0.888 ns.
+Their GDS are byte for byte those of ``release-6``, the first release run,
+and of the development build (lane ``de0df2bc``, top ``bea9f8a9``). Both
+levels were signed off in ``release-6``, SIGNOFF PASS under the release
+bars. The flat figures come from the tables that ``make flat-timing``
+writes, the east outputs from ``make east-outputs``, the pin table from
+``make pins`` and the chains from ``make scan-flush``, all made on the
+development build of these layouts. Power, IR drop and shift timing are
+sign-off's figures for the same layouts, which the development sign-off and
+``release-6`` gave alike. Where a figure of release 2.0 (``release-5``),
+release 1.2 (``eco1-signoff-1``) or release 1.0 (``signoff-6``) is given,
+it is there for comparison and is named as such.
 
 What the neighbors must provide
 ===============================
@@ -78,7 +84,7 @@ The mean is taken flat over the 759 port registers of each lane. These are
 the registers that the west, tentative and final inputs reach directly and
 the registers that drive the east outputs. Figures are in ps from the
 block's ``lclkN`` pin, late and early, with the 5% derates of the
-constraints (``release-5``, flat, func mode).
+constraints (``release-7``, flat, func mode).
 
 .. list-table:: Mean arrival at the port registers (ps, late / early)
    :header-rows: 1
@@ -88,37 +94,44 @@ constraints (``release-5``, flat, func mode).
      - TT (0.70 V, 25 C)
      - FF (0.77 V, 0 C)
    * - 0
-     - 295.3 / 250.4
-     - 218.8 / 187.0
-     - 175.9 / 151.3
+     - 315.7 / 269.0
+     - 232.5 / 199.5
+     - 186.5 / 160.9
    * - 1
-     - 294.5 / 250.0
-     - 217.3 / 185.9
-     - 174.4 / 150.0
+     - 281.4 / 238.4
+     - 207.4 / 177.2
+     - 166.6 / 143.1
    * - 2
-     - 279.4 / 236.8
-     - 205.9 / 175.8
-     - 165.3 / 142.0
+     - 299.0 / 253.9
+     - 220.6 / 188.8
+     - 177.4 / 152.6
    * - 3
-     - 281.8 / 238.8
-     - 208.1 / 177.8
-     - 167.4 / 143.8
+     - 313.3 / 266.7
+     - 230.6 / 197.8
+     - 184.8 / 159.4
 
-The port registers of one lane spread over 18.2 to 24.9 ps (late) around
-that mean, the most in lane 2 at FF and in lane 0 at SS (24.6 ps). The
-final-decision registers at the top sit on average 3.3 to 9.0 ps before
-that mean in lane 0, and 6.4 ps (lane 1, SS) to 17.0 ps (lane 2, FF) after
-it in the other lanes. In the flat session the constraints count the
-budgets from one register near the mean (the reference), at most 4.0 ps
-before it (lane 3, TT) and 3.4 ps after it (lane 0, FF). A neighbor balanced to the mean rather than
-to the reference therefore launches up to 4.0 ps later or up to 3.4 ps
-earlier. A later launch adds to the input hold figures below and takes as
-much from the input setup budgets, and an earlier one does the reverse.
-The flat timing tables of ``release-5`` give the arrivals of the references
-and of each port class.
+Against release 2.0 (``release-5``) the late mean at SS is 20.4 ps later
+in lane 0, 13.1 ps earlier in lane 1, 19.6 ps later in lane 2 and 31.5 ps
+later in lane 3. At FF the four lanes moved by 7.8 to 17.4 ps, in the same
+directions. A neighbor balanced for release 2.0 must therefore be balanced
+again.
+
+The port registers of one lane spread over 16.5 to 29.9 ps (late) around
+that mean, the most in lane 2 at every corner (28.8 ps at SS) and the least
+in lane 1. The final-decision registers at the top sit on average 5.8 ps
+(lane 1, SS) to 21.6 ps (lane 2, TT) after that mean, in lane 0 as well,
+where they sat 3.3 to 9.0 ps before it in release 2.0. In the flat session
+the constraints count the budgets from one register near the mean (the
+reference), at most 0.8 ps before it (lane 2, SS) and 4.4 ps after it
+(lane 3, FF). A neighbor balanced to the mean rather than to the reference
+therefore launches up to 0.8 ps later or up to 4.4 ps earlier. A later
+launch adds to the input hold figures below and takes as much from the
+input setup budgets, and an earlier one does the reverse. The flat timing
+tables of ``release-7`` give the arrivals of the references and of each
+port class.
 
 As an example, lane 2's equalizer output registers are balanced at SS when
-their clock edge comes 279.4 ps (late) after the edge reaches the block's
+their clock edge comes 299.0 ps (late) after the edge reaches the block's
 ``lclk2`` pin. They then have 425 ps for their clock-to-output and the wire
 to the pin.
 
@@ -132,7 +145,7 @@ its clock-to-output and wire included. For an output, it is how much the
 neighbor's capture register may need for its hold time and its clock's
 lateness against the reference, less the wire.
 
-.. list-table:: Budgets (func) and flat hold slack (``release-5``)
+.. list-table:: Budgets (func) and flat hold slack (``release-7``)
    :header-rows: 1
 
    * - ports
@@ -144,48 +157,50 @@ lateness against the reference, less the wire.
      - west
      - 425 ps input
      - 0
-     - 79.8 / 49.0 / 31.7 ps
+     - 79.1 / 50.2 / 33.1 ps
    * - ``tentN_dec``, ``tentN_valid``
      - east
      - 375 ps input
      - 0
-     - 87.8 / 54.6 / 37.4 ps
+     - 83.6 / 50.9 / 36.0 ps
    * - ``finalN_dec``, ``finalN_valid``
      - east
      - 375 ps input
      - 0
-     - 66.6 / 33.9 / 20.9 ps
+     - 58.4 / 29.4 / 12.4 ps
    * - ``outN_sample``, ``outN_valid``
      - east
      - 470 ps output
      - 0
-     - 168.3 / 114.0 / 80.5 ps
+     - 156.3 / 106.7 / 74.8 ps
    * - ``ring_in_*``
      - north
      - 4.0 ns input
      - 0
-     - 83.5 / 46.1 / 28.5 ps
+     - 87.7 / 48.5 / 28.2 ps
    * - ``ring_out_*``
      - north
      - 4.0 ns output
      - 0
-     - 234.9 / 155.8 / 109.7 ps
+     - 268.7 / 178.1 / 124.5 ps
    * - ``scan_in``
      - north
      - 40% of the chain clock's period
      - 0
-     - 60.4 / 39.1 / 24.4 ps
+     - 50.7 / 30.0 / 16.2 ps
    * - ``scan_out``
      - north
      - 40% of the chain clock's period
      - 0
-     - 141.3 / 93.9 / 62.7 ps
+     - 135.7 / 101.0 / 68.8 ps
 
 The final decisions and the scan inputs need the most care. The final
 decisions go straight into the top's own SRAM write registers and keep the
 least hold slack of any port, so at FF the MLSE's final-decision launch may
-lead the reference by no more than 20.9 ps (12.9 ps in release 1.2, 6.1 ps
-in release 1.0). The scan inputs follow with 24.4 ps at FF. In shift every
+lead the reference by no more than 12.4 ps (``final2_dec[47]``). That is
+8.5 ps less than in release 2.0 (20.9 ps) and close to release 1.2's
+12.9 ps (6.1 ps in release 1.0). The scan inputs follow with 16.2 ps at FF
+(24.4 ps in release 2.0). In shift every
 clocked port gets 4.0 ns each way.
 
 The layout flow repairs hold with 10 ps beyond the constraints on the port
@@ -202,13 +217,14 @@ lane input port buffer is short of hold, the buffer itself is a delay cell
 10 ps of hold uncertainty.
 
 The other hold classes lie inside the block and ask nothing of the
-neighbors. In the flat timing of ``release-5`` at FF they are the SRAM
-inputs (+16.6 ps, on the register file's typical view, with each SRAM
+neighbors. In the flat timing of ``release-7`` at FF they are the SRAM
+inputs (+12.7 ps, on the register file's typical view, with each SRAM
 clocked ahead of its launch registers as the specification's clock plan
-derives), the scan links (+3.2 ps, in the engine) and the lanes' read
-offsets into the top's address registers (+35.5 ps). That scan link, from
-``u_engine.u_mantissa_q[46]``, is the worst flat hold path of the block,
-and the scan links inside each lane follow at +3.6 ps.
+derives), the scan links (+2.6 ps, in the engine) and the lanes' read
+offsets into the top's address registers (+29.6 ps). That scan link, from
+``u_engine.u_mantissa_copy[10]``, is the worst flat hold path of the block.
+The scan links inside each lane follow at +7.0 ps, into
+``u_clocks.setup_divisor[1]`` of every lane.
 Resets and clock crossings carry a delay bound of one lane period (888 ps)
 and no hold check, since each passes a two-stage synchronizer or is held
 behind one.
@@ -220,82 +236,91 @@ Each lane's corrected samples leave a register inside the lane and reach
 the east pins through the lane's output buffer and the top's port buffer.
 The MLSE therefore sees ``outN_sample`` and ``outN_valid`` change within a
 fixed stretch after each edge of ``lclkN`` at the block's pin. The table
-gives that stretch from flat timing of the release layouts
-(``release-5``, measured by ``make east-outputs``), over all 201 pins of
-each lane. The latest change is taken with the late
-derates and the earliest with the early ones, both in ps from the ``lclkN``
-edge at the pin.
+gives that stretch from flat timing of the release layouts (``release-7``,
+measured by ``make east-outputs`` on the development build), over all 201
+pins of each lane. The latest change is taken with the late derates and the
+earliest with the early ones, both in ps from the ``lclkN`` edge at the
+pin.
 
-.. list-table:: East outputs from the ``lclkN`` pin edge (``release-5``)
+.. Generated by scripts/east_outputs.py (release-7).
+
+.. list-table:: East outputs from the ``lclkN`` pin edge (``release-7``, ps)
    :header-rows: 1
 
    * - lane
      - SS latest / earliest
      - FF latest / earliest
-     - stable at SS
-     - setup margin at SS
-     - hold margin at FF
+     - SS window
+     - SS setup margin
+     - FF hold margin
    * - 0
-     - 623.4 / 457.7
-     - 363.3 / 259.4
-     - 722.3
-     - +59.9
-     - +98.1
+     - 650.5 / 483.4
+     - 371.1 / 272.2
+     - 720.9
+     - +53.2
+     - +101.3
    * - 1
-     - 631.6 / 459.3
-     - 354.4 / 257.8
-     - 715.7
-     - +50.9
-     - +97.8
+     - 609.9 / 442.3
+     - 344.1 / 252.2
+     - 720.4
+     - +59.5
+     - +99.1
    * - 2
-     - 616.7 / 441.2
-     - 346.4 / 251.0
-     - 712.5
-     - +50.7
-     - +99.0
+     - 643.7 / 475.3
+     - 362.8 / 269.1
+     - 719.6
+     - +43.3
+     - +106.5
    * - 3
-     - 626.4 / 444.7
-     - 357.8 / 251.5
-     - 706.3
-     - +43.4
-     - +97.7
+     - 630.5 / 461.8
+     - 353.5 / 262.8
+     - 719.3
+     - +70.8
+     - +93.4
 
 The data is stable from its latest change to the earliest change after the
 next edge, 888 ps later. The margins count the MLSE's capture edge at the
 mean arrival of the section Clock arrival at the port registers, late at SS
 and early at FF, as every port budget does. For lane 0 at SS the capture
-edge then comes 888 + 295.3 = 1,183.3 ps after the first pin edge, which is
-559.9 ps after the data settled. The 470 ps budget and the 30 ps setup
-uncertainty take 500 ps of that, so 59.9 ps remain. At FF the earliest
-change comes 259.4 ps after the edge, 108.1 ps after the early mean of
-151.3 ps, so the MLSE's register may need up to 98.1 ps of hold beyond the
-10 ps of uncertainty.
+edge then comes 888 + 315.7 = 1,203.7 ps after the first pin edge, which is
+553.2 ps after the data settled. The 470 ps budget and the 30 ps setup
+uncertainty take 500 ps of that, so 53.2 ps remain. At FF the earliest
+change comes 272.2 ps after the edge, 111.3 ps after the early mean of
+160.9 ps, so the MLSE's register may need up to 101.3 ps of hold beyond the
+10 ps of uncertainty. The least setup margin is lane 2's 43.3 ps, about
+release 2.0's least (43.4 ps, lane 3).
 
 The setup margin assumes that the MLSE's clock is balanced to the late
-figure at SS. Balanced to the early mean (250.4 ps for lane 0) it would
-keep only 0.4 ps in lane 3 and 6.4 ps in lane 1.
+figure at SS. Balanced to the early mean (269.0 ps for lane 0) it would
+keep 6.5 ps in lane 0, and lane 2 would miss by 1.8 ps (in release 2.0 the
+least was 0.4 ps, in lane 3).
 
-Flat timing (``make flat-timing``) reads +16.0 ps on the worst of these
-paths, ``out3_sample[10]``, and is not the margin at the pin. Its timer
-counts the budget from the reference register's early arrival (237.2 ps)
-and adds back 17.1 ps for the part of the block's clock tree that the
+Flat timing (``make flat-timing``) reads +12.0 ps on the worst of these
+paths, ``out2_sample[34]``, and is not the margin at the pin. Its timer
+counts the budget from the reference register's early arrival (253.1 ps)
+and adds back 14.6 ps for the part of the block's clock tree that the
 reference shares with the launching register. The MLSE's register is
 clocked by the chip and shares none of the block's tree, and the hand-off
 constraints count output budgets from the late arrival. Sign-off counts
-from its reference register's late arrival as well and reads +47.6 ps on
-that path, 4.2 ps more than the table. Its reference,
-``u_mem3.final_dec_q[47]``, is one of the top's own registers, 9.7 ps
-later than the port registers' mean, and the lane's timing view launches
-5.5 ps later than the flat netlist.
+from its reference register's late arrival as well. Its references at SS
+are registers of the top's own, 8.5 ps (``u_mem1.final_dec_q[49]``) to
+18.5 ps (``u_mem2.read_row[8]``) later than the port registers' mean, so
+it reads more setup on the east outputs than the table gives. Its setup
+report of the top at SS (``release-6``) shows the five worst paths of each
+lane clock, none of them an east output, and the fifth has +29.9 ps
+(lane 0) to +44.9 ps (lane 1). Sign-off's own figure on the east outputs
+is therefore not given here.
 
 Pins
 ====
 
 Every signal pin lies on the block's edge, on M4 to M7. The table counts
 them from the top's abstract LEF, as ``make pins`` writes it from the
-release layout (``release-5``). Positions are y on the west and east
-edges and x on the north edge, in um from the lower left corner. Wherever
-a lane is given, lanes 0 to 3 follow in that order.
+release layout (``release-7``, on the development build). That LEF is byte
+for byte the one of ``release-5``, so the table is release 2.0's. Positions
+are y on the west and east edges and x on the north edge, in um from the
+lower left corner. Wherever a lane is given, lanes 0 to 3 follow in that
+order.
 
 The release top keeps release 1.2's pins. Its floorplan makes each signal
 pin from a table of release 1.2's pins, with its layer and shape, and fixes
@@ -414,8 +439,10 @@ the 20 reset synchronizers, the 16 flops of the four stop detectors'
 dividers (design review E9) and the 4 registers that return the
 coefficient toggle to ``aclk`` (design review H2), 40 in all. The lengths
 come from the flush of the release layouts' netlists (``make scan-flush``
-on the build of ``release-5``), which passed on all 27 chains of the top
-and the 5 of the lane. The lane's chains are as long as in release 1.2. At
+on the development build of ``release-7``'s layouts, and again in
+``release-6``), which passed on all 27 chains of the top and the 5 of the
+lane. The spares stay off the chains, so every length and every inversion
+is as in release 2.0. The lane's chains are as long as in release 1.2. At
 the top each lane region's chain has 98 flops (99 in release 1.2). Each
 lost the 5 flops that now take the lane's reset asynchronously and gained
 the two registers that delay ``lane_ready`` (101 flops in
@@ -470,16 +497,16 @@ steps into a region that is clocked more than 5 ps later, a lockup latch
 (``scan_lockup_*``, DLLx1, open while the clock is low) on the launching
 flop's clock passes the bit on half a cycle later. The latches add no bit
 to a chain, so the lengths above hold. In the release layouts the lane has
-20 latches and the top 39.
+22 latches and the top 37 (20 and 39 in release 2.0).
 
 In shift, ``scan_en`` is 1 and every clock runs at 100 MHz (10 ns). The
 enable also forces every regional clock gate on through its test enable,
 so every flop on a chain sees every shift edge. The longest chain takes
 2,098 cycles, 21.0 us, to load. ``scan_en`` is timed as a constant in both
 modes, so it should change only while the clocks are stopped. Shift timing
-meets at the top (setup +233.8 ps at SS, hold +3.1 ps at FF), in the lane
-(+661.7 ps and +3.6 ps) and flat (+285.4 ps and +3.2 ps), all in
-``release-5``. In functional use ``scan_en`` is tied low.
+meets at the top (setup +281.5 ps at SS, hold +2.6 ps at FF), in the lane
+(+676.6 ps and +5.9 ps) and flat (+181.4 ps and +2.6 ps), all in
+``release-7``. In functional use ``scan_en`` is tied low.
 
 Resets and bring-up
 ===================
@@ -546,36 +573,36 @@ Power and IR drop
      - value
      - run
    * - power at the workload (TT), with the four lanes, as sign-off gives it
-     - 85.6 mW (estimate, counts the register files twice)
-     - ``release-5``
+     - 85.9 mW (estimate, counts the register files twice)
+     - ``release-7``
    * - the same with 1.2 mW for each register file
-     - 52.0 mW (estimate)
-     - ``release-5``, the top's power table
+     - 52.3 mW (estimate)
+     - ``release-7``, the top's power table
    * - the top's own cells
      - 5.2 mW
-     - ``release-5``, the top's power table
+     - ``release-7``, the top's power table
    * - the 16 register files, from their model's power tables
      - 33.6 mW (estimate)
-     - ``release-5``, the top's power table
+     - ``release-7``, the top's power table
    * - one lane in its own run
-     - 6.91 mW
-     - ``release-5``
+     - 6.99 mW
+     - ``release-7``
    * - static IR drop at the top (limit 2%)
      - 0.45%, 3.1 mV of 0.70 V (estimate)
-     - ``release-5``
+     - ``release-7``
    * - static IR drop in the lane (limit 1%)
-     - 0.21%, 1.4 mV
-     - ``release-5``
+     - 0.16%, 1.1 mV
+     - ``release-7``
 
 Sign-off's power figure adds the 1.2 mW per SRAM that the requirements give
 (19.2 mW for 16) to the register file model's own power tables (33.6 mW),
 so each register file counts twice: 5.2 mW for the top's cells, 33.6 and
-19.2 mW for the register files and 4 x 6.91 mW for the lanes make the
-85.6 mW. The 33.6 mW is the sum of the 16 register files' rows in the
-power check's instance table, and the 52.0 mW below is sign-off's figure
+19.2 mW for the register files and 4 x 6.99 mW for the lanes make the
+85.9 mW. The 33.6 mW is the sum of the 16 register files' rows in the
+power check's instance table, and the 52.3 mW below is sign-off's figure
 less that sum. With 1.2 mW for each SRAM in place of the model's tables the
-block draws about 52.0 mW at the workload, against 50.7 mW in release 1.2
-and 53.3 mW in release 1.0. Sign-off's
+block draws about 52.3 mW at the workload, against 52.0 mW in release 2.0,
+50.7 mW in release 1.2 and 53.3 mW in release 1.0. Sign-off's
 note names the same two sources for the register files' share of the IR
 drop. Whether its drop counts them twice as well was not checked; if it
 does, the drop figures are high.
@@ -588,7 +615,7 @@ where the constraints derate the typical view by 10% each way.
 A real SRAM's views would change the following:
 
 * Its slow and fast Liberty replace the 10% derate. The SRAM-input hold
-  (+16.6 ps at FF flat in ``release-5``) and the lane's read-data
+  (+12.7 ps at FF flat in ``release-7``) and the lane's read-data
   budget, which counts on a clock-to-output of 218 ps typical, must be timed
   again. The SRAM clock offset, derived from the model's 50 ps hold, must
   be derived again from the real hold and clock-to-output, and the hold
