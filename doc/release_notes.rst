@@ -32,6 +32,13 @@ Changes since 2.0
   hold above its margin. The largest gate spread of any domain is 8.0 ps
   (24.1 ps on ``lclk0`` in 2.0) and every lane's skew across the hierarchy
   is at most 69.5 ps (93.5 ps in lane 0 in 2.0).
+* The port budgets count from the mean clock arrival at each lane's port
+  registers, and the new trees moved that mean at SS by -13.1 ps (lane 1)
+  to +31.5 ps (lane 3). The neighbors' clocks must therefore be balanced
+  again to the figures of the integration notes (Clock arrival at the port
+  registers). The final decisions keep 12.4 ps of flat hold at FF (20.9 ps
+  in 2.0), and the least setup margin of the east outputs at SS is 43.3 ps
+  (43.4 ps in 2.0).
 * The interface gives a bound for the configuration's copy after a lane
   reset, and the testbench checks it at the ports, which kills lane mutant
   15 (``lane-reset-copy-1``).
