@@ -23,8 +23,8 @@ Changes since 2.0
   registers around them. ``make spares`` checks them against the plan and
   writes the table of every spare, which the hand-off carries
   (specification, Spare cells; ``spares-plan-1``, ``spares-layout-1``).
-* The metal-only ECO stage that the next release will use, rehearsed on a
-  scratch copy of the lane (``metal-eco-rehearsal-1``).
+* The metal-only ECO stage that the next release will use, rehearsed on
+  scratch copies of both levels (``metal-eco-rehearsal-1``).
 * Clock balance: a memory gate whose region needs a delay takes it ahead of
   the gate once it leads the lane's gates by a step, the lanes' pins and the
   top's gates are trimmed by the size of the delay buffer ahead of them, and
