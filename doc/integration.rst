@@ -563,6 +563,18 @@ with the next word. An ``RLS_CLEAR`` of the lane after the restart does not
 repair the word and costs the lane its converged coefficients
 (``erratum-1``).
 
+Known issue of releases 2.0 and 2.1
+===================================
+
+After a lane reset that comes while an update carrying tag 1 is in flight,
+the engine can send the lane's zero set with tag 1 again if an ``aclk``
+reset delays the lane's clear past its next usable capture. That capture was
+measured with the set in flight, and the engine takes it for one update
+(design review T1). The set from that update has a wrong error term, and the
+updates that follow correct it. It needs a lane reset during an update and
+an ``aclk`` reset soon after, as at a bring-up that resets the engine while
+a lane is being reset. No workaround was worked out or tried.
+
 Power and IR drop
 =================
 
