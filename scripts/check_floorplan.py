@@ -243,8 +243,9 @@ def check_scan(check, layout, level):
     expected = 1 + (2 * 5 if level == "rce_lane" else 2 * 27)
     check.expect(len(scan_ports) == expected, f"{len(scan_ports)} scan ports",
                  f"{len(scan_ports)} scan ports, wanted {expected}")
+    # Spare flops stay outside the chains by plan (specification, Spare cells).
     plain = [name for name, component in layout.components.items()
-             if re.match(r"DFF[HL]QN", component["master"])]
+             if re.match(r"DFF[HL]QN", component["master"]) and not re.fullmatch(r"spare_\d+_\w+", name)]
     scan = [name for name, component in layout.components.items() if component["master"].startswith("SDF")]
     check.expect(not plain, f"{len(scan)} scan flops and no plain flop with a scan twin",
                  f"{len(plain)} flops were not swapped, such as {plain[:3]}")
