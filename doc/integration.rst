@@ -25,8 +25,9 @@ the section Clock arrival at the port registers again.
 The figures below describe the layouts of ``release-7``, timed at 0.888 ns.
 Their GDS are byte for byte those of ``release-6``, the first release run,
 and of the development build (lane ``de0df2bc``, top ``bea9f8a9``). Both
-levels were signed off in ``release-6``, SIGNOFF PASS under the release
-bars. The flat figures come from the tables that ``make flat-timing``
+levels are signed off in ``release-7``, SIGNOFF PASS under the release
+bars, as they were in ``release-6``, which failed only on the project's
+gating check. The flat figures come from the tables that ``make flat-timing``
 writes, the east outputs from ``make east-outputs``, the pin table from
 ``make pins`` and the chains from ``make scan-flush``, all made on the
 development build of these layouts. Power, IR drop and shift timing are
@@ -707,10 +708,11 @@ resolves the constraints as sign-off does, on the same parasitics and with
 one corner loaded, and adds the reference's arrival to each input delay and
 subtracts it from each output delay. The head of each file names the
 register and its two arrivals for every clock. For example,
-``osorno_rce_func_slow.sdc`` of the release layout (``release-5``)
-counts ``lclk2`` from ``u_mem2.final_valid_q``, 293.7 ps late and
-253.4 ps early, so the 425 ps budget of ``in2_sample`` reads as an input
-delay of 718.7 ps (``-max``) and 253.4 ps (``-min``). In shift every
+``osorno_rce_func_slow.sdc`` of the release layout (``release-7``)
+counts ``lclk2`` from ``u_mem2.read_row[8]``, 317.5 ps late and 273.6 ps
+early, so the 425 ps budget of ``in2_sample`` reads as an input delay of
+742.5 ps (``-max``) and 273.6 ps (``-min``). In release 2.0 the reference
+was ``u_mem2.final_valid_q`` at 293.7 and 253.4 ps. In shift every
 regional gate is held on through its test enable, and the kit's gate model
 then passes no clock edge to the gated registers, so shift takes the func
 mode's registers of the same corner, which are the ones sign-off picks in
@@ -725,7 +727,10 @@ the two timers' delay calculation differs by 0.5 ps on the worst path.
 beyond 1 ps. On the views of ``handoff-2-0-2``, written from the layouts
 of ``signoff-2-0-3``, every figure was within 0.1 ps of sign-off's. The
 views of release 2.0, written by ``make handoff`` in ``release-5``, were
-within 0.4 ps of sign-off's in every mode and corner.
+within 0.4 ps of sign-off's in every mode and corner, and those of release
+2.1, written in ``release-7``, within 0.2 ps. The hand-off also carries
+each level's spare table (``LEVEL_spares.tsv``), which ``make
+handoff-open`` checks against the hand-off DEF.
 
 The timing model leaves out path exceptions that use ``-through`` or
 ``-to``, so it can be tighter than the block. The block's views time the
