@@ -1,6 +1,6 @@
-==============================================================
+================================================================
 release-6: the first release run of release 2.1 (commit 629d8ba)
-==============================================================
+================================================================
 
 We cloned the repository at commit 629d8ba and ran ``make signoff
 SIGNOFF_FLAGS=--release`` with an empty ``HOME`` and a ``build/`` folder

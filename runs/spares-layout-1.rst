@@ -1,6 +1,6 @@
-=====================================================================
+===========================================================================
 spares-layout-1: the layouts that brought in the spares and the clock fixes
-=====================================================================
+===========================================================================
 
 These development layouts (``build/`` on the development machine, 8 threads
 a layout) put the spare cells into both levels and restored lane 0's clock
