@@ -16,6 +16,8 @@ CLASSES = [
     ("eco", "ECO logic", r"eco\d+_\d+"),
     ("spares", "spare cells for metal-only changes and their tie cells", r"spare_\d+_\w+"),
 ]
+# Spares count as spares before their tie cells count as ties.
+SPARE = dict((key, pattern) for key, _, pattern in CLASSES)["spares"]
 SYNTHESIZED = re.compile(r"_\d+_|.*[.$].*")
 TIE_MASTER = re.compile(r"TIE(HI|LO)x\w+")
 LEFT_OUT_MASTER = re.compile(r"(FILLER|DECAP|TAPCELL)\w*")
@@ -47,7 +49,7 @@ def components(path):
 
 
 def classify(name, master):
-    if re.fullmatch(r"spare_\d+_\w+", name):
+    if re.fullmatch(SPARE, name):
         return "spares"
     if TIE_MASTER.fullmatch(master):
         return "ties"
