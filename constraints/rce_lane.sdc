@@ -88,7 +88,7 @@ set_input_delay {*}$lane_clock -min $min_port_delay $tentative_inputs
 # SRAM read data
 # The register file's clock to output is 218 ps typical, or 240 ps with its 10%
 # derate. The bus then runs up to 45 um over the SRAM row with one repeater, and
-# the lane keeps the other 611 ps of the cycle.
+# the lane keeps the other 558 ps of the cycle.
 set read_inputs [get_ports mem_rdata*]
 set_input_delay {*}$lane_clock -max [expr {$shift ? $shift_budget : 300}] $read_inputs
 set_input_delay {*}$lane_clock -min $min_port_delay $read_inputs
