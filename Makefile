@@ -269,11 +269,9 @@ $(SPEF_FILES): $(VIEW_DIR)/$(LEVEL)_%.spef: $(BUILD)/final.def scripts/extract_c
 VIEW_MODES    := func shift
 MODE_SDC_FILES = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(LEVEL)_$(mode)_$(corner).sdc))
 define mode_sdc
-$(VIEW_DIR)/$(LEVEL)_$(1)_$(2).sdc: $(BUILD)/final.def $(VIEW_DIR)/$(LEVEL)_$(2).spef $(SDC) scripts/write_mode_sdc.tcl \
-  $(if $(filter shift,$(1)),$(VIEW_DIR)/$(LEVEL)_func_$(2).sdc)
+$(VIEW_DIR)/$(LEVEL)_$(1)_$(2).sdc: $(BUILD)/final.def $(VIEW_DIR)/$(LEVEL)_$(2).spef $(SDC) scripts/write_mode_sdc.tcl
 	export MODE_NAME=$(1) MODE_CORNER=$(2) MODE_LIBS="$(call view_libs,$(2))" MODE_LEFS="$(VIEW_LEFS)" \
 	  MODE_DEF=$(BUILD)/final.def MODE_SPEF=$(VIEW_DIR)/$(LEVEL)_$(2).spef MODE_SDC=$(SDC) \
-	  $(if $(filter shift,$(1)),MODE_REFERENCES=$(VIEW_DIR)/$(LEVEL)_func_$(2).sdc) \
 	  MODE_SOURCE=$(patsubst $(ROOT)/%,%,$(SDC)) MODE_OUT=$$@; \
 	$(OPENROAD) -threads $(VIEW_THREADS) -exit scripts/write_mode_sdc.tcl > $(BUILD)/sdc_$(1)_$(2).log 2>&1 \
 	  || { tail -n 20 $(BUILD)/sdc_$(1)_$(2).log; exit 1; }
@@ -624,10 +622,24 @@ $(BUILD)/ci/global_place.done: $(PLACE_STAMP)
 
 ci-checks: $(BUILD)/ci/global_place.done
 	python3 scripts/check_logs.py $(ORFS_LOGS)
-	export CHECK_LIBS="$(slow_libs)" CHECK_ODB=$(ORFS_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(ORFS_RESULTS)/2_floorplan.sdc \
+	export CHECK_LIBS="$(slow_libs)" CHECK_ODB=$(ORFS_RESULTS)/3_3_place_gp.odb \
 	  CHECK_NETLIST=$(BUILD)/ci/placed_gp.v; mkdir -p $(BUILD)/ci; \
 	$(PNR_EXE) -exit scripts/ci_checks.tcl > $(BUILD)/ci/checks.log 2>&1; status=$$?; \
 	grep -E 'CHECK|ERROR' $(BUILD)/ci/checks.log; exit $$status
+	$(call check_mode,func,$(SDC),$(BUILD)/ci/constraints_func.log)
+	$(call check_mode,shift,$(SDC),$(BUILD)/ci/constraints_shift.log)
+	! { $(call check_mode,shift,$(ROOT)/tests/cases/shift_constant_enable.sdc,$(BUILD)/ci/constraints_bad.log); }
+	grep -q '^CHECK FAIL untimed endpoints in shift' $(BUILD)/ci/constraints_bad.log
+	@echo "the constraint check rejected shift with scan_en held at 1, as it must"
+
+# $(call check_mode,MODE,SDC,LOG): every endpoint timed and every register
+# clocked in one mode, on the placed netlist. It runs in sign-off's timer,
+# which passes no clock edge through a gate whose test enable is held
+# constant, where the layout tool's timer does.
+STA ?= sta
+check_mode = CHECK_LIBS="$(slow_libs)" CHECK_NETLIST=$(BUILD)/ci/placed_gp.v CHECK_TOP=$(LEVEL) CHECK_MODE=$(1) \
+  CHECK_SDC=$(2) $(STA) -no_splash -exit scripts/check_modes.tcl > $(3) 2>&1; status=$$?; \
+  grep -E '^CHECK|rror' $(3); test $$status -eq 0
 
 # the checker refuses paths through links, and build/ is one
 EQUIVALENCE_DIR = $(realpath $(BUILD))/equivalence

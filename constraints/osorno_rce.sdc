@@ -1,7 +1,6 @@
 # osorno_rce constraints, in ps and fF
 
-# SIGNOFF_MODE picks func or shift. SDC_FREE_SCAN_ENABLE=1 leaves scan_en
-# untied in func so that the flow repairs hold on the chains.
+# SIGNOFF_MODE picks func or shift.
 # SDC_PORT_HOLD_MARGIN (ps) lowers every minimum port delay in the flow alone,
 # so that hold repair keeps that margin on the port paths, where flat timing
 # loses against the block timed alone. Sign-off reads the minimum delays of 0.
@@ -10,7 +9,6 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set sdc_mode $::env(SIGNOFF_MODE)
 }
 set shift [expr {$sdc_mode eq "shift"}]
-set free_scan_enable [expr {!$shift && [info exists ::env(SDC_FREE_SCAN_ENABLE)] && $::env(SDC_FREE_SCAN_ENABLE)}]
 set min_port_delay 0
 if {[info exists ::env(SDC_PORT_HOLD_MARGIN)]} {
   set min_port_delay [expr {-$::env(SDC_PORT_HOLD_MARGIN)}]
@@ -55,11 +53,10 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # scan enable
-if {$shift} {
-  # Shift holds the enable at 1, which also forces every regional gate on.
-  set_case_analysis 1 [get_ports scan_en]
-} elseif {!$free_scan_enable} {
-  # Functional use ties the scan enable low, and shift times the other value.
+# Functional use ties it low. Shift leaves it free and bounds it below,
+# because a constant 1 on the regional gates' test enable passes no clock
+# edge to the gated registers in the timer.
+if {!$shift} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -118,15 +115,6 @@ foreach clock $chain_clocks {
   incr chain
 }
 
-if {$free_scan_enable} {
-  # The flow leaves scan_en free so that the shift paths get hold repair, and
-  # times it like a scan input against every clock.
-  foreach clock [lsort [array names sdc_period]] {
-    set_input_delay {*}$mean_arrival($clock) -max [expr {0.4 * $sdc_period($clock)}] -add_delay [get_ports scan_en]
-    set_input_delay {*}$mean_arrival($clock) -min $min_port_delay -add_delay [get_ports scan_en]
-  }
-}
-
 # bound on crossings and asynchronous inputs: one lane period of the functional mode
 set crossing_bound 888
 set lane_clocks [get_clocks lclk*]
@@ -138,6 +126,14 @@ set lane_clocks [get_clocks lclk*]
 set reset_ports [get_ports {lrst0_n lrst1_n lrst2_n lrst3_n arst_n rrst_n}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
+
+# scan enable in shift
+# It is 1 for the whole shift and changes only while the clocks are stopped,
+# so it is bounded like an asynchronous input and has no hold check.
+if {$shift} {
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
+}
 
 # captures and the stop detector, lane clocks to aclk
 # The capture toggle, the coefficient toggle coming back and the divided lane

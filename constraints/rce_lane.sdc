@@ -1,8 +1,7 @@
 # rce_lane constraints, in ps and fF
 
 # SIGNOFF_MODE picks func or shift. SDC_WITHOUT_DRIVERS=1 leaves out the
-# driving cells for writing the lane's timing views, and SDC_FREE_SCAN_ENABLE=1
-# leaves scan_en untied in func so that the flow repairs hold on the chains.
+# driving cells for writing the lane's timing views.
 # SDC_PORT_HOLD_MARGIN (ps) lowers every minimum port delay in the flow alone,
 # so that hold repair keeps that margin on the port paths, where flat timing
 # loses against the block timed alone. Sign-off reads the minimum delays of 0.
@@ -12,7 +11,6 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 set shift [expr {$sdc_mode eq "shift"}]
 set with_drivers [expr {![info exists ::env(SDC_WITHOUT_DRIVERS)] || !$::env(SDC_WITHOUT_DRIVERS)}]
-set free_scan_enable [expr {!$shift && [info exists ::env(SDC_FREE_SCAN_ENABLE)] && $::env(SDC_FREE_SCAN_ENABLE)}]
 set min_port_delay 0
 if {[info exists ::env(SDC_PORT_HOLD_MARGIN)]} {
   set min_port_delay [expr {-$::env(SDC_PORT_HOLD_MARGIN)}]
@@ -41,11 +39,10 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # scan enable
-if {$shift} {
-  # Shift holds the enable at 1, which also forces every regional gate on.
-  set_case_analysis 1 [get_ports scan_en]
-} elseif {!$free_scan_enable} {
-  # Functional use ties the scan enable low, and shift times the other value.
+# Functional use ties it low. Shift leaves it free and bounds it below,
+# because a constant 1 on the regional gates' test enable passes no clock
+# edge to the gated registers in the timer.
+if {!$shift} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -131,15 +128,6 @@ set_input_delay {*}$ring_clock -min $min_port_delay [get_ports {scan_in[4]}]
 set_output_delay {*}$ring_clock -max [expr {0.6 * $rclk_period}] [get_ports {scan_out[4]}]
 set_output_delay {*}$ring_clock -min $min_port_delay [get_ports {scan_out[4]}]
 
-if {$free_scan_enable} {
-  # The flow leaves scan_en free so that the shift paths get hold repair, and
-  # times it like a scan input against both clocks.
-  set_input_delay {*}$lane_clock -max [expr {0.6 * $lclk_period}] [get_ports scan_en]
-  set_input_delay {*}$lane_clock -min $min_port_delay [get_ports scan_en]
-  set_input_delay {*}$ring_clock -max [expr {0.6 * $rclk_period}] -add_delay [get_ports scan_en]
-  set_input_delay {*}$ring_clock -min $min_port_delay -add_delay [get_ports scan_en]
-}
-
 # bound on crossings and asynchronous inputs: one lane period of the functional mode
 set crossing_bound 888
 
@@ -148,6 +136,14 @@ set crossing_bound 888
 # synchronizer in every clock it reaches, so only its delay is bounded.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {lrst_n rrst_n}]
 set_false_path -hold -from [get_ports {lrst_n rrst_n}]
+
+# scan enable in shift
+# It is 1 for the whole shift and changes only while the clocks are stopped,
+# so it is bounded like an asynchronous input and has no hold check.
+if {$shift} {
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
+}
 
 # rclk to lclk
 # The request level and the ring reset cross through two-stage synchronizers,

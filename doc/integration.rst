@@ -503,8 +503,11 @@ to a chain, so the lengths above hold. In the release layouts the lane has
 In shift, ``scan_en`` is 1 and every clock runs at 100 MHz (10 ns). The
 enable also forces every regional clock gate on through its test enable,
 so every flop on a chain sees every shift edge. The longest chain takes
-2,098 cycles, 21.0 us, to load. ``scan_en`` is timed as a constant in both
-modes, so it should change only while the clocks are stopped. Shift timing
+2,098 cycles, 21.0 us, to load. In shift ``scan_en`` is not held constant, because the kit's gate model passes no clock
+edge once its test enable is, and the gated registers would go untimed.
+Shift bounds it instead like an asynchronous input, to one lane period
+(888 ps) from the port to every scan flop and gate, with no hold check. It
+should therefore change only while the clocks are stopped. Shift timing
 meets at the top (setup +281.5 ps at SS, hold +2.6 ps at FF), in the lane
 (+676.6 ps and +5.9 ps) and flat (+181.4 ps and +2.6 ps), all in
 ``release-7``. In functional use ``scan_en`` is tied low.
@@ -712,11 +715,8 @@ register and its two arrivals for every clock. For example,
 counts ``lclk2`` from ``u_mem2.read_row[8]``, 317.5 ps late and 273.6 ps
 early, so the 425 ps budget of ``in2_sample`` reads as an input delay of
 742.5 ps (``-max``) and 273.6 ps (``-min``). In release 2.0 the reference
-was ``u_mem2.final_valid_q`` at 293.7 and 253.4 ps. In shift every
-regional gate is held on through its test enable, and the kit's gate model
-then passes no clock edge to the gated registers, so shift takes the func
-mode's registers of the same corner, which are the ones sign-off picks in
-both modes.
+was ``u_mem2.final_valid_q`` at 293.7 and 253.4 ps. Both modes clock the
+same registers, so shift counts from the same references.
 
 Timed with these files in a fresh session, each level read sign-off's
 worst setup and hold in every mode and corner when this was first checked,

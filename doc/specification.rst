@@ -690,10 +690,12 @@ has taken the one before (design review H1).
 Modes
 -----
 
-``func`` is the functional mode. In ``shift`` every clock port runs at 10 ns,
-``scan_en`` is 1 by case analysis and every regional gate is forced on
-through its test enable. Setup is signed off at SS (0.63 V, 100 C) and hold
-at SS and FF, with 5% OCV. Power and IR drop use TT.
+``func`` is the functional mode, with ``scan_en`` at 0. In ``shift`` every
+clock port runs at 10 ns and ``scan_en`` is 1, which forces every regional
+gate on through its test enable. Shift bounds ``scan_en`` like an
+asynchronous input instead of holding it constant, so that the gates pass
+the clock to the gated registers in the timer and every register is timed.
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV. Power and IR drop use TT.
 
 Regional clock gating
 ---------------------

@@ -1,10 +1,9 @@
-# Checks on a globally placed layout: constraints, supplies, macros, placement
+# Checks on a globally placed layout: supplies, macros, placement
 
 foreach lib $::env(CHECK_LIBS) {
   read_liberty $lib
 }
 read_db $::env(CHECK_ODB)
-read_sdc $::env(CHECK_SDC)
 
 set block [ord::get_db_block]
 set failures 0
@@ -16,18 +15,6 @@ proc report_check {name ok detail} {
     incr ::failures
   }
 }
-
-# constraints: every endpoint timed
-sta::redirect_string_begin
-check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops
-set setup_text [sta::redirect_string_end]
-puts $setup_text
-set unconstrained 0
-regexp {There are (\d+) unconstrained endpoints} $setup_text -> unconstrained
-report_check "unconstrained endpoints" [expr {$unconstrained == 0}] "$unconstrained endpoints"
-set unclocked 0
-regexp {There are (\d+) register/latch pins with no clock} $setup_text -> unclocked
-report_check "clocked registers" [expr {$unclocked == 0}] "$unclocked register pins with no clock"
 
 # supplies: every power and ground pin on a net
 set open_supplies {}

@@ -21,23 +21,6 @@ set lines [split [read $in] \n]
 close $in
 file delete $file.raw
 
-# Shift holds every regional gate on through its test enable, and the kit's
-# gate model then passes no clock edge, so the gated registers drop out of the
-# mean. Shift counts from the func mode's references instead, which are the
-# registers sign-off picks in both modes.
-if {[info exists ::env(MODE_REFERENCES)]} {
-  set in [open $::env(MODE_REFERENCES)]
-  foreach line [split [read $in] \n] {
-    if {[regexp {^#   (\S+) +(\S+) +(\S+)  (\S+)$} $line -> clock clock_late clock_early pin]} {
-      set given($clock) [list $pin $clock_late $clock_early]
-    }
-  }
-  close $in
-  if {![array size given]} {
-    error "no references in $::env(MODE_REFERENCES)"
-  }
-}
-
 # Sign-off takes a reference pin's late arrival on setup and its early arrival
 # on hold, where other timers take the capture side's, so each budget is
 # written as a number: the arrival is added to an input delay and subtracted
@@ -56,12 +39,7 @@ foreach line $lines {
     error "only rising references on rising clocks are written: $line"
   }
   regexp {get_clocks \{([^\}]+)\}} $options -> clock
-  if {[info exists given]} {
-    if {![info exists given($clock)]} {
-      error "no reference for $clock in $::env(MODE_REFERENCES)"
-    }
-    lassign $given($clock) pin late($pin) early($pin)
-  } elseif {![info exists late($pin)]} {
+  if {![info exists late($pin)]} {
     set late($pin) [get_property [get_pins $pin] arrival_max_rise]
     set early($pin) [get_property [get_pins $pin] arrival_min_rise]
   }

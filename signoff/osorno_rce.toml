@@ -66,7 +66,7 @@ reason = "each partition releases its resets through its own two-stage reset syn
 [[crossing]]
 scheme = "reset"
 from = ["lrst*_n", "arst_n", "rrst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "asynchronous reset ports, released through the two-stage reset synchronizer of each domain"
 
 # stop detector
@@ -121,6 +121,14 @@ scheme = "qualified"
 from = ["u_ring.snapshot_*"]
 gated_by = ["u_ring.u_ack_sync.stage2*"]
 reason = "the status snapshot is held on aclk, and the rclk status region copies it behind the synchronized acknowledge"
+
+# Shift leaves the scan enable free so that the regional gates pass the clock
+# to the gated registers in the timer.
+[[crossing]]
+scheme = "static"
+from = ["scan_en"]
+modes = ["shift"]
+reason = "the scan enable is 1 for the whole shift and changes only while the clocks are stopped, and shift bounds its delay to one lane period"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -111,8 +111,16 @@ reason = "the status is held in lclk from one request to the next, and the rclk 
 [[crossing]]
 scheme = "reset"
 from = ["lrst_n", "rrst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "asynchronous reset ports, released through the two-stage reset synchronizer of each clock"
+
+# Shift leaves the scan enable free so that the regional gates pass the clock
+# to the gated registers in the timer.
+[[crossing]]
+scheme = "static"
+from = ["scan_en"]
+modes = ["shift"]
+reason = "the scan enable is 1 for the whole shift and changes only while the clocks are stopped, and shift bounds its delay to one lane period"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -29,6 +29,7 @@ export IO_PLACER_V        = $(PIN_LAYERS_V)
 # release 1.2's pins (release 1.1's routed top), written by scripts/pin_table.py
 export TOP_PIN_TABLE      = $(FLOW_DIR)/osorno_rce/pins_release_1_2.tsv
 export SCAN_ENABLE_PORT   = scan_en
+export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
 export SCAN_CHAINS        = lclk0:0 lclk1:1 lclk2:2 lclk3:3 aclk:4,5 rclk:6
 # lockup latch where a chain steps into a region clocked over 5 ps later
 export SCAN_LOCKUP_CELL   = DLLx1_ASAP7_75t_L

@@ -25,6 +25,7 @@ export PIN_LAYERS_V       = M5
 export IO_PLACER_H        = $(PIN_LAYERS_H)
 export IO_PLACER_V        = $(PIN_LAYERS_V)
 export SCAN_ENABLE_PORT   = scan_en
+export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
 export SCAN_CHAINS        = lclk:0,1,2,3 rclk:4
 # lockup latch where a chain steps into a region clocked over 5 ps later
 export SCAN_LOCKUP_CELL   = DLLx1_ASAP7_75t_L

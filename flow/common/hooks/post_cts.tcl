@@ -228,8 +228,6 @@ if {[info exists ::env(SPARE_CELLS)]} {
 
 # Port budgets follow the tree once it stands. Hold is repaired in shift
 # first, where the chains are timed, then both checks in the functional mode.
-# The constraints' free scan enable would time scan_en against rclk into lclk
-# flops under the one-period crossing bound, which no layout meets.
 set ::clock_tree_built 1
 uplevel #0 [list source $::env(CLOCK_SDC)]
 source $::env(FLOW_DIR)/common/scan_order.tcl
