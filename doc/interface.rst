@@ -531,6 +531,9 @@ Top registers (``ring_top``)
 A lane whose enable bit is 0 has its captures dropped. ``k`` values outside
 4 to 14 act as the nearest limit.
 
+In both register tables, ``RLS_CLEAR`` and unused bits read 0, and the
+``PROBE_CTRL`` tap field reads back as written.
+
 Where requests meet
 ===================
 

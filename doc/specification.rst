@@ -230,7 +230,9 @@ Error
 The error of symbol ``p`` of output word ``n`` is ``e = corrected - d h``,
 where ``d`` is the tentative decision for that symbol, which reaches the
 port ``Mt + 6`` cycles after the output word. It is valid when input word
-``n`` was valid and the tentative word's valid bit is set.
+``n`` was valid and the tentative word's valid bit is set. ``Mt`` and ``h``
+are those in the lane when it forms the error, so a word formed just before
+a change of either can be measured with the new values.
 
 Capture
 -------
@@ -276,7 +278,8 @@ it at the probe delay. The borrowed tap's term is zero. A measurement sums,
 over ``2^L`` consecutive output words (``L`` from 4 to 15), the products
 ``e x`` of all 25 symbols, where ``x`` is the regressor at the probe delay
 and ``e`` the error (0 where either is unusable). The sum saturates at 32
-bits. A write of ``PROBE_CTRL`` with the start bit set starts a measurement. The
+bits. A write of ``PROBE_CTRL`` with the start bit set starts a measurement.
+The window's length takes the ``L`` written with the start. The
 window begins at the first output word after the start has reached the
 probe whose borrowed window is settled and legal, and covers ``2^L``
 consecutive words. The first word of the window is therefore not fixed
