@@ -329,7 +329,7 @@ module rls_engine
       if (!rst_n) begin
         hold_enable[n] <= 1'b0;
       end else begin
-        hold_enable[n] <= bank_enable[n][GROUPS-1] | coef_send[n] | coef_waiting[n];
+        hold_enable[n] <= bank_enable[n][SEND_GROUP] | coef_send[n] | coef_waiting[n];
       end
     end
 
@@ -719,7 +719,7 @@ module rls_engine
     assign coef_tag[n] = held_tag[n];
 
     // From the write of the set's group to the send, the bank holds a set that
-    // is not sent yet.
+    // is not sent yet. UPDATES_N counts at the last group's write.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         coef_send[n] <= 1'b0;
@@ -727,8 +727,8 @@ module rls_engine
         update_count[n] <= '0;
         drop_count[n] <= '0;
       end else begin
-        coef_send[n] <= bank_enable[n][GROUPS-1];
-        coef_unsent[n] <= (coef_unsent[n] | bank_enable[n][W_GROUP]) & ~bank_enable[n][GROUPS-1];
+        coef_send[n] <= bank_enable[n][SEND_GROUP];
+        coef_unsent[n] <= (coef_unsent[n] | bank_enable[n][W_GROUP]) & ~bank_enable[n][SEND_GROUP];
         update_count[n] <= update_count[n] + 16'(update_done[n]);
         drop_count[n] <= drop_count[n] + 16'(rejected[n]) + 16'(overwritten[n]) + 16'(pending_lost[n]);
       end

@@ -22,6 +22,11 @@ package rls_pkg;
   localparam int W_GROUP = 1;
   localparam int LAST_WRITE = (TAPS >= 5) ? 17 : 15;
 
+  // The set and tag are in the bank from the write of group 1 at offset 13.
+  // Sends follow group 3, written at offset 15 for every TAPS, so the fifth
+  // group of five or six taps does not delay them.
+  localparam int SEND_GROUP = 3;
+
   function automatic int slot_first(input int slot);
     return (slot < 2) ? 1 : 0;
   endfunction
