@@ -567,8 +567,8 @@ Where requests meet
      - The waiting captures are served first, so a clear never changes the
        ``DROPS_N`` or ``UPDATES_N`` of a lane that it does not name. Each lane
        that it names loses one or two captures, counted in its ``DROPS_N``.
-       The re-initialization at the end of a lane's own reset still goes
-       ahead of every capture.
+       The re-initialization at the end of a lane's own reset goes ahead
+       of every capture that arrives after the reset has ended.
    * - two ``RLS_CLEAR`` writes close together
      - Writes that reach the same settings handshake round act as one clear
        of both masks. A write that lands while a named lane's

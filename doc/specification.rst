@@ -302,7 +302,8 @@ update is still writing ``P`` and ``w`` back is passed over for the next
 oldest, so no update reads state that is about to change. A lane
 re-initialization (see below) takes a slot only in a phase 5 in which no
 waiting capture can be served, except the one at the end of the lane's own
-reset, which goes first.
+reset. That one is served in arrival order, as a capture of its lane that
+arrives in the cycle in which the engine sees the reset end.
 
 A capture is dropped, and counted as dropped, when its ``ok`` bit is 0, or
 when at its arrival the lane is not alive, is in reset, is disabled in
@@ -314,7 +315,10 @@ Each capture arrives on the first ``aclk`` edge after its toggle, or one later
 when a synchronizer resolves late, so one lane's arrivals are 27 to 30 cycles
 apart. A capture waits at most 24 cycles from its arrival: up to 6 to the next
 phase 5 that can serve it (a capture that arrives in a phase 5 waits for the
-next one) and 18 for the captures of the three other lanes, which can be older.
+next one) and 18 for the three other lanes, each with one older capture or one
+older re-initialization at the end of its reset. A lane has no capture waiting
+from the end of its reset until that re-initialization has started, so the
+re-initialization takes the place of the lane's capture in this budget.
 Should a second capture arrive first, it replaces the first, which counts as
 dropped, but the slot budget leaves no case in which that happens: the next
 capture of the lane comes 27 cycles or more after the first, later than its
@@ -440,8 +444,10 @@ waiting for one share a slot, so after an ``aclk`` reset the four lanes get thei
 zero sets together. A re-initialization for ``RLS_CLEAR`` or an ``aclk`` reset
 takes only a phase 5 in which no waiting capture can be served, so the captures
 of other lanes go first. The one at the end of a lane's own reset goes ahead of
-every capture, as it did in release 1.1, because its zero set must be in use
-before the lane's first capture with ``ok`` set (see the end of this section).
+every capture that arrives after the engine has seen the reset end, because its
+zero set must be in use before the lane's first capture with ``ok`` set (see the
+end of this section). The captures of other lanes that arrived before that, at
+most one of each, still go first, so no capture waits more than 24 cycles.
 An ``RLS_CLEAR`` of a lane that is still in reset waits like any clear, and
 merges with the re-initialization at the end of the reset if that comes first.
 
@@ -569,14 +575,16 @@ the reset ends, ahead of the all-zero set. No capture uses it, because the fill
 counter holds ``ok`` at 0 for the first 128 words, so the first capture that
 counts is taken from word 127, about 58 ``aclk`` cycles after the release at
 0.888 ns (130 lane cycles of 0.888 ns with the reset synchronizer's; about 60
-at 0.941 ns). The re-initialization at the end of the reset goes ahead of every
-capture, so it is chosen within 24 cycles of the release, and within 18 cycles
-of the start of an update still in flight, and the zero set is in use about 21
-cycles after that, 45 cycles after the release, some 13 cycles (29 words)
-before word 127. Had it waited for the other lanes' captures as well, up to 18
-cycles more, the zero set would come about 63 cycles after the release, after
-word 127, and a capture measured with the stale set could carry tag 1 and be
-taken.
+at 0.941 ns). The release counts as an arrival of the lane, so the
+re-initialization is chosen within 24 cycles of it, like a capture: up to 6 to
+the next phase 5 and 18 for one older capture of each other lane. An update of
+the lane still in flight started in the phase 0 after the release at the latest
+and has left its first two slots 18 cycles after its start, which adds nothing
+to these 24. The zero set is in use about 21 cycles after the choice (18 to the
+send, then up to 2.7), 45 cycles after the release, some 13 cycles (29 words)
+before word 127. Had it waited like a clear for a phase 5 that no capture can
+use, the captures that arrive after the release could have held it back past
+word 127, and a capture measured with the stale set could have been taken.
 
 Clocks, resets and modes
 ========================

@@ -540,6 +540,7 @@ module osorno_rce
     .lane_in_reset(lane_in_reset),
     .lane_enable  (lane_enable),
     .lane_clear   (lane_clear),
+    .lane_release (reset_clear),
     .k            (rls_k),
     .p_shift      (rls_p),
     .coef_send    (coef_send),

@@ -22,6 +22,7 @@ module rls_engine
   input  logic [LANES-1:0]                  lane_in_reset,
   input  logic [LANES-1:0]                  lane_enable,
   input  logic [LANES-1:0]                  lane_clear,
+  input  logic [LANES-1:0]                  lane_release,
   input  logic [3:0]                        k,
   input  logic [2:0]                        p_shift,
   output logic [LANES-1:0]                  coef_send,
@@ -113,6 +114,7 @@ module rls_engine
   // arrivals, drops and the pending captures
   logic [LANES-1:0]            pending;
   logic [LANES-1:0]            clear_request;
+  logic [LANES-1:0]            release_wait;
   logic [LANES-1:0]            clear_in_flight;
   logic [LANES-1:0]            clearing;
   logic [LANES-1:0]            tag_known;
@@ -120,6 +122,7 @@ module rls_engine
   logic [LANES-1:0]            rejected;
   logic [LANES-1:0]            overwritten;
   logic [LANES-1:0]            pending_lost;
+  logic [LANES-1:0]            arrived;
   logic [LANES-1:0][LANES-1:0] older;
 
   assign clear_in_flight = ({LANES{age_valid[0] & clear0}} & lane0)
@@ -135,24 +138,30 @@ module rls_engine
     if (!rst_n) begin
       pending <= '0;
       clear_request <= '1;
+      release_wait <= '0;
     end else begin
       pending <= (pending & ~start_lanes & ~lane_clear) | accepted;
       clear_request <= (clear_request & ~(start_clear ? start_lanes : '0)) | lane_clear;
+      release_wait <= (release_wait & ~(start_clear ? start_lanes : '0)) | lane_release;
     end
   end
 
-  // arrival order of the pending captures
+  // Arrival order of the pending captures. The end of a lane's reset takes the
+  // lane's place in it, because the lane has no capture waiting until its
+  // re-initialization has started.
+  assign arrived = accepted | lane_release;
+
   for (genvar a = 0; a < LANES; a++) begin : g_order_row
     for (genvar b = 0; b < LANES; b++) begin : g_order_col
       if (a != b) begin : g_pair
         always_ff @(posedge clk) begin
           if (!rst_n) begin
             older[a][b] <= (a < b);
-          end else if (accepted[a] & accepted[b]) begin
+          end else if (arrived[a] & arrived[b]) begin
             older[a][b] <= (a < b);
-          end else if (accepted[b]) begin
+          end else if (arrived[b]) begin
             older[a][b] <= 1'b1;
-          end else if (accepted[a]) begin
+          end else if (arrived[a]) begin
             older[a][b] <= 1'b0;
           end
         end
@@ -167,27 +176,36 @@ module rls_engine
   logic [LANES-1:0] busy;
   logic [LANES-1:0] clear_ready;
   logic [LANES-1:0] eligible;
+  logic [LANES-1:0] candidate;
   logic [LANES-1:0] pick;
+  logic [LANES-1:0] pick_capture;
+  logic             reset_pick;
 
   // Waiting captures go ahead of re-initializations, so a clear never delays
   // the capture of a lane that it does not name. The re-initialization at the
-  // end of a lane's own reset still goes first: the zero set must be in use
-  // before the lane's first capture with ok set.
+  // end of a lane's own reset is served in arrival order instead, ahead of
+  // every capture that arrived after the reset ended. Its zero set must be in
+  // use before the lane's first capture with ok set, and it still takes no
+  // slot that an older capture of another lane is waiting for.
   logic [LANES-1:0] reset_ready;
 
   assign busy = ({LANES{age_valid[0]}} & lane0) | ({LANES{age_valid[1]}} & lane1);
-  assign reset_ready = {LANES{phase[5]}} & clear_request & fresh & ~lane_in_reset & ~busy;
-  assign eligible = {LANES{phase[5] & ~(|reset_ready)}} & pending & ~busy & ~cap_valid;
-  assign clear_ready = {LANES{phase[5] & ~(|eligible)}} & clear_request & ~busy;
+  assign reset_ready = {LANES{phase[5]}} & release_wait & ~lane_in_reset & ~busy;
+  assign eligible = {LANES{phase[5]}} & pending & ~busy & ~cap_valid;
+  assign candidate = eligible | reset_ready;
 
   always_comb begin
     for (int n = 0; n < LANES; n++) begin
-      pick[n] = eligible[n];
+      pick[n] = candidate[n];
       for (int m = 0; m < LANES; m++) begin
-        pick[n] = pick[n] & ~(eligible[m] & older[m][n]);
+        pick[n] = pick[n] & ~(candidate[m] & older[m][n]);
       end
     end
   end
+
+  assign pick_capture = pick & eligible;
+  assign reset_pick = |(pick & reset_ready);
+  assign clear_ready = {LANES{phase[5] & (reset_pick | ~(|eligible))}} & clear_request & ~busy;
 
   assign start_clear = |clear_ready;
   assign start_lanes = start_clear ? clear_ready : pick;
@@ -206,10 +224,10 @@ module rls_engine
     pick_e = '0;
     pick_tag = '0;
     for (int n = 0; n < LANES; n++) begin
-      pick_parked = pick_parked | ({TAPS{pick[n]}} & cap_parked[n]);
-      pick_x = pick_x | ({X_W{pick[n]}} & cap_x[n]);
-      pick_e = pick_e | ({ERR_W{pick[n]}} & cap_e[n]);
-      pick_tag = pick_tag | ({TAG_W{pick[n]}} & cap_tag[n]);
+      pick_parked = pick_parked | ({TAPS{pick_capture[n]}} & cap_parked[n]);
+      pick_x = pick_x | ({X_W{pick_capture[n]}} & cap_x[n]);
+      pick_e = pick_e | ({ERR_W{pick_capture[n]}} & cap_e[n]);
+      pick_tag = pick_tag | ({TAG_W{pick_capture[n]}} & cap_tag[n]);
     end
   end
 
@@ -719,7 +737,7 @@ module rls_engine
     assign coef_tag[n] = held_tag[n];
 
     // From the write of the set's group to the send, the bank holds a set that
-    // is not sent yet. UPDATES_N counts at the last group's write.
+    // is not sent yet.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         coef_send[n] <= 1'b0;
