@@ -386,10 +386,11 @@ minus infinity. ``P`` carries 30 fraction bits, ``w`` 18.
    unused codes 2, -2 and -4 count as 0.
 2. Adjusted error (18-bit signed, 4 fraction bits; it cannot exceed 2^17 in
    magnitude for up to 6 taps, so it is not saturated):
-   ``e' = 16 e - sum_i (c_i - c_used_i) x_i``, where ``c`` is the set sent
-   last and ``c_used`` the set sent with the capture's tag. The error was
-   measured with ``c_used``, and this brings it to the coefficients the
-   update changes.
+   ``e' = 16 e - sum_i (c_i - c_used_i) x_i``, where ``c`` is the newest set
+   written into the lane's bank, sent or still held back by the crossing,
+   and ``c_used`` the set sent with the capture's tag. The error was measured
+   with ``c_used``, and this brings it to the coefficients the update
+   changes.
 3. ``u_i = sum_j P_ij x_j`` (exact, 37 bits).
 4. ``s = lambda + sum_i x_i u_i``, with ``lambda = 2^30 - 2^(30 - k)``. If
    ``s < 2^29`` it is set to ``2^29``.
@@ -430,14 +431,16 @@ reset, and when firmware writes its bit in ``RLS_CLEAR``: ``P = P0 I``,
 set, so lane and engine agree on the coefficients in use whatever the crossing
 held at the reset.
 
-The zero set carries the tag that follows the last one sent to the lane. The
-lane goes on with its old set until the zero set arrives, and its captures
-meanwhile carry the tag of the last set sent or of the one before, never the new
-tag. After the lane's own reset the count starts again and the zero set has
-tag 1, because the lane then uses its reset set (all zero, tag 0) and has no
-older set in use. A lane still in reset when the ``aclk`` reset ends, as at
-power-up, also starts at tag 1. Otherwise an ``aclk`` reset leaves the count as
-it was.
+Every update and re-initialization takes the tag after the last one written
+into the lane's bank, whether its set was sent or not. The lane goes on with
+its old set until the zero set arrives, and its captures meanwhile carry the
+tag of the last set sent or of the one before, never the new tag. After the
+lane's own reset the count starts again at tag 1, unless a set has been sent to
+the lane, or written into its bank, since the reset ended; the zero set then
+takes the tag after the last one written. Tag 1 is safe only then, because the
+lane uses its reset set (all zero, tag 0) and has no older set in use. A lane
+still in reset when the ``aclk`` reset ends, as at power-up, also starts at
+tag 1. Otherwise an ``aclk`` reset leaves the count as it was.
 
 A re-initialization takes an update slot of its own, and all idle lanes
 waiting for one share a slot, so after an ``aclk`` reset the four lanes get their

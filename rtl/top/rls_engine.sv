@@ -403,12 +403,14 @@ module rls_engine
   logic [TAPS-1:0][P_W-1:0]                 result;
   logic [TAPS-1:0][COEF_W-1:0]              coef;
 
-  // A lane is fresh from its own reset until its clear is written, and that
-  // clear restarts the tags at 1. An aclk reset alone leaves the flag, and the
-  // tag count, as they were.
+  // A lane is fresh from its own reset until a set is written into its bank
+  // or sent to it after the reset has ended, and a clear of a fresh lane
+  // restarts the tags at 1. A set in flight at the reset can reach the lane
+  // after it, so its tag must not be used again. An aclk reset alone leaves
+  // the flag, and the tag count, as they were.
   for (genvar n = 0; n < LANES; n++) begin : g_fresh
     always_ff @(posedge clk) begin
-      fresh[n] <= lane_in_reset[n] | (fresh[n] & ~(clear2 & bank_enable[n][W_GROUP]));
+      fresh[n] <= lane_in_reset[n] | (fresh[n] & ~bank_enable[n][W_GROUP] & ~coef_flip[n]);
     end
 
     // A capture is taken only if its set was sent since the lane's last clear.

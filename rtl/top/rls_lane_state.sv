@@ -46,8 +46,9 @@ module rls_lane_state
     sets[3] <= sets[2];
   end
 
-  // A clear leaves only the zero set known. It takes the next tag, so that no
-  // set still in use at the lane carries it, or tag 1 after the lane's reset.
+  // A clear leaves only the zero set known. It takes the tag after the bank's,
+  // so that no set still in use at the lane carries it, or tag 1 after the
+  // lane's reset if no set has been written or sent since the reset ended.
   always_ff @(posedge group_clk[W_GROUP]) begin
     if (clear) begin
       tag <= restart ? TAG_W'(1) : tag + TAG_W'(1);
