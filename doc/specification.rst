@@ -634,12 +634,15 @@ Each domain has its own reset port: ``lrst0_n`` to ``lrst3_n``, ``arst_n`` and
 asynchronously and is released through a two-stage reset synchronizer in its
 own domain, in each level. All other registers use a synchronous reset or
 none, because ASAP7 has no scan flop with an asynchronous reset. There are
-two exceptions, which take their lane's synchronized reset asynchronously
+three exceptions, which take their lane's synchronized reset asynchronously
 and therefore stay off the scan chains, like the synchronizers: the divider
-of each stop detector (see Stop detector), and the register in each
+of each stop detector (see Stop detector), the register in each
 ``lane_bridge`` that returns the lane half's copy of the coefficient toggle
-to ``aclk``. That register is read by ``aclk`` even while its lane clock has
-not run yet, so it needs a value from the reset alone.
+to ``aclk``, and the lane's capture toggle (``cap_toggle``). The last two are
+read by ``aclk`` even while their lane clock is stopped or has not run yet,
+so they need a value from the reset alone. The capture toggle must clear
+while ``aclk`` still sees the lane in reset, or the ``aclk`` half would take
+the change for a capture.
 
 A reset of another domain reaches running logic only through a two-stage
 synchronizer in the receiving clock, for assertion as well as release. So a

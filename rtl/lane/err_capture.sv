@@ -14,6 +14,7 @@ module err_capture
   input  logic                          capture_stage_clk,
   input  logic                          capture_clk,
   input  logic                          rst_n,
+  input  logic                          toggle_rst_n,
 
   // reference level and tentative decisions
   input  logic [6:0]                    level,
@@ -152,14 +153,25 @@ module err_capture
   always_ff @(posedge capture_clk) begin
     if (!rst_n) begin
       cap_data <= '0;
-      cap_toggle <= 1'b0;
       cap_count <= '0;
       symbol <= '0;
     end else begin
       cap_data <= {error_valid && stage_fill, stage_tag, stage_parked, stage_regressor, captured_error};
-      cap_toggle <= !cap_toggle;
       cap_count <= cap_count + 16'd1;
       symbol <= (symbol == 5'(SYMS - 1)) ? 5'd0 : symbol + 5'd1;
+    end
+  end
+
+  // The toggle also clears as soon as the lane's reset asserts, while aclk
+  // still sees the reset. With the lane clock stopped a synchronous clear
+  // would wait for the restart, when aclk has already seen the reset end and
+  // takes the change for a capture. Like the reset synchronizers, this flop
+  // has no scan twin.
+  always_ff @(posedge capture_clk or negedge toggle_rst_n) begin
+    if (!toggle_rst_n) begin
+      cap_toggle <= 1'b0;
+    end else begin
+      cap_toggle <= rst_n && !cap_toggle;
     end
   end
 

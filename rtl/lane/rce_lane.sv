@@ -323,6 +323,7 @@ module rce_lane
     .capture_stage_clk(capture_stage_clk),
     .capture_clk      (capture_clk),
     .rst_n            (rst_d_n),
+    .toggle_rst_n     (rst_n),
     .level            (level),
     .mt               (mt),
     .tent_dec         (tent_dec),
