@@ -305,7 +305,8 @@ update is still writing ``P`` and ``w`` back is passed over for the next
 oldest, so no update reads state that is about to change. A lane
 re-initialization (see below) takes a slot only in a phase 5 in which no
 waiting capture can be served, except the one at the end of the lane's own
-reset, which goes first.
+reset. That one is served in arrival order, as a capture of its lane that
+arrives in the cycle in which the engine sees the reset end.
 
 A capture is dropped, and counted as dropped, when its ``ok`` bit is 0, or
 when at its arrival the lane is not alive, is in reset, is disabled in
@@ -317,7 +318,10 @@ Each capture arrives on the first ``aclk`` edge after its toggle, or one later
 when a synchronizer resolves late, so one lane's arrivals are 27 to 30 cycles
 apart. A capture waits at most 24 cycles from its arrival: up to 6 to the next
 phase 5 that can serve it (a capture that arrives in a phase 5 waits for the
-next one) and 18 for the captures of the three other lanes, which can be older.
+next one) and 18 for the three other lanes, each with one older capture or one
+older re-initialization at the end of its reset. A lane has no capture waiting
+from the end of its reset until that re-initialization has started, so the
+re-initialization takes the place of the lane's capture in this budget.
 Should a second capture arrive first, it replaces the first, which counts as
 dropped, but the slot budget leaves no case in which that happens: the next
 capture of the lane comes 27 cycles or more after the first, later than its
@@ -385,10 +389,11 @@ minus infinity. ``P`` carries 30 fraction bits, ``w`` 18.
    unused codes 2, -2 and -4 count as 0.
 2. Adjusted error (18-bit signed, 4 fraction bits; it cannot exceed 2^17 in
    magnitude for up to 6 taps, so it is not saturated):
-   ``e' = 16 e - sum_i (c_i - c_used_i) x_i``, where ``c`` is the set sent
-   last and ``c_used`` the set sent with the capture's tag. The error was
-   measured with ``c_used``, and this brings it to the coefficients the
-   update changes.
+   ``e' = 16 e - sum_i (c_i - c_used_i) x_i``, where ``c`` is the newest set
+   written into the lane's bank, sent or still held back by the crossing,
+   and ``c_used`` the set sent with the capture's tag. The error was measured
+   with ``c_used``, and this brings it to the coefficients the update
+   changes.
 3. ``u_i = sum_j P_ij x_j`` (exact, 37 bits).
 4. ``s = lambda + sum_i x_i u_i``, with ``lambda = 2^30 - 2^(30 - k)``. If
    ``s < 2^29`` it is set to ``2^29``.
@@ -429,22 +434,26 @@ reset, and when firmware writes its bit in ``RLS_CLEAR``: ``P = P0 I``,
 set, so lane and engine agree on the coefficients in use whatever the crossing
 held at the reset.
 
-The zero set carries the tag that follows the last one sent to the lane. The
-lane goes on with its old set until the zero set arrives, and its captures
-meanwhile carry the tag of the last set sent or of the one before, never the new
-tag. After the lane's own reset the count starts again and the zero set has
-tag 1, because the lane then uses its reset set (all zero, tag 0) and has no
-older set in use. A lane still in reset when the ``aclk`` reset ends, as at
-power-up, also starts at tag 1. Otherwise an ``aclk`` reset leaves the count as
-it was.
+Every update and re-initialization takes the tag after the last one written
+into the lane's bank, whether its set was sent or not. The lane goes on with
+its old set until the zero set arrives, and its captures meanwhile carry the
+tag of the last set sent or of the one before, never the new tag. After the
+lane's own reset the count starts again at tag 1, unless a set has been sent to
+the lane, or written into its bank, since the reset ended; the zero set then
+takes the tag after the last one written. Tag 1 is safe only then, because the
+lane uses its reset set (all zero, tag 0) and has no older set in use. A lane
+still in reset when the ``aclk`` reset ends, as at power-up, also starts at
+tag 1. Otherwise an ``aclk`` reset leaves the count as it was.
 
 A re-initialization takes an update slot of its own, and all idle lanes
 waiting for one share a slot, so after an ``aclk`` reset the four lanes get their
 zero sets together. A re-initialization for ``RLS_CLEAR`` or an ``aclk`` reset
 takes only a phase 5 in which no waiting capture can be served, so the captures
 of other lanes go first. The one at the end of a lane's own reset goes ahead of
-every capture, as it did in release 1.1, because its zero set must be in use
-before the lane's first capture with ``ok`` set (see the end of this section).
+every capture that arrives after the engine has seen the reset end, because its
+zero set must be in use before the lane's first capture with ``ok`` set (see the
+end of this section). The captures of other lanes that arrived before that, at
+most one of each, still go first, so no capture waits more than 24 cycles.
 An ``RLS_CLEAR`` of a lane that is still in reset waits like any clear, and
 merges with the re-initialization at the end of the reset if that comes first.
 
@@ -572,14 +581,16 @@ the reset ends, ahead of the all-zero set. No capture uses it, because the fill
 counter holds ``ok`` at 0 for the first 128 words, so the first capture that
 counts is taken from word 127, about 58 ``aclk`` cycles after the release at
 0.888 ns (130 lane cycles of 0.888 ns with the reset synchronizer's; about 60
-at 0.941 ns). The re-initialization at the end of the reset goes ahead of every
-capture, so it is chosen within 24 cycles of the release, and within 18 cycles
-of the start of an update still in flight, and the zero set is in use about 21
-cycles after that, 45 cycles after the release, some 13 cycles (29 words)
-before word 127. Had it waited for the other lanes' captures as well, up to 18
-cycles more, the zero set would come about 63 cycles after the release, after
-word 127, and a capture measured with the stale set could carry tag 1 and be
-taken.
+at 0.941 ns). The release counts as an arrival of the lane, so the
+re-initialization is chosen within 24 cycles of it, like a capture: up to 6 to
+the next phase 5 and 18 for one older capture of each other lane. An update of
+the lane still in flight started in the phase 0 after the release at the latest
+and has left its first two slots 18 cycles after its start, which adds nothing
+to these 24. The zero set is in use about 21 cycles after the choice (18 to the
+send, then up to 2.7), 45 cycles after the release, some 13 cycles (29 words)
+before word 127. Had it waited like a clear for a phase 5 that no capture can
+use, the captures that arrive after the release could have held it back past
+word 127, and a capture measured with the stale set could have been taken.
 
 Clocks, resets and modes
 ========================
@@ -626,12 +637,15 @@ Each domain has its own reset port: ``lrst0_n`` to ``lrst3_n``, ``arst_n`` and
 asynchronously and is released through a two-stage reset synchronizer in its
 own domain, in each level. All other registers use a synchronous reset or
 none, because ASAP7 has no scan flop with an asynchronous reset. There are
-two exceptions, which take their lane's synchronized reset asynchronously
+three exceptions, which take their lane's synchronized reset asynchronously
 and therefore stay off the scan chains, like the synchronizers: the divider
-of each stop detector (see Stop detector), and the register in each
+of each stop detector (see Stop detector), the register in each
 ``lane_bridge`` that returns the lane half's copy of the coefficient toggle
-to ``aclk``. That register is read by ``aclk`` even while its lane clock has
-not run yet, so it needs a value from the reset alone.
+to ``aclk``, and the lane's capture toggle (``cap_toggle``). The last two are
+read by ``aclk`` even while their lane clock is stopped or has not run yet,
+so they need a value from the reset alone. The capture toggle must clear
+while ``aclk`` still sees the lane in reset, or the ``aclk`` half would take
+the change for a capture.
 
 A reset of another domain reaches running logic only through a two-stage
 synchronizer in the receiving clock, for assertion as well as release. So a
