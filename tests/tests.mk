@@ -180,9 +180,24 @@ stop_sim = mkdir -p $(1) && printf '%s\n' +incdir+$(COMMON_DIR) $(2) $(SCAN_DIR)
   grep -E '^(PASS|FAIL|ERROR|a stopped|aclk reset|lane [0-9] after)' $(1)/stop_rtl.log | tee $(1)/stop_rtl.txt; \
   test $$status -eq 0 && grep -q '^PASS' $(1)/stop_rtl.log
 
+# $(call stopped_reset_sim,OUT,FILES): one run of the capture count bench
+stopped_reset_sim = mkdir -p $(1) && printf '%s\n' +incdir+$(COMMON_DIR) $(2) $(SCAN_DIR)/clock_gate.v \
+  $(STOP_DIR)/stopped_reset_tb.sv > $(1)/stopped_reset.f; \
+  $(call run_sim,$(1)/stopped_reset.f,stopped_reset_tb,$(1)/stopped_reset.log); status=$$?; \
+  grep -E '^(PASS|FAIL|ERROR|lclk0)' $(1)/stopped_reset.log | tee $(1)/stopped_reset.txt; \
+  test $$status -eq 0 && grep -q '^PASS' $(1)/stopped_reset.log
+
+# STOP_RTL: the RTL folder of both runs. A lane reset while the lane clock is
+# stopped, and a lane clock idle at power-up, must not count a capture that
+# never arrived (specification, section Re-initialization). Both runs are
+# made before the target fails.
+STOP_RTL ?= $(ROOT)/rtl
 stop-check:
 	$(rtl_cell_models)
-	$(call stop_sim,$(STOP_OUT),$(call top_rtl_files,$(ROOT)/rtl) $(SRAM_MODEL) $(RTL_CELL_MODELS))
+	status=0; \
+	{ $(call stop_sim,$(STOP_OUT),$(call top_rtl_files,$(STOP_RTL)) $(SRAM_MODEL) $(RTL_CELL_MODELS)); } || status=1; \
+	{ $(call stopped_reset_sim,$(STOP_OUT),$(call top_rtl_files,$(STOP_RTL)) $(SRAM_MODEL) $(RTL_CELL_MODELS)); } || status=1; \
+	exit $$status
 
 # $(call stop_bad,CASE): the bench on a copy of the RTL with the case's patch, which must fail
 stop_bad = $(call patched_rtl,$(STOP_BAD)/$(1),$(STOP_DIR)/cases/$(1).patch) \
