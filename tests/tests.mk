@@ -206,7 +206,10 @@ stop_bad = $(call patched_rtl,$(STOP_BAD)/$(1),$(STOP_DIR)/cases/$(1).patch) \
 
 # Two detectors must fail: the one whose count an aclk reset clears, which
 # misses a lane clock that stops around the reset, and the one reset to
-# stopped, which raises fill_clear on running lanes.
+# stopped, which raises fill_clear on running lanes. So must a lane whose
+# capture toggle clears only on a clock edge, which counts one capture too
+# many after a reset with its clock stopped.
+TOGGLE_BAD = $(STOP_BAD)/cap_toggle_sync_clear
 stop-check-bad:
 	$(rtl_cell_models)
 	$(call stop_bad,quiet_cleared_at_aclk_reset)
@@ -216,7 +219,11 @@ stop-check-bad:
 	  $(STOP_BAD)/quiet_cleared_at_aclk_reset/stop_rtl.log
 	$(call stop_bad,quiet_reset_stopped)
 	grep -q 'running lane 0: fill_clear is 1' $(STOP_BAD)/quiet_reset_stopped/stop_rtl.log
-	@echo "the stop check rejected the detector cleared by an aclk reset and the one reset to stopped, as it must"
+	$(call patched_rtl,$(TOGGLE_BAD),$(STOP_DIR)/cases/cap_toggle_sync_clear.patch)
+	! { $(call stopped_reset_sim,$(TOGGLE_BAD),$(call patched_top_files,$(TOGGLE_BAD)) $(SRAM_MODEL) $(RTL_CELL_MODELS)); }
+	grep -q '^FAIL lclk0 first running .*grew by 4, 3 captures arrived' $(TOGGLE_BAD)/stopped_reset.log
+	grep -q '^FAIL lclk0 stopped on edge 1 after an odd count.*grew by 6, 5 captures arrived' $(TOGGLE_BAD)/stopped_reset.log
+	@echo "the stop check rejected the detector cleared by an aclk reset, the one reset to stopped and the toggle cleared on a clock edge, as it must"
 
 # Coefficient hand-over of the top RTL at 0.888 ns (specification, sections
 # Update timing and Clock crossings): lane clock stops after each edge of a
