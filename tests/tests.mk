@@ -180,9 +180,24 @@ stop_sim = mkdir -p $(1) && printf '%s\n' +incdir+$(COMMON_DIR) $(2) $(SCAN_DIR)
   grep -E '^(PASS|FAIL|ERROR|a stopped|aclk reset|lane [0-9] after)' $(1)/stop_rtl.log | tee $(1)/stop_rtl.txt; \
   test $$status -eq 0 && grep -q '^PASS' $(1)/stop_rtl.log
 
+# $(call stopped_reset_sim,OUT,FILES): one run of the capture count bench
+stopped_reset_sim = mkdir -p $(1) && printf '%s\n' +incdir+$(COMMON_DIR) $(2) $(SCAN_DIR)/clock_gate.v \
+  $(STOP_DIR)/stopped_reset_tb.sv > $(1)/stopped_reset.f; \
+  $(call run_sim,$(1)/stopped_reset.f,stopped_reset_tb,$(1)/stopped_reset.log); status=$$?; \
+  grep -E '^(PASS|FAIL|ERROR|lclk0)' $(1)/stopped_reset.log | tee $(1)/stopped_reset.txt; \
+  test $$status -eq 0 && grep -q '^PASS' $(1)/stopped_reset.log
+
+# STOP_RTL: the RTL folder of both runs. A lane reset while the lane clock is
+# stopped, and a lane clock idle at power-up, must not count a capture that
+# never arrived (specification, section Re-initialization). Both runs are
+# made before the target fails.
+STOP_RTL ?= $(ROOT)/rtl
 stop-check:
 	$(rtl_cell_models)
-	$(call stop_sim,$(STOP_OUT),$(call top_rtl_files,$(ROOT)/rtl) $(SRAM_MODEL) $(RTL_CELL_MODELS))
+	status=0; \
+	{ $(call stop_sim,$(STOP_OUT),$(call top_rtl_files,$(STOP_RTL)) $(SRAM_MODEL) $(RTL_CELL_MODELS)); } || status=1; \
+	{ $(call stopped_reset_sim,$(STOP_OUT),$(call top_rtl_files,$(STOP_RTL)) $(SRAM_MODEL) $(RTL_CELL_MODELS)); } || status=1; \
+	exit $$status
 
 # $(call stop_bad,CASE): the bench on a copy of the RTL with the case's patch, which must fail
 stop_bad = $(call patched_rtl,$(STOP_BAD)/$(1),$(STOP_DIR)/cases/$(1).patch) \
@@ -191,7 +206,10 @@ stop_bad = $(call patched_rtl,$(STOP_BAD)/$(1),$(STOP_DIR)/cases/$(1).patch) \
 
 # Two detectors must fail: the one whose count an aclk reset clears, which
 # misses a lane clock that stops around the reset, and the one reset to
-# stopped, which raises fill_clear on running lanes.
+# stopped, which raises fill_clear on running lanes. So must a lane whose
+# capture toggle clears only on a clock edge, which counts one capture too
+# many after a reset with its clock stopped.
+TOGGLE_BAD = $(STOP_BAD)/cap_toggle_sync_clear
 stop-check-bad:
 	$(rtl_cell_models)
 	$(call stop_bad,quiet_cleared_at_aclk_reset)
@@ -201,7 +219,11 @@ stop-check-bad:
 	  $(STOP_BAD)/quiet_cleared_at_aclk_reset/stop_rtl.log
 	$(call stop_bad,quiet_reset_stopped)
 	grep -q 'running lane 0: fill_clear is 1' $(STOP_BAD)/quiet_reset_stopped/stop_rtl.log
-	@echo "the stop check rejected the detector cleared by an aclk reset and the one reset to stopped, as it must"
+	$(call patched_rtl,$(TOGGLE_BAD),$(STOP_DIR)/cases/cap_toggle_sync_clear.patch)
+	! { $(call stopped_reset_sim,$(TOGGLE_BAD),$(call patched_top_files,$(TOGGLE_BAD)) $(SRAM_MODEL) $(RTL_CELL_MODELS)); }
+	grep -q '^FAIL lclk0 first running .*grew by 4, 3 captures arrived' $(TOGGLE_BAD)/stopped_reset.log
+	grep -q '^FAIL lclk0 stopped on edge 1 after an odd count.*grew by 6, 5 captures arrived' $(TOGGLE_BAD)/stopped_reset.log
+	@echo "the stop check rejected the detector cleared by an aclk reset, the one reset to stopped and the toggle cleared on a clock edge, as it must"
 
 # Coefficient hand-over of the top RTL at 0.888 ns (specification, sections
 # Update timing and Clock crossings): lane clock stops after each edge of a
