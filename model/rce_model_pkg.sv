@@ -33,6 +33,19 @@ package rce_model_pkg;
   // A capture announced up to 30 aclk cycles after the engine reset may find its lane's
   // re-initialization still pending, and is then dropped; either outcome is accepted.
   localparam int ARST_ACCEPT = 64;
+
+  // A set is sent at most this many words after the earliest word that may use it, about
+  // 60 for an update and 130 for a zero set, counted from its aclk reset's release.
+  localparam int SET_SENT_WORDS = 60;
+  localparam int ZERO_SET_SENT_WORDS = 130;
+
+  // The re-initialization at the end of a lane's reset writes its bank from about 32 ns
+  // after the release (two synchronizer edges, a phase 5, and 15 edges to the write) to
+  // about 120 ns after it, behind an update in flight and the slots that others take.
+  // An aclk reset asserted before the write stops it, and its own zero set takes the tag
+  // that the lost one would have had.
+  localparam real REINIT_WRITE_EARLIEST_NS = 32.0;
+  localparam real REINIT_WRITE_LATEST_NS = 120.0;
   localparam int MAX_CANDIDATES = 3000;
 
   // Lane states that show the same sets but differ inside the engine (a capture whose tag
@@ -398,7 +411,7 @@ package rce_model_pkg;
     endfunction
 
     // P = P0 I, w = 0, sets cleared, then the all-zero set with the next tag, or with
-    // tag 1 after the lane's own reset
+    // tag 1 after the lane's own reset when no set has reached its bank since the release
     function coef_set_t reinit(engine_settings_t settings, bit restart);
       longint p0;
       p0 = longint'(1) <<< (30 - settings.p0_shift);
@@ -561,6 +574,15 @@ package rce_model_pkg;
     int capture_word;
     bit capture_waits;
 
+    // The last release of the lane's reset, the tag of its zero set, the lane cycles in
+    // which that re-initialization may write its bank, and whether it did (1), was lost
+    // to an aclk reset (2) or is not known yet (0)
+    int release_cycle;
+    int release_tag;
+    int reinit_earliest;
+    int reinit_latest;
+    int reinit_state;
+
     function new();
       setup = default_config();
       for (int i = 0; i < TAPS; i++) settle[i] = 0;
@@ -579,6 +601,11 @@ package rce_model_pkg;
       clear_high = -1;
       capture_word = -1;
       capture_waits = 0;
+      release_cycle = -1;
+      release_tag = 0;
+      reinit_earliest = 0;
+      reinit_latest = 0;
+      reinit_state = 1;
       last_load = -1000;
       last_config = -1000;
       config_delay_max = 0;
@@ -610,6 +637,11 @@ package rce_model_pkg;
       other.clear_high = clear_high;
       other.capture_word = capture_word;
       other.capture_waits = capture_waits;
+      other.release_cycle = release_cycle;
+      other.release_tag = release_tag;
+      other.reinit_earliest = reinit_earliest;
+      other.reinit_latest = reinit_latest;
+      other.reinit_state = reinit_state;
       other.last_load = last_load;
       other.last_config = last_config;
       other.config_delay_max = config_delay_max;
@@ -633,6 +665,7 @@ package rce_model_pkg;
       if (word0 != other.word0 || arst_seen != other.arst_seen || arst_marked != other.arst_marked) return 0;
       if (clears_done != other.clears_done) return 0;
       if (clear_loaded != other.clear_loaded) return 0;
+      if (reinit_state != other.reinit_state || release_tag != other.release_tag) return 0;
       for (int i = 0; i < TAPS; i++) begin
         if (settle[i] != other.settle[i]) return 0;
       end
@@ -738,6 +771,13 @@ package rce_model_pkg;
     real lane_period;
     int set_first_word;
 
+    // With a single lane enabled the engine serves each capture on the first phase 5 that
+    // can take it, and the bench may give the aclk edge of a phase 0 (-1 for none). The
+    // set of each update must then be in use within the two words that its send on edge
+    // 17 of the update allows.
+    int send_phase_zero;
+    int set_last_word;
+
     int variants_dropped;
     int errors;
     int fill_before;
@@ -761,6 +801,8 @@ package rce_model_pkg;
       aclk_period = 2.0;
       lane_period = 0.888;
       set_first_word = 0;
+      send_phase_zero = -1;
+      set_last_word = 0;
       errors = 0;
       words_checked = 0;
       valid_words = 0;
@@ -788,33 +830,84 @@ package rce_model_pkg;
       return seen + SET_USE_WORDS;
     endfunction
 
+    // words that may first use the set of a capture whose toggle changed at the end of
+    // the given cycle, for a send on edge 17 of the update that the next phase 5 starts
+    function void exact_window(int toggle_cycle, output int first, output int last);
+      real changed;
+      real sent;
+      int chosen;
+      changed = stream.rise_time[toggle_cycle];
+      chosen = int'($ceil((changed - aclk_first_edge) / aclk_period - 1.0e-6)) + 5;
+      while ((chosen - send_phase_zero) % 6 != 5) chosen++;
+      sent = aclk_first_edge + (chosen + 18) * aclk_period;
+      first = toggle_cycle + int'($ceil((sent - changed) / lane_period - 1.0e-3)) + SET_USE_WORDS;
+      last = toggle_cycle + int'($ceil((sent - changed) / lane_period + 1.0e-3)) + SET_USE_WORDS + 1;
+    endfunction
+
     // lane reset: asserted after the word of cycle k_assert, released after the word of
     // cycle k_release; word 0 follows the lane's synchronizer, two to four cycles later
     int reset_word [$];
     int reset_release [$];
     lane_config_t reset_config [$];
+    int reset_sent [$];
+    int reset_reinit [$];
     int pending_stop [$];
 
     function void lane_reset_assert(int k_assert);
       reset_word.push_back(k_assert - 5);
       reset_release.push_back(-1);
       reset_config.push_back(default_config());
+      reset_sent.push_back(-1);
+      reset_reinit.push_back(-1);
     endfunction
 
-    function void lane_reset_release(int k_release, lane_config_t held);
+    // sent_after: 1 when a set reaches the lane's bank or is sent to the lane after the
+    // release, 0 when none does, -1 when the bench cannot tell, which follows both ways
+    // if a set is still on its way. reinit_after: a lane cycle before which the lane's
+    // own re-initialization cannot write its bank, or -1.
+    function void lane_reset_release(int k_release, lane_config_t held, int sent_after = -1,
+                                     int reinit_after = -1);
       int last;
+      rce_lane_state released [$];
       // a reset still waiting for its word takes the release along
       last = reset_release.size() - 1;
       if (last >= 0) begin
         reset_release[last] = k_release;
         reset_config[last] = held;
+        reset_sent[last] = sent_after;
+        reset_reinit[last] = reinit_after;
       end
       foreach (candidates[i]) begin
-        if (candidates[i].in_reset) release_state(candidates[i], k_release, held);
+        if (candidates[i].in_reset) release_ways(candidates[i], k_release, held, sent_after, reinit_after, released);
+        else released.push_back(candidates[i]);
+      end
+      candidates = released;
+    endfunction
+
+    function void release_ways(rce_lane_state c, int k_release, lane_config_t held, int sent_after,
+                               int reinit_after, ref rce_lane_state out [$]);
+      if (sent_after < 0) begin
+        sent_after = 0;
+        foreach (c.set_queue[i]) begin
+          if (c.set_queue[i].earliest + (c.set_queue[i].restart ? ZERO_SET_SENT_WORDS : SET_SENT_WORDS) >= k_release) begin
+            sent_after = -1;
+          end
+        end
+      end
+      if (sent_after != 0) begin
+        rce_lane_state kept;
+        kept = c.copy();
+        release_state(kept, k_release, held, 1, reinit_after);
+        out.push_back(kept);
+      end
+      if (sent_after == 0 || (sent_after < 0)) begin
+        release_state(c, k_release, held, 0, reinit_after);
+        out.push_back(c);
       end
     endfunction
 
-    function void release_state(rce_lane_state c, int k_release, lane_config_t held);
+    function void release_state(rce_lane_state c, int k_release, lane_config_t held, bit continued,
+                                int reinit_after);
       pending_config_t entry;
 
       // a clear that landed during the reset re-initialized the lane before it ended
@@ -839,7 +932,14 @@ package rce_model_pkg;
         if (c.set_queue[i].earliest < c.word0) c.set_queue[i].earliest = c.word0;
         c.set_queue[i].latest = c.word0 + RESET_SET_LATEST;
       end
-      c.push_restart(c.engine.reinit(settings, 1), c.word0, c.word0 + RESET_SET_LATEST);
+      c.push_restart(c.engine.reinit(settings, !continued), c.word0, c.word0 + RESET_SET_LATEST);
+      c.release_cycle = k_release;
+      c.release_tag = c.engine.tag;
+      c.reinit_earliest = k_release + int'($ceil(REINIT_WRITE_EARLIEST_NS / lane_period));
+      if (reinit_after > c.reinit_earliest) c.reinit_earliest = reinit_after;
+      c.reinit_latest = k_release + int'($ceil(REINIT_WRITE_LATEST_NS / lane_period));
+      if (c.reinit_latest < c.reinit_earliest) c.reinit_latest = c.reinit_earliest;
+      c.reinit_state = 0;
     endfunction
 
     function void push_config(lane_config_t setup, int cycle);
@@ -1224,7 +1324,7 @@ package rce_model_pkg;
       end else begin
         coef_set_t set;
         set = c.engine.update(capture, settings);
-        c.push_set(set, set_first_word, toggle + SET_LATEST);
+        c.push_set(set, set_first_word, send_phase_zero >= 0 ? set_last_word : toggle + SET_LATEST);
       end
       out.push_back(c);
     endfunction
@@ -1247,8 +1347,10 @@ package rce_model_pkg;
       while (c.arst_seen < arst_assert.size() && arst_release[c.arst_seen] - ARST_MARGIN <= cycle) begin
         int a;
         a = c.arst_seen;
+        if (!c.in_reset && c.reinit_state == 2) c.engine.tag = (c.release_tag + 3) % 4;
         c.push_restart(c.engine.reinit(settings, c.in_reset), arst_release[a] - ARST_MARGIN,
                        arst_release[a] + RESET_SET_LATEST);
+        c.reinit_state = 1;
         c.engine.updates = 0;
         c.engine.drops = 0;
         c.arst_seen++;
@@ -1268,10 +1370,15 @@ package rce_model_pkg;
       // resets and stops that begin at this word
       while (reset_word.size() > 0 && reset_word[0] <= n) begin
         int k_release;
+        int sent_after;
+        int reinit_after;
         lane_config_t held;
+        rce_lane_state released [$];
         void'(reset_word.pop_front());
         k_release = reset_release.pop_front();
         held = reset_config.pop_front();
+        sent_after = reset_sent.pop_front();
+        reinit_after = reset_reinit.pop_front();
         foreach (candidates[i]) begin
           rce_lane_state c;
           c = candidates[i];
@@ -1282,8 +1389,35 @@ package rce_model_pkg;
           c.setup = default_config();
           c.word0 = 32'h3fff_ffff;
           c.reset_last = 32'h3fff_ffff;
-          if (k_release >= 0) release_state(c, k_release, held);
+          if (k_release >= 0) release_ways(c, k_release, held, sent_after, reinit_after, released);
+          else released.push_back(c);
         end
+        candidates = released;
+      end
+
+      // whether the lane's own re-initialization wrote its bank before the next aclk reset
+      begin
+        rce_lane_state written [$];
+        foreach (candidates[i]) begin
+          rce_lane_state c;
+          int a;
+          c = candidates[i];
+          a = c.arst_seen;
+          if (c.reinit_state != 0 || a >= arst_assert.size()) continue;
+          if (arst_assert[a] - ARST_MARGIN - CAPTURE_TOGGLE_WORDS > n) continue;
+          if (arst_assert[a] < c.release_cycle || arst_assert[a] > c.reinit_latest) begin
+            c.reinit_state = 1;
+          end else if (arst_assert[a] < c.reinit_earliest) begin
+            c.reinit_state = 2;
+          end else begin
+            rce_lane_state other;
+            other = c.copy();
+            other.reinit_state = 1;
+            written.push_back(other);
+            c.reinit_state = 2;
+          end
+        end
+        foreach (written[i]) candidates.push_back(written[i]);
       end
       // A set sent while the clock is stopped is used from word k + 4 on, because the
       // cycle that ends on the first edge after the restart is cycle k; the earliest
@@ -1331,6 +1465,7 @@ package rce_model_pkg;
         if (result.capture_taken) begin
           toggle = n + 6 + int'(expanded[i].setup.mt) + 2;
           set_first_word = set_earliest(n + CAPTURE_TOGGLE_WORDS);
+          if (send_phase_zero >= 0) exact_window(n + CAPTURE_TOGGLE_WORDS, set_first_word, set_last_word);
           begin
             bit enabled;
             bit known;
