@@ -73,6 +73,31 @@ module osorno_rce_tb;
   // a lane's clock stays stopped this long before a clear is posted, and after it lands
   localparam real STOPPED_CLEAR_NS = 100.0;
 
+  // Design review T1 as filed: a lane reset 4 ns after the phase 0 of an update whose set
+  // takes tag 1, 10 ns long, and an aclk reset 33 ns after its release, 35 ns long. The
+  // update is looked for over this many capture periods.
+  localparam real TAG_RESET_DELAY_NS = 4.0;
+  localparam real TAG_RESET_NS = 10.0;
+  localparam real TAG_ARST_DELAY_NS = 33.0;
+  localparam real TAG_ARST_NS = 35.0;
+  localparam int TAG_TRIES = 40;
+
+  // words that lane 0 runs after the aclk reset of the tag check before its counts are read
+  localparam int TAG_RUN_WORDS = 330;
+
+  // The power-up order: the engine reset of 20 ns, the lane's release this many aclk edges
+  // after the phase 5 that starts the engine's re-initialization, and the words that the
+  // lane then runs before its clock stops, well after its own zero set is in use and
+  // before its first capture with ok set
+  localparam real POWERUP_ARST_NS = 20.0;
+  localparam int POWERUP_RELEASE_EDGES = 6;
+  localparam int POWERUP_RUN_WORDS = 118;
+
+  // captures of lane 3 looked at for one that the re-initialization of lane 0 can push
+  // past the arrival of its next one
+  localparam int SLOT_TRIES = 40;
+  localparam real SLOT_RESET_NS = 10.0;
+
   // lane words of invalid input around an RLS_CTRL enable change, and after a restart
   localparam int ENABLE_GAP = 200;
   localparam int RESTART_GAP = 100;
@@ -1158,8 +1183,13 @@ module osorno_rce_tb;
              lane_mt[0], lane_mt[2]);
   endtask
 
+  // With +exact_sends lane 0 is the only lane enabled in RLS_CTRL, so each of its updates
+  // starts on the first phase 0 that it can take, and its model holds every set to the
+  // two words that a send on edge 17 of the update allows.
   task automatic run_taps();
     lane_config_t plan [LANES];
+    bit exact_sends;
+    exact_sends = $test$plusargs("exact_sends");
     plan_common();
     // history up to q = 19 + Mt, SRAM from q = 8 + Mf, and the gap between when Mf > Mt + 12
     plan[0] = lane_plan(3, 15, 24, 200, 550, 575, 3200);
@@ -1176,7 +1206,12 @@ module osorno_rce_tb;
     engine.forget = 10;
     set_neighbors(plan);
     start_design();
-    program_engine();
+    if (exact_sends) begin
+      ring_write(0, RLS_CTRL, 16'h0100 | (engine.p0_shift << 4) | engine.forget);
+      models[0].send_phase_zero = aclk_edge_at(arst_rise) + 1;
+    end else begin
+      program_engine();
+    end
     program_lanes(plan);
     ring_idle();
     wait_time(100.0);
@@ -1264,6 +1299,159 @@ module osorno_rce_tb;
     if (value != 16'h5200 + TAPS) begin
       fail($sformatf("TOP_ID read %h", value));
     end
+
+    // The tag of the zero set after a lane reset, with a set sent since the release. A
+    // reset with lane 0's input invalid first leaves no set on its way, so every state of
+    // the model starts again at tag 1 and the states agree on the tags that follow.
+    gap_first[0] = cycle[0] + 1;
+    gap_last[0] = cycle[0] + 3 * CAP_PERIOD;
+    wait_cycle(0, cycle[0] + 2 * CAP_PERIOD);
+    reset_lane(0, 40);
+    tag_after_reset(0);
+    wait_time(300.0);
+    powerup_order(0);
+  endtask
+
+  // tag of the set that every state of the lane has waiting as its last, or -1
+  function automatic int in_flight_tag(int l);
+    int tag;
+    tag = -1;
+    foreach (models[l].candidates[i]) begin
+      rce_lane_state c;
+      int last;
+      c = models[l].candidates[i];
+      last = c.set_queue.size() - 1;
+      if (last < 0 || c.set_queue[last].restart) return -1;
+      if (i > 0 && int'(c.set_queue[last].set.tag) != tag) return -1;
+      tag = int'(c.set_queue[last].set.tag);
+    end
+    return tag;
+  endfunction
+
+  // Counters and the set in use of a stopped lane, which must be those of one state of
+  // the model
+  task automatic expect_exact_status(int l, string what);
+    int updates;
+    int drops;
+    int value;
+    coef_set_t status;
+    bit found;
+    ring_read(0, UPDATES_BASE + l, updates);
+    ring_read(0, DROPS_BASE + l, drops);
+    for (int j = 0; j < TAPS; j++) begin
+      ring_read(l + 1, COEF_BASE + j, value);
+      status.coef[j] = COEF_W'(value);
+    end
+    ring_read(l + 1, COEF_TAG, value);
+    status.tag = 2'(value);
+    found = 0;
+    foreach (models[l].candidates[i]) begin
+      rce_lane_state c;
+      c = models[l].candidates[i];
+      if (c.engine.updates == updates && c.engine.drops == drops && c.coef == status) found = 1;
+    end
+    if (!found) begin
+      fail($sformatf("%s: lane %0d UPDATES %0d, DROPS %0d and set in use %s, the model has %s with %s", what, l,
+                     updates, drops, coef_text(status), models[l].counts_text(), coef_text(models[l].candidates[0].coef)));
+    end else begin
+      $display("%s: lane %0d UPDATES %0d, DROPS %0d, set in use %s", what, l, updates, drops, coef_text(status));
+    end
+  endtask
+
+  // Design review T1. Lane l's capture is served alone at the first phase 0 that it can
+  // take, and the lane reset starts 4 ns after that edge, so the update's set is sent
+  // after the release. The aclk reset then stops the lane's own re-initialization, which
+  // cannot write its bank before the update has left its first two slots (edge 32 of the
+  // update). The zero set must take the tag after the one in flight, and the captures
+  // measured with the set in flight, which carries tag 1, must be dropped.
+  task automatic tag_after_reset(int l);
+    int n;
+    int tries;
+    int reinit_after;
+    real toggle;
+    real send;
+    real start;
+    real fall;
+    real rise;
+    n = models[l].candidates[0].word0 + CAP_PERIOD - 1;
+    while (n < cycle[l] + 80) n += CAP_PERIOD;
+    for (tries = 0; tries < TAG_TRIES; tries++) begin
+      for (int o = 0; o < LANES; o++) begin
+        if (o == l) continue;
+        gap_first[o] = cycle[o] + n - cycle[l] - 70;
+        gap_last[o] = cycle[o] + n - cycle[l] + 30;
+      end
+      wait_cycle(l, n + CAPTURE_TOGGLE_WORDS + 1);
+      if (in_flight_tag(l) == 1) break;
+      n += CAP_PERIOD;
+    end
+    if (tries == TAG_TRIES) begin
+      fail($sformatf("lane %0d: no update with tag 1 in %0d capture periods", l, TAG_TRIES));
+      return;
+    end
+    toggle = models[l].stream.rise_time[n + CAPTURE_TOGGLE_WORDS];
+    send = send_time(toggle, 0);
+    start = send - 17 * ACLK_PERIOD;
+
+    at_lane_quarter(l, start + TAG_RESET_DELAY_NS);
+    lrst_n[l] = 1'b0;
+    fall = $realtime;
+    models[l].lane_reset_assert(cycle[l] - 1);
+    at_lane_quarter(l, fall + TAG_RESET_NS);
+    lrst_n[l] = 1'b1;
+    rise = $realtime;
+    reinit_after = cycle[l] - 1 + int'($floor((start + 32 * ACLK_PERIOD - rise) / lane_period[l]));
+    models[l].lane_reset_release(cycle[l] - 1, held[l], 1, reinit_after);
+    if (rise > send - 2 * ACLK_PERIOD - 0.2) begin
+      fail($sformatf("lane %0d: reset released at %0.3f ns, too late for the send at %0.3f ns", l, rise, send));
+    end
+    $display("lane %0d reset from %0.1f to %0.1f ns after phase 0 of the update of capture word %0d (tag 1), send %0.1f ns after it",
+             l, fall - start, rise - start, n, send - start);
+
+    wait_until(rise + TAG_ARST_DELAY_NS);
+    pulse_arst(TAG_ARST_NS);
+    wait_cycle(l, cycle[l] + TAG_RUN_WORDS);
+    stop_lane_after_capture(l, 58);
+    wait_time(300.0);
+    expect_exact_status(l, "zero set after a lane reset with a set in flight");
+    restart_with_gap(l);
+  endtask
+
+  // Design review T1, power-up order: lane l and the engine reset together, the engine
+  // released first and the lane once the engine's re-initialization of every lane has
+  // taken its phase 5, well before its zero set is written and sent. The zero set of the
+  // lane's own re-initialization must then take tag 2.
+  task automatic powerup_order(int l);
+    int phase_zero;
+    int value;
+    int expected;
+    at_lane_quarter(l, $realtime);
+    lrst_n[l] = 1'b0;
+    models[l].lane_reset_assert(cycle[l] - 1);
+    pulse_arst(POWERUP_ARST_NS);
+    phase_zero = aclk_edge_at(arst_rise) + 1;
+    at_lane_quarter(l, aclk_first_edge + (phase_zero + 5 + POWERUP_RELEASE_EDGES) * ACLK_PERIOD);
+    lrst_n[l] = 1'b1;
+    models[l].lane_reset_release(cycle[l] - 1, held[l], 1);
+    lane_released(l);
+    $display("lane %0d released %0.1f ns after arst_n", l, $realtime - arst_rise);
+    gap_first[l] = cycle[l] + 4;
+    gap_last[l] = cycle[l] + 100;
+    stop_lane_at(l, cycle[l] + POWERUP_RUN_WORDS);
+    wait_time(300.0);
+    expected = models[l].candidates[0].release_tag;
+    foreach (models[l].candidates[i]) begin
+      if (models[l].candidates[i].release_tag != expected) expected = -1;
+    end
+    ring_read(l + 1, COEF_TAG, value);
+    if (expected < 0) begin
+      fail($sformatf("lane %0d after the power-up order: the model's states differ on the zero set's tag", l));
+    end else if (value != expected) begin
+      fail($sformatf("lane %0d after the power-up order: COEF_TAG read %0d, expected %0d", l, value, expected));
+    end else begin
+      $display("lane %0d after the power-up order: COEF_TAG read %0d", l, value);
+    end
+    restart_with_gap(l);
   endtask
 
   // The configuration is back in the lane at most 50 ns and 8 lane cycles after lrst_n
@@ -1339,7 +1527,8 @@ module osorno_rce_tb;
     at_lane_quarter(l, fall + UPDATE_RESET_NS);
     lrst_n[l] = 1'b1;
     rise = $realtime;
-    models[l].lane_reset_release(cycle[l] - 1, held[l]);
+    // the set in flight is sent after the release
+    models[l].lane_reset_release(cycle[l] - 1, held[l], 1);
     if (rise > send - 2 * ACLK_PERIOD - 0.2) begin
       fail($sformatf("lane %0d: reset released at %0.3f ns, too late for the send at %0.3f ns", l, rise, send));
     end
@@ -1527,7 +1716,67 @@ module osorno_rce_tb;
     wait_time(100.0);
     release_lanes_together();
     wait_words(0, 2500);
+    reset_before_turn(0, 3);
+    wait_cycle(0, cycle[0] + 8 * CAP_PERIOD);
     finish_lanes(1);
+  endtask
+
+  // aclk cycle in which a capture of lane l whose toggle ends cycle t arrives
+  function automatic int arrival_cycle(int l, int t);
+    return aclk_edge_at(lane_edge_time(l, t)) + 4;
+  endfunction
+
+  // A short reset of lane r, seen in aclk before the turn of lane t, whose capture arrived
+  // with those of the other lanes and waits behind them. The re-initialization at the end
+  // of the reset must not take lane t's slot. The reset is placed in a capture period in
+  // which that slot would end after lane t's next capture has arrived, so lane t loses a
+  // capture if it does, which its DROPS and output words show.
+  task automatic reset_before_turn(int r, int t);
+    int i;
+    int tries;
+    int chosen;
+    int phase_zero;
+    int next;
+    int arrivals [LANES];
+    real fall;
+    phase_zero = aclk_edge_at(arst_rise) + 1;
+    i = (cycle[t] - models[t].candidates[0].word0) / CAP_PERIOD + 2;
+    for (tries = 0; tries < SLOT_TRIES; tries++, i++) begin
+      bit order;
+      for (int l = 0; l < LANES; l++) begin
+        arrivals[l] = arrival_cycle(l, models[l].candidates[0].word0 + CAP_PERIOD * i + CAP_PERIOD - 1
+                                       + CAPTURE_TOGGLE_WORDS);
+      end
+      next = arrival_cycle(t, models[t].candidates[0].word0 + CAP_PERIOD * (i + 1) + CAP_PERIOD - 1
+                              + CAPTURE_TOGGLE_WORDS);
+      chosen = arrivals[r] + 1;
+      while ((chosen - phase_zero) % 6 != 5) chosen++;
+      order = 1;
+      for (int l = 0; l < LANES; l++) begin
+        if (l != r && arrivals[l] < arrivals[r]) order = 0;
+        if (l != t && arrivals[l] > arrivals[t]) order = 0;
+        if (arrivals[l] >= chosen) order = 0;
+      end
+      if (order && next <= chosen + 24) break;
+    end
+    if (tries == SLOT_TRIES) begin
+      fail($sformatf("no capture period in %0d in which lane %0d's slot would end after its next capture", SLOT_TRIES, t));
+      return;
+    end
+    fall = aclk_first_edge + (chosen + 7) * ACLK_PERIOD + 0.5;
+    at_lane_quarter(r, fall);
+    lrst_n[r] = 1'b0;
+    fall = $realtime;
+    models[r].lane_reset_assert(cycle[r] - 1);
+    at_lane_quarter(r, fall + SLOT_RESET_NS);
+    lrst_n[r] = 1'b1;
+    // the update of lane r chosen in that phase 5 is sent after the release
+    models[r].lane_reset_release(cycle[r] - 1, held[r], 1);
+    gap_first[r] = cycle[r] + 4;
+    gap_last[r] = cycle[r] + 100;
+    $display("lane %0d reset %0.1f ns after lane %0d's capture arrived in aclk cycle %0d, for %0.1f ns; the lanes' captures arrived in %0d %0d %0d %0d, the first served in %0d, lane %0d's next arrives in %0d",
+             r, fall - (aclk_first_edge + arrivals[t] * ACLK_PERIOD), t, arrivals[t], $realtime - fall,
+             arrivals[0], arrivals[1], arrivals[2], arrivals[3], chosen, t, next);
   endtask
 
   task automatic run_probe();
