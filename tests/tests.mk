@@ -270,3 +270,33 @@ handover-check-bad-bridge:
 	@echo "the hand-over check rejected the bridge before H1 and H2, as it must"
 
 include $(ROOT)/tests/gating/gating.mk
+
+
+
+# The sign-off bench at other sizes of the design (specification, Sizes and
+# Update timing). The RTL is copied under build/ with TAPS set in the copy of
+# rce_pkg, and the taps run serves lane 0 alone, so that its model holds every
+# set to the two words that a send on edge 17 of its update allows.
+TAPS_OUT = $(TESTS_BUILD)/taps
+TAPS_RTL ?= $(ROOT)/rtl
+TAPS_SIZES ?= 6 4
+TAPS_PERIOD_NS ?= $(GATING_PERIOD_NS)
+
+.PHONY: taps-check $(addprefix taps-check-,$(TAPS_SIZES))
+
+taps-check: $(addprefix taps-check-,$(TAPS_SIZES))
+
+$(addprefix taps-check-,$(TAPS_SIZES)): taps-check-%:
+	rm -rf $(TAPS_OUT)/$* && mkdir -p $(TAPS_OUT)/$* && cp -r $(TAPS_RTL) $(TAPS_OUT)/$*/rtl
+	sed -i -E 's/(localparam int TAPS = )[0-9]+;/\1$*;/' $(TAPS_OUT)/$*/rtl/common/rce_pkg.sv
+	grep -q 'localparam int TAPS = $*;' $(TAPS_OUT)/$*/rtl/common/rce_pkg.sv
+	python3 $(SCAN_DIR)/cell_models.py $(addprefix --lib ,$(slow_libs)) \
+	  $(addprefix --netlist ,$(wildcard $(TAPS_RTL)/*/*.sv)) -o $(TAPS_OUT)/$*/cells.v
+	printf '%s\n' $(patsubst $(TAPS_RTL)/%,$(TAPS_OUT)/$*/rtl/%,$(call top_rtl_files,$(TAPS_RTL))) $(SRAM_MODEL) \
+	  $(TAPS_OUT)/$*/cells.v $(SCAN_DIR)/clock_gate.v $(ROOT)/model/rce_model_pkg.sv $(ROOT)/tb/osorno_rce_tb.sv \
+	  > $(TAPS_OUT)/$*/files.f
+	$(call run_sim_plusargs,$(TAPS_OUT)/$*/files.f,osorno_rce_tb,$(TAPS_OUT)/$*/taps.log,\
+	  +test=taps +exact_sends +period_ns=$(TAPS_PERIOD_NS)); \
+	grep -m 8 -E '^(ERROR|MISMATCH)' $(TAPS_OUT)/$*/taps.log; \
+	grep -E '^BENCH' $(TAPS_OUT)/$*/taps.log | tee $(TAPS_OUT)/$*/taps.txt; \
+	grep -qx 'BENCH PASS' $(TAPS_OUT)/$*/taps.txt
