@@ -456,6 +456,8 @@ end of this section). The captures of other lanes that arrived before that, at
 most one of each, still go first, so no capture waits more than 24 cycles.
 An ``RLS_CLEAR`` of a lane that is still in reset waits like any clear, and
 merges with the re-initialization at the end of the reset if that comes first.
+A capture that waits when its lane's reset begins is served if its slot comes
+first, and dropped at the end of the reset otherwise.
 
 An update that has already started when its lane is cleared completes, sends
 and counts. The lane is passed over until that update, or a re-initialization
@@ -665,8 +667,10 @@ What a reset of one domain alone does:
        path stops, so ``outN_sample`` holds the last word from before the
        reset until the words after the release reach it. Its configuration on
        ``rclk`` is kept and copied in again after the reset.
-       The engine re-initializes the lane when the reset ends and drops its
-       captures while it lasts. The other lanes run on.
+       The engine re-initializes the lane when the reset ends. A capture on
+       its way when the reset is seen in ``aclk`` is served, dropped or lost
+       in the crossing, by the cycle it reaches. A lost one is not counted,
+       and no capture arrives while the reset lasts. The other lanes run on.
    * - ``arst_n``
      - The engine and the ``aclk`` halves clear, except the coefficient
        toggle, which clears only while the lane's reset is asserted too, as
@@ -961,7 +965,11 @@ unknown condition and counts on, but in the netlist the count and
 * ``aclk`` resets of 20.4 and 200.4 ns with lane 1 stopped and seen stopped
   before them, and the other lanes running;
 * four ``aclk`` resets in which lane 2 stops 4 ns before the reset, or 1,
-  8 or 50 ns into it, and runs again 6 to 15.5 ns after ``arst_n`` rises.
+  8 or 50 ns into it, and runs again 6 to 15.5 ns after ``arst_n`` rises;
+* in a second run, lane 0 reset for 40 to 100 ns while ``lclk0`` is stopped
+  after an odd number of captures, and ``lclk0`` idle at power-up with its
+  capture toggle at 1, where ``DROPS_0`` plus ``UPDATES_0`` must grow by
+  exactly the captures that arrived.
 
 The running lanes and the stopped lane 1 are checked on every ``aclk``
 cycle, and lane 2 must be seen stopped with the latency above and have
