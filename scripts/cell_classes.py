@@ -10,7 +10,7 @@ CLASSES = [
     ("hold", "hold repair", r"hold\d+"),
     ("setup", "setup rebuffering and remapping", r"(rebuffer|remap)\d+"),
     ("repair", "slew, capacitance and wire length repair", r"(load_slew|max_cap|max_length|wire)\d+"),
-    ("ports", "port buffers", r"(input|output)\d+|scan_out_buffer_\d+"),
+    ("ports", "port buffers", r"(input|output)\d+|scan_out_buffer_\d+|scan_enable_port\d+"),
     ("clock", "clock tree", r"clkbuf_\w+|clock_(delay|leaf_root|macro_buffer)_\w+"),
     ("lockups", "scan lockup latches", r"scan_lockup_\d+_\d+"),
     ("eco", "ECO logic", r"eco\d+_\d+"),
