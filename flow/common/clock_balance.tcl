@@ -299,7 +299,7 @@ utl::info FLW 974 "$step delay buffers at region roots"
 # 3 to 17 ps slower than CLOCK_DELAY_BUFFER at SS). Each top gate of a clock
 # with partitions is then brought level with the partitions' gates plus its
 # clock's shift in the same way, after one more delay buffer ahead of it where
-# it still leads by more than a step.
+# it leads by more than a step, before trimming or after it.
 
 # the delay buffer that drives this pin alone, if the balance put one there
 proc trim_buffer {iterm} {
@@ -386,6 +386,13 @@ if {[info exists ::env(CLOCK_TRIM_BUFFERS)] && [dict size $partition_gates] > 0}
         continue
       }
       set master [trim_to $buffer $pin $target]
+
+      # A gate that the slowest size leaves more than a step early gets one
+      # more delay buffer, trimmed in the same way.
+      if {$target - [get_property [get_pins $pin] arrival_max_rise] > $tolerance} {
+        delay_region pin [$gate findITerm CLK] [incr step]
+        set master "$master and [trim_to [trim_buffer [$gate findITerm CLK]] $pin $target]"
+      }
       utl::info FLW 983 [format "%s: %.1f ps, %.1f ps with %s ahead, against the partitions' gates at %.1f ps" \
         $pin $before [get_property [get_pins $pin] arrival_max_rise] $master $target]
     }
