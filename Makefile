@@ -732,7 +732,7 @@ signoff:
 	$(MAKE) -k measure check-scripts-bad scan-flush reset-check scan-flush-bad reset-check-bad \
 	  equivalence-top equivalence-top-bad schedule-model schedule-model-bad gating-check gating-check-bad \
 	  pins-check pins-check-bad stop-check stop-check-bad handover-check handover-check-bad \
-	  east-outputs east-outputs-bad slvt-regions spares spares-bad || status=1; \
+	  east-outputs east-outputs-bad slvt-regions spares spares-bad taps-check || status=1; \
 	exit $$status
 
 # runs/signoff.csv from the levels' last whole sign-off runs, which the
