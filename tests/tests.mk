@@ -138,12 +138,13 @@ patched_rtl = rm -rf $(1) && mkdir -p $(1) && cp -r $(ROOT)/rtl $(1)/rtl && patc
 patched_top_files = $(patsubst $(ROOT)/rtl/%,$(1)/rtl/%,$(call top_rtl_files,$(ROOT)/rtl))
 
 # The lane without the reset of cap_toggle must fail: the RTL in a patched copy,
-# and the netlist with the toggle flop's D on its own output. The top's netlist
+# and the netlist with the toggle flop's D and its reset pin on its own output.
+# The D alone would leave the asynchronous clear in place. The top's netlist
 # must fail the idle lane's run once the top bit of that lane's stop detector
 # divider has its reset pin on its own output.
 RESET_BAD = $(TESTS_BUILD)/reset-bad
 BAD_RTL = $(patsubst $(ROOT)/rtl/%,$(RESET_BAD)/rtl/%,$(call lane_rtl_files,$(ROOT)/rtl))
-CAP_TOGGLE_FLOP = u_capture.cap_toggle$$_SDFF_PP0_
+CAP_TOGGLE_FLOP = u_capture.cap_toggle$$_DFF_PN0_
 IDLE_DIVIDER_FLOP = u_watch$(IDLE_LANE).divider[3]$$_DFF_PN0_
 reset-check-bad: test-netlists
 	$(rtl_cell_models)
@@ -152,7 +153,9 @@ reset-check-bad: test-netlists
 	grep -q 'cap_toggle is X' $(RESET_BAD)/lane_rtl.log
 	grep -q '^ERROR.*FAIL rce_lane reset' $(RESET_BAD)/lane_rtl.log
 	python3 $(SCAN_DIR)/rewire_flop.py --netlist $(LANE_NETLIST) --cells $(CELL_MODELS) --top rce_lane \
-	  --instance '$(CAP_TOGGLE_FLOP)' --pin D -o $(RESET_BAD)/rce_lane_no_reset.v
+	  --instance '$(CAP_TOGGLE_FLOP)' --pin D -o $(RESET_BAD)/rce_lane_no_sync_reset.v
+	python3 $(SCAN_DIR)/rewire_flop.py --netlist $(RESET_BAD)/rce_lane_no_sync_reset.v --cells $(CELL_MODELS) --top rce_lane \
+	  --instance '$(CAP_TOGGLE_FLOP)' --pin RESETN -o $(RESET_BAD)/rce_lane_no_reset.v
 	! { $(call reset_sim,$(RESET_BAD),lane_netlist,lane_reset_tb,$(ROOT)/rtl/common/rce_pkg.sv $(CELL_MODELS) \
 	  $(RESET_BAD)/rce_lane_no_reset.v); }
 	grep -q 'cap_toggle is X' $(RESET_BAD)/lane_netlist.log
