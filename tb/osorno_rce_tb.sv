@@ -85,13 +85,18 @@ module osorno_rce_tb;
   // words that lane 0 runs after the aclk reset of the tag check before its counts are read
   localparam int TAG_RUN_WORDS = 330;
 
-  // The power-up order: the engine reset of 20 ns, the lane's release this many aclk edges
-  // after the phase 5 that starts the engine's re-initialization, and the words that the
-  // lane then runs before its clock stops, well after its own zero set is in use and
-  // before its first capture with ok set
+  // The power-up order: the engine reset of 20 ns, and the lane's release this many aclk
+  // edges after the phase 5 that starts the engine's re-initialization, before its zero
+  // set is written or between the write and the send.
   localparam real POWERUP_ARST_NS = 20.0;
-  localparam int POWERUP_RELEASE_EDGES = 6;
-  localparam int POWERUP_RUN_WORDS = 118;
+  localparam int POWERUP_BEFORE_WRITE_EDGES = 6;
+  localparam int POWERUP_BEFORE_SEND_EDGES = 14;
+
+  // The lane's own zero set is in use by about word 120 after the release, and a status
+  // read can lag the lane by STATUS_LAG words, so the clock stops at word 240. That is
+  // still before the toggle of the first capture with ok set, about word 268 after the
+  // input gap.
+  localparam int POWERUP_RUN_WORDS = 240;
 
   // captures of lane 3 looked at for one that the re-initialization of lane 0 can push
   // past the arrival of its next one
@@ -1309,7 +1314,9 @@ module osorno_rce_tb;
     reset_lane(0, 40);
     tag_after_reset(0);
     wait_time(300.0);
-    powerup_order(0);
+    powerup_order(0, POWERUP_BEFORE_WRITE_EDGES);
+    wait_time(300.0);
+    powerup_order(0, POWERUP_BEFORE_SEND_EDGES);
   endtask
 
   // tag of the set that every state of the lane has waiting as its last, or -1
@@ -1419,9 +1426,11 @@ module osorno_rce_tb;
 
   // Design review T1, power-up order: lane l and the engine reset together, the engine
   // released first and the lane once the engine's re-initialization of every lane has
-  // taken its phase 5, well before its zero set is written and sent. The zero set of the
-  // lane's own re-initialization must then take tag 2.
-  task automatic powerup_order(int l);
+  // taken its phase 5. Released before that zero set is written, the lane is fresh until
+  // the write, and released between the write and the send, until the send. Either way
+  // a set has reached the lane since its reset ended, so the zero set of the lane's own
+  // re-initialization must take tag 2.
+  task automatic powerup_order(int l, int release_edges);
     int phase_zero;
     int value;
     int expected;
@@ -1430,11 +1439,12 @@ module osorno_rce_tb;
     models[l].lane_reset_assert(cycle[l] - 1);
     pulse_arst(POWERUP_ARST_NS);
     phase_zero = aclk_edge_at(arst_rise) + 1;
-    at_lane_quarter(l, aclk_first_edge + (phase_zero + 5 + POWERUP_RELEASE_EDGES) * ACLK_PERIOD);
+    at_lane_quarter(l, aclk_first_edge + (phase_zero + 5 + release_edges) * ACLK_PERIOD);
     lrst_n[l] = 1'b1;
     models[l].lane_reset_release(cycle[l] - 1, held[l], 1);
     lane_released(l);
-    $display("lane %0d released %0.1f ns after arst_n", l, $realtime - arst_rise);
+    $display("lane %0d released %0.1f ns after arst_n, %0d aclk edges after the phase 5 of the engine's zero set",
+             l, $realtime - arst_rise, release_edges);
     gap_first[l] = cycle[l] + 4;
     gap_last[l] = cycle[l] + 100;
     stop_lane_at(l, cycle[l] + POWERUP_RUN_WORDS);
@@ -1445,11 +1455,13 @@ module osorno_rce_tb;
     end
     ring_read(l + 1, COEF_TAG, value);
     if (expected < 0) begin
-      fail($sformatf("lane %0d after the power-up order: the model's states differ on the zero set's tag", l));
+      fail($sformatf("lane %0d after the power-up order, %0d edges: the model's states differ on the zero set's tag",
+                     l, release_edges));
     end else if (value != expected) begin
-      fail($sformatf("lane %0d after the power-up order: COEF_TAG read %0d, expected %0d", l, value, expected));
+      fail($sformatf("lane %0d after the power-up order, %0d edges: COEF_TAG read %0d, expected %0d",
+                     l, release_edges, value, expected));
     end else begin
-      $display("lane %0d after the power-up order: COEF_TAG read %0d", l, value);
+      $display("lane %0d after the power-up order, %0d edges: COEF_TAG read %0d", l, release_edges, value);
     end
     restart_with_gap(l);
   endtask
