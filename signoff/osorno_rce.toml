@@ -52,7 +52,7 @@ lib = { slow = "$lane_views/rce_lane_slow.lib", typical = "$lane_views/rce_lane_
 scheme = "synchroniser"
 from = ["lrst*_n", "arst_n", "rrst_n"]
 to = ["u_bridge*.u_lane_reset_sync.*", "u_bridge*.u_aclk_reset_sync.*", "u_ring.u_aclk_reset_sync.*", "u_ring.u_rclk_reset_sync.*"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "each half of a crossing follows the other domain's reset through a two-stage synchronizer"
 
 # The partitions take the raw lane and ring resets and synchronize them inside.
@@ -60,7 +60,7 @@ reason = "each half of a crossing follows the other domain's reset through a two
 scheme = "other"
 from = ["lrst*_n", "rrst_n"]
 to = ["u_lane*.lrst_n", "u_lane*.rrst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "each partition releases its resets through its own two-stage reset synchronizers, which its own run checks"
 
 [[crossing]]
