@@ -322,8 +322,11 @@ set ::env(SIGNOFF_MODE) shift
 uplevel #0 [list source $::env(CLOCK_SDC)]
 
 # Shift bounds scan_en to one lane period at every scan flop and gate, and no
-# functional path times its tree, so setup is repaired here for it.
-repair_timing -setup -setup_margin $::env(SHIFT_SETUP_MARGIN) -verbose
+# functional path times its tree, so a level whose tree is too slow for that
+# repairs setup here.
+if {[info exists ::env(SHIFT_SETUP_MARGIN)]} {
+  repair_timing -setup -setup_margin $::env(SHIFT_SETUP_MARGIN) -verbose
+}
 if {[info exists ::env(HOLD_DELAY_CELLS)]} {
   unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 }
