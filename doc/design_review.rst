@@ -990,25 +990,71 @@ a scratch copy of the testbench; the model is unchanged since release 2.0.
      - medium: one update on a stale capture, so one set whose error term
        is wrong, corrected by later updates; needs a lane reset during an
        update and a delayed clear
-     - Not fixed in release 2.1, whose RTL is that of 2.0. Proposed: a
-       send also ends ``fresh`` (``& ~coef_flip[n]``), so that a clear after
-       a set sent since the lane's reset takes the next tag, and the
-       Re-initialization section says that an update in flight at a lane
-       reset advances the count. On a scratch copy of the RTL with the
-       model unchanged all 12 runs passed at 0.888, 0.914 and 0.941 ns, and
-       ``resets`` also at 0.900, 0.925, 0.930 and 0.950 ns. The change is a
-       gate on one register's input, a candidate for the metal-only ECO
-       that the spares prepare.
-     - Releases 2.0 and 2.1. The ``resets`` run at 0.914 and 0.941 ns
-       (``make gating-check GATING_PERIOD_NS=0.941``). At 0.888 ns the
-       in-flight tags of the four resets are 0, 2, 2 and 2, so the run
-       does not meet the case; the testbench of release 2.0 does not delay
-       the zero set and passes at all three periods
+     - Fixed in release 2.2: a write of the lane's set group or a flip of
+       its crossing's toggle after the release ends ``fresh``, so a zero set
+       after any set sent or written since the reset ended takes the next
+       tag. The Re-initialization section now states the rule in those
+       terms. The same cause gave two zero sets with tag 1 when an
+       ``aclk`` reset's re-initialization wrote a lane's bank during the
+       lane's reset and sent after it, and a wrong tag when a capture served
+       during the reset had its set sent at the release.
+     - Releases 2.0 and 2.1. The ``resets`` run's last steps: an update with
+       tag 1 in flight at a lane reset and an ``aclk`` reset 33 ns after the
+       release, with the counters and ``COEF_TAG`` read back exact, and
+       lane 0 released 6 and 14 edges after the ``aclk`` re-initialization's
+       slot was chosen (``defects-2-2``)
 
 The case was found by the new stimulus and read from the RTL and the
-simulator's monitors, on the RTL alone with seed 1. Not run: the netlists,
-the proposed fix in a layout, and the fix with the gating checkers, the
-equivalence job and the mutant draw.
+simulator's monitors, on the RTL alone with seed 1.
+
+Release 2.2: engine and crossing defects
+========================================
+
+Three more defects of releases 2.0 and 2.1 were reported with input cases
+that show them. Each test below was run on the design of 2.1 and failed,
+and passes on that of 2.2 (``defects-2-2``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T5
+     - ``cap_toggle`` cleared with a synchronous reset only. With the lane
+       clock stopped, the clear acts on the first edge after the restart,
+       while ``aclk`` has already seen the lane leave its reset and kept
+       the old toggle as its reference, so it takes the change for a
+       capture and ``DROPS_N`` grows by one. After an odd number of
+       captures, or with a lane clock that first runs after the resets
+       with its toggle at 1.
+     - low: one count too many, no wrong update
+     - The toggle also clears asynchronously from the lane's synchronized
+       reset.
+     - ``make stop-check``, second run (``stopped_reset_tb``)
+   * - T6
+     - The engine sent each set after the write of its last bank group,
+       which ``TAPS`` of 5 or 6 moves from offset 15 to 17, so every set
+       went out 19 edges after phase 0 instead of 17, and the next update
+       of the lane could start before it was sent.
+     - medium: margins counted from edge 17 shrink by two cycles; legal
+       sizes only
+     - The send, the unsent flag and the held set's gate follow bank group
+       3, written at offset 15 for every ``TAPS``.
+     - ``make taps-check`` (``TAPS`` = 6 and 4)
+   * - T7
+     - The re-initialization at the end of a lane's reset took every
+       waiting capture's phase 5 ahead of them. With the four lane clocks
+       in phase and lane 0's reset seen before lane 3's turn, lane 3's
+       capture waited 25 to 28 cycles, and in one round it was replaced by
+       the next one and counted in ``DROPS_3``.
+     - medium: another lane loses an update
+     - The release of a lane takes the lane's place in the arrival order;
+       the oldest waiting capture or released lane is chosen.
+     - ``aligned`` run (lane 0 reset 24.9 ns after lane 3's capture)
 
 Reported and not accepted
 =========================
