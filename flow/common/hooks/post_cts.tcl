@@ -325,6 +325,8 @@ uplevel #0 [list source $::env(CLOCK_SDC)]
 # functional path times its tree, so a level whose tree is too slow for that
 # repairs setup here.
 if {[info exists ::env(SHIFT_SETUP_MARGIN)]} {
+  # the functional case analysis on scan_en outlives sourcing shift's
+  unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
   repair_timing -setup -setup_margin $::env(SHIFT_SETUP_MARGIN) -verbose
 }
 if {[info exists ::env(HOLD_DELAY_CELLS)]} {
