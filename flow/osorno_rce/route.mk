@@ -31,8 +31,11 @@ export CLOCK_MACRO_TRIM_BUFFERS = BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R BUFx6f
 export CLOCK_HOLD_CORNER      = fast
 export CLOCK_TRUNK_CHANNELS   = lclk0=u_lane0 lclk1=u_lane1 lclk2=u_lane2 lclk3=u_lane3
 export SKIP_CTS_REPAIR_TIMING = 1
-# scan_en keeps this much of its one-period bound for routing (ps)
+# scan_en keeps this much of its one-period bound for routing (ps), and
+# reaches the lanes' pins within the budget (ps), which leaves the rest to them
 export SHIFT_SETUP_MARGIN     = 100
+export SHIFT_PARTITION_PINS   = u_lane*/scan_en
+export SHIFT_PARTITION_BUDGET = 200
 export PRE_CTS_TCL            = $(FLOW_DIR)/common/hooks/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/common/hooks/post_cts.tcl
 

@@ -327,7 +327,32 @@ uplevel #0 [list source $::env(CLOCK_SDC)]
 if {[info exists ::env(SHIFT_SETUP_MARGIN)]} {
   # the functional case analysis on scan_en outlives sourcing shift's
   unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+
+  # The partitions' pins get a share of the bound in the flow alone, since
+  # their timing views hold no scan_en arc and flat timing sums both levels.
+  if {[info exists ::env(SHIFT_PARTITION_PINS)]} {
+    set_max_delay $::env(SHIFT_PARTITION_BUDGET) -from [get_ports $::env(SCAN_ENABLE_PORT)] \
+      -to [get_pins $::env(SHIFT_PARTITION_PINS)]
+  }
   repair_timing -setup -setup_margin $::env(SHIFT_SETUP_MARGIN) -verbose
+
+  # Later repairs run in func, where scan_en is constant, and would size its
+  # tree down for area, so the tree is kept as repaired here.
+  set scan_enable_tree {}
+  set nets [list [$block findNet $::env(SCAN_ENABLE_PORT)]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      lappend scan_enable_tree [$inst getName]
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+  set_dont_touch [get_cells $scan_enable_tree]
+  utl::info FLW 999 "[llength $scan_enable_tree] cells of the scan enable's tree kept from later repairs"
 }
 if {[info exists ::env(HOLD_DELAY_CELLS)]} {
   unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
