@@ -393,4 +393,12 @@ report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+if {[info exists ::env(SPARE_CELLS)]} {
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
 write_def $::env(RESULTS_DIR)/4_cts.def

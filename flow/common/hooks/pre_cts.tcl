@@ -87,3 +87,13 @@ if {[info exists ::env(CTS_DETACHED_MACROS)]} {
   }
   utl::info FLW 962 "[llength $::detached_clock_pins] macro clock pins off the tree"
 }
+
+# Spares keep their places through the tree and its repairs, whose buffers
+# otherwise push them away from their clusters; the post-CTS hook frees them.
+if {[info exists ::env(SPARE_CELLS)]} {
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
