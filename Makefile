@@ -521,8 +521,8 @@ SPARES_DIR     := $(ROOT)/build/spares
 SPARES_DOC     := $(ROOT)/doc/spares
 SPARES_THREADS := 4
 SPARES_LEVELS  := rce_lane osorno_rce
-SPARES_RUN_rce_lane   ?= release-7
-SPARES_RUN_osorno_rce ?= release-7
+SPARES_RUN_rce_lane   ?= release-8
+SPARES_RUN_osorno_rce ?= release-8
 spares_db = $(realpath $(ROOT)/build/$(1))/final.odb
 spares_session = export SPARES_ODB=$(1) SPARES_OUT=$(2); \
   $(PNR_EXE) -threads $(SPARES_THREADS) -exit scripts/measure_spares.tcl > $(2)/session.log 2>&1 \
