@@ -8,33 +8,34 @@ stacked from lane 0 in the north to lane 3 in the south. The east column
 holds the 16 SRAMs, and a strip along the north edge holds the RLS engine
 and the register ring. The block sits between the feed-forward equalizers
 on its west edge and the MLSE detectors on its east edge, one lane per
-receive lane. Release 2.1 is release 2.0's 1.125 GHz speed grade, for
-lanes of 56.25 Gb/s and lane clocks of 0.888 ns, laid out again with spare
-cells in both levels for a metal-only ECO. These notes are for the chip
-team that places it.
+receive lane. Release 2.2 is the 1.125 GHz speed grade of releases 2.0 and
+2.1, for lanes of 56.25 Gb/s and lane clocks of 0.888 ns, with spare cells
+in both levels for a metal-only ECO. It mends four RTL defects (design
+review T1, T5, T6 and T7) and times every register in shift mode, and both
+levels were laid out again. These notes are for the chip team that places
+it.
 
 Every figure names the run that made it. The records are in ``runs/``.
-Release 2.1 keeps release 2.0's outline, ports, pins, latencies and port
+Release 2.2 keeps release 2.1's outline, ports, pins, latencies and port
 budgets in ps, which are those of release 1.2. Every signal pin of the top
 stands exactly where release 1.2 has it, on the same layer and with the same
 shape, and ``make pins-check`` confirms this on the release top (Pins). The
-clock arrival at the port registers did change. The new clock trees moved
-it by up to 31.5 ps, so the neighbors must be balanced to the figures of
+clock arrival at the port registers did change. The new layouts moved it
+3.6 to 27.6 ps earlier, so the neighbors must be balanced to the figures of
 the section Clock arrival at the port registers again.
 
-The figures below describe the layouts of ``release-7``, timed at 0.888 ns.
-Their GDS are byte for byte those of ``release-6``, the first release run,
-and of the development build (lane ``de0df2bc``, top ``bea9f8a9``). Both
-levels are signed off in ``release-7``, SIGNOFF PASS under the release
-bars, as they were in ``release-6``, which failed only on the project's
-gating check. The flat figures come from the tables that ``make flat-timing``
-writes, the east outputs from ``make east-outputs``, the pin table from
-``make pins`` and the chains from ``make scan-flush``, all made on the
-development build of these layouts. Power, IR drop and shift timing are
-sign-off's figures for the same layouts, which the development sign-off and
-``release-6`` gave alike. Where a figure of release 2.0 (``release-5``),
-release 1.2 (``eco1-signoff-1``) or release 1.0 (``signoff-6``) is given,
-it is there for comparison and is named as such.
+The figures below describe the layouts of ``release-8``, timed at
+0.888 ns. They were measured on the development build of these layouts
+(GDS MD5 lane ``9af70def``, top ``2fcbb18d``), whose GDS ``release-8`` must
+reproduce byte for byte from a clean checkout. The development sign-off
+passes both levels (SIGNOFF PASS, without the release bars). The flat
+figures come from the tables that ``make flat-timing`` writes, the east
+outputs from ``make east-outputs``, the pin table from ``make pins`` and the
+chains from ``make scan-flush``, all made on the development build. Power,
+IR drop and shift timing are the development sign-off's figures for the same
+layouts. Where a figure of release 2.1 (``release-7``), release 2.0
+(``release-5``), release 1.2 (``eco1-signoff-1``) or release 1.0
+(``signoff-6``) is given, it is there for comparison and is named as such.
 
 What the neighbors must provide
 ===============================
@@ -85,7 +86,7 @@ The mean is taken flat over the 759 port registers of each lane. These are
 the registers that the west, tentative and final inputs reach directly and
 the registers that drive the east outputs. Figures are in ps from the
 block's ``lclkN`` pin, late and early, with the 5% derates of the
-constraints (``release-7``, flat, func mode).
+constraints (``release-8``, flat, func mode).
 
 .. list-table:: Mean arrival at the port registers (ps, late / early)
    :header-rows: 1
@@ -95,44 +96,66 @@ constraints (``release-7``, flat, func mode).
      - TT (0.70 V, 25 C)
      - FF (0.77 V, 0 C)
    * - 0
-     - 315.7 / 269.0
-     - 232.5 / 199.5
-     - 186.5 / 160.9
+     - 290.9 / 245.7
+     - 216.8 / 184.6
+     - 175.2 / 150.3
    * - 1
-     - 281.4 / 238.4
-     - 207.4 / 177.2
-     - 166.6 / 143.1
+     - 271.7 / 229.1
+     - 201.7 / 171.4
+     - 162.9 / 139.5
    * - 2
-     - 299.0 / 253.9
-     - 220.6 / 188.8
-     - 177.4 / 152.6
+     - 271.4 / 228.7
+     - 201.4 / 171.1
+     - 162.8 / 139.3
    * - 3
-     - 313.3 / 266.7
-     - 230.6 / 197.8
-     - 184.8 / 159.4
+     - 288.2 / 243.4
+     - 214.9 / 182.9
+     - 173.6 / 148.9
 
-Against release 2.0 (``release-5``) the late mean at SS is 20.4 ps later
-in lane 0, 13.1 ps earlier in lane 1, 19.6 ps later in lane 2 and 31.5 ps
-later in lane 3. At FF the four lanes moved by 7.8 to 17.4 ps, in the same
-directions. A neighbor balanced for release 2.0 must therefore be balanced
-again.
+Every lane's mean came earlier than in release 2.1 (``release-7``), at
+every corner and on both edges. A neighbor balanced for release 2.1 must
+therefore be balanced again.
 
-The port registers of one lane spread over 16.5 to 29.9 ps (late) around
-that mean, the most in lane 2 at every corner (28.8 ps at SS) and the least
-in lane 1. The final-decision registers at the top sit on average 5.8 ps
-(lane 1, SS) to 21.6 ps (lane 2, TT) after that mean, in lane 0 as well,
-where they sat 3.3 to 9.0 ps before it in release 2.0. In the flat session
+.. list-table:: Move of the mean arrival against release 2.1 (``release-7``, ps, late / early)
+   :header-rows: 1
+
+   * - lane
+     - SS
+     - TT
+     - FF
+   * - 0
+     - -24.8 / -23.3
+     - -15.7 / -14.9
+     - -11.3 / -10.6
+   * - 1
+     - -9.7 / -9.3
+     - -5.7 / -5.8
+     - -3.7 / -3.6
+   * - 2
+     - -27.6 / -25.2
+     - -19.2 / -17.7
+     - -14.6 / -13.3
+   * - 3
+     - -25.1 / -23.3
+     - -15.7 / -14.9
+     - -11.2 / -10.5
+
+The port registers of one lane spread over 20.3 to 43.7 ps (late) around
+that mean, the most in lane 1 at every corner (43.7 ps at SS) and the least
+in lane 3. The final-decision registers at the top sit on average 7.3 ps
+(lane 3, FF) to 26.5 ps (lane 1, SS) after that mean. In the flat session
 the constraints count the budgets from one register near the mean (the
-reference), at most 0.8 ps before it (lane 2, SS) and 4.4 ps after it
-(lane 3, FF). A neighbor balanced to the mean rather than to the reference
-therefore launches up to 0.8 ps later or up to 4.4 ps earlier. A later
-launch adds to the input hold figures below and takes as much from the
-input setup budgets, and an earlier one does the reverse. The flat timing
-tables of ``release-7`` give the arrivals of the references and of each
-port class.
+reference). At SS and TT, and at FF in lanes 0, 1 and 3, the reference is
+4.1 to 8.5 ps (lane 3, SS) before the mean. At FF in lane 2 it is
+``u_mem2.final_dec_q[17]``, 16.7 ps after the mean. A neighbor balanced to
+the mean rather than to the reference therefore launches up to 8.5 ps later
+or up to 16.7 ps earlier. A later launch adds to the input hold figures
+below and takes as much from the input setup budgets, and an earlier one
+does the reverse. The flat timing tables of ``release-8`` give the arrivals
+of the references and of each port class.
 
 As an example, lane 2's equalizer output registers are balanced at SS when
-their clock edge comes 299.0 ps (late) after the edge reaches the block's
+their clock edge comes 271.4 ps (late) after the edge reaches the block's
 ``lclk2`` pin. They then have 425 ps for their clock-to-output and the wire
 to the pin.
 
@@ -146,7 +169,7 @@ its clock-to-output and wire included. For an output, it is how much the
 neighbor's capture register may need for its hold time and its clock's
 lateness against the reference, less the wire.
 
-.. list-table:: Budgets (func) and flat hold slack (``release-7``)
+.. list-table:: Budgets (func) and flat hold slack (``release-8``)
    :header-rows: 1
 
    * - ports
@@ -158,51 +181,51 @@ lateness against the reference, less the wire.
      - west
      - 425 ps input
      - 0
-     - 79.1 / 50.2 / 33.1 ps
+     - 79.6 / 46.7 / 24.6 ps
    * - ``tentN_dec``, ``tentN_valid``
      - east
      - 375 ps input
      - 0
-     - 83.6 / 50.9 / 36.0 ps
+     - 93.5 / 62.5 / 43.1 ps
    * - ``finalN_dec``, ``finalN_valid``
      - east
      - 375 ps input
      - 0
-     - 58.4 / 29.4 / 12.4 ps
+     - 44.4 / 18.8 / 4.9 ps
    * - ``outN_sample``, ``outN_valid``
      - east
      - 470 ps output
      - 0
-     - 156.3 / 106.7 / 74.8 ps
+     - 152.0 / 109.1 / 59.8 ps
    * - ``ring_in_*``
      - north
      - 4.0 ns input
      - 0
-     - 87.7 / 48.5 / 28.2 ps
+     - 92.1 / 50.7 / 30.2 ps
    * - ``ring_out_*``
      - north
      - 4.0 ns output
      - 0
-     - 268.7 / 178.1 / 124.5 ps
+     - 258.5 / 172.4 / 105.8 ps
    * - ``scan_in``
      - north
      - 40% of the chain clock's period
      - 0
-     - 50.7 / 30.0 / 16.2 ps
+     - 57.9 / 27.6 / 11.1 ps
    * - ``scan_out``
      - north
      - 40% of the chain clock's period
      - 0
-     - 135.7 / 101.0 / 68.8 ps
+     - 119.3 / 83.8 / 61.6 ps
 
 The final decisions and the scan inputs need the most care. The final
-decisions go straight into the top's own SRAM write registers and keep the
-least hold slack of any port, so at FF the MLSE's final-decision launch may
-lead the reference by no more than 12.4 ps (``final2_dec[47]``). That is
-8.5 ps less than in release 2.0 (20.9 ps) and close to release 1.2's
-12.9 ps (6.1 ps in release 1.0). The scan inputs follow with 16.2 ps at FF
-(24.4 ps in release 2.0). In shift every
-clocked port gets 4.0 ns each way.
+decisions go straight into the top's own SRAM write registers, which sit
+late against the reference (previous section), and keep the least hold
+slack of any port. At FF the MLSE's final-decision launch may therefore
+lead the reference by no more than 4.9 ps (``final1_dec[4]``), 7.5 ps less
+than in release 2.1 (12.4 ps) and 16.0 ps less than in release 2.0
+(20.9 ps). The scan inputs follow with 11.1 ps at FF (``scan_in[1]``,
+16.2 ps in release 2.1). In shift every clocked port gets 4.0 ns each way.
 
 The layout flow repairs hold with 10 ps beyond the constraints on the port
 paths alone, which is what the block alone was seen to lose against flat
@@ -218,14 +241,15 @@ lane input port buffer is short of hold, the buffer itself is a delay cell
 10 ps of hold uncertainty.
 
 The other hold classes lie inside the block and ask nothing of the
-neighbors. In the flat timing of ``release-7`` at FF they are the SRAM
-inputs (+12.7 ps, on the register file's typical view, with each SRAM
+neighbors. In the flat timing of ``release-8`` at FF they are the SRAM
+inputs (+12.1 ps, on the register file's typical view, with each SRAM
 clocked ahead of its launch registers as the specification's clock plan
-derives), the scan links (+2.6 ps, in the engine) and the lanes' read
-offsets into the top's address registers (+29.6 ps). That scan link, from
-``u_engine.u_mantissa_copy[10]``, is the worst flat hold path of the block.
-The scan links inside each lane follow at +7.0 ps, into
-``u_clocks.setup_divisor[1]`` of every lane.
+derives), the scan links (+4.1 ps, in the engine) and the lanes' read
+offsets into the top's address registers (+33.3 ps). That scan link, from
+``u_engine.tag0[1]`` into ``u_engine.parked1[3]``, is the worst flat hold
+path of the block. The scan links inside each lane follow at +4.2 ps, from
+``u_capture.tentative[39]`` into ``u_capture.corrected_d1_n[97]`` of every
+lane.
 Resets and clock crossings carry a delay bound of one lane period (888 ps)
 and no hold check, since each passes a two-stage synchronizer or is held
 behind one.
@@ -237,15 +261,15 @@ Each lane's corrected samples leave a register inside the lane and reach
 the east pins through the lane's output buffer and the top's port buffer.
 The MLSE therefore sees ``outN_sample`` and ``outN_valid`` change within a
 fixed stretch after each edge of ``lclkN`` at the block's pin. The table
-gives that stretch from flat timing of the release layouts (``release-7``,
+gives that stretch from flat timing of the release layouts (``release-8``,
 measured by ``make east-outputs`` on the development build), over all 201
 pins of each lane. The latest change is taken with the late derates and the
 earliest with the early ones, both in ps from the ``lclkN`` edge at the
 pin.
 
-.. Generated by scripts/east_outputs.py (release-7).
+.. Generated by scripts/east_outputs.py (release-8).
 
-.. list-table:: East outputs from the ``lclkN`` pin edge (``release-7``, ps)
+.. list-table:: East outputs from the lclkN port edge (ps)
    :header-rows: 1
 
    * - lane
@@ -255,81 +279,107 @@ pin.
      - SS setup margin
      - FF hold margin
    * - 0
-     - 650.5 / 483.4
-     - 371.1 / 272.2
-     - 720.9
-     - +53.2
-     - +101.3
+     - 632.7 / 444.2
+     - 349.0 / 256.3
+     - 699.5
+     - +46.2
+     - +96.0
    * - 1
-     - 609.9 / 442.3
-     - 344.1 / 252.2
-     - 720.4
-     - +59.5
-     - +99.1
+     - 582.2 / 423.9
+     - 332.6 / 247.8
+     - 729.7
+     - +77.5
+     - +98.3
    * - 2
-     - 643.7 / 475.3
-     - 362.8 / 269.1
-     - 719.6
-     - +43.3
-     - +106.5
+     - 582.9 / 422.7
+     - 328.4 / 247.2
+     - 727.8
+     - +76.5
+     - +97.9
    * - 3
-     - 630.5 / 461.8
-     - 353.5 / 262.8
-     - 719.3
-     - +70.8
-     - +93.4
+     - 584.8 / 427.0
+     - 333.7 / 250.1
+     - 730.2
+     - +91.4
+     - +91.2
+
+.. list-table:: Worst east output setup at SS: slack, reference arrival and credit (ps)
+   :header-rows: 1
+
+   * - lane
+     - flat
+     - router on the lanes' views
+     - sign-off
+   * - 0
+     - +15.7, 240.5 + 19.9
+     - +9.0, 253.2 + 4.3
+     - -
+   * - 1
+     - +46.2, 223.2 + 17.2
+     - +63.1, 257.1 + 4.3
+     - -
+   * - 2
+     - +47.0, 224.6 + 17.3
+     - +42.4, 237.2 + 4.3
+     - -
+   * - 3
+     - +56.2, 238.3 + 14.7
+     - +58.9, 255.1 + 4.3
+     - -
 
 The data is stable from its latest change to the earliest change after the
 next edge, 888 ps later. The margins count the MLSE's capture edge at the
 mean arrival of the section Clock arrival at the port registers, late at SS
 and early at FF, as every port budget does. For lane 0 at SS the capture
-edge then comes 888 + 315.7 = 1,203.7 ps after the first pin edge, which is
-553.2 ps after the data settled. The 470 ps budget and the 30 ps setup
-uncertainty take 500 ps of that, so 53.2 ps remain. At FF the earliest
-change comes 272.2 ps after the edge, 111.3 ps after the early mean of
-160.9 ps, so the MLSE's register may need up to 101.3 ps of hold beyond the
-10 ps of uncertainty. The least setup margin is lane 2's 43.3 ps, about
-release 2.0's least (43.4 ps, lane 3).
+edge then comes 888 + 290.9 = 1,178.9 ps after the first pin edge, which is
+546.2 ps after the data settled. The 470 ps budget and the 30 ps setup
+uncertainty take 500 ps of that, so 46.2 ps remain. At FF the earliest
+change comes 256.3 ps after the edge, 106.0 ps after the early mean of
+150.3 ps, so the MLSE's register may need up to 96.0 ps of hold beyond the
+10 ps of uncertainty. The least setup margin is lane 0's 46.2 ps, against
+release 2.1's least of 43.3 ps (lane 2).
 
 The setup margin assumes that the MLSE's clock is balanced to the late
-figure at SS. Balanced to the early mean (269.0 ps for lane 0) it would
-keep 6.5 ps in lane 0, and lane 2 would miss by 1.8 ps (in release 2.0 the
-least was 0.4 ps, in lane 3).
+figure at SS. Balanced to the early mean (245.7 ps for lane 0) it would keep
+1.0 ps in lane 0 and at least 33.8 ps in the other lanes (in release 2.1
+lane 2 would have missed by 1.8 ps).
 
-Flat timing (``make flat-timing``) reads +12.0 ps on the worst of these
-paths, ``out2_sample[34]``, and is not the margin at the pin. Its timer
-counts the budget from the reference register's early arrival (253.1 ps)
-and adds back 14.6 ps for the part of the block's clock tree that the
-reference shares with the launching register. The MLSE's register is
-clocked by the chip and shares none of the block's tree, and the hand-off
-constraints count output budgets from the late arrival. Sign-off counts
-from its reference register's late arrival as well. Its references at SS
-are registers of the top's own, 8.5 ps (``u_mem1.final_dec_q[49]``) to
-18.5 ps (``u_mem2.read_row[8]``) later than the port registers' mean, so
-it reads more setup on the east outputs than the table gives. Its setup
-report of the top at SS (``release-6``) shows the five worst paths of each
-lane clock, none of them an east output, and the fifth has +29.9 ps
-(lane 0) to +44.9 ps (lane 1). Sign-off's own figure on the east outputs
-is therefore not given here.
+The second table gives each timer's own reading of the worst of these paths
+at SS, with the reference arrival it counts from and the clock tree credit
+it adds back. Flat timing (``make flat-timing``) reads +15.7 ps on
+``out0_sample[172]``, which is not the margin at the pin. Its timer counts
+the budget from the reference register's early arrival (240.5 ps) and adds
+back 19.9 ps for the part of the block's clock tree that the reference
+shares with the launching register. The MLSE's register is clocked by the
+chip and shares none of the block's tree, and the hand-off constraints
+count output budgets from the late arrival. Sign-off counts from its
+reference register's late arrival as well. Its references at SS are
+registers of the top's own, 6.8 ps (``u_mem3.final_dec_q[17]``) to 23.2 ps
+(``u_mem1.final_valid_q``) later than the port registers' mean, so it reads
+more setup on the east outputs than the first table gives. Its setup
+report of the top at SS lists the five worst paths of each lane clock, none
+of them an east output, so the second table has no sign-off figure. Its
+slack check reads the worst output setup at SS as +59.6 ps, on
+``out0_sample[172]``.
 
 Pins
 ====
 
 Every signal pin lies on the block's edge, on M4 to M7. The table counts
 them from the top's abstract LEF, as ``make pins`` writes it from the
-release layout (``release-7``, on the development build). That LEF is byte
-for byte the one of ``release-5``, so the table is release 2.0's. Positions
-are y on the west and east edges and x on the north edge, in um from the
-lower left corner. Wherever a lane is given, lanes 0 to 3 follow in that
-order.
+release layout (``release-8``, on the development build). It is the same
+table as in release 2.1. Positions are y on the west and east edges and x on
+the north edge, in um from the lower left corner. Wherever a lane is given,
+lanes 0 to 3 follow in that order.
 
 The release top keeps release 1.2's pins. Its floorplan makes each signal
 pin from a table of release 1.2's pins, with its layer and shape, and fixes
 it there. ``make pins-check`` compares the routed top with that table and
-finds all 2,101 pins in place, so the table below equals the one of
-release 1.2. The top of ``signoff-2-0-2`` did not keep them. Its place stage
-placed the pins again within their edges and bands after the floorplan, and
-2,006 of them had moved.
+finds all 2,101 pins in place on the development build of ``release-8``'s
+top, so the table below equals the one of release 1.2. The top of
+``signoff-2-0-2`` did not keep them. Its place stage placed the pins again
+within their edges and bands after the floorplan, and 2,006 of them had
+moved.
 
 .. list-table::
    :header-rows: 1
@@ -435,24 +485,26 @@ Scan
 
 The block has 27 chains, each on one clock. Every flop is on a chain except
 the flops with an asynchronous reset, because the kit has no scan flop with
-one. In each lane these are its 4 reset synchronizers. At the top they are
-the 20 reset synchronizers, the 16 flops of the four stop detectors'
-dividers (design review E9) and the 4 registers that return the
-coefficient toggle to ``aclk`` (design review H2), 40 in all. The lengths
-come from the flush of the release layouts' netlists (``make scan-flush``
-on the development build of ``release-7``'s layouts, and again in
-``release-6``), which passed on all 27 chains of the top and the 5 of the
-lane. The spares stay off the chains, so every length and every inversion
-is as in release 2.0. The lane's chains are as long as in release 1.2. At
-the top each lane region's chain has 98 flops (99 in release 1.2). Each
-lost the 5 flops that now take the lane's reset asynchronously and gained
-the two registers that delay ``lane_ready`` (101 flops in
-``signoff-2-0-3``, before these fixes). The two ``aclk`` chains have 2,097
-and 2,098 flops (2,007 and 2,008 in release 1.2), with the 4 new
-``lane_alive_last`` registers. A chain that inverts returns the complement
+one. In each lane these are its 4 reset synchronizers and the capture toggle
+``u_capture.cap_toggle``, which clears asynchronously from release 2.2
+(design review T5). At the top they are the 20 reset synchronizers, the 16
+flops of the four stop detectors' dividers (design review E9) and the 4
+registers that return the coefficient toggle to ``aclk`` (design review H2),
+40 in all. The lengths come from the flush of the release layouts' netlists
+(``make scan-flush`` on the development build of ``release-8``'s layouts),
+which passed on all 27 chains of the top and the 5 of the lane. The spares
+stay off the chains. The lane's four ``lclk`` chains have 1,709 flops each.
+With the capture toggle off the chains they hold one flop fewer than in
+release 2.1, where chain 3 had 1,710. At the top each lane region's chain
+has 98 flops (99 in release 1.2). Each lost the 5 flops that now take the
+lane's reset asynchronously and gained the two registers that delay
+``lane_ready`` (101 flops in ``signoff-2-0-3``, before these fixes). The two
+``aclk`` chains have 2,099 and 2,100 flops (2,097 and 2,098 in release 2.1,
+2,007 and 2,008 in release 1.2). A chain that inverts returns the complement
 of what was shifted in. Whether a chain inverts follows its order on the
 built tree and can change with a layout. The top's four lane-region chains
-return what was shifted in, where those of ``signoff-2-0-3`` inverted it.
+return what was shifted in, and all four ``lclk`` chains of the lane invert
+(chain 3 did not in release 2.1).
 
 .. list-table::
    :header-rows: 1
@@ -467,24 +519,20 @@ return what was shifted in, where those of ``signoff-2-0-3`` inverted it.
      - as shifted in
    * - 4
      - ``aclk``
-     - 2,097
+     - 2,099
      - inverted
    * - 5
      - ``aclk``
-     - 2,098
+     - 2,100
      - as shifted in
    * - 6
      - ``rclk``
      - 215
      - inverted
-   * - ``7 + 5 N``, ``8 + 5 N``, ``9 + 5 N`` (lane N's chains 0 to 2)
+   * - ``7 + 5 N`` to ``10 + 5 N`` (lane N's chains 0 to 3)
      - ``lclkN``
      - 1,709 each
      - inverted
-   * - ``10 + 5 N`` (lane N's chain 3)
-     - ``lclkN``
-     - 1,710
-     - as shifted in
    * - ``11 + 5 N`` (lane N's chain 4)
      - ``rclk``
      - 344
@@ -498,7 +546,8 @@ steps into a region that is clocked more than 5 ps later, a lockup latch
 (``scan_lockup_*``, DLLx1, open while the clock is low) on the launching
 flop's clock passes the bit on half a cycle later. The latches add no bit
 to a chain, so the lengths above hold. In the release layouts the lane has
-22 latches and the top 37 (20 and 39 in release 2.0).
+24 latches and the top 47 (22 and 37 in release 2.1). The top's timing
+repairs sized 15 of its latches up to DLLx2 or DLLx3.
 
 In shift, ``scan_en`` is 1 and every clock runs at 100 MHz (10 ns). The
 enable also forces every regional clock gate on through its test enable,
@@ -508,9 +557,9 @@ edge once its test enable is, and the gated registers would go untimed.
 Shift bounds it instead like an asynchronous input, to one lane period
 (888 ps) from the port to every scan flop and gate, with no hold check. It
 should therefore change only while the clocks are stopped. Shift timing
-meets at the top (setup +281.5 ps at SS, hold +2.6 ps at FF), in the lane
-(+676.6 ps and +5.9 ps) and flat (+181.4 ps and +2.6 ps), all in
-``release-7``. In functional use ``scan_en`` is tied low.
+meets at the top (setup +332.5 ps at SS, hold +4.0 ps at FF), in the lane
+(+490.3 ps and +4.1 ps) and flat (+255.0 ps and +4.1 ps), all in
+``release-8``. In functional use ``scan_en`` is tied low.
 
 Resets and bring-up
 ===================
@@ -577,7 +626,9 @@ measured with the set in flight, and the engine takes it for one update
 (design review T1). The set from that update has a wrong error term, and the
 updates that follow correct it. It needs a lane reset during an update and
 an ``aclk`` reset soon after, as at a bring-up that resets the engine while
-a lane is being reset. No workaround was worked out or tried.
+a lane is being reset. No workaround was worked out or tried. Release 2.2
+does not have this fault, nor the three further defects of 2.0 and 2.1
+that the design review lists as T5 to T7.
 
 Power and IR drop
 =================
@@ -589,36 +640,36 @@ Power and IR drop
      - value
      - run
    * - power at the workload (TT), with the four lanes, as sign-off gives it
-     - 85.9 mW (estimate, counts the register files twice)
-     - ``release-7``
+     - 86.0 mW (estimate, counts the register files twice)
+     - ``release-8``
    * - the same with 1.2 mW for each register file
-     - 52.3 mW (estimate)
-     - ``release-7``, the top's power table
+     - 52.4 mW (estimate)
+     - ``release-8``, the top's power table
    * - the top's own cells
-     - 5.2 mW
-     - ``release-7``, the top's power table
+     - 4.9 mW
+     - ``release-8``, the top's power table
    * - the 16 register files, from their model's power tables
      - 33.6 mW (estimate)
-     - ``release-7``, the top's power table
+     - ``release-8``, the top's power table
    * - one lane in its own run
-     - 6.99 mW
-     - ``release-7``
+     - 7.07 mW
+     - ``release-8``
    * - static IR drop at the top (limit 2%)
      - 0.45%, 3.1 mV of 0.70 V (estimate)
-     - ``release-7``
+     - ``release-8``
    * - static IR drop in the lane (limit 1%)
-     - 0.16%, 1.1 mV
-     - ``release-7``
+     - 0.18%, 1.2 mV
+     - ``release-8``
 
 Sign-off's power figure adds the 1.2 mW per SRAM that the requirements give
 (19.2 mW for 16) to the register file model's own power tables (33.6 mW),
-so each register file counts twice: 5.2 mW for the top's cells, 33.6 and
-19.2 mW for the register files and 4 x 6.99 mW for the lanes make the
-85.9 mW. The 33.6 mW is the sum of the 16 register files' rows in the
-power check's instance table, and the 52.3 mW below is sign-off's figure
+so each register file counts twice: 4.9 mW for the top's cells, 33.6 and
+19.2 mW for the register files and 4 x 7.07 mW for the lanes make the
+86.0 mW. The 33.6 mW is the sum of the 16 register files' rows in the
+power check's instance table, and the 52.4 mW above is sign-off's figure
 less that sum. With 1.2 mW for each SRAM in place of the model's tables the
-block draws about 52.3 mW at the workload, against 52.0 mW in release 2.0,
-50.7 mW in release 1.2 and 53.3 mW in release 1.0. Sign-off's
+block draws about 52.4 mW at the workload, against 52.3 mW in release 2.1,
+52.0 mW in release 2.0, 50.7 mW in release 1.2 and 53.3 mW in release 1.0. Sign-off's
 note names the same two sources for the register files' share of the IR
 drop. Whether its drop counts them twice as well was not checked; if it
 does, the drop figures are high.
@@ -631,7 +682,7 @@ where the constraints derate the typical view by 10% each way.
 A real SRAM's views would change the following:
 
 * Its slow and fast Liberty replace the 10% derate. The SRAM-input hold
-  (+12.7 ps at FF flat in ``release-7``) and the lane's read-data
+  (+12.1 ps at FF flat in ``release-8``) and the lane's read-data
   budget, which counts on a clock-to-output of 218 ps typical, must be timed
   again. The SRAM clock offset, derived from the model's 50 ps hold, must
   be derived again from the real hold and clock-to-output, and the hold
@@ -711,12 +762,12 @@ resolves the constraints as sign-off does, on the same parasitics and with
 one corner loaded, and adds the reference's arrival to each input delay and
 subtracts it from each output delay. The head of each file names the
 register and its two arrivals for every clock. For example,
-``osorno_rce_func_slow.sdc`` of the release layout (``release-7``)
-counts ``lclk2`` from ``u_mem2.read_row[8]``, 317.5 ps late and 273.6 ps
+``osorno_rce_func_slow.sdc`` of the release layout (``release-8``)
+counts ``lclk2`` from ``u_mem2.read_row[8]``, 286.0 ps late and 245.4 ps
 early, so the 425 ps budget of ``in2_sample`` reads as an input delay of
-742.5 ps (``-max``) and 273.6 ps (``-min``). In release 2.0 the reference
-was ``u_mem2.final_valid_q`` at 293.7 and 253.4 ps. Both modes clock the
-same registers, so shift counts from the same references.
+711.0 ps (``-max``) and 245.4 ps (``-min``). In release 2.1 the reference
+was the same register at 317.5 and 273.6 ps. Both modes clock the same
+registers, so shift counts from the same references.
 
 Timed with these files in a fresh session, each level read sign-off's
 worst setup and hold in every mode and corner when this was first checked,
@@ -740,11 +791,13 @@ lanes through their own views. Flat timing of the whole hierarchy
 Spare cells
 ===========
 
-Release 2.1 has spare cells in both levels for a metal-only ECO. They stand
-in clusters over every row area, so that from any standard-cell row a spare
-of each type lies within 25 um. The lane has 19 clusters of 28 spares (532
-cells), the top 83 clusters of 7 (581 cells), all LVT, with their tie cells.
-The specification's section on spare cells gives the mix, the threshold
+Both levels have spare cells for a metal-only ECO, as from release 2.1.
+They stand in clusters over every row area, so that from any standard-cell
+row a spare of each type lies within 25 um. The lane has 19 clusters of 28
+spares (532 cells), the top 83 clusters of 7 (581 cells), all LVT, with
+their tie cells. The table gives the counts and, over all types, the
+largest distance from a row to the nearest spare of a type, as ``make
+spares`` measures them in the layouts of ``release-8``. The specification's section on spare cells gives the mix, the threshold
 and how the distance was derived. ``doc/spares/rce_lane.tsv`` and
 ``doc/spares/osorno_rce.tsv``, copied into the hand-off as
 ``LEVEL_spares.tsv``, list every spare and tie cell with its cell, the
@@ -775,12 +828,15 @@ clock.
    * - ``TIELOx1`` (tie cells of the spares)
      - 57
      - 83
+   * - largest distance from a row
+     - 22.9 um (``INVx2``)
+     - 22.7 um (``INVx2``, ``NOR2x1``)
 
 Each spare is named ``spare_NNN_<cell>_<k>``, its tie cells
 ``spare_NNN_tie_<k>`` on nets ``spare_NNN_low_<k>``. A spare's inputs are
 tied low and its output is open. A spare flop's clock pin is on the clock
-net of the registers around it, so it is already a balanced sink of that
-region's tree, and its ``D`` is tied low. The spares and their ties are
+net that most registers of its cluster's unit use, so it is already a
+balanced sink of that region's tree, and its ``D`` is tied low. The spares and their ties are
 don't-touch in the databases.
 
 A metal-only change uses them as follows.
