@@ -519,6 +519,28 @@ core area is the area inside the core boundary, both in um2.
      - as ``release-6``
      - as ``release-6``
 
+   * - ``defects-2-2``
+     - both
+     - testbench runs on the RTL of 253ba14 and on the mended RTL
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
+     - not placed
+   * - ``shift-mode-1``
+     - both
+     - constraint trials on the development layouts, then development
+       layouts of release 2.2, routed, with sign-off and flat timing
+     - +17.5 lane, +33.0 top (sign-off, last layouts)
+     - 0.0
+     - +4.1 lane, +4.0 top (sign-off, last layouts)
+     - 0
+     - 0
+     - 5,000 lane, 4,328 top (last layouts)
+     - 8,873 lane, 64,276 top
+
 Records, in order:
 
 * ``lane-synth-1``, ``lane-place-1``, ``top-place-1`` (with ``top-synth-1``)
@@ -652,6 +674,11 @@ Release 2.1, spare cells for a metal-only ECO:
   failed on the gating check at 0.941 ns.
 * ``release-7``: release 2.1 from a clean checkout, both levels SIGNOFF PASS
   with the release bars, every own check, and the hand-off views.
+* ``defects-2-2``: the four engine and crossing defects of release 2.2,
+  each test failing on 2.1's design and passing on the mended RTL.
+* ``shift-mode-1``: shift mode made to time the gated registers, the
+  constraint trials and the development layouts that met ``scan_en``'s
+  bound at each level and across the hierarchy.
 
 Commands are given in each. Layout runs used 8 threads up to
 ``release-2`` and from ``signoff-7`` on; the trials of release 1.1 in between
