@@ -2,6 +2,39 @@
 Osorno-RCE release notes
 ========================
 
+Release 2.2
+===========
+
+Release 2.2 is release 2.1 with four engine and crossing defects mended in
+the RTL and shift mode timing every register, laid out again and signed off
+at 0.888 ns. The outline, pins, ports and port budgets are those of 2.1, and
+``make pins-check`` confirms the top's pins against release 1.2's table.
+The figures come from ``release-8``, the run of ``make signoff
+SIGNOFF_FLAGS=--release`` and ``make handoff`` from a clean checkout.
+
+Changes since 2.1
+-----------------
+
+* Design review T1: the zero set after a lane's own reset takes the tag
+  after the last one written into the lane's bank whenever a set was sent
+  to the lane, or written into its bank, since the reset ended, so no
+  update uses a capture measured with an older set.
+* Design review T5: a lane reset while the lane clock is stopped no longer
+  counts a capture that never arrived. The lane's capture toggle clears
+  asynchronously from the lane's synchronized reset.
+* Design review T6: every set is sent 17 edges after phase 0 for every
+  legal ``TAPS`` (19 at ``TAPS`` of 5 and 6 before).
+* Design review T7: the re-initialization at the end of a lane's reset takes
+  the lane's place in the arrival order, so it no longer delays or drops
+  another lane's capture.
+* Shift mode times the registers behind the regional gates. ``scan_en`` is
+  no longer held at 1 by case analysis in shift, which made the kit's gate
+  model pass no clock edge, but bounded to one lane period like an
+  asynchronous input. The hand-off shift SDCs therefore clock every chain,
+  and ``scan_en`` has a port buffer in both levels.
+* The specification states the tag rule in terms of the lane's bank, and
+  what happens to a capture on its way or waiting at a lane reset.
+
 Release 2.1
 ===========
 
@@ -51,9 +84,7 @@ releases 2.0 and 2.1: if a lane is reset while an update carrying tag 1 is
 in flight, and an ``aclk`` reset then delays the lane's clear past the next
 usable capture, the zero set goes out with tag 1 again and the engine makes
 one update from a capture measured with the old set. Later updates correct
-the coefficients. The RTL is frozen for this release; the proposed fix is
-one gate on the engine's ``fresh`` register, a candidate for the metal-only
-ECO.
+the coefficients. Release 2.2 fixes it, with T5 to T7.
 
 Release 2.0
 ===========

@@ -540,6 +540,17 @@ core area is the area inside the core boundary, both in um2.
      - 0
      - 5,000 lane, 4,328 top (last layouts)
      - 8,873 lane, 64,276 top
+   * - ``release-8``
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--release`` and ``make handoff`` from a
+       clean checkout of 46fd5cd
+     - +17.5 lane, +33.0 top
+     - 0.0
+     - +4.1 lane, +4.0 top
+     - 0
+     - 0
+     - 5,000 lane, 4,328 top
+     - 8,873 lane, 64,276 top
 
 Records, in order:
 
@@ -679,6 +690,8 @@ Release 2.1, spare cells for a metal-only ECO:
 * ``shift-mode-1``: shift mode made to time the gated registers, the
   constraint trials and the development layouts that met ``scan_en``'s
   bound at each level and across the hierarchy.
+* ``release-8``: release 2.2 from a clean checkout, both levels SIGNOFF PASS
+  with the release bars, every own check, and the hand-off views.
 
 Commands are given in each. Layout runs used 8 threads up to
 ``release-2`` and from ``signoff-7`` on; the trials of release 1.1 in between
