@@ -1011,6 +1011,17 @@ module osorno_rce_tb;
     end
   endtask
 
+  // the set in use that lane l reports through the ring (COEF_j and COEF_TAG)
+  task automatic read_set_in_use(int l, output coef_set_t status);
+    int value;
+    for (int j = 0; j < TAPS; j++) begin
+      ring_read(l + 1, COEF_BASE + j, value);
+      status.coef[j] = COEF_W'(value);
+    end
+    ring_read(l + 1, COEF_TAG, value);
+    status.tag = 2'(value);
+  endtask
+
   // stop every lane after its last capture and compare the registers with the model
   task automatic finish_lanes(bit check_counts);
     int value;
@@ -1031,12 +1042,7 @@ module osorno_rce_tb;
       int stopped;
       c = models[l].candidates[0];
       stopped = cycle[l] - 1;
-      for (int j = 0; j < TAPS; j++) begin
-        ring_read(l + 1, COEF_BASE + j, value);
-        status.coef[j] = COEF_W'(value);
-      end
-      ring_read(l + 1, COEF_TAG, value);
-      status.tag = 2'(value);
+      read_set_in_use(l, status);
       if (!models[l].status_set_possible(status, stopped - STATUS_LAG)) begin
         fail($sformatf("lane %0d: COEF_j and COEF_TAG read %s, the lane used none such in its last %0d words (last %s)",
              l, coef_text(status), STATUS_LAG, coef_text(c.coef)));
@@ -1340,17 +1346,11 @@ module osorno_rce_tb;
   task automatic expect_exact_status(int l, string what);
     int updates;
     int drops;
-    int value;
     coef_set_t status;
     bit found;
     ring_read(0, UPDATES_BASE + l, updates);
     ring_read(0, DROPS_BASE + l, drops);
-    for (int j = 0; j < TAPS; j++) begin
-      ring_read(l + 1, COEF_BASE + j, value);
-      status.coef[j] = COEF_W'(value);
-    end
-    ring_read(l + 1, COEF_TAG, value);
-    status.tag = 2'(value);
+    read_set_in_use(l, status);
     found = 0;
     foreach (models[l].candidates[i]) begin
       rce_lane_state c;
@@ -1613,19 +1613,13 @@ module osorno_rce_tb;
   // later after the release, and the rounds meet every phase of a handshake round.
   task automatic status_in_reset(int l, int round);
     coef_set_t status;
-    int value;
     int k;
     @(negedge lclk[l]);
     #(lane_period[l] / 4);
     lrst_n[l] = 1'b0;
     k = cycle[l] - 1;
     models[l].lane_reset_assert(k);
-    for (int j = 0; j < TAPS; j++) begin
-      ring_read(l + 1, COEF_BASE + j, value);
-      status.coef[j] = COEF_W'(value);
-    end
-    ring_read(l + 1, COEF_TAG, value);
-    status.tag = 2'(value);
+    read_set_in_use(l, status);
     if (!models[l].status_set_possible(status, k - STATUS_LAG)) begin
       fail($sformatf("lane %0d reset %0d: COEF_j and COEF_TAG read %s during the reset, a set the lane did not use",
                      l, round, coef_text(status)));
